@@ -1,0 +1,108 @@
+{
+  "top": "edca",
+  "files": [
+    "rtl/edca_pkg.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sync_bit.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sram_1p_256x64.sv",
+    "rtl/sram_1p_256x16.sv",
+    "rtl/sram_2p_512x32.sv",
+    "rtl/csr_regs.sv",
+    "rtl/engine_cfg.sv",
+    "rtl/slot_timer.sv",
+    "rtl/backoff_engine.sv",
+    "rtl/contention_arbiter.sv",
+    "rtl/txop_ctrl.sv",
+    "rtl/queue_mgr.sv",
+    "rtl/dma_if.sv",
+    "rtl/payload_buf.sv",
+    "rtl/ampdu_asm.sv",
+    "rtl/phy_if.sv",
+    "rtl/ba_scoreboard.sv",
+    "rtl/edca.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    },
+    {
+      "port": "csr_clk",
+      "period_ns": 16.667,
+      "target_ns": 16.667
+    },
+    {
+      "port": "phy_clk",
+      "period_ns": 12.5,
+      "target_ns": 12.5
+    },
+    {
+      "port": "dma_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_csr_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_phy_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_dma_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tb_edca",
+    "files": [
+      "tb/edca_tb_pkg.sv",
+      "tb/tb_edca.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/edca_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x16_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_phy_util_pct",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

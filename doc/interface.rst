@@ -1,0 +1,456 @@
+SARAYA-EDCA interface
+=====================
+
+This page is what chip integration and the testbench see of ``edca``: its
+ports, the transfers on them, the records and descriptors they carry, and
+the registers. Where two requests can meet on one address or resource, the
+outcome is given. The plan (``plan.rst``) explains how the block gets there.
+
+``NUM_VIF`` is the number of virtual interfaces, and ``NE = 4 x NUM_VIF`` the
+number of engines. Engine ``e`` serves VIF ``e / 4`` and access category
+``e mod 4``, with access categories numbered VO = 0, VI = 1, BE = 2, BK = 3.
+``RD`` is the ring depth: 16 for 6 to 8 VIFs and 8 for 9 or 10.
+
+All buses are little-endian. On every valid/ready interface a transfer
+happens on a clock edge where both are high, and the sender holds valid and
+its data stable until that edge.
+
+Ports
+-----
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+============== ===== ========================================================
+port           dir   function
+============== ===== ========================================================
+``core_clk``   in    120 MHz main clock
+``csr_clk``    in    60 MHz, divided from core_clk, rising edges aligned
+``phy_clk``    in    80 MHz baseband clock, asynchronous to the others
+``dma_clk``    in    100 MHz host fabric clock, asynchronous to the others
+``rst_core_n`` in    core_clk domain reset, active low, asynchronous assert
+``rst_csr_n``  in    csr_clk domain reset
+``rst_phy_n``  in    phy_clk domain reset
+``rst_dma_n``  in    dma_clk domain reset
+============== ===== ========================================================
+
+Every reset is asserted asynchronously and released synchronously inside the
+block. A reset must be held low for at least 4 cycles of its own clock and 4
+cycles of core_clk. What a reset of one domain does is given in
+`Resets of one domain`_.
+
+PHY (east edge, phy_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== ===== ====================================================
+port                  dir   function
+===================== ===== ====================================================
+``phy_tx_req``        out   transmit request, a level (see below)
+``phy_tx_vector[31:0]`` out TXVECTOR, valid while ``phy_tx_req`` is high
+``phy_tx_data[15:0]`` out   PSDU beat, first byte on bits 7:0
+``phy_tx_valid``      out   beat valid
+``phy_tx_ready``      in    PHY takes the beat
+``phy_cca``           in    clear channel assessment, 1 = medium busy
+``phy_rx_end``        in    one phy_clk pulse at the end of each received PPDU
+===================== ===== ====================================================
+
+A transmission starts when ``phy_tx_req`` rises. The PHY samples
+``phy_tx_vector`` in the cycle where it first sees the request high, sends
+its preamble, and then takes ``length / 2`` beats. The block lowers
+``phy_tx_req`` within 100 ns after the last beat has been taken, and raises
+it again for the next PPDU no earlier than 2 phy_clk cycles after it fell.
+If ``phy_tx_req`` falls before the last beat, the PHY aborts the PPDU. The
+PHY ignores the vector while the request is low.
+
+TXVECTOR fields:
+
+======= ========================================================================
+bits    field
+======= ========================================================================
+15:0    PSDU length in bytes, always a multiple of 4
+19:16   MCS (HT MCS 0 to 15), or the legacy rate index when bit 21 is set
+20      aggregate: the PSDU is an A-MPDU
+21      legacy: non-HT PPDU (the BlockAck response)
+31:22   zero
+======= ========================================================================
+
+Once a PPDU has started, ``phy_tx_valid`` is high in every cycle in which
+``phy_tx_ready`` is high, from the first data beat to the last. The PHY may
+hold ``phy_tx_ready`` low for any number of cycles.
+
+``phy_cca`` and ``phy_rx_end`` are sampled through synchronizers, so they
+count as asynchronous inputs. ``phy_rx_end`` may come at most once every 8
+phy_clk cycles.
+
+DMA (west edge, dma_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================== ===== ============================================
+port                       dir   function
+========================== ===== ============================================
+``dma_desc_valid``         in    descriptor valid
+``dma_desc_ready``         out   descriptor taken
+``dma_desc_queue[5:0]``    in    engine number ``e``
+``dma_desc_data[63:0]``    in    descriptor
+``dma_req_valid``          out   payload request valid
+``dma_req_ready``          in    host accepts the request
+``dma_req_ac[1:0]``        out   access category of the request
+``dma_req_addr[31:0]``     out   host byte address, 16-byte aligned
+``dma_req_len[15:0]``      out   length in bytes, 1 to 4,095
+``dma_pl_valid``           in    payload beat valid
+``dma_pl_ready``           out   payload beat taken
+``dma_pl_ac[1:0]``         in    access category of the beat
+``dma_pl_data[31:0]``      in    four payload bytes, first byte on bits 7:0
+``dma_pl_last``            in    last beat of a request
+``dma_cpl_valid``          out   completion valid
+``dma_cpl_ready``          in    host takes the completion
+``dma_cpl_data[31:0]``     out   completion record
+========================== ===== ============================================
+
+Descriptor (``dma_desc_data``):
+
+======= ========================================================================
+bits    field
+======= ========================================================================
+27:0    host address of the MPDU, bits 31:4 (the payload is 16-byte aligned)
+39:28   MPDU length in bytes without FCS, 1 to 4,095 (header and body)
+51:40   sequence number
+54:52   TID
+59:55   station index, 0 to 31
+63:60   MCS
+======= ========================================================================
+
+A descriptor for a disabled engine, an engine number of ``NE`` or above, or
+a full ring is taken at once and returned on ``dma_cpl`` with status 2.
+Descriptors of other engines are never held up by it.
+
+For every MPDU that the block sends it asks the host for the payload with one
+request of ``ceil(length / 4)`` words. The host returns the words of each
+access category in request order on ``dma_pl``, with ``dma_pl_last`` on the
+last word of each request. Beats of different access categories may be
+interleaved. ``dma_pl_ready`` is low while the payload buffer of
+``dma_pl_ac`` is full, so the host must hold a beat until it is taken.
+Bytes past the MPDU length in the last word are ignored.
+
+Completion record (``dma_cpl_data``):
+
+======= ========================================================================
+bits    field
+======= ========================================================================
+5:0     engine number (as given with the descriptor)
+7:6     status: 0 acknowledged, 1 dropped at the retry limit, 2 rejected
+        (engine disabled, number out of range, or ring full)
+19:8    sequence number
+31:20   zero
+======= ========================================================================
+
+Every descriptor that was taken gets exactly one completion. Completions of
+one engine come in descriptor order. A completion for status 2 may come
+before completions of descriptors taken earlier for other engines.
+
+AXI4-Lite (west edge, csr_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``axil_awvalid``, ``axil_awready``, ``axil_awaddr[11:0]``, ``axil_wvalid``,
+``axil_wready``, ``axil_wdata[31:0]``, ``axil_wstrb[3:0]``, ``axil_bvalid``,
+``axil_bready``, ``axil_bresp[1:0]``, ``axil_arvalid``, ``axil_arready``,
+``axil_araddr[11:0]``, ``axil_rvalid``, ``axil_rready``,
+``axil_rdata[31:0]``, ``axil_rresp[1:0]``.
+
+The slave takes one write and one read at a time. The address and data of a
+write may come in either order or together. Responses are always OKAY.
+Write strobes are ignored: every write is a whole 32-bit word. Reads of
+unmapped addresses return 0, and writes to them are dropped. A read and a
+write that arrive in the same cycle are both served, and the read returns
+the value from before the write.
+
+Receive status (north edge, core_clk)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ===== ========================================================
+port           dir   function
+============== ===== ========================================================
+``rxs_valid``  in    a status record is valid in this cycle (no ready)
+``rxs_data``   in    the record (32 bits)
+============== ===== ========================================================
+
+The receive MAC sends a record in any cycle. Bits 31:28 give its type:
+
+===== ============== ==========================================================
+type  name           fields
+===== ============== ==========================================================
+1     ``OPEN_RA_LO`` 23:0 RA bits 23:0 of the received aggregate's transmitter
+2     ``OPEN_RA_HI`` 23:0 RA bits 47:24
+3     ``OPEN_INFO``  15:0 duration (us), 20:16 station, 24:21 VIF
+4     ``MPDU``       11:0 sequence number, 14:12 TID, 15 FCS good
+5     ``END``        0 a BlockAck is requested (implicit BlockAck request)
+6     ``NAV``        15:0 duration in us of a frame not addressed to us
+8     ``BA_INFO``    11:0 starting sequence number, 14:12 TID
+9     ``BA_BM0``     23:0 bitmap bits 23:0
+10    ``BA_BM1``     23:0 bitmap bits 47:24
+11    ``BA_BM2``     15:0 bitmap bits 63:48; completes a received BlockAck
+===== ============== ==========================================================
+
+Other types are ignored. An aggregate addressed to us arrives as
+``OPEN_RA_LO``, ``OPEN_RA_HI``, ``OPEN_INFO``, one ``MPDU`` record per
+subframe and ``END``, in that order. A BlockAck addressed to us arrives as
+``BA_INFO``, ``BA_BM0``, ``BA_BM1``, ``BA_BM2``. Records may come in
+consecutive cycles. When the ``MPDU`` records of one aggregate change
+station/TID pair, the next record must come at least 4 cycles later.
+
+``END`` with bit 0 set starts a compressed BlockAck for the aggregate's
+station and TID, if an agreement is valid for that pair. Its eight words are
+in the PHY FIFO at most 8 core cycles after the ``END`` record is registered
+(``rxs_valid`` sampled high on core_clk is cycle 0). ``phy_tx_req`` for the
+response rises SIFS after ``phy_rx_end``, or at once if that is past.
+
+Test (south edge)
+~~~~~~~~~~~~~~~~~
+
+``scan_en``, ``test_mode``, ``scan_in[K-1:0]`` and ``scan_out[K-1:0]`` are
+added by the scan stage. In functional use ``scan_en`` and ``test_mode`` are
+0. In shift mode both are 1 and every clock pin carries the 20 MHz test
+clock.
+
+Transmit scheduling
+-------------------
+
+Engines
+~~~~~~~
+
+Every enabled engine holds a contention window ``CW``, a backoff counter, an
+AIFS count, a retry count and the summary of its next aggregate. The slot
+timer divides core_clk into microseconds (``US_DIV``) and, while the medium
+is idle, gives slot boundaries ``k = 1, 2, ...`` at ``SIFS + k x SLOT`` after
+the medium became idle. The medium is busy while ``phy_cca`` is high, while
+the NAV runs, and while the block transmits. A busy medium stops the
+boundaries and sets every AIFS count back to 0.
+
+At boundary ``k`` an enabled engine with AIFS number ``A``:
+
+* does nothing while ``k < A``;
+* expires if its backoff counter is 0 and its summary is valid (``k >= A``);
+* decrements a non-zero backoff counter when ``k > A``, and expires if the
+  counter reaches 0 and its summary is valid.
+
+An engine at 0 without a valid summary stays at 0 and expires at the first
+boundary after its summary becomes valid. If a descriptor arrives for such
+an engine while the medium is busy, the engine draws a new backoff from its
+current ``CW`` instead.
+
+Among the engines that expire at one boundary, the one with the lowest
+access category number wins, and among those the lowest VIF. Each loser
+counts an internal collision: ``CW = min(2 x CW + 1, CWmax)``, its retry
+count rises by one, and it draws a new backoff. A loser whose retry count
+passes its retry limit drops its head MPDU (completion status 1), sets
+``CW = CWmin`` and its retry count to 0.
+
+Backoff draws
+~~~~~~~~~~~~~
+
+Each engine has a 16-bit Fibonacci LFSR with taps 16, 14, 13 and 11
+(``next = {lfsr[14:0], lfsr[15] ^ lfsr[13] ^ lfsr[12] ^ lfsr[10]}``), reset
+to ``16'hACE1 ^ (e x 16'h0101)``. A draw first steps the LFSR once and then
+takes ``lfsr[9:0] & CW`` from the new value. The LFSR steps only on draws.
+After reset every engine draws once when it becomes enabled.
+
+TXOP
+~~~~
+
+The winner's grant is registered one cycle after the boundary, and the next
+cycle registers ``phy_tx_req`` (in core_clk) and the TXVECTOR from the
+winner's summary. ``phy_tx_req`` rises at most 50.0 ns after the core_clk
+edge that registered the slot boundary.
+
+The block then fetches the aggregate's payload, frames it and fills the PHY
+FIFO. After the last beat it waits ``RESP_TIMEOUT`` us for a BlockAck. A
+``BA_INFO`` with the aggregate's TID followed by its bitmap acknowledges
+MPDU ``i`` if ``(SN_i - SSN) mod 4096 < 64`` and bitmap bit
+``(SN_i - SSN) mod 4096`` is set. The acknowledged MPDUs at the head of the
+aggregate, up to the first that was not acknowledged, complete with status
+0; the rest stay in the ring and are sent again.
+
+* If at least one MPDU was acknowledged, the TXOP succeeded: ``CW = CWmin``,
+  retry count 0.
+* If none was, or the timeout passed, it failed: ``CW`` doubles as for a
+  collision and the retry count rises, with the same drop at the limit.
+
+After a successful PPDU the engine keeps the TXOP and sends its next
+aggregate SIFS after the BlockAck, as long as the time since the first
+PPDU's request, plus SIFS and the next aggregate's airtime, stays within the
+engine's TXOP limit. Otherwise, and after a failure, the engine draws a new
+backoff, whether or not its ring holds more descriptors (post-backoff).
+
+Aggregates
+~~~~~~~~~~
+
+An aggregate is the longest run of descriptors from the head of the ring
+that share station, TID and MCS, limited so that
+
+* it holds at most ``RD`` MPDUs,
+* its PSDU length is at most 65,535 bytes, and
+* its airtime is at most the TXOP limit, or 5,484 us for a limit of 0.
+
+The first descriptor is always taken, even if it alone exceeds the TXOP
+limit. Airtime is ``40 + 4 x ceil((16 + 8 x length + 6) / NDBPS)`` us, with
+NDBPS = 26, 52, 78, 104, 156, 208, 234, 260 for MCS 0 to 7 and twice that for
+MCS 8 to 15.
+
+Each MPDU becomes one A-MPDU subframe: a delimiter word, the host's bytes,
+the FCS (CRC-32 of IEEE 802.3 over the host's bytes) and zero padding to a
+multiple of 4 bytes. The delimiter is: bits 3:0 zero, bits 15:4 the MPDU
+length including FCS, bits 23:16 the CRC-8 (polynomial x^8 + x^2 + x + 1,
+initial value 0xFF, result inverted) over bits 15:0, bits 31:24 the signature
+0x4E. The last subframe is padded too, so the PSDU length is a multiple of
+4.
+
+A summary changes when its engine's ring changes (descriptor in or out) or
+its configuration is written. A configuration write clears the engine's
+summary and its expiry, so a new TXOP limit holds from the next grant. A
+summary computation that was running when the write became visible is
+discarded. From the grant until its PPDU has been resolved (BlockAck or
+timeout) an engine's summary is frozen: writes and enqueues in that time
+take effect on the next aggregate.
+
+BlockAck responses
+~~~~~~~~~~~~~~~~~~
+
+The scoreboard keeps, for each station and TID, a 64-bit bitmap and a
+starting sequence number ``SSN``. An ``MPDU`` record with good FCS and
+sequence number ``SN`` on a pair with a valid agreement updates it:
+
+* if ``(SN - SSN) mod 4096 < 64``, bit ``SN - SSN`` is set;
+* else if ``(SN - SSN) mod 4096 < 2048``, the window moves so that ``SN`` is
+  its last bit: ``SSN = SN - 63``, the bitmap shifts down by the same amount
+  and bit 63 is set;
+* else the record is old and changes nothing.
+
+The response is a compressed BlockAck of 32 bytes, written as eight words:
+
+==== ==========================================================================
+word contents
+==== ==========================================================================
+1    frame control 0x0094 (bits 15:0), duration (bits 31:16)
+2    RA bytes 0 to 3
+3    RA bytes 4 and 5, TA bytes 0 and 1
+4    TA bytes 2 to 5
+5    BA control 0x0004 with TID in bits 15:12 (bits 15:0); starting sequence
+     control, ``SSN << 4`` (bits 31:16)
+6    bitmap bits 31:0
+7    bitmap bits 63:32
+8    FCS over words 1 to 7
+==== ==========================================================================
+
+RA is the aggregate's transmitter from ``OPEN_RA_LO`` and ``OPEN_RA_HI``. TA
+is the BSSID of the aggregate's VIF. The duration is the ``OPEN_INFO``
+duration minus SIFS and the BlockAck's own airtime, ``BA_DUR``, or 0 if that
+is negative.
+
+Resources shared by two requesters
+----------------------------------
+
+================================ ==============================================
+resource and requesters          outcome
+================================ ==============================================
+PHY FIFO: assembler and          A BlockAck is written only into an empty FIFO
+BlockAck builder                 while no PPDU is in progress. Otherwise it is
+                                 dropped and ``BA_DROPPED`` counts it.
+scoreboard SRAM port: status     The host request waits while status records
+records and host agreement       are in the pipeline and is served in the
+writes                           first free cycle. It updates the cached pair
+                                 in the same cycle if it names it, so the next
+                                 record of that pair sees the new SSN with a
+                                 cleared bitmap.
+ring SRAM: enqueue and summary   The enqueue wins. The summary read waits one
+or fetch reads                   cycle.
+payload buffer: host writes and  Never one address in one cycle: the host side
+assembler reads                  writes only free words, the core side reads
+                                 only published ones.
+full or disabled ring            Completion status 2 at once, see `DMA`_.
+engine configuration write and   The grant uses the state before the write. A
+slot boundary in one cycle       write that becomes visible on a boundary
+                                 takes effect one cycle later.
+================================ ==============================================
+
+Registers
+---------
+
+All registers are 32 bits wide at word addresses. Reset values are 0 unless
+given.
+
+========== ============== ===== ===============================================
+address    name           access contents
+========== ============== ===== ===============================================
+0x000      ``ID``         RO    0x45444341
+0x004      ``CTRL``       RW    0 enable: engines count and grant only when 1
+0x008      ``US_DIV``     RW    7:0 core cycles per microsecond minus 1, reset
+                                119
+0x00C      ``TIMING``     RW    5:0 SLOT in us (reset 9), 13:8 SIFS in us
+                                (reset 16), 25:16 RESP_TIMEOUT in us (reset
+                                60)
+0x010      ``BA_VECTOR``  RW    3:0 legacy rate index of the BlockAck (reset
+                                4), 25:16 ``BA_DUR`` in us (reset 32)
+0x014      ``COUNTERS``   RO    15:0 ``BA_DROPPED``, 31:16 collisions, both
+                                saturating, cleared by a write
+0x018      ``STATUS``     RO    0 TXOP active, 6:1 active engine, 7 BlockAck
+                                pending
+0x040+8v   ``BSSID_LO``   RW    BSSID bytes 0 to 3 of VIF v
+0x044+8v   ``BSSID_HI``   RW    15:0 BSSID bytes 4 and 5 of VIF v
+0x100+8e   ``ENG_CFG``    RW    3:0 AIFSN (at least 1), 7:4 ECWmin, 11:8
+                                ECWmax, 15:12 retry limit, 23:16 TXOP limit
+                                (32 us units), 31 enable
+0x104+8e   ``ENG_STAT``   RO    4:0 ring occupancy, 14:5 CW, 24:15 backoff
+                                counter, 28:25 retry count, 29 summary valid
+0x400      ``SB_CMD``     RW    7:0 index (station x 8 + TID), 31 write
+                                agreement; a write starts the command. Read:
+                                30 busy
+0x404      ``SB_WDATA``   RW    11:0 SSN, 12 agreement valid
+0x408      ``SB_RDATA``   RO    11:0 SSN, 12 agreement valid, of the last read
+0x40C      ``SB_RBM_LO``  RO    bitmap bits 31:0 of the last read
+0x410      ``SB_RBM_HI``  RO    bitmap bits 63:32 of the last read
+========== ============== ===== ===============================================
+
+``ENG_CFG`` gives ``CWmin = 2^ECWmin - 1`` and ``CWmax = 2^ECWmax - 1``,
+with ECW values up to 10. A write to it is seen by the engine within 3 core
+cycles. Setting enable from 0 to 1 sets ``CW = CWmin``, the retry count to
+0, and draws a backoff.
+
+A write command to ``SB_CMD`` sets the pair's SSN and valid bit from
+``SB_WDATA`` and clears its bitmap. A read command copies the pair to
+``SB_RDATA`` and the ``SB_RBM`` registers. ``SB_CMD`` reads busy until the
+command has finished, at most 40 csr_clk cycles later. A command written
+while busy is dropped.
+
+Resets of one domain
+--------------------
+
+================ ==============================================================
+reset            effect on traffic in flight
+================ ==============================================================
+``rst_core_n``   Engines, rings, summaries, scoreboard cache and assembler are
+                 cleared; descriptors in the rings are lost without
+                 completion. Both sides of every crossing into core_clk are
+                 cleared. ``dma_desc_ready``, ``dma_pl_ready`` and
+                 ``dma_cpl_valid`` are low during the reset. Payload words
+                 still owed for requests accepted before it are taken and
+                 dropped up to their ``dma_pl_last``; later requests start
+                 clean. A PPDU in progress is cut off: ``phy_tx_req`` falls.
+``rst_csr_n``    Registers return to their reset values, so every engine is
+                 disabled. AXI transfers in flight are lost. The core
+                 scheduler sees the engines disabled; a TXOP in progress runs
+                 to its end.
+``rst_phy_n``    The PHY FIFO and the PHY side of every crossing are cleared.
+                 A TXOP in progress ends as a failed transmission. Owed
+                 payload keeps arriving and the assembler drops the rest of
+                 that PPDU's payload; the retry starts from clean buffers.
+``rst_dma_n``    The DMA side of every crossing is cleared and owed-word
+                 counts are cleared. The host fabric must cancel the payload
+                 requests that it had accepted when it sees this reset, since
+                 its reset comes from the same source. Both sides of the
+                 payload buffers are cleared. A TXOP in progress is aborted
+                 (``phy_tx_req`` falls) and counts as a failed
+                 transmission.
+================ ==============================================================
+
+No port accepts a transfer while the logic behind it is in reset, and the
+first transfer after a reset ends may come in the first cycle after it.

@@ -1,0 +1,754 @@
+// EDCA transmit scheduler of the access-point MAC
+module edca
+  import edca_pkg::*;
+#(
+  parameter int NUM_VIF = 8
+) (
+  input  logic                   core_clk,
+  input  logic                   csr_clk,
+  input  logic                   phy_clk,
+  input  logic                   dma_clk,
+  input  logic                   rst_core_n,
+  input  logic                   rst_csr_n,
+  input  logic                   rst_phy_n,
+  input  logic                   rst_dma_n,
+
+  // PHY
+  output logic                   phy_tx_req,
+  output logic [31:0]            phy_tx_vector,
+  output logic [15:0]            phy_tx_data,
+  output logic                   phy_tx_valid,
+  input  logic                   phy_tx_ready,
+  input  logic                   phy_cca,
+  input  logic                   phy_rx_end,
+
+  // DMA descriptors
+  input  logic                   dma_desc_valid,
+  output logic                   dma_desc_ready,
+  input  logic [5:0]             dma_desc_queue,
+  input  logic [63:0]            dma_desc_data,
+
+  // DMA payload requests
+  output logic                   dma_req_valid,
+  input  logic                   dma_req_ready,
+  output logic [1:0]             dma_req_ac,
+  output logic [31:0]            dma_req_addr,
+  output logic [15:0]            dma_req_len,
+
+  // DMA payload
+  input  logic                   dma_pl_valid,
+  output logic                   dma_pl_ready,
+  input  logic [1:0]             dma_pl_ac,
+  input  logic [31:0]            dma_pl_data,
+  input  logic                   dma_pl_last,
+
+  // DMA completions
+  output logic                   dma_cpl_valid,
+  input  logic                   dma_cpl_ready,
+  output logic [31:0]            dma_cpl_data,
+
+  // AXI4-Lite
+  input  logic                   axil_awvalid,
+  output logic                   axil_awready,
+  input  logic [11:0]            axil_awaddr,
+  input  logic                   axil_wvalid,
+  output logic                   axil_wready,
+  input  logic [31:0]            axil_wdata,
+  input  logic [3:0]             axil_wstrb,
+  output logic                   axil_bvalid,
+  input  logic                   axil_bready,
+  output logic [1:0]             axil_bresp,
+  input  logic                   axil_arvalid,
+  output logic                   axil_arready,
+  input  logic [11:0]            axil_araddr,
+  output logic                   axil_rvalid,
+  input  logic                   axil_rready,
+  output logic [31:0]            axil_rdata,
+  output logic [1:0]             axil_rresp,
+
+  // receive status
+  input  logic                   rxs_valid,
+  input  logic [31:0]            rxs_data,
+
+  // test
+  input  logic                   scan_en,
+  input  logic                   test_mode,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
+);
+
+  localparam int NE = 4 * NUM_VIF;
+  localparam int RD = ring_depth(NUM_VIF);
+
+  // chains are stitched after placement
+  assign scan_out = '0;
+
+  // ------------------------------------------------------------------
+  // resets
+  // ------------------------------------------------------------------
+
+  logic core_rst_n;
+  logic csr_rst_n;
+  logic phy_rst_n;
+  logic dma_rst_n;
+
+  reset_sync u_rst_core (.clk(core_clk), .rst_in_n(rst_core_n), .test_mode(test_mode), .rst_out_n(core_rst_n));
+  reset_sync u_rst_csr  (.clk(csr_clk),  .rst_in_n(rst_csr_n),  .test_mode(test_mode), .rst_out_n(csr_rst_n));
+  reset_sync u_rst_phy  (.clk(phy_clk),  .rst_in_n(rst_phy_n),  .test_mode(test_mode), .rst_out_n(phy_rst_n));
+  reset_sync u_rst_dma  (.clk(dma_clk),  .rst_in_n(rst_dma_n),  .test_mode(test_mode), .rst_out_n(dma_rst_n));
+
+  // Each side of a crossing is also cleared by the other side's reset, seen
+  // through a synchronizer of its own clock so that the clear is never
+  // asynchronous to the logic it clears.
+  logic phy_rst_in_core_n;
+  logic dma_rst_in_core_n;
+  logic core_rst_in_phy_n;
+  logic core_rst_in_dma_n;
+
+  reset_sync u_rst_phy_core (.clk(core_clk), .rst_in_n(rst_phy_n),  .test_mode(test_mode), .rst_out_n(phy_rst_in_core_n));
+  reset_sync u_rst_dma_core (.clk(core_clk), .rst_in_n(rst_dma_n),  .test_mode(test_mode), .rst_out_n(dma_rst_in_core_n));
+  reset_sync u_rst_core_phy (.clk(phy_clk),  .rst_in_n(rst_core_n), .test_mode(test_mode), .rst_out_n(core_rst_in_phy_n));
+  reset_sync u_rst_core_dma (.clk(dma_clk),  .rst_in_n(rst_core_n), .test_mode(test_mode), .rst_out_n(core_rst_in_dma_n));
+
+  // ------------------------------------------------------------------
+  // register file and engine configuration (csr_clk)
+  // ------------------------------------------------------------------
+
+  logic                 cfg_enable;
+  logic [7:0]           cfg_us_div;
+  logic [5:0]           cfg_slot_us;
+  logic [5:0]           cfg_sifs_us;
+  logic [9:0]           cfg_resp_timeout_us;
+  logic [3:0]           cfg_ba_rate;
+  logic [9:0]           cfg_ba_dur_us;
+  logic [NUM_VIF*48-1:0] cfg_bssid;
+
+  logic                 eng_wr_valid;
+  logic [5:0]           eng_wr_engine;
+  logic [31:0]          eng_wr_data;
+  logic [NE*32-1:0]     eng_cfg;
+  logic [NE-1:0]        eng_cfg_toggle;
+
+  logic [5:0]           stat_engine;
+  logic [31:0]          stat_data;
+  logic [31:0]          core_status;
+  logic [15:0]          cnt_ba_dropped;
+  logic [15:0]          cnt_collisions;
+  logic                 cnt_clear;
+
+  logic                 sb_req_toggle;
+  logic                 sb_req_write;
+  logic [7:0]           sb_req_index;
+  logic [12:0]          sb_req_wdata;
+  logic                 sb_rsp_toggle;
+  logic [12:0]          sb_rsp_rdata;
+  logic [63:0]          sb_rsp_bitmap;
+
+  csr_regs #(.NUM_VIF(NUM_VIF), .NE(NE)) u_csr (
+    .clk                 (csr_clk),
+    .rst_n               (csr_rst_n),
+    .scan_en             (scan_en),
+    .awvalid             (axil_awvalid),
+    .awready             (axil_awready),
+    .awaddr              (axil_awaddr),
+    .wvalid              (axil_wvalid),
+    .wready              (axil_wready),
+    .wdata               (axil_wdata),
+    .wstrb               (axil_wstrb),
+    .bvalid              (axil_bvalid),
+    .bready              (axil_bready),
+    .bresp               (axil_bresp),
+    .arvalid             (axil_arvalid),
+    .arready             (axil_arready),
+    .araddr              (axil_araddr),
+    .rvalid              (axil_rvalid),
+    .rready              (axil_rready),
+    .rdata               (axil_rdata),
+    .rresp               (axil_rresp),
+    .cfg_enable          (cfg_enable),
+    .cfg_us_div          (cfg_us_div),
+    .cfg_slot_us         (cfg_slot_us),
+    .cfg_sifs_us         (cfg_sifs_us),
+    .cfg_resp_timeout_us (cfg_resp_timeout_us),
+    .cfg_ba_rate         (cfg_ba_rate),
+    .cfg_ba_dur_us       (cfg_ba_dur_us),
+    .cfg_bssid           (cfg_bssid),
+    .eng_wr_valid        (eng_wr_valid),
+    .eng_wr_engine       (eng_wr_engine),
+    .eng_wr_data         (eng_wr_data),
+    .eng_cfg             (eng_cfg),
+    .stat_engine         (stat_engine),
+    .stat_data           (stat_data),
+    .core_status         (core_status),
+    .cnt_ba_dropped      (cnt_ba_dropped),
+    .cnt_collisions      (cnt_collisions),
+    .cnt_clear           (cnt_clear),
+    .sb_req_toggle       (sb_req_toggle),
+    .sb_req_write        (sb_req_write),
+    .sb_req_index        (sb_req_index),
+    .sb_req_wdata        (sb_req_wdata),
+    .sb_rsp_toggle       (sb_rsp_toggle),
+    .sb_rsp_rdata        (sb_rsp_rdata),
+    .sb_rsp_bitmap       (sb_rsp_bitmap)
+  );
+
+  for (genvar e = 0; e < NE; e++) begin : g_cfg
+    engine_cfg #(.ENGINE(e)) u_cfg (
+      .clk        (csr_clk),
+      .rst_n      (csr_rst_n),
+      .scan_en    (scan_en),
+      .wr_valid   (eng_wr_valid),
+      .wr_engine  (eng_wr_engine),
+      .wr_data    (eng_wr_data),
+      .cfg        (eng_cfg[e*32 +: 32]),
+      .cfg_toggle (eng_cfg_toggle[e])
+    );
+  end
+
+  // ------------------------------------------------------------------
+  // slot timer, engines and arbiter (core_clk)
+  // ------------------------------------------------------------------
+
+  logic us_tick;
+  logic slot_en;
+  logic medium_busy;
+  logic cca_busy;
+  logic tx_busy;
+  logic nav_load;
+  logic [15:0] nav_us;
+
+  slot_timer u_slot (
+    .clk         (core_clk),
+    .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
+    .cfg_us_div  (cfg_us_div),
+    .cfg_slot_us (cfg_slot_us),
+    .cfg_sifs_us (cfg_sifs_us),
+    .cca_busy    (cca_busy),
+    .tx_busy     (tx_busy),
+    .nav_load    (nav_load),
+    .nav_us      (nav_us),
+    .us_tick     (us_tick),
+    .slot_en     (slot_en),
+    .medium_busy (medium_busy)
+  );
+
+  logic [NE-1:0]              expire;
+  logic [NE-1:0]              grant;
+  logic [NE-1:0]              collide;
+  logic                       grant_valid;
+  logic [5:0]                 grant_engine;
+  logic [NE*SUMMARY_BITS-1:0] summaries;
+  logic [NE-1:0]              sum_valid;
+  logic [NE-1:0]              cfg_event;
+  logic [NE-1:0]              drop_head;
+  logic [NE*32-1:0]           eng_status;
+
+  logic                       sum_wr_valid;
+  logic [5:0]                 sum_wr_engine;
+  logic                       sum_wr_set;
+  summary_t                   sum_wr_data;
+  logic [NE-1:0]              enq_to_empty;
+  logic [NE*5-1:0]            occupancy;
+
+  logic                       hold_valid;
+  logic [5:0]                 hold_engine;
+  logic                       txop_done;
+  logic [5:0]                 txop_done_engine;
+  logic                       txop_ok;
+
+  for (genvar e = 0; e < NE; e++) begin : g_eng
+    backoff_engine #(.ENGINE(e)) u_eng (
+      .clk           (core_clk),
+      .rst_n         (core_rst_n),
+      .scan_en       (scan_en),
+      .cfg           (eng_cfg[e*32 +: 32]),
+      .cfg_toggle    (eng_cfg_toggle[e]),
+      .global_enable (cfg_enable),
+      .slot_en       (slot_en),
+      .medium_busy   (medium_busy),
+      .sum_wr_valid  (sum_wr_valid),
+      .sum_wr_engine (sum_wr_engine),
+      .sum_wr_set    (sum_wr_set),
+      .sum_wr_data   (sum_wr_data),
+      .enq_to_empty  (enq_to_empty[e]),
+      .grant         (grant[e]),
+      .collide       (collide[e]),
+      .hold_valid    (hold_valid),
+      .hold_engine   (hold_engine),
+      .txop_done     (txop_done),
+      .txop_done_engine (txop_done_engine),
+      .txop_ok       (txop_ok),
+      .expire        (expire[e]),
+      .summary       (summaries[e*SUMMARY_BITS +: SUMMARY_BITS]),
+      .sum_valid     (sum_valid[e]),
+      .cfg_event     (cfg_event[e]),
+      .drop_head     (drop_head[e]),
+      .status        (eng_status[e*32 +: 32])
+    );
+  end
+
+  contention_arbiter #(.NUM_VIF(NUM_VIF), .NE(NE)) u_arb (
+    .clk            (core_clk),
+    .rst_n          (core_rst_n),
+    .slot_en        (slot_en),
+    .expire         (expire),
+    .grant          (grant),
+    .collide        (collide),
+    .grant_valid    (grant_valid),
+    .grant_engine   (grant_engine),
+    .cnt_collisions (cnt_collisions),
+    .cnt_clear      (cnt_clear)
+  );
+
+  // ENG_STAT readback: the csr side registers this on its next edge
+  logic [4:0] stat_occupancy;
+  logic [31:0] stat_engine_word;
+
+  always_comb begin
+    stat_occupancy = '0;
+    stat_engine_word = '0;
+    for (int e = 0; e < NE; e++) begin
+      if (stat_engine == 6'(e)) begin
+        stat_occupancy = occupancy[e*5 +: 5];
+        stat_engine_word = eng_status[e*32 +: 32];
+      end
+    end
+  end
+
+  assign stat_data = {stat_engine_word[31:5], stat_occupancy};
+
+  // ------------------------------------------------------------------
+  // TXOP control, queue manager and rings (core_clk)
+  // ------------------------------------------------------------------
+
+  logic        tx_req;
+  logic [31:0] tx_vector;
+  logic        tx_done;
+  logic        rx_end;
+
+  logic        fetch_start;
+  logic [5:0]  fetch_engine;
+  logic [4:0]  fetch_count;
+  logic        resolve_valid;
+  logic        resolve_timeout;
+  logic [11:0] resolve_ssn;
+  logic [63:0] resolve_bitmap;
+  logic        resolve_done;
+  logic [4:0]  resolve_acked;
+
+  logic        ba_rx_valid;
+  logic [2:0]  ba_rx_tid;
+  logic [11:0] ba_rx_ssn;
+  logic [63:0] ba_rx_bitmap;
+
+  logic        asm_start;
+  logic [1:0]  asm_ac;
+  logic        asm_drain;
+  logic        asm_flush;
+  logic        asm_busy;
+  logic        asm_done;
+
+  logic        ba_resp_pending;
+  logic        ba_resp_sent;
+
+  logic [NE*8-1:0] eng_txop_limit;
+  logic [NE-1:0]   eng_enabled;
+
+  for (genvar e = 0; e < NE; e++) begin : g_cfg_fields
+    assign eng_txop_limit[e*8 +: 8] = eng_cfg[e*32 + 16 +: 8];
+    assign eng_enabled[e] = eng_cfg[e*32 + 31] & cfg_enable;
+  end
+
+  txop_ctrl #(.NUM_VIF(NUM_VIF), .NE(NE)) u_txop (
+    .clk                 (core_clk),
+    .rst_n               (core_rst_n),
+    .scan_en             (scan_en),
+    .grant_valid         (grant_valid),
+    .grant_engine        (grant_engine),
+    .grant               (grant),
+    .summaries           (summaries),
+    .sum_valid           (sum_valid),
+    .eng_txop_limit      (eng_txop_limit),
+    .us_tick             (us_tick),
+    .cfg_sifs_us         (cfg_sifs_us),
+    .cfg_resp_timeout_us (cfg_resp_timeout_us),
+    .cfg_ba_rate         (cfg_ba_rate),
+    .tx_req              (tx_req),
+    .tx_vector           (tx_vector),
+    .tx_done             (tx_done),
+    .rx_end              (rx_end),
+    .phy_in_reset        (~phy_rst_in_core_n),
+    .dma_in_reset        (~dma_rst_in_core_n),
+    .tx_busy             (tx_busy),
+    .hold_valid          (hold_valid),
+    .hold_engine         (hold_engine),
+    .fetch_start         (fetch_start),
+    .fetch_engine        (fetch_engine),
+    .fetch_count         (fetch_count),
+    .resolve_valid       (resolve_valid),
+    .resolve_timeout     (resolve_timeout),
+    .resolve_ssn         (resolve_ssn),
+    .resolve_bitmap      (resolve_bitmap),
+    .resolve_done        (resolve_done),
+    .resolve_acked       (resolve_acked),
+    .ba_rx_valid         (ba_rx_valid),
+    .ba_rx_tid           (ba_rx_tid),
+    .ba_rx_ssn           (ba_rx_ssn),
+    .ba_rx_bitmap        (ba_rx_bitmap),
+    .asm_start           (asm_start),
+    .asm_ac              (asm_ac),
+    .asm_drain           (asm_drain),
+    .asm_flush           (asm_flush),
+    .asm_busy            (asm_busy),
+    .asm_done            (asm_done),
+    .ba_resp_pending     (ba_resp_pending),
+    .ba_resp_sent        (ba_resp_sent),
+    .txop_done           (txop_done),
+    .txop_done_engine    (txop_done_engine),
+    .txop_ok             (txop_ok),
+    .status              (core_status)
+  );
+
+  // descriptor, completion and request streams between dma_if and queue_mgr
+  logic        desc_valid;
+  logic        desc_ready;
+  logic [5:0]  desc_engine;
+  logic [63:0] desc_data;
+  logic        cpl_valid;
+  logic        cpl_ready;
+  logic [31:0] cpl_data;
+  logic        req_valid;
+  logic        req_ready;
+  logic [1:0]  req_ac;
+  logic [31:0] req_addr;
+  logic [15:0] req_len;
+
+  // MPDU list from queue_mgr to the assembler
+  logic        mpdu_valid;
+  logic        mpdu_ready;
+  logic [11:0] mpdu_len;
+  logic        mpdu_last;
+
+  // ring SRAM ports, index = ring memory
+  logic [1:0]       ring_men;
+  logic [1:0]       ring_wen;
+  logic [2*8-1:0]   ring_addr;
+  logic [2*64-1:0]  ring_wdata;
+  logic [2*64-1:0]  ring_rdata;
+
+  queue_mgr #(.NUM_VIF(NUM_VIF), .NE(NE), .RD(RD)) u_qmgr (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .desc_valid      (desc_valid),
+    .desc_ready      (desc_ready),
+    .desc_engine     (desc_engine),
+    .desc_data       (desc_data),
+    .cpl_valid       (cpl_valid),
+    .cpl_ready       (cpl_ready),
+    .cpl_data        (cpl_data),
+    .req_valid       (req_valid),
+    .req_ready       (req_ready),
+    .req_ac          (req_ac),
+    .req_addr        (req_addr),
+    .req_len         (req_len),
+    .mpdu_valid      (mpdu_valid),
+    .mpdu_ready      (mpdu_ready),
+    .mpdu_len        (mpdu_len),
+    .mpdu_last       (mpdu_last),
+    .eng_enabled     (eng_enabled),
+    .eng_txop_limit  (eng_txop_limit),
+    .cfg_event       (cfg_event),
+    .drop_head       (drop_head),
+    .sum_wr_valid    (sum_wr_valid),
+    .sum_wr_engine   (sum_wr_engine),
+    .sum_wr_set      (sum_wr_set),
+    .sum_wr_data     (sum_wr_data),
+    .enq_to_empty    (enq_to_empty),
+    .occupancy       (occupancy),
+    .hold_valid      (hold_valid),
+    .hold_engine     (hold_engine),
+    .fetch_start     (fetch_start),
+    .fetch_engine    (fetch_engine),
+    .fetch_count     (fetch_count),
+    .resolve_valid   (resolve_valid),
+    .resolve_timeout (resolve_timeout),
+    .resolve_ssn     (resolve_ssn),
+    .resolve_bitmap  (resolve_bitmap),
+    .resolve_done    (resolve_done),
+    .resolve_acked   (resolve_acked),
+    .ring_men        (ring_men),
+    .ring_wen        (ring_wen),
+    .ring_addr       (ring_addr),
+    .ring_wdata      (ring_wdata),
+    .ring_rdata      (ring_rdata)
+  );
+
+  sram_1p_256x64 u_ring0 (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .men     (ring_men[0]),
+    .wen     (ring_wen[0]),
+    .addr    (ring_addr[0 +: 8]),
+    .wdata   (ring_wdata[0 +: 64]),
+    .rdata   (ring_rdata[0 +: 64])
+  );
+
+  sram_1p_256x64 u_ring1 (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .men     (ring_men[1]),
+    .wen     (ring_wen[1]),
+    .addr    (ring_addr[8 +: 8]),
+    .wdata   (ring_wdata[64 +: 64]),
+    .rdata   (ring_rdata[64 +: 64])
+  );
+
+  // ------------------------------------------------------------------
+  // DMA interface and payload buffers
+  // ------------------------------------------------------------------
+
+  logic [3:0]    pbuf_wr_en;
+  logic [31:0]   pbuf_wr_data;
+  logic [3:0]    pbuf_full;
+  logic [3:0]    pbuf_rd_valid;
+  logic [4*32-1:0] pbuf_rd_data;
+  logic [3:0]    pbuf_rd_pop;
+
+  dma_if u_dma (
+    .dma_clk           (dma_clk),
+    .core_clk          (core_clk),
+    .dma_rst_n         (dma_rst_n),
+    .core_rst_n        (core_rst_n),
+    .core_rst_in_dma_n (core_rst_in_dma_n),
+    .dma_rst_in_core_n (dma_rst_in_core_n),
+    .scan_en           (scan_en),
+    .dma_desc_valid    (dma_desc_valid),
+    .dma_desc_ready    (dma_desc_ready),
+    .dma_desc_queue    (dma_desc_queue),
+    .dma_desc_data     (dma_desc_data),
+    .dma_req_valid     (dma_req_valid),
+    .dma_req_ready     (dma_req_ready),
+    .dma_req_ac        (dma_req_ac),
+    .dma_req_addr      (dma_req_addr),
+    .dma_req_len       (dma_req_len),
+    .dma_pl_valid      (dma_pl_valid),
+    .dma_pl_ready      (dma_pl_ready),
+    .dma_pl_ac         (dma_pl_ac),
+    .dma_pl_data       (dma_pl_data),
+    .dma_pl_last       (dma_pl_last),
+    .dma_cpl_valid     (dma_cpl_valid),
+    .dma_cpl_ready     (dma_cpl_ready),
+    .dma_cpl_data      (dma_cpl_data),
+    .desc_valid        (desc_valid),
+    .desc_ready        (desc_ready),
+    .desc_engine       (desc_engine),
+    .desc_data         (desc_data),
+    .cpl_valid         (cpl_valid),
+    .cpl_ready         (cpl_ready),
+    .cpl_data          (cpl_data),
+    .req_valid         (req_valid),
+    .req_ready         (req_ready),
+    .req_ac            (req_ac),
+    .req_addr          (req_addr),
+    .req_len           (req_len),
+    .pbuf_wr_en        (pbuf_wr_en),
+    .pbuf_wr_data      (pbuf_wr_data),
+    .pbuf_full         (pbuf_full)
+  );
+
+  payload_buf u_pbuf0 (
+    .wr_clk    (dma_clk),
+    .wr_rst_n  (dma_rst_n & core_rst_in_dma_n),
+    .rd_clk    (core_clk),
+    .rd_rst_n  (core_rst_n & dma_rst_in_core_n),
+    .scan_en   (scan_en),
+    .wr_en     (pbuf_wr_en[0]),
+    .wr_data   (pbuf_wr_data),
+    .full      (pbuf_full[0]),
+    .rd_valid  (pbuf_rd_valid[0]),
+    .rd_data   (pbuf_rd_data[0 +: 32]),
+    .rd_pop    (pbuf_rd_pop[0])
+  );
+
+  payload_buf u_pbuf1 (
+    .wr_clk    (dma_clk),
+    .wr_rst_n  (dma_rst_n & core_rst_in_dma_n),
+    .rd_clk    (core_clk),
+    .rd_rst_n  (core_rst_n & dma_rst_in_core_n),
+    .scan_en   (scan_en),
+    .wr_en     (pbuf_wr_en[1]),
+    .wr_data   (pbuf_wr_data),
+    .full      (pbuf_full[1]),
+    .rd_valid  (pbuf_rd_valid[1]),
+    .rd_data   (pbuf_rd_data[32 +: 32]),
+    .rd_pop    (pbuf_rd_pop[1])
+  );
+
+  payload_buf u_pbuf2 (
+    .wr_clk    (dma_clk),
+    .wr_rst_n  (dma_rst_n & core_rst_in_dma_n),
+    .rd_clk    (core_clk),
+    .rd_rst_n  (core_rst_n & dma_rst_in_core_n),
+    .scan_en   (scan_en),
+    .wr_en     (pbuf_wr_en[2]),
+    .wr_data   (pbuf_wr_data),
+    .full      (pbuf_full[2]),
+    .rd_valid  (pbuf_rd_valid[2]),
+    .rd_data   (pbuf_rd_data[64 +: 32]),
+    .rd_pop    (pbuf_rd_pop[2])
+  );
+
+  payload_buf u_pbuf3 (
+    .wr_clk    (dma_clk),
+    .wr_rst_n  (dma_rst_n & core_rst_in_dma_n),
+    .rd_clk    (core_clk),
+    .rd_rst_n  (core_rst_n & dma_rst_in_core_n),
+    .scan_en   (scan_en),
+    .wr_en     (pbuf_wr_en[3]),
+    .wr_data   (pbuf_wr_data),
+    .full      (pbuf_full[3]),
+    .rd_valid  (pbuf_rd_valid[3]),
+    .rd_data   (pbuf_rd_data[96 +: 32]),
+    .rd_pop    (pbuf_rd_pop[3])
+  );
+
+  // ------------------------------------------------------------------
+  // assembler, PHY interface and scoreboard
+  // ------------------------------------------------------------------
+
+  logic        asm_wr_valid;
+  logic [31:0] asm_wr_data;
+  logic        asm_wr_ready;
+  logic        ba_wr_valid;
+  logic [31:0] ba_wr_data;
+  logic        ba_wr_ready;
+  logic        fifo_empty;
+
+  ampdu_asm u_asm (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .start         (asm_start),
+    .ac            (asm_ac),
+    .drain         (asm_drain),
+    .flush         (asm_flush),
+    .mpdu_valid    (mpdu_valid),
+    .mpdu_ready    (mpdu_ready),
+    .mpdu_len      (mpdu_len),
+    .mpdu_last     (mpdu_last),
+    .pl_valid      (pbuf_rd_valid),
+    .pl_data       (pbuf_rd_data),
+    .pl_pop        (pbuf_rd_pop),
+    .fifo_wr_valid (asm_wr_valid),
+    .fifo_wr_data  (asm_wr_data),
+    .fifo_wr_ready (asm_wr_ready),
+    .busy          (asm_busy),
+    .done          (asm_done)
+  );
+
+  phy_if u_phy (
+    .core_clk          (core_clk),
+    .phy_clk           (phy_clk),
+    .core_rst_n        (core_rst_n),
+    .phy_rst_n         (phy_rst_n),
+    .phy_rst_in_core_n (phy_rst_in_core_n),
+    .core_rst_in_phy_n (core_rst_in_phy_n),
+    .scan_en           (scan_en),
+    .phy_tx_req        (phy_tx_req),
+    .phy_tx_vector     (phy_tx_vector),
+    .phy_tx_data       (phy_tx_data),
+    .phy_tx_valid      (phy_tx_valid),
+    .phy_tx_ready      (phy_tx_ready),
+    .phy_cca           (phy_cca),
+    .phy_rx_end        (phy_rx_end),
+    .tx_req            (tx_req),
+    .tx_vector         (tx_vector),
+    .tx_done           (tx_done),
+    .cca_busy          (cca_busy),
+    .rx_end            (rx_end),
+    .asm_wr_valid      (asm_wr_valid),
+    .asm_wr_data       (asm_wr_data),
+    .asm_wr_ready      (asm_wr_ready),
+    .ba_wr_valid       (ba_wr_valid),
+    .ba_wr_data        (ba_wr_data),
+    .ba_wr_ready       (ba_wr_ready),
+    .fifo_empty        (fifo_empty)
+  );
+
+  logic        bm_men;
+  logic        bm_wen;
+  logic [7:0]  bm_addr;
+  logic [63:0] bm_wdata;
+  logic [63:0] bm_rdata;
+  logic        sq_men;
+  logic        sq_wen;
+  logic [7:0]  sq_addr;
+  logic [15:0] sq_wdata;
+  logic [15:0] sq_rdata;
+
+  ba_scoreboard #(.NUM_VIF(NUM_VIF)) u_sb (
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
+    .rxs_valid       (rxs_valid),
+    .rxs_data        (rxs_data),
+    .cfg_bssid       (cfg_bssid),
+    .cfg_ba_dur_us   (cfg_ba_dur_us),
+    .cfg_sifs_us     (cfg_sifs_us),
+    .bm_men          (bm_men),
+    .bm_wen          (bm_wen),
+    .bm_addr         (bm_addr),
+    .bm_wdata        (bm_wdata),
+    .bm_rdata        (bm_rdata),
+    .sq_men          (sq_men),
+    .sq_wen          (sq_wen),
+    .sq_addr         (sq_addr),
+    .sq_wdata        (sq_wdata),
+    .sq_rdata        (sq_rdata),
+    .sb_req_toggle   (sb_req_toggle),
+    .sb_req_write    (sb_req_write),
+    .sb_req_index    (sb_req_index),
+    .sb_req_wdata    (sb_req_wdata),
+    .sb_rsp_toggle   (sb_rsp_toggle),
+    .sb_rsp_rdata    (sb_rsp_rdata),
+    .sb_rsp_bitmap   (sb_rsp_bitmap),
+    .nav_load        (nav_load),
+    .nav_us          (nav_us),
+    .ba_rx_valid     (ba_rx_valid),
+    .ba_rx_tid       (ba_rx_tid),
+    .ba_rx_ssn       (ba_rx_ssn),
+    .ba_rx_bitmap    (ba_rx_bitmap),
+    .ba_wr_valid     (ba_wr_valid),
+    .ba_wr_data      (ba_wr_data),
+    .ba_wr_ready     (ba_wr_ready),
+    .fifo_empty      (fifo_empty),
+    .asm_busy        (asm_busy),
+    .ba_resp_pending (ba_resp_pending),
+    .ba_resp_sent    (ba_resp_sent),
+    .cnt_ba_dropped  (cnt_ba_dropped),
+    .cnt_clear       (cnt_clear)
+  );
+
+  sram_1p_256x64 u_bitmap (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .men     (bm_men),
+    .wen     (bm_wen),
+    .addr    (bm_addr),
+    .wdata   (bm_wdata),
+    .rdata   (bm_rdata)
+  );
+
+  sram_1p_256x16 u_seqno (
+    .clk     (core_clk),
+    .scan_en (scan_en),
+    .men     (sq_men),
+    .wen     (sq_wen),
+    .addr    (sq_addr),
+    .wdata   (sq_wdata),
+    .rdata   (sq_rdata)
+  );
+
+endmodule

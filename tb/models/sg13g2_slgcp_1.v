@@ -1,0 +1,17 @@
+// simulation model of the kit's latch-based clock gate
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input  wire GATE,
+  input  wire CLK,
+  input  wire SCE
+);
+
+  reg enable_latched;
+
+  always @(*) begin
+    if (!CLK) enable_latched = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
