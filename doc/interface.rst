@@ -4,7 +4,8 @@ SARAYA-EDCA interface
 This page is what chip integration and the testbench see of ``edca``: its
 ports, the transfers on them, the records and descriptors they carry, and
 the registers. Where two requests can meet on one address or resource, the
-outcome is given. The plan (``plan.rst``) explains how the block gets there.
+outcome is given. The plan, *SARAYA-EDCA plan*, explains how the block gets
+there.
 
 ``NUM_VIF`` is the number of virtual interfaces, and ``NE = 4 x NUM_VIF`` the
 number of engines. Engine ``e`` serves VIF ``e / 4`` and access category
@@ -34,9 +35,10 @@ port           dir   function
 ``rst_dma_n``  in    dma_clk domain reset
 ============== ===== ========================================================
 
-Every reset is asserted asynchronously and released synchronously inside the
-block. A reset must be held low for at least 4 cycles of its own clock and 4
-cycles of core_clk. What a reset of one domain does is given in
+A reset may be asserted and released at any time at its pin. Inside the block
+both edges are synchronized to the domain's clock, so the clock must run
+while the reset is held: a reset must be held low for at least 4 cycles of
+its own clock and 4 cycles of core_clk. What a reset of one domain does is given in
 `Resets of one domain`_.
 
 PHY (east edge, phy_clk)
@@ -390,7 +392,8 @@ address    name           access contents
                                 60)
 0x010      ``BA_VECTOR``  RW    3:0 legacy rate index of the BlockAck (reset
                                 4), 25:16 ``BA_DUR`` in us (reset 32)
-0x014      ``COUNTERS``   RO    15:0 ``BA_DROPPED``, 31:16 collisions, both
+0x014      ``COUNTERS``   RO    15:0 ``BA_DROPPED``, 31:16 slot boundaries
+                                with an internal collision, both
                                 saturating, cleared by a write
 0x018      ``STATUS``     RO    0 TXOP active, 6:1 active engine, 7 BlockAck
                                 pending

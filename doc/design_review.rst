@@ -1,0 +1,161 @@
+SARAYA-EDCA design review
+=========================
+
+Each fault below was shown against the plan with a concrete case before the
+design work that it affects. The plan now holds the fix. The last column
+names the testbench run or the flow stage that shows the fix holds.
+
+Findings R1 to R11 came from the review of the architecture, and S1 to S6
+from the review of the plan's internal protocols.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * -
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - The request register was allowed until core cycle 6 and then crossed
+       into phy_clk, so ``phy_tx_req`` rose 75 to 88 ns after the boundary,
+       and a bench that counted "6 cycles plus the crossing" passed it.
+     - serious
+     - The 50.0 ns budget is taken at the pin. The grant is registered in
+       cycle 1, the request and TXVECTOR in cycle 2, and the synchronizer's
+       second flop drives the pin, about 42.5 ns in the worst case.
+     - ``+test=latency_sweep``, assertion on cycle 2 in ``txop_ctrl``
+   * - R2
+     - ``rst_core_n`` pulses alone while the host still owes about 1,100
+       payload words. Both sides of the payload buffer are cleared, and the
+       stale words are framed as new payload or fill the buffer and stall
+       every access category. A PHY reset in mid-PPDU fails the same way.
+     - serious
+     - ``dma_if`` counts owed words per access category, cleared only by
+       ``rst_dma_n``, and drops the owed beats after a core reset. After a
+       PHY reset the assembler drains the failed PPDU's payload (see S3).
+     - ``+test=reset_core``, ``+test=reset_phy``
+   * - R3
+     - A VI engine holds a 12-MPDU summary of about 2.3 ms. The host lowers
+       its TXOP limit to 1,504 us, but the summary is only recomputed on a
+       head change, so the next PPDU runs past the new limit.
+     - serious
+     - A configuration write clears the engine's summary and expiry flag
+       when it becomes visible, and the summary is recomputed with the new
+       limit.
+     - ``+test=txop_limit``, airtime assertion at the grant
+   * - R4
+     - The outline was sized before the scan swap, which adds about
+       0.10 mm2, so the core sat at 57% instead of 53%.
+     - serious
+     - The outline is computed from the placed scan netlist, about
+       2,100 x 1,500 um at first, and macro positions follow from it.
+     - floorplan check in CI
+   * - R5
+     - With timers, synchronizers and crossing control running, about 270
+       flops and four trunks toggle in idle, 22% to 45% of sustained power.
+     - serious
+     - Timers sit behind the microsecond gate, crossings are gated and woken
+       by one busy synchronizer each, and the register file is gated but for
+       its AXI front end. About 60 flops run in idle, listed in the plan with
+       a budget by tree.
+     - ``+test=idle`` and ``+test=workload`` activity in the idle power
+       script, first at placement
+   * - R6
+     - core_clk and csr_clk in the north-west corner put the far sinks 2.4
+       to 3.2 mm away, 2.75 to 3.3 ns of insertion.
+     - moderate
+     - Both pins sit together near the middle of the north edge, with a
+       placed trunk of 1.0 ns and 1.3 ns below it, leaving 0.4 ns.
+     - first clock-tree run
+   * - R7
+     - An engine ends its TXOP on an empty ring with backoff 10. After
+       400 us of idle a descriptor arrives and the engine still waits 10
+       slots, or never expires if the enqueue is missed.
+     - moderate
+     - Every enabled engine counts on every idle boundary, the summary gates
+       only expiry, and summaries are recomputed on every ring change and
+       configuration write.
+     - ``+test=post_backoff``
+   * - R8
+     - The host sets an agreement up again at SSN 200 while the pair is
+       cached with SSN 1,000. The next aggregate uses the stale SSN, and the
+       cache later overwrites the host's value.
+     - moderate
+     - ``SB_CMD`` enters the scoreboard pipeline on the same SRAM port and
+       updates the cached pair in the same cycle.
+     - ``+test=blockack``, the protocol models
+   * - R9
+     - A full BK ring holds ``dma_desc_ready`` low, so a VO descriptor waits
+       behind it, and a disabled engine with a full ring stops intake.
+     - moderate
+     - A descriptor for a full or disabled ring is taken at once and
+       completed with status 2.
+     - ``+test=ring_overflow``
+   * - R10
+     - ``rst_csr_n`` falls just before the csr_clk edge that completes an
+       ``ENG_CFG`` write, and core_clk logic decides on a half-written
+       configuration.
+     - moderate
+     - Every reset is synchronized on both edges, so registers read by
+       another domain only change on a timed clock edge.
+     - cross-sampled register check on the synthesized netlist, seen to
+       fail once
+   * - R11
+     - SRAM input hold was taken as 0.85 ns, but the kit needs up to
+       1.38 ns on addresses and 1.20 ns on data at the slow corner, and
+       0.64 ns at the fast corner, on about 480 pins.
+     - moderate
+     - Figures corrected. Drivers sit at the pins with sharp slews, SRAM
+       clocks may arrive up to 0.3 ns early, and delay cells come last.
+     - hold-fix-by-cause report of the first clock-tree run
+   * - S1
+     - A descriptor arrives for an engine at zero with an empty ring while
+       the medium is busy, and the engine transmits at the first boundary
+       without a backoff.
+     - moderate
+     - Fixed in the engine. An enqueue to an empty ring while the medium is
+       busy draws a new backoff from the current CW.
+     - ``+test=post_backoff``
+   * - S2
+     - A DMA reset clears the owed-word count while the host still owes
+       payload, and the late beats are taken as new payload.
+     - serious
+     - No logic fix. ``rst_dma_n`` comes from the host fabric's reset
+       source, and the host cancels its accepted requests with it. The
+       interface's reset table states this port rule.
+     - ``+test=reset_dma_csr``
+   * - S3
+     - After a PHY reset both ``dma_if`` and the assembler discard the
+       failed PPDU's payload, so the retry's payload is eaten too.
+     - serious
+     - After a PHY reset alone ``dma_if`` delivers owed beats as usual, and
+       only the assembler drains up to the last word requested. ``dma_if``
+       drops beats only after a core reset.
+     - ``+test=reset_phy``
+   * - S4
+     - A summary computation started before a configuration write finishes
+       after it and sets the summary valid under the old TXOP limit.
+     - serious
+     - A configuration event cancels any computation in flight for that
+       engine, and only a computation started after it may set the summary
+       valid.
+     - ``+test=config_races``, ``+test=txop_limit``
+   * - S5
+     - The winner's summary changes between the grant and the TXVECTOR
+       capture, so the TXVECTOR no longer matches the aggregate that is
+       fetched.
+     - serious
+     - The granted engine's summary is frozen from the grant until its PPDU
+       is resolved. A write visible on a boundary takes effect one cycle
+       later, and later updates apply to the next aggregate.
+     - ``+test=config_races``
+   * - S6
+     - A core reset clears DMA-side crossing logic asynchronously while
+       dma_clk is running, and live flops can go metastable.
+     - serious
+     - Both edges of every domain reset are synchronized, and the other
+       domain's reset reaches crossing logic only through a synchronizer on
+       the local clock.
+     - ``+test=reset_core``, clock-domain crossing check of sign-off

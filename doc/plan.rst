@@ -1,0 +1,844 @@
+SARAYA-EDCA plan
+================
+
+``edca`` is the transmit scheduler of a 2x2 802.11n access-point MAC with up
+to ten virtual interfaces (VIFs). It decides which of its backoff engines may
+use the medium, runs the winner's TXOP, frames the winner's MPDUs into an
+A-MPDU in the PHY FIFO, and answers received aggregates with a compressed
+BlockAck. It is one flat block on IHP SG13G2 with ``4 x NUM_VIF`` engines,
+eight SRAMs and four clocks, and it runs at 120 MHz at the slow corner
+(1.08 V, 125 C). What the block shows at its ports and registers is given in
+*SARAYA-EDCA interface*. This plan says how the block gets there and derives
+its main sizes and margins.
+
+``NUM_VIF`` is 8 at the first synthesis (32 engines, ring depth 16). After
+that synthesis it is set once, within 6 to 10, to the value whose cell count
+comes nearest 31,000. Nothing is added or cut to reach the count, so every
+unit is written for any value in that range. All figures below are for 8
+VIFs and are estimates until the netlist is counted.
+
+Data flow
+---------
+
+Descriptors come from the host DMA on the west edge and are written into one
+ring per engine. The engines count down on idle slot boundaries, the arbiter
+picks one winner per boundary, and the TXOP controller raises the transmit
+request with the winner's TXVECTOR. The queue manager then asks the host for
+the winner's payload, which lands in the payload buffer of the winner's
+access category. The assembler reads it, adds delimiters, FCS and padding,
+and writes the PHY FIFO, which the PHY drains on the east edge.
+
+Receive status from the receive MAC enters on the north edge. It updates the
+block-ack scoreboard, resolves our own PPDUs through the BlockAcks we
+receive, loads the NAV, and starts the BlockAck responses, which go into the
+same PHY FIFO.
+
+======================== ========================== =========== ==============================================
+unit                     module (instances)         clock       job
+======================== ========================== =========== ==============================================
+register file            ``csr_regs``               csr         AXI4-Lite slave, global registers, BSSIDs,
+                                                                counters, status readback, scoreboard window
+engine configuration     ``engine_cfg`` (NE)        csr         ``ENG_CFG`` word of one engine, beside it
+slot timer               ``slot_timer``             core        microsecond tick, medium busy, NAV, boundaries
+backoff engines          ``backoff_engine`` (NE)    core        CW, backoff, AIFS and retry counts, LFSR,
+                                                                summary, expiry flag
+arbiter                  ``contention_arbiter``     core        one grant per boundary, internal collisions
+TXOP controller          ``txop_ctrl``              core        request and TXVECTOR, response timeout, SIFS
+                                                                bursts, BlockAck response timing
+queue manager            ``queue_mgr``              core        rings, summaries, payload fetch, completions
+DMA interface            ``dma_if``                 dma, core   descriptor, request and completion FIFOs,
+                                                                payload write side, owed payload words
+payload buffers          ``payload_buf`` (4)        dma, core   one 512-word FIFO per access category
+assembler                ``ampdu_asm``              core        delimiters, FCS, padding, a word per cycle
+PHY interface            ``phy_if``                 phy, core   PHY FIFO, request and TXVECTOR crossing, CCA
+                                                                and receive-end inputs
+scoreboard               ``ba_scoreboard``          core        status records, bitmap and SSN per station and
+                                                                TID, BlockAck builder
+wrappers                 ``sram_*``, ``sync_bit``   any         the only modules that instantiate kit cells or
+                         ``clock_gate``                         macros
+                         ``reset_sync``
+======================== ========================== =========== ==============================================
+
+Pipelines and latencies
+-----------------------
+
+Slot boundary to transmit request
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The transmit request must reach the ``phy_tx_req`` pin at most 6 core
+cycles (50.0 ns) after the slot boundary, and nothing is added for the
+crossing into phy_clk. The boundary is the core_clk edge that registers the
+slot enable high, and we call it edge 0.
+
+======== ================ ===================================================
+edge     time             registered on this edge
+======== ================ ===================================================
+core 0   0                ``slot_en`` (boundary k), with every expiry flag
+                          already registered in the cycle before
+core 1   8.3 ns           one-hot ``grant``, ``grant_valid``, ``collide``,
+                          and the engine counters for boundary k
+core 2   16.7 ns          ``tx_req`` and ``tx_vector`` (selected by the
+                          grant from the summaries), hold, fetch and
+                          assembler start
+phy a    at most 12.5 ns  first synchronizer flop samples the request high
+         after core 2
+phy b    phy a + 12.5 ns  second flop drives ``phy_tx_req``, and the
+                          phy-side TXVECTOR register loads
+======== ================ ===================================================
+
+The TXVECTOR is built from the summary registers of the granted engine by a
+one-hot AND-OR, so it never waits for an SRAM read. The worst case at the
+pin adds up as follows.
+
+============= ===============================================================
+slow corner   part
+============= ===============================================================
+16.7 ns       two core cycles to the request register
+12.5 ns       wait until a phy_clk edge samples the request, at most one
+              period
+12.5 ns       second synchronizer flop
+about 0.8 ns  clock-to-output of the request flop and of the second flop,
+              short wires
+about 42.5 ns worst case at the pin
+about 7.5 ns  margin to 50.0 ns
+============= ===============================================================
+
+The margin also covers the core_clk insertion delay (at most 2.7 ns) when
+the boundary is taken at the clock pin rather than at the register. It holds
+only if the request register and both synchronizer flops sit beside the PHY
+pins and the second flop drives the pin with no logic after it. The
+TXVECTOR is held from edge core 2 until the PHY has taken it, and the phy
+side loads it one phy_clk period after the first flop saw the request, so
+its paths are bounded by a maximum delay of 10 ns.
+
+Receive status to BlockAck
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The BlockAck's last word must be in the PHY FIFO at most 8 core cycles after
+the ``END`` record is registered. The scoreboard registers ``rxs_valid`` and
+``rxs_data`` at the input, and that edge is cycle 0. The eight words are
+written one per cycle on the BlockAck port of the PHY FIFO, which wins any
+cycle it shares with the assembler.
+
+===== =======================================================================
+cycle word written (taken at the end of the cycle)
+===== =======================================================================
+0     ``END`` registered, then the agreement of the cached pair,
+      ``fifo_empty`` and an idle assembler decide between send and drop
+1     word 1, frame control 0x0094 and duration
+2     word 2, RA bytes 0 to 3
+3     word 3, RA bytes 4 and 5, TA bytes 0 and 1
+4     word 4, TA bytes 2 to 5
+5     word 5, BA control with the TID, starting sequence control
+6     word 6, bitmap bits 31:0
+7     word 7, bitmap bits 63:32
+8     word 8, FCS over words 1 to 7
+===== =======================================================================
+
+Nothing in this sequence waits for an SRAM. The duration is computed when
+``OPEN_INFO`` arrives (the field minus SIFS and ``BA_DUR``, floored at 0), RA
+is held from the two ``OPEN_RA`` records, and TA is the BSSID register of the
+aggregate's VIF. SSN and bitmap come from the cached pair, which the last
+``MPDU`` record may update as late as cycle -1. The FCS register takes one
+32-bit CRC step per word in cycles 1 to 7, which is about six levels of XOR.
+An assertion in ``ba_scoreboard`` checks that every accepted ``END`` leads to
+eight writes within 8 cycles.
+
+Payload rate
+~~~~~~~~~~~~
+
+The assembler writes one 32-bit word per core cycle, 480 MB/s, against the
+PHY's peak of 16 bits at 80 MHz, 160 MB/s. The host side peaks at 400 MB/s.
+The PHY FIFO holds 16 words, and the assembler keeps it topped up from the
+payload buffer, so once a PPDU has started the PHY must never find it empty.
+The workload run prints ``FIGURE phy_util_pct N``, the share of phy_clk
+cycles between the first and last data beat of each PPDU in which a beat is
+taken while ``phy_tx_ready`` is high. It must be 100.
+
+Backoff engines
+---------------
+
+Every engine follows the counting, expiry, collision and draw rules of the
+interface's *Transmit scheduling* section. Each holds this state.
+
+============= ===== ========================================================
+state         bits  use
+============= ===== ========================================================
+``cw``        10    contention window, ``2^ECW - 1`` with ECW clamped at 10
+``backoff``   10    backoff counter
+``k``         4     AIFS count since the medium became idle, saturating at
+                    15
+``retry``     4     retry count
+``lfsr``      16    draw source, steps only on draws
+``summary``   43    station, TID, MCS, MPDU count, PSDU length, airtime
+``sum_valid`` 1     summary valid
+``in_txop``   1     from grant until ``txop_done``
+``expire``    1     expires at the next boundary
+``cfg_seen``  1     copy of the configuration toggle
+============= ===== ========================================================
+
+The one-cycle decision at a boundary (decrement, zero detect, grant over all
+engines) would be too deep if it started from the counters. Boundaries are at
+least 9 us apart, so each engine registers one cycle ahead whether it will
+expire at the next boundary::
+
+   expire = enabled & sum_valid & !in_txop & !event_pending
+            & (k + 1 >= AIFSN)
+            & (backoff == 0 | (k + 1 > AIFSN & backoff == 1))
+
+The arbiter then starts from flops (``expire`` and ``slot_en``) and takes
+the first set bit in priority order, so engine 0 (VIF 0, VO) is ahead of
+engine 4 (VIF 1, VO), which is ahead of engine 1 (VIF 0, VI). It counts one
+collision per boundary with at least one loser.
+
+On the edge after a boundary the winner sets ``in_txop``, and each loser
+doubles its CW, counts a retry and draws. A loser whose retry count passes
+its retry limit drops its head MPDU, clears its own ``sum_valid`` in the same
+cycle, goes back to CWmin with retry 0, and draws. When ``txop_done`` names
+the engine it clears ``in_txop``, resets or doubles CW as the outcome says,
+and draws again (post-backoff), whether or not its ring holds anything.
+
+Every enabled engine counts on every idle boundary, with or without a
+summary, and the summary gates only the expiry. An engine at zero without a
+summary therefore expires at the first boundary after its summary becomes
+valid. One case needs care. When a descriptor arrives for an engine whose
+ring is empty, whose backoff is 0, which has no summary and no TXOP, while
+the medium is busy, the engine draws a new backoff from its current CW (the
+802.11 rule for a frame that arrives on a busy medium). The queue manager
+signals this with ``enq_to_empty``.
+
+Configuration writes and the summary freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An ``ENG_CFG`` write lands in the engine's ``engine_cfg`` on csr_clk and
+flips its ``cfg_toggle``. The engine sees the toggle differ from
+``cfg_seen`` and takes the write as a configuration event, which clears its
+summary and its expiry flag, pulses ``cfg_event`` to the queue manager and,
+if enable went from 0 to 1, loads CWmin, clears the retry count and draws.
+The queue manager marks the engine's summary pending, so a new summary is
+computed with the new TXOP limit. These rules decide when the event may
+happen.
+
+* The event never fires in a cycle with ``slot_en`` high. The grant at a
+  boundary uses the state from before the write, and a write that becomes
+  visible on a boundary takes effect one cycle later.
+* From its grant until its PPDU is resolved (BlockAck or timeout) the engine
+  is held, and its summary is frozen. Its event waits until the hold ends.
+  The TXVECTOR captured on core edge 2 therefore always matches the summary
+  that won, and a later write or enqueue applies to the next aggregate.
+* An event cancels any summary computation in flight for that engine. A
+  computation that finishes in the cycle of the event is dropped too. Only a
+  computation started after the event may set the summary valid, so an old
+  computation can never restore the old TXOP limit.
+* When the hold ends the engine clears its own ``sum_valid``. The ring has
+  just been dequeued, and the summary of the aggregate just sent must not be
+  taken for the next one.
+
+Between the PPDUs of a burst the engine is not held, so a write there clears
+the summary, and the burst continues only with a summary computed under the
+new limit.
+
+TXOP control
+------------
+
+In the cycle after a boundary ``txop_ctrl`` sees ``grant_valid`` and, on
+edge 2, raises ``tx_req``, registers the TXVECTOR (length, MCS, aggregate
+bit), captures the summary, the engine and the TXOP start time, sets the
+hold, and pulses ``fetch_start`` to the queue manager and ``asm_start`` to
+the assembler. An assertion checks that the request is registered exactly
+one cycle after ``grant_valid``.
+
+When the PHY has taken the last beat (``tx_done``) the request falls and the
+response timer starts (``RESP_TIMEOUT``). A received BlockAck with the
+aggregate's TID resolves the PPDU with its SSN and bitmap, and the timeout
+resolves it with nothing acknowledged. The queue manager completes the
+acknowledged MPDUs and answers with the count, which ends the hold. At least
+one acknowledged MPDU is a success.
+
+After a success with a non-zero TXOP limit, ``txop_ctrl`` waits up to SIFS
+for the engine's new summary. It sends the next PPDU SIFS after the
+BlockAck if the time since the first request plus SIFS plus the new airtime
+is within ``limit x 32`` us, and otherwise ends the TXOP. A failure ends it at
+once. ``txop_done`` then tells the engine the outcome.
+
+``tx_busy`` is high while a TXOP runs, while a BlockAck response is pending
+or being sent, and while the assembler is busy. It keeps the slot timer from
+making boundaries, so no grant can arrive while the transmit path is in use.
+
+A pending BlockAck response is sent when no PPDU is in progress, SIFS after
+the last ``rx_end``, with a legacy TXVECTOR of 32 bytes at ``BA_VECTOR``'s
+rate. Its ``tx_done`` pulses ``ba_resp_sent`` to the scoreboard.
+
+Aggregates and summaries
+------------------------
+
+The queue manager keeps a pending bit per engine and computes summaries one
+engine at a time, round-robin. An enqueue, a dequeue, a drop and a
+configuration event set the bit. A held engine is skipped and stays pending.
+An enqueue during an engine's own computation sets the bit again, so the
+summary is computed once more.
+
+A computation walks the ring from the head and takes the longest run with
+the head's station, TID and MCS, within the limits of the interface's
+*Aggregates* section. The first descriptor is always taken. Each MPDU adds a
+subframe of ``4 + roundup4(length + 4)`` bytes. The airtime limit is tested
+without a divider, because the first line holds exactly when the second
+does::
+
+   40 + 4 x ceil((22 + 8 x PSDU) / NDBPS) <= L
+   22 + 8 x PSDU <= floor((L - 40) / 4) x NDBPS
+
+The right side is computed once per walk (with 0 for a limit under 44 us),
+and each step adds one subframe and compares. The airtime of the final PSDU
+is then computed by a small iterative divider and written with the summary.
+The longest airtime that can occur is a single 4,095-byte MPDU at MCS 0,
+``40 + 4 x ceil(32,854 / 26) = 5,096`` us, which fits the 13-bit field.
+
+For example, take a VI engine with twelve 1,500-byte MPDUs at MCS 7
+(NDBPS 260). Each subframe is 1,508 bytes. With a limit of 0 (5,484 us) all
+twelve fit, a PSDU of 18,096 bytes and 2,268 us. When the host lowers the
+limit to 47 (1,504 us), the right side becomes ``366 x 260 = 95,160``, so
+the PSDU may not pass 11,892 bytes. The new summary holds seven MPDUs,
+10,556 bytes and 1,340 us.
+
+At the end of a walk the queue manager writes the summary, valid if the ring
+is not empty. ``fetch_start`` reads the granted count of descriptors from the
+head. For each one it issues one payload request (``ceil(length / 4)``
+words) and, on the same handshake, one entry on the assembler's MPDU list,
+with ``mpdu_last`` on the final one. On resolve it completes the leading
+acknowledged MPDUs in order with status 0 and marks the engine pending. The
+completion stream has a small FIFO, and its sources stall when it is full.
+
+A-MPDU assembly
+---------------
+
+For each list entry the assembler writes the delimiter word, then
+``ceil(L / 4)`` payload words from its access category's buffer, with the
+FCS inserted right after byte ``L``, then zero padding to a word boundary.
+The delimiter's CRC-8 and the FCS follow the interface's *Aggregates*
+section. The FCS is updated four bytes per cycle on the payload as it
+passes, and a last word that holds both payload and FCS bytes is merged in
+a one-word holding register. The assembler pops at most one payload word and
+writes at most one FIFO word per cycle, and stalls only on an empty buffer
+or a full FIFO. ``done`` pulses when the last word of the last subframe is
+written.
+
+On ``drain`` (PHY reset) it stops writing the FIFO but keeps taking list
+entries and popping their payload words until the entry with ``mpdu_last``
+has been consumed. On ``flush`` (DMA reset) it goes idle at once, since its
+buffers and list are cleared.
+
+Block-ack scoreboard
+--------------------
+
+The scoreboard works one registered record per cycle. It keeps the active
+station/TID pair in registers (index, SSN, valid, bitmap, dirty) and applies
+the window rule of the interface's *BlockAck responses* section to the cached
+copy. The window shift moves the bitmap down by up to 63 places in one
+cycle.
+
+When an ``MPDU`` record names another pair, the cached entry is written back
+to ``u_seqno`` and ``u_bitmap`` if dirty, and the new pair is read. The
+record waits in a four-entry record FIFO. The read takes two cycles, and the
+interface guarantees 4 cycles after a pair change, so the FIFO drains before
+the next record arrives. ``NAV`` records load the slot timer's NAV, and the
+``BA_INFO`` and ``BA_BM`` records give ``txop_ctrl`` the received SSN and
+bitmap.
+
+The host sets up agreements through ``SB_CMD``. The command enters the
+pipeline as a request on the same SRAM port and is served in the first cycle
+with no record in the pipeline. The scoreboard copies the command when it
+takes it. If the index is the cached pair, the same cycle updates the cache,
+so the next record of that pair sees the new SSN with a cleared bitmap. A
+write sets SSN and valid and clears the bitmap in both the cache and the
+SRAMs. The longest wait is a pair change with a full record FIFO, well inside
+the 40 csr_clk cycles that ``SB_CMD`` may stay busy.
+
+Memories
+--------
+
+======================== ==================================== ========== ==========================
+instance                 macro                                clock      contents
+======================== ==================================== ========== ==========================
+``u_pbuf0..3``           ``RM_IHPSG13_2P_512x32_c2_bm_bist``  write dma, payload of VO, VI, BE, BK
+                                                              read core
+``u_ring0``, ``u_ring1`` ``RM_IHPSG13_1P_256x64_c2_bm_bist``  core       descriptor rings
+``u_bitmap``             ``RM_IHPSG13_1P_256x64_c2_bm_bist``  core       bitmap per station and TID
+``u_seqno``              ``RM_IHPSG13_1P_256x16_c2_bm_bist``  core       SSN (11:0) and agreement
+                                                                         valid (12) per pair
+======================== ==================================== ========== ==========================
+
+The ring depth ``RD`` is the largest power of two not above
+``512 / (4 x NUM_VIF)``, so 16 for 6 to 8 VIFs and 8 for 9 or 10. Engine
+``e`` lives in ring memory ``e mod 2`` at address ``(e / 2) x RD + slot``.
+With 8 VIFs each memory holds 16 engines of 16 entries and is full. For
+example, engine 13 (VIF 3, VI) uses ``u_ring1`` at addresses 96 to 111. With
+10 VIFs each memory holds 20 engines of 8 entries, 160 of 256 words. The
+scoreboard stores are indexed by ``station x 8 + TID``.
+
+Each SRAM output is registered by a flop at its pins with no logic between,
+so a read issued on edge N is usable in the cycle after edge N+1. Masks are
+tied high, BIST ports tied off, and the ``*_DLY`` pins tied to 1. The two
+ports of a payload buffer never touch one address in the same cycle, because
+the write side writes only words that the read side has freed and the read
+side reads only words that the write side has published, both through Gray
+pointers. In a ring memory an enqueue write wins the port, and a summary or
+fetch read waits one cycle.
+
+The read path leaves little room at the slow corner.
+
+========================================== ==========
+item                                       slow corner
+========================================== ==========
+core_clk period                            8.333 ns
+SRAM clock-to-output                       6.60 ns
+with the 5% derate                         6.93 ns
+setup uncertainty                          0.25 ns
+output flop setup and pin wire             about 0.2 ns
+left                                       about 0.9 ns
+========================================== ==========
+
+The SRAM inputs need up to 1.38 ns of hold on addresses and 1.20 ns on data
+at the slow corner, and 0.64 ns at the fast corner, at the largest slews.
+Against a driver with about 0.4 ns clock-to-output at the slow corner, an
+address pin needs about 1.0 ns of delay, one or two delay cells. About 480
+input pins are affected, which costs about 16,000 um2 or 2.4% of cell area.
+Their drivers sit at the pins with sharp edges, and SRAM clock pins may
+arrive up to 0.3 ns early, which helps both the read and the hold. The kit's
+fast view of the macros is characterized at 1.32 V and -55 C, the nearest it
+has to the fast corner (-40 C).
+
+Registers
+---------
+
+The register map, reset values and access rules are in the interface's
+*Registers* section. ``csr_regs`` holds the global registers, the BSSIDs,
+the scoreboard window and the AXI4-Lite slave. Each ``ENG_CFG`` word sits in
+its own ``engine_cfg`` beside its engine, which reads it directly on
+core_clk, and the engine sees a write within 3 core cycles. ``ENG_STAT`` is
+read through a mux in the core domain that ``csr_regs`` samples on a later
+csr_clk edge, with the ring occupancy filled in from the queue manager.
+A write to ``COUNTERS`` clears both counters through a pulse of one csr_clk
+cycle.
+
+Clocks and modes
+----------------
+
+============= ====================== =========== ============ =============
+clock         source                 func period shift period sinks
+                                                              (estimate)
+============= ====================== =========== ============ =============
+``core_clk``  chip clock generator   8.333 ns    50 ns        3,500
+``csr_clk``   chip divider, 1:2,     16.667 ns   50 ns        1,800
+              rising edges aligned
+``phy_clk``   baseband, async        12.5 ns     50 ns        300
+``dma_clk``   host fabric, async     10.0 ns     50 ns        700
+============= ====================== =========== ============ =============
+
+Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5%
+OCV on cells and nets. core_clk and csr_clk are timed together as
+synchronous clocks, so every path between them is an ordinary one-period path
+of 8.333 ns with no synchronizer and no exception. The AXI4-Lite ports are
+timed against csr_clk at the boundary. A signal that crosses between
+csr_clk and core_clk is still registered on the receiving side before it is
+used (configuration toggle, scoreboard toggles), which keeps the crossing
+paths short.
+
+Every other crossing is asynchronous and uses a two-flop ``sync_bit``, a
+Gray-coded pointer through one ``sync_bit`` per bit, or held data qualified by
+a synchronized toggle or request. These paths are bounded by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, never
+by clock groups. Gray pointers are bounded by the shorter of the two periods,
+and the TXVECTOR by 10 ns.
+
+There are two modes. In ``func`` both ``scan_en`` and ``test_mode`` are 0.
+In ``shift`` both are 1 by case analysis, all four clock pins carry the
+20 MHz test clock, every clock gate is open through its test enable, and
+``test_mode`` hands the reset pins straight to the logic past the reset
+synchronizers. Both modes use the same trees with no clock muxes and are
+timed on them.
+
+Resets
+------
+
+Each domain has its own active-low reset port. Both edges of every reset are
+synchronized by a ``reset_sync`` in its domain, so no flop ever sees an
+asynchronous assertion in functional use. Each side of a crossing is also
+cleared by the other domain's reset, which reaches it only through a
+``reset_sync`` on the local clock (``core_rst_in_dma_n``,
+``dma_rst_in_core_n``, ``phy_rst_in_core_n``, ``core_rst_in_phy_n``).
+Crossing logic therefore never changes asynchronously to its own clock. A
+port that feeds a crossing holds its ready low while either side is in
+reset.
+
+The host is not reset with the block. ``dma_if`` counts, per access
+category, the payload words still owed for requests that the host has
+accepted, and only ``rst_dma_n`` clears that count. ``rst_dma_n`` comes from
+the host fabric's own reset source, and the host cancels its accepted
+requests with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - reset alone
+     - effect on traffic in flight
+   * - ``rst_core_n``
+     - Engines, rings, summaries, TXOP state, scoreboard cache and assembler
+       are cleared, and descriptors in the rings are lost without
+       completion. Both sides of the descriptor, request, completion, payload
+       and PHY crossings are cleared, so ``phy_tx_req`` falls and the PHY
+       aborts the PPDU. In the DMA domain each owed count is copied to a
+       stale count, and ``dma_pl_ready`` stays high for those beats, which
+       are taken and dropped until the count reaches 0. Only then is new
+       payload written, and requests issued after the reset start clean.
+       After the reset every enabled engine draws once.
+   * - ``rst_csr_n``
+     - Registers return to their reset values, so every engine sees itself
+       disabled and stops counting. AXI transfers in flight are lost. A TXOP
+       in progress runs to its end, because its engine is held. A scoreboard
+       command in flight either completes or is lost, and at worst the
+       scoreboard performs one extra read of pair 0 whose result is
+       discarded. It never replays a write.
+   * - ``rst_phy_n``
+     - The PHY FIFO and the PHY side of every crossing are cleared.
+       ``txop_ctrl`` drops the request, fails the PPDU as a timeout and
+       tells the assembler to drain. ``dma_if`` is not touched, so owed
+       beats keep arriving and are written into the payload buffer as usual.
+       The queue manager finishes issuing the PPDU's requests, and the
+       assembler pops and discards its payload up to the last word
+       requested. A pending BlockAck response is abandoned. The retry starts
+       from clean buffers, because ``tx_busy`` holds off the next boundary
+       until the drain ends.
+   * - ``rst_dma_n``
+     - The DMA side of every crossing, the owed counts and both sides of the
+       payload buffers are cleared, and descriptors and completions in the
+       crossing FIFOs are lost. The host cancels the requests it had
+       accepted. The queue manager stops fetching at once, ``txop_ctrl``
+       drops the request and fails the PPDU, and the assembler flushes.
+
+Some rules follow from the table. A register that another domain samples
+directly is never cleared asynchronously. The csr_clk registers that the
+engines read are cleared on a csr_clk edge by a reset whose assertion is
+synchronized, so the clear is an ordinary timed change. After a core reset
+the scoreboard takes the csr side's request toggle as already answered on
+its first cycle, so the last command is never replayed. After a PHY reset
+``txop_ctrl`` pulses ``ba_resp_sent`` for an abandoned response, so the
+pending flag and ``tx_busy`` do not stay high.
+
+Clock gating and idle power
+---------------------------
+
+At least 85% of flops must sit behind clock gates, and the idle block (rings
+empty, medium idle, timers running) may burn at most 15% of its sustained
+standard-cell power. Gating 85% of the flops is not enough by itself,
+because in idle the trunks and every ungated flop still toggle at full rate.
+
+Gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with ``scan_en`` on the
+test enable. Each unit puts its flops behind one or more gates in the first
+levels of its tree (engine groups by VIF, queue manager, assembler,
+scoreboard, FIFO storage, each SRAM clock), and synthesis adds register-bank
+gates below them. A gate's enable means that some flop behind it may change
+in this cycle. The timers sit behind a gate that the microsecond tick opens,
+and the engine groups open once per slot boundary. The pointer synchronizers
+and control of each crossing are gated while the crossing is idle and are
+woken by one synchronized busy bit per crossing, which is high while either
+side has words or pointer changes in flight. The register file is gated
+except for its AXI4-Lite front end.
+
+These flops are clocked in idle. The counts are estimates until the netlist
+is counted.
+
+===== ========= ==============================================================
+flops clock     group, and why it runs in idle
+===== ========= ==============================================================
+9     core      microsecond prescaler and tick, which open the timer gate
+16    all       reset synchronizers (4 own, 4 cross-domain), which must follow
+                the reset pins while their domain is gated
+16    receiving busy synchronizers, one per crossing (3 DMA FIFOs, 4 payload
+      side      buffers, PHY FIFO), which wake a gated crossing
+2     phy       ``phy_tx_req`` synchronizer, because a gate in front would add
+                phy_clk cycles to the 50 ns path
+6     core, phy CCA and receive-end synchronizers, receive-end toggle and edge
+                flop, for the asynchronous inputs
+6     csr       AXI4-Lite front end, which must see a new access
+8     core      SRAM read-done flops, one per read port, which open the output
+                register's gate in the cycle after a read
+63              total
+===== ========= ==============================================================
+
+That leaves about 1% of some 6,300 flops ungated, well inside the 85% limit.
+The idle budget follows from the sustained figure. We expect about 2.0 mW of
+sustained standard-cell power at the workload's activity, so idle may use
+0.30 mW.
+
+============= ======================================= ==================
+tree          clocked in idle                         budget (estimate)
+============= ======================================= ==================
+``core_clk``  trunk to about 30 unit gates, 38 flops  0.17 mW
+``csr_clk``   trunk to about 5 gates, 8 flops         0.04 mW
+``phy_clk``   short trunk, 9 flops                    0.03 mW
+``dma_clk``   short trunk, 8 flops                    0.04 mW
+leakage                                               0.02 mW
+total                                                 0.30 mW
+============= ======================================= ==================
+
+The core trunk is the largest item. At 120 MHz and 1.2 V, 0.17 mW allows
+about 1 pF of switched capacitance, so the trunk must stop at the unit gates
+and must not fan out to leaves. Both figures are measured from the idle and
+workload runs on the placed netlist, and the trunk is the first place to
+look if the ratio misses.
+
+Floorplan
+---------
+
+The die is a 1.4:1 landscape rectangle at 53% utilization of cells and
+macros over the core, with the core 30 um inside the die. The outline is
+computed from the area of the placed netlist with its scan flops, because
+``sg13g2_sdfrbp_1`` is 16.3 um2 larger than ``sg13g2_dfrbp_1``, and 6,300
+flops add about 0.10 mm2.
+
+================================================== ================
+quantity                                           first estimate
+================================================== ================
+standard cells with scan flops                     0.65 mm2
+4 payload buffers, 685.5 x 219.8 um                0.603 mm2
+3 memories of 256x64, 784.5 x 118.8 um             0.280 mm2
+1 memory of 256x16, 236.8 x 118.8 um               0.028 mm2
+cells and macros                                   1.56 mm2
+core at 53%, 1.56 / 0.53                           2.94 mm2
+die, solving ``(1.4 H - 60)(H - 60) = 2.94 mm2``   about 2,100 x 1,500 um
+core                                               about 2,040 x 1,440 um
+================================================== ================
+
+The floorplan script derives every macro position from the outline, the
+halo and the channel widths, so the outline can move at RTL freeze without
+new coordinates. Every SRAM has its signal pins on its south edge in R0
+(Metal2), so macros face each other in pairs across a shared channel, one
+MX below and one R0 above. Macros keep a 10 um halo and sit on the
+manufacturing grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - region
+     - placement (lower-left corners for the first outline)
+   * - payload buffers and DMA
+     - West column against the core edge, ``u_pbuf0`` MX (40, 40) and
+       ``u_pbuf1`` R0 (40, 350) across channel A (90 um), ``u_pbuf2`` MX
+       (40, 590) and ``u_pbuf3`` R0 (40, 899) across channel B (90 um). The
+       DMA logic fills the channels, with each buffer's pin registers along
+       its pin edge, and the DMA pins and ``dma_clk`` face the channels.
+   * - register file
+     - North-west corner above the payload column, with the AXI pins and
+       ``rst_csr_n``.
+   * - rings
+     - South edge, 60 um east of the payload column, ``u_ring0`` MX
+       (790, 40) and ``u_ring1`` R0 (790, 239) across channel C (80 um),
+       with ``queue_mgr`` in and above the channel.
+   * - scoreboard stores
+     - North edge, east end, R0 with pins facing south, ``u_bitmap``
+       (1,019, 1,341) and ``u_seqno`` (1,823, 1,341), with ``ba_scoreboard``
+       below them.
+   * - north pins
+     - ``core_clk`` and ``csr_clk`` adjacent just west of ``u_bitmap``
+       (about x = 990), so that both trunks start together, then
+       ``rst_core_n`` and the ``rxs_*`` pins to the west.
+   * - engine array
+     - Centre, each ``engine_cfg`` beside its engine, the arbiter in the
+       middle.
+   * - transmit path
+     - East third, the assembler and the PHY FIFO with its read side at the
+       east edge, and the request register and synchronizer beside
+       ``phy_tx_req``. ``phy_clk`` is in the middle of the PHY pins.
+   * - test pins
+     - South edge, east of the rings.
+
+Channel A holds the pin registers of two buffers (about 80 signal pins
+each) with their hold delay cells, about 30,000 um2 of cells in a
+685 x 90 um channel, so 90 um leaves room to route. Channel C holds about
+280 pin registers of the two rings in 784 x 80 um for the same reason. The
+two stores need 1,041 um with their halos, which is more than the east half
+of the core, and that is why the clock pins sit about 60 um west of the
+middle rather than over ``u_bitmap``.
+
+=========== =============================================== ======
+edge        pins                                            count
+=========== =============================================== ======
+west        DMA ports, ``dma_clk``, ``rst_dma_n``            197
+west        AXI4-Lite ports, ``rst_csr_n``                   107
+east        PHY ports, ``phy_clk``, ``rst_phy_n``            55
+north       ``rxs_*``, ``core_clk``, ``csr_clk``,            36
+            ``rst_core_n``
+south       ``scan_en``, ``test_mode``, 16 + 16 scan pins    34
+=========== =============================================== ======
+
+The 304 west pins need about 4.7 um of edge each over the 1,440 um edge,
+far above the pin pitch. The scan pins are added by the scan stage.
+
+The power grid is Metal1 follow-pins, TopMetal1 vertical stripes across the
+die, and Metal5 horizontal stripes over each SRAM where they cross its
+Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!``). The ring is
+Metal5 and TopMetal1, and the block's supply pins are on TopMetal1.
+TopMetal2 stays free for the chip, and signals route on Metal1 to Metal5.
+Static IR drop must stay within 3% of 1.2 V (36 mV) on each rail at the
+workload's power. At about 2 mW the block draws under 2 mA, so the stripe
+pitch is set by access to the macro pins and the rows rather than by
+current.
+
+Clock trees
+-----------
+
+Every tree must keep insertion delay within 2.7 ns and skew within 0.6 ns at
+the slow corner, with the core_clk and csr_clk sinks measured as one group.
+From the pins near the middle of the north edge the farthest core_clk sinks
+are about 2.5 mm away (the south-east corner is 1,080 + 1,440 um). The trunk
+is therefore a placed chain of strong clock buffers down to the unit gates.
+
+================================================== ==========
+part of the core_clk and csr_clk trees             slow corner
+================================================== ==========
+trunk from the pin to the unit gates               1.0 ns
+unit gates, bank gates and leaf levels             1.3 ns
+margin                                             0.4 ns
+insertion limit                                    2.7 ns
+skew limit, core_clk and csr_clk as one group      0.6 ns
+================================================== ==========
+
+We build csr_clk's tree first and then core_clk's against csr_clk's mean
+insertion, padding the earlier root with delay cells if needed. This is the
+staged approach of the reference paper on step-by-step clock-tree synthesis
+(its section on the synthesis flow), applied to a divided clock against its
+master. The builder aims gated branches and SRAM clock pins up to 0.3 ns
+ahead of the ungated sinks. That absorbs the gate's own delay, and the early
+SRAM clocks help the read setup and the input hold. phy_clk and dma_clk have
+small trees in their own regions, started from pins in the middle of their
+interfaces.
+
+Hold is fixed by balancing first and by delay cells second. At the engine
+array about 1,000 configuration bits go from csr_clk flops to core_clk
+flops, so csr_clk leaves there arrive no earlier than core_clk leaves, and
+those paths need no delay cells. The few paths from core_clk to csr_clk
+(status readback, scoreboard response, counters) pass through muxes and get
+delay cells where they need them. Hold-fix cells must stay under 8% of
+standard-cell area, reported by cause. We expect about 2.4% at the macro
+inputs (see `Memories`_), 1.5% at the 1:2 crossing and gated branches, 1% in
+scan and 1% elsewhere, about 6% in all.
+
+Scan
+----
+
+Flops are swapped for ``sg13g2_sdfrbp`` scan flops after the floorplan and
+stitched by location after the first global placement. No chain crosses
+clock domains, since the four trees differ in insertion delay, and within a
+domain the order follows placement and gated branch. Chains are about equal
+within each domain and none passes 500 flops.
+
+=========== ================ ====== ================
+domain      flops (estimate) chains flops per chain
+=========== ================ ====== ================
+core_clk    3,500            9      about 390
+csr_clk     1,800            4      about 450
+dma_clk     700              2      about 350
+phy_clk     300              1      about 300
+total       6,300            16
+=========== ================ ====== ================
+
+The two flops of a synchronizer stay next to each other in their chain,
+first stage then second, so the first stage drives only the second, and a
+chain never ends on a first stage. ``scan_en`` gets a buffer tree, and
+``test_mode`` bypasses the reset synchronizers. If the counted netlist moves
+a domain past 500 flops per chain, that domain gets one more chain and the
+scan port count grows with it.
+
+Protocol models
+---------------
+
+The block-ack window rules and the scoreboard's read-modify-write pipeline
+are model-checked in Murphi before the scoreboard RTL is written. There are
+two models, each at the smallest size at which requests collide.
+
+* The message model covers the window messages of one aggregate and the
+  host's agreement commands: ``MPDU`` records with good and bad FCS,
+  ``END``, and agreement writes and reads. A message that the current state
+  does not expect is an error.
+* The pipeline model follows the scoreboard cycle by cycle: the input
+  register, the cached pair, the four-entry record FIFO, the write-back and
+  two-cycle read on a pair change, and a host command served in the first
+  free cycle with its compare against the cached pair. It has only the
+  stalls and bypasses stated in this plan.
+
+Both check ownership (the live copy of an entry is either the cache or the
+SRAM, never both), data (every record and every BlockAck sees the SSN and
+bitmap that the window rules give for the messages so far, host writes
+included), order (a record after a host write sees the new SSN and a cleared
+bitmap), and deadlock (every record and command completes, and the record
+FIFO never overflows). ``make model`` runs them outside CI. What they found,
+what their writer had to decide, and what each model leaves out belong in
+this section, and each counterexample becomes a test.
+
+Verification and sign-off
+-------------------------
+
+The specification and a Python reference model come first, then the RTL,
+hardest unit first (engine array with arbiter, then the scoreboard, then the
+assembler). The self-checking top-level testbench is written from the
+specification by someone other than the RTL's author and compares against
+the reference model. It has twelve runs, under 40 seconds together.
+
+============== ===========================================================
+run            covers
+============== ===========================================================
+workload       sustained traffic on all access categories, the
+               ``phy_util_pct`` figure and the activity for sustained power
+idle           rings empty, medium idle, timers running, no grant, and the
+               activity for idle power
+reset_core     ``rst_core_n`` alone for 20 cycles inside a payload burst
+               that the host keeps sending, the next two PPDUs, and an
+               access in the first cycle after the reset
+reset_phy      ``rst_phy_n`` alone in mid-PPDU with the host still sending,
+               the drain, the retry and a first-cycle access
+reset_dma_csr  ``rst_dma_n`` alone with the host cancelling its requests,
+               ``rst_csr_n`` alone during a TXOP, first-cycle accesses
+collisions     internal collisions, CW doubling, drops at the retry limit
+txop_limit     a limit lowered while its engine counts with a 12-MPDU
+               summary, airtime against the limit at each grant, bursts
+blockack       back-to-back status for one pair, window moves, old records,
+               an agreement set up again on the active pair, the BlockAck
+               words within 8 cycles, ``BA_DROPPED``, received BlockAcks
+ring_overflow  a BK ring filled past its depth and then VO, disabled and
+               out-of-range engines, status 2 without a stall
+latency_sweep  boundary to ``phy_tx_req`` at the pin for every grant, with
+               the core_clk to phy_clk phase swept, failing above 50.0 ns
+post_backoff   post-backoff on an empty ring with 400 us idle and then one
+               descriptor, and a descriptor on a busy medium at zero
+config_races   configuration writes on a boundary, during a summary
+               computation, between grant and TXVECTOR, during a hold and
+               between the PPDUs of a burst
+============== ===========================================================
+
+Assertions in the RTL check the request one cycle after the grant, the
+eight BlockAck writes within 8 cycles, and the airtime of each grant against
+its limit unless the aggregate is a single MPDU. Every serious finding of the design review has its own check,
+listed in the design review table.
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/``
+for the one flat level ``edca`` in modes ``func`` and ``shift`` at the slow,
+typical and fast corners. CI runs its lock, design and bench checks on every
+landing, the flow through global placement, and an equivalence check of
+that netlist against the RTL. ``make signoff`` rebuilds from a clean
+checkout to GDS and runs the command and our own scripts.
+
+Our own scripts cover what the command does not measure. They are a scan
+shift simulation through every chain, a short four-state simulation in which
+no control output is unknown after reset, and the floorplan and scan check
+in CI (utilization within half a point of 53%, keep-outs, pin sides, macro
+orientation, chains, routing layers). Further scripts report insertion delay
+and skew per tree and for the core_clk and csr_clk group, the idle to
+sustained power ratio, the gated-flop share with the list of flops clocked
+in idle, and hold-fix area by cause. A netlist check lists every directly
+cross-sampled register with a flop in its data or enable cone that another
+reset net clears asynchronously, and expects none. The testbench measures
+the latencies. A check that cannot run fails, and each miss stands in
+``signoff/pending`` with its figure until it is met.
