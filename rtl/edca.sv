@@ -291,6 +291,7 @@ module edca
   contention_arbiter #(.NUM_VIF(NUM_VIF), .NE(NE)) u_arb (
     .clk            (core_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .slot_en        (slot_en),
     .expire         (expire),
     .grant          (grant),
@@ -469,6 +470,7 @@ module edca
     .occupancy       (occupancy),
     .hold_valid      (hold_valid),
     .hold_engine     (hold_engine),
+    .fetch_abort     (~dma_rst_in_core_n),
     .fetch_start     (fetch_start),
     .fetch_engine    (fetch_engine),
     .fetch_count     (fetch_count),

@@ -1,3 +1,4 @@
+// configuration word of one engine, written from the register file
 module engine_cfg #(
   parameter int ENGINE = 0
 ) (
@@ -10,4 +11,22 @@ module engine_cfg #(
   output logic [31:0] cfg,
   output logic        cfg_toggle
 );
+
+  logic write;
+  logic write_clk;
+
+  assign write = wr_valid && (wr_engine == 6'(ENGINE));
+
+  clock_gate u_gate (.clk(clk), .en(write), .scan_en(scan_en), .gclk(write_clk));
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg <= '0;
+      cfg_toggle <= 1'b0;
+    end else if (write) begin
+      cfg <= wr_data;
+      cfg_toggle <= !cfg_toggle;
+    end
+  end
+
 endmodule

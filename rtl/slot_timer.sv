@@ -1,3 +1,9 @@
+// Microsecond prescaler, NAV and slot boundaries. Only the prescaler runs on
+// every cycle. The NAV, the medium state and the slot counter sit behind a
+// gate that us_tick opens, and that also opens for a NAV load and for any
+// change of the busy inputs. Times are counted in us_ticks after the event, so
+// a boundary due T us after the medium became idle comes on the T-th us_tick
+// after medium_busy fell, and slot_en is high in the cycle after that tick.
 module slot_timer (
   input  logic        clk,
   input  logic        rst_n,
@@ -13,4 +19,70 @@ module slot_timer (
   output logic        slot_en,
   output logic        medium_busy
 );
+
+  // prescaler
+  logic [7:0] prescale;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prescale <= '0;
+      us_tick <= 1'b0;
+    end else if (prescale >= cfg_us_div) begin
+      prescale <= '0;
+      us_tick <= 1'b1;
+    end else begin
+      prescale <= prescale + 8'd1;
+      us_tick <= 1'b0;
+    end
+  end
+
+  // timer gate
+  logic [15:0] nav_count;
+  logic [6:0]  remain_us;
+  logic        busy_now;
+  logic        timer_en;
+  logic        timer_clk;
+
+  assign busy_now = cca_busy || tx_busy || (nav_count != '0);
+  assign timer_en = us_tick || nav_load || slot_en || (busy_now != medium_busy);
+
+  clock_gate u_gate (.clk(clk), .en(timer_en), .scan_en(scan_en), .gclk(timer_clk));
+
+  // NAV
+  logic [15:0] nav_step;
+
+  assign nav_step = (us_tick && nav_count != '0) ? nav_count - 16'd1 : nav_count;
+
+  always_ff @(posedge timer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nav_count <= '0;
+    end else if (nav_load && nav_us > nav_step) begin
+      nav_count <= nav_us;
+    end else begin
+      nav_count <= nav_step;
+    end
+  end
+
+  // medium state and slot boundaries
+  always_ff @(posedge timer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      medium_busy <= 1'b1;
+      remain_us <= '0;
+      slot_en <= 1'b0;
+    end else begin
+      medium_busy <= busy_now;
+      slot_en <= 1'b0;
+      if (busy_now || medium_busy) begin
+        remain_us <= {1'b0, cfg_sifs_us} + {1'b0, cfg_slot_us};
+      end else if (us_tick) begin
+        if (remain_us <= 7'd1) begin
+          remain_us <= {1'b0, cfg_slot_us};
+          slot_en <= 1'b1;
+        end else begin
+          remain_us <= remain_us - 7'd1;
+        end
+      end
+    end
+  end
+
 endmodule

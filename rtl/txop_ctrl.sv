@@ -1,3 +1,10 @@
+// Runs the TXOP of the granted engine. The request and the TXVECTOR are
+// registered in the cycle after the grant, selected from the engines'
+// summaries by the one-hot grant. The controller then waits for the BlockAck
+// or the response timeout, has the queue manager resolve the aggregate, and
+// sends the next aggregate SIFS after the BlockAck while the TXOP limit
+// allows. A second small machine sends the BlockAck responses that the
+// scoreboard has put into the PHY FIFO.
 module txop_ctrl
   import edca_pkg::*;
 #(
@@ -52,4 +59,348 @@ module txop_ctrl
   output logic                       txop_ok,
   output logic [31:0]                status
 );
+
+  // The request stays low this many core cycles between two PPDUs, which
+  // covers the two phy_clk cycles the PHY needs to see it low.
+  localparam logic [2:0] GAP_CYCLES = 3'd6;
+
+  typedef enum logic [2:0] {
+    S_IDLE,
+    S_DEFER,
+    S_TX,
+    S_ABORT,
+    S_WAIT_BA,
+    S_RESOLVE,
+    S_BURST
+  } state_t;
+
+  state_t      state;
+  logic [5:0]  active_engine;
+  logic        ba_active;
+  logic [21:0] vector;
+  logic [2:0]  active_tid;
+  logic [9:0]  timer_us;
+  logic [13:0] elapsed_us;
+  logic [1:0]  settle;
+  logic [2:0]  gap;
+  logic        dma_seen;
+  logic [5:0]  since_rx_us;
+
+  // next aggregate of the engine in the burst, or of a deferred grant
+  logic [15:0] next_length;
+  logic [3:0]  next_mcs;
+  logic [4:0]  next_count;
+  logic [2:0]  next_tid;
+  logic [12:0] next_airtime;
+  logic [7:0]  next_limit;
+  logic        next_valid;
+
+  // summary of the winner, or of the active engine while a TXOP runs
+  logic [NE-1:0]           active_select;
+  logic [NE-1:0]           select;
+  logic [SUMMARY_BITS-1:0] select_bits;
+  summary_t                chosen;
+  logic                    chosen_valid;
+  logic [7:0]              chosen_limit;
+
+  always_comb begin
+    for (int e = 0; e < NE; e++) begin
+      active_select[e] = active_engine == 6'(e);
+    end
+  end
+
+  assign select = (state == S_IDLE) ? grant : active_select;
+
+  always_comb begin
+    select_bits = '0;
+    chosen_valid = 1'b0;
+    chosen_limit = '0;
+    for (int e = 0; e < NE; e++) begin
+      select_bits = select_bits | (summaries[e*SUMMARY_BITS +: SUMMARY_BITS] & {SUMMARY_BITS{select[e]}});
+      chosen_valid = chosen_valid | (sum_valid[e] & select[e]);
+      chosen_limit = chosen_limit | (eng_txop_limit[e*8 +: 8] & {8{select[e]}});
+    end
+  end
+
+  assign chosen = summary_t'(select_bits);
+
+  // shared resources
+  logic in_reset;
+  logic ba_busy;
+  logic rx_gap_over;
+  logic next_fits;
+  logic resolved_ok;
+
+  assign in_reset = phy_in_reset || dma_in_reset;
+  assign ba_busy = ba_active || ba_resp_pending || ba_resp_sent;
+  assign rx_gap_over = since_rx_us >= cfg_sifs_us;
+  assign next_fits = next_valid && (next_limit != '0) &&
+                     ({1'b0, elapsed_us} + {2'b00, next_airtime} <= {2'b00, next_limit, 5'b00000});
+  assign resolved_ok = !resolve_timeout && (resolve_acked != '0);
+
+  // main gate
+  logic main_en;
+  logic main_clk;
+
+  assign main_en = (state != S_IDLE) || ba_active || grant_valid || ba_resp_pending || ba_resp_sent ||
+                   txop_done || fetch_start || asm_start || asm_drain || asm_flush || resolve_valid ||
+                   (gap != '0);
+
+  clock_gate u_gate_main (.clk(clk), .en(main_en), .scan_en(scan_en), .gclk(main_clk));
+
+  always_ff @(posedge main_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= S_IDLE;
+      active_engine <= '0;
+      ba_active <= 1'b0;
+      tx_req <= 1'b0;
+      vector <= '0;
+      active_tid <= '0;
+      hold_valid <= 1'b0;
+      fetch_start <= 1'b0;
+      fetch_count <= '0;
+      asm_start <= 1'b0;
+      asm_drain <= 1'b0;
+      asm_flush <= 1'b0;
+      resolve_valid <= 1'b0;
+      resolve_timeout <= 1'b0;
+      resolve_ssn <= '0;
+      resolve_bitmap <= '0;
+      txop_done <= 1'b0;
+      txop_ok <= 1'b0;
+      ba_resp_sent <= 1'b0;
+      timer_us <= '0;
+      elapsed_us <= '0;
+      settle <= '0;
+      gap <= '0;
+      dma_seen <= 1'b0;
+      next_length <= '0;
+      next_mcs <= '0;
+      next_count <= '0;
+      next_tid <= '0;
+      next_airtime <= '0;
+      next_limit <= '0;
+      next_valid <= 1'b0;
+    end else begin
+      // pulses and free counters
+      fetch_start <= 1'b0;
+      asm_start <= 1'b0;
+      asm_drain <= 1'b0;
+      asm_flush <= 1'b0;
+      resolve_valid <= 1'b0;
+      txop_done <= 1'b0;
+      ba_resp_sent <= 1'b0;
+      dma_seen <= dma_in_reset;
+      if (gap != '0) begin
+        gap <= gap - 3'd1;
+      end
+      if (us_tick && timer_us != '1) begin
+        timer_us <= timer_us + 10'd1;
+      end
+      if (us_tick && state != S_IDLE && elapsed_us != '1) begin
+        elapsed_us <= elapsed_us + 14'd1;
+      end
+      if (settle != 2'd3) begin
+        settle <= settle + 2'd1;
+      end
+
+      // latch the next aggregate
+      if ((state == S_IDLE && grant_valid) || state == S_BURST) begin
+        next_length <= chosen.length;
+        next_mcs <= chosen.mcs;
+        next_count <= chosen.count;
+        next_tid <= chosen.tid;
+        next_airtime <= chosen.airtime;
+        next_limit <= chosen_limit;
+        next_valid <= chosen_valid;
+      end
+
+      case (state)
+        S_IDLE: begin
+          if (grant_valid) begin
+            active_engine <= grant_engine;
+            if (in_reset) begin
+              txop_done <= 1'b1;
+              txop_ok <= 1'b0;
+            end else if (ba_busy) begin
+              state <= S_DEFER;
+            end else begin
+              tx_req <= 1'b1;
+              vector <= {1'b0, 1'b1, chosen.mcs, chosen.length};
+              active_tid <= chosen.tid;
+              fetch_count <= chosen.count;
+              fetch_start <= 1'b1;
+              asm_start <= 1'b1;
+              hold_valid <= 1'b1;
+              elapsed_us <= '0;
+              state <= S_TX;
+            end
+          end
+        end
+
+        // a BlockAck response goes first
+        S_DEFER: begin
+          if (in_reset) begin
+            txop_done <= 1'b1;
+            txop_ok <= 1'b0;
+            state <= S_IDLE;
+          end else if (!ba_busy && gap == '0) begin
+            tx_req <= 1'b1;
+            vector <= {1'b0, 1'b1, next_mcs, next_length};
+            active_tid <= next_tid;
+            fetch_count <= next_count;
+            fetch_start <= 1'b1;
+            asm_start <= 1'b1;
+            hold_valid <= 1'b1;
+            elapsed_us <= '0;
+            state <= S_TX;
+          end
+        end
+
+        S_TX: begin
+          if (dma_in_reset) begin
+            tx_req <= 1'b0;
+            gap <= GAP_CYCLES;
+            asm_flush <= 1'b1;
+            settle <= '0;
+            state <= S_ABORT;
+          end else if (phy_in_reset) begin
+            tx_req <= 1'b0;
+            gap <= GAP_CYCLES;
+            asm_drain <= 1'b1;
+            settle <= '0;
+            state <= S_ABORT;
+          end else if (tx_done) begin
+            tx_req <= 1'b0;
+            gap <= GAP_CYCLES;
+            timer_us <= '0;
+            state <= S_WAIT_BA;
+          end
+        end
+
+        // A DMA reset while the assembler drains cuts off its list, so it
+        // gets a flush as well.
+        S_ABORT: begin
+          if (dma_in_reset && !dma_seen) begin
+            asm_flush <= 1'b1;
+          end else if (settle >= 2'd2 && !asm_busy) begin
+            resolve_valid <= 1'b1;
+            resolve_timeout <= 1'b1;
+            resolve_ssn <= '0;
+            resolve_bitmap <= '0;
+            state <= S_RESOLVE;
+          end
+        end
+
+        S_WAIT_BA: begin
+          if (ba_rx_valid && ba_rx_tid == active_tid) begin
+            resolve_valid <= 1'b1;
+            resolve_timeout <= 1'b0;
+            resolve_ssn <= ba_rx_ssn;
+            resolve_bitmap <= ba_rx_bitmap;
+            timer_us <= '0;
+            state <= S_RESOLVE;
+          end else if (timer_us >= cfg_resp_timeout_us) begin
+            resolve_valid <= 1'b1;
+            resolve_timeout <= 1'b1;
+            resolve_ssn <= '0;
+            resolve_bitmap <= '0;
+            state <= S_RESOLVE;
+          end
+        end
+
+        S_RESOLVE: begin
+          if (resolve_done) begin
+            hold_valid <= 1'b0;
+            if (resolved_ok && chosen_limit != '0) begin
+              settle <= '0;
+              state <= S_BURST;
+            end else begin
+              txop_done <= 1'b1;
+              txop_ok <= resolved_ok;
+              state <= S_IDLE;
+            end
+          end
+        end
+
+        // The engine drops its summary one cycle after the hold ends, so the
+        // latched summary is trusted from the second cycle on.
+        S_BURST: begin
+          if (settle >= 2'd2 && timer_us >= {4'b0000, cfg_sifs_us}) begin
+            if (next_fits && !ba_busy && gap == '0 && !in_reset) begin
+              tx_req <= 1'b1;
+              vector <= {1'b0, 1'b1, next_mcs, next_length};
+              active_tid <= next_tid;
+              fetch_count <= next_count;
+              fetch_start <= 1'b1;
+              asm_start <= 1'b1;
+              hold_valid <= 1'b1;
+              state <= S_TX;
+            end else begin
+              txop_done <= 1'b1;
+              txop_ok <= 1'b1;
+              state <= S_IDLE;
+            end
+          end
+        end
+
+        default: begin
+          state <= S_IDLE;
+        end
+      endcase
+
+      // BlockAck response
+      if (ba_active) begin
+        if (tx_done || phy_in_reset) begin
+          tx_req <= 1'b0;
+          gap <= GAP_CYCLES;
+          ba_active <= 1'b0;
+          ba_resp_sent <= 1'b1;
+        end
+      end else if (ba_resp_pending && !ba_resp_sent) begin
+        if (phy_in_reset) begin
+          ba_resp_sent <= 1'b1;
+        end else if (state != S_TX && gap == '0 && rx_gap_over) begin
+          tx_req <= 1'b1;
+          vector <= {1'b1, 1'b0, cfg_ba_rate, 16'd32};
+          ba_active <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // time since the last received PPDU
+  logic rx_en;
+  logic rx_clk;
+
+  assign rx_en = rx_end || (us_tick && since_rx_us != '1);
+
+  clock_gate u_gate_rx (.clk(clk), .en(rx_en), .scan_en(scan_en), .gclk(rx_clk));
+
+  always_ff @(posedge rx_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      since_rx_us <= '1;
+    end else if (rx_end) begin
+      since_rx_us <= '0;
+    end else if (since_rx_us != '1) begin
+      since_rx_us <= since_rx_us + 6'd1;
+    end
+  end
+
+  // outputs
+  assign tx_vector = {10'b0, vector};
+  assign hold_engine = active_engine;
+  assign fetch_engine = active_engine;
+  assign txop_done_engine = active_engine;
+  assign asm_ac = active_engine[1:0];
+  assign tx_busy = (state != S_IDLE) || ba_active || ba_resp_pending || asm_busy;
+  assign status = {24'b0, ba_active || ba_resp_pending, active_engine, state != S_IDLE};
+
+  logic unused;
+  assign unused = ^{asm_done, chosen.station};
+
+  // request and TXVECTOR in the cycle after the grant
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (grant_valid && state == S_IDLE && !ba_busy && !in_reset) |=> (tx_req && !ba_active && vector[20]));
+
 endmodule
