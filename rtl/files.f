@@ -5,6 +5,8 @@ rtl/clock_gate.sv
 rtl/sram_1p_256x64.sv
 rtl/sram_1p_256x16.sv
 rtl/sram_2p_512x32.sv
+rtl/async_fifo.sv
+rtl/sync_fifo.sv
 rtl/csr_regs.sv
 rtl/engine_cfg.sv
 rtl/slot_timer.sv
