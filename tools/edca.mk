@@ -1,0 +1,46 @@
+# tool commands of the flow, included by the top-level Makefile
+
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+PNR_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
+TOOL_VERSIONS = $(SYNTH_VERSION) / $(PNR_VERSION) / $(EQUIV_VERSION)
+
+# synthesis: netlist, hints and stages for the equivalence check, reports
+define run_synthesis
+gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(NUM_VIF) > $(1)/synth.log 2>&1 \
+  || { tail -20 $(1)/synth.log; exit 1; }
+endef
+
+# layout: one script of flow/ on the given input
+define run_layout
+laypnr -exit $(1) > $(2)/$(notdir $(basename $(1))).log 2>&1 \
+  || { tail -20 $(2)/$(notdir $(basename $(1))).log; exit 1; }
+endef
+
+# Checks of a stage's log that the layout tool leaves as warnings but the
+# flow treats as failures: a constraint that matches nothing, an endpoint
+# without a constraint, a supply pin without a net.
+define check_layout_log
+! grep -E 'STA-0(337|338|339|340|341|342|343|344|345|346|347|348|349|350|351|352|353|354|355|356|357|358|359|360)\b|matches nothing|no match' $(1) \
+  || { echo "$(1): a constraint matches nothing"; exit 1; }
+endef
+
+define cell_count
+gatesyn counts --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),--lib $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+  --top edca -o $(1).counts $(1) > /dev/null
+endef
+
+# equivalence of the last netlist with the RTL
+# The check refuses symbolic links and inputs beside it, so it runs in the
+# real folder with its inputs one folder below. Scan outputs are taken off
+# both designs, and scan_en and test_mode are held at 0.
+define run_equivalence
+rm -rf $(1) && mkdir -p $(1)/in && cd $(1) && cd "$$(pwd -P)" && \
+gatesyn ref --top edca -f $(CURDIR)/rtl/files.f $(foreach macro,$(MACROS),--lib $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+  --remove-port scan_out -o in/ref.v > ref.log 2>&1 && \
+python3 $(CURDIR)/tools/drop_ports.py scan_out < $(CURDIR)/$(2) > in/net.v && \
+cp -r $(CURDIR)/$(3) in/stages && \
+sed -e 's|@PLATFORM_DIR@|$(PLATFORM_DIR)|g' -e 's|@SRAM_DIR@|$(SRAM_DIR)|g' $(CURDIR)/tools/equivalence.yaml > job.yaml && \
+eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+endef
