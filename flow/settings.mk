@@ -1,0 +1,46 @@
+# edca layout settings by stage
+
+# design and platform
+export DESIGN_NAME = edca
+export PLATFORM = ihp-sg13g2
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x16_c2_bm_bist
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lef/$(macro).lef)
+export LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
+export RCX_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
+export SDC_FILE = constraints/func.sdc
+export NUM_CORES = 8
+
+# floorplan
+export CORE_UTILIZATION = 53
+export DIE_ASPECT_RATIO = 1.4
+export CORE_MARGIN = 30
+export PLACE_SITE = CoreSite
+export MACRO_PLACE_HALO = 10
+export CHANNEL_A_WIDTH = 90
+export CHANNEL_B_WIDTH = 90
+export CHANNEL_C_WIDTH = 80
+export RING_COLUMN_GAP = 120
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+export IO_PIN_PITCH_TRACKS = 4
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# scan
+export SCAN_FLOP_MAP = sg13g2_dfrbp_1:sg13g2_sdfrbp_1
+export SCAN_CHAIN_COUNT = 16
+export SCAN_MAX_CHAIN_LENGTH = 500
+export SCAN_ENABLE = scan_en
+export SCAN_IN = scan_in
+export SCAN_OUT = scan_out
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PNR_SEED = 1
