@@ -13,6 +13,7 @@ NUM_VIF ?=
 
 include flow/settings.mk
 include tools/edca.mk
+include scripts/checks.mk
 
 RTL := $(shell sed -e '/^\s*$$/d' -e '/^\s*\(#\|\/\/\)/d' rtl/files.f)
 STAGES := synth floorplan pdn scan_swap place scan_stitch

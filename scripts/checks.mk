@@ -1,0 +1,155 @@
+# The project's own checks beside sign-off, included by the Makefile after
+# flow/settings.mk and tools/edca.mk. Each check-<name> prints its report and
+# fails on a miss or a missing input.
+
+include tools/hooks/checks.mk
+
+BUILD ?= build/edca
+CHECKS := $(BUILD)/checks
+CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
+SYNTH_NETLIST := $(BUILD)/synth/edca.v
+STITCHED_NETLIST := $(BUILD)/scan_stitch/edca.v
+CHAIN_TABLE := $(BUILD)/scan_stitch/scan_chains.tsv
+LEF_SETTINGS = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)"
+
+# Later stages: the last netlist and layout with parasitics, and the activity
+# of the testbench's idle and workload runs on that netlist.
+FINAL_NETLIST ?= $(STITCHED_NETLIST)
+ROUTED_NETLIST ?= $(BUILD)/route/edca.v
+ROUTED_DEF ?= $(BUILD)/route/edca.def
+ROUTED_SPEF ?= $(BUILD)/route/edca.spef
+POWER_NETLIST ?= $(ROUTED_NETLIST)
+IDLE_VCD ?= $(CHECKS)/activity/idle.vcd
+WORKLOAD_VCD ?= $(CHECKS)/activity/workload.vcd
+
+.PHONY: check-own check-own-final check-cases-own check-cross-sampled check-cross-sampled-final \
+  check-clock-gating check-xcheck check-scan-shift check-utilization check-clock-tree \
+  check-hold-area check-power-ratio
+
+check-own: check-cross-sampled check-cross-sampled-final check-clock-gating check-xcheck \
+  check-scan-shift check-utilization
+
+check-own-final: check-clock-tree check-hold-area check-power-ratio
+
+# registers sampled across core_clk and csr_clk
+check-cross-sampled: $(SYNTH_NETLIST)
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_cross_sampled.py --netlist $< --liberty $(LIB_FILES) \
+	  --list $(CHECKS)/cross_sampled_synth.tsv
+
+check-cross-sampled-final: $(FINAL_NETLIST)
+	@mkdir -p $(CHECKS)
+	python3 scripts/check_cross_sampled.py --netlist $< --liberty $(LIB_FILES) \
+	  --list $(CHECKS)/cross_sampled_final.tsv
+
+# clock-gated share and the flops clocked on every edge
+check-clock-gating: $(SYNTH_NETLIST)
+	@mkdir -p $(CHECKS)
+	python3 scripts/clock_gating.py --netlist $< --liberty $(LIB_FILES) --list $(CHECKS)/ungated_flops.tsv
+
+# no unknown control output after reset, RTL and synthesized netlist
+check-xcheck: $(SYNTH_NETLIST)
+	python3 scripts/xcheck.py --rtl rtl/files.f --simulator "$(CHECK_SIMULATOR)" --build $(CHECKS)/xcheck_rtl
+	python3 scripts/xcheck.py --netlist $< --cell-models $(CELL_MODELS) --simulator "$(CHECK_SIMULATOR)" \
+	  --build $(CHECKS)/xcheck_synth
+
+# shift through every chain of the stitched netlist
+check-scan-shift: $(STITCHED_NETLIST) $(CHAIN_TABLE)
+	python3 scripts/scan_shift.py --netlist $< --chains $(CHAIN_TABLE) --cell-models $(CELL_MODELS) \
+	  --simulator "$(CHECK_SIMULATOR)" --build $(CHECKS)/scan_shift
+
+$(CHAIN_TABLE): $(BUILD)/scan_stitch/edca.odb
+
+# Utilization at each stage. The plan's 53% is for the netlist with its scan
+# flops and before placement buffers it, so the target binds at scan_swap
+# and the other stages are reported.
+UTILIZATION_STAGES := floorplan scan_swap place scan_stitch \
+  $(patsubst $(BUILD)/%/edca.odb,%,$(wildcard $(BUILD)/cts/edca.odb $(BUILD)/route/edca.odb))
+
+check-utilization: $(foreach stage,floorplan scan_swap place scan_stitch,$(BUILD)/$(stage)/edca.odb)
+	@mkdir -p $(CHECKS)/utilization
+	@rm -f $(CHECKS)/utilization.txt
+	@for stage in $(UTILIZATION_STAGES); do \
+	  limits=; [ $$stage = scan_swap ] && limits="UTILIZATION_TARGET=$(CORE_UTILIZATION) UTILIZATION_TOLERANCE=0.5"; \
+	  ( env STAGE=$$stage STAGE_DB=$(BUILD)/$$stage/edca.odb UTILIZATION_REPORT=$(CHECKS)/utilization.txt $$limits \
+	    $(call run_layout,scripts/utilization.tcl,$(CHECKS)/utilization) ) > /dev/null || status=1; \
+	  mv $(CHECKS)/utilization/utilization.log $(CHECKS)/utilization/$$stage.log; \
+	  grep '^FAIL' $(CHECKS)/utilization/$$stage.log || true; \
+	done; \
+	cat $(CHECKS)/utilization.txt; exit $${status:-0}
+
+# clock trees at the slow corner, core_clk and csr_clk as one group
+check-clock-tree: $(ROUTED_DEF) $(ROUTED_SPEF)
+	@mkdir -p $(CHECKS)
+	$(LEF_SETTINGS) LIB_FILES="$(LIB_FILES)" DEF=$(ROUTED_DEF) SPEF=$(ROUTED_SPEF) SDC=constraints/func.sdc \
+	  openroad -no_init -exit -threads 4 scripts/clock_tree.tcl > $(CHECKS)/clock_tree.log 2>&1 \
+	  || status=1; sed -n '/^clock tree:/,$$p' $(CHECKS)/clock_tree.log; grep '^FAIL' $(CHECKS)/clock_tree.log; \
+	  exit $${status:-0}
+
+# hold-fix cells by cause against 8% of standard-cell area
+check-hold-area: $(ROUTED_NETLIST)
+	python3 scripts/hold_area.py --netlist $< --liberty $(LIB_FILES)
+
+# idle against sustained standard-cell power
+check-power-ratio: $(ROUTED_DEF) $(ROUTED_SPEF) $(IDLE_VCD) $(WORKLOAD_VCD)
+	@mkdir -p $(CHECKS)/power
+	$(LEF_SETTINGS) LIB_FILES="$(LIB_FILES)" DEF=$(ROUTED_DEF) SPEF=$(ROUTED_SPEF) SDC=constraints/func.sdc \
+	  IDLE_VCD=$(IDLE_VCD) WORKLOAD_VCD=$(WORKLOAD_VCD) VCD_SCOPE=tb_edca/dut POWER_REPORT=$(CHECKS)/power/power.txt \
+	  sta -no_init -exit -threads 4 scripts/power_ratio.tcl > $(CHECKS)/power/power.log 2>&1 \
+	  || { tail -20 $(CHECKS)/power/power.log; exit 1; }
+	cat $(CHECKS)/power/power.txt
+
+# activity of a testbench run on the netlist: the bench's own sources with
+# the netlist and the kit's cell models in place of the RTL
+$(CHECKS)/activity/%.vcd: $(POWER_NETLIST) design.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, os; d = json.load(open("design.json")); b = d["bench"]; \
+	  s = os.path.expandvars("$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"); \
+	  print("\n".join(["+define+FUNCTIONAL"] + ["+incdir+" + i for i in b.get("inc", [])] \
+	    + [f"{s}/{m}.v" for m in d["macros"]] \
+	    + [f"{s}/RM_IHPSG13_1P_core_behavioral_bm_bist.v", f"{s}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"] \
+	    + ["$<"] + ["-v " + m for m in "$(CELL_MODELS)".split()] + b["files"]))' > $(@D)/$*.f
+	$(call CHECK_SIMULATOR_VCD,$@) -f $(@D)/$*.f --top tb_edca +test=$* \
+	  +period_ns=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
+	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
+	grep -q '^BENCH PASS' $(@D)/$*.log || { tail -20 $(@D)/$*.log; exit 1; }
+
+# every check once on a bad input, each expected to fail
+CASES := tests/cases
+CASE_LIBERTY := $(filter %sg13g2_stdcell_slow_1p08V_125C.lib,$(LIB_FILES))
+
+define expect_failure
+if $(1) > $(CHECKS)/cases/$(2).log 2>&1; then \
+  echo "case $(2): the check passed a bad input"; tail -5 $(CHECKS)/cases/$(2).log; status=1; \
+else \
+  echo "case $(2): fails as it should: $$(grep -m1 '^FAIL' $(CHECKS)/cases/$(2).log)"; \
+fi
+endef
+
+check-cases-own: $(STITCHED_NETLIST) $(CHAIN_TABLE)
+	@mkdir -p $(CHECKS)/cases
+	@status=0; \
+	$(call expect_failure,python3 scripts/check_cross_sampled.py --netlist $(CASES)/cross_sampled/raw_reset.v \
+	  --liberty $(CASE_LIBERTY),cross_sampled); \
+	$(call expect_failure,python3 scripts/clock_gating.py --netlist $(CASES)/clock_gating/ungated_engines.v \
+	  --liberty $(CASE_LIBERTY),clock_gating); \
+	$(call expect_failure,python3 scripts/xcheck.py --netlist $(CASES)/xcheck/x_output.v --cell-models $(CELL_MODELS) \
+	  --simulator "$(CHECK_SIMULATOR)" --build $(CHECKS)/cases/xcheck,xcheck); \
+	sed -f $(CASES)/scan_shift/broken_chain.sed $(STITCHED_NETLIST) > $(CHECKS)/cases/broken_chain.v; \
+	$(call expect_failure,python3 scripts/scan_shift.py --netlist $(CHECKS)/cases/broken_chain.v \
+	  --chains $(CHAIN_TABLE) --cell-models $(CELL_MODELS) --simulator "$(CHECK_SIMULATOR)" \
+	  --build $(CHECKS)/cases/scan_shift,scan_shift); \
+	$(call expect_failure,env STAGE=scan_swap STAGE_DEF=$(CASES)/utilization/crowded.def TECH_LEF=$(TECH_LEF) \
+	  SC_LEF=$(SC_LEF) ADDITIONAL_LEFS= UTILIZATION_TARGET=$(CORE_UTILIZATION) UTILIZATION_TOLERANCE=0.5 \
+	  openroad -no_init -exit scripts/utilization.tcl,utilization); \
+	$(call expect_failure,env LIB_FILES="$(CASE_LIBERTY)" NETLIST=$(CASES)/clock_tree/long_trunk.v \
+	  SDC=$(CASES)/clock_tree/long_trunk.sdc CELLS_ONLY=1 CLOCK_GROUPS=core_clk+csr_clk \
+	  sta -no_init -exit scripts/clock_tree.tcl,clock_tree); \
+	$(call expect_failure,python3 scripts/hold_area.py --netlist $(CASES)/hold_area/delay_chains.v \
+	  --liberty $(CASE_LIBERTY),hold_area); \
+	$(call expect_failure,env LIB_FILES="$(CASE_LIBERTY)" NETLIST=$(CASES)/clock_gating/ungated_engines.v \
+	  SDC=$(CASES)/power_ratio/busy.sdc IDLE_VCD=$(CASES)/power_ratio/busy.vcd \
+	  WORKLOAD_VCD=$(CASES)/power_ratio/busy.vcd VCD_SCOPE=tb/dut POWER_REPORT=$(CHECKS)/cases/power.txt \
+	  sta -no_init -exit scripts/power_ratio.tcl,power_ratio); \
+	exit $$status
