@@ -149,9 +149,21 @@ module dma_if (
     end
   end
 
-  assign owed_en = req_seen | beat_seen | beat_taken | ~core_rst_in_dma_n | ~dma_rst_n;
+  assign owed_en = req_seen | beat_seen | ~core_rst_in_dma_n | ~dma_rst_n;
 
   clock_gate u_gate_owed (.clk(dma_clk), .en(owed_en), .scan_en(scan_en), .gclk(owed_clk));
+
+  logic [15:0] owed_next [4];
+
+  always_comb begin
+    for (int ac = 0; ac < 4; ac++) begin
+      logic add;
+      logic sub;
+      add = req_seen && req_seen_ac == 2'(ac);
+      sub = beat_seen && beat_seen_ac == 2'(ac) && owed[ac] != 16'd0;
+      owed_next[ac] = owed[ac] + (add ? req_seen_words : 16'd0) - (sub ? 16'd1 : 16'd0);
+    end
+  end
 
   // Only the DMA domain's own reset clears the counts: the host fabric
   // forgets its accepted requests with that reset and with no other.
@@ -163,14 +175,10 @@ module dma_if (
       end
     end else begin
       for (int ac = 0; ac < 4; ac++) begin
-        logic add;
-        logic sub;
-        add = req_seen && req_seen_ac == 2'(ac);
-        sub = beat_seen && beat_seen_ac == 2'(ac) && owed[ac] != 16'd0;
-        owed[ac] <= owed[ac] + (add ? req_seen_words : 16'd0) - (sub ? 16'd1 : 16'd0);
+        owed[ac] <= owed_next[ac];
         if (!core_rst_in_dma_n) begin
-          stale[ac] <= owed[ac];
-        end else if (beat_taken && dma_pl_ac == 2'(ac) && stale_left[ac]) begin
+          stale[ac] <= owed_next[ac];
+        end else if (beat_seen && beat_seen_ac == 2'(ac) && stale_left[ac]) begin
           stale[ac] <= stale[ac] - 16'd1;
         end
       end
@@ -183,16 +191,20 @@ module dma_if (
 
   // dma_pl_ready is a flop and cannot look at dma_pl_ac, so it falls when
   // any buffer is near full. Each full flag leaves room for the beats in
-  // flight behind this decision.
-  logic       beat_clk;
-  logic       beat_data_clk;
-  logic       beat_en;
-  logic       ready_next;
-  logic [3:0] wr_en_next;
+  // flight behind this decision. A beat is registered at the port and
+  // written or dropped one cycle later, so the drop decision and the stale
+  // count never see a port input in the same cycle.
+  logic        beat_clk;
+  logic        beat_data_clk;
+  logic        write_data_clk;
+  logic        beat_en;
+  logic        ready_next;
+  logic [3:0]  wr_en_next;
+  logic [31:0] beat_data;
 
   assign ready_next = ~|pbuf_full;
-  assign wr_en_next = (beat_taken && !stale_left[dma_pl_ac]) ? 4'(1 << dma_pl_ac) : 4'b0000;
-  assign beat_en    = beat_taken | (pbuf_wr_en != 4'b0000) | (ready_next != dma_pl_ready) | ~dma_side_rst_n;
+  assign wr_en_next = (beat_seen && !stale_left[beat_seen_ac]) ? 4'(1 << beat_seen_ac) : 4'b0000;
+  assign beat_en    = beat_seen | (pbuf_wr_en != 4'b0000) | (ready_next != dma_pl_ready) | ~dma_side_rst_n;
 
   clock_gate u_gate_beat (.clk(dma_clk), .en(beat_en), .scan_en(scan_en), .gclk(beat_clk));
 
@@ -210,7 +222,15 @@ module dma_if (
 
   always_ff @(posedge beat_data_clk) begin
     if (beat_taken) begin
-      pbuf_wr_data <= dma_pl_data;
+      beat_data <= dma_pl_data;
+    end
+  end
+
+  clock_gate u_gate_write_data (.clk(dma_clk), .en(beat_seen), .scan_en(scan_en), .gclk(write_data_clk));
+
+  always_ff @(posedge write_data_clk) begin
+    if (beat_seen) begin
+      pbuf_wr_data <= beat_data;
     end
   end
 
