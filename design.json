@@ -8,6 +8,8 @@
     "rtl/sram_1p_256x64.sv",
     "rtl/sram_1p_256x16.sv",
     "rtl/sram_2p_512x32.sv",
+    "rtl/async_fifo.sv",
+    "rtl/sync_fifo.sv",
     "rtl/csr_regs.sv",
     "rtl/engine_cfg.sv",
     "rtl/slot_timer.sv",
@@ -70,17 +72,40 @@
   "bench": {
     "top": "tb_edca",
     "files": [
+      "tb/models/sg13g2_slgcp_1.v",
       "tb/edca_tb_pkg.sv",
       "tb/tb_edca.sv"
     ],
     "inc": [
       "tb"
     ],
-    "data": [],
+    "data": [
+      "tests/cases/workload.hex",
+      "tests/cases/idle.hex",
+      "tests/cases/rst_core.hex",
+      "tests/cases/rst_csr.hex",
+      "tests/cases/rst_phy.hex",
+      "tests/cases/rst_dma.hex",
+      "tests/cases/contention.hex",
+      "tests/cases/txop.hex",
+      "tests/cases/blockack.hex",
+      "tests/cases/rings.hex",
+      "tests/cases/latency.hex"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=idle",
+      "+test=rst_core +phy_phase_ps=3100",
+      "+test=rst_csr +phy_phase_ps=5300",
+      "+test=rst_phy +phy_phase_ps=7700",
+      "+test=rst_dma +phy_phase_ps=10900",
+      "+test=contention +phy_phase_ps=1900",
+      "+test=txop +phy_phase_ps=4700",
+      "+test=blockack +phy_phase_ps=8900",
+      "+test=rings +phy_phase_ps=11700",
+      "+test=latency +phy_phase_ps=6200"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,0 +1,887 @@
+"""Writes the testbench case files tests/cases/NAME.hex from the reference model.
+
+Usage: python3 model/gen_cases.py [OUTPUT_DIR]
+"""
+
+import copy
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from edca_model import (  # noqa: E402
+    CPL_REJECTED, Descriptor, Edca, NE, NUM_VIF, REG_BA_VECTOR, REG_COUNTERS, REG_CTRL, REG_ID, REG_SB_CMD,
+    REG_SB_RBM_HI, REG_SB_RBM_LO, REG_SB_RDATA, REG_SB_WDATA, REG_STATUS, REG_TIMING, REG_US_DIV, RXS_BA_BM0,
+    RXS_BA_BM1, RXS_BA_BM2, RXS_BA_INFO, RXS_END, RXS_MPDU, RXS_NAV, RXS_OPEN_INFO, RXS_OPEN_RA_HI,
+    RXS_OPEN_RA_LO, completion, crc32, record, reg_bssid_hi, reg_bssid_lo, reg_eng_cfg, reg_eng_stat)
+
+COMMAND = "python3 model/gen_cases.py"
+MAGIC = 0xEDCA0001
+
+OP = dict(END=0x00, WR=0x01, RD=0x02, DESC=0x03, DESC_SYNC=0x04, CCA=0x05, WAIT_NS=0x06, PPDU=0x07,
+          WAIT_PPDU=0x08, RXS=0x09, RXEND=0x0A, CPL=0x0B, CPL_SYNC=0x0C, REQ=0x0D, REQCHK=0x0E, RESET=0x0F,
+          WAIT_EV=0x10, SET=0x11, NOREQ=0x12, STEP=0x13, FIGURE=0x14, AXI_SAME=0x15, REQ_AFTER=0x16)
+MODE_NONE, MODE_GRANT, MODE_CONT, MODE_RESP, MODE_ABORT, MODE_NAV = range(6)
+EV_REQ_RISE, EV_PHY_BEATS, EV_HOST_BEATS, EV_BOUNDARY, EV_REQ_OFFER, EV_DRAINED, EV_MARK, EV_PPDU_END = range(8)
+KNOB_PHY_READY, KNOB_CPL_READY, KNOB_PL_VALID, KNOB_PREAMBLE, KNOB_REQ_READY, KNOB_UTIL = range(6)
+DOM_CORE, DOM_CSR, DOM_PHY, DOM_DMA = range(4)
+
+CORE_NS = 8.333
+# A microsecond of 12 core cycles keeps slots, timeouts and TXOP limits short in simulated time.
+FAST_US_DIV = 11
+PHY_NS = 12.5
+NO_ENGINE = 0x3F
+
+
+def eng_cfg(aifsn, ecwmin, ecwmax, retry, txop, enable=1):
+    return aifsn | (ecwmin << 4) | (ecwmax << 8) | (retry << 12) | (txop << 16) | (enable << 31)
+
+
+VO = eng_cfg(2, 2, 3, 7, 47)
+VI = eng_cfg(2, 3, 4, 7, 94)
+BE = eng_cfg(3, 4, 10, 7, 0)
+BK = eng_cfg(7, 4, 10, 7, 0)
+
+
+class Case:
+    """One case file: bench commands with the model's expectations."""
+
+    def __init__(self, name, watchdog_us, seed=1):
+        self.name = name
+        self.m = Edca()
+        self.m.medium_busy = True
+        self.words = [MAGIC, watchdog_us, seed]
+        self.rand = random.Random(seed)
+        self.next_addr = 0x00100000 + seed * 0x01000000
+        self.seq = {}
+        self.preamble = 80
+        self.phy_ready = 100
+        self.ba_delay_ns = 2000
+        self.in_event = False
+        self.txop_start_ns = None
+        self.steps = 0
+
+    # encoding
+
+    def emit(self, op, arg=0, *words):
+        self.words.append((OP[op] << 24) | (arg & 0xFFFFFF))
+        self.words.extend(w & 0xFFFFFFFF for w in words)
+
+    def step(self):
+        self.steps += 1
+        self.emit("STEP", self.steps)
+
+    def set(self, knob, value):
+        if knob == KNOB_PREAMBLE:
+            self.preamble = value
+        if knob == KNOB_PHY_READY:
+            self.phy_ready = value
+        self.emit("SET", knob, value)
+
+    def wait_ns(self, ns):
+        self.emit("WAIT_NS", 0, int(ns))
+
+    def us_ns(self, us):
+        return us * (self.m.us_div + 1) * CORE_NS
+
+    # registers
+
+    def wr(self, addr, data, order=0):
+        self.m.write(addr, data)
+        self.emit("WR", order, addr, data)
+
+    def rd(self, addr, expect=None, mask=0xFFFFFFFF):
+        if expect is None:
+            expect = self.m.read(addr)
+        self.emit("RD", 0, addr, expect, mask)
+
+    def check_stat(self, engine):
+        self.rd(reg_eng_stat(engine), self.m.engines[engine].stat())
+
+    # descriptors and completions
+
+    def new_desc(self, length, station, tid, mcs, seq=None):
+        key = (station, tid)
+        if seq is None:
+            seq = self.seq.get(key, 0)
+        self.seq[key] = (seq + 1) % 4096
+        d = Descriptor(self.next_addr, length, seq, tid, station, mcs)
+        self.next_addr += ((length + 15) & ~15) + 64
+        return d
+
+    def desc(self, engine, d, fast=False):
+        assert self.m.medium_busy or self.in_event, "descriptor posted while the medium is idle"
+        cpl = self.m.post(engine, d)
+        if cpl is not None:
+            self.cpl(cpl)
+        self.emit("DESC", engine | (0x100 if fast else 0), d.word() & 0xFFFFFFFF, d.word() >> 32)
+        return cpl
+
+    def cpl(self, word):
+        self.emit("CPL", 0, word)
+
+    def cpl_sync(self, us=2000):
+        self.emit("CPL_SYNC", us)
+
+    # medium
+
+    def cca(self, level):
+        self.m.medium_busy = bool(level)
+        self.emit("CCA", level)
+
+    def rx_end(self):
+        self.emit("RXEND")
+
+    def records(self, recs, gap=0):
+        for i in range(0, len(recs), 200):
+            chunk = recs[i:i + 200]
+            self.emit("RXS", len(chunk) | (gap << 8), *chunk)
+
+    def at_boundary(self, k, offset_ns, action):
+        """Runs action between boundary k and k+1 of the current idle period."""
+        def run():
+            self.emit("WAIT_EV", EV_BOUNDARY, k, int(offset_ns * 1000))
+            self.in_event = True
+            action()
+            self.in_event = False
+        return k, run
+
+    # PPDUs
+
+    def expect_ppdu(self, mode, engine, k, agg):
+        subs = agg.subframes()
+        words = [k, agg.vector(), len(subs), crc32(agg.psdu())]
+        for delim, fcs in subs:
+            words += [delim, fcs]
+        self.emit("PPDU", mode | (engine << 4), *words)
+
+    def expect_abort(self):
+        self.emit("PPDU", MODE_ABORT | (NO_ENGINE << 4), 0, 0, 0, 0)
+
+    def expect_requests(self, agg):
+        for d in agg.descs:
+            self.emit("REQ", 0, d.addr, d.length | ((agg.engine % 4) << 16))
+
+    def ppdu_ns(self, agg):
+        """Bounds of the time from request to the end of the PPDU at the bench's PHY."""
+        low = (self.preamble + 2) * PHY_NS + agg.length / 2 * PHY_NS
+        high = low * 100.0 / max(self.phy_ready, 1) + 3000.0
+        return low, high
+
+    def grant(self, events=None, abort=False, mode=MODE_GRANT):
+        """Lets the medium go idle until the model's next grant and expects its PPDU."""
+        events = dict(events or [])
+        if self.m.medium_busy:
+            self.cca(0)
+        self.m.medium_busy = False
+        k, winner, drops = self.m.contend({j: [fn] for j, fn in events.items()})
+        for word in drops:
+            self.cpl(word)
+        agg = self.m.engines[winner].aggregate()
+        self.expect_requests(agg)
+        if abort:
+            self.expect_abort()
+        else:
+            self.expect_ppdu(mode, winner, k, agg)
+        self.txop = [winner, agg, 0.0, 0.0]
+        return winner, agg, k
+
+    def respond(self, agg, acked=None, tid=None, ssn=None, after=None):
+        """BlockAck from the peer; returns the continuation aggregate or None."""
+        engine = agg.engine
+        low, high = self.ppdu_ns(agg)
+        self.txop[2] += low + self.ba_delay_ns
+        self.txop[3] += high + self.ba_delay_ns + 1000.0
+        self.emit("WAIT_PPDU", 3000)
+        self.cca(1)
+        self.wait_ns(self.ba_delay_ns if after is None else after)
+        if acked is None:
+            acked = [True] * len(agg.descs)
+        ssn = agg.descs[0].seq if ssn is None else ssn
+        bitmap = 0
+        for d, flag in zip(agg.descs, acked):
+            if flag:
+                bitmap |= 1 << ((d.seq - ssn) % 4096)
+        bitmap &= (1 << 64) - 1
+        tid = agg.descs[0].tid if tid is None else tid
+        self.records([record(RXS_BA_INFO, ssn | (tid << 12)), record(RXS_BA_BM0, bitmap & 0xFFFFFF),
+                      record(RXS_BA_BM1, (bitmap >> 24) & 0xFFFFFF), record(RXS_BA_BM2, bitmap >> 48)])
+        self.rx_end()
+        self.cca(0)
+        if tid != agg.descs[0].tid:
+            # a BlockAck of another TID acknowledges nothing: wait for the timeout
+            self.cca(1)
+            self.wait_ns(self.us_ns(self.m.resp_timeout_us) + 5000)
+            ok, words = self.m.resolve(agg, None)
+        else:
+            ok, words = self.m.resolve(agg, (ssn, bitmap))
+        for w in words:
+            self.cpl(w)
+        nxt = None
+        if ok:
+            nxt = self.continuation(engine)
+        if nxt is None:
+            self.m.end_txop(engine)
+            return None
+        self.expect_requests(nxt)
+        self.expect_ppdu(MODE_CONT, engine, 0, nxt)
+        self.txop[1] = nxt
+        self.txop[2] += self.us_ns(self.m.sifs_us)
+        self.txop[3] += self.us_ns(self.m.sifs_us) + 2000.0
+        return nxt
+
+    def continuation(self, engine):
+        unit = (self.m.us_div + 1) * CORE_NS
+        low = self.m.continuation(engine, self.txop[2] / unit)
+        high = self.m.continuation(engine, self.txop[3] / unit)
+        if (low is None) != (high is None):
+            raise RuntimeError("%s: TXOP continuation of engine %d too close to its limit" % (self.name, engine))
+        return low
+
+    def timeout(self, agg, late_ba=False, early_ba=False):
+        """No BlockAck within RESP_TIMEOUT, or one that comes too late."""
+        engine = agg.engine
+        self.emit("WAIT_PPDU", 3000)
+        self.cca(1)
+        limit_ns = self.us_ns(self.m.resp_timeout_us)
+        ssn = agg.descs[0].seq
+        bitmap = (1 << len(agg.descs)) - 1
+        recs = [record(RXS_BA_INFO, ssn | (agg.descs[0].tid << 12)), record(RXS_BA_BM0, bitmap & 0xFFFFFF),
+                record(RXS_BA_BM1, 0), record(RXS_BA_BM2, 0)]
+        if early_ba:
+            self.wait_ns(limit_ns - 8000)
+            self.records(recs)
+            self.rx_end()
+            ok, words = self.m.resolve(agg, (ssn, bitmap))
+        else:
+            self.wait_ns(limit_ns + 5000)
+            if late_ba:
+                self.records(recs)
+                self.rx_end()
+                self.wait_ns(2000)
+            ok, words = self.m.resolve(agg, None)
+        for w in words:
+            self.cpl(w)
+        self.m.end_txop(engine)
+        return ok
+
+    def txop_round(self, acked=None, events=None):
+        """One contention, its PPDU and every continuation, all acknowledged."""
+        engine, agg, k = self.grant(events)
+        count = 1
+        while agg is not None:
+            agg = self.respond(agg, acked)
+            acked = None
+            count += agg is not None
+        return engine, count
+
+    # receive side
+
+    def sb_write(self, station, tid, ssn, valid=1):
+        self.m.scoreboard.host_write(station * 8 + tid, ssn, valid)
+        self.emit("WR", 0, REG_SB_WDATA, ssn | (valid << 12))
+        self.emit("WR", 0, REG_SB_CMD, (station * 8 + tid) | (1 << 31))
+        self.wait_ns(800)
+        self.rd(REG_SB_CMD, 0, 1 << 30)
+
+    def sb_check(self, station, tid):
+        ssn, bitmap, valid = self.m.scoreboard.pair(station * 8 + tid)
+        self.emit("WR", 0, REG_SB_CMD, station * 8 + tid)
+        self.wait_ns(800)
+        self.rd(REG_SB_CMD, 0, 1 << 30)
+        self.rd(REG_SB_RDATA, ssn | (int(valid) << 12), 0x1FFF)
+        self.rd(REG_SB_RBM_LO, bitmap & 0xFFFFFFFF)
+        self.rd(REG_SB_RBM_HI, bitmap >> 32)
+
+    def rx_aggregate(self, ra, station, vif, duration, mpdus, ba_request=True, respond=True):
+        """An aggregate addressed to us: records, phy_rx_end and the expected response."""
+        recs = [record(RXS_OPEN_RA_LO, ra & 0xFFFFFF), record(RXS_OPEN_RA_HI, ra >> 24),
+                record(RXS_OPEN_INFO, duration | (station << 16) | (vif << 21))]
+        chunks = []
+        last_tid = None
+        for sn, tid, good in mpdus:
+            if last_tid is not None and tid != last_tid:
+                chunks.append(recs)
+                recs = []
+            recs.append(record(RXS_MPDU, sn | (tid << 12) | (int(good) << 15)))
+            if good:
+                self.m.scoreboard.mpdu(station * 8 + tid, sn)
+            last_tid = tid
+        recs.append(record(RXS_END, int(ba_request)))
+        chunks.append(recs)
+        self.cca(1)
+        for i, chunk in enumerate(chunks):
+            if i:
+                self.wait_ns(60)
+            self.records(chunk)
+        self.rx_end()
+        self.cca(0)
+        words = self.m.block_ack(station, last_tid, ra, vif, duration) if ba_request else None
+        if respond and words is not None:
+            self.emit("PPDU", MODE_RESP | (NO_ENGINE << 4), 0, self.m.ba_vector_word(), len(words) | (1 << 31), 0,
+                      *words)
+            self.emit("WAIT_PPDU", 200)
+        else:
+            self.emit("NOREQ", 0, 40000)
+        return words
+
+    # files
+
+    def end(self):
+        self.emit("END")
+
+    def write(self, directory):
+        path = os.path.join(directory, self.name + ".hex")
+        with open(path, "w") as f:
+            f.write("// generated by %s; do not edit\n" % COMMAND)
+            for w in self.words:
+                f.write("%08x\n" % w)
+
+
+# shared set-up
+
+def standard_setup(c, engines, ctrl=1, us_div=FAST_US_DIV):
+    if us_div is not None and us_div != c.m.us_div:
+        c.wr(REG_US_DIV, us_div)
+    for e, cfg in engines.items():
+        c.wr(reg_eng_cfg(e), cfg)
+    if ctrl:
+        c.wr(REG_CTRL, 1)
+
+
+def bssids(c):
+    for v in range(NUM_VIF):
+        c.wr(reg_bssid_lo(v), 0x02C0FE00 | v)
+        c.wr(reg_bssid_hi(v), 0x5A00 | v)
+
+
+def post_run(c, engine, count, length, station, tid, mcs):
+    for _ in range(count):
+        c.desc(engine, c.new_desc(length, station, tid, mcs))
+
+
+def drain(c, limit=60, acked=None):
+    """Grants until every ring is empty."""
+    rounds = 0
+    while any(e.ring for e in c.m.engines if e.enabled) and rounds < limit:
+        c.step()
+        c.txop_round(acked)
+        c.cca(1)
+        rounds += 1
+    assert rounds < limit
+
+
+# cases
+
+def case_workload():
+    c = Case("workload", 8000, seed=11)
+    c.set(KNOB_PREAMBLE, 160)
+    c.set(KNOB_PHY_READY, 92)
+    c.set(KNOB_PL_VALID, 90)
+    c.set(KNOB_CPL_READY, 80)
+    c.set(KNOB_REQ_READY, 80)
+    engines = {0: eng_cfg(2, 2, 3, 7, 0), 1: eng_cfg(2, 3, 4, 7, 255), 2: BE, 6: BE}
+    standard_setup(c, engines)
+    c.set(KNOB_UTIL, 1)
+    for batch in range(3):
+        c.step()
+        for e in engines:
+            station = 1 + e
+            for run in range(2):
+                for _ in range(c.rand.randint(2, 5)):
+                    length = c.rand.choice([600, 1200, 1500, 2300, 3000])
+                    c.desc(e, c.new_desc(length, station + run, e % 4 + 2 * run, 7 if e % 2 else 15))
+        c.emit("DESC_SYNC")
+        drain(c)
+    c.emit("WAIT_PPDU", 3000)
+    c.cpl_sync()
+    c.emit("FIGURE")
+    c.end()
+    return c
+
+
+def case_idle():
+    c = Case("idle", 1500, seed=2)
+    c.rd(REG_ID)
+    for addr in (REG_CTRL, REG_US_DIV, REG_TIMING, REG_BA_VECTOR, REG_COUNTERS, REG_STATUS, REG_SB_CMD,
+                 REG_SB_RDATA, reg_eng_cfg(0), reg_eng_cfg(NE - 1), reg_bssid_lo(3), reg_bssid_hi(7)):
+        c.rd(addr)
+    c.rd(reg_eng_stat(5), 0)
+
+    # unmapped words, strobes and the order of address and data
+    c.emit("WR", 0, 0x020, 0x12345678)
+    c.rd(0x020, 0)
+    c.rd(0x7FC, 0)
+    c.wr(reg_bssid_lo(0), 0xA1B2C3D4, order=3)
+    c.rd(reg_bssid_lo(0))
+    c.wr(reg_bssid_lo(1), 0x0BADF00D, order=1)
+    c.wr(reg_bssid_hi(1), 0x0000BEEF, order=2)
+    c.rd(reg_bssid_lo(1))
+    c.rd(reg_bssid_hi(1))
+    old = c.m.read(reg_bssid_lo(1))
+    c.m.write(reg_bssid_lo(1), 0x13572468)
+    c.emit("AXI_SAME", 0, reg_bssid_lo(1), 0x13572468, old)
+    c.rd(reg_bssid_lo(1))
+
+    # every engine enabled, rings empty, medium idle
+    for e in range(NE):
+        ac = e % 4
+        cfg = [VO, VI, BE, BK][ac]
+        c.wr(reg_eng_cfg(e), cfg)
+    c.wr(REG_CTRL, 1)
+    for n in (10, 20):
+        c.cca(0)
+        c.m.idle_boundaries(n)
+        c.emit("NOREQ", 0, int(c.us_ns(c.m.sifs_us + (n + 0.5) * c.m.slot_us)))
+        c.cca(1)
+        for e in (0, 1, 2, 3, 9, 31):
+            c.check_stat(e)
+    c.rd(REG_COUNTERS)
+    c.rd(REG_STATUS, 0, 0x1)
+    c.end()
+    return c
+
+
+def case_rings():
+    c = Case("rings", 4000, seed=3)
+    c.set(KNOB_PREAMBLE, 80)
+    standard_setup(c, {0: VO, 1: BE & ~0xFF0000, 2: BE, 3: BK})
+    c.step()
+
+    # a BK ring filled past its depth, then voice at once
+    post_run(c, 3, 17, 1000, 9, 1, 7)
+    c.desc(0, c.new_desc(300, 4, 6, 7), fast=True)
+    c.desc(7, c.new_desc(100, 4, 6, 7), fast=True)
+    c.desc(45, c.new_desc(100, 4, 6, 7), fast=True)
+    c.emit("DESC_SYNC")
+    c.cpl_sync(50)
+    c.check_stat(3)
+    c.check_stat(0)
+
+    # station, TID and MCS runs
+    for station, tid, mcs in ((1, 0, 5), (1, 0, 5), (2, 0, 5), (1, 0, 5), (1, 0, 6), (1, 1, 6)):
+        c.desc(2, c.new_desc(700, station, tid, mcs))
+
+    # PSDU limit: fifteen of 4,095 bytes fit, sixteen do not
+    post_run(c, 1, 16, 4095, 12, 5, 15)
+    c.emit("DESC_SYNC")
+    c.check_stat(1)
+    drain(c)
+    c.cpl_sync()
+    c.end()
+    return c
+
+
+def case_contention():
+    c = Case("contention", 4000, seed=4)
+    c.set(KNOB_PREAMBLE, 80)
+    c.set(KNOB_PHY_READY, 80)
+    voice = {e: eng_cfg(2, 0, 2, 2, 0) for e in (0, 4, 8, 12)}
+    engines = dict(voice)
+    engines[1] = eng_cfg(2, 2, 4, 7, 0)
+    engines[5] = eng_cfg(2, 4, 4, 7, 0)
+    standard_setup(c, engines)
+    c.step()
+
+    # equal AIFS and CW 0: every voice engine expires together
+    for e in voice:
+        for i in range(3):
+            c.desc(e, c.new_desc(200 + 40 * i, 8 + e // 4 + 4 * i, 6, 4))
+    c.desc(1, c.new_desc(400, 20, 4, 4))
+    c.emit("DESC_SYNC")
+    for _ in range(4):
+        c.step()
+        c.txop_round()
+        c.cca(1)
+        for e in voice:
+            c.check_stat(e)
+    c.rd(REG_COUNTERS)
+    drain(c)
+    c.cpl_sync()
+    c.rd(REG_COUNTERS)
+    c.wr(REG_COUNTERS, 0)
+    c.rd(REG_COUNTERS)
+
+    # an engine at zero with an empty ring gets a descriptor while the medium is busy
+    c.step()
+    c.desc(8, c.new_desc(300, 30, 6, 4))
+    c.emit("DESC_SYNC")
+    c.txop_round()
+    c.cca(1)
+    one = c.m.engines[1]
+    assert one.backoff == 0 and not one.ring, "engine 1 not waiting at zero"
+    c.desc(1, c.new_desc(500, 20, 4, 4))
+    assert one.backoff > 0, "the fresh draw of engine 1 is zero"
+    c.emit("DESC_SYNC")
+    c.check_stat(1)
+    engine, _ = c.txop_round()
+    assert engine == 1
+    c.cca(1)
+
+    # NAV: boundaries count from its end
+    c.desc(4, c.new_desc(260, 40, 6, 4))
+    c.emit("DESC_SYNC")
+    c.cca(0)
+    c.records([record(RXS_NAV, 120)])
+    c.m.medium_busy = True
+    c.grant(mode=MODE_NAV)
+    c.respond(c.txop[1])
+    c.cca(1)
+
+    # post-backoff: empty ring, 400 us idle, then one descriptor
+    c.step()
+    c.desc(5, c.new_desc(350, 50, 2, 4))
+    c.emit("DESC_SYNC")
+    engine, _ = c.txop_round()
+    assert engine == 5
+    c.cca(1)
+    c.check_stat(5)
+    late = c.new_desc(420, 50, 2, 4)
+    j = (400 - c.m.sifs_us) // c.m.slot_us
+
+    def arrive():
+        c.desc(5, late)
+        c.emit("DESC_SYNC")
+    c.emit("NOREQ", 0, 1000)
+    events = [c.at_boundary(j, (400 - c.m.sifs_us - j * c.m.slot_us) * 1000.0, arrive)]
+    engine, agg, k = c.grant(events)
+    assert engine == 5 and k == j + 1, (engine, k, j)
+    c.emit("REQ_AFTER", 0, int((c.m.slot_us * 1000.0 + 6 * CORE_NS) * 1000))
+    c.respond(agg)
+    c.cca(1)
+    c.cpl_sync()
+    c.end()
+    return c
+
+
+def case_txop():
+    c = Case("txop", 5000, seed=5)
+    c.set(KNOB_PREAMBLE, 80)
+    engines = {0: VO, 1: VI, 2: BE, 4: eng_cfg(2, 2, 3, 1, 0), 5: VI}
+    standard_setup(c, engines)
+
+    # TXOP limit lowered while the engine counts with a 12-MPDU summary
+    c.step()
+    vi = 1 if c.m.engines[1].backoff > 0 else 5
+    post_run(c, vi, 12, 1530, 3, 5, 7)
+    c.emit("DESC_SYNC")
+    assert c.m.engines[vi].aggregate().airtime > 2300
+    c.check_stat(vi)
+    lowered = (c.m.engines[vi].cfg & ~0xFF0000) | (47 << 16)
+    a = c.m.engines[vi].aifsn
+    events = [c.at_boundary(a, c.m.slot_us * 500.0, lambda: c.wr(reg_eng_cfg(vi), lowered))]
+    engine, agg, k = c.grant(events)
+    assert engine == vi and len(agg.descs) == 7, (engine, len(agg.descs))
+    while agg is not None:
+        agg = c.respond(agg)
+    c.cca(1)
+    drain(c)
+
+    # a burst ended by the limit, then one that continues
+    c.step()
+    post_run(c, 0, 1, 900, 6, 6, 7)
+    post_run(c, 0, 1, 2360, 7, 6, 1)
+    post_run(c, 0, 2, 300, 8, 6, 7)
+    c.emit("DESC_SYNC")
+    engine, count = c.txop_round()
+    assert engine == 0 and count == 1, count
+    c.cca(1)
+    engine, count = c.txop_round()
+    assert engine == 0 and count == 2, count
+    c.cca(1)
+
+    # a configuration write while the summary is being computed, just before the boundary
+    c.step()
+    post_run(c, 2, 6, 2000, 11, 0, 1)
+    c.emit("DESC_SYNC")
+    trial = copy.deepcopy(c.m)
+    k_free = trial.contend()[0]
+    assert k_free >= 2
+    limited = (c.m.engines[2].cfg & ~0xFF0000) | (94 << 16)
+
+    def racing():
+        c.desc(2, c.new_desc(2000, 11, 0, 1))
+        c.wr(reg_eng_cfg(2), limited)
+    events = [c.at_boundary(k_free - 1, c.m.slot_us * 1000.0 - 1500.0, racing)]
+    engine, agg, k = c.grant(events)
+    assert engine == 2 and k == k_free and len(agg.descs) == 2, (engine, k, k_free, len(agg.descs))
+    while agg is not None:
+        agg = c.respond(agg)
+    c.cca(1)
+    drain(c)
+
+    # a configuration write in the cycle after a grant
+    for offset_ns in (0.1, 8.4, 16.8):
+        c.step()
+        c.wr(reg_eng_cfg(5), (c.m.engines[5].cfg & ~0xFF0000) | (94 << 16))
+        post_run(c, 5, 6, 1800, 13, 2, 3)
+        c.emit("DESC_SYNC")
+        engine, agg, k = c.grant()
+        assert engine == 5
+        c.emit("WAIT_EV", EV_BOUNDARY, k, int(offset_ns * 1000))
+        c.wr(reg_eng_cfg(5), (c.m.engines[5].cfg & ~0xFF0000) | (20 << 16))
+        while agg is not None:
+            agg = c.respond(agg)
+        c.cca(1)
+        drain(c)
+
+    # response timeout, a late BlockAck, one in time, and one of another TID
+    c.step()
+    post_run(c, 0, 2, 500, 14, 6, 7)
+    c.emit("DESC_SYNC")
+    engine, agg, k = c.grant()
+    c.timeout(agg)
+    c.check_stat(0)
+    engine, agg, k = c.grant()
+    c.timeout(agg, late_ba=True)
+    c.check_stat(0)
+    engine, agg, k = c.grant()
+    c.timeout(agg, early_ba=True)
+    c.check_stat(0)
+    c.cca(1)
+    drain(c)
+
+    # retry limit 1: the third failure drops the head
+    c.step()
+    post_run(c, 4, 1, 640, 15, 6, 7)
+    post_run(c, 4, 1, 640, 16, 6, 7)
+    c.emit("DESC_SYNC")
+    for _ in range(2):
+        engine, agg, k = c.grant()
+        assert engine == 4
+        c.timeout(agg)
+        c.check_stat(4)
+    engine, agg, k = c.grant()
+    c.respond(agg, tid=(agg.descs[0].tid + 1) % 8)
+    c.check_stat(4)
+    c.cca(1)
+    drain(c)
+    c.cpl_sync()
+    c.end()
+    return c
+
+
+def case_blockack():
+    c = Case("blockack", 3000, seed=6)
+    c.set(KNOB_PREAMBLE, 40)
+    bssids(c)
+    c.wr(REG_BA_VECTOR, 5 | (44 << 16))
+    c.sb_write(5, 0, 1000)
+    c.sb_write(7, 3, 4090)
+    c.sb_write(2, 1, 10)
+    ra = 0x0000AABBCCDD0011
+
+    # back-to-back status for one pair, with FCS errors
+    c.step()
+    mpdus = [(1000 + i, 0, i % 5 != 3) for i in range(16)]
+    c.rx_aggregate(ra, 5, 2, 300, mpdus)
+    c.sb_check(5, 0)
+
+    # window moves forward, old records change nothing
+    c.step()
+    mpdus = [(1040 + i, 0, True) for i in range(30)] + [(900, 0, True), (3000, 0, True)]
+    c.rx_aggregate(ra + 1, 5, 2, 20, mpdus)
+
+    # agreement set up again on the active pair
+    c.step()
+    c.sb_write(5, 0, 200)
+    mpdus = [(200 + i, 0, True) for i in range(16)]
+    c.rx_aggregate(ra, 5, 2, 500, mpdus)
+    c.sb_check(5, 0)
+
+    # sequence numbers across the wrap
+    c.step()
+    mpdus = [((4090 + i) % 4096, 3, True) for i in range(16)] + [(60, 3, True)]
+    c.rx_aggregate(ra + 2, 7, 6, 400, mpdus)
+    c.sb_check(7, 3)
+
+    # two pairs in one aggregate, no BlockAck asked; no agreement, no response
+    c.step()
+    mpdus = [(10 + i, 1, True) for i in range(4)] + [(1070 + i, 0, True) for i in range(3)]
+    c.rx_aggregate(ra + 3, 2, 1, 100, mpdus, ba_request=False)
+    c.sb_check(2, 1)
+    c.rx_aggregate(ra + 3, 2, 1, 100, [(14, 1, True)] + [(5, 2, True)], ba_request=True, respond=False)
+
+    # a response requested while our own PPDU is in progress is dropped
+    c.step()
+    standard_setup(c, {0: VO})
+    c.set(KNOB_PREAMBLE, 80)
+    c.set(KNOB_PHY_READY, 50)
+    c.cca(1)
+    post_run(c, 0, 2, 3000, 3, 6, 7)
+    c.emit("DESC_SYNC")
+    engine, agg, k = c.grant()
+    c.emit("WAIT_EV", EV_PHY_BEATS, 200, 0)
+    recs = [record(RXS_OPEN_RA_LO, 0x123456), record(RXS_OPEN_RA_HI, 0x789ABC),
+            record(RXS_OPEN_INFO, 200 | (2 << 16) | (1 << 21)), record(RXS_MPDU, 15 | (1 << 12) | (1 << 15)),
+            record(RXS_END, 1)]
+    c.m.scoreboard.mpdu(2 * 8 + 1, 15)
+    c.m.ba_dropped += 1
+    c.records(recs)
+    c.respond(agg)
+    c.cca(1)
+    c.rd(REG_COUNTERS, c.m.read(REG_COUNTERS), 0xFFFF)
+    c.sb_check(2, 1)
+    c.cpl_sync()
+    c.end()
+    return c
+
+
+def case_latency():
+    c = Case("latency", 4000, seed=7)
+    c.set(KNOB_PREAMBLE, 40)
+    engines = {0: VO, 4: VO, 1: VI, 9: VI}
+    standard_setup(c, engines)
+    for i in range(36):
+        c.step()
+        for e in engines:
+            if c.rand.random() < 0.5:
+                c.desc(e, c.new_desc(c.rand.choice([64, 120, 200]), 1 + e, 6, 7))
+        if not any(x.ring for x in c.m.engines):
+            c.desc(0, c.new_desc(100, 1, 6, 7))
+        c.emit("DESC_SYNC")
+        c.txop_round()
+        c.cca(1)
+    drain(c)
+    c.cpl_sync()
+    c.end()
+    return c
+
+
+def reset_case(name, domain, seed):
+    c = Case(name, 4000, seed=seed)
+    c.set(KNOB_PREAMBLE, 160)
+    c.set(KNOB_PL_VALID, 90)
+    standard_setup(c, {0: VO, 1: VI, 2: BE, 3: BK})
+
+    # one clean TXOP first
+    c.step()
+    post_run(c, 2, 1, 800, 3, 0, 7)
+    c.emit("DESC_SYNC")
+    c.txop_round()
+    c.cca(1)
+    c.cpl_sync()
+
+    # a 6,000-byte burst, cut by the reset
+    c.step()
+    post_run(c, 2, 2, 3000, 4, 0, 7)
+    post_run(c, 2, 1, 1200, 5, 0, 7)
+    c.emit("DESC_SYNC")
+    c.emit("WAIT_EV", EV_MARK, 0, 0)
+    cut = domain in (DOM_CORE, DOM_PHY, DOM_DMA)
+    engine, agg, k = c.grant(abort=cut)
+    assert engine == 2
+    if domain == DOM_PHY:
+        c.emit("WAIT_EV", EV_PHY_BEATS, 300, 0)
+    else:
+        c.emit("WAIT_EV", EV_HOST_BEATS, 400, 0)
+    if cut:
+        c.emit("REQCHK", 0)
+        c.cca(1)
+    c.emit("RESET", domain, 20, 0, 0)
+
+    if domain == DOM_CORE:
+        c.m.core_reset()
+        c.m.medium_busy = True
+        c.desc(1, c.new_desc(1400, 6, 5, 7))
+        c.emit("WAIT_EV", EV_DRAINED, 200, 0)
+    elif domain == DOM_PHY:
+        c.rx_end()
+        for w in c.m.abort_txop(engine):
+            c.cpl(w)
+        c.emit("WAIT_EV", EV_DRAINED, 200, 0)
+    elif domain == DOM_DMA:
+        c.desc(1, c.new_desc(1400, 6, 5, 7))
+        for w in c.m.abort_txop(engine):
+            c.cpl(w)
+        c.emit("WAIT_EV", EV_DRAINED, 200, 0)
+    else:
+        # the TXOP runs to its end with the engine now disabled
+        c.m.csr_reset()
+        c.emit("WR", 0, REG_CTRL, 1)
+        c.m.write(REG_CTRL, 1)
+        c.wr(REG_US_DIV, FAST_US_DIV)
+        c.emit("WAIT_PPDU", 3000)
+        c.respond(agg)
+        c.cca(1)
+        c.cpl_sync()
+        c.rd(REG_US_DIV)
+        c.rd(REG_TIMING)
+        c.rd(reg_eng_cfg(2))
+        c.desc(2, c.new_desc(500, 3, 0, 7), fast=True)
+        c.emit("DESC_SYNC")
+        c.cpl_sync(50)
+        c.wr(reg_eng_cfg(0), VO)
+        c.wr(reg_eng_cfg(1), VI)
+
+    if cut:
+        c.emit("DESC_SYNC")
+        c.emit("REQCHK", 1)
+    c.cca(1)
+    c.wait_ns(5000)
+
+    # the next two PPDUs against the model, with fresh payload
+    c.step()
+    post_run(c, 1, 2, 2500, 6, 5, 7)
+    post_run(c, 0, 1, 700, 7, 6, 7)
+    c.emit("DESC_SYNC")
+    for _ in range(2):
+        c.txop_round()
+        c.cca(1)
+    drain(c)
+    c.cpl_sync()
+
+    if domain == DOM_CORE:
+        # reset near a dma_clk edge while a payload request is offered, before and after the edge
+        for offset in (50, -50):
+            c.step()
+            post_run(c, 3, 1, 2000, 8, 1, 7)
+            c.emit("DESC_SYNC")
+            c.set(KNOB_REQ_READY, 0)
+            c.emit("REQCHK", 0)
+            c.grant(abort=True)
+            c.emit("WAIT_EV", EV_REQ_OFFER, 0, 0)
+            c.set(KNOB_REQ_READY, 100)
+            c.cca(1)
+            c.emit("RESET", DOM_CORE, 20, 1, offset & 0xFFFFFFFF)
+            c.m.core_reset()
+            c.m.medium_busy = True
+            c.emit("WAIT_EV", EV_DRAINED, 200, 0)
+            c.emit("REQCHK", 1)
+            c.wait_ns(3000)
+            for e in range(4):
+                post_run(c, e, 1, 900 + 100 * e, 20 + e, 6 - e, 7)
+            c.emit("DESC_SYNC")
+            drain(c)
+            c.cpl_sync()
+    c.end()
+    return c
+
+
+CASES = [
+    case_workload,
+    case_idle,
+    lambda: reset_case("rst_core", DOM_CORE, 21),
+    lambda: reset_case("rst_csr", DOM_CSR, 22),
+    lambda: reset_case("rst_phy", DOM_PHY, 23),
+    lambda: reset_case("rst_dma", DOM_DMA, 24),
+    case_contention,
+    case_txop,
+    case_blockack,
+    case_rings,
+    case_latency,
+]
+
+
+def main():
+    out = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
+    os.makedirs(out, exist_ok=True)
+    for build in CASES:
+        case = build()
+        case.write(out)
+        print("%-12s %6d words" % (case.name, len(case.words)))
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Builds the top-level testbench and runs every bench run of design.json.
+#   tb/run.sh [verilator] [RUN_NAME_FILTER]
+# EDCA_TB_EXTRA names sources that design.json does not list yet.
+set -u
+cd "$(dirname "$0")/.."
+
+engine=${1:-verilator}
+filter=${2:-}
+build=${EDCA_TB_BUILD:-/var/cache/edca-tb}
+mkdir -p "$build"
+
+# design and bench sources, then the kit's memory models
+python3 - "$build/files.f" <<'EOF'
+import json, os, sys
+design = json.load(open("design.json"))
+bench = design["bench"]
+sram = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
+lines = ["+define+FUNCTIONAL"]
+lines += ["+incdir+" + d for d in design.get("inc", []) + bench.get("inc", [])]
+lines += [f"{sram}/{m}.v" for m in design.get("macros", [])]
+lines += [f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+          f"{sram}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
+lines += [f for f in bench["files"] if f.startswith("tb/models/")]
+extra = os.environ.get("EDCA_TB_EXTRA", "").split()
+lines += [f for f in design["files"] if f not in extra and not f.endswith("edca.sv")] + extra
+lines += [f for f in design["files"] if f.endswith("edca.sv")]
+lines += [f for f in bench["files"] if not f.startswith("tb/models/")]
+open(sys.argv[1], "w").write("\n".join(lines) + "\n")
+with open(sys.argv[1] + ".runs", "w") as runs:
+    for entry in bench["plusargs"]:
+        runs.write(entry + "\n")
+EOF
+
+period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+if [ "$engine" != verilator ]; then
+  echo "only verilator is set up here"; exit 2
+fi
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module tb_edca --timescale 1ns/1ps -Mdir "$build/obj" \
+  -f "$build/files.f" -o tb_edca >"$build/build.log" 2>&1 \
+  || { tail -30 "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
+
+passed=0
+failed=0
+start=$(date +%s.%N)
+while read -r entry; do
+  [ -z "$entry" ] && continue
+  name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+  if [ -n "$filter" ] && [[ "$name" != *"$filter"* ]]; then continue; fi
+  log="$build/${name//[^A-Za-z0-9_=,.-]/_}.log"
+  t0=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/tb_edca" $entry +period_ns="$period" >"$log" 2>&1
+  t1=$(date +%s.%N)
+  # the simulator's own closing report is not part of the bench output
+  last=$(grep -v -e '^\s*$' -e '^- ' "$log" | tail -1)
+  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    passed=$((passed + 1)); verdict=pass
+  else
+    failed=$((failed + 1)); verdict=FAIL
+  fi
+  printf '%-28s %-4s %6.1f s  %s\n' "$name" "$verdict" "$(echo "$t1 - $t0" | bc)" \
+    "$(grep -m1 -E '^(ERROR|FIGURE)' "$log" | cut -c1-150)"
+done <"$build/files.f.runs"
+printf 'total %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

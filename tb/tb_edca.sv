@@ -1,0 +1,1229 @@
+// Top-level testbench of edca: runs one case file of tests/cases against the block
+`timescale 1ns/1ps
+
+module tb_edca;
+  import edca_tb_pkg::*;
+
+  localparam int NUM_VIF = 8;
+  localparam int NE = 4 * NUM_VIF;
+  localparam int MEM_WORDS = 1 << 17;
+  localparam real PHY_PERIOD = 12.5;
+  localparam real DMA_PERIOD = 10.0;
+
+  // clocks and resets
+
+  real  core_period = 8.333;
+  logic core_clk = 1'b0;
+  logic csr_clk = 1'b0;
+  logic phy_clk = 1'b0;
+  logic dma_clk = 1'b0;
+  logic rst_core_n = 1'b0;
+  logic rst_csr_n = 1'b0;
+  logic rst_phy_n = 1'b0;
+  logic rst_dma_n = 1'b0;
+
+  initial begin
+    int period_ps;
+    int high_ps;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 8.333;
+    period_ps = $rtoi(core_period * 1000.0 + 0.5);
+    high_ps = period_ps / 2;
+    core_period = period_ps / 1000.0;
+    #5.0;
+    forever begin
+      core_clk = 1'b1;
+      csr_clk = ~csr_clk;
+      #(high_ps / 1000.0);
+      core_clk = 1'b0;
+      #((period_ps - high_ps) / 1000.0);
+    end
+  end
+
+  initial begin
+    int phase_ps;
+    if (!$value$plusargs("phy_phase_ps=%d", phase_ps)) phase_ps = 0;
+    #(7.0 + phase_ps / 1000.0);
+    forever begin
+      phy_clk = 1'b1;
+      #(PHY_PERIOD / 2.0);
+      phy_clk = 1'b0;
+      #(PHY_PERIOD / 2.0);
+    end
+  end
+
+  initial begin
+    #6.23;
+    forever begin
+      dma_clk = 1'b1;
+      #(DMA_PERIOD / 2.0);
+      dma_clk = 1'b0;
+      #(DMA_PERIOD / 2.0);
+    end
+  end
+
+  // block ports
+
+  logic                            phy_tx_req;
+  logic [31:0]                     phy_tx_vector;
+  logic [15:0]                     phy_tx_data;
+  logic                            phy_tx_valid;
+  logic                            phy_tx_ready = 1'b0;
+  logic                            phy_cca = 1'b1;
+  logic                            phy_rx_end = 1'b0;
+  logic                            dma_desc_valid = 1'b0;
+  logic                            dma_desc_ready;
+  logic [5:0]                      dma_desc_queue = '0;
+  logic [63:0]                     dma_desc_data = '0;
+  logic                            dma_req_valid;
+  logic                            dma_req_ready = 1'b0;
+  logic [1:0]                      dma_req_ac;
+  logic [31:0]                     dma_req_addr;
+  logic [15:0]                     dma_req_len;
+  logic                            dma_pl_valid = 1'b0;
+  logic                            dma_pl_ready;
+  logic [1:0]                      dma_pl_ac = '0;
+  logic [31:0]                     dma_pl_data = '0;
+  logic                            dma_pl_last = 1'b0;
+  logic                            dma_cpl_valid;
+  logic                            dma_cpl_ready = 1'b0;
+  logic [31:0]                     dma_cpl_data;
+  logic                            axil_awvalid = 1'b0;
+  logic                            axil_awready;
+  logic [11:0]                     axil_awaddr = '0;
+  logic                            axil_wvalid = 1'b0;
+  logic                            axil_wready;
+  logic [31:0]                     axil_wdata = '0;
+  logic [3:0]                      axil_wstrb = 4'hF;
+  logic                            axil_bvalid;
+  logic                            axil_bready = 1'b0;
+  logic [1:0]                      axil_bresp;
+  logic                            axil_arvalid = 1'b0;
+  logic                            axil_arready;
+  logic [11:0]                     axil_araddr = '0;
+  logic                            axil_rvalid;
+  logic                            axil_rready = 1'b0;
+  logic [31:0]                     axil_rdata;
+  logic [1:0]                      axil_rresp;
+  logic                            rxs_valid = 1'b0;
+  logic [31:0]                     rxs_data = '0;
+  logic [edca_pkg::SCAN_CHAINS-1:0] scan_out;
+
+  edca dut (
+    .core_clk       (core_clk),
+    .csr_clk        (csr_clk),
+    .phy_clk        (phy_clk),
+    .dma_clk        (dma_clk),
+    .rst_core_n     (rst_core_n),
+    .rst_csr_n      (rst_csr_n),
+    .rst_phy_n      (rst_phy_n),
+    .rst_dma_n      (rst_dma_n),
+    .phy_tx_req     (phy_tx_req),
+    .phy_tx_vector  (phy_tx_vector),
+    .phy_tx_data    (phy_tx_data),
+    .phy_tx_valid   (phy_tx_valid),
+    .phy_tx_ready   (phy_tx_ready),
+    .phy_cca        (phy_cca),
+    .phy_rx_end     (phy_rx_end),
+    .dma_desc_valid (dma_desc_valid),
+    .dma_desc_ready (dma_desc_ready),
+    .dma_desc_queue (dma_desc_queue),
+    .dma_desc_data  (dma_desc_data),
+    .dma_req_valid  (dma_req_valid),
+    .dma_req_ready  (dma_req_ready),
+    .dma_req_ac     (dma_req_ac),
+    .dma_req_addr   (dma_req_addr),
+    .dma_req_len    (dma_req_len),
+    .dma_pl_valid   (dma_pl_valid),
+    .dma_pl_ready   (dma_pl_ready),
+    .dma_pl_ac      (dma_pl_ac),
+    .dma_pl_data    (dma_pl_data),
+    .dma_pl_last    (dma_pl_last),
+    .dma_cpl_valid  (dma_cpl_valid),
+    .dma_cpl_ready  (dma_cpl_ready),
+    .dma_cpl_data   (dma_cpl_data),
+    .axil_awvalid   (axil_awvalid),
+    .axil_awready   (axil_awready),
+    .axil_awaddr    (axil_awaddr),
+    .axil_wvalid    (axil_wvalid),
+    .axil_wready    (axil_wready),
+    .axil_wdata     (axil_wdata),
+    .axil_wstrb     (axil_wstrb),
+    .axil_bvalid    (axil_bvalid),
+    .axil_bready    (axil_bready),
+    .axil_bresp     (axil_bresp),
+    .axil_arvalid   (axil_arvalid),
+    .axil_arready   (axil_arready),
+    .axil_araddr    (axil_araddr),
+    .axil_rvalid    (axil_rvalid),
+    .axil_rready    (axil_rready),
+    .axil_rdata     (axil_rdata),
+    .axil_rresp     (axil_rresp),
+    .rxs_valid      (rxs_valid),
+    .rxs_data       (rxs_data),
+    .scan_en        (1'b0),
+    .test_mode      (1'b0),
+    .scan_in        ('0),
+    .scan_out       (scan_out)
+  );
+
+  // errors and results
+
+  string test_name;
+  int    errors = 0;
+  int    ppdus_done = 0;
+  int    grants_timed = 0;
+  real   latency_min = 1.0e9;
+  real   latency_max = 0.0;
+  logic  finished = 1'b0;
+
+  task automatic finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    $display("RESULT %s: %0d PPDUs, %0d grants timed, slot-to-request %0.3f to %0.3f ns",
+             test_name, ppdus_done, grants_timed, (grants_timed > 0) ? latency_min : 0.0, latency_max);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors in %s", errors, test_name);
+    $finish;
+  endtask
+
+  function automatic void fail(string msg);
+    errors++;
+    $display("ERROR %0.3f ns [%s]: %s", $realtime, test_name, msg);
+  endfunction
+
+  always @(errors) if (errors >= 12) finish_run();
+
+  // case file
+
+  logic [31:0] mem [MEM_WORDS];
+  int          pc;
+
+  // bench settings
+  int phy_ready_pct = 100;
+  int cpl_ready_pct = 100;
+  int pl_valid_pct = 100;
+  int req_ready_pct = 100;
+  int preamble_cycles = 80;
+  int util_on = 0;
+
+  // timing registers as the bench wrote them
+  int us_div = 119;
+  int slot_us = 9;
+  int sifs_us = 16;
+  int resp_timeout_us = 60;
+  int eng_limit [NE];
+  int eng_limit_prev [NE];
+  real eng_limit_time [NE];
+
+  function automatic void csr_defaults();
+    us_div = 119;
+    slot_us = 9;
+    sifs_us = 16;
+    resp_timeout_us = 60;
+    for (int e = 0; e < NE; e++) begin
+      eng_limit_prev[e] = eng_limit[e];
+      eng_limit[e] = 0;
+      eng_limit_time[e] = $realtime;
+    end
+  endfunction
+
+  function automatic void note_write(logic [11:0] addr, logic [31:0] data);
+    if (addr == 12'h008) us_div = data[7:0];
+    if (addr == 12'h00C) begin
+      slot_us = data[5:0];
+      sifs_us = data[13:8];
+      resp_timeout_us = data[25:16];
+    end
+    if (addr >= 12'h100 && addr < 12'h100 + 8 * NE && addr[2:0] == 3'd0) begin
+      int e;
+      e = (addr - 12'h100) / 8;
+      eng_limit_prev[e] = eng_limit[e];
+      eng_limit[e] = data[23:16];
+      eng_limit_time[e] = $realtime;
+    end
+  endfunction
+
+  // medium state and the core edge at which the block sees it idle
+
+  real t_cca_fall = 0.0;
+  real t_idle = 0.0;
+  real t_rx_end = -1.0e9;
+  real t_nav_end = 0.0;
+  int  idle_us_div;
+  int  idle_slot;
+  int  idle_sifs;
+
+  function automatic real boundary_time(int k);
+    return t_idle + real'((idle_sifs + k * idle_slot) * (idle_us_div + 1)) * core_period;
+  endfunction
+
+  // Block outputs are copied right at the clock edge, and the bench drives its
+  // own signals 100 ps later with blocking assignments. This keeps Verilator,
+  // whose delayed non-blocking assignments suspend the process, race-free.
+  logic s_awready, s_wready, s_bvalid, s_arready, s_rvalid;
+  logic [1:0] s_bresp, s_rresp;
+  logic [31:0] s_rdata;
+  logic s_desc_ready, s_req_valid, s_pl_ready, s_cpl_valid;
+  logic [1:0] s_req_ac;
+  logic [31:0] s_req_addr;
+  logic [15:0] s_req_len;
+  logic [31:0] s_cpl_data;
+  logic s_dma_rst_n, s_core_rst_n;
+  logic s_tx_req, s_tx_valid;
+  logic [31:0] s_tx_vector;
+  logic [15:0] s_tx_data;
+  logic s_phy_rst_n;
+
+  task automatic csr_edge();
+    @(posedge csr_clk);
+    s_awready = axil_awready;
+    s_wready = axil_wready;
+    s_bvalid = axil_bvalid;
+    s_bresp = axil_bresp;
+    s_arready = axil_arready;
+    s_rvalid = axil_rvalid;
+    s_rresp = axil_rresp;
+    s_rdata = axil_rdata;
+    #0.1;
+  endtask
+
+  task automatic dma_edge();
+    @(posedge dma_clk);
+    s_desc_ready = dma_desc_ready;
+    s_req_valid = dma_req_valid;
+    s_req_ac = dma_req_ac;
+    s_req_addr = dma_req_addr;
+    s_req_len = dma_req_len;
+    s_pl_ready = dma_pl_ready;
+    s_cpl_valid = dma_cpl_valid;
+    s_cpl_data = dma_cpl_data;
+    s_dma_rst_n = rst_dma_n;
+    s_core_rst_n = rst_core_n;
+    #0.1;
+  endtask
+
+  task automatic phy_edge();
+    @(posedge phy_clk);
+    s_tx_req = phy_tx_req;
+    s_tx_valid = phy_tx_valid;
+    s_tx_vector = phy_tx_vector;
+    s_tx_data = phy_tx_data;
+    s_phy_rst_n = rst_phy_n;
+    #0.1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // AXI4-Lite master
+  // ------------------------------------------------------------------
+
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, int order);
+    bit aw_done;
+    bit w_done;
+    bit aw_taken;
+    bit w_taken;
+    real deadline;
+    aw_done = 0;
+    w_done = 0;
+    deadline = $realtime + 5000.0;
+    #0.05;
+    axil_awaddr = addr;
+    axil_wdata = data;
+    axil_wstrb = (order == 3) ? 4'h0 : 4'hF;
+    if (order != 2) axil_awvalid = 1'b1;
+    if (order != 1) axil_wvalid = 1'b1;
+    while (!(aw_done && w_done)) begin
+      csr_edge();
+      aw_taken = axil_awvalid && s_awready === 1'b1;
+      w_taken = axil_wvalid && s_wready === 1'b1;
+      if (aw_taken) begin
+        aw_done = 1;
+        axil_awvalid = 1'b0;
+        if (order == 1) axil_wvalid = 1'b1;
+      end
+      if (w_taken) begin
+        w_done = 1;
+        axil_wvalid = 1'b0;
+        if (order == 2) axil_awvalid = 1'b1;
+      end
+      if ($realtime > deadline) begin
+        fail($sformatf("AXI write to 0x%03h not taken", addr));
+        axil_awvalid = 1'b0;
+        axil_wvalid = 1'b0;
+        return;
+      end
+    end
+    note_write(addr, data);
+    axil_bready = 1'b1;
+    do begin
+      csr_edge();
+      if ($realtime > deadline) begin
+        fail($sformatf("no write response for 0x%03h", addr));
+        break;
+      end
+    end while (s_bvalid !== 1'b1);
+    if (s_bvalid === 1'b1 && s_bresp !== 2'b00) fail($sformatf("write response %0d for 0x%03h", s_bresp, addr));
+    axil_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(logic [11:0] addr, output logic [31:0] data);
+    real deadline;
+    deadline = $realtime + 5000.0;
+    data = 'x;
+    #0.05;
+    axil_araddr = addr;
+    axil_arvalid = 1'b1;
+    do begin
+      csr_edge();
+      if ($realtime > deadline) begin
+        fail($sformatf("AXI read of 0x%03h not taken", addr));
+        axil_arvalid = 1'b0;
+        return;
+      end
+    end while (s_arready !== 1'b1);
+    axil_arvalid = 1'b0;
+    axil_rready = 1'b1;
+    do begin
+      csr_edge();
+      if ($realtime > deadline) begin
+        fail($sformatf("no read data for 0x%03h", addr));
+        break;
+      end
+    end while (s_rvalid !== 1'b1);
+    data = s_rdata;
+    if (s_rvalid === 1'b1 && s_rresp !== 2'b00) fail($sformatf("read response %0d for 0x%03h", s_rresp, addr));
+    axil_rready = 1'b0;
+  endtask
+
+  // write and read offered in one cycle
+  task automatic axi_same(logic [11:0] addr, logic [31:0] data, output logic [31:0] rdata);
+    bit aw_done;
+    bit w_done;
+    bit ar_done;
+    bit b_done;
+    bit r_done;
+    real deadline;
+    {aw_done, w_done, ar_done, b_done, r_done} = '0;
+    deadline = $realtime + 5000.0;
+    rdata = 'x;
+    csr_edge();
+    axil_awaddr = addr;
+    axil_wdata = data;
+    axil_wstrb = 4'hF;
+    axil_araddr = addr;
+    axil_awvalid = 1'b1;
+    axil_wvalid = 1'b1;
+    axil_arvalid = 1'b1;
+    axil_bready = 1'b1;
+    axil_rready = 1'b1;
+    while (!(b_done && r_done)) begin
+      csr_edge();
+      if (axil_awvalid && s_awready === 1'b1) begin aw_done = 1; axil_awvalid = 1'b0; end
+      if (axil_wvalid && s_wready === 1'b1) begin w_done = 1; axil_wvalid = 1'b0; end
+      if (axil_arvalid && s_arready === 1'b1) begin ar_done = 1; axil_arvalid = 1'b0; end
+      if (aw_done && w_done && s_bvalid === 1'b1 && !b_done) begin b_done = 1; axil_bready = 1'b0; end
+      if (ar_done && s_rvalid === 1'b1 && !r_done) begin r_done = 1; rdata = s_rdata; axil_rready = 1'b0; end
+      if ($realtime > deadline) begin
+        fail($sformatf("simultaneous read and write of 0x%03h did not finish", addr));
+        {axil_awvalid, axil_wvalid, axil_arvalid, axil_bready, axil_rready} = '0;
+        return;
+      end
+    end
+    note_write(addr, data);
+  endtask
+
+  // no port takes a transfer while its logic is in reset
+  always @(posedge csr_clk) begin
+    if (!rst_csr_n && (axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1))
+      fail("AXI ready while rst_csr_n is low");
+  end
+
+  // ------------------------------------------------------------------
+  // descriptor source
+  // ------------------------------------------------------------------
+
+  logic [69:0] desc_queue [$];
+  bit          desc_fast [int];
+  int          desc_sent = 0;
+  int          desc_posted = 0;
+
+  initial begin
+    logic [69:0] item;
+    int waited;
+    forever begin
+      wait (desc_queue.size() > 0);
+      item = desc_queue.pop_front();
+      #0.05;
+      dma_desc_queue = item[69:64];
+      dma_desc_data = item[63:0];
+      dma_desc_valid = 1'b1;
+      waited = 0;
+      do begin
+        dma_edge();
+        waited++;
+      end while (!(s_desc_ready === 1'b1 && s_dma_rst_n === 1'b1 && s_core_rst_n === 1'b1));
+      dma_desc_valid = 1'b0;
+      desc_sent++;
+      if (desc_fast[desc_sent - 1] && waited > 40)
+        fail($sformatf("descriptor for engine %0d waited %0d dma cycles", item[69:64], waited));
+    end
+  end
+
+  always @(posedge dma_clk) begin
+    if ((!rst_core_n || !rst_dma_n) && dma_desc_ready === 1'b1) fail("dma_desc_ready high during reset");
+    if ((!rst_core_n || !rst_dma_n) && dma_pl_ready === 1'b1) fail("dma_pl_ready high during reset");
+    if (!rst_core_n && dma_cpl_valid === 1'b1) fail("dma_cpl_valid high during rst_core_n");
+  end
+
+  // ------------------------------------------------------------------
+  // host payload server: requests in order per access category
+  // ------------------------------------------------------------------
+
+  logic [31:0] req_addr_q [4][$];
+  int          req_words_q [4][$];
+  int          host_beats = 0;
+  int          host_mark = 0;
+  int          host_requests = 0;
+  logic [49:0] req_expect [$];
+  logic [49:0] req_early [$];
+  bit          req_check = 1'b1;
+  int          cur_ac = -1;
+  int          cur_word = 0;
+
+  function automatic int host_pending();
+    int n;
+    n = 0;
+    for (int ac = 0; ac < 4; ac++) n += req_addr_q[ac].size();
+    return n;
+  endfunction
+
+  function automatic void match_request(logic [49:0] got);
+    for (int i = 0; i < req_expect.size(); i++) begin
+      if (req_expect[i][49:48] == got[49:48]) begin
+        if (req_expect[i] != got)
+          fail($sformatf("payload request ac %0d addr 0x%08h len %0d, expected addr 0x%08h len %0d",
+                         got[49:48], got[31:0], got[47:32], req_expect[i][31:0], req_expect[i][47:32]));
+        req_expect.delete(i);
+        return;
+      end
+    end
+    req_early.push_back(got);
+  endfunction
+
+  function automatic void expect_request(logic [49:0] want);
+    for (int i = 0; i < req_early.size(); i++) begin
+      if (req_early[i][49:48] == want[49:48]) begin
+        if (req_early[i] != want)
+          fail($sformatf("payload request ac %0d addr 0x%08h len %0d, expected addr 0x%08h len %0d",
+                         want[49:48], req_early[i][31:0], req_early[i][47:32], want[31:0], want[47:32]));
+        req_early.delete(i);
+        return;
+      end
+    end
+    req_expect.push_back(want);
+  endfunction
+
+  int ac_word [4] = '{0, 0, 0, 0};
+
+  initial begin
+    forever begin
+      dma_edge();
+      if (!s_dma_rst_n) begin
+        // the fabric cancels what it had accepted when it sees this reset
+        for (int ac = 0; ac < 4; ac++) begin
+          req_addr_q[ac].delete();
+          req_words_q[ac].delete();
+          ac_word[ac] = 0;
+        end
+        cur_ac = -1;
+        dma_pl_valid = 1'b0;
+        dma_req_ready = 1'b0;
+        continue;
+      end
+
+      if (s_req_valid === 1'b1 && dma_req_ready) begin
+        int words;
+        host_requests++;
+        if (s_req_addr[3:0] != 4'd0) fail($sformatf("request address 0x%08h not 16-byte aligned", s_req_addr));
+        if (s_req_len == 0 || s_req_len > 4095) fail($sformatf("request length %0d", s_req_len));
+        words = (int'(s_req_len) + 3) / 4;
+        req_addr_q[s_req_ac].push_back(s_req_addr);
+        req_words_q[s_req_ac].push_back(words);
+        if (req_check) match_request({s_req_ac, s_req_len, s_req_addr});
+      end
+      dma_req_ready = ($urandom_range(99) < req_ready_pct);
+
+      if (cur_ac >= 0 && s_pl_ready === 1'b1) begin
+        host_beats++;
+        ac_word[cur_ac]++;
+        if (ac_word[cur_ac] == req_words_q[cur_ac][0]) begin
+          void'(req_addr_q[cur_ac].pop_front());
+          void'(req_words_q[cur_ac].pop_front());
+          ac_word[cur_ac] = 0;
+        end
+        cur_ac = -1;
+        dma_pl_valid = 1'b0;
+      end
+      if (cur_ac < 0 && host_pending() > 0 && $urandom_range(99) < pl_valid_pct) begin
+        int pick;
+        pick = $urandom_range(3);
+        for (int i = 0; i < 4; i++) begin
+          if (cur_ac < 0 && req_addr_q[(pick + i) % 4].size() > 0) cur_ac = (pick + i) % 4;
+        end
+        dma_pl_ac = 2'(cur_ac);
+        dma_pl_data = host_word(req_addr_q[cur_ac][0] + 32'(4 * ac_word[cur_ac]));
+        dma_pl_last = (ac_word[cur_ac] + 1 == req_words_q[cur_ac][0]);
+        dma_pl_valid = 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // completion sink
+  // ------------------------------------------------------------------
+
+  logic [31:0] cpl_expect [$];
+  logic [31:0] cpl_early [$];
+  int          cpl_count = 0;
+
+  function automatic void match_completion(logic [31:0] got);
+    for (int i = 0; i < cpl_expect.size(); i++) begin
+      if (cpl_expect[i][5:0] == got[5:0]) begin
+        if (cpl_expect[i] != got)
+          fail($sformatf("completion 0x%08h (engine %0d status %0d seq %0d), expected 0x%08h (status %0d seq %0d)",
+                         got, got[5:0], got[7:6], got[19:8], cpl_expect[i], cpl_expect[i][7:6], cpl_expect[i][19:8]));
+        cpl_expect.delete(i);
+        return;
+      end
+    end
+    cpl_early.push_back(got);
+  endfunction
+
+  function automatic void expect_completion(logic [31:0] want);
+    for (int i = 0; i < cpl_early.size(); i++) begin
+      if (cpl_early[i][5:0] == want[5:0]) begin
+        if (cpl_early[i] != want)
+          fail($sformatf("completion 0x%08h (engine %0d status %0d seq %0d), expected 0x%08h (status %0d seq %0d)",
+                         cpl_early[i], cpl_early[i][5:0], cpl_early[i][7:6], cpl_early[i][19:8], want, want[7:6], want[19:8]));
+        cpl_early.delete(i);
+        return;
+      end
+    end
+    cpl_expect.push_back(want);
+  endfunction
+
+  initial begin
+    forever begin
+      dma_edge();
+      if (s_dma_rst_n && s_cpl_valid === 1'b1 && dma_cpl_ready) begin
+        cpl_count++;
+        match_completion(s_cpl_data);
+      end
+      dma_cpl_ready = ($urandom_range(99) < cpl_ready_pct);
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // PHY
+  // ------------------------------------------------------------------
+
+  int  phy_state = 0;
+  real t_req_rise = 0.0;
+  real t_req_fall = -1.0e9;
+  real t_last_beat = 0.0;
+  real t_start = 0.0;
+  logic [31:0] ppdu_vector;
+  int  beats_needed = 0;
+  int  beats_got = 0;
+  int  preamble_left = 0;
+  bit  first_beat = 0;
+  int  fall_wait = 0;
+  logic [7:0] psdu [$];
+  int  ppdu_expect [$];
+  int  ppdu_started = 0;
+  real ready_cycles = 0.0;
+  real accepted_beats = 0.0;
+  int  cur_ready_cycles = 0;
+  int  cur_accepted = 0;
+  int  underruns = 0;
+
+  // snapshot of the medium at the request
+  real snap_idle;
+  real snap_rx_end;
+  real snap_nav_end;
+  int  snap_us_div;
+  int  snap_slot;
+  int  snap_sifs;
+
+  always @(posedge phy_tx_req) t_req_rise = $realtime;
+  always @(negedge phy_tx_req) t_req_fall = $realtime;
+
+  initial begin
+    forever begin
+      phy_edge();
+      if (!s_phy_rst_n) begin
+        if (phy_state != 0) ppdu_end(1'b1);
+        phy_state = 0;
+        phy_tx_ready = 1'b0;
+        continue;
+      end
+      case (phy_state)
+        0: begin
+          if (s_tx_req === 1'b1) begin
+            if (t_req_rise - t_req_fall < 2.0 * PHY_PERIOD - 0.01)
+              fail($sformatf("phy_tx_req rose %0.3f ns after it fell", t_req_rise - t_req_fall));
+            ppdu_vector = s_tx_vector;
+            beats_needed = s_tx_vector[15:0] / 2;
+            beats_got = 0;
+            psdu.delete();
+            first_beat = 0;
+            cur_ready_cycles = 0;
+            cur_accepted = 0;
+            preamble_left = preamble_cycles;
+            t_start = $realtime;
+            snap_idle = t_idle;
+            snap_rx_end = t_rx_end;
+            snap_nav_end = t_nav_end;
+            snap_us_div = idle_us_div;
+            snap_slot = idle_slot;
+            snap_sifs = idle_sifs;
+            ppdu_started++;
+            if (^s_tx_vector === 1'bx) fail("s_tx_vector unknown at the request");
+            else begin
+              if (s_tx_vector[31:22] != 0) fail($sformatf("TXVECTOR bits 31:22 set: 0x%08h", s_tx_vector));
+              if (s_tx_vector[1:0] != 0 || s_tx_vector[15:0] == 0)
+                fail($sformatf("PSDU length %0d not a positive multiple of 4", s_tx_vector[15:0]));
+            end
+            phy_state = 1;
+          end
+        end
+        1: begin
+          if (s_tx_req !== 1'b1) ppdu_end(1'b1);
+          else begin
+            if (s_tx_vector !== ppdu_vector) fail("phy_tx_vector changed while phy_tx_req is high");
+            preamble_left--;
+            if (preamble_left <= 0) begin
+              phy_state = 2;
+              phy_tx_ready = ($urandom_range(99) < phy_ready_pct);
+            end
+          end
+        end
+        2: begin
+          if (phy_tx_ready && s_tx_valid === 1'b1) begin
+            psdu.push_back(s_tx_data[7:0]);
+            psdu.push_back(s_tx_data[15:8]);
+            if (!first_beat) first_beat = 1;
+            beats_got++;
+            cur_ready_cycles++;
+            cur_accepted++;
+          end else if (phy_tx_ready && first_beat) begin
+            cur_ready_cycles++;
+            underruns++;
+            if (underruns <= 3) fail($sformatf("s_tx_valid low with phy_tx_ready high after %0d beats", beats_got));
+          end
+          if (s_tx_req !== 1'b1 && beats_got < beats_needed) begin
+            phy_tx_ready = 1'b0;
+            ppdu_end(1'b1);
+          end else if (beats_got >= beats_needed) begin
+            phy_tx_ready = 1'b0;
+            t_last_beat = $realtime;
+            fall_wait = 0;
+            phy_state = 3;
+          end else begin
+            if (s_tx_vector !== ppdu_vector) fail("phy_tx_vector changed while phy_tx_req is high");
+            phy_tx_ready = ($urandom_range(99) < phy_ready_pct);
+          end
+        end
+        3: begin
+          if (s_tx_req !== 1'b1) begin
+            if (t_req_fall - t_last_beat > 100.0)
+              fail($sformatf("phy_tx_req fell %0.3f ns after the last beat", t_req_fall - t_last_beat));
+            ppdu_end(1'b0);
+          end else begin
+            fall_wait++;
+            if (fall_wait == 9) fail("phy_tx_req still high 100 ns after the last beat");
+          end
+        end
+        default: phy_state = 0;
+      endcase
+    end
+  end
+
+  // checks of one finished or cut-off PPDU against its expectation
+  task automatic ppdu_end(bit aborted);
+    int idx;
+    int mode;
+    int engine;
+    int k;
+    int count;
+    bit raw;
+    logic [31:0] crc;
+    logic [31:0] want_digest;
+    logic [31:0] word;
+    int pos;
+    int sub;
+    phy_state = 0;
+    ppdus_done++;
+    if (ppdu_expect.size() == 0) begin
+      fail($sformatf("unexpected PPDU, vector 0x%08h%s", ppdu_vector, aborted ? ", cut off" : ""));
+      return;
+    end
+    idx = ppdu_expect.pop_front();
+    mode = mem[idx][3:0];
+    engine = mem[idx][9:4];
+    k = mem[idx + 1];
+    count = mem[idx + 3][15:0];
+    raw = mem[idx + 3][31];
+    want_digest = mem[idx + 4];
+
+    if (mode == MODE_ABORT) begin
+      if (!aborted) fail("PPDU completed where the reset should have cut it off");
+      return;
+    end
+    if (aborted) begin
+      fail($sformatf("PPDU cut off after %0d of %0d beats", beats_got, beats_needed));
+      return;
+    end
+
+    // start of the PPDU
+    case (mode)
+      MODE_GRANT: begin
+        real tb;
+        real latency;
+        int  k_seen;
+        tb = snap_idle + real'((snap_sifs + k * snap_slot) * (snap_us_div + 1)) * core_period;
+        latency = t_req_rise - tb;
+        k_seen = $rtoi($floor((t_req_rise - snap_idle) / (real'((snap_us_div + 1)) * core_period) - snap_sifs) / snap_slot);
+        if (latency < 0.0 || latency > 50.0) begin
+          fail($sformatf("grant expected at boundary %0d (%0.3f ns): phy_tx_req rose %0.3f ns after it (near boundary %0d)",
+                         k, tb, latency, k_seen));
+        end else begin
+          grants_timed++;
+          if (latency < latency_min) latency_min = latency;
+          if (latency > latency_max) latency_max = latency;
+        end
+      end
+      MODE_CONT, MODE_RESP: begin
+        real gap;
+        gap = (t_req_rise - snap_rx_end) / 1000.0;
+        if (gap < snap_sifs - 1.0 || gap > snap_sifs + ((mode == MODE_CONT) ? 2.0 : 1.0))
+          fail($sformatf("%s started %0.3f us after phy_rx_end, SIFS is %0d us",
+                         (mode == MODE_CONT) ? "TXOP continuation" : "BlockAck response", gap, snap_sifs));
+      end
+      MODE_NAV: begin
+        real tb;
+        tb = snap_nav_end + real'(snap_sifs + k * snap_slot) * 1000.0 * real'(snap_us_div + 1) * core_period / 1000.0;
+        if (t_req_rise - tb < -2000.0 || t_req_rise - tb > 2000.0)
+          fail($sformatf("grant after the NAV expected near boundary %0d: %0.3f ns off", k, t_req_rise - tb));
+      end
+      default: ;
+    endcase
+
+    // contents
+    if (ppdu_vector !== mem[idx + 2])
+      fail($sformatf("TXVECTOR 0x%08h, expected 0x%08h", ppdu_vector, mem[idx + 2]));
+    if (psdu.size() != ppdu_vector[15:0]) fail($sformatf("PSDU of %0d bytes, vector says %0d", psdu.size(), ppdu_vector[15:0]));
+    crc = 32'hFFFFFFFF;
+    foreach (psdu[i]) crc = crc32_byte(crc, psdu[i]);
+    crc = ~crc;
+
+    if (raw) begin
+      for (int i = 0; i < count; i++) begin
+        word = {psdu[4*i+3], psdu[4*i+2], psdu[4*i+1], psdu[4*i]};
+        if (4 * i + 3 < psdu.size() && word !== mem[idx + 5 + i])
+          fail($sformatf("response word %0d is 0x%08h, expected 0x%08h", i + 1, word, mem[idx + 5 + i]));
+      end
+      return;
+    end
+
+    // aggregate: every subframe on its own, then the model's values
+    pos = 0;
+    sub = 0;
+    while (pos + 4 <= psdu.size()) begin
+      int mpdu_len;
+      logic [31:0] fcs;
+      logic [31:0] fcs_seen;
+      word = {psdu[pos+3], psdu[pos+2], psdu[pos+1], psdu[pos]};
+      if (word[31:24] != 8'h4E || word[3:0] != 0 || word[23:16] != crc8_delimiter(word[15:0])) begin
+        fail($sformatf("subframe %0d: bad delimiter 0x%08h at byte %0d", sub, word, pos));
+        break;
+      end
+      mpdu_len = word[15:4];
+      if (mpdu_len < 5 || pos + 4 + mpdu_len > psdu.size()) begin
+        fail($sformatf("subframe %0d: length %0d past the PSDU", sub, mpdu_len));
+        break;
+      end
+      fcs = 32'hFFFFFFFF;
+      for (int i = 0; i < mpdu_len - 4; i++) fcs = crc32_byte(fcs, psdu[pos + 4 + i]);
+      fcs = ~fcs;
+      fcs_seen = {psdu[pos+4+mpdu_len-1], psdu[pos+4+mpdu_len-2], psdu[pos+4+mpdu_len-3], psdu[pos+4+mpdu_len-4]};
+      if (fcs_seen !== fcs) fail($sformatf("subframe %0d: FCS 0x%08h over the sent bytes is 0x%08h", sub, fcs_seen, fcs));
+      for (int i = pos + 4 + mpdu_len; i < pos + 4 + ((mpdu_len + 3) & ~3); i++)
+        if (psdu[i] != 0) fail($sformatf("subframe %0d: padding byte %0d not zero", sub, i));
+      if (sub < count) begin
+        if (word !== mem[idx + 5 + 2 * sub])
+          fail($sformatf("subframe %0d: delimiter 0x%08h, expected 0x%08h", sub, word, mem[idx + 5 + 2 * sub]));
+        if (fcs_seen !== mem[idx + 6 + 2 * sub])
+          fail($sformatf("subframe %0d: FCS 0x%08h, expected 0x%08h (payload differs)", sub, fcs_seen, mem[idx + 6 + 2 * sub]));
+      end
+      pos += 4 + ((mpdu_len + 3) & ~3);
+      sub++;
+    end
+    if (sub != count) fail($sformatf("aggregate of %0d subframes, expected %0d", sub, count));
+    if (crc !== want_digest) fail($sformatf("PSDU CRC 0x%08h, expected 0x%08h", crc, want_digest));
+
+    // airtime against the TXOP limit in force at the grant
+    if (engine < NE && sub > 1) begin
+      int limit;
+      int air;
+      limit = (t_req_rise - eng_limit_time[engine] > 100.0) ? eng_limit[engine]
+              : ((eng_limit[engine] > eng_limit_prev[engine]) ? eng_limit[engine] : eng_limit_prev[engine]);
+      limit = (limit == 0) ? 5484 : limit * 32;
+      air = airtime_us(ppdu_vector[15:0], ppdu_vector[19:16]);
+      if (air > limit) fail($sformatf("engine %0d sent %0d us of airtime over its TXOP limit of %0d us", engine, air, limit));
+    end
+
+    if (util_on) begin
+      ready_cycles += cur_ready_cycles;
+      accepted_beats += cur_accepted;
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // receive MAC and medium
+  // ------------------------------------------------------------------
+
+  task automatic set_cca(bit level);
+    @(posedge core_clk);
+    #1.0;
+    phy_cca = level;
+    if (!level) begin
+      t_cca_fall = $realtime;
+      t_idle = $realtime - 1.0 + 2.0 * core_period;
+      idle_us_div = us_div;
+      idle_slot = slot_us;
+      idle_sifs = sifs_us;
+    end
+  endtask
+
+  task automatic pulse_rx_end();
+    @(posedge phy_clk);
+    #0.1;
+    phy_rx_end = 1'b1;
+    t_rx_end = $realtime;
+    @(posedge phy_clk);
+    #0.1;
+    phy_rx_end = 1'b0;
+    repeat (8) @(posedge phy_clk);
+  endtask
+
+  task automatic send_records(int first, int count, int gap);
+    for (int i = 0; i < count; i++) begin
+      @(posedge core_clk);
+      #0.1;
+      rxs_valid = 1'b1;
+      rxs_data = mem[first + i];
+      if (mem[first + i][31:28] == 4'd6) t_nav_end = $realtime + real'(mem[first + i][15:0]) * 1000.0 * real'(us_div + 1) * core_period / 1000.0;
+      for (int g = 0; g < gap; g++) begin
+        @(posedge core_clk);
+        #0.1;
+        rxs_valid = 1'b0;
+      end
+    end
+    @(posedge core_clk);
+    #0.1;
+    rxs_valid = 1'b0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // resets
+  // ------------------------------------------------------------------
+
+  task automatic do_reset(int domain, int cycles, int mode, int offset_ps);
+    if (mode == 1) begin
+      @(posedge dma_clk);
+      #(DMA_PERIOD - offset_ps / 1000.0);
+    end
+    case (domain)
+      DOM_CORE: rst_core_n = 1'b0;
+      DOM_CSR:  rst_csr_n = 1'b0;
+      DOM_PHY:  rst_phy_n = 1'b0;
+      default:  rst_dma_n = 1'b0;
+    endcase
+    for (int i = 0; i < cycles; i++) begin
+      case (domain)
+        DOM_CORE: @(posedge core_clk);
+        DOM_CSR:  @(posedge csr_clk);
+        DOM_PHY:  @(posedge phy_clk);
+        default:  @(posedge dma_clk);
+      endcase
+    end
+    repeat (4) @(posedge core_clk);
+    case (domain)
+      DOM_CORE: begin @(posedge core_clk); #(core_period / 2.0); rst_core_n = 1'b1; end
+      DOM_CSR:  begin @(posedge csr_clk); #(core_period / 2.0); rst_csr_n = 1'b1; csr_defaults(); end
+      DOM_PHY:  begin @(posedge phy_clk); #(PHY_PERIOD / 2.0); rst_phy_n = 1'b1; end
+      default:  begin @(posedge dma_clk); #(DMA_PERIOD / 2.0); rst_dma_n = 1'b1; end
+    endcase
+  endtask
+
+  // ------------------------------------------------------------------
+  // waits with a deadline
+  // ------------------------------------------------------------------
+
+  task automatic wait_event(int kind, int value, int value2);
+    real deadline;
+    deadline = $realtime + 3.0e6;
+    case (kind)
+      EV_REQ_RISE: begin
+        while (phy_state == 0 && $realtime < deadline) @(posedge phy_clk);
+        if (phy_state == 0) fail("no phy_tx_req");
+      end
+      EV_PHY_BEATS: begin
+        while (!(phy_state == 2 && beats_got >= value) && $realtime < deadline) @(posedge phy_clk);
+        if (beats_got < value) fail($sformatf("PHY did not reach %0d beats", value));
+      end
+      EV_HOST_BEATS: begin
+        while (host_beats - host_mark < value && $realtime < deadline) @(posedge dma_clk);
+        if (host_beats - host_mark < value) fail($sformatf("host did not deliver %0d payload words", value));
+      end
+      EV_BOUNDARY: begin
+        real target;
+        target = boundary_time(value) + $signed(value2) / 1000.0;
+        if (target < $realtime) fail($sformatf("boundary %0d plus %0d ps already past", value, $signed(value2)));
+        else #(target - $realtime);
+      end
+      EV_REQ_OFFER: begin
+        do @(posedge dma_clk); while (dma_req_valid !== 1'b1 && $realtime < deadline);
+        if (dma_req_valid !== 1'b1) fail("no payload request offered");
+      end
+      EV_DRAINED: begin
+        deadline = $realtime + value * 1000.0;
+        while ((host_pending() > 0 || dma_pl_valid) && $realtime < deadline) @(posedge dma_clk);
+        if (host_pending() > 0) fail($sformatf("%0d payload requests still owed, dma_pl_ready did not return", host_pending()));
+      end
+      EV_MARK: host_mark = host_beats;
+      EV_PPDU_END: begin
+        while (phy_state != 0 && $realtime < deadline) @(posedge phy_clk);
+      end
+      default: fail($sformatf("unknown event %0d", kind));
+    endcase
+  endtask
+
+  // ------------------------------------------------------------------
+  // case interpreter
+  // ------------------------------------------------------------------
+
+  real watchdog_ns = 1.0e6;
+  real t_last_desc = 0.0;
+
+  initial begin
+    string path;
+    logic [31:0] w;
+    logic [31:0] data;
+    int op;
+    int arg;
+
+    for (int i = 0; i < MEM_WORDS; i++) mem[i] = '0;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    path = {"tests/cases/", test_name, ".hex"};
+    $readmemh(path, mem);
+    if (mem[0] !== CASE_MAGIC) begin
+      fail($sformatf("case file %s missing or not a case", path));
+      finish_run();
+    end
+    watchdog_ns = real'(mem[1]) * 1000.0;
+    void'($urandom(mem[2]));
+    for (int e = 0; e < NE; e++) begin
+      eng_limit[e] = 0;
+      eng_limit_prev[e] = 0;
+      eng_limit_time[e] = 0.0;
+    end
+    idle_us_div = us_div;
+    idle_slot = slot_us;
+    idle_sifs = sifs_us;
+
+    #200.0;
+    rst_core_n = 1'b1;
+    rst_csr_n = 1'b1;
+    rst_phy_n = 1'b1;
+    rst_dma_n = 1'b1;
+    repeat (8) @(posedge csr_clk);
+
+    pc = 3;
+    forever begin
+      w = mem[pc];
+      op = w[31:24];
+      arg = w[23:0];
+      case (op)
+        OP_END: begin
+          #2000.0;
+          if (ppdu_expect.size() > 0) fail($sformatf("%0d expected PPDUs never came", ppdu_expect.size()));
+          if (cpl_expect.size() > 0) fail($sformatf("%0d expected completions never came, first 0x%08h", cpl_expect.size(), cpl_expect[0]));
+          if (cpl_early.size() > 0) fail($sformatf("%0d unexpected completions, first 0x%08h", cpl_early.size(), cpl_early[0]));
+          if (req_expect.size() > 0) fail($sformatf("%0d expected payload requests never came", req_expect.size()));
+          if (req_check && req_early.size() > 0) fail($sformatf("%0d unexpected payload requests", req_early.size()));
+          if (desc_queue.size() > 0) fail("descriptors never taken");
+          finish_run();
+        end
+        OP_WR: begin
+          axi_write(mem[pc + 1][11:0], mem[pc + 2], arg);
+          pc += 3;
+        end
+        OP_RD: begin
+          axi_read(mem[pc + 1][11:0], data);
+          if ((data & mem[pc + 3]) !== (mem[pc + 2] & mem[pc + 3]))
+            fail($sformatf("read 0x%03h gave 0x%08h, expected 0x%08h under mask 0x%08h",
+                           mem[pc + 1][11:0], data, mem[pc + 2], mem[pc + 3]));
+          pc += 4;
+        end
+        OP_AXI_SAME: begin
+          axi_same(mem[pc + 1][11:0], mem[pc + 2], data);
+          if (data !== mem[pc + 3])
+            fail($sformatf("read beside a write of 0x%03h gave 0x%08h, expected the old 0x%08h", mem[pc + 1][11:0], data, mem[pc + 3]));
+          pc += 4;
+        end
+        OP_DESC: begin
+          desc_fast[desc_posted] = arg[8];
+          desc_posted++;
+          desc_queue.push_back({arg[5:0], mem[pc + 2], mem[pc + 1]});
+          pc += 3;
+        end
+        OP_DESC_SYNC: begin
+          real deadline;
+          deadline = $realtime + 1.0e6;
+          while ((desc_sent < desc_posted) && $realtime < deadline) @(posedge dma_clk);
+          if (desc_sent < desc_posted) fail($sformatf("%0d descriptors not taken", desc_posted - desc_sent));
+          t_last_desc = $realtime;
+          // the ring and its summary follow the crossing a few core cycles later
+          #500.0;
+          pc += 1;
+        end
+        OP_CCA: begin
+          set_cca(arg[0]);
+          pc += 1;
+        end
+        OP_WAIT_NS: begin
+          #(real'(mem[pc + 1]));
+          pc += 2;
+        end
+        OP_PPDU: begin
+          ppdu_expect.push_back(pc);
+          pc += 5 + (mem[pc + 3][31] ? mem[pc + 3][15:0] : 2 * mem[pc + 3][15:0]);
+        end
+        OP_WAIT_PPDU: begin
+          real deadline;
+          deadline = $realtime + real'(arg) * 1000.0;
+          while ((ppdu_expect.size() > 0 || phy_state != 0) && $realtime < deadline) @(posedge phy_clk);
+          if (ppdu_expect.size() > 0) begin
+            fail($sformatf("expected PPDU did not come within %0d us", arg));
+            ppdu_expect.delete();
+          end
+          pc += 1;
+        end
+        OP_RXS: begin
+          send_records(pc + 1, arg[7:0], arg[15:8]);
+          pc += 1 + arg[7:0];
+        end
+        OP_RXEND: begin
+          pulse_rx_end();
+          pc += 1;
+        end
+        OP_CPL: begin
+          expect_completion(mem[pc + 1]);
+          pc += 2;
+        end
+        OP_CPL_SYNC: begin
+          real deadline;
+          deadline = $realtime + real'(arg) * 1000.0;
+          while (cpl_expect.size() > 0 && $realtime < deadline) @(posedge dma_clk);
+          if (cpl_expect.size() > 0) begin
+            fail($sformatf("%0d completions missing, first 0x%08h", cpl_expect.size(), cpl_expect[0]));
+            cpl_expect.delete();
+          end
+          if (cpl_early.size() > 0) begin
+            fail($sformatf("unexpected completion 0x%08h", cpl_early[0]));
+            cpl_early.delete();
+          end
+          pc += 1;
+        end
+        OP_REQ: begin
+          if (req_check) expect_request({mem[pc + 2][17:16], mem[pc + 2][15:0], mem[pc + 1]});
+          pc += 3;
+        end
+        OP_REQCHK: begin
+          req_check = arg[0];
+          req_expect.delete();
+          req_early.delete();
+          pc += 1;
+        end
+        OP_RESET: begin
+          do_reset(arg[1:0], mem[pc + 1], mem[pc + 2], mem[pc + 3]);
+          pc += 4;
+        end
+        OP_WAIT_EV: begin
+          wait_event(arg, mem[pc + 1], mem[pc + 2]);
+          pc += 3;
+        end
+        OP_SET: begin
+          case (arg)
+            KNOB_PHY_READY: phy_ready_pct = mem[pc + 1];
+            KNOB_CPL_READY: cpl_ready_pct = mem[pc + 1];
+            KNOB_PL_VALID:  pl_valid_pct = mem[pc + 1];
+            KNOB_PREAMBLE:  preamble_cycles = mem[pc + 1];
+            KNOB_REQ_READY: req_ready_pct = mem[pc + 1];
+            KNOB_UTIL:      util_on = mem[pc + 1];
+            default: fail("unknown setting");
+          endcase
+          pc += 2;
+        end
+        OP_NOREQ: begin
+          real stop_at;
+          stop_at = $realtime + real'(mem[pc + 1]);
+          while ($realtime < stop_at) begin
+            @(posedge phy_clk);
+            if (phy_tx_req === 1'b1) begin
+              fail("phy_tx_req where no transmission is due");
+              break;
+            end
+          end
+          pc += 2;
+        end
+        OP_REQ_AFTER: begin
+          // the request of the next PPDU within a bound of the last descriptor
+          real deadline;
+          deadline = t_last_desc + real'(mem[pc + 1]) / 1000.0;
+          while (phy_state == 0 && $realtime < deadline) @(posedge phy_clk);
+          if (phy_state == 0 || t_req_rise > deadline)
+            fail($sformatf("no request within %0.3f ns of the descriptor", real'(mem[pc + 1]) / 1000.0));
+          pc += 2;
+        end
+        OP_STEP: begin
+          $display("STEP %0d at %0.3f us", arg, $realtime / 1000.0);
+          pc += 1;
+        end
+        OP_FIGURE: begin
+          if (ready_cycles > 0.0)
+            $display("FIGURE phy_util_pct %0d", $rtoi($floor(100.0 * accepted_beats / ready_cycles)));
+          else begin
+            fail("no PHY beats for the utilization figure");
+            $display("FIGURE phy_util_pct 0");
+          end
+          pc += 1;
+        end
+        default: begin
+          fail($sformatf("unknown command 0x%08h at word %0d", w, pc));
+          finish_run();
+        end
+      endcase
+    end
+  end
+
+  // watchdog
+  initial begin
+    #1.0;
+    #(watchdog_ns);
+    fail($sformatf("watchdog: case not finished after %0.1f us", watchdog_ns / 1000.0));
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,92 @@
+"""Checks of the reference model against values worked out by hand."""
+
+import os
+import sys
+import zlib
+
+sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
+
+import edca_model as m  # noqa: E402
+
+
+def test_null_delimiter_crc():
+    # a delimiter of length 0 is the well-known null delimiter 0x4E140000
+    assert m.crc8_delimiter(0x0000) == 0x14
+    assert m.delimiter(-4) == 0x4E140000
+
+
+def test_delimiter_fields():
+    word = m.delimiter(100)
+    assert word >> 24 == 0x4E
+    assert word & 0xF == 0
+    assert (word >> 4) & 0xFFF == 104
+    assert (word >> 16) & 0xFF == m.crc8_delimiter(word & 0xFFFF)
+
+
+def test_crc32_matches_zlib():
+    data = b"123456789"
+    assert m.crc32(data) == 0xCBF43926
+    assert m.crc32(data) == zlib.crc32(data)
+
+
+def test_airtime_examples():
+    # 1,500 bytes at MCS 7: 12,022 bits over 260 bits a symbol is 47 symbols
+    assert m.airtime_us(1500, 7) == 40 + 4 * 47
+    # MCS 15 doubles the bits per symbol of MCS 7
+    assert m.airtime_us(1500, 15) == 40 + 4 * 24
+    assert m.airtime_us(0, 0) == 40 + 4 * 1
+
+
+def test_subframe_padding():
+    assert m.subframe_len(1) == 12
+    assert m.subframe_len(4) == 12
+    assert m.subframe_len(5) == 16
+
+
+def test_lfsr_first_draw_of_engine_zero():
+    value = m.lfsr_next(m.lfsr_seed(0))
+    assert value == 0x59C3
+    assert (value & 0x3FF) & 3 == 3
+
+
+def test_lfsr_seed_per_engine():
+    assert m.lfsr_seed(1) == 0xACE1 ^ 0x0101
+    assert m.lfsr_seed(31) == 0xACE1 ^ 0x1F1F
+
+
+def test_aggregate_stops_at_key_change_and_limit():
+    engine = m.Engine(1)
+    engine.cfg = (1 << 31) | (47 << 16) | (3 << 8) | (2 << 4) | 2
+    descs = [m.Descriptor(0x1000 * (i + 1), 1530, i, 5, 3, 7) for i in range(12)]
+    engine.ring = list(descs)
+    agg = engine.aggregate()
+    assert len(agg.descs) == 7 and agg.airtime <= 1504
+    engine.ring[2] = m.Descriptor(0x20000, 100, 50, 5, 4, 7)
+    assert len(engine.aggregate().descs) == 2
+
+
+def test_block_ack_window():
+    sb = m.Scoreboard()
+    sb.host_write(40, 4090, 1)
+    sb.mpdu(40, 4095)
+    sb.mpdu(40, 3)
+    ssn, bitmap, _ = sb.pair(40)
+    assert ssn == 4090 and bitmap == (1 << 5) | (1 << 9)
+    sb.mpdu(40, 60)
+    ssn, bitmap, _ = sb.pair(40)
+    assert ssn == (60 - 63) % 4096 and bitmap >> 63 == 1
+    before = sb.pair(40)[:]
+    sb.mpdu(40, 3000)
+    assert sb.pair(40) == before
+
+
+def test_collision_doubles_cw_to_cwmax():
+    model = m.Edca()
+    for e in (0, 4):
+        model.write(m.reg_eng_cfg(e), (1 << 31) | (7 << 12) | (2 << 8) | (0 << 4) | 2)
+        model.post(e, m.Descriptor(0x1000 * (e + 1), 100, e, 0, e, 7))
+    model.write(m.REG_CTRL, 1)
+    k, winner, _ = model.contend()
+    assert (k, winner) == (2, 0)
+    assert model.engines[4].cw == 1 and model.engines[4].retry == 1
+    assert model.collisions == 1
