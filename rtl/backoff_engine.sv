@@ -211,7 +211,7 @@ module backoff_engine
                     cfg_event || drop_head || grant || collide || txop_end || sum_accept || enq_draw ||
                     (holding != hold_seen) || (global_enable != global_seen);
 
-  clock_gate u_gate_state (.clk(clk), .en(state_en), .scan_en(scan_en), .gclk(state_clk));
+  clock_gate u_gate_state (.clk(clk), .en(state_en | ~rst_n), .scan_en(scan_en), .gclk(state_clk));
 
   always_ff @(posedge state_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -273,7 +273,7 @@ module backoff_engine
 
   assign summary_en = sum_accept && sum_wr_set;
 
-  clock_gate u_gate_summary (.clk(clk), .en(summary_en), .scan_en(scan_en), .gclk(summary_clk));
+  clock_gate u_gate_summary (.clk(clk), .en(summary_en | ~rst_n), .scan_en(scan_en), .gclk(summary_clk));
 
   always_ff @(posedge summary_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -71,7 +71,7 @@ module contention_arbiter #(
 
   assign grant_en = slot_en || grant_valid;
 
-  clock_gate u_gate_grant (.clk(clk), .en(grant_en), .scan_en(scan_en), .gclk(grant_clk));
+  clock_gate u_gate_grant (.clk(clk), .en(grant_en | ~rst_n), .scan_en(scan_en), .gclk(grant_clk));
 
   always_ff @(posedge grant_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,7 +99,7 @@ module contention_arbiter #(
   assign collided = |collide;
   assign count_en = collided || cnt_clear;
 
-  clock_gate u_gate_count (.clk(clk), .en(count_en), .scan_en(scan_en), .gclk(count_clk));
+  clock_gate u_gate_count (.clk(clk), .en(count_en | ~rst_n), .scan_en(scan_en), .gclk(count_clk));
 
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin

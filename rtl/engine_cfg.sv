@@ -17,7 +17,7 @@ module engine_cfg #(
 
   assign write = wr_valid && (wr_engine == 6'(ENGINE));
 
-  clock_gate u_gate (.clk(clk), .en(write), .scan_en(scan_en), .gclk(write_clk));
+  clock_gate u_gate (.clk(clk), .en(write | ~rst_n), .scan_en(scan_en), .gclk(write_clk));
 
   always_ff @(posedge write_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -46,7 +46,7 @@ module slot_timer (
   assign busy_now = cca_busy || tx_busy || (nav_count != '0);
   assign timer_en = us_tick || nav_load || slot_en || (busy_now != medium_busy);
 
-  clock_gate u_gate (.clk(clk), .en(timer_en), .scan_en(scan_en), .gclk(timer_clk));
+  clock_gate u_gate (.clk(clk), .en(timer_en | ~rst_n), .scan_en(scan_en), .gclk(timer_clk));
 
   // NAV
   logic [15:0] nav_step;

@@ -146,7 +146,7 @@ module txop_ctrl
                    txop_done || fetch_start || asm_start || asm_drain || asm_flush || resolve_valid ||
                    (gap != '0);
 
-  clock_gate u_gate_main (.clk(clk), .en(main_en), .scan_en(scan_en), .gclk(main_clk));
+  clock_gate u_gate_main (.clk(clk), .en(main_en | ~rst_n), .scan_en(scan_en), .gclk(main_clk));
 
   always_ff @(posedge main_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -375,7 +375,7 @@ module txop_ctrl
 
   assign rx_en = rx_end || (us_tick && since_rx_us != '1);
 
-  clock_gate u_gate_rx (.clk(clk), .en(rx_en), .scan_en(scan_en), .gclk(rx_clk));
+  clock_gate u_gate_rx (.clk(clk), .en(rx_en | ~rst_n), .scan_en(scan_en), .gclk(rx_clk));
 
   always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
