@@ -98,7 +98,7 @@ port                       dir   function
 ``dma_req_ready``          in    host accepts the request
 ``dma_req_ac[1:0]``        out   access category of the request
 ``dma_req_addr[31:0]``     out   host byte address, 16-byte aligned
-``dma_req_len[15:0]``      out   length in bytes, 1 to 4,095
+``dma_req_len[15:0]``      out   length in bytes, 1 to 4,091
 ``dma_pl_valid``           in    payload beat valid
 ``dma_pl_ready``           out   payload beat taken
 ``dma_pl_ac[1:0]``         in    access category of the beat
@@ -115,15 +115,17 @@ Descriptor (``dma_desc_data``):
 bits    field
 ======= ========================================================================
 27:0    host address of the MPDU, bits 31:4 (the payload is 16-byte aligned)
-39:28   MPDU length in bytes without FCS, 1 to 4,095 (header and body)
+39:28   MPDU length in bytes without FCS, 1 to 4,091 (header and body)
 51:40   sequence number
 54:52   TID
 59:55   station index, 0 to 31
 63:60   MCS
 ======= ========================================================================
 
-A descriptor for a disabled engine, an engine number of ``NE`` or above, or
-a full ring is taken at once and returned on ``dma_cpl`` with status 2.
+A descriptor for a disabled engine, an engine number of ``NE`` or above, a
+full ring, or a length of 0 or above 4,091 (the delimiter's 12-bit length
+field must hold the length with its FCS) is taken at once and returned on
+``dma_cpl`` with status 2.
 Descriptors of other engines are never held up by it.
 
 For every MPDU that the block sends it asks the host for the payload with one
@@ -197,14 +199,19 @@ Other types are ignored. An aggregate addressed to us arrives as
 ``OPEN_RA_LO``, ``OPEN_RA_HI``, ``OPEN_INFO``, one ``MPDU`` record per
 subframe and ``END``, in that order. A BlockAck addressed to us arrives as
 ``BA_INFO``, ``BA_BM0``, ``BA_BM1``, ``BA_BM2``. Records may come in
-consecutive cycles. When the ``MPDU`` records of one aggregate change
-station/TID pair, the next record must come at least 4 cycles later.
+consecutive cycles. After an ``MPDU`` record with good FCS whose station/TID
+pair differs from that of the previous good ``MPDU`` record (the first of an
+aggregate included), the next record must come at least 4 cycles later.
+``MPDU`` records with a bad FCS change nothing, and ``END`` answers for the
+pair of the last good ``MPDU`` record. An aggregate without a good ``MPDU``
+gets no BlockAck.
 
 ``END`` with bit 0 set starts a compressed BlockAck for the aggregate's
 station and TID, if an agreement is valid for that pair. Its eight words are
 in the PHY FIFO at most 8 core cycles after the ``END`` record is registered
 (``rxs_valid`` sampled high on core_clk is cycle 0). ``phy_tx_req`` for the
-response rises SIFS after ``phy_rx_end``, or at once if that is past.
+response rises between SIFS and SIFS + 1 us after ``phy_rx_end``, or at once
+if that is past.
 
 Test (south edge)
 ~~~~~~~~~~~~~~~~~
@@ -221,12 +228,16 @@ Engines
 ~~~~~~~
 
 Every enabled engine holds a contention window ``CW``, a backoff counter, an
-AIFS count, a retry count and the summary of its next aggregate. The slot
-timer divides core_clk into microseconds (``US_DIV``) and, while the medium
-is idle, gives slot boundaries ``k = 1, 2, ...`` at ``SIFS + k x SLOT`` after
-the medium became idle. The medium is busy while ``phy_cca`` is high, while
-the NAV runs, and while the block transmits. A busy medium stops the
-boundaries and sets every AIFS count back to 0.
+AIFS count, a retry count and the summary of its next aggregate. The medium
+is busy while ``phy_cca`` is high, while the NAV runs, and while the block
+transmits or has a response pending. ``phy_cca`` passes two synchronizer
+flops and one register, so the medium becomes idle at the third core_clk
+edge after ``phy_cca`` falls, when nothing else keeps it busy. Call that edge
+``I``. The slot timer restarts its microsecond prescaler (``US_DIV + 1`` core
+cycles) at ``I``, and slot boundary ``k = 1, 2, ...`` is the core_clk edge
+``I + (SIFS + k x SLOT) x (US_DIV + 1)``: the edge at which the slot enable
+is registered high. A busy medium stops the boundaries and sets every AIFS
+count back to 0.
 
 At boundary ``k`` an enabled engine with AIFS number ``A``:
 
@@ -278,9 +289,11 @@ aggregate, up to the first that was not acknowledged, complete with status
   collision and the retry count rises, with the same drop at the limit.
 
 After a successful PPDU the engine keeps the TXOP and sends its next
-aggregate SIFS after the BlockAck, as long as the time since the first
-PPDU's request, plus SIFS and the next aggregate's airtime, stays within the
-engine's TXOP limit. Otherwise, and after a failure, the engine draws a new
+aggregate SIFS after the ``phy_rx_end`` of the BlockAck (between SIFS and
+SIFS + 1 us, as the microsecond count is not aligned to ``phy_rx_end``), as
+long as the time since the first PPDU's request, plus SIFS and the next
+aggregate's airtime, stays within the engine's TXOP limit. The response
+to a received aggregate (below) has the same timing. Otherwise, and after a failure, the engine draws a new
 backoff, whether or not its ring holds more descriptors (post-backoff).
 
 Aggregates
@@ -455,5 +468,13 @@ reset            effect on traffic in flight
                  transmission.
 ================ ==============================================================
 
-No port accepts a transfer while the logic behind it is in reset, and the
-first transfer after a reset ends may come in the first cycle after it.
+Both edges of every reset pass a two-flop synchronizer in each clock that
+it clears. An interface's ready and valid outputs fall at most 3 rising
+edges of the interface's clock after a reset pin that clears the interface
+falls, and stay low until that pin has risen again. No port accepts a
+transfer while the logic behind it is in reset, and the first transfer after
+a reset ends may come in the first cycle after the outputs rise again.
+
+The scoreboard's agreements are all invalid after ``rst_core_n``: the block
+clears ``u_seqno`` in the 256 core cycles after the reset ends, and holds
+``SB_CMD`` busy and ignores status records meanwhile.

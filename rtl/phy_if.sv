@@ -1,3 +1,10 @@
+// Transmit path to the PHY and the PHY's status inputs. A 16-word FIFO with
+// flop storage carries the PSDU from core_clk to phy_clk, where each word
+// leaves as two beats, low half first, and is released to the write side only
+// after its second beat, so fifo_empty means the PHY has taken everything. The
+// request crosses through a two-flop synchronizer that drives phy_tx_req and
+// loads the vector as it rises, and the end of transmission and rx_end come
+// back as toggles.
 module phy_if (
   input  logic        core_clk,
   input  logic        phy_clk,
@@ -26,4 +33,269 @@ module phy_if (
   output logic        ba_wr_ready,
   output logic        fifo_empty
 );
+
+  localparam int DEPTH = 16;
+  localparam int AW    = $clog2(DEPTH);
+  localparam int PW    = AW + 1;
+
+  function automatic logic [PW-1:0] to_gray(input logic [PW-1:0] value);
+    return value ^ (value >> 1);
+  endfunction
+
+  // either domain's reset clears both sides of every crossing
+  logic core_cross_rst_n;
+  logic phy_cross_rst_n;
+
+  assign core_cross_rst_n = core_rst_n & phy_rst_in_core_n;
+  assign phy_cross_rst_n  = phy_rst_n & core_rst_in_phy_n;
+
+  logic [31:0] storage [DEPTH];
+
+  logic [PW-1:0] rel_gray;
+  logic          done_toggle;
+  logic          rx_toggle;
+
+  // ------------------------------------------------------------------
+  // core side: write ports
+  // ------------------------------------------------------------------
+
+  logic          core_gclk;
+  logic          store_clk;
+  logic          core_active;
+  logic          push;
+  logic [31:0]   push_data;
+  logic [PW-1:0] wr_bin;
+  logic [PW-1:0] wr_bin_next;
+  logic [PW-1:0] wr_gray;
+  logic [PW-1:0] wr_gray_next;
+  logic [PW-1:0] rel_gray_sync;
+  logic          full_next;
+  logic          wr_ready;
+  logic          wr_busy;
+
+  assign push         = (ba_wr_valid | asm_wr_valid) & wr_ready;
+  assign push_data    = ba_wr_valid ? ba_wr_data : asm_wr_data;
+  assign wr_bin_next  = wr_bin + PW'(push);
+  assign wr_gray_next = to_gray(wr_bin_next);
+  assign full_next    = wr_gray_next == {~rel_gray_sync[PW-1:PW-2], rel_gray_sync[PW-3:0]};
+
+  assign core_active = push | wr_busy | (wr_gray != rel_gray_sync) | (wr_ready == full_next) | ~core_cross_rst_n;
+
+  clock_gate u_gate_core (.clk(core_clk), .en(core_active), .scan_en(scan_en), .gclk(core_gclk));
+
+  for (genvar i = 0; i < PW; i++) begin : g_rel_sync
+    sync_bit u_sync (.clk(core_gclk), .rst_n(core_cross_rst_n), .d(rel_gray[i]), .q(rel_gray_sync[i]));
+  end
+
+  always_ff @(posedge core_gclk or negedge core_cross_rst_n) begin
+    if (!core_cross_rst_n) begin
+      wr_bin   <= '0;
+      wr_gray  <= '0;
+      wr_ready <= 1'b0;
+      wr_busy  <= 1'b0;
+    end else begin
+      wr_bin   <= wr_bin_next;
+      wr_gray  <= wr_gray_next;
+      wr_ready <= ~full_next;
+      wr_busy  <= wr_gray_next != rel_gray_sync;
+    end
+  end
+
+  clock_gate u_gate_store (.clk(core_clk), .en(push), .scan_en(scan_en), .gclk(store_clk));
+
+  always_ff @(posedge store_clk) begin
+    if (push) begin
+      storage[wr_bin[AW-1:0]] <= push_data;
+    end
+  end
+
+  // the BlockAck port wins a shared cycle
+  assign ba_wr_ready  = wr_ready;
+  assign asm_wr_ready = wr_ready & ~ba_wr_valid;
+  assign fifo_empty   = ~wr_busy;
+
+  // ------------------------------------------------------------------
+  // core side: events and CCA
+  // ------------------------------------------------------------------
+
+  logic event_clk;
+  logic done_sync;
+  logic done_seen;
+  logic rx_sync;
+  logic rx_seen;
+
+  sync_bit u_done_sync (.clk(core_clk), .rst_n(core_cross_rst_n), .d(done_toggle), .q(done_sync));
+  sync_bit u_rx_sync   (.clk(core_clk), .rst_n(core_cross_rst_n), .d(rx_toggle),   .q(rx_sync));
+  sync_bit u_cca_sync  (.clk(core_clk), .rst_n(core_cross_rst_n), .d(phy_cca),     .q(cca_busy));
+
+  assign tx_done = done_sync ^ done_seen;
+  assign rx_end  = rx_sync ^ rx_seen;
+
+  clock_gate u_gate_event (.clk(core_clk), .en(tx_done | rx_end | ~core_cross_rst_n), .scan_en(scan_en), .gclk(event_clk));
+
+  always_ff @(posedge event_clk or negedge core_cross_rst_n) begin
+    if (!core_cross_rst_n) begin
+      done_seen <= 1'b0;
+      rx_seen   <= 1'b0;
+    end else begin
+      done_seen <= done_sync;
+      rx_seen   <= rx_sync;
+    end
+  end
+
+  // ------------------------------------------------------------------
+  // phy side: request and vector
+  // ------------------------------------------------------------------
+
+  logic req_rise;
+  logic req_fall;
+  logic req_last;
+  logic req_fall_next;
+  logic busy_sync;
+
+  // phy_tx_req is the synchronizer's second flop with nothing after it
+  sync_bit_edge u_req_sync (
+    .clk   (phy_clk),
+    .rst_n (phy_cross_rst_n),
+    .d     (tx_req),
+    .q     (phy_tx_req),
+    .rise  (req_rise),
+    .fall  (req_fall_next)
+  );
+
+  sync_bit u_busy_sync (.clk(phy_clk), .rst_n(phy_cross_rst_n), .d(wr_busy), .q(busy_sync));
+
+  // ------------------------------------------------------------------
+  // phy side: read and beats
+  // ------------------------------------------------------------------
+
+  logic          phy_gclk;
+  logic          phy_active;
+  logic [PW-1:0] wr_gray_sync;
+  logic [PW-1:0] rd_bin;
+  logic [PW-1:0] rd_bin_next;
+  logic [PW-1:0] rd_gray;
+  logic [PW-1:0] rel_bin;
+  logic [PW-1:0] rel_bin_next;
+  logic [15:0]   high_data;
+  logic          high_valid;
+  logic          out_high;
+  logic [14:0]   beats_left;
+  logic          discard;
+  logic [1:0]    discard_hold;
+  logic          available;
+  logic          beat_take;
+  logic          slot_free;
+  logic          discard_start;
+  logic [31:0]   read_word;
+
+  assign available     = rd_gray != wr_gray_sync;
+  assign beat_take     = phy_tx_valid & phy_tx_ready;
+  assign slot_free     = ~phy_tx_valid | phy_tx_ready;
+  assign req_fall      = req_last & ~phy_tx_req;
+  assign discard_start = req_fall & (beats_left != '0);
+  assign rd_bin_next   = rd_bin + 1'b1;
+  assign rel_bin_next  = rel_bin + 1'b1;
+  assign read_word     = storage[rd_bin[AW-1:0]];
+
+  assign phy_active = busy_sync | available | phy_tx_valid | high_valid | discard | req_rise |
+                      req_fall_next | (req_last != phy_tx_req) | phy_rx_end | ~phy_cross_rst_n;
+
+  clock_gate u_gate_phy (.clk(phy_clk), .en(phy_active), .scan_en(scan_en), .gclk(phy_gclk));
+
+  for (genvar i = 0; i < PW; i++) begin : g_wr_sync
+    sync_bit u_sync (.clk(phy_gclk), .rst_n(phy_cross_rst_n), .d(wr_gray[i]), .q(wr_gray_sync[i]));
+  end
+
+  // Words left in the FIFO by an aborted PPDU are dropped, so the next PPDU
+  // starts clean. The drop begins one cycle after phy_tx_req falls, so the PHY
+  // sees the request low before phy_tx_valid goes low, and it runs for at
+  // least four cycles and until the write side is seen idle, which covers a
+  // word still crossing when the request fell.
+  always_ff @(posedge phy_gclk or negedge phy_cross_rst_n) begin
+    if (!phy_cross_rst_n) begin
+      req_last      <= 1'b0;
+      phy_tx_vector <= '0;
+      beats_left    <= '0;
+      done_toggle   <= 1'b0;
+      rx_toggle     <= 1'b0;
+      rd_bin        <= '0;
+      rd_gray       <= '0;
+      rel_bin       <= '0;
+      rel_gray      <= '0;
+      phy_tx_data   <= '0;
+      phy_tx_valid  <= 1'b0;
+      high_data     <= '0;
+      high_valid    <= 1'b0;
+      out_high      <= 1'b0;
+      discard       <= 1'b0;
+      discard_hold  <= '0;
+    end else begin
+      req_last <= phy_tx_req;
+
+      if (phy_rx_end) begin
+        rx_toggle <= ~rx_toggle;
+      end
+
+      // vector and beat count
+      if (req_rise) begin
+        phy_tx_vector <= tx_vector;
+        beats_left    <= tx_vector[15:1];
+      end else if (discard_start) begin
+        beats_left <= '0;
+      end else if (beat_take && beats_left != '0) begin
+        beats_left <= beats_left - 1'b1;
+        if (beats_left == 15'd1) begin
+          done_toggle <= ~done_toggle;
+        end
+      end
+
+      // beats out, low half first
+      if (discard_start) begin
+        discard      <= 1'b1;
+        discard_hold <= 2'd3;
+        phy_tx_valid <= 1'b0;
+        high_valid   <= 1'b0;
+        out_high     <= 1'b0;
+        rel_bin      <= rd_bin;
+        rel_gray     <= rd_gray;
+      end else if (discard) begin
+        if (available) begin
+          rd_bin   <= rd_bin_next;
+          rd_gray  <= to_gray(rd_bin_next);
+          rel_bin  <= rd_bin_next;
+          rel_gray <= to_gray(rd_bin_next);
+        end
+        if (discard_hold != '0) begin
+          discard_hold <= discard_hold - 1'b1;
+        end else if (!available && !busy_sync) begin
+          discard <= 1'b0;
+        end
+      end else begin
+        if (beat_take && out_high) begin
+          rel_bin  <= rel_bin_next;
+          rel_gray <= to_gray(rel_bin_next);
+        end
+        if (slot_free) begin
+          if (high_valid) begin
+            phy_tx_data  <= high_data;
+            phy_tx_valid <= 1'b1;
+            high_valid   <= 1'b0;
+            out_high     <= 1'b1;
+          end else if (available) begin
+            phy_tx_data  <= read_word[15:0];
+            phy_tx_valid <= 1'b1;
+            high_data    <= read_word[31:16];
+            high_valid   <= 1'b1;
+            out_high     <= 1'b0;
+            rd_bin       <= rd_bin_next;
+            rd_gray      <= to_gray(rd_bin_next);
+          end else begin
+            phy_tx_valid <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
 endmodule
