@@ -2,7 +2,7 @@
 module edca
   import edca_pkg::*;
 #(
-  parameter int NUM_VIF = 8
+  parameter int NUM_VIF = 6
 ) (
   input  logic                   core_clk,
   input  logic                   csr_clk,
