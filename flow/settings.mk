@@ -33,7 +33,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # scan
 export SCAN_FLOP_MAP = sg13g2_dfrbp_1:sg13g2_sdfrbp_1
-export SCAN_CHAIN_COUNT = 16
+export SCAN_CHAIN_COUNT = 26
 export SCAN_MAX_CHAIN_LENGTH = 500
 export SCAN_ENABLE = scan_en
 export SCAN_IN = scan_in
@@ -44,3 +44,40 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PNR_SEED = 1
+
+# clock tree
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_SMALL_BUF = sg13g2_buf_4
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_MAX_SKEW = 0.3
+export CTS_MAX_SLEW = 0.25
+export CTS_NDR = none
+
+# timing repair, three corners
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
+export SLOW_LIB_FILES = $(LIB_FILES)
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05
+export HOLD_SRAM_MARGIN = 0.1
+export HOLD_MAX_BUFFER_PERCENT = 20
+
+# global route
+export GRT_LAYER_ADJUSTMENTS = Metal1 0.8 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export GRT_ITERATIONS = 50
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_RATIO_MARGIN = 30
+
+# detailed route
+export RCX_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+export DRT_END_ITERATION = 64
+
+# fill and stream
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export KLAYOUT_TECH_FILE = $(PLATFORM_DIR)/sg13g2.lyt
+export KLAYOUT_LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+export GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach macro,$(MACROS),$(SRAM_DIR)/gds/$(macro).gds)

@@ -6,7 +6,7 @@ package edca_pkg;
   localparam int AC_BE = 2;
   localparam int AC_BK = 3;
 
-  localparam int SCAN_CHAINS = 16;
+  localparam int SCAN_CHAINS = 26;
 
   // largest power of two not above 512 / engines
   function automatic int ring_depth(input int num_vif);

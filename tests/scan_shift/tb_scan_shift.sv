@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 `ifndef SCAN_CHAINS
-`define SCAN_CHAINS 16
+`define SCAN_CHAINS 26
 `endif
 
 module tb_scan_shift;
