@@ -2,11 +2,10 @@
 
 import zlib
 
-NUM_VIF = 8
-NE = 4 * NUM_VIF
-RD = 16
+NUM_VIF = 6
 PSDU_MAX = 65535
 AIRTIME_NO_LIMIT = 5484
+MPDU_MAX = 4091
 
 NDBPS = [26, 52, 78, 104, 156, 208, 234, 260]
 
@@ -95,6 +94,10 @@ def airtime_us(length, mcs):
     return 40 + 4 * (-(-bits // ndbps(mcs)))
 
 
+def ring_depth(num_vif):
+    return 16 if num_vif <= 8 else 8
+
+
 def subframe_len(mpdu_len):
     return 4 + ((mpdu_len + 4 + 3) & ~3)
 
@@ -128,13 +131,17 @@ def host_bytes(addr, length):
 
 class Descriptor:
     def __init__(self, addr, length, seq, tid, station, mcs):
-        assert addr % 16 == 0 and 1 <= length <= 4095
+        assert addr % 16 == 0 and 0 <= length <= 0xFFF
+        assert 0 <= station < 32 and 0 <= tid < 8 and 0 <= mcs < 16
         self.addr = addr
         self.length = length
         self.seq = seq & 0xFFF
         self.tid = tid
         self.station = station
         self.mcs = mcs
+
+    def valid_length(self):
+        return 1 <= self.length <= MPDU_MAX
 
     def word(self):
         return ((self.addr >> 4) & 0xFFFFFFF) | (self.length << 28) | (self.seq << 40) \
@@ -183,8 +190,9 @@ class Aggregate:
 
 
 class Engine:
-    def __init__(self, index):
+    def __init__(self, index, ring_depth=16):
         self.index = index
+        self.ring_depth = ring_depth
         self.cfg = 0
         self.ring = []
         self.core_reset()
@@ -242,7 +250,7 @@ class Engine:
             return None
         limit = self.txop_limit_us or AIRTIME_NO_LIMIT
         chosen = [self.ring[0]]
-        for d in self.ring[1:RD]:
+        for d in self.ring[1:self.ring_depth]:
             if d.key() != chosen[0].key():
                 break
             trial = Aggregate(self.index, chosen + [d])
@@ -289,8 +297,11 @@ def acked_by(ssn, bitmap, seq):
 class Edca:
     """Transactions of the block as the specification defines them."""
 
-    def __init__(self):
-        self.engines = [Engine(e) for e in range(NE)]
+    def __init__(self, num_vif=NUM_VIF):
+        self.num_vif = num_vif
+        self.ne = 4 * num_vif
+        self.rd = ring_depth(num_vif)
+        self.engines = [Engine(e, self.rd) for e in range(self.ne)]
         self.scoreboard = Scoreboard()
         self.csr_reset()
         self.collisions = 0
@@ -305,7 +316,7 @@ class Edca:
         self.us_div = 119
         self.timing = 9 | (16 << 8) | (60 << 16)
         self.ba_vector = 4 | (32 << 16)
-        self.bssid = [0] * NUM_VIF
+        self.bssid = [0] * self.num_vif
         for engine in self.engines:
             engine.cfg = 0
 
@@ -317,6 +328,10 @@ class Edca:
                 engine.draw()
         self.collisions = 0
         self.active = None
+        # bitmaps survive in their memory, but every agreement is invalid
+        for entry in self.scoreboard.pairs.values():
+            entry[0] = 0
+            entry[2] = False
 
     @property
     def slot_us(self):
@@ -351,13 +366,13 @@ class Edca:
         elif addr == REG_COUNTERS:
             self.collisions = 0
             self.ba_dropped = 0
-        elif 0x040 <= addr < 0x040 + 8 * NUM_VIF:
+        elif 0x040 <= addr < 0x040 + 8 * self.num_vif:
             vif = (addr - 0x040) // 8
             if addr % 8 == 0:
                 self.bssid[vif] = (self.bssid[vif] & ~0xFFFFFFFF) | data
             else:
                 self.bssid[vif] = (self.bssid[vif] & 0xFFFFFFFF) | ((data & 0xFFFF) << 32)
-        elif 0x100 <= addr < 0x100 + 8 * NE and addr % 8 == 0:
+        elif 0x100 <= addr < 0x100 + 8 * self.ne and addr % 8 == 0:
             engine = self.engines[(addr - 0x100) // 8]
             was = engine.enabled
             engine.cfg = data
@@ -379,10 +394,10 @@ class Edca:
             return self.ba_vector
         if addr == REG_COUNTERS:
             return min(self.ba_dropped, 0xFFFF) | (min(self.collisions, 0xFFFF) << 16)
-        if 0x040 <= addr < 0x040 + 8 * NUM_VIF:
+        if 0x040 <= addr < 0x040 + 8 * self.num_vif:
             vif = (addr - 0x040) // 8
             return self.bssid[vif] & 0xFFFFFFFF if addr % 8 == 0 else self.bssid[vif] >> 32
-        if 0x100 <= addr < 0x100 + 8 * NE:
+        if 0x100 <= addr < 0x100 + 8 * self.ne:
             engine = self.engines[(addr - 0x100) // 8]
             return engine.cfg if addr % 8 == 0 else engine.stat()
         return 0
@@ -391,10 +406,10 @@ class Edca:
 
     def post(self, engine_index, desc):
         """Returns the completion word of a rejected descriptor, else None."""
-        if engine_index >= NE:
+        if engine_index >= self.ne or not desc.valid_length():
             return completion(engine_index, CPL_REJECTED, desc.seq)
         engine = self.engines[engine_index]
-        if not engine.enabled or len(engine.ring) >= RD:
+        if not engine.enabled or len(engine.ring) >= self.rd:
             return completion(engine_index, CPL_REJECTED, desc.seq)
         was_empty = not engine.ring
         engine.ring.append(desc)

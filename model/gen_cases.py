@@ -1,8 +1,9 @@
 """Writes the testbench case files tests/cases/NAME.hex from the reference model.
 
-Usage: python3 model/gen_cases.py [OUTPUT_DIR]
+Usage: python3 model/gen_cases.py [--num-vif N] [OUTPUT_DIR]
 """
 
+import argparse
 import copy
 import os
 import random
@@ -11,13 +12,13 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from edca_model import (  # noqa: E402
-    CPL_REJECTED, Descriptor, Edca, NE, NUM_VIF, REG_BA_VECTOR, REG_COUNTERS, REG_CTRL, REG_ID, REG_SB_CMD,
+    CPL_REJECTED, Descriptor, Edca, NUM_VIF, REG_BA_VECTOR, REG_COUNTERS, REG_CTRL, REG_ID, REG_SB_CMD,
     REG_SB_RBM_HI, REG_SB_RBM_LO, REG_SB_RDATA, REG_SB_WDATA, REG_STATUS, REG_TIMING, REG_US_DIV, RXS_BA_BM0,
     RXS_BA_BM1, RXS_BA_BM2, RXS_BA_INFO, RXS_END, RXS_MPDU, RXS_NAV, RXS_OPEN_INFO, RXS_OPEN_RA_HI,
     RXS_OPEN_RA_LO, completion, crc32, record, reg_bssid_hi, reg_bssid_lo, reg_eng_cfg, reg_eng_stat)
 
 COMMAND = "python3 model/gen_cases.py"
-MAGIC = 0xEDCA0001
+MAGIC = 0xEDCA0002
 
 OP = dict(END=0x00, WR=0x01, RD=0x02, DESC=0x03, DESC_SYNC=0x04, CCA=0x05, WAIT_NS=0x06, PPDU=0x07,
           WAIT_PPDU=0x08, RXS=0x09, RXEND=0x0A, CPL=0x0B, CPL_SYNC=0x0C, REQ=0x0D, REQCHK=0x0E, RESET=0x0F,
@@ -47,11 +48,14 @@ BK = eng_cfg(7, 4, 10, 7, 0)
 class Case:
     """One case file: bench commands with the model's expectations."""
 
+    num_vif = NUM_VIF
+
     def __init__(self, name, watchdog_us, seed=1):
+        assert 6 <= self.num_vif <= 10
         self.name = name
-        self.m = Edca()
+        self.m = Edca(self.num_vif)
         self.m.medium_busy = True
-        self.words = [MAGIC, watchdog_us, seed]
+        self.words = [MAGIC, watchdog_us, seed, self.num_vif]
         self.rand = random.Random(seed)
         self.next_addr = 0x00100000 + seed * 0x01000000
         self.seq = {}
@@ -147,6 +151,13 @@ class Case:
             self.in_event = False
         return k, run
 
+    def before_boundary(self, k, ns_before, action):
+        """Runs action ns_before ahead of boundary k, counted from an earlier boundary."""
+        slot_ns = self.us_ns(self.m.slot_us)
+        back = -int(-ns_before // slot_ns)
+        assert k - back >= 1, "boundary %d too early for %.0f ns" % (k, ns_before)
+        return self.at_boundary(k - back, back * slot_ns - ns_before, action)
+
     # PPDUs
 
     def expect_ppdu(self, mode, engine, k, agg):
@@ -172,8 +183,12 @@ class Case:
     def grant(self, events=None, abort=False, mode=MODE_GRANT):
         """Lets the medium go idle until the model's next grant and expects its PPDU."""
         events = dict(events or [])
-        if self.m.medium_busy:
-            self.cca(0)
+        # The block may keep the medium busy up to SIFS after the last response,
+        # so the carrier is held past that to make the idle edge the bench's own.
+        if not self.m.medium_busy:
+            self.cca(1)
+        self.wait_ns(self.us_ns(self.m.sifs_us + 2))
+        self.cca(0)
         self.m.medium_busy = False
         k, winner, drops = self.m.contend({j: [fn] for j, fn in events.items()})
         for word in drops:
@@ -207,11 +222,11 @@ class Case:
         tid = agg.descs[0].tid if tid is None else tid
         self.records([record(RXS_BA_INFO, ssn | (tid << 12)), record(RXS_BA_BM0, bitmap & 0xFFFFFF),
                       record(RXS_BA_BM1, (bitmap >> 24) & 0xFFFFFF), record(RXS_BA_BM2, bitmap >> 48)])
+        # The carrier stays up: whether the TXOP goes on is decided SIFS after
+        # phy_rx_end, and nothing of the case may reach the engine before then.
         self.rx_end()
-        self.cca(0)
         if tid != agg.descs[0].tid:
             # a BlockAck of another TID acknowledges nothing: wait for the timeout
-            self.cca(1)
             self.wait_ns(self.us_ns(self.m.resp_timeout_us) + 5000)
             ok, words = self.m.resolve(agg, None)
         else:
@@ -222,6 +237,7 @@ class Case:
         if ok:
             nxt = self.continuation(engine)
         if nxt is None:
+            self.wait_ns(self.us_ns(self.m.sifs_us + 2))
             self.m.end_txop(engine)
             return None
         self.expect_requests(nxt)
@@ -250,9 +266,10 @@ class Case:
         recs = [record(RXS_BA_INFO, ssn | (agg.descs[0].tid << 12)), record(RXS_BA_BM0, bitmap & 0xFFFFFF),
                 record(RXS_BA_BM1, 0), record(RXS_BA_BM2, 0)]
         if early_ba:
-            self.wait_ns(limit_ns - 8000)
+            self.wait_ns(limit_ns - self.us_ns(8))
             self.records(recs)
             self.rx_end()
+            self.wait_ns(self.us_ns(self.m.sifs_us + 2))
             ok, words = self.m.resolve(agg, (ssn, bitmap))
         else:
             self.wait_ns(limit_ns + 5000)
@@ -285,11 +302,14 @@ class Case:
         self.wait_ns(800)
         self.rd(REG_SB_CMD, 0, 1 << 30)
 
-    def sb_check(self, station, tid):
+    def sb_check(self, station, tid, valid_only=False):
         ssn, bitmap, valid = self.m.scoreboard.pair(station * 8 + tid)
         self.emit("WR", 0, REG_SB_CMD, station * 8 + tid)
         self.wait_ns(800)
         self.rd(REG_SB_CMD, 0, 1 << 30)
+        if valid_only:
+            self.rd(REG_SB_RDATA, int(valid) << 12, 1 << 12)
+            return
         self.rd(REG_SB_RDATA, ssn | (int(valid) << 12), 0x1FFF)
         self.rd(REG_SB_RBM_LO, bitmap & 0xFFFFFFFF)
         self.rd(REG_SB_RBM_HI, bitmap >> 32)
@@ -298,26 +318,22 @@ class Case:
         """An aggregate addressed to us: records, phy_rx_end and the expected response."""
         recs = [record(RXS_OPEN_RA_LO, ra & 0xFFFFFF), record(RXS_OPEN_RA_HI, ra >> 24),
                 record(RXS_OPEN_INFO, duration | (station << 16) | (vif << 21))]
-        chunks = []
-        last_tid = None
+        good_tid = None
         for sn, tid, good in mpdus:
-            if last_tid is not None and tid != last_tid:
-                chunks.append(recs)
-                recs = []
             recs.append(record(RXS_MPDU, sn | (tid << 12) | (int(good) << 15)))
             if good:
                 self.m.scoreboard.mpdu(station * 8 + tid, sn)
-            last_tid = tid
+                good_tid = tid
         recs.append(record(RXS_END, int(ba_request)))
-        chunks.append(recs)
+
+        # the bench spaces the records after each change of pair itself
         self.cca(1)
-        for i, chunk in enumerate(chunks):
-            if i:
-                self.wait_ns(60)
-            self.records(chunk)
+        self.records(recs)
         self.rx_end()
         self.cca(0)
-        words = self.m.block_ack(station, last_tid, ra, vif, duration) if ba_request else None
+        words = None
+        if ba_request and good_tid is not None:
+            words = self.m.block_ack(station, good_tid, ra, vif, duration)
         if respond and words is not None:
             self.emit("PPDU", MODE_RESP | (NO_ENGINE << 4), 0, self.m.ba_vector_word(), len(words) | (1 << 31), 0,
                       *words)
@@ -351,7 +367,7 @@ def standard_setup(c, engines, ctrl=1, us_div=FAST_US_DIV):
 
 
 def bssids(c):
-    for v in range(NUM_VIF):
+    for v in range(c.m.num_vif):
         c.wr(reg_bssid_lo(v), 0x02C0FE00 | v)
         c.wr(reg_bssid_hi(v), 0x5A00 | v)
 
@@ -405,7 +421,8 @@ def case_idle():
     c = Case("idle", 1500, seed=2)
     c.rd(REG_ID)
     for addr in (REG_CTRL, REG_US_DIV, REG_TIMING, REG_BA_VECTOR, REG_COUNTERS, REG_STATUS, REG_SB_CMD,
-                 REG_SB_RDATA, reg_eng_cfg(0), reg_eng_cfg(NE - 1), reg_bssid_lo(3), reg_bssid_hi(7)):
+                 REG_SB_RDATA, reg_eng_cfg(0), reg_eng_cfg(c.m.ne - 1), reg_bssid_lo(3),
+                 reg_bssid_hi(c.m.num_vif - 1)):
         c.rd(addr)
     c.rd(reg_eng_stat(5), 0)
 
@@ -424,8 +441,14 @@ def case_idle():
     c.emit("AXI_SAME", 0, reg_bssid_lo(1), 0x13572468, old)
     c.rd(reg_bssid_lo(1))
 
+    # the map ends after the last VIF and the last engine
+    c.wr(reg_bssid_lo(c.m.num_vif), 0x11112222)
+    c.rd(reg_bssid_lo(c.m.num_vif), 0)
+    c.wr(reg_eng_cfg(c.m.ne), VO)
+    c.rd(reg_eng_cfg(c.m.ne), 0)
+
     # every engine enabled, rings empty, medium idle
-    for e in range(NE):
+    for e in range(c.m.ne):
         ac = e % 4
         cfg = [VO, VI, BE, BK][ac]
         c.wr(reg_eng_cfg(e), cfg)
@@ -435,7 +458,7 @@ def case_idle():
         c.m.idle_boundaries(n)
         c.emit("NOREQ", 0, int(c.us_ns(c.m.sifs_us + (n + 0.5) * c.m.slot_us)))
         c.cca(1)
-        for e in (0, 1, 2, 3, 9, 31):
+        for e in (0, 1, 2, 3, 9, c.m.ne - 1):
             c.check_stat(e)
     c.rd(REG_COUNTERS)
     c.rd(REG_STATUS, 0, 0x1)
@@ -454,6 +477,8 @@ def case_rings():
     c.desc(0, c.new_desc(300, 4, 6, 7), fast=True)
     c.desc(7, c.new_desc(100, 4, 6, 7), fast=True)
     c.desc(45, c.new_desc(100, 4, 6, 7), fast=True)
+    c.desc(0, c.new_desc(4092, 4, 6, 7), fast=True)
+    c.desc(0, c.new_desc(0, 4, 6, 7), fast=True)
     c.emit("DESC_SYNC")
     c.cpl_sync(50)
     c.check_stat(3)
@@ -464,7 +489,7 @@ def case_rings():
         c.desc(2, c.new_desc(700, station, tid, mcs))
 
     # PSDU limit: fifteen of 4,095 bytes fit, sixteen do not
-    post_run(c, 1, 16, 4095, 12, 5, 15)
+    post_run(c, 1, 16, 4091, 12, 5, 15)
     c.emit("DESC_SYNC")
     c.check_stat(1)
     drain(c)
@@ -520,7 +545,7 @@ def case_contention():
     c.cca(1)
 
     # NAV: boundaries count from its end
-    c.desc(4, c.new_desc(260, 40, 6, 4))
+    c.desc(4, c.new_desc(260, 24, 6, 4))
     c.emit("DESC_SYNC")
     c.cca(0)
     c.records([record(RXS_NAV, 120)])
@@ -531,23 +556,23 @@ def case_contention():
 
     # post-backoff: empty ring, 400 us idle, then one descriptor
     c.step()
-    c.desc(5, c.new_desc(350, 50, 2, 4))
+    c.desc(5, c.new_desc(350, 25, 2, 4))
     c.emit("DESC_SYNC")
     engine, _ = c.txop_round()
     assert engine == 5
     c.cca(1)
     c.check_stat(5)
-    late = c.new_desc(420, 50, 2, 4)
+    late = c.new_desc(420, 25, 2, 4)
     j = (400 - c.m.sifs_us) // c.m.slot_us
 
     def arrive():
         c.desc(5, late)
         c.emit("DESC_SYNC")
     c.emit("NOREQ", 0, 1000)
-    events = [c.at_boundary(j, (400 - c.m.sifs_us - j * c.m.slot_us) * 1000.0, arrive)]
+    events = [c.at_boundary(j, c.us_ns(400 - c.m.sifs_us - j * c.m.slot_us), arrive)]
     engine, agg, k = c.grant(events)
     assert engine == 5 and k == j + 1, (engine, k, j)
-    c.emit("REQ_AFTER", 0, int((c.m.slot_us * 1000.0 + 6 * CORE_NS) * 1000))
+    c.emit("REQ_AFTER", 0, int((c.us_ns(c.m.slot_us) + 6 * CORE_NS) * 1000))
     c.respond(agg)
     c.cca(1)
     c.cpl_sync()
@@ -570,7 +595,7 @@ def case_txop():
     c.check_stat(vi)
     lowered = (c.m.engines[vi].cfg & ~0xFF0000) | (47 << 16)
     a = c.m.engines[vi].aifsn
-    events = [c.at_boundary(a, c.m.slot_us * 500.0, lambda: c.wr(reg_eng_cfg(vi), lowered))]
+    events = [c.at_boundary(a - 1, 100.0, lambda: c.wr(reg_eng_cfg(vi), lowered))]
     engine, agg, k = c.grant(events)
     assert engine == vi and len(agg.descs) == 7, (engine, len(agg.descs))
     while agg is not None:
@@ -603,7 +628,7 @@ def case_txop():
     def racing():
         c.desc(2, c.new_desc(2000, 11, 0, 1))
         c.wr(reg_eng_cfg(2), limited)
-    events = [c.at_boundary(k_free - 1, c.m.slot_us * 1000.0 - 1500.0, racing)]
+    events = [c.before_boundary(k_free, 1500.0, racing)]
     engine, agg, k = c.grant(events)
     assert engine == 2 and k == k_free and len(agg.descs) == 2, (engine, k, k_free, len(agg.descs))
     while agg is not None:
@@ -693,8 +718,15 @@ def case_blockack():
     # sequence numbers across the wrap
     c.step()
     mpdus = [((4090 + i) % 4096, 3, True) for i in range(16)] + [(60, 3, True)]
-    c.rx_aggregate(ra + 2, 7, 6, 400, mpdus)
+    c.rx_aggregate(ra + 2, 7, c.m.num_vif - 1, 400, mpdus)
     c.sb_check(7, 3)
+
+    # END answers for the last good MPDU; bad-FCS records change nothing
+    c.step()
+    mpdus = [(230 + i, 0, True) for i in range(4)] + [(77, 3, False), (231, 0, False), (12, 1, False)]
+    c.rx_aggregate(ra + 4, 5, 3, 150, mpdus)
+    c.rx_aggregate(ra + 4, 5, 3, 150, [(240, 0, False), (11, 1, False)], respond=False)
+    c.sb_check(5, 0)
 
     # two pairs in one aggregate, no BlockAck asked; no agreement, no response
     c.step()
@@ -755,8 +787,10 @@ def reset_case(name, domain, seed):
     c.set(KNOB_PL_VALID, 90)
     standard_setup(c, {0: VO, 1: VI, 2: BE, 3: BK})
 
-    # one clean TXOP first
+    # one clean TXOP first, with an agreement that a core reset must clear
     c.step()
+    if domain == DOM_CORE:
+        c.sb_write(9, 2, 300)
     post_run(c, 2, 1, 800, 3, 0, 7)
     c.emit("DESC_SYNC")
     c.txop_round()
@@ -782,7 +816,14 @@ def reset_case(name, domain, seed):
     c.emit("RESET", domain, 20, 0, 0)
 
     if domain == DOM_CORE:
+        # While the scoreboard clears its agreements it reads busy and drops
+        # records: a NAV taken here would hold off the grants below.
         c.m.core_reset()
+        c.records([record(RXS_NAV, 3000)])
+        c.rd(REG_SB_CMD, 1 << 30, 1 << 30)
+        c.wait_ns(3000)
+        c.rd(REG_SB_CMD, 0, 1 << 30)
+        c.sb_check(9, 2, valid_only=True)
         c.m.medium_busy = True
         c.desc(1, c.new_desc(1400, 6, 5, 7))
         c.emit("WAIT_EV", EV_DRAINED, 200, 0)
@@ -875,7 +916,12 @@ CASES = [
 
 
 def main():
-    out = sys.argv[1] if len(sys.argv) > 1 else os.path.join(os.path.dirname(__file__), "..", "tests", "cases")
+    parser = argparse.ArgumentParser(description="Writes the testbench case files.")
+    parser.add_argument("--num-vif", type=int, default=NUM_VIF)
+    parser.add_argument("out", nargs="?", default=os.path.join(os.path.dirname(__file__), "..", "tests", "cases"))
+    args = parser.parse_args()
+    Case.num_vif = args.num_vif
+    out = args.out
     os.makedirs(out, exist_ok=True)
     for build in CASES:
         case = build()

@@ -1,7 +1,9 @@
 // Command codes, checksums and host memory shared by the testbench parts
 package edca_tb_pkg;
 
-  localparam logic [31:0] CASE_MAGIC = 32'hEDCA_0001;
+  localparam logic [31:0] CASE_MAGIC = 32'hEDCA_0002;
+  localparam int          MAX_ENGINES = 64;
+  localparam int          MPDU_MAX = 4091;
 
   // commands of a case file
   localparam int OP_END       = 8'h00;

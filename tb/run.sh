@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench and runs every bench run of design.json.
-#   tb/run.sh [verilator] [RUN_NAME_FILTER]
+#   tb/run.sh [verilator|sim] [RUN_NAME_FILTER]
+# "sim" runs the simulator of tools/hooks/sim_bench.sh, which compiles on each run.
 # EDCA_TB_EXTRA names sources that design.json does not list yet.
 set -u
 cd "$(dirname "$0")/.."
@@ -34,13 +35,22 @@ EOF
 
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-if [ "$engine" != verilator ]; then
-  echo "only verilator is set up here"; exit 2
-fi
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-  --top-module tb_edca --timescale 1ns/1ps -Mdir "$build/obj" \
-  -f "$build/files.f" -o tb_edca >"$build/build.log" 2>&1 \
-  || { tail -30 "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
+top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+
+case "$engine" in
+  verilator)
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+      --top-module "$top" --timescale 1ns/1ps -Mdir "$build/obj" \
+      -f "$build/files.f" -o "$top" >"$build/build.log" 2>&1 \
+      || { tail -30 "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
+    ;;
+  sim)
+    [ -x tools/hooks/sim_bench.sh ] || { echo "tools/hooks/sim_bench.sh missing"; echo "0 passed, 1 failed"; exit 1; }
+    ;;
+  *)
+    echo "unknown engine $engine (verilator or sim)"; exit 2
+    ;;
+esac
 
 passed=0
 failed=0
@@ -52,17 +62,23 @@ while read -r entry; do
   log="$build/${name//[^A-Za-z0-9_=,.-]/_}.log"
   t0=$(date +%s.%N)
   # shellcheck disable=SC2086
-  "$build/obj/tb_edca" $entry +period_ns="$period" >"$log" 2>&1
+  if [ "$engine" = verilator ]; then
+    "$build/obj/$top" $entry +period_ns="$period" >"$log" 2>&1
+  else
+    tools/hooks/sim_bench.sh "$build/files.f" "$top" "$build/sim-cache" $entry +period_ns="$period" >"$log" 2>&1
+  fi
+  rc=$?
   t1=$(date +%s.%N)
   # the simulator's own closing report is not part of the bench output
   last=$(grep -v -e '^\s*$' -e '^- ' "$log" | tail -1)
-  if [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+  if [ "$rc" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log" \
+      && ! grep -q -i -E 'assert(ion)? ?fail|%Error' "$log"; then
     passed=$((passed + 1)); verdict=pass
   else
     failed=$((failed + 1)); verdict=FAIL
   fi
   printf '%-28s %-4s %6.1f s  %s\n' "$name" "$verdict" "$(echo "$t1 - $t0" | bc)" \
-    "$(grep -m1 -E '^(ERROR|FIGURE)' "$log" | cut -c1-150)"
+    "$(grep -m1 -i -E '^(ERROR|FIGURE|%Error)|assert(ion)? ?fail' "$log" | cut -c1-150)"
 done <"$build/files.f.runs"
 printf 'total %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
 echo "$passed passed, $failed failed"

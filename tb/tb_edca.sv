@@ -4,8 +4,6 @@
 module tb_edca;
   import edca_tb_pkg::*;
 
-  localparam int NUM_VIF = 8;
-  localparam int NE = 4 * NUM_VIF;
   localparam int MEM_WORDS = 1 << 17;
   localparam real PHY_PERIOD = 12.5;
   localparam real DMA_PERIOD = 10.0;
@@ -211,16 +209,18 @@ module tb_edca;
   int slot_us = 9;
   int sifs_us = 16;
   int resp_timeout_us = 60;
-  int eng_limit [NE];
-  int eng_limit_prev [NE];
-  real eng_limit_time [NE];
+  int num_vif = 6;
+  int ne = 24;
+  int eng_limit [MAX_ENGINES];
+  int eng_limit_prev [MAX_ENGINES];
+  real eng_limit_time [MAX_ENGINES];
 
   function automatic void csr_defaults();
     us_div = 119;
     slot_us = 9;
     sifs_us = 16;
     resp_timeout_us = 60;
-    for (int e = 0; e < NE; e++) begin
+    for (int e = 0; e < ne; e++) begin
       eng_limit_prev[e] = eng_limit[e];
       eng_limit[e] = 0;
       eng_limit_time[e] = $realtime;
@@ -234,7 +234,7 @@ module tb_edca;
       sifs_us = data[13:8];
       resp_timeout_us = data[25:16];
     end
-    if (addr >= 12'h100 && addr < 12'h100 + 8 * NE && addr[2:0] == 3'd0) begin
+    if (addr >= 12'h100 && addr < 12'h100 + 8 * ne && addr[2:0] == 3'd0) begin
       int e;
       e = (addr - 12'h100) / 8;
       eng_limit_prev[e] = eng_limit[e];
@@ -268,7 +268,7 @@ module tb_edca;
   logic [31:0] s_req_addr;
   logic [15:0] s_req_len;
   logic [31:0] s_cpl_data;
-  logic s_dma_rst_n, s_core_rst_n;
+  logic s_dma_rst_n;
   logic s_tx_req, s_tx_valid;
   logic [31:0] s_tx_vector;
   logic [15:0] s_tx_data;
@@ -298,7 +298,6 @@ module tb_edca;
     s_cpl_valid = dma_cpl_valid;
     s_cpl_data = dma_cpl_data;
     s_dma_rst_n = rst_dma_n;
-    s_core_rst_n = rst_core_n;
     #0.1;
   endtask
 
@@ -431,10 +430,14 @@ module tb_edca;
     note_write(addr, data);
   endtask
 
-  // no port takes a transfer while its logic is in reset
+  // AXI outputs in reset
+  int csr_edges_in_reset = 0;
+
   always @(posedge csr_clk) begin
-    if (!rst_csr_n && (axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1))
-      fail("AXI ready while rst_csr_n is low");
+    csr_edges_in_reset = rst_csr_n ? 0 : csr_edges_in_reset + 1;
+    if (csr_edges_in_reset > 3 && (axil_awready === 1'b1 || axil_wready === 1'b1 || axil_arready === 1'b1 ||
+                                   axil_bvalid === 1'b1 || axil_rvalid === 1'b1))
+      fail($sformatf("AXI ready or valid high %0d csr_clk edges after rst_csr_n fell", csr_edges_in_reset));
   end
 
   // ------------------------------------------------------------------
@@ -460,7 +463,7 @@ module tb_edca;
       do begin
         dma_edge();
         waited++;
-      end while (!(s_desc_ready === 1'b1 && s_dma_rst_n === 1'b1 && s_core_rst_n === 1'b1));
+      end while (s_desc_ready !== 1'b1);
       dma_desc_valid = 1'b0;
       desc_sent++;
       if (desc_fast[desc_sent - 1] && waited > 40)
@@ -468,10 +471,23 @@ module tb_edca;
     end
   end
 
+  // DMA outputs in reset: a reset pin may take up to three edges to reach them
+  int dma_edges_core = 0;
+  int dma_edges_dma = 0;
+
   always @(posedge dma_clk) begin
-    if ((!rst_core_n || !rst_dma_n) && dma_desc_ready === 1'b1) fail("dma_desc_ready high during reset");
-    if ((!rst_core_n || !rst_dma_n) && dma_pl_ready === 1'b1) fail("dma_pl_ready high during reset");
-    if (!rst_core_n && dma_cpl_valid === 1'b1) fail("dma_cpl_valid high during rst_core_n");
+    string pin;
+    int edges;
+    dma_edges_core = rst_core_n ? 0 : dma_edges_core + 1;
+    dma_edges_dma = rst_dma_n ? 0 : dma_edges_dma + 1;
+    pin = (dma_edges_core > dma_edges_dma) ? "rst_core_n" : "rst_dma_n";
+    edges = (dma_edges_core > dma_edges_dma) ? dma_edges_core : dma_edges_dma;
+    if (edges > 3) begin
+      if (dma_desc_ready === 1'b1) fail($sformatf("dma_desc_ready high %0d dma_clk edges after %s fell", edges, pin));
+      if (dma_pl_ready === 1'b1) fail($sformatf("dma_pl_ready high %0d dma_clk edges after %s fell", edges, pin));
+      if (dma_cpl_valid === 1'b1) fail($sformatf("dma_cpl_valid high %0d dma_clk edges after %s fell", edges, pin));
+      if (dma_req_valid === 1'b1) fail($sformatf("dma_req_valid high %0d dma_clk edges after %s fell", edges, pin));
+    end
   end
 
   // ------------------------------------------------------------------
@@ -544,7 +560,7 @@ module tb_edca;
         int words;
         host_requests++;
         if (s_req_addr[3:0] != 4'd0) fail($sformatf("request address 0x%08h not 16-byte aligned", s_req_addr));
-        if (s_req_len == 0 || s_req_len > 4095) fail($sformatf("request length %0d", s_req_len));
+        if (s_req_len == 0 || s_req_len > MPDU_MAX) fail($sformatf("request length %0d", s_req_len));
         words = (int'(s_req_len) + 3) / 4;
         req_addr_q[s_req_ac].push_back(s_req_addr);
         req_words_q[s_req_ac].push_back(words);
@@ -614,7 +630,7 @@ module tb_edca;
   initial begin
     forever begin
       dma_edge();
-      if (s_dma_rst_n && s_cpl_valid === 1'b1 && dma_cpl_ready) begin
+      if (s_cpl_valid === 1'b1 && dma_cpl_ready) begin
         cpl_count++;
         match_completion(s_cpl_data);
       end
@@ -653,6 +669,25 @@ module tb_edca;
   int  snap_us_div;
   int  snap_slot;
   int  snap_sifs;
+  int  snap_now_us_div;
+  int  snap_now_sifs;
+
+  // PHY outputs in reset
+  int phy_edges_core = 0;
+  int phy_edges_phy = 0;
+
+  always @(posedge phy_clk) begin
+    string pin;
+    int edges;
+    phy_edges_core = rst_core_n ? 0 : phy_edges_core + 1;
+    phy_edges_phy = rst_phy_n ? 0 : phy_edges_phy + 1;
+    pin = (phy_edges_core > phy_edges_phy) ? "rst_core_n" : "rst_phy_n";
+    edges = (phy_edges_core > phy_edges_phy) ? phy_edges_core : phy_edges_phy;
+    if (edges > 3) begin
+      if (phy_tx_req === 1'b1) fail($sformatf("phy_tx_req high %0d phy_clk edges after %s fell", edges, pin));
+      if (phy_tx_valid === 1'b1) fail($sformatf("phy_tx_valid high %0d phy_clk edges after %s fell", edges, pin));
+    end
+  end
 
   always @(posedge phy_tx_req) t_req_rise = $realtime;
   always @(negedge phy_tx_req) t_req_fall = $realtime;
@@ -686,6 +721,8 @@ module tb_edca;
             snap_us_div = idle_us_div;
             snap_slot = idle_slot;
             snap_sifs = idle_sifs;
+            snap_now_us_div = us_div;
+            snap_now_sifs = sifs_us;
             ppdu_started++;
             if (^s_tx_vector === 1'bx) fail("s_tx_vector unknown at the request");
             else begin
@@ -708,29 +745,33 @@ module tb_edca;
           end
         end
         2: begin
-          if (phy_tx_ready && s_tx_valid === 1'b1) begin
-            psdu.push_back(s_tx_data[7:0]);
-            psdu.push_back(s_tx_data[15:8]);
-            if (!first_beat) first_beat = 1;
-            beats_got++;
-            cur_ready_cycles++;
-            cur_accepted++;
-          end else if (phy_tx_ready && first_beat) begin
-            cur_ready_cycles++;
-            underruns++;
-            if (underruns <= 3) fail($sformatf("s_tx_valid low with phy_tx_ready high after %0d beats", beats_got));
-          end
-          if (s_tx_req !== 1'b1 && beats_got < beats_needed) begin
+          // A request that falls before the last beat is an abort, whatever
+          // phy_tx_valid does on the same edge.
+          if (s_tx_req !== 1'b1) begin
             phy_tx_ready = 1'b0;
             ppdu_end(1'b1);
-          end else if (beats_got >= beats_needed) begin
-            phy_tx_ready = 1'b0;
-            t_last_beat = $realtime;
-            fall_wait = 0;
-            phy_state = 3;
           end else begin
-            if (s_tx_vector !== ppdu_vector) fail("phy_tx_vector changed while phy_tx_req is high");
-            phy_tx_ready = ($urandom_range(99) < phy_ready_pct);
+            if (phy_tx_ready && s_tx_valid === 1'b1) begin
+              psdu.push_back(s_tx_data[7:0]);
+              psdu.push_back(s_tx_data[15:8]);
+              if (!first_beat) first_beat = 1;
+              beats_got++;
+              cur_ready_cycles++;
+              cur_accepted++;
+            end else if (phy_tx_ready && first_beat) begin
+              cur_ready_cycles++;
+              underruns++;
+              if (underruns <= 3) fail($sformatf("phy_tx_valid low with phy_tx_ready high after %0d beats", beats_got));
+            end
+            if (beats_got >= beats_needed) begin
+              phy_tx_ready = 1'b0;
+              t_last_beat = $realtime;
+              fall_wait = 0;
+              phy_state = 3;
+            end else begin
+              if (s_tx_vector !== ppdu_vector) fail("phy_tx_vector changed while phy_tx_req is high");
+              phy_tx_ready = ($urandom_range(99) < phy_ready_pct);
+            end
           end
         end
         3: begin
@@ -803,11 +844,14 @@ module tb_edca;
         end
       end
       MODE_CONT, MODE_RESP: begin
+        real unit;
         real gap;
-        gap = (t_req_rise - snap_rx_end) / 1000.0;
-        if (gap < snap_sifs - 1.0 || gap > snap_sifs + ((mode == MODE_CONT) ? 2.0 : 1.0))
-          fail($sformatf("%s started %0.3f us after phy_rx_end, SIFS is %0d us",
-                         (mode == MODE_CONT) ? "TXOP continuation" : "BlockAck response", gap, snap_sifs));
+        unit = real'(snap_now_us_div + 1) * core_period;
+        gap = (t_req_rise - snap_rx_end) / unit;
+        if (gap < real'(snap_now_sifs) || gap > real'(snap_now_sifs + 1))
+          fail($sformatf("%s: phy_tx_req rose %0.3f us (%0.3f ns) after phy_rx_end, expected %0d to %0d us",
+                         (mode == MODE_CONT) ? "TXOP continuation" : "BlockAck response", gap,
+                         t_req_rise - snap_rx_end, snap_now_sifs, snap_now_sifs + 1));
       end
       MODE_NAV: begin
         real tb;
@@ -872,7 +916,7 @@ module tb_edca;
     if (crc !== want_digest) fail($sformatf("PSDU CRC 0x%08h, expected 0x%08h", crc, want_digest));
 
     // airtime against the TXOP limit in force at the grant
-    if (engine < NE && sub > 1) begin
+    if (engine < ne && sub > 1) begin
       int limit;
       int air;
       limit = (t_req_rise - eng_limit_time[engine] > 100.0) ? eng_limit[engine]
@@ -898,7 +942,7 @@ module tb_edca;
     phy_cca = level;
     if (!level) begin
       t_cca_fall = $realtime;
-      t_idle = $realtime - 1.0 + 2.0 * core_period;
+      t_idle = $realtime - 1.0 + 3.0 * core_period;
       idle_us_div = us_div;
       idle_slot = slot_us;
       idle_sifs = sifs_us;
@@ -916,12 +960,42 @@ module tb_edca;
     repeat (8) @(posedge phy_clk);
   endtask
 
+  // Records are counted in core cycles: after a good MPDU record that changes
+  // the station/TID pair, the next record waits until rxs_free_cycle.
+  longint core_cycle = 0;
+  longint rxs_free_cycle = 0;
+  int     rxs_station = 0;
+  int     rxs_pair = -1;
+
+  always @(posedge core_clk) core_cycle++;
+
   task automatic send_records(int first, int count, int gap);
+    logic [31:0] rec;
     for (int i = 0; i < count; i++) begin
       @(posedge core_clk);
       #0.1;
+      while (core_cycle + 1 < rxs_free_cycle) begin
+        rxs_valid = 1'b0;
+        @(posedge core_clk);
+        #0.1;
+      end
+      rec = mem[first + i];
+      case (rec[31:28])
+        4'd1: rxs_pair = -1;
+        4'd3: begin
+          rxs_station = rec[20:16];
+          rxs_pair = -1;
+        end
+        4'd4: begin
+          if (rec[15] && rxs_pair != rxs_station * 8 + rec[14:12]) begin
+            rxs_pair = rxs_station * 8 + rec[14:12];
+            rxs_free_cycle = core_cycle + 1 + 4;
+          end
+        end
+        default: ;
+      endcase
       rxs_valid = 1'b1;
-      rxs_data = mem[first + i];
+      rxs_data = rec;
       if (mem[first + i][31:28] == 4'd6) t_nav_end = $realtime + real'(mem[first + i][15:0]) * 1000.0 * real'(us_div + 1) * core_period / 1000.0;
       for (int g = 0; g < gap; g++) begin
         @(posedge core_clk);
@@ -939,9 +1013,13 @@ module tb_edca;
   // ------------------------------------------------------------------
 
   task automatic do_reset(int domain, int cycles, int mode, int offset_ps);
+    // Keep the pin off the edge on which the case arrived here, so the edge
+    // counts of the reset checks are not a race.
     if (mode == 1) begin
       @(posedge dma_clk);
       #(DMA_PERIOD - offset_ps / 1000.0);
+    end else begin
+      #0.37;
     end
     case (domain)
       DOM_CORE: rst_core_n = 1'b0;
@@ -1033,7 +1111,13 @@ module tb_edca;
     end
     watchdog_ns = real'(mem[1]) * 1000.0;
     void'($urandom(mem[2]));
-    for (int e = 0; e < NE; e++) begin
+    num_vif = mem[3];
+    ne = 4 * num_vif;
+    if (num_vif < 6 || num_vif > 10) begin
+      fail($sformatf("case file %s written for %0d VIFs", path, num_vif));
+      finish_run();
+    end
+    for (int e = 0; e < MAX_ENGINES; e++) begin
       eng_limit[e] = 0;
       eng_limit_prev[e] = 0;
       eng_limit_time[e] = 0.0;
@@ -1047,9 +1131,11 @@ module tb_edca;
     rst_csr_n = 1'b1;
     rst_phy_n = 1'b1;
     rst_dma_n = 1'b1;
-    repeat (8) @(posedge csr_clk);
 
-    pc = 3;
+    // the scoreboard clears its agreements for 256 core cycles after reset
+    repeat (270) @(posedge core_clk);
+
+    pc = 4;
     forever begin
       w = mem[pc];
       op = w[31:24];

@@ -90,3 +90,35 @@ def test_collision_doubles_cw_to_cwmax():
     assert (k, winner) == (2, 0)
     assert model.engines[4].cw == 1 and model.engines[4].retry == 1
     assert model.collisions == 1
+
+
+def test_length_limits():
+    model = m.Edca()
+    model.write(m.reg_eng_cfg(2), (1 << 31) | (7 << 12) | (4 << 8) | (2 << 4) | 3)
+    for length, status in ((0, m.CPL_REJECTED), (4092, m.CPL_REJECTED), (4095, m.CPL_REJECTED)):
+        assert model.post(2, m.Descriptor(0x1000, length, 7, 0, 1, 7)) == m.completion(2, status, 7)
+    assert model.post(2, m.Descriptor(0x1000, 4091, 8, 0, 1, 7)) is None
+    assert model.post(2, m.Descriptor(0x3000, 1, 9, 0, 1, 7)) is None
+    # the delimiter of the longest MPDU still holds its length with the FCS
+    assert (m.delimiter(4091) >> 4) & 0xFFF == 4095
+
+
+def test_engines_follow_num_vif():
+    model = m.Edca()
+    assert model.num_vif == 6 and model.ne == 24 and model.rd == 16
+    model.write(m.reg_eng_cfg(23), 1 << 31)
+    model.write(m.reg_eng_cfg(24), 1 << 31)
+    assert model.read(m.reg_eng_cfg(23)) == 1 << 31
+    assert model.read(m.reg_eng_cfg(24)) == 0
+    assert model.post(24, m.Descriptor(0x1000, 100, 3, 0, 1, 7)) == m.completion(24, m.CPL_REJECTED, 3)
+    assert m.Edca(9).rd == 8 and m.Edca(10).ne == 40
+
+
+def test_core_reset_clears_agreements():
+    model = m.Edca()
+    model.scoreboard.host_write(9 * 8 + 2, 300, 1)
+    model.scoreboard.mpdu(9 * 8 + 2, 301)
+    model.core_reset()
+    ssn, _, valid = model.scoreboard.pair(9 * 8 + 2)
+    assert not valid and ssn == 0
+    assert model.block_ack(9, 2, 0x1234, 0, 100) is None
