@@ -117,10 +117,10 @@ def read_def(path):
 
 
 def netlist_instances(path):
-    names = set()
+    masters = {}
     for match in re.finditer(r"^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s+(\\\S+|\S+)\s*\(", open(path).read(), re.M):
-        names.add(unescape(match.group(2)))
-    return names
+        masters[unescape(match.group(2))] = match.group(1)
+    return masters
 
 
 class Checker:
@@ -173,15 +173,22 @@ class Checker:
         core = self.core()
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         target = float(self.settings["CORE_UTILIZATION"])
+        # The netlist is the synthesized one with every flop at the size of
+        # its scan flop, as the floorplan sized it; placement may resize or
+        # replace buffers, which the second figure shows.
+        plain_flop, scan_flop = self.settings["SCAN_FLOP_MAP"].split(":")
         netlist_area = 0
+        for name, master in self.netlist.items():
+            if master == plain_flop:
+                master = scan_flop
+            width, height = self.size(master)
+            netlist_area += width * height
         placed_area = 0
         for name, component in self.design["components"].items():
             width, height = self.size(component["master"])
             if self.cells[component["master"]]["class"] not in ("CORE", "BLOCK"):
                 continue
             placed_area += width * height
-            if name in self.netlist or name.startswith("scan_out_buffer"):
-                netlist_area += width * height
         utilization = 100.0 * netlist_area / core_area
         self.report("utilization", f"netlist {utilization:.2f}% of the core (target {target:g}), "
                     f"all placed cells {100.0 * placed_area / core_area:.2f}%")
