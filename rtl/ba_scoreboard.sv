@@ -5,7 +5,9 @@
 // while later records queue. END with a BlockAck request writes the eight
 // response words in the eight cycles after it was registered. Host agreement
 // requests use the SRAM port in a cycle without records and update the cached
-// pair in that same cycle when they name it.
+// pair in that same cycle when they name it. After a reset every agreement is
+// written invalid, one entry per cycle, and meanwhile records are ignored and
+// SB_CMD reads busy.
 module ba_scoreboard #(
   parameter int NUM_VIF = 8
 ) (
@@ -113,12 +115,19 @@ module ba_scoreboard #(
   load_t             load;
   host_t             host;
   logic              req_toggle_q;
+  logic              rsp_toggle;
   logic [3:0]        ba_word;
+  logic              clearing;
+  logic [7:0]        clear_index;
 
   assign active = rxs_valid | in_valid | (fifo_count != 3'd0) | (load != LOAD_IDLE)
                 | (host != HOST_IDLE) | (sb_req_toggle != req_toggle_q)
-                | (req_toggle_q != sb_rsp_toggle) | (ba_word != 4'd0)
-                | (ba_resp_pending & ba_resp_sent) | cnt_clear | nav_load | ba_rx_valid;
+                | (req_toggle_q != rsp_toggle) | (ba_word != 4'd0)
+                | (ba_resp_pending & ba_resp_sent) | cnt_clear | nav_load | ba_rx_valid
+                | clearing | ~rst_n;
+
+  // the host sees a request outstanding until the clear is over
+  assign sb_rsp_toggle = clearing ? ~sb_req_toggle : rsp_toggle;
 
   clock_gate u_gate (.clk(clk), .en(active), .scan_en(scan_en), .gclk(gclk));
 
@@ -186,8 +195,8 @@ module ba_scoreboard #(
   assign ba_send = end_request & fifo_empty & ~asm_busy & ~ba_resp_pending & (ba_word == 4'd0);
   assign ba_drop = end_request & ~ba_send;
 
-  assign host_pending = (req_toggle_q != sb_rsp_toggle) & (host == HOST_IDLE);
-  assign host_serve = host_pending & ~head_valid & (load == LOAD_IDLE);
+  assign host_pending = (req_toggle_q != rsp_toggle) & (host == HOST_IDLE);
+  assign host_serve = host_pending & ~head_valid & (load == LOAD_IDLE) & ~clearing;
   assign host_cached = cache_loaded & (cache_index == sb_req_index);
 
   assign consume = (idle_head & ~pair_change) | (load == LOAD_DATA);
@@ -199,7 +208,12 @@ module ba_scoreboard #(
     sq_addr = sb_req_index;
     sq_wdata = {3'b000, sb_req_wdata};
     bm_wdata = '0;
-    if (pair_change) begin
+    if (clearing) begin
+      sq_men = 1'b1;
+      sq_wen = 1'b1;
+      sq_addr = clear_index;
+      sq_wdata = '0;
+    end else if (pair_change) begin
       sq_men = 1'b1;
       sq_addr = head_index;
     end else if (write_back) begin
@@ -214,7 +228,8 @@ module ba_scoreboard #(
     end
   end
 
-  assign bm_men = sq_men;
+  // the bitmaps are left as they are by the clear
+  assign bm_men = sq_men & ~clearing;
   assign bm_wen = sq_wen;
   assign bm_addr = sq_addr;
 
@@ -282,7 +297,9 @@ module ba_scoreboard #(
       load <= LOAD_IDLE;
       host <= HOST_IDLE;
       req_toggle_q <= 1'b0;
-      sb_rsp_toggle <= 1'b0;
+      rsp_toggle <= 1'b0;
+      clearing <= 1'b1;
+      clear_index <= '0;
       sb_rsp_rdata <= '0;
       sb_rsp_bitmap <= '0;
       ra <= '0;
@@ -313,8 +330,17 @@ module ba_scoreboard #(
       nav_load <= 1'b0;
       ba_rx_valid <= 1'b0;
 
+      // agreements cleared after reset
+      if (clearing) begin
+        clear_index <= clear_index + 8'd1;
+        if (clear_index == 8'hFF) begin
+          clearing <= 1'b0;
+          rsp_toggle <= sb_req_toggle;
+        end
+      end
+
       // input register
-      in_valid <= rxs_valid;
+      in_valid <= rxs_valid & ~clearing;
       if (rxs_valid) begin
         in_data <= rxs_data;
       end
@@ -408,11 +434,11 @@ module ba_scoreboard #(
                 cache <= '{valid: sb_req_wdata[12], ssn: sb_req_wdata[11:0], bitmap: 64'h0};
                 cache_dirty <= 1'b0;
               end
-              sb_rsp_toggle <= req_toggle_q;
+              rsp_toggle <= req_toggle_q;
             end else if (host_cached) begin
               sb_rsp_rdata <= {cache.valid, cache.ssn};
               sb_rsp_bitmap <= cache.bitmap;
-              sb_rsp_toggle <= req_toggle_q;
+              rsp_toggle <= req_toggle_q;
             end else begin
               host <= HOST_WAIT1;
             end
@@ -424,7 +450,7 @@ module ba_scoreboard #(
         default: begin
           sb_rsp_rdata <= sq_rdata[12:0];
           sb_rsp_bitmap <= bm_rdata;
-          sb_rsp_toggle <= req_toggle_q;
+          rsp_toggle <= req_toggle_q;
           host <= HOST_IDLE;
         end
       endcase
@@ -473,15 +499,15 @@ module ba_scoreboard #(
 
   assign ba_write = ba_wr_valid & ba_wr_ready;
 
-  a_ba_decided_on_arrival: assert property (@(posedge clk) disable iff (!rst_n)
+  a_ba_decided_on_arrival: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     ba_send |-> ~head_from_fifo);
 
   for (genvar k = 1; k <= 8; k++) begin : g_ba_on_time
-    a_ba_word: assert property (@(posedge clk) disable iff (!rst_n)
+    a_ba_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       $past(ba_send, k) |-> ba_write);
   end
 
-  a_fifo_room: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fifo_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     fifo_count <= 3'(FIFO_DEPTH));
 
 endmodule

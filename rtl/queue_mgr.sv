@@ -62,6 +62,7 @@ module queue_mgr
   localparam int RB = $clog2(RD);
   localparam int EB = $clog2(NE);
   localparam int REQ_DEPTH = 4;
+  localparam logic [11:0] MPDU_MAX = 12'd4091;
 
   // (5484 - 40) / 4 symbols, the airtime limit for a TXOP limit of 0
   localparam logic [10:0] DEFAULT_SYMBOLS = 11'd1361;
@@ -175,6 +176,7 @@ module queue_mgr
   logic          enq_enabled;
   logic [4:0]    enq_count;
   logic [RB-1:0] enq_head;
+  logic          enq_bad_len;
   logic          enq_reject;
   logic          enq_write;
   logic          enq_done;
@@ -195,8 +197,10 @@ module queue_mgr
     end
   end
 
-  // an engine number of NE or above never matches, so it reads as disabled
-  assign enq_reject  = enq_valid & (~enq_enabled | (enq_count == 5'(RD)));
+  // An engine number of NE or above never matches, so it reads as disabled.
+  // The delimiter's 12-bit length field must hold the length with its FCS.
+  assign enq_bad_len = (enq_data[39:28] == 12'd0) | (enq_data[39:28] > MPDU_MAX);
+  assign enq_reject  = enq_valid & (~enq_enabled | (enq_count == 5'(RD)) | enq_bad_len);
   assign enq_write   = enq_valid & ~enq_reject;
   assign enq_address = ring_address(enq_engine, enq_head + enq_count[RB-1:0]);
   assign desc_ready  = ~enq_valid | enq_done;

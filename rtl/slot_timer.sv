@@ -1,9 +1,10 @@
 // Microsecond prescaler, NAV and slot boundaries. Only the prescaler runs on
-// every cycle. The NAV, the medium state and the slot counter sit behind a
-// gate that us_tick opens, and that also opens for a NAV load and for any
-// change of the busy inputs. Times are counted in us_ticks after the event, so
-// a boundary due T us after the medium became idle comes on the T-th us_tick
-// after medium_busy fell, and slot_en is high in the cycle after that tick.
+// every cycle. It restarts at the edge where the medium becomes idle, and
+// us_tick is high in the last cycle of each microsecond, so a boundary due
+// T us after that edge is registered exactly T x (US_DIV + 1) cycles after it.
+// The NAV, the medium state and the slot counter sit behind a gate that
+// us_tick opens, and that also opens for a NAV load and for any change of
+// the busy inputs.
 module slot_timer (
   input  logic        clk,
   input  logic        rst_n,
@@ -20,30 +21,34 @@ module slot_timer (
   output logic        medium_busy
 );
 
+  logic [15:0] nav_count;
+  logic        busy_now;
+
+  assign busy_now = cca_busy || tx_busy || (nav_count != '0);
+
   // prescaler
   logic [7:0] prescale;
+  logic [7:0] prescale_next;
+  logic       idle_edge;
+
+  assign idle_edge = medium_busy && !busy_now;
+  assign prescale_next = (idle_edge || prescale >= cfg_us_div) ? 8'd0 : prescale + 8'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       prescale <= '0;
       us_tick <= 1'b0;
-    end else if (prescale >= cfg_us_div) begin
-      prescale <= '0;
-      us_tick <= 1'b1;
     end else begin
-      prescale <= prescale + 8'd1;
-      us_tick <= 1'b0;
+      prescale <= prescale_next;
+      us_tick <= prescale_next >= cfg_us_div;
     end
   end
 
   // timer gate
-  logic [15:0] nav_count;
   logic [6:0]  remain_us;
-  logic        busy_now;
   logic        timer_en;
   logic        timer_clk;
 
-  assign busy_now = cca_busy || tx_busy || (nav_count != '0);
   assign timer_en = us_tick || nav_load || slot_en || (busy_now != medium_busy);
 
   clock_gate u_gate (.clk(clk), .en(timer_en | ~rst_n), .scan_en(scan_en), .gclk(timer_clk));

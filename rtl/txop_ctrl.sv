@@ -21,6 +21,7 @@ module txop_ctrl
   input  logic [NE-1:0]              sum_valid,
   input  logic [NE*8-1:0]            eng_txop_limit,
   input  logic                       us_tick,
+  input  logic [7:0]                 cfg_us_div,
   input  logic [5:0]                 cfg_sifs_us,
   input  logic [9:0]                 cfg_resp_timeout_us,
   input  logic [3:0]                 cfg_ba_rate,
@@ -28,6 +29,7 @@ module txop_ctrl
   output logic [31:0]                tx_vector,
   input  logic                       tx_done,
   input  logic                       rx_end,
+  input  logic                       cca_busy,
   input  logic                       phy_in_reset,
   input  logic                       dma_in_reset,
   output logic                       tx_busy,
@@ -85,6 +87,9 @@ module txop_ctrl
   logic [2:0]  gap;
   logic        dma_seen;
   logic [5:0]  since_rx_us;
+  logic [7:0]  since_rx_cycles;
+  logic        rx_fresh;
+  logic        cca_seen;
 
   // next aggregate of the engine in the burst, or of a deferred grant
   logic [15:0] next_length;
@@ -324,9 +329,15 @@ module txop_ctrl
         end
 
         // The engine drops its summary one cycle after the hold ends, so the
-        // latched summary is trusted from the second cycle on.
+        // latched summary is trusted from the second cycle on. The next PPDU
+        // is timed from the phy_rx_end of the BlockAck, and the TXOP ends if
+        // that never comes within the response timeout.
         S_BURST: begin
-          if (settle >= 2'd2 && timer_us >= {4'b0000, cfg_sifs_us}) begin
+          if (!rx_fresh && timer_us >= cfg_resp_timeout_us) begin
+            txop_done <= 1'b1;
+            txop_ok <= 1'b1;
+            state <= S_IDLE;
+          end else if (settle >= 2'd2 && rx_fresh && rx_gap_over) begin
             if (next_fits && !ba_busy && gap == '0 && !in_reset) begin
               tx_req <= 1'b1;
               vector <= {1'b0, 1'b1, next_mcs, next_length};
@@ -360,7 +371,7 @@ module txop_ctrl
       end else if (ba_resp_pending && !ba_resp_sent) begin
         if (phy_in_reset) begin
           ba_resp_sent <= 1'b1;
-        end else if (state != S_TX && gap == '0 && rx_gap_over) begin
+        end else if (state != S_TX && gap == '0 && rx_fresh && rx_gap_over) begin
           tx_req <= 1'b1;
           vector <= {1'b1, 1'b0, cfg_ba_rate, 16'd32};
           ba_active <= 1'b1;
@@ -369,21 +380,46 @@ module txop_ctrl
     end
   end
 
-  // time since the last received PPDU
+  // Time since the last received PPDU. It has its own prescaler, started by
+  // rx_end, because us_tick has no fixed phase to phy_rx_end. The status
+  // records of a PPDU may come before or after its phy_rx_end, so a response
+  // or the next PPDU of a burst only counts from an rx_end that came after
+  // the carrier last rose and after our own last transmission.
   logic rx_en;
   logic rx_clk;
 
-  assign rx_en = rx_end || (us_tick && since_rx_us != '1);
+  assign rx_en = rx_end || (since_rx_us != '1) || (cca_busy != cca_seen) || tx_done;
 
   clock_gate u_gate_rx (.clk(clk), .en(rx_en | ~rst_n), .scan_en(scan_en), .gclk(rx_clk));
 
   always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
+      cca_seen <= 1'b0;
+      rx_fresh <= 1'b0;
+    end else begin
+      cca_seen <= cca_busy;
+      if (rx_end) begin
+        rx_fresh <= 1'b1;
+      end else if ((cca_busy && !cca_seen) || tx_done) begin
+        rx_fresh <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge rx_clk or negedge rst_n) begin
+    if (!rst_n) begin
       since_rx_us <= '1;
+      since_rx_cycles <= '0;
     end else if (rx_end) begin
       since_rx_us <= '0;
+      since_rx_cycles <= '0;
     end else if (since_rx_us != '1) begin
-      since_rx_us <= since_rx_us + 6'd1;
+      if (since_rx_cycles >= cfg_us_div) begin
+        since_rx_us <= since_rx_us + 6'd1;
+        since_rx_cycles <= '0;
+      end else begin
+        since_rx_cycles <= since_rx_cycles + 8'd1;
+      end
     end
   end
 
@@ -400,7 +436,7 @@ module txop_ctrl
   assign unused = ^{asm_done, chosen.station};
 
   // request and TXVECTOR in the cycle after the grant
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (grant_valid && state == S_IDLE && !ba_busy && !in_reset) |=> (tx_req && !ba_active && vector[20]));
 
 endmodule
