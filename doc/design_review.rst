@@ -3,7 +3,8 @@ SARAYA-EDCA design review
 
 Each fault below was shown against the plan with a concrete case before the
 design work that it affects. The plan now holds the fix. The last column
-names the testbench run or the flow stage that shows the fix holds.
+names the testbench run (``+test=NAME``), the check or the flow stage that
+shows the fix holds.
 
 Findings R1 to R11 came from the review of the architecture, and S1 to S6
 from the review of the plan's internal protocols.
@@ -25,7 +26,9 @@ from the review of the plan's internal protocols.
      - The 50.0 ns budget is taken at the pin. The grant is registered in
        cycle 1, the request and TXVECTOR in cycle 2, and the synchronizer's
        second flop drives the pin, about 42.5 ns in the worst case.
-     - ``+test=latency_sweep``, assertion on cycle 2 in ``txop_ctrl``
+     - the testbench's latency check at the pin on every grant of every
+       run (29.4 to 41.5 ns on the RTL), ``+test=latency``, and the
+       assertion on cycle 2 in ``txop_ctrl``
    * - R2
      - ``rst_core_n`` pulses alone while the host still owes about 1,100
        payload words. Both sides of the payload buffer are cleared, and the
@@ -35,7 +38,7 @@ from the review of the plan's internal protocols.
      - ``dma_if`` counts owed words per access category, cleared only by
        ``rst_dma_n``, and drops the owed beats after a core reset. After a
        PHY reset the assembler drains the failed PPDU's payload (see S3).
-     - ``+test=reset_core``, ``+test=reset_phy``
+     - ``+test=rst_core``, ``+test=rst_phy``
    * - R3
      - A VI engine holds a 12-MPDU summary of about 2.3 ms. The host lowers
        its TXOP limit to 1,504 us, but the summary is only recomputed on a
@@ -44,31 +47,34 @@ from the review of the plan's internal protocols.
      - A configuration write clears the engine's summary and expiry flag
        when it becomes visible, and the summary is recomputed with the new
        limit.
-     - ``+test=txop_limit``, airtime assertion at the grant
+     - ``+test=txop``, and the testbench's airtime check at every grant
    * - R4
      - The outline was sized before the scan swap, which adds about
        0.10 mm2, so the core sat at 57% instead of 53%.
      - serious
-     - The outline is computed from the placed scan netlist, about
-       2,100 x 1,500 um at first, and macro positions follow from it.
-     - floorplan check in CI
+     - The outline is derived from the synthesized netlist's area with every
+       flop at scan-flop size, and macro positions follow from it. The first
+       complete placement has a 2,361.12 x 1,689.18 um die with the netlist
+       at 53.00% of the core.
+     - the placed-design check in CI
    * - R5
      - With timers, synchronizers and crossing control running, about 270
        flops and four trunks toggle in idle, 22% to 45% of sustained power.
      - serious
      - Timers sit behind the microsecond gate, crossings are gated and woken
        by one busy synchronizer each, and the register file is gated but for
-       its AXI front end. About 60 flops run in idle, listed in the plan with
-       a budget by tree.
-     - ``+test=idle`` and ``+test=workload`` activity in the idle power
-       script, first at placement
+       its AXI front end. In the placed netlist 64 flops run on every edge
+       and 99.4% sit behind gates, listed in the plan with a budget by tree.
+     - the gating check on the netlist, and the power ratio script with the
+       activity of ``+test=idle`` and ``+test=workload``, which waits for
+       the routed netlist
    * - R6
      - core_clk and csr_clk in the north-west corner put the far sinks 2.4
        to 3.2 mm away, 2.75 to 3.3 ns of insertion.
      - moderate
-     - Both pins sit together near the middle of the north edge, with a
+     - Both pins sit together at the middle of the north edge, with a
        placed trunk of 1.0 ns and 1.3 ns below it, leaving 0.4 ns.
-     - first clock-tree run
+     - the first clock-tree run, which has not been made yet
    * - R7
      - An engine ends its TXOP on an empty ring with backoff 10. After
        400 us of idle a descriptor arrives and the engine still waits 10
@@ -77,7 +83,7 @@ from the review of the plan's internal protocols.
      - Every enabled engine counts on every idle boundary, the summary gates
        only expiry, and summaries are recomputed on every ring change and
        configuration write.
-     - ``+test=post_backoff``
+     - ``+test=contention``
    * - R8
      - The host sets an agreement up again at SSN 200 while the pair is
        cached with SSN 1,000. The next aggregate uses the stale SSN, and the
@@ -85,14 +91,14 @@ from the review of the plan's internal protocols.
      - moderate
      - ``SB_CMD`` enters the scoreboard pipeline on the same SRAM port and
        updates the cached pair in the same cycle.
-     - ``+test=blockack``, the protocol models
+     - ``+test=blockack``, and both protocol models
    * - R9
      - A full BK ring holds ``dma_desc_ready`` low, so a VO descriptor waits
        behind it, and a disabled engine with a full ring stops intake.
      - moderate
      - A descriptor for a full or disabled ring is taken at once and
        completed with status 2.
-     - ``+test=ring_overflow``
+     - ``+test=rings``
    * - R10
      - ``rst_csr_n`` falls just before the csr_clk edge that completes an
        ``ENG_CFG`` write, and core_clk logic decides on a half-written
@@ -100,8 +106,8 @@ from the review of the plan's internal protocols.
      - moderate
      - Every reset is synchronized on both edges, so registers read by
        another domain only change on a timed clock edge.
-     - cross-sampled register check on the synthesized netlist, seen to
-       fail once
+     - the cross-sampled register check on the synthesized and final
+       netlists, which fails on its bad input
    * - R11
      - SRAM input hold was taken as 0.85 ns, but the kit needs up to
        1.38 ns on addresses and 1.20 ns on data at the slow corner, and
@@ -109,7 +115,8 @@ from the review of the plan's internal protocols.
      - moderate
      - Figures corrected. Drivers sit at the pins with sharp slews, SRAM
        clocks may arrive up to 0.3 ns early, and delay cells come last.
-     - hold-fix-by-cause report of the first clock-tree run
+     - the hold-fix report by cause of the first clock-tree run, which has
+       not been made yet
    * - S1
      - A descriptor arrives for an engine at zero with an empty ring while
        the medium is busy, and the engine transmits at the first boundary
@@ -117,7 +124,7 @@ from the review of the plan's internal protocols.
      - moderate
      - Fixed in the engine. An enqueue to an empty ring while the medium is
        busy draws a new backoff from the current CW.
-     - ``+test=post_backoff``
+     - ``+test=contention``
    * - S2
      - A DMA reset clears the owed-word count while the host still owes
        payload, and the late beats are taken as new payload.
@@ -125,7 +132,7 @@ from the review of the plan's internal protocols.
      - No logic fix. ``rst_dma_n`` comes from the host fabric's reset
        source, and the host cancels its accepted requests with it. The
        interface's reset table states this port rule.
-     - ``+test=reset_dma_csr``
+     - ``+test=rst_dma``
    * - S3
      - After a PHY reset both ``dma_if`` and the assembler discard the
        failed PPDU's payload, so the retry's payload is eaten too.
@@ -133,7 +140,7 @@ from the review of the plan's internal protocols.
      - After a PHY reset alone ``dma_if`` delivers owed beats as usual, and
        only the assembler drains up to the last word requested. ``dma_if``
        drops beats only after a core reset.
-     - ``+test=reset_phy``
+     - ``+test=rst_phy``
    * - S4
      - A summary computation started before a configuration write finishes
        after it and sets the summary valid under the old TXOP limit.
@@ -141,7 +148,8 @@ from the review of the plan's internal protocols.
      - A configuration event cancels any computation in flight for that
        engine, and only a computation started after it may set the summary
        valid.
-     - ``+test=config_races``, ``+test=txop_limit``
+     - ``+test=txop``, with a write during a summary computation just
+       before the boundary and a lowered limit
    * - S5
      - The winner's summary changes between the grant and the TXVECTOR
        capture, so the TXVECTOR no longer matches the aggregate that is
@@ -150,7 +158,8 @@ from the review of the plan's internal protocols.
      - The granted engine's summary is frozen from the grant until its PPDU
        is resolved. A write visible on a boundary takes effect one cycle
        later, and later updates apply to the next aggregate.
-     - ``+test=config_races``
+     - ``+test=txop``, with writes started 0.1, 8.4 and 16.8 ns after a
+       granted boundary
    * - S6
      - A core reset clears DMA-side crossing logic asynchronously while
        dma_clk is running, and live flops can go metastable.
@@ -158,4 +167,5 @@ from the review of the plan's internal protocols.
      - Both edges of every domain reset are synchronized, and the other
        domain's reset reaches crossing logic only through a synchronizer on
        the local clock.
-     - ``+test=reset_core``, clock-domain crossing check of sign-off
+     - ``+test=rst_core``, with a core reset just before and just after a
+       dma_clk edge, and the clock-domain crossing check of sign-off

@@ -11,22 +11,29 @@ eight SRAMs and four clocks, and it runs at 120 MHz at the slow corner
 *SARAYA-EDCA interface*. This plan says how the block gets there and derives
 its main sizes and margins.
 
-``NUM_VIF`` is 8 at the first synthesis (32 engines, ring depth 16). After
-that synthesis it is set once, within 6 to 10, to the value whose cell count
-comes nearest 31,000. Nothing is added or cut to reach the count, so every
-unit is written for any value in that range. All figures below are for 8
-VIFs and are estimates until the netlist is counted.
+``NUM_VIF`` is 6, which gives 24 engines and a ring depth of 16. It was set
+once after the first complete synthesis, as the value within 6 to 10 whose
+cell count came nearest 31,000. We had expected about 31,000 cells and
+6,300 flops at 8 VIFs, but synthesis gave 54,852 cells at 8 VIFs and 47,509
+cells with 10,037 flops at 6. The block is larger than estimated because
+every engine keeps its own copy of its configuration, the queue manager
+holds the ring, walk and fetch state of every engine, and each crossing has
+its own flop FIFO. Nothing was added or cut to reach a count, and every
+unit is still written for any value from 6 to 10. Layout figures below are
+those of the first complete placement, before the clock trees are built.
 
 Data flow
 ---------
 
 Descriptors come from the host DMA on the west edge and are written into one
-ring per engine. The engines count down on idle slot boundaries, the arbiter
-picks one winner per boundary, and the TXOP controller raises the transmit
-request with the winner's TXVECTOR. The queue manager then asks the host for
-the winner's payload, which lands in the payload buffer of the winner's
-access category. The assembler reads it, adds delimiters, FCS and padding,
-and writes the PHY FIFO, which the PHY drains on the east edge.
+ring per engine. The engines count down on idle slot boundaries, which the
+slot timer counts from the edge where the medium becomes idle by restarting
+its microsecond prescaler there. The arbiter picks one winner per boundary,
+and the TXOP controller raises the transmit request with the winner's
+TXVECTOR. The queue manager then asks the host for the winner's payload,
+which lands in the payload buffer of the winner's access category. The
+assembler reads it, adds delimiters, FCS and padding, and writes the PHY
+FIFO, which the PHY drains on the east edge.
 
 Receive status from the receive MAC enters on the north edge. It updates the
 block-ack scoreboard, resolves our own PPDUs through the BlockAcks we
@@ -109,7 +116,8 @@ only if the request register and both synchronizer flops sit beside the PHY
 pins and the second flop drives the pin with no logic after it. The
 TXVECTOR is held from edge core 2 until the PHY has taken it, and the phy
 side loads it one phy_clk period after the first flop saw the request, so
-its paths are bounded by a maximum delay of 10 ns.
+its paths are bounded by a maximum delay of 10 ns. On the RTL the
+testbench measures 29.4 to 41.5 ns at the pin over the 129 grants of its runs.
 
 Receive status to BlockAck
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,7 +132,8 @@ cycle it shares with the assembler.
 cycle word written (taken at the end of the cycle)
 ===== =======================================================================
 0     ``END`` registered, then the agreement of the cached pair,
-      ``fifo_empty`` and an idle assembler decide between send and drop
+      ``fifo_empty``, an idle assembler and no other response pending
+      or being built decide between send and drop
 1     word 1, frame control 0x0094 and duration
 2     word 2, RA bytes 0 to 3
 3     word 3, RA bytes 4 and 5, TA bytes 0 and 1
@@ -153,7 +162,7 @@ The PHY FIFO holds 16 words, and the assembler keeps it topped up from the
 payload buffer, so once a PPDU has started the PHY must never find it empty.
 The workload run prints ``FIGURE phy_util_pct N``, the share of phy_clk
 cycles between the first and last data beat of each PPDU in which a beat is
-taken while ``phy_tx_ready`` is high. It must be 100.
+taken while ``phy_tx_ready`` is high. It must be 100, and it is 100 on the RTL.
 
 Backoff engines
 ---------------
@@ -174,6 +183,8 @@ state         bits  use
 ``sum_valid`` 1     summary valid
 ``in_txop``   1     from grant until ``txop_done``
 ``expire``    1     expires at the next boundary
+``cfg``       17    AIFSN, ECWmin, ECWmax, retry limit and enable, copied
+                    at the configuration event
 ``cfg_seen``  1     copy of the configuration toggle
 ============= ===== ========================================================
 
@@ -210,13 +221,13 @@ signals this with ``enq_to_empty``.
 Configuration writes and the summary freeze
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An ``ENG_CFG`` write lands in the engine's ``engine_cfg`` on csr_clk and
-flips its ``cfg_toggle``. The engine sees the toggle differ from
-``cfg_seen`` and takes the write as a configuration event, which clears its
-summary and its expiry flag, pulses ``cfg_event`` to the queue manager and,
-if enable went from 0 to 1, loads CWmin, clears the retry count and draws.
-The queue manager marks the engine's summary pending, so a new summary is
-computed with the new TXOP limit. These rules decide when the event may
+An ``ENG_CFG`` write lands in the engine's ``engine_cfg`` on csr_clk and flips
+its ``cfg_toggle``. The engine sees the toggle differ from ``cfg_seen`` and
+takes the write as a configuration event, which copies the new fields, clears
+its summary and its expiry flag, pulses ``cfg_event`` to the queue manager
+and, if enable went from 0 to 1, loads CWmin, clears the retry count and
+draws. The queue manager marks the engine's summary pending, so a new summary
+is computed with the new TXOP limit. These rules decide when the event may
 happen.
 
 * The event never fires in a cycle with ``slot_en`` high. The grant at a
@@ -255,18 +266,28 @@ resolves it with nothing acknowledged. The queue manager completes the
 acknowledged MPDUs and answers with the count, which ends the hold. At least
 one acknowledged MPDU is a success.
 
-After a success with a non-zero TXOP limit, ``txop_ctrl`` waits up to SIFS
-for the engine's new summary. It sends the next PPDU SIFS after the
-BlockAck if the time since the first request plus SIFS plus the new airtime
-is within ``limit x 32`` us, and otherwise ends the TXOP. A failure ends it at
-once. ``txop_done`` then tells the engine the outcome.
+The gap before a continuation or a BlockAck response is timed from
+``phy_rx_end``. The slot timer's microsecond tick has no fixed phase to
+that pulse, so ``txop_ctrl`` keeps a microsecond prescaler of its own that
+each ``phy_rx_end`` restarts, and the request rises between SIFS and
+SIFS + 1 us after it. Only a fresh ``phy_rx_end`` counts, one that came after
+the carrier last rose and after our own last transmission, because the
+status records of a PPDU may arrive before or after its ``phy_rx_end``.
+
+After a success with a non-zero TXOP limit, ``txop_ctrl`` takes the engine's
+new summary (trusted from the second cycle after the hold ends) and sends
+the next PPDU SIFS after the BlockAck's ``phy_rx_end`` if the time since the
+first request plus SIFS plus the new airtime is within ``limit x 32`` us.
+Otherwise it ends the TXOP, and it also ends it when that ``phy_rx_end``
+does not come within ``RESP_TIMEOUT``. A failure ends it at once.
+``txop_done`` then tells the engine the outcome.
 
 ``tx_busy`` is high while a TXOP runs, while a BlockAck response is pending
 or being sent, and while the assembler is busy. It keeps the slot timer from
 making boundaries, so no grant can arrive while the transmit path is in use.
 
 A pending BlockAck response is sent when no PPDU is in progress, SIFS after
-the last ``rx_end``, with a legacy TXVECTOR of 32 bytes at ``BA_VECTOR``'s
+a fresh ``phy_rx_end``, with a legacy TXVECTOR of 32 bytes at ``BA_VECTOR``'s
 rate. Its ``tx_done`` pulses ``ba_resp_sent`` to the scoreboard.
 
 Aggregates and summaries
@@ -291,8 +312,10 @@ does::
 The right side is computed once per walk (with 0 for a limit under 44 us),
 and each step adds one subframe and compares. The airtime of the final PSDU
 is then computed by a small iterative divider and written with the summary.
-The longest airtime that can occur is a single 4,095-byte MPDU at MCS 0,
-``40 + 4 x ceil(32,854 / 26) = 5,096`` us, which fits the 13-bit field.
+The longest airtime that can occur is a single 4,091-byte MPDU at MCS 0, a
+subframe of 4,100 bytes and ``40 + 4 x ceil(32,822 / 26) = 5,092`` us, which
+fits the 13-bit field. The queue manager rejects longer descriptors and
+those of length 0 as they arrive, with status 2.
 
 For example, take a VI engine with twelve 1,500-byte MPDUs at MCS 7
 (NDBPS 260). Each subframe is 1,508 bytes. With a limit of 0 (5,484 us) all
@@ -337,22 +360,32 @@ the window rule of the interface's *BlockAck responses* section to the cached
 copy. The window shift moves the bitmap down by up to 63 places in one
 cycle.
 
-When an ``MPDU`` record names another pair, the cached entry is written back
-to ``u_seqno`` and ``u_bitmap`` if dirty, and the new pair is read. The
-record waits in a four-entry record FIFO. The read takes two cycles, and the
-interface guarantees 4 cycles after a pair change, so the FIFO drains before
-the next record arrives. ``NAV`` records load the slot timer's NAV, and the
-``BA_INFO`` and ``BA_BM`` records give ``txop_ctrl`` the received SSN and
-bitmap.
+When a good ``MPDU`` record names another pair, the scoreboard reads the new
+pair in cycle c, writes the cached entry back to ``u_seqno`` and
+``u_bitmap`` in c+1 if it is dirty, and applies the waiting record to the
+read data in c+2, three cycles in all. Later records wait in a four-entry
+record FIFO with a bypass. The interface asks for 4 cycles after every pair
+change, the first MPDU of an aggregate included, which leaves one cycle of
+margin. Records with a bad FCS change nothing, not even the pair. ``END``
+answers for the pair of the last good ``MPDU``, and an aggregate without a
+good ``MPDU`` gets no BlockAck and is not counted as dropped. ``NAV``
+records load the slot timer's NAV, and the ``BA_INFO`` and ``BA_BM`` records
+give ``txop_ctrl`` the received SSN and bitmap.
 
 The host sets up agreements through ``SB_CMD``. The command enters the
 pipeline as a request on the same SRAM port and is served in the first cycle
-with no record in the pipeline. The scoreboard copies the command when it
-takes it. If the index is the cached pair, the same cycle updates the cache,
-so the next record of that pair sees the new SSN with a cleared bitmap. A
-write sets SSN and valid and clears the bitmap in both the cache and the
-SRAMs. The longest wait is a pair change with a full record FIFO, well inside
-the 40 csr_clk cycles that ``SB_CMD`` may stay busy.
+with nothing in the input register or the record FIFO and no pair change
+running. The scoreboard copies the command when it takes it. A write sets
+SSN and valid and clears the bitmap in the SRAMs, and if the index is the
+cached pair it does the same to the cache in that cycle and marks it clean,
+so the next record of that pair sees the new SSN with a cleared bitmap. The
+longest wait is a pair change with a full record FIFO, well inside the 40
+csr_clk cycles that ``SB_CMD`` may stay busy.
+
+After a core reset the scoreboard writes every entry of ``u_seqno`` invalid,
+one per cycle over 256 cycles, and meanwhile drops status records and holds
+``SB_CMD`` busy. The bitmaps are left as they are, because an agreement only
+becomes valid through a host write, which clears its bitmap.
 
 Memories
 --------
@@ -371,8 +404,8 @@ instance                 macro                                clock      content
 The ring depth ``RD`` is the largest power of two not above
 ``512 / (4 x NUM_VIF)``, so 16 for 6 to 8 VIFs and 8 for 9 or 10. Engine
 ``e`` lives in ring memory ``e mod 2`` at address ``(e / 2) x RD + slot``.
-With 8 VIFs each memory holds 16 engines of 16 entries and is full. For
-example, engine 13 (VIF 3, VI) uses ``u_ring1`` at addresses 96 to 111. With
+With 6 VIFs each memory holds 12 engines of 16 entries, 192 of 256 words.
+For example, engine 13 (VIF 3, VI) uses ``u_ring1`` at addresses 96 to 111. With
 10 VIFs each memory holds 20 engines of 8 entries, 160 of 256 words. The
 scoreboard stores are indexed by ``station x 8 + TID``.
 
@@ -402,7 +435,7 @@ The SRAM inputs need up to 1.38 ns of hold on addresses and 1.20 ns on data
 at the slow corner, and 0.64 ns at the fast corner, at the largest slews.
 Against a driver with about 0.4 ns clock-to-output at the slow corner, an
 address pin needs about 1.0 ns of delay, one or two delay cells. About 480
-input pins are affected, which costs about 16,000 um2 or 2.4% of cell area.
+input pins are affected, which costs about 16,000 um2 or 1.5% of cell area.
 Their drivers sit at the pins with sharp edges, and SRAM clock pins may
 arrive up to 0.3 ns early, which helps both the read and the hold. The kit's
 fast view of the macros is characterized at 1.32 V and -55 C, the nearest it
@@ -412,27 +445,27 @@ Registers
 ---------
 
 The register map, reset values and access rules are in the interface's
-*Registers* section. ``csr_regs`` holds the global registers, the BSSIDs,
-the scoreboard window and the AXI4-Lite slave. Each ``ENG_CFG`` word sits in
-its own ``engine_cfg`` beside its engine, which reads it directly on
-core_clk, and the engine sees a write within 3 core cycles. ``ENG_STAT`` is
-read through a mux in the core domain that ``csr_regs`` samples on a later
-csr_clk edge, with the ring occupancy filled in from the queue manager.
-A write to ``COUNTERS`` clears both counters through a pulse of one csr_clk
-cycle.
+*Registers* section. ``csr_regs`` holds the global registers, the BSSIDs, the
+scoreboard window and the AXI4-Lite slave. Each ``ENG_CFG`` word sits in its
+own ``engine_cfg`` beside its engine. The engine sees a write within 3 core
+cycles and copies its fields on core_clk at its configuration event, and the
+queue manager and ``txop_ctrl`` read the TXOP limit directly. ``ENG_STAT`` is read
+through a mux in the core domain that ``csr_regs`` samples on a later csr_clk
+edge, with the ring occupancy filled in from the queue manager. A write to
+``COUNTERS`` clears both counters through a pulse of one csr_clk cycle.
 
 Clocks and modes
 ----------------
 
 ============= ====================== =========== ============ =============
-clock         source                 func period shift period sinks
-                                                              (estimate)
+clock         source                 func period shift period flops
+                                                              (placed)
 ============= ====================== =========== ============ =============
-``core_clk``  chip clock generator   8.333 ns    50 ns        3,500
-``csr_clk``   chip divider, 1:2,     16.667 ns   50 ns        1,800
+``core_clk``  chip clock generator   8.333 ns    50 ns        7,586
+``csr_clk``   chip divider, 1:2,     16.667 ns   50 ns        1,369
               rising edges aligned
-``phy_clk``   baseband, async        12.5 ns     50 ns        300
-``dma_clk``   host fabric, async     10.0 ns     50 ns        700
+``phy_clk``   baseband, async        12.5 ns     50 ns        126
+``dma_clk``   host fabric, async     10.0 ns     50 ns        1,045
 ============= ====================== =========== ============ =============
 
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps, with 5%
@@ -469,11 +502,13 @@ cleared by the other domain's reset, which reaches it only through a
 ``dma_rst_in_core_n``, ``phy_rst_in_core_n``, ``core_rst_in_phy_n``).
 Crossing logic therefore never changes asynchronously to its own clock. A
 port that feeds a crossing holds its ready low while either side is in
-reset.
+reset, and the ready falls within the 3 edges that the interface allows.
 
 The host is not reset with the block. ``dma_if`` counts, per access
 category, the payload words still owed for requests that the host has
-accepted, and only ``rst_dma_n`` clears that count. ``rst_dma_n`` comes from
+accepted, and only ``rst_dma_n`` clears that count. Each payload beat is
+registered at the port before it is counted and written or dropped, so the
+count and the drop decision see only flops. ``rst_dma_n`` comes from
 the host fabric's own reset source, and the host cancels its accepted
 requests with it.
 
@@ -485,14 +520,14 @@ requests with it.
      - effect on traffic in flight
    * - ``rst_core_n``
      - Engines, rings, summaries, TXOP state, scoreboard cache and assembler
-       are cleared, and descriptors in the rings are lost without
-       completion. Both sides of the descriptor, request, completion, payload
-       and PHY crossings are cleared, so ``phy_tx_req`` falls and the PHY
-       aborts the PPDU. In the DMA domain each owed count is copied to a
-       stale count, and ``dma_pl_ready`` stays high for those beats, which
-       are taken and dropped until the count reaches 0. Only then is new
-       payload written, and requests issued after the reset start clean.
-       After the reset every enabled engine draws once.
+       are cleared, every agreement is cleared in the next 256 cycles, and
+       descriptors in the rings are lost without completion. Both sides of the
+       descriptor, request, completion, payload and PHY crossings are cleared,
+       so ``phy_tx_req`` falls and the PHY aborts the PPDU. In the DMA domain
+       each owed count is copied to a stale count, and ``dma_pl_ready`` stays
+       high for those beats, which are taken and dropped until the count
+       reaches 0. Only then is new payload written, and requests issued after
+       the reset start clean. After the reset every enabled engine draws once.
    * - ``rst_csr_n``
      - Registers return to their reset values, so every engine sees itself
        disabled and stops counting. AXI transfers in flight are lost. A TXOP
@@ -544,10 +579,14 @@ and the engine groups open once per slot boundary. The pointer synchronizers
 and control of each crossing are gated while the crossing is idle and are
 woken by one synchronized busy bit per crossing, which is high while either
 side has words or pointer changes in flight. The register file is gated
-except for its AXI4-Lite front end.
+except for its AXI4-Lite front end. Every gate also opens while its unit's
+reset is low. A reset held low from time zero has no
+falling edge, so in simulation the flops behind a closed gate would
+otherwise keep unknown or zero values (an engine then came out of reset
+with a zero LFSR).
 
-These flops are clocked in idle. The counts are estimates until the netlist
-is counted.
+The gating check lists these flops as clocked on every edge in the placed
+netlist.
 
 ===== ========= ==============================================================
 flops clock     group, and why it runs in idle
@@ -559,15 +598,17 @@ flops clock     group, and why it runs in idle
       side      buffers, PHY FIFO), which wake a gated crossing
 2     phy       ``phy_tx_req`` synchronizer, because a gate in front would add
                 phy_clk cycles to the 50 ns path
-6     core, phy CCA and receive-end synchronizers, receive-end toggle and edge
-                flop, for the asynchronous inputs
-6     csr       AXI4-Lite front end, which must see a new access
+6     core      CCA, receive-end and transmit-done synchronizers, for the
+                asynchronous inputs and the PHY's handshake
+7     csr       AXI4-Lite front end and the scoreboard answer flag, which must
+                see a new access or answer
 8     core      SRAM read-done flops, one per read port, which open the output
                 register's gate in the cycle after a read
-63              total
+64              total (core 39, csr 9, dma 8, phy 8)
 ===== ========= ==============================================================
 
-That leaves about 1% of some 6,300 flops ungated, well inside the 85% limit.
+That leaves 0.6% of the 10,126 placed flops ungated, so 99.4% sit behind
+clock gates, well above the 85% limit.
 The idle budget follows from the sustained figure. We expect about 2.0 mW of
 sustained standard-cell power at the workload's activity, so idle may use
 0.30 mW.
@@ -575,75 +616,86 @@ sustained standard-cell power at the workload's activity, so idle may use
 ============= ======================================= ==================
 tree          clocked in idle                         budget (estimate)
 ============= ======================================= ==================
-``core_clk``  trunk to about 30 unit gates, 38 flops  0.17 mW
-``csr_clk``   trunk to about 5 gates, 8 flops         0.04 mW
-``phy_clk``   short trunk, 9 flops                    0.03 mW
-``dma_clk``   short trunk, 8 flops                    0.04 mW
+``core_clk``  trunk to 94 unit gates, 39 flops        0.17 mW
+``csr_clk``   trunk to 28 gates, 9 flops              0.04 mW
+``phy_clk``   short trunk to 1 gate, 8 flops          0.03 mW
+``dma_clk``   trunk to 23 gates, 8 flops              0.04 mW
 leakage                                               0.02 mW
 total                                                 0.30 mW
 ============= ======================================= ==================
 
 The core trunk is the largest item. At 120 MHz and 1.2 V, 0.17 mW allows
 about 1 pF of switched capacitance, so the trunk must stop at the unit gates
-and must not fan out to leaves. Both figures are measured from the idle and
-workload runs on the placed netlist, and the trunk is the first place to
-look if the ratio misses.
+and must not fan out to leaves. The budget was set for about 30 core gates,
+and the placed netlist has 94 on the ``core_clk`` pin, so the core trunk is
+the first place to look if the ratio misses. Both figures are measured from
+the idle and workload runs on the routed netlist, which is still to come.
 
 Floorplan
 ---------
 
 The die is a 1.4:1 landscape rectangle at 53% utilization of cells and
 macros over the core, with the core 30 um inside the die. The outline is
-computed from the area of the placed netlist with its scan flops, because
-``sg13g2_sdfrbp_1`` is 16.3 um2 larger than ``sg13g2_dfrbp_1``, and 6,300
-flops add about 0.10 mm2.
+derived from the area of the synthesized netlist with every flop counted at
+the size of the scan flop that replaces it, because ``sg13g2_sdfrbp_1`` is
+16.3 um2 larger than ``sg13g2_dfrbp_1`` and the 10,126 flops add about
+0.165 mm2. At the first complete placement the derivation runs as follows.
 
-================================================== ================
-quantity                                           first estimate
-================================================== ================
-standard cells with scan flops                     0.65 mm2
-4 payload buffers, 685.5 x 219.8 um                0.603 mm2
-3 memories of 256x64, 784.5 x 118.8 um             0.280 mm2
-1 memory of 256x16, 236.8 x 118.8 um               0.028 mm2
-cells and macros                                   1.56 mm2
-core at 53%, 1.56 / 0.53                           2.94 mm2
-die, solving ``(1.4 H - 60)(H - 60) = 2.94 mm2``   about 2,100 x 1,500 um
-core                                               about 2,040 x 1,440 um
-================================================== ================
+==================================================== ======================
+quantity                                             first placement
+==================================================== ======================
+standard cells, flops at scan size                   1.077 mm2
+4 payload buffers, 685.5 x 219.8 um                  0.603 mm2
+3 memories of 256x64, 784.5 x 118.8 um               0.280 mm2
+1 memory of 256x16, 236.8 x 118.8 um                 0.028 mm2
+cells and macros                                     1.987 mm2
+core at 53%, 1.987 / 0.53                            3.749 mm2
+die, solving ``(1.4 H - 60)(H - 60) = 3.749 mm2``    about 2,363 x 1,688 um
+core, 431 rows of 3.78 um and 4,794 sites of 0.48 um 2,301.12 x 1,629.18 um
+die                                                  2,361.12 x 1,689.18 um
+==================================================== ======================
 
-The floorplan script derives every macro position from the outline, the
-halo and the channel widths, so the outline can move at RTL freeze without
-new coordinates. Every SRAM has its signal pins on its south edge in R0
-(Metal2), so macros face each other in pairs across a shared channel, one
-MX below and one R0 above. Macros keep a 10 um halo and sit on the
-manufacturing grid.
+Rounding the core to whole rows and sites leaves the die at 1.398:1 and the
+netlist at 53.00% of the core. Placement repair then removes synthesis
+buffers and adds its own, and all placed cells fill 54.37%. With ideal
+clocks the placed design has +0.71 ns of setup slack on core_clk at the slow
+corner.
+
+The floorplan script derives every macro position from the outline, the halo
+and the channel widths, which are snapped to rows, so the outline can move at
+RTL freeze without new coordinates. Every SRAM has its signal pins on its
+south edge in R0 (Metal2), so macros face each other in pairs across a shared
+channel, one MX below and one R0 above. Macros keep a 10 um halo and sit on
+the manufacturing grid.
 
 .. list-table::
    :header-rows: 1
    :widths: 24 76
 
    * - region
-     - placement (lower-left corners for the first outline)
+     - placement (lower-left corners at the first placement, in um)
    * - payload buffers and DMA
-     - West column against the core edge, ``u_pbuf0`` MX (40, 40) and
-       ``u_pbuf1`` R0 (40, 350) across channel A (90 um), ``u_pbuf2`` MX
-       (40, 590) and ``u_pbuf3`` R0 (40, 899) across channel B (90 um). The
-       DMA logic fills the channels, with each buffer's pin registers along
-       its pin edge, and the DMA pins and ``dma_clk`` face the channels.
+     - West column against the core edge, ``u_pbuf0`` MX (30.24, 30.24) and
+       ``u_pbuf1`` R0 (30.24, 340.20) across channel A (90.19 um),
+       ``u_pbuf2`` MX (30.24, 582.12) and ``u_pbuf3`` R0 (30.24, 892.08)
+       across channel B (90.19 um). The DMA logic fills the channels, with
+       each buffer's pin registers along its pin edge. The DMA pins face the
+       channels, and ``dma_clk`` and ``rst_dma_n`` sit between ``u_pbuf1``
+       and ``u_pbuf2``.
    * - register file
      - North-west corner above the payload column, with the AXI pins and
        ``rst_csr_n``.
    * - rings
-     - South edge, 60 um east of the payload column, ``u_ring0`` MX
-       (790, 40) and ``u_ring1`` R0 (790, 239) across channel C (80 um),
-       with ``queue_mgr`` in and above the channel.
+     - South edge, 120 um east of the payload column, ``u_ring0`` MX
+       (836.16, 30.24) and ``u_ring1`` R0 (836.16, 230.58) across channel C
+       (81.56 um), with ``queue_mgr`` in and above the channel.
    * - scoreboard stores
-     - North edge, east end, R0 with pins facing south, ``u_bitmap``
-       (1,019, 1,341) and ``u_seqno`` (1,823, 1,341), with ``ba_scoreboard``
-       below them.
+     - North edge against the north-east corner, R0 with pins facing south,
+       ``u_bitmap`` (1,289.28, 1,538.46) and ``u_seqno`` (2,094.24,
+       1,538.46), with ``ba_scoreboard`` below them.
    * - north pins
-     - ``core_clk`` and ``csr_clk`` adjacent just west of ``u_bitmap``
-       (about x = 990), so that both trunks start together, then
+     - ``core_clk`` and ``csr_clk`` adjacent at the middle of the edge
+       (x = 1,180.8), so that both trunks start together, then
        ``rst_core_n`` and the ``rxs_*`` pins to the west.
    * - engine array
      - Centre, each ``engine_cfg`` beside its engine, the arbiter in the
@@ -658,10 +710,10 @@ manufacturing grid.
 Channel A holds the pin registers of two buffers (about 80 signal pins
 each) with their hold delay cells, about 30,000 um2 of cells in a
 685 x 90 um channel, so 90 um leaves room to route. Channel C holds about
-280 pin registers of the two rings in 784 x 80 um for the same reason. The
-two stores need 1,041 um with their halos, which is more than the east half
-of the core, and that is why the clock pins sit about 60 um west of the
-middle rather than over ``u_bitmap``.
+280 pin registers of the two rings in 784 x 82 um for the same reason. The
+two stores need 1,041 um with their halos, which fits in the east half of
+the core (1,151 um), so the clock pins sit at the middle, 108 um west of
+``u_bitmap``.
 
 =========== =============================================== ======
 edge        pins                                            count
@@ -671,11 +723,14 @@ west        AXI4-Lite ports, ``rst_csr_n``                   107
 east        PHY ports, ``phy_clk``, ``rst_phy_n``            55
 north       ``rxs_*``, ``core_clk``, ``csr_clk``,            36
             ``rst_core_n``
-south       ``scan_en``, ``test_mode``, 16 + 16 scan pins    34
+south       ``scan_en``, ``test_mode``, 26 + 26 scan pins    54
 =========== =============================================== ======
 
-The 304 west pins need about 4.7 um of edge each over the 1,440 um edge,
-far above the pin pitch. The scan pins are added by the scan stage.
+The DMA data pins are split between the fronts of channels A and B, 97 and 98
+pins in 90.19 um each, about 0.93 um apart or a little over two Metal3 tracks.
+The AXI4-Lite pins sit 1.68 um apart (four Metal3 tracks) in the middle of the
+537 um of edge above the payload column. The scan pins are added by the scan
+stage.
 
 The power grid is Metal1 follow-pins, TopMetal1 vertical stripes across the
 die, and Metal5 horizontal stripes over each SRAM where they cross its
@@ -692,9 +747,12 @@ Clock trees
 
 Every tree must keep insertion delay within 2.7 ns and skew within 0.6 ns at
 the slow corner, with the core_clk and csr_clk sinks measured as one group.
-From the pins near the middle of the north edge the farthest core_clk sinks
-are about 2.5 mm away (the south-east corner is 1,080 + 1,440 um). The trunk
-is therefore a placed chain of strong clock buffers down to the unit gates.
+From the pins at the middle of the north edge the farthest core_clk sinks
+are about 2.8 mm away (the south-east corner of the core is 1,151 + 1,659 um
+from them). The trunk is therefore a placed chain of strong clock buffers
+down to the unit gates. The budget below was set for 2.5 mm, and the first
+clock-tree run, still to come, will show whether the trunk keeps to 1.0 ns
+over the longer distance.
 
 ================================================== ==========
 part of the core_clk and csr_clk trees             slow corner
@@ -717,14 +775,14 @@ small trees in their own regions, started from pins in the middle of their
 interfaces.
 
 Hold is fixed by balancing first and by delay cells second. At the engine
-array about 1,000 configuration bits go from csr_clk flops to core_clk
-flops, so csr_clk leaves there arrive no earlier than core_clk leaves, and
-those paths need no delay cells. The few paths from core_clk to csr_clk
-(status readback, scoreboard response, counters) pass through muxes and get
-delay cells where they need them. Hold-fix cells must stay under 8% of
-standard-cell area, reported by cause. We expect about 2.4% at the macro
-inputs (see `Memories`_), 1.5% at the 1:2 crossing and gated branches, 1% in
-scan and 1% elsewhere, about 6% in all.
+array about 600 configuration bits (24 engines of 25 bits) go from csr_clk
+flops to core_clk flops, so csr_clk leaves there arrive no earlier than
+core_clk leaves, and those paths need no delay cells. The few paths from
+core_clk to csr_clk (status readback, scoreboard response, counters) pass
+through muxes and get delay cells where they need them. Hold-fix cells must
+stay under 8% of standard-cell area, reported by cause. We expect about 1.5%
+at the macro inputs (see `Memories`_), 1.5% at the 1:2 crossing and gated
+branches, 1% in scan and 1% elsewhere, about 5% in all.
 
 Scan
 ----
@@ -735,93 +793,187 @@ clock domains, since the four trees differ in insertion delay, and within a
 domain the order follows placement and gated branch. Chains are about equal
 within each domain and none passes 500 flops.
 
-=========== ================ ====== ================
-domain      flops (estimate) chains flops per chain
-=========== ================ ====== ================
-core_clk    3,500            9      about 390
-csr_clk     1,800            4      about 450
-dma_clk     700              2      about 350
-phy_clk     300              1      about 300
-total       6,300            16
-=========== ================ ====== ================
+The synthesis that set ``NUM_VIF`` counted 7,523 core_clk, 1,369 csr_clk,
+1,045 dma_clk and 100 phy_clk flops, which need at least 16 + 3 + 3 + 1 =
+23 chains. There are 26, and the stitcher gives the spare chains to the
+domain with the longest ones. The first placement stitched a netlist of
+later RTL with 10,126 flops (63 more on core_clk and 26 more on phy_clk).
+
+=========== ====== ====== ================
+domain      flops  chains flops per chain
+=========== ====== ====== ================
+core_clk    7,586  18     412 to 422
+csr_clk     1,369  4      340 to 343
+dma_clk     1,045  3      347 to 349
+phy_clk     126    1      126
+total       10,126 26
+=========== ====== ====== ================
 
 The two flops of a synchronizer stay next to each other in their chain,
 first stage then second, so the first stage drives only the second, and a
 chain never ends on a first stage. ``scan_en`` gets a buffer tree, and
-``test_mode`` bypasses the reset synchronizers. If the counted netlist moves
-a domain past 500 flops per chain, that domain gets one more chain and the
-scan port count grows with it.
+``test_mode`` bypasses the reset synchronizers. If a domain grows past 500
+flops per chain, it gets one more chain and the scan port count grows with
+it.
 
 Protocol models
 ---------------
 
 The block-ack window rules and the scoreboard's read-modify-write pipeline
-are model-checked in Murphi before the scoreboard RTL is written. There are
-two models, each at the smallest size at which requests collide.
+are model-checked in Murphi, each model at the smallest size at which
+requests still collide. ``make model`` runs both outside CI.
 
-* The message model covers the window messages of one aggregate and the
-  host's agreement commands: ``MPDU`` records with good and bad FCS,
-  ``END``, and agreement writes and reads. A message that the current state
-  does not expect is an error.
-* The pipeline model follows the scoreboard cycle by cycle: the input
-  register, the cached pair, the four-entry record FIFO, the write-back and
-  two-cycle read on a pair change, and a host command served in the first
-  free cycle with its compare against the cached pair. It has only the
-  stalls and bypasses stated in this plan.
+The window model follows one station/TID pair through 8 sequence numbers
+with a 2-bit bitmap. The originator sends aggregates within its window,
+waits for the BlockAck and sets the agreement up again through the host,
+and the scoreboard takes records in order and serves the host's write only
+when no record waits. Pairs share no state at this level, and two pairs
+gave over 300 million states, so switching pairs is left to the pipeline
+model. The model checks that the scoreboard's SSN never passes the oldest
+MPDU the originator still owns, that no set bit stands for an MPDU that was
+not delivered, that one exchange at a time is on the medium, and that
+traffic can always drain. A message that the current state does not expect
+is an error.
 
-Both check ownership (the live copy of an entry is either the cache or the
-SRAM, never both), data (every record and every BlockAck sees the SSN and
-bitmap that the window rules give for the messages so far, host writes
-included), order (a record after a host write sees the new SSN and a cleared
-bitmap), and deadlock (every record and command completes, and the record
-FIFO never overflows). ``make model`` runs them outside CI. What they found,
-what their writer had to decide, and what each model leaves out belong in
-this section, and each counterexample becomes a test.
+The pipeline model follows the scoreboard cycle by cycle with 2 pairs, 4
+sequence numbers and a 1-bit bitmap: the input register, the four-entry
+record FIFO with its bypass, the cached pair with its write-back, the
+SRAM's two-cycle read and host requests on the same port. The window
+arithmetic at full width is left to the RTL runs. Against a reference table
+updated in record order, the model checks the contents of every BlockAck,
+host reads and the SRAM contents whenever the pipeline is quiet, one access
+per port per cycle, no record FIFO overflow, every ``END`` decided on
+arrival, and that every host request is served in the end.
+
+============== ================================ ========= ================== ========
+model          size                             states    run time           result
+============== ================================ ========= ================== ========
+window         1 pair, 8 sequence numbers,      35,769    under 1 s          no error
+               2-bit bitmap
+pipeline       2 pairs, 4 sequence numbers,     1,124,352 153 s, 2 min 44 s  no error
+               1-bit bitmap                               with the liveness
+                                                          check
+============== ================================ ========= ================== ========
+
+Writing the models forced these decisions, which the scoreboard section
+and the interface now state.
+
+* A host request is served only in a cycle with no record in the input
+  register or the FIFO and no pair change running. A write to the cached
+  pair updates the cache and the SRAM in the same cycle.
+* A pair change takes 3 cycles. The model passes with records 3 cycles
+  after a pair change, so the interface's 4 leave one cycle of margin.
+* The spacing counts every good ``MPDU`` whose pair differs from that of the
+  previous good one, the first of an aggregate included.
+* Records with a bad FCS change nothing, and ``END`` answers for the last
+  good ``MPDU``. Without a good ``MPDU`` there is no BlockAck and nothing is
+  counted as dropped.
+* A BlockAck is built only into an empty PHY FIFO with the assembler idle
+  and no other response pending or being built, and is otherwise dropped
+  and counted. Its TID, SSN and bitmap are captured at ``END``.
+* The model's originator drops a BlockAck that arrives while it is setting
+  the agreement up again. This is an assumption about the other station,
+  not a rule of the block.
+
+Each counterexample the models produced, and the directed case of the
+testbench's ``blockack`` run where it applies, is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - counterexample
+     - directed case
+   * - The host sets the agreement up again while the previous aggregate's
+       last ``MPDU`` and ``END`` are still queued. The write must land after
+       the ``END``, the BlockAck must carry the old SSN, and ``SB_CMD`` stays
+       busy until then.
+     - None yet. The bench issues register writes and status records one
+       after the other and cannot overlap them.
+   * - The host writes SSN 200 to the cached pair, and that pair's next
+       aggregate follows (finding R8 of the design review). The BlockAck
+       must use the new SSN and bitmap, and a read after the cache has
+       moved must still show the host's value.
+     - The agreement set up again on the active pair (station 5, TID 0),
+       with the BlockAck words and a read of the pair checked. The read is
+       taken before the cache moves.
+   * - A host request in the cycle where an ``MPDU`` starts a pair change.
+       A broken variant put two accesses on the SRAM port.
+     - None. It needs an AXI write placed to the core cycle against the
+       records, and only the model covers it.
+   * - Records 2 cycles after a pair change, then ``END``. The ``END`` waits
+       and misses the 8-cycle bound.
+     - The bench sends the next record exactly 4 cycles after every pair
+       change, and two aggregates end on a pair change followed by ``END``.
+       It never sends 3 cycles, which is below the interface's spacing.
+   * - A station up to the window size ahead of the SSN, a fault of the
+       model itself.
+     - None, fixed in the model.
 
 Verification and sign-off
 -------------------------
 
-The specification and a Python reference model come first, then the RTL,
+The specification and a Python reference model came first, then the RTL,
 hardest unit first (engine array with arbiter, then the scoreboard, then the
 assembler). The self-checking top-level testbench is written from the
 specification by someone other than the RTL's author and compares against
-the reference model. It has twelve runs, under 40 seconds together.
+the reference model, which writes each run's stimulus and expectations into
+a case file. It has eleven runs with the phy_clk phase varied from run to
+run, under 40 seconds together (about 22 s on the RTL).
 
-============== ===========================================================
-run            covers
-============== ===========================================================
-workload       sustained traffic on all access categories, the
-               ``phy_util_pct`` figure and the activity for sustained power
-idle           rings empty, medium idle, timers running, no grant, and the
-               activity for idle power
-reset_core     ``rst_core_n`` alone for 20 cycles inside a payload burst
-               that the host keeps sending, the next two PPDUs, and an
-               access in the first cycle after the reset
-reset_phy      ``rst_phy_n`` alone in mid-PPDU with the host still sending,
-               the drain, the retry and a first-cycle access
-reset_dma_csr  ``rst_dma_n`` alone with the host cancelling its requests,
-               ``rst_csr_n`` alone during a TXOP, first-cycle accesses
-collisions     internal collisions, CW doubling, drops at the retry limit
-txop_limit     a limit lowered while its engine counts with a 12-MPDU
-               summary, airtime against the limit at each grant, bursts
-blockack       back-to-back status for one pair, window moves, old records,
-               an agreement set up again on the active pair, the BlockAck
-               words within 8 cycles, ``BA_DROPPED``, received BlockAcks
-ring_overflow  a BK ring filled past its depth and then VO, disabled and
-               out-of-range engines, status 2 without a stall
-latency_sweep  boundary to ``phy_tx_req`` at the pin for every grant, with
-               the core_clk to phy_clk phase swept, failing above 50.0 ns
-post_backoff   post-backoff on an empty ring with 400 us idle and then one
-               descriptor, and a descriptor on a busy medium at zero
-config_races   configuration writes on a boundary, during a summary
-               computation, between grant and TXVECTOR, during a hold and
-               between the PPDUs of a burst
-============== ===========================================================
+=============== ===========================================================
+run             covers
+=============== ===========================================================
+``workload``    sustained traffic on four engines of two VIFs with PHY and
+                host stalls, the ``phy_util_pct`` figure and the activity
+                for sustained power
+``idle``        register reset values, unmapped addresses, address and data
+                in either order, a read and a write in one cycle, then every
+                engine enabled with empty rings and an idle medium and no
+                request, and the activity for idle power
+``rst_core``    ``rst_core_n`` alone for 20 cycles inside a payload burst
+                that the host keeps sending, agreements cleared with
+                ``SB_CMD`` busy, the next two PPDUs, and a core reset just
+                before and just after a dma_clk edge while a payload
+                request is offered
+``rst_csr``     ``rst_csr_n`` alone during a TXOP, which runs to its end with
+                its engine disabled, register reset values, then a rejected
+                descriptor
+``rst_phy``     ``rst_phy_n`` alone in mid-PPDU with the host still sending,
+                the drain and the retry
+``rst_dma``     ``rst_dma_n`` alone in mid-PPDU with the host cancelling its
+                requests, the failed PPDU and the next two PPDUs
+``contention``  four voice engines expiring together, CW doubling and the
+                collision counter, a descriptor on a busy medium for an
+                engine at zero, a NAV, and post-backoff with 400 us of idle
+                before one descriptor
+``txop``        a limit lowered while its engine counts with a 12-MPDU
+                summary, bursts ended by the limit, configuration writes
+                during a summary computation and just after a granted
+                boundary, response timeouts, late BlockAcks and one of
+                another TID, a drop at the retry limit
+``blockack``    back-to-back status for one pair with FCS errors, window
+                moves and old records, an agreement set up again on the
+                active pair, sequence numbers across the wrap, ``END`` for
+                the last good MPDU, two pairs in one aggregate, no
+                agreement, a response dropped during our own PPDU
+``rings``       a BK ring filled past its depth and then VO, disabled and
+                out-of-range engines, lengths 0 and 4,092, station, TID and
+                MCS runs, the PSDU limit
+``latency``     36 contention rounds of short aggregates on four engines
+=============== ===========================================================
 
-Assertions in the RTL check the request one cycle after the grant, the
-eight BlockAck writes within 8 cycles, and the airtime of each grant against
-its limit unless the aggregate is a single MPDU. Every serious finding of the design review has its own check,
-listed in the design review table.
+In every run the testbench checks each PPDU against the specification and
+the model, the boundary to ``phy_tx_req`` time at the pin on every grant
+(failing above 50.0 ns), continuations and responses between SIFS and
+SIFS + 1 us after ``phy_rx_end``, and the airtime of each aggregate of more
+than one MPDU against the limit in force at its grant. Assertions in the
+RTL check the request one cycle after the grant, every BlockAck decided when
+its ``END`` arrives with its eight words in the next 8 cycles, room in the
+record FIFO, ring counts within ``RD``, and no summary read on a ring memory
+in the cycle of an enqueue write. A failed assertion fails the run. Every
+serious finding of the design review has its own check, listed in the
+design review table.
 
 Sign-off is the installed ``signoff`` command, configured in ``signoff/``
 for the one flat level ``edca`` in modes ``func`` and ``shift`` at the slow,
@@ -832,13 +984,15 @@ checkout to GDS and runs the command and our own scripts.
 
 Our own scripts cover what the command does not measure. They are a scan
 shift simulation through every chain, a short four-state simulation in which
-no control output is unknown after reset, and the floorplan and scan check
-in CI (utilization within half a point of 53%, keep-outs, pin sides, macro
+no control output is unknown after reset, and the placed-design check in CI
+(utilization of the netlist at scan size within half a point of 53%, with
+all placed cells reported beside it, keep-outs, pin sides, macro
 orientation, chains, routing layers). Further scripts report insertion delay
 and skew per tree and for the core_clk and csr_clk group, the idle to
 sustained power ratio, the gated-flop share with the list of flops clocked
 in idle, and hold-fix area by cause. A netlist check lists every directly
 cross-sampled register with a flop in its data or enable cone that another
-reset net clears asynchronously, and expects none. The testbench measures
-the latencies. A check that cannot run fails, and each miss stands in
-``signoff/pending`` with its figure until it is met.
+reset net clears asynchronously, and expects none. Each script fails on a
+bad input kept with the tests. The testbench measures the latencies. A
+check that cannot run fails, and each miss stands in ``signoff/pending``
+with its figure until it is met.
