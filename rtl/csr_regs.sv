@@ -257,12 +257,17 @@ module csr_regs #(
         ADDR_SB_WDATA: begin
           sb_wdata_reg <= write_data[12:0];
         end
+        // Write each VIF's slice at a constant offset. Synthesis turns a
+        // computed offset into a wide shifted select that the netlist
+        // simulation reads as zero.
         default: begin
-          if (in_bssid(write_addr)) begin
-            if (write_addr[0]) begin
-              cfg_bssid[vif_index(write_addr)*48 + 32 +: 16] <= write_data[15:0];
-            end else begin
-              cfg_bssid[vif_index(write_addr)*48 +: 32] <= write_data;
+          for (int v = 0; v < NUM_VIF; v++) begin
+            if (in_bssid(write_addr) && vif_index(write_addr) == 5'(v)) begin
+              if (write_addr[0]) begin
+                cfg_bssid[v*48 + 32 +: 16] <= write_data[15:0];
+              end else begin
+                cfg_bssid[v*48 +: 32] <= write_data;
+              end
             end
           end
         end

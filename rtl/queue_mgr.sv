@@ -354,9 +354,14 @@ module queue_mgr
 
   clock_gate u_gate_wdata (.clk(clk), .en(enq_write), .scan_en(scan_en), .gclk(wdata_clk));
 
+  // Write each memory's slice at a constant offset. Synthesis turns a
+  // computed offset into a wide shifted select that the netlist simulation
+  // reads as zero.
   always_ff @(posedge wdata_clk) begin
-    if (enq_write) begin
-      ring_wdata[enq_engine[0]*64 +: 64] <= enq_data;
+    for (int m = 0; m < 2; m++) begin
+      if (enq_write && enq_engine[0] == 1'(m)) begin
+        ring_wdata[m*64 +: 64] <= enq_data;
+      end
     end
   end
 
