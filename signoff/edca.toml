@@ -30,5 +30,48 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
+# Ports that the specification's budgets leave open: the driver and load of
+# every port, the scan ports, and the functional ports in shift mode, where
+# the shift constraints keep the functional budgets at the test clock.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "phy_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "dma_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "axil_*"
+modes = ["shift"]
+input_ns = [0.0, 8.3]
+output_ns = [0.0, 8.3]
+
+[[timing.port]]
+name = "rxs_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+
 [power]
 workload = "test=workload"
