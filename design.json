@@ -92,7 +92,8 @@
       "tests/cases/txop.hex",
       "tests/cases/blockack.hex",
       "tests/cases/rings.hex",
-      "tests/cases/latency.hex"
+      "tests/cases/latency.hex",
+      "tests/cases/engines.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -107,7 +108,8 @@
       "+test=txop +phy_phase_ps=4700",
       "+test=blockack +phy_phase_ps=8900",
       "+test=rings +phy_phase_ps=11700",
-      "+test=latency +phy_phase_ps=6200"
+      "+test=latency +phy_phase_ps=6200",
+      "+test=engines +phy_phase_ps=2700"
     ]
   },
   "spec": "doc/plan.rst",

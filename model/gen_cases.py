@@ -458,7 +458,7 @@ def case_idle():
         c.m.idle_boundaries(n)
         c.emit("NOREQ", 0, int(c.us_ns(c.m.sifs_us + (n + 0.5) * c.m.slot_us)))
         c.cca(1)
-        for e in (0, 1, 2, 3, 9, c.m.ne - 1):
+        for e in range(c.m.ne):
             c.check_stat(e)
     c.rd(REG_COUNTERS)
     c.rd(REG_STATUS, 0, 0x1)
@@ -781,6 +781,55 @@ def case_latency():
     return c
 
 
+def case_engines():
+    c = Case("engines", 800, seed=8)
+    c.set(KNOB_PREAMBLE, 40)
+    engines = {2: eng_cfg(7, 4, 10, 7, 0), 11: eng_cfg(3, 1, 4, 7, 0), 18: eng_cfg(1, 0, 4, 7, 94),
+               19: eng_cfg(2, 1, 4, 7, 0), 22: eng_cfg(2, 0, 0, 7, 0)}
+    standard_setup(c, engines)
+    for e in engines:
+        c.check_stat(e)
+
+    # failed TXOPs: CW doubles up to CWmax and the retry count rises
+    for engine, station in ((19, 2), (22, 3)):
+        c.step()
+        post_run(c, engine, 1, 400, station, engine % 4, 7)
+        c.emit("DESC_SYNC")
+        for _ in range(2):
+            winner, agg, k = c.grant()
+            assert winner == engine, winner
+            c.timeout(agg)
+            c.check_stat(engine)
+            c.cca(1)
+        drain(c)
+
+    # a burst of engine 18 while engine 2 holds a valid summary
+    c.step()
+    post_run(c, 2, 3, 300, 4, 0, 7)
+    post_run(c, 18, 2, 400, 5, 1, 7)
+    post_run(c, 18, 2, 500, 6, 1, 5)
+    c.emit("DESC_SYNC")
+    c.check_stat(2)
+    c.check_stat(18)
+    engine, count = c.txop_round()
+    assert engine == 18 and count == 2, (engine, count)
+    c.cca(1)
+    c.check_stat(2)
+    c.check_stat(18)
+    drain(c)
+
+    # a BK engine of the third VIF
+    c.step()
+    post_run(c, 11, 2, 600, 7, 4, 7)
+    c.emit("DESC_SYNC")
+    drain(c)
+    for e in engines:
+        c.check_stat(e)
+    c.cpl_sync()
+    c.end()
+    return c
+
+
 def reset_case(name, domain, seed):
     c = Case(name, 4000, seed=seed)
     c.set(KNOB_PREAMBLE, 160)
@@ -912,6 +961,7 @@ CASES = [
     case_blockack,
     case_rings,
     case_latency,
+    case_engines,
 ]
 
 

@@ -122,3 +122,14 @@ def test_core_reset_clears_agreements():
     ssn, _, valid = model.scoreboard.pair(9 * 8 + 2)
     assert not valid and ssn == 0
     assert model.block_ack(9, 2, 0x1234, 0, 100) is None
+
+
+def test_window_of_ecw_zero():
+    # ECWmax 0 keeps CW at 0 through a failure, and the retry count still rises
+    model = m.Edca()
+    model.write(m.reg_eng_cfg(22), (1 << 31) | (7 << 12) | 2)
+    engine = model.engines[22]
+    assert engine.cwmin == 0 and engine.cwmax == 0 and engine.cw == 0
+    model.post(22, m.Descriptor(0x1000, 100, 3, 0, 1, 7))
+    model.fail(engine)
+    assert engine.cw == 0 and engine.retry == 1
