@@ -175,6 +175,69 @@ def sources(start):
     return source_memo[start]
 
 
+def leaves_of(start, limit=16):
+    """The registers and ports under a net, through logic, or None past the limit."""
+    found = set()
+    stack = [start]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net in seen or design.constants.get(net) is not None:
+            continue
+        seen.add(net)
+        driver = design.driver(net)
+        if driver is None or driver[0] == "port" or design.kind(driver[0]) != "logic":
+            found.add(net)
+            if len(found) > limit:
+                return None
+            continue
+        stack.extend(design.pins[driver[0]][pin] for pin in live(*driver) if pin in design.pins[driver[0]])
+    return found
+
+
+def value_of(net, values, memo):
+    if net in memo:
+        return memo[net]
+    constant = design.constants.get(net)
+    if constant is not None:
+        return constant
+    if net in values:
+        return values[net]
+    driver = design.driver(net)
+    if driver is None or driver[0] == "port" or design.kind(driver[0]) != "logic":
+        # not a leaf of the cone, so the output does not follow it
+        return 0
+    instance, pin = driver
+    cell = design.cell(instance)
+    inputs = {name: value_of(source, values, memo)
+              for name, source in design.pins[instance].items() if name in cell.inputs}
+    memo[net] = cell.functions[pin][1](inputs)
+    return memo[net]
+
+
+def follows(net, port):
+    """Whether the net can change with the port while the held inputs stay put.
+
+    A structural trace finds the port behind a reset mux that the held test
+    mode turns off, so the cone is evaluated for every value of its leaves.
+    A cone too large to enumerate counts as following the port."""
+    leaves = leaves_of(net)
+    if leaves is None:
+        return True
+    port_net = design.netlist.find(port)
+    if port_net not in leaves:
+        return False
+    others = sorted(leaves - {port_net})
+    for pattern in range(1 << len(others)):
+        values = {leaf: (pattern >> bit) & 1 for bit, leaf in enumerate(others)}
+        values[port_net] = 0
+        low = value_of(net, values, {})
+        values[port_net] = 1
+        if value_of(net, values, {}) != low:
+            return True
+    return False
+
+
 def cone(register):
     """Flops that write the register: its data pins and the enables of its clock gates."""
     nets = []
@@ -219,6 +282,9 @@ for register in sorted(crossing):
         for kind, name in found:
             if kind == "flop":
                 reset_sources[netlist.register_name(name)] += 1
+            elif kind == "port" and all(not follows(design.pins[flop][pin], name)
+                                        for pin in cell.async_pins if pin in design.pins[flop]):
+                reset_sources[f"(port {name}, masked by the held inputs)"] += 1
             else:
                 misses.append((register, flop, kind, name))
 
