@@ -37,7 +37,7 @@ endef
 # both designs, and scan_en and test_mode are held at 0.
 define run_equivalence
 rm -rf $(1) && mkdir -p $(1)/in && cd $(1) && cd "$$(pwd -P)" && \
-gatesyn ref --top edca $(addprefix $(CURDIR)/,$(RTL)) $(foreach macro,$(MACROS),--lib $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+gatesyn ref --top edca --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(addprefix $(CURDIR)/,$(RTL)) $(foreach macro,$(MACROS),--lib $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
   --remove-port scan_out -o in/ref.v > ref.log 2>&1 && \
 python3 $(CURDIR)/tools/drop_ports.py scan_out < $(CURDIR)/$(2) > in/net.v && \
 cp -r $(CURDIR)/$(3) in/stages && \
