@@ -13,13 +13,18 @@ NUM_VIF ?=
 
 include flow/settings.mk
 include tools/edca.mk
+
+# routed layout for the checks
+ROUTED_NETLIST := $(BUILD)/final/edca.v
+ROUTED_DEF := $(BUILD)/final/edca.def
+ROUTED_SPEF := $(BUILD)/handoff/edca_slow.spef
 include scripts/checks.mk
 
 RTL := $(shell sed -e '/^\s*$$/d' -e '/^\s*\(#\|\/\/\)/d' rtl/files.f)
-STAGES := synth floorplan pdn scan_swap place scan_stitch
+STAGES := synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final
 
-.PHONY: all synth floorplan pdn scan_swap place scan_stitch picture check check-cases \
-  early equivalence ci sim model clean FORCE
+.PHONY: all synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final \
+  gds handoff picture picture-routed check check-cases early equivalence ci sim model clean FORCE
 FORCE:
 
 all: check picture
@@ -74,6 +79,70 @@ $(eval $(call layout_stage,pdn,floorplan))
 $(eval $(call layout_stage,scan_swap,pdn))
 $(eval $(call layout_stage,place,scan_swap))
 $(eval $(call layout_stage,scan_stitch,place))
+$(eval $(call layout_stage,cts,scan_stitch))
+
+# layout stages behind the clock tree: script, input stage, further inputs,
+# environment
+TIMED_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
+
+define timed_stage
+$(BUILD)/$(1)/inputs.sha: FORCE $(BUILD)/$(2)/edca.odb
+	$$(call stamp,$(BUILD)/$(2)/edca.odb flow/$(1).tcl $(TIMED_COMMON) $(3),$$(PNR_VERSION))
+
+$(BUILD)/$(1)/edca.odb: $(BUILD)/$(1)/inputs.sha $(BUILD)/$(2)/edca.odb
+	INPUT_DB=$(BUILD)/$(2)/edca.odb OUTPUT_DIR=$$(@D) $(4) $$(call run_layout,flow/$(1).tcl,$$(@D))
+	$$(call check_layout_log,$$(@D)/$(1).log)
+
+$(1): $(BUILD)/$(1)/edca.odb
+endef
+
+# The ECO stage sits between detailed routing and fill, and the final stage
+# takes its input from ROUTED_STAGE: `make final ROUTED_STAGE=eco` with
+# ECO_EDITS=FILE, or none for a repair on extracted wires.
+ROUTED_STAGE ?= droute
+ECO_EDITS ?=
+
+$(eval $(call timed_stage,repair,cts))
+$(eval $(call timed_stage,groute,repair))
+$(eval $(call timed_stage,droute,groute))
+$(eval $(call timed_stage,eco,droute,$(ECO_EDITS),ECO_EDITS=$(ECO_EDITS)))
+$(eval $(call timed_stage,final,$(ROUTED_STAGE)))
+
+$(BUILD)/final/edca.def $(BUILD)/final/edca.v: $(BUILD)/final/edca.odb
+
+# stream
+$(BUILD)/final/edca.gds: $(BUILD)/final/edca.def flow/merge_gds.py
+	klayout -zz -r flow/merge_gds.py -rd def_file=$< -rd out=$@ -rd tech=$(KLAYOUT_TECH_FILE) \
+	  -rd layer_map=$(KLAYOUT_LAYER_MAP) -rd lefs="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	  -rd cells="$(GDS_FILES)" > $(@D)/merge_gds.log 2>&1 || { tail -5 $(@D)/merge_gds.log; exit 1; }
+
+gds: $(BUILD)/final/edca.gds
+
+# views for the level above
+# Each corner's timing view and parasitics come from a session of their own,
+# read with constraints that leave out the input drivers.
+HANDOFF := $(BUILD)/handoff
+CORNERS := slow typ fast
+
+$(HANDOFF)/edca_%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(HANDOFF)/edca_%.lib $(HANDOFF)/edca_%.spef: $(BUILD)/final/edca.odb flow/handoff.tcl $(HANDOFF)/edca_func.sdc
+	@mkdir -p $(HANDOFF)/$*
+	CORNER=$* INPUT_DB=$< OUTPUT_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/edca_func.sdc \
+	  $(call run_layout,flow/handoff.tcl,$(HANDOFF)/$*)
+
+$(HANDOFF)/edca.lef $(HANDOFF)/edca.v &: $(BUILD)/final/edca.odb flow/abstract.tcl
+	@mkdir -p $(@D)
+	INPUT_DB=$< OUTPUT_DIR=$(@D) $(call run_layout,flow/abstract.tcl,$(@D))
+
+$(HANDOFF)/edca.gds: $(BUILD)/final/edca.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+handoff: $(HANDOFF)/edca.gds $(HANDOFF)/edca.lef $(HANDOFF)/edca.v $(HANDOFF)/edca_func.sdc $(HANDOFF)/edca_shift.sdc \
+  $(foreach corner,$(CORNERS),$(HANDOFF)/edca_$(corner).lib $(HANDOFF)/edca_$(corner).spef)
 
 PLACED_DEF := $(BUILD)/scan_stitch/edca.def
 $(PLACED_DEF): $(BUILD)/scan_stitch/edca.odb
@@ -83,6 +152,12 @@ runs/edca_placed.png: $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$@ openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
 picture: runs/edca_placed.png
+
+# picture of the routed block
+runs/edca_routed.png: $(BUILD)/final/edca.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1
+
+picture-routed: runs/edca_routed.png
 
 # checks of the placed block
 check: $(PLACED_DEF)

@@ -54,6 +54,11 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.3
 export CTS_MAX_SLEW = 0.25
 export CTS_NDR = none
+export CTS_PAD_BUF = sg13g2_buf_8
+export CTS_PAD_STEP = 0.1
+export CTS_MAX_PADS = 12
+export CTS_SRAM_EARLY = 0.3
+export CTS_SRAM_PAD_BUF = sg13g2_buf_2
 
 # timing repair, three corners
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
@@ -61,6 +66,7 @@ export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_fast_1p32V_m55C.lib)
 export SLOW_LIB_FILES = $(LIB_FILES)
+export PORT_BUFFER = sg13g2_buf_4
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
 export HOLD_SRAM_MARGIN = 0.1

@@ -1,0 +1,141 @@
+# edca clock trees
+
+source flow/load.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# tree cells and limits
+# The library's fanout limit of 8 holds on clock nets too, so no cluster
+# may be larger. The skew bound keeps the builder from spending skew on
+# data paths, which would break the plan's group skew.
+set_cts_config -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -apply_ndr $::env(CTS_NDR)
+set tree_options [list -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)]
+
+clock_tree_synthesis {*}$tree_options
+
+# core_clk against csr_clk
+# csr_clk is divided from core_clk outside the block and the two are timed
+# as one group. Configuration bits cross from csr_clk to core_clk at every
+# engine, so csr_clk's registers must be clocked no earlier than core_clk's
+# on average. The earlier root is padded with buffers until the mean
+# insertions differ by less than one buffer. The builder builds every tree
+# again when it is called, so it can't be given csr_clk's tree to balance
+# against.
+proc mean_insertion {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$count ? $total / $count : 0.0}
+}
+
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set pads 0
+for {set round 0} {$round < $::env(CTS_MAX_PADS)} {incr round} {
+  estimate_parasitics -placement
+  set core_mean [mean_insertion core_clk]
+  set csr_mean [mean_insertion csr_clk]
+  utl::report [format "clock tree: mean insertion core_clk %.3f ns, csr_clk %.3f ns" $core_mean $csr_mean]
+  if {$csr_mean < $core_mean - $::env(CTS_PAD_STEP) / 2} {
+    set root csr_clk
+  } elseif {$csr_mean > $core_mean + $::env(CTS_PAD_STEP)} {
+    set root core_clk
+  } else {
+    break
+  }
+  insert_buffer -net $root -buffer_cell $::env(CTS_PAD_BUF) \
+    -buffer_name clock_pad_${root}_$pads -net_name clock_pad_${root}_net_$pads
+  incr pads
+}
+
+# SRAM clock pins
+# A gated SRAM clock pin hangs on its gate alone, so it can come far ahead
+# of the flops of its clock. Early SRAM clocks help the read paths but cost
+# hold cells at the SRAM inputs, so each pin gets buffers in front of it
+# until it is at most CTS_SRAM_EARLY ahead of the mean of those flops.
+proc flop_mean {clock} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[regexp {/[AB]_CLK$} [get_full_name $pin]]} continue
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+estimate_parasitics -placement
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach name {A_CLK B_CLK} {
+    if {[$inst findITerm $name] eq "NULL"} continue
+    set pin [get_pins "[$inst getName]/$name"]
+    set clock [get_name [lindex [get_property $pin clocks] 0]]
+    set target [expr {[flop_mean $clock] - $::env(CTS_SRAM_EARLY)}]
+    for {set round 0} {$round < $::env(CTS_MAX_PADS)} {incr round} {
+      estimate_parasitics -placement
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival >= $target} break
+      insert_buffer -load_pins $pin -buffer_cell $::env(CTS_SRAM_PAD_BUF) \
+        -buffer_name clock_sram_pad_$index -net_name clock_sram_pad_net_$index
+      incr index
+    }
+    utl::report [format "clock tree: %s (%s) at %.3f ns, at least %.3f ns wanted" \
+      [get_full_name $pin] $clock $arrival $target]
+  }
+}
+
+# small clocks
+# The builder may leave a clock of ten registers or fewer with no tree, and
+# sign-off wants one on every clock, so such a port gets a buffer.
+proc clock_sinks_only {net} {
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "CLOCK" && [$mterm getName] ni {CLK A_CLK B_CLK}} { return 0 }
+    incr sinks
+  }
+  return $sinks
+}
+set port_nets {}
+foreach port {core_clk csr_clk phy_clk dma_clk} {
+  lappend port_nets [[$block findBTerm $port] getNet]
+}
+set index 0
+foreach net $port_nets {
+  if {$net eq "NULL"} continue
+  set sinks [clock_sinks_only $net]
+  if {$sinks == 0 || $sinks > 10} continue
+  insert_buffer -net [$net getName] -buffer_cell $::env(CTS_SMALL_BUF) \
+    -buffer_name clock_small_buffer_$index -net_name clock_small_net_$index
+  utl::report "clock tree: buffer on [$net getName] ($sinks sinks)"
+  incr index
+}
+
+# legal places for the tree cells
+detailed_placement
+check_placement -verbose
+
+# timing with the tree
+estimate_parasitics -placement
+report_cts -out_file $::env(OUTPUT_DIR)/cts.rpt
+with_output_to_variable latency { report_clock_latency -digits 3 }
+with_output_to_variable skew { report_clock_skew -digits 3 }
+set report [open $::env(OUTPUT_DIR)/clock.rpt w]
+puts $report $latency
+puts $report $skew
+close $report
+puts $latency
+puts $skew
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+write_db $::env(OUTPUT_DIR)/edca.odb

@@ -1,0 +1,74 @@
+# edca ECO on the routed database
+# The edits come from ECO_EDITS, a Tcl file of netlist and placement
+# commands. Without one, the stage repairs setup and hold on the extracted
+# wires.
+
+source flow/corners.tcl
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {A_CLK B_CLK} {
+    if {[$inst findITerm $pin] ne "NULL"} { lappend sram_clock_pins "[$inst getName]/$pin" }
+  }
+}
+set_clock_uncertainty -hold [expr {0.05 + $::env(HOLD_SRAM_MARGIN)}] [get_pins $sram_clock_pins]
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set summary $::env(OUTPUT_DIR)/timing.rpt
+file delete $summary
+report_corners $summary "before the ECO, extracted"
+
+# pins and places of every net
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set entry {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend entry "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient]"
+    }
+    dict set pins [$net getName] [lsort $entry]
+  }
+  return $pins
+}
+set before [net_pins]
+
+# edits
+global_route -start_incremental
+if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
+  source $::env(ECO_EDITS)
+} else {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+}
+detailed_placement
+check_placement -verbose
+
+# Nets whose pins changed or moved lose their wires, so that the detailed
+# router lays them again; the rest keep theirs.
+set after [net_pins]
+set touched 0
+dict for {name entry} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr touched
+}
+utl::report "eco: $touched nets to route again"
+global_route -end_incremental -congestion_report_file $::env(OUTPUT_DIR)/congestion.rpt
+
+detailed_route -output_drc $::env(OUTPUT_DIR)/drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
+  -or_seed $::env(PNR_SEED) -verbose 1
+check_antennas -report_file $::env(OUTPUT_DIR)/antenna.rpt
+
+write_db $::env(OUTPUT_DIR)/edca.odb
+write_def $::env(OUTPUT_DIR)/edca.def
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_corners $summary "after the ECO, extracted"
+report_checks -path_delay max -group_path_count 5 -digits 3 -corner slow > $::env(OUTPUT_DIR)/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 -corner fast > $::env(OUTPUT_DIR)/hold.rpt
+puts [exec cat $summary]
