@@ -1,5 +1,7 @@
 run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 synth-partial-rtl,synthesis,,,,,,1031494
-pd-standin-1,final,0.245,0.000,0.080,0,0,1979822
 synth-num-vif-8,synthesis,-0.71,,,,,1036812
 synth-num-vif-6,synthesis,-1.66,,,,,907068
+pd-full-0,droute,0.613,0.000,0.020,0,0,2109127
+pd-full-1,final,1.090,0.000,0.010,0,0,2109989
+pd-full-2,final,1.094,0.000,0.067,0,0,2114399
