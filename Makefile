@@ -174,7 +174,8 @@ early: $(PLACED_DEF)
 equivalence: $(BUILD)/scan_stitch/edca.odb
 	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/scan_stitch/edca.v,$(BUILD)/synth/stages)
 
-ci: check check-cases early equivalence
+ci:
+	scripts/ci.sh
 
 # written by others
 sim:

@@ -84,7 +84,7 @@ check-clock-tree: $(ROUTED_DEF) $(ROUTED_SPEF)
 	@mkdir -p $(CHECKS)
 	$(LEF_SETTINGS) LIB_FILES="$(LIB_FILES)" DEF=$(ROUTED_DEF) SPEF=$(ROUTED_SPEF) SDC=constraints/func.sdc \
 	  openroad -no_init -exit -threads 4 scripts/clock_tree.tcl > $(CHECKS)/clock_tree.log 2>&1 \
-	  || status=1; sed -n '/^clock tree:/,$$p' $(CHECKS)/clock_tree.log; grep '^FAIL' $(CHECKS)/clock_tree.log; \
+	  || status=1; sed -n '/^clock tree:/,$$p' $(CHECKS)/clock_tree.log; \
 	  exit $${status:-0}
 
 # hold-fix cells by cause against 8% of standard-cell area

@@ -67,12 +67,20 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
 
 # sinks of each clock
 # Flop clock pins come from the timer; SRAM clock pins are added by name,
-# since the macros have no register in their views.
+# since the macros have no register in their views. The plan lets an SRAM
+# clock pin arrive up to 0.3 ns before its group's registers, so the pins
+# are held to that window and kept out of the registers' skew.
+set macro_early [expr {[info exists ::env(MACRO_EARLY)] ? $::env(MACRO_EARLY) : 0.3}]
 array set arrivals {}
+array set macro_arrivals {}
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set arrivals($name) {}
+  set macro_arrivals($name) {}
   foreach pin [all_registers -clock_pins -clock $clock] {
+    # a two-port SRAM has one clock pin on each clock, so macro pins are
+    # taken one by one below
+    if {[string match "RM_IHPSG13_*" [get_property [get_cells -of_objects $pin] ref_name]]} continue
     lappend arrivals($name) [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
   }
 }
@@ -88,9 +96,7 @@ foreach inst $instances {
     set pin [get_pins "[$inst getName]/$pin_name"]
     foreach clock [get_property $pin clocks] {
       set name [get_name $clock]
-      if {[lsearch -index 0 -exact $arrivals($name) [get_full_name $pin]] < 0} {
-        lappend arrivals($name) [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
-      }
+      lappend macro_arrivals($name) [list [get_full_name $pin] [get_property $pin arrival_max_rise]]
     }
   }
 }
@@ -101,12 +107,14 @@ puts [format "%-20s %6s %9s %9s %9s %9s  %s" group sinks "min ns" "mean ns" "max
 set failed 0
 foreach group $groups {
   set sinks {}
+  set macro_pins {}
   foreach clock [split $group +] {
     if {![info exists arrivals($clock)]} {
       puts "FAIL clock tree: no clock $clock in the constraints"
       exit 1
     }
     lappend sinks {*}$arrivals($clock)
+    lappend macro_pins {*}$macro_arrivals($clock)
   }
   if {[llength $sinks] == 0} {
     puts "FAIL clock tree: $group has no sinks"
@@ -132,6 +140,15 @@ foreach group $groups {
   puts [format "%-20s %6d %9.3f %9.3f %9.3f %9.3f  %s" $group [llength $sinks] $early $mean $late $skew $result]
   puts "    earliest $early_pin"
   puts "    latest   $late_pin"
+  foreach sink [lsort -index 0 -unique $macro_pins] {
+    lassign $sink pin arrival
+    set macro_result pass
+    if {$arrival < $early - $macro_early || $arrival > $late || $arrival > $insertion_limit} {
+      set macro_result "FAIL outside [format %.3f [expr {$early - $macro_early}]] to [format %.3f $late] ns"
+      set failed 1
+    }
+    puts [format "    SRAM %-44s %9.3f  %s" $pin $arrival $macro_result]
+  }
 }
 if {$failed} {
   puts "FAIL clock tree: insertion delay above $insertion_limit ns or skew above $skew_limit ns"

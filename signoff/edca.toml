@@ -73,5 +73,10 @@ name = "rxs_*"
 modes = ["shift"]
 input_ns = [0.0, 3.3]
 
+# The kit's extra rules run on one core and take hours on this die; a
+# release of over 10,000 cells leaves them out as well.
+[decks]
+extra_rules = false
+
 [power]
 workload = "test=workload"

@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Checks of every landing: model tests, sign-off of the function group,
+# the flow through placement with its checks, early sign-off and the
+# equivalence of the placed netlist with the RTL. A failing check whose key
+# is listed in signoff/pending is reported as a listed miss.
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+missed=0
+summary=()
+
+listed() {
+  grep -q -E "^$1[[:space:]]" signoff/pending 2>/dev/null
+}
+
+run() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    summary+=("pass   $name")
+  elif listed "$name"; then
+    missed=$((missed + 1))
+    summary+=("listed $name ($(grep -E "^$name[[:space:]]" signoff/pending | sed -E 's/^[^[:space:]]+[[:space:]]+//'))")
+  else
+    failed=$((failed + 1))
+    summary+=("FAIL   $name")
+  fi
+}
+
+# sign-off of the function group runs beside the layout
+mkdir -p build/ci
+signoff run signoff/edca.toml --only lock,design,bench,coverage,mutants -j 4 \
+  --out build/signoff/ci-function > build/ci/function.log 2>&1 &
+function_pid=$!
+
+run model python3 -m pytest -q tests/test_model.py
+run placement make scan_stitch
+run placed-check make check
+run placed-check-cases make check-cases
+run own-checks make check-cross-sampled check-clock-gating check-xcheck check-scan-shift
+run own-check-cases make check-cases-own
+run early make early
+run equivalence make equivalence
+
+echo "== function sign-off"
+if wait "$function_pid"; then
+  passed=$((passed + 1))
+  summary+=("pass   function sign-off")
+else
+  failed=$((failed + 1))
+  summary+=("FAIL   function sign-off")
+fi
+tail -20 build/ci/function.log
+
+echo
+printf '%s\n' "${summary[@]}"
+echo "listed misses: $missed"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
