@@ -20,7 +20,6 @@
     "rtl/dma_if.sv",
     "rtl/payload_buf.sv",
     "rtl/crc32_step.sv",
-    "rtl/sync_bit_edge.sv",
     "rtl/ampdu_asm.sv",
     "rtl/phy_if.sv",
     "rtl/ba_scoreboard.sv",
@@ -75,6 +74,7 @@
     "top": "tb_edca",
     "files": [
       "tb/models/sg13g2_slgcp_1.v",
+      "tb/models/sg13g2_mux2_1.v",
       "tb/edca_tb_pkg.sv",
       "tb/tb_edca.sv"
     ],

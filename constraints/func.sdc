@@ -41,17 +41,18 @@ source /opt/signoff/sdc.tcl
 
 # PHY (phy_clk)
 set outside [at_mean_arrival phy_clk]
-set phy_inputs [get_ports {phy_tx_ready}]
+set phy_inputs [get_ports {phy_tx_ready phy_rx_end}]
 set phy_outputs [get_ports {phy_tx_req phy_tx_vector[*] phy_tx_data[*] phy_tx_valid}]
 set_input_delay {*}$outside -max 5.0 $phy_inputs
 set_input_delay {*}$outside -min 0.0 $phy_inputs
 set_output_delay {*}$outside -max 5.6 $phy_outputs
 set_output_delay {*}$outside -min 0.0 $phy_outputs
 
-# phy_cca and phy_rx_end are sampled by synchronizers, so they get a bound in
-# place of a budget and no hold check. The zero input delay only clocks the
-# start, so that the bound has an endpoint to act on.
-set phy_async [get_ports {phy_cca phy_rx_end}]
+# phy_cca is sampled by a synchronizer, so it gets a bound in place of a
+# budget and no hold check. The zero input delay only clocks the start, so
+# that the bound has an endpoint to act on. phy_rx_end is a phy_clk pulse and
+# is timed with the other PHY inputs.
+set phy_async [get_ports {phy_cca}]
 set_input_delay 0.0 -clock phy_clk $phy_async
 set_max_delay 8.333 -ignore_clock_latency -from $phy_async
 set_false_path -hold -from $phy_async

@@ -80,9 +80,9 @@ Once a PPDU has started, ``phy_tx_valid`` is high in every cycle in which
 ``phy_tx_ready`` is high, from the first data beat to the last. The PHY may
 hold ``phy_tx_ready`` low for any number of cycles.
 
-``phy_cca`` and ``phy_rx_end`` are sampled through synchronizers, so they
-count as asynchronous inputs. ``phy_rx_end`` may come at most once every 8
-phy_clk cycles.
+``phy_cca`` is sampled through a synchronizer, so it counts as an
+asynchronous input. ``phy_rx_end`` is a pulse of one phy_clk cycle, timed
+like ``phy_tx_ready``, and may come at most once every 8 phy_clk cycles.
 
 DMA (west edge, dma_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~

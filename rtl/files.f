@@ -17,7 +17,6 @@ rtl/queue_mgr.sv
 rtl/dma_if.sv
 rtl/payload_buf.sv
 rtl/crc32_step.sv
-rtl/sync_bit_edge.sv
 rtl/ampdu_asm.sv
 rtl/phy_if.sv
 rtl/ba_scoreboard.sv

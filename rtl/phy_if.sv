@@ -147,21 +147,12 @@ module phy_if (
   // phy side: request and vector
   // ------------------------------------------------------------------
 
-  logic req_rise;
   logic req_fall;
   logic req_last;
-  logic req_fall_next;
   logic busy_sync;
 
   // phy_tx_req is the synchronizer's second flop with nothing after it
-  sync_bit_edge u_req_sync (
-    .clk   (phy_clk),
-    .rst_n (phy_cross_rst_n),
-    .d     (tx_req),
-    .q     (phy_tx_req),
-    .rise  (req_rise),
-    .fall  (req_fall_next)
-  );
+  sync_bit u_req_sync (.clk(phy_clk), .rst_n(phy_cross_rst_n), .d(tx_req), .q(phy_tx_req));
 
   sync_bit u_busy_sync (.clk(phy_clk), .rst_n(phy_cross_rst_n), .d(wr_busy), .q(busy_sync));
 
@@ -198,13 +189,38 @@ module phy_if (
   assign rel_bin_next  = rel_bin + 1'b1;
   assign read_word     = storage[rd_bin[AW-1:0]];
 
-  assign phy_active = busy_sync | available | phy_tx_valid | high_valid | discard | req_rise |
-                      req_fall_next | (req_last != phy_tx_req) | phy_rx_end | ~phy_cross_rst_n;
+  assign phy_active = busy_sync | available | phy_tx_valid | high_valid | discard |
+                      (req_last != phy_tx_req) | phy_rx_end | ~phy_cross_rst_n;
 
   clock_gate u_gate_phy (.clk(phy_clk), .en(phy_active), .scan_en(scan_en), .gclk(phy_gclk));
 
   for (genvar i = 0; i < PW; i++) begin : g_wr_sync
     sync_bit u_sync (.clk(phy_gclk), .rst_n(phy_cross_rst_n), .d(wr_gray[i]), .q(wr_gray_sync[i]));
+  end
+
+  // While no request is up, the vector register follows the core's held
+  // vector, so it holds the new one on the edge where phy_tx_req rises. Its
+  // enable comes from the synchronizer's last stage alone, which keeps the
+  // first stage free of any other load.
+  logic vector_en;
+  logic vector_clk;
+
+  assign vector_en = (~phy_tx_req & ~req_last) | beat_take | req_fall | ~phy_cross_rst_n;
+
+  clock_gate u_gate_vector (.clk(phy_clk), .en(vector_en), .scan_en(scan_en), .gclk(vector_clk));
+
+  always_ff @(posedge vector_clk or negedge phy_cross_rst_n) begin
+    if (!phy_cross_rst_n) begin
+      phy_tx_vector <= '0;
+      beats_left    <= '0;
+    end else if (!phy_tx_req && !req_last) begin
+      phy_tx_vector <= tx_vector;
+      beats_left    <= tx_vector[15:1];
+    end else if (req_fall) begin
+      beats_left <= '0;
+    end else if (beat_take && beats_left != '0) begin
+      beats_left <= beats_left - 1'b1;
+    end
   end
 
   // Words left in the FIFO by an aborted PPDU are dropped, so the next PPDU
@@ -215,8 +231,6 @@ module phy_if (
   always_ff @(posedge phy_gclk or negedge phy_cross_rst_n) begin
     if (!phy_cross_rst_n) begin
       req_last      <= 1'b0;
-      phy_tx_vector <= '0;
-      beats_left    <= '0;
       done_toggle   <= 1'b0;
       rx_toggle     <= 1'b0;
       rd_bin        <= '0;
@@ -237,17 +251,9 @@ module phy_if (
         rx_toggle <= ~rx_toggle;
       end
 
-      // vector and beat count
-      if (req_rise) begin
-        phy_tx_vector <= tx_vector;
-        beats_left    <= tx_vector[15:1];
-      end else if (discard_start) begin
-        beats_left <= '0;
-      end else if (beat_take && beats_left != '0) begin
-        beats_left <= beats_left - 1'b1;
-        if (beats_left == 15'd1) begin
-          done_toggle <= ~done_toggle;
-        end
+      // end of transmission
+      if (!discard_start && beat_take && beats_left == 15'd1) begin
+        done_toggle <= ~done_toggle;
       end
 
       // beats out, low half first

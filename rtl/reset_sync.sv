@@ -13,7 +13,14 @@ module reset_sync (
     stages <= {stages[0], rst_in_n};
   end
 
-  // scan controls the reset pin directly
-  assign rst_out_n = test_mode ? rst_in_n : stages[1];
+  // Scan controls the reset pin directly. The bypass is a cell of its own,
+  // so synthesis can't fold it into the logic behind, and case analysis on
+  // test_mode cuts the raw reset there in functional mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stages[1]),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule

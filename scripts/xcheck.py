@@ -40,6 +40,7 @@ lines += [os.path.join(sram, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"),
           os.path.join(sram, "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")]
 lines += ["tb/models/sg13g2_slgcp_1.v"]
 if args.rtl:
+    lines += ["tb/models/sg13g2_mux2_1.v"]
     lines += [f"+incdir+{folder}" for folder in design.get("inc", [])]
     if not os.path.exists(args.rtl):
         fail(f"missing input {args.rtl}")
