@@ -35,12 +35,14 @@ endef
 # The check refuses symbolic links and inputs beside it, so it runs in the
 # real folder with its inputs one folder below. Scan outputs are taken off
 # both designs, and scan_en and test_mode are held at 0.
+# The search takes the hints of synthesis, which lie beside the stages and hold
+# them too, because synthesis infers clock gates.
 define run_equivalence
 rm -rf $(1) && mkdir -p $(1)/in && cd $(1) && cd "$$(pwd -P)" && \
-gatesyn ref --top edca --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(addprefix $(CURDIR)/,$(RTL)) $(foreach macro,$(MACROS),--lib $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
-  --remove-port scan_out -o in/ref.v > ref.log 2>&1 && \
-python3 $(CURDIR)/tools/drop_ports.py scan_out < $(CURDIR)/$(2) > in/net.v && \
-cp -r $(CURDIR)/$(3) in/stages && \
-sed -e 's|@PLATFORM_DIR@|$(PLATFORM_DIR)|g' -e 's|@SRAM_DIR@|$(SRAM_DIR)|g' $(CURDIR)/tools/equivalence.yaml > job.yaml && \
+gatesyn ref --top edca --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(abspath $(RTL)) $(foreach macro,$(MACROS),--lib $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
+  --remove-port scan_out --findings findings.txt -o in/ref.v > ref.log 2>&1 && \
+python3 $(abspath tools/drop_ports.py) scan_out < $(abspath $(2)) > in/net.v && \
+cp -r $(abspath $(patsubst %/stages,%/hints,$(3))) in/hints && \
+sed -e 's|@PLATFORM_DIR@|$(PLATFORM_DIR)|g' -e 's|@SRAM_DIR@|$(SRAM_DIR)|g' $(abspath tools/equivalence.yaml) > job.yaml && \
 eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
 endef
