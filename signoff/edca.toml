@@ -2,6 +2,10 @@ include = "signoff/edca.limits.toml"
 design = "design.json"
 patience = 3
 
+# core_clk and csr_clk come from one generator, csr_clk divided by two with
+# its rising edges on core_clk's, and the constraints time them together
+related_clocks = [["core_clk", "csr_clk"]]
+
 [files]
 synth = "build/edca/synth/edca.v"
 def = "build/edca/final/edca.def"
@@ -33,6 +37,45 @@ reason = "scan chains are stitched by location after the first global placement"
 # Ports that the specification's budgets leave open: the driver and load of
 # every port, the scan ports, and the functional ports in shift mode, where
 # the shift constraints keep the functional budgets at the test clock.
+# structure
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp", "axil_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface gives"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]", "axil_wstrb", "dma_pl_last", "rxs_data[25]", "rxs_data[26]", "rxs_data[27]"]
+reason = "registers are whole words at word addresses and write strobes are ignored; payload beats are counted per request, so the last-beat flag adds nothing; no receive status record uses bits 27:25"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["phy_cca"]
+reason = "the PHY's carrier sense is asynchronous to core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_dma.u_cpl_fifo.rd_gray", "u_dma.u_cpl_fifo.wr_busy", "u_dma.u_cpl_fifo.wr_gray", "u_dma.u_desc_fifo.rd_gray", "u_dma.u_desc_fifo.wr_busy", "u_dma.u_desc_fifo.wr_gray", "u_dma.u_req_fifo.rd_gray", "u_dma.u_req_fifo.wr_busy", "u_dma.u_req_fifo.wr_gray", "u_pbuf*.commit_gray", "u_pbuf*.rd_gray", "u_pbuf*.wr_busy", "u_phy.done_toggle", "u_phy.rel_gray", "u_phy.rx_toggle", "u_phy.wr_busy", "u_phy.wr_gray", "u_txop.tx_req"]
+reason = "Gray-coded FIFO pointers, the busy bits that wake each crossing's gated synchronizers, the end-of-transmission and receive-end toggles and the transmit request level, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_dma.u_desc_fifo.storage", "u_dma.u_req_fifo.storage", "u_dma.u_cpl_fifo.storage", "u_phy.storage", "u_txop.vector"]
+reason = "FIFO words are read only behind the synchronized write pointer, and the TXVECTOR is held from before the request rises until the PHY side has taken it, loaded while the synchronized request is low"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_core_n", "rst_csr_n", "rst_phy_n", "rst_dma_n"]
+reason = "each reset pin enters two-flop synchronizers of every clock that it clears"
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_core_n", "rst_csr_n", "rst_phy_n", "rst_dma_n"]
+reason = "in shift mode test_mode bypasses the reset synchronizers, so the tester drives the resets directly and holds them while it shifts"
+
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
