@@ -23,11 +23,19 @@ include scripts/checks.mk
 RTL := $(shell sed -e '/^\s*$$/d' -e '/^\s*\(#\|\/\/\)/d' rtl/files.f)
 STAGES := synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final
 
-.PHONY: all synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final \
+.PHONY: all signoff synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final \
   gds handoff picture picture-routed check check-cases early equivalence ci sim model clean FORCE
 FORCE:
 
-all: check picture
+all: final gds handoff picture picture-routed
+
+# The whole sign-off: every stage from the committed files to GDS, the
+# sign-off command, then the project's own checks. It fails if either does.
+signoff: all
+	status=0; \
+	signoff run signoff/edca.toml --out build/signoff/edca || status=1; \
+	$(MAKE) -k check-own check-own-final check-cases-own || status=1; \
+	exit $$status
 
 # content hashes
 # $(call stamp,FILES,WORDS) writes the hash of the files' content and the words

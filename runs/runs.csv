@@ -5,3 +5,5 @@ synth-num-vif-6,synthesis,-1.66,,,,,907068
 pd-full-0,droute,0.613,0.000,0.020,0,0,2109127
 pd-full-1,final,1.090,0.000,0.010,0,0,2109989
 pd-full-2,final,1.094,0.000,0.067,0,0,2114399
+place-1,global placement,0.710,0.000,-0.699,0.099,,1077000
+signoff-1,signoff,0.658,0.000,0.059,0,0,1196176
