@@ -19,15 +19,40 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Targets and results
 
-Figures come from the full sign-off run `signoff-2` on commit @COMMIT@ (its
-record is [runs/signoff-2.rst](runs/signoff-2.rst)), unless the row names
-another run.
+Figures come from the full sign-off run `signoff-1` on commit 8567ee1 (its
+record is [runs/signoff-1.rst](runs/signoff-1.rst)), unless the row names
+another run. The block is not signed off: see Status.
 
-@TABLE@
+| target | limit | result | from |
+|---|---|---|---|
+| setup, func and shift, every corner | >= 0 ns | +0.658 ns (func, slow) | signoff-1 |
+| hold, func and shift, every corner | >= 0 ns | +0.059 ns (fast) | signoff-1 |
+| hold-fix cells | < 8% of cell area | 1.10% (macro 0.95, scan 0.07, crossing 0.00, other 0.08) | `make check-hold-area`, signoff-1 layout |
+| insertion delay, every tree | <= 2.7 ns | 2.07 ns | `make check-clock-tree`, signoff-1 layout |
+| skew, core_clk and csr_clk as one group | <= 0.6 ns | 0.448 ns (phy 0.058, dma 0.154) | `make check-clock-tree`, signoff-1 layout |
+| flops behind clock gates | >= 85% | 99.4% | `make check-clock-gating` |
+| idle power / sustained power | <= 15% | not measured yet | `make check-power-ratio` |
+| slot boundary to `phy_tx_req` at the pin | <= 50.0 ns | 29.2 to 41.5 ns over every grant | bench, RTL |
+| receive status to the BlockAck's last word | <= 8 core cycles | 8, by an assertion in the scoreboard | bench, RTL |
+| PHY utilization in the workload | 100% | 100% | signoff-1 bench |
+| static IR drop | <= 3% per rail | 0.055% | signoff-1 |
+| utilization at the floorplan | 53% | 53.00% (netlist at scan size) | place-1 |
+| DRC and LVS | clean | 0 markers, 0 faults (extra rules not run) | signoff-1 |
+| cells | about 31,000, NUM_VIF 6 to 10 | 47,554 at NUM_VIF = 6 | signoff-1 |
 
 ## Status
 
-@STATUS@
+Closed: the RTL of every unit, the testbench (12 runs) and the reference
+model, the Murphi models, constraints for both modes, the flow from
+synthesis to GDS and the hand-off views. In the first full sign-off,
+timing, clocks, electrical, routing, antenna, power, IR drop, DRC, LVS and
+both equivalence checks passed.
+
+Open, each listed in `signoff/pending` with its figure and cause:
+mutants (23 of 30 caught, 26 needed), the sign-off record, and the idle
+power ratio, which has not been measured. The crossings, structure and
+gate-level items of the first run have been fixed in the RTL and the
+configuration since; the next full run confirms them.
 
 ## Building and testing
 
