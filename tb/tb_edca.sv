@@ -627,9 +627,14 @@ module tb_edca;
     cpl_expect.push_back(want);
   endfunction
 
+  // The host fabric shares rst_dma_n, so it takes nothing while that is low.
   initial begin
     forever begin
       dma_edge();
+      if (!s_dma_rst_n) begin
+        dma_cpl_ready = 1'b0;
+        continue;
+      end
       if (s_cpl_valid === 1'b1 && dma_cpl_ready) begin
         cpl_count++;
         match_completion(s_cpl_data);
