@@ -56,7 +56,7 @@ from the review of the plan's internal protocols.
        flop at scan-flop size, and macro positions follow from it. The first
        complete placement has a 2,361.12 x 1,689.18 um die with the netlist
        at 53.00% of the core.
-     - the placed-design check in CI
+     - the placed-design check in CI, run place-1
    * - R5
      - With timers, synchronizers and crossing control running, about 270
        flops and four trunks toggle in idle, 22% to 45% of sustained power.
@@ -66,15 +66,17 @@ from the review of the plan's internal protocols.
        its AXI front end. In the placed netlist 64 flops run on every edge
        and 99.4% sit behind gates, listed in the plan with a budget by tree.
      - the gating check on the netlist, and the power ratio script with the
-       activity of ``+test=idle`` and ``+test=workload``, which waits for
-       the routed netlist
+       activity of ``+test=idle`` and ``+test=workload`` on the routed
+       netlist of run signoff-2
    * - R6
      - core_clk and csr_clk in the north-west corner put the far sinks 2.4
        to 3.2 mm away, 2.75 to 3.3 ns of insertion.
      - moderate
      - Both pins sit together at the middle of the north edge, with a
        placed trunk of 1.0 ns and 1.3 ns below it, leaving 0.4 ns.
-     - the first clock-tree run, which has not been made yet
+     - the clock-tree check on the routed layout of run signoff-1: 2.07 ns
+       of insertion at most and 0.448 ns of skew over the core_clk and
+       csr_clk registers
    * - R7
      - An engine ends its TXOP on an empty ring with backoff 10. After
        400 us of idle a descriptor arrives and the engine still waits 10
@@ -115,8 +117,9 @@ from the review of the plan's internal protocols.
      - moderate
      - Figures corrected. Drivers sit at the pins with sharp slews, SRAM
        clocks may arrive up to 0.3 ns early, and delay cells come last.
-     - the hold-fix report by cause of the first clock-tree run, which has
-       not been made yet
+     - the hold-fix report by cause on the routed layout of run signoff-1:
+       773 of 945 hold cells serve SRAM inputs, 0.95% of the cell area,
+       1.10% in all
    * - S1
      - A descriptor arrives for an engine at zero with an empty ring while
        the medium is busy, and the engine transmits at the first boundary

@@ -92,9 +92,9 @@ check-hold-area: $(ROUTED_NETLIST)
 	python3 scripts/hold_area.py --netlist $< --liberty $(LIB_FILES)
 
 # idle against sustained standard-cell power
-check-power-ratio: $(ROUTED_DEF) $(ROUTED_SPEF) $(IDLE_VCD) $(WORKLOAD_VCD)
+check-power-ratio: $(ROUTED_NETLIST) $(ROUTED_SPEF) $(IDLE_VCD) $(WORKLOAD_VCD)
 	@mkdir -p $(CHECKS)/power
-	$(LEF_SETTINGS) LIB_FILES="$(LIB_FILES)" DEF=$(ROUTED_DEF) SPEF=$(ROUTED_SPEF) SDC=constraints/func.sdc \
+	LIB_FILES="$(LIB_FILES)" NETLIST=$(ROUTED_NETLIST) SPEF=$(ROUTED_SPEF) SDC=constraints/func.sdc \
 	  IDLE_VCD=$(IDLE_VCD) WORKLOAD_VCD=$(WORKLOAD_VCD) VCD_SCOPE=tb_edca/dut POWER_REPORT=$(CHECKS)/power/power.txt \
 	  sta -no_init -exit -threads 4 scripts/power_ratio.tcl > $(CHECKS)/power/power.log 2>&1 \
 	  || { tail -20 $(CHECKS)/power/power.log; exit 1; }
@@ -109,7 +109,7 @@ $(CHECKS)/activity/%.vcd: $(POWER_NETLIST) design.json
 	  print("\n".join(["+define+FUNCTIONAL"] + ["+incdir+" + i for i in b.get("inc", [])] \
 	    + [f"{s}/{m}.v" for m in d["macros"]] \
 	    + [f"{s}/RM_IHPSG13_1P_core_behavioral_bm_bist.v", f"{s}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"] \
-	    + ["$<"] + ["-v " + m for m in "$(CELL_MODELS)".split()] + b["files"]))' > $(@D)/$*.f
+	    + ["$<"] + ["-v " + m for m in "$(CELL_MODELS)".split()] + ["rtl/edca_pkg.sv"] + b["files"]))' > $(@D)/$*.f
 	$(call CHECK_SIMULATOR_VCD,$@) -f $(@D)/$*.f --top tb_edca +test=$* \
 	  +period_ns=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
 	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
