@@ -11,7 +11,7 @@ aggregates with compressed BlockAcks. The block is one flat layout on IHP
 SG13G2 with eight SRAMs and four clocks, signed off at 120 MHz at the slow
 corner (1.08 V, 125 C).
 
-![routed edca](runs/edca_routed.png)
+![routed edca, run signoff-2](runs/edca_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
@@ -19,40 +19,58 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 
 ## Targets and results
 
-Figures come from the full sign-off run `signoff-1` on commit 8567ee1 (its
-record is [runs/signoff-1.rst](runs/signoff-1.rst)), unless the row names
-another run. The block is not signed off: see Status.
+Figures come from the whole sign-off run `signoff-2` on the layout of commit
+61d6847 and the project's own checks on that layout (record:
+[runs/signoff-2.rst](runs/signoff-2.rst)), unless the row names another run.
+The block is not signed off: the sign-off command ends OPEN on mutants, and
+the idle power target is missed.
 
 | target | limit | result | from |
 |---|---|---|---|
-| setup, func and shift, every corner | >= 0 ns | +0.658 ns (func, slow) | signoff-1 |
-| hold, func and shift, every corner | >= 0 ns | +0.059 ns (fast) | signoff-1 |
-| hold-fix cells | < 8% of cell area | 1.10% (macro 0.95, scan 0.07, crossing 0.00, other 0.08) | `make check-hold-area`, signoff-1 layout |
-| insertion delay, every tree | <= 2.7 ns | 2.07 ns | `make check-clock-tree`, signoff-1 layout |
-| skew, core_clk and csr_clk as one group | <= 0.6 ns | 0.448 ns (phy 0.058, dma 0.154) | `make check-clock-tree`, signoff-1 layout |
+| setup, func and shift, slow, typical, fast | >= 0 ns | +0.685 ns (func, slow); shift +1.160 ns | signoff-2 |
+| hold, func and shift, every corner | >= 0 ns | +0.063 ns (fast) | signoff-2 |
+| hold-fix cells | < 8% of cell area | 1.38%: macro 1.21, scan 0.10, crossing 0, other 0.07 | `make check-hold-area` |
+| insertion delay, every tree, slow | <= 2.7 ns | 2.11 ns | `make check-clock-tree` |
+| skew, core_clk and csr_clk as one group | <= 0.6 ns | 0.461 ns (phy 0.066, dma 0.182) | `make check-clock-tree` |
 | flops behind clock gates | >= 85% | 99.4% | `make check-clock-gating` |
-| idle power / sustained power | <= 15% | not measured yet | `make check-power-ratio` |
-| slot boundary to `phy_tx_req` at the pin | <= 50.0 ns | 29.2 to 41.5 ns over every grant | bench, RTL |
-| receive status to the BlockAck's last word | <= 8 core cycles | 8, by an assertion in the scoreboard | bench, RTL |
-| PHY utilization in the workload | 100% | 100% | signoff-1 bench |
-| static IR drop | <= 3% per rail | 0.055% | signoff-1 |
-| utilization at the floorplan | 53% | 53.00% (netlist at scan size) | place-1 |
-| DRC and LVS | clean | 0 markers, 0 faults (extra rules not run) | signoff-1 |
-| cells | about 31,000, NUM_VIF 6 to 10 | 47,554 at NUM_VIF = 6 | signoff-1 |
+| idle / sustained standard-cell power | <= 15% | **27.4%** (2.47 / 9.01 mW), missed | `make check-power-ratio` |
+| slot boundary to `phy_tx_req` at the pin | <= 50.0 ns | 29.2 to 41.5 ns over every grant | bench on RTL; also checked in every gate-level run |
+| receive status to the BlockAck's last word | <= 8 core cycles | held by an assertion in every RTL run | bench on RTL |
+| PHY utilization in the workload | 100% | 100% | signoff-2 bench |
+| static IR drop | <= 3% per rail | 0.053% | signoff-2 |
+| utilization at the floorplan | 53% | 53.00% with scan flops | `make check` |
+| DRC, LVS, router | clean | 0, 0, 0 (the kit's extra DRC rules not run) | signoff-2 |
+| mutants caught | 26 of 30, 14 of 20 | **23 of 30**, 17 of 20 | signoff-2 |
+| line and branch coverage | 90%, 90% | 96.8%, 92.6% | signoff-2 |
+| cells | about 31,000 at the NUM_VIF nearest it | 47,564 at NUM_VIF = 6 | signoff-2 |
 
 ## Status
 
-Closed: the RTL of every unit, the testbench (12 runs) and the reference
-model, the Murphi models, constraints for both modes, the flow from
-synthesis to GDS and the hand-off views. In the first full sign-off,
-timing, clocks, electrical, routing, antenna, power, IR drop, DRC, LVS and
-both equivalence checks passed.
+RTL freeze is declared at commit 61d6847; later RTL changes need a reason
+from a report, a review or a failing test.
 
-Open, each listed in `signoff/pending` with its figure and cause:
-mutants (23 of 30 caught, 26 needed), the sign-off record, and the idle
-power ratio, which has not been measured. The crossings, structure and
-gate-level items of the first run have been fixed in the RTL and the
-configuration since; the next full run confirms them.
+Closed: every unit's RTL, the testbench (12 runs) and the reference model,
+the Murphi models, constraints for both modes, the flow from synthesis to
+GDS with the hand-off views, and the equivalence proof of the placed
+netlist against the RTL. In `signoff-2` every check of the sign-off command
+passed but mutants: timing in both modes at all three corners, clocks,
+electrical, crossings, structure, gate-level simulation, both equivalence
+checks, routing, antenna, power, IR drop, DRC and LVS.
+
+Open, each in `signoff/pending` with its figure and cause:
+
+- Mutants: 23 of 30 caught where 26 are needed. Five survivors change no
+  output under the specification's rules and two change only the summary
+  latency, which the specification does not bound.
+- Idle power: 27.4% of sustained against 15%. The clock trees run from the
+  roots to 169 register-bank gates every cycle in idle (1.96 mW of the
+  2.47 mW). Unit gates in the first levels of each tree, as the plan
+  intends, are the next change.
+
+Weaknesses known but not failing a check: the 8-cycle BlockAck latency is
+held by an RTL assertion and not measured on the netlist; the idle run
+counts a microsecond in 12 core cycles, which wakes the engines ten times
+as often as in use; CI takes about 45 minutes.
 
 ## Building and testing
 
