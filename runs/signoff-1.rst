@@ -1,7 +1,7 @@
 signoff-1: first full sign-off of the routed block
 ==================================================
 
-The layout of commit 8567ee1 (the flow of run pd-full-2 rebuilt in the
+The layout of commit f2812c6 (the flow of run pd-full-2 rebuilt in the
 project's own build) went through every stage to GDS and then through one
 whole ``signoff run`` in modes func and shift at the slow, typical and fast
 corners. The kit's extra DRC rules were not run (``[decks] extra_rules =
@@ -31,7 +31,7 @@ crossings        Most were core_clk against csr_clk, which are one clock
                  load, a raw reset reaching a clock-gate enable through a
                  folded bypass mux, and ``phy_rx_end`` entering a gate
                  enable. The RTL was changed for all three (commit
-                 61d6847) and the rest listed by scheme.
+                 bea1d15) and the rest listed by scheme.
 gatesim          From an all-ones start every run on the synthesized
                  netlist saw a completion record of all ones, a word of
                  never-written storage. Fixed at its cause in the RTL.

@@ -1,7 +1,7 @@
 signoff-2: full sign-off after the crossing, structure and reset fixes
 ======================================================================
 
-The layout of commit 61d6847 (RTL frozen there, see below) was rebuilt from
+The layout of commit bea1d15 (RTL frozen there, see below) was rebuilt from
 synthesis to GDS in the project's build and signed off whole, in modes func
 and shift at the slow, typical and fast corners, with ``--record``. The
 kit's extra DRC rules were left out, as at a release of over 10,000 cells.
@@ -60,6 +60,6 @@ The idle run also counts its microsecond every 12 core cycles instead of
 120, so the engines wake ten times as often as in use; that makes the idle
 figure somewhat pessimistic but does not explain the clock power.
 
-RTL freeze is declared at commit 61d6847: the RTL that this layout was
+RTL freeze is declared at commit bea1d15: the RTL that this layout was
 built from. Later RTL changes need a reason from a report, a review or a
 failing test.

@@ -20,7 +20,7 @@ are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
 ## Targets and results
 
 Figures come from the whole sign-off run `signoff-2` on the layout of commit
-61d6847 and the project's own checks on that layout (record:
+bea1d15 and the project's own checks on that layout (record:
 [runs/signoff-2.rst](runs/signoff-2.rst)), unless the row names another run.
 The block is not signed off: the sign-off command ends OPEN on mutants, and
 the idle power target is missed.
@@ -46,7 +46,7 @@ the idle power target is missed.
 
 ## Status
 
-RTL freeze is declared at commit 61d6847; later RTL changes need a reason
+RTL freeze is declared at commit bea1d15; later RTL changes need a reason
 from a report, a review or a failing test.
 
 Closed: every unit's RTL, the testbench (12 runs) and the reference model,
