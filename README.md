@@ -62,6 +62,10 @@ Open, each in `signoff/pending` with its figure and cause:
 - Mutants: 23 of 30 caught where 26 are needed. Five survivors change no
   output under the specification's rules and two change only the summary
   latency, which the specification does not bound.
+- Equivalence of the placed netlist in CI: the equivalence tool leaves 89
+  points of the assembler's CRC datapath undecided within its budget, where
+  earlier netlists proved in 30 s. Sign-off's own equivalence checks pass on
+  the routed layout.
 - Idle power: 27.4% of sustained against 15%. The clock trees run from the
   roots to 169 register-bank gates every cycle in idle (1.96 mW of the
   2.47 mW). Unit gates in the first levels of each tree, as the plan
@@ -70,7 +74,7 @@ Open, each in `signoff/pending` with its figure and cause:
 Weaknesses known but not failing a check: the 8-cycle BlockAck latency is
 held by an RTL assertion and not measured on the netlist; the idle run
 counts a microsecond in 12 core cycles, which wakes the engines ten times
-as often as in use; CI takes about 45 minutes.
+as often as in use; CI takes about 65 minutes.
 
 ## Building and testing
 
@@ -82,8 +86,10 @@ It runs the model's unit tests, sign-off of the function group (design,
 bench, coverage and mutants), the flow through global placement with the
 placed-design checks and their bad inputs, the project's own checks with
 their bad inputs, early sign-off on the placed DEF and the equivalence proof
-of the placed netlist against the RTL. It takes about 45 minutes, longer
-than the 20 we aim for, because the mutation check alone takes 15.
+of the placed netlist against the RTL. A failing step whose key stands in
+`signoff/pending` is reported as a listed miss. It takes about 65 minutes,
+longer than the 20 we aim for: the mutation check takes 15 and the
+equivalence step uses its whole 25-minute budget before it gives up.
 
 | command | what it does |
 |---|---|
