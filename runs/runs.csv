@@ -8,3 +8,4 @@ pd-full-2,final,1.094,0.000,0.067,0,0,2114399
 place-1,global placement,0.710,0.000,-0.699,0.099,,1077000
 signoff-1,signoff,0.658,0.000,0.059,0,0,1196176
 signoff-2,signoff,0.685,0.000,0.063,0,0,1199340
+equivalence-1,equivalence,,,,,,
