@@ -251,6 +251,18 @@ boundary after its summary becomes valid. If a descriptor arrives for such
 an engine while the medium is busy, the engine draws a new backoff from its
 current ``CW`` instead.
 
+The summaries are computed one engine at a time, and the engines that wait
+for one are taken in turn. While the medium is idle and no other engine's
+summary is waiting or being computed, an engine's summary is valid at the
+latest on the 64th core_clk edge after the change that requires it. The
+change is the dma_clk edge that transfers the engine's descriptor, or the
+csr_clk edge at which the slave has taken the address and data of a write to
+its ``ENG_CFG``. Each other engine that waits adds at most 50 core cycles,
+so with all 24 engines waiting and nothing else changing the bound is
+64 + 23 x 50 = 1,214 core cycles. For example, a descriptor for an engine
+waiting at 0 that is transferred 64 core cycles or more before a boundary
+is granted at that boundary.
+
 Among the engines that expire at one boundary, the one with the lowest
 access category number wins, and among those the lowest VIF. Each loser
 counts an internal collision: ``CW = min(2 x CW + 1, CWmax)``, its retry

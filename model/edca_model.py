@@ -7,6 +7,10 @@ PSDU_MAX = 65535
 AIRTIME_NO_LIMIT = 5484
 MPDU_MAX = 4091
 
+# A lone engine's summary is valid at most this many core cycles after the
+# descriptor transfer or ENG_CFG write that changed it.
+SUMMARY_CYCLES = 64
+
 NDBPS = [26, 52, 78, 104, 156, 208, 234, 260]
 
 # register map

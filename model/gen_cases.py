@@ -15,23 +15,28 @@ from edca_model import (  # noqa: E402
     CPL_REJECTED, Descriptor, Edca, NUM_VIF, REG_BA_VECTOR, REG_COUNTERS, REG_CTRL, REG_ID, REG_SB_CMD,
     REG_SB_RBM_HI, REG_SB_RBM_LO, REG_SB_RDATA, REG_SB_WDATA, REG_STATUS, REG_TIMING, REG_US_DIV, RXS_BA_BM0,
     RXS_BA_BM1, RXS_BA_BM2, RXS_BA_INFO, RXS_END, RXS_MPDU, RXS_NAV, RXS_OPEN_INFO, RXS_OPEN_RA_HI,
-    RXS_OPEN_RA_LO, completion, crc32, record, reg_bssid_hi, reg_bssid_lo, reg_eng_cfg, reg_eng_stat)
+    RXS_OPEN_RA_LO, SUMMARY_CYCLES, completion, crc32, record, reg_bssid_hi, reg_bssid_lo, reg_eng_cfg,
+    reg_eng_stat)
 
 COMMAND = "python3 model/gen_cases.py"
 MAGIC = 0xEDCA0002
 
 OP = dict(END=0x00, WR=0x01, RD=0x02, DESC=0x03, DESC_SYNC=0x04, CCA=0x05, WAIT_NS=0x06, PPDU=0x07,
           WAIT_PPDU=0x08, RXS=0x09, RXEND=0x0A, CPL=0x0B, CPL_SYNC=0x0C, REQ=0x0D, REQCHK=0x0E, RESET=0x0F,
-          WAIT_EV=0x10, SET=0x11, NOREQ=0x12, STEP=0x13, FIGURE=0x14, AXI_SAME=0x15, REQ_AFTER=0x16)
+          WAIT_EV=0x10, SET=0x11, NOREQ=0x12, STEP=0x13, FIGURE=0x14, AXI_SAME=0x15, REQ_AFTER=0x16,
+          SUMMARY_DUE=0x17)
 MODE_NONE, MODE_GRANT, MODE_CONT, MODE_RESP, MODE_ABORT, MODE_NAV = range(6)
 EV_REQ_RISE, EV_PHY_BEATS, EV_HOST_BEATS, EV_BOUNDARY, EV_REQ_OFFER, EV_DRAINED, EV_MARK, EV_PPDU_END = range(8)
 KNOB_PHY_READY, KNOB_CPL_READY, KNOB_PL_VALID, KNOB_PREAMBLE, KNOB_REQ_READY, KNOB_UTIL = range(6)
 DOM_CORE, DOM_CSR, DOM_PHY, DOM_DMA = range(4)
+RESET_PULSE, RESET_NEAR_DMA, RESET_ASSERT, RESET_RELEASE = range(4)
 
 CORE_NS = 8.333
 # A microsecond of 12 core cycles keeps slots, timeouts and TXOP limits short in simulated time.
 FAST_US_DIV = 11
 PHY_NS = 12.5
+DMA_NS = 10.0
+CSR_NS = 2 * CORE_NS
 NO_ENGINE = 0x3F
 
 
@@ -63,6 +68,7 @@ class Case:
         self.phy_ready = 100
         self.ba_delay_ns = 2000
         self.in_event = False
+        self.event_ns = 0.0
         self.txop_start_ns = None
         self.steps = 0
 
@@ -84,6 +90,7 @@ class Case:
         self.emit("SET", knob, value)
 
     def wait_ns(self, ns):
+        self.event_ns += ns
         self.emit("WAIT_NS", 0, int(ns))
 
     def us_ns(self, us):
@@ -92,8 +99,11 @@ class Case:
     # registers
 
     def wr(self, addr, data, order=0):
+        if self.in_event and 0x100 <= addr < 0x100 + 8 * self.m.ne and addr % 8 == 0:
+            self.summary_in_time(2 * CSR_NS)
         self.m.write(addr, data)
         self.emit("WR", order, addr, data)
+        self.event_ns += 8 * CSR_NS
 
     def rd(self, addr, expect=None, mask=0xFFFFFFFF):
         if expect is None:
@@ -116,6 +126,8 @@ class Case:
 
     def desc(self, engine, d, fast=False):
         assert self.m.medium_busy or self.in_event, "descriptor posted while the medium is idle"
+        if self.in_event:
+            self.summary_in_time(DMA_NS)
         cpl = self.m.post(engine, d)
         if cpl is not None:
             self.cpl(cpl)
@@ -142,10 +154,24 @@ class Case:
             chunk = recs[i:i + 200]
             self.emit("RXS", len(chunk) | (gap << 8), *chunk)
 
+    def summary_ns(self):
+        return SUMMARY_CYCLES * CORE_NS
+
+    def latest_change_ns(self, transfer_ns):
+        """Latest time after a boundary for a change whose summary counts at the next one."""
+        return self.us_ns(self.m.slot_us) - self.summary_ns() - transfer_ns - 1.0
+
+    def summary_in_time(self, transfer_ns):
+        # The model counts the summary at the next boundary, which the
+        # specification promises only for a change this early in the slot.
+        if self.event_ns > self.latest_change_ns(transfer_ns):
+            raise RuntimeError("%s: change %.0f ns into the slot, too late for its summary" % (self.name, self.event_ns))
+
     def at_boundary(self, k, offset_ns, action):
         """Runs action between boundary k and k+1 of the current idle period."""
         def run():
             self.emit("WAIT_EV", EV_BOUNDARY, k, int(offset_ns * 1000))
+            self.event_ns = offset_ns
             self.in_event = True
             action()
             self.in_event = False
@@ -554,7 +580,8 @@ def case_contention():
     c.respond(c.txop[1])
     c.cca(1)
 
-    # post-backoff: empty ring, 400 us idle, then one descriptor
+    # post-backoff: empty ring, 400 us idle, then one descriptor as late in
+    # its slot as the summary latency allows
     c.step()
     c.desc(5, c.new_desc(350, 25, 2, 4))
     c.emit("DESC_SYNC")
@@ -569,12 +596,33 @@ def case_contention():
         c.desc(5, late)
         c.emit("DESC_SYNC")
     c.emit("NOREQ", 0, 1000)
-    events = [c.at_boundary(j, c.us_ns(400 - c.m.sifs_us - j * c.m.slot_us), arrive)]
+    events = [c.at_boundary(j, c.latest_change_ns(DMA_NS), arrive)]
     engine, agg, k = c.grant(events)
     assert engine == 5 and k == j + 1, (engine, k, j)
     c.emit("REQ_AFTER", 0, int((c.us_ns(c.m.slot_us) + 6 * CORE_NS) * 1000))
+    c.emit("SUMMARY_DUE", 0)
     c.respond(agg)
     c.cca(1)
+
+    # A lone summary after the walk order has passed it. Engine 17 keeps a
+    # full ring through a long backoff, and the last summaries computed are
+    # those of engines 19 and 21, so the one for 19 comes after a wrap.
+    c.step()
+    c.wr(reg_eng_cfg(17), eng_cfg(15, 10, 10, 7, 0))
+    assert c.m.engines[17].backoff > 20, c.m.engines[17].backoff
+    post_run(c, 17, 16, 100, 26, 3, 4)
+    c.emit("DESC_SYNC")
+    c.wr(reg_eng_cfg(19), eng_cfg(2, 0, 0, 7, 0))
+    c.wr(reg_eng_cfg(21), eng_cfg(2, 0, 0, 7, 0))
+    c.wait_ns(1000)
+    lone = c.new_desc(260, 27, 1, 4)
+    events = [c.at_boundary(3, c.latest_change_ns(DMA_NS), lambda: c.desc(19, lone))]
+    engine, agg, k = c.grant(events)
+    assert engine == 19 and k == 4, (engine, k)
+    c.emit("SUMMARY_DUE", 0)
+    c.respond(agg)
+    c.cca(1)
+    c.check_stat(17)
     c.cpl_sync()
     c.end()
     return c
@@ -586,7 +634,8 @@ def case_txop():
     engines = {0: VO, 1: VI, 2: BE, 4: eng_cfg(2, 2, 3, 1, 0), 5: VI}
     standard_setup(c, engines)
 
-    # TXOP limit lowered while the engine counts with a 12-MPDU summary
+    # TXOP limit lowered late in the slot before the engine expires, with a
+    # 12-MPDU summary to recompute
     c.step()
     vi = 1 if c.m.engines[1].backoff > 0 else 5
     post_run(c, vi, 12, 1530, 3, 5, 7)
@@ -594,10 +643,12 @@ def case_txop():
     assert c.m.engines[vi].aggregate().airtime > 2300
     c.check_stat(vi)
     lowered = (c.m.engines[vi].cfg & ~0xFF0000) | (47 << 16)
-    a = c.m.engines[vi].aifsn
-    events = [c.at_boundary(a - 1, 100.0, lambda: c.wr(reg_eng_cfg(vi), lowered))]
+    k_free = copy.deepcopy(c.m).contend()[0]
+    assert k_free >= 2
+    events = [c.at_boundary(k_free - 1, c.latest_change_ns(2 * CSR_NS), lambda: c.wr(reg_eng_cfg(vi), lowered))]
     engine, agg, k = c.grant(events)
     assert engine == vi and len(agg.descs) == 7, (engine, len(agg.descs))
+    c.emit("SUMMARY_DUE", 1)
     while agg is not None:
         agg = c.respond(agg)
     c.cca(1)

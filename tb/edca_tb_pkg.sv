@@ -5,6 +5,10 @@ package edca_tb_pkg;
   localparam int          MAX_ENGINES = 64;
   localparam int          MPDU_MAX = 4091;
 
+  // A lone engine's summary is valid at the latest on this core_clk edge
+  // after the descriptor transfer or ENG_CFG write that changed it.
+  localparam int          SUMMARY_CYCLES = 64;
+
   // commands of a case file
   localparam int OP_END       = 8'h00;
   localparam int OP_WR        = 8'h01;
@@ -29,6 +33,7 @@ package edca_tb_pkg;
   localparam int OP_FIGURE    = 8'h14;
   localparam int OP_AXI_SAME  = 8'h15;
   localparam int OP_REQ_AFTER = 8'h16;
+  localparam int OP_SUMMARY_DUE = 8'h17;
 
   // how a PPDU's start is checked
   localparam int MODE_NONE  = 0;
@@ -55,6 +60,12 @@ package edca_tb_pkg;
   localparam int KNOB_PREAMBLE  = 3;
   localparam int KNOB_REQ_READY = 4;
   localparam int KNOB_UTIL      = 5;
+
+  // reset phases
+  localparam int RESET_PULSE    = 0;
+  localparam int RESET_NEAR_DMA = 1;
+  localparam int RESET_ASSERT   = 2;
+  localparam int RESET_RELEASE  = 3;
 
   // reset domains
   localparam int DOM_CORE = 0;

@@ -214,6 +214,7 @@ module tb_edca;
   int eng_limit [MAX_ENGINES];
   int eng_limit_prev [MAX_ENGINES];
   real eng_limit_time [MAX_ENGINES];
+  real t_cfg_written = 0.0;
 
   function automatic void csr_defaults();
     us_div = 119;
@@ -240,6 +241,7 @@ module tb_edca;
       eng_limit_prev[e] = eng_limit[e];
       eng_limit[e] = data[23:16];
       eng_limit_time[e] = $realtime;
+      t_cfg_written = $realtime - 0.1;
     end
   endfunction
 
@@ -448,6 +450,7 @@ module tb_edca;
   bit          desc_fast [int];
   int          desc_sent = 0;
   int          desc_posted = 0;
+  real         t_desc_taken = 0.0;
 
   initial begin
     logic [69:0] item;
@@ -465,6 +468,7 @@ module tb_edca;
         waited++;
       end while (s_desc_ready !== 1'b1);
       dma_desc_valid = 1'b0;
+      t_desc_taken = $realtime - 0.1;
       desc_sent++;
       if (desc_fast[desc_sent - 1] && waited > 40)
         fail($sformatf("descriptor for engine %0d waited %0d dma cycles", item[69:64], waited));
@@ -1020,18 +1024,21 @@ module tb_edca;
   task automatic do_reset(int domain, int cycles, int mode, int offset_ps);
     // Keep the pin off the edge on which the case arrived here, so the edge
     // counts of the reset checks are not a race.
-    if (mode == 1) begin
-      @(posedge dma_clk);
-      #(DMA_PERIOD - offset_ps / 1000.0);
-    end else begin
-      #0.37;
+    if (mode != RESET_RELEASE) begin
+      if (mode == RESET_NEAR_DMA) begin
+        @(posedge dma_clk);
+        #(DMA_PERIOD - offset_ps / 1000.0);
+      end else begin
+        #0.37;
+      end
+      case (domain)
+        DOM_CORE: rst_core_n = 1'b0;
+        DOM_CSR:  rst_csr_n = 1'b0;
+        DOM_PHY:  rst_phy_n = 1'b0;
+        default:  rst_dma_n = 1'b0;
+      endcase
+      if (mode == RESET_ASSERT) return;
     end
-    case (domain)
-      DOM_CORE: rst_core_n = 1'b0;
-      DOM_CSR:  rst_csr_n = 1'b0;
-      DOM_PHY:  rst_phy_n = 1'b0;
-      default:  rst_dma_n = 1'b0;
-    endcase
     for (int i = 0; i < cycles; i++) begin
       case (domain)
         DOM_CORE: @(posedge core_clk);
@@ -1287,6 +1294,25 @@ module tb_edca;
           if (phy_state == 0 || t_req_rise > deadline)
             fail($sformatf("no request within %0.3f ns of the descriptor", real'(mem[pc + 1]) / 1000.0));
           pc += 2;
+        end
+        OP_SUMMARY_DUE: begin
+          // a lone engine waiting at zero expires at the first boundary at
+          // or after its summary is due
+          real t_change;
+          real t_due;
+          real t_limit;
+          int  k;
+          if (!arg[0]) while (desc_sent < desc_posted) @(posedge dma_clk);
+          t_change = arg[0] ? t_cfg_written : t_desc_taken;
+          t_due = t_change + SUMMARY_CYCLES * core_period - 0.01;
+          k = 1;
+          while (boundary_time(k) < t_due) k++;
+          t_limit = boundary_time(k) + 50.0;
+          while (!(phy_state != 0 && t_req_rise > t_change) && $realtime < t_limit + 100.0) @(posedge phy_clk);
+          if (!(phy_state != 0 && t_req_rise > t_change) || t_req_rise > t_limit)
+            fail($sformatf("summary late: no request by boundary %0d, the first %0d core cycles after the %0s at %0.3f ns",
+                           k, SUMMARY_CYCLES, arg[0] ? "ENG_CFG write" : "descriptor transfer", t_change));
+          pc += 1;
         end
         OP_STEP: begin
           $display("STEP %0d at %0.3f us", arg, $realtime / 1000.0);

@@ -133,3 +133,22 @@ def test_window_of_ecw_zero():
     model.post(22, m.Descriptor(0x1000, 100, 3, 0, 1, 7))
     model.fail(engine)
     assert engine.cw == 0 and engine.retry == 1
+
+
+def test_change_late_in_the_slot_is_refused():
+    sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
+    import gen_cases as g
+    c = g.Case("late", 100)
+    slot_ns = 9 * 120 * g.CORE_NS
+    assert abs(c.latest_change_ns(g.DMA_NS) - (slot_ns - 64 * g.CORE_NS - g.DMA_NS - 1.0)) < 1e-6
+    c.wr(m.reg_eng_cfg(3), (1 << 31) | (7 << 12) | 2)
+    c.m.medium_busy = False
+    c.in_event = True
+    c.event_ns = c.latest_change_ns(g.DMA_NS)
+    c.desc(3, c.new_desc(100, 1, 0, 7))
+    c.event_ns += 20.0
+    try:
+        c.desc(3, c.new_desc(100, 1, 0, 7))
+    except RuntimeError:
+        return
+    raise AssertionError("a descriptor past the summary latency was accepted")
