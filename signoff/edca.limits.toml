@@ -77,3 +77,9 @@ input_ns = [0.0, 3.3]
 [[goal]]
 figure = "bench_phy_util_pct"
 min = 100
+
+# outline at RTL freeze: the frozen netlist with scan flops at 53% of a
+# 1.4:1 core gives a 2,360 x 1,689 um die (3.986 mm2)
+[[goal]]
+figure = "die_area_um2"
+max = 4000000
