@@ -82,7 +82,7 @@ module async_fifo #(
     end
   end
 
-  clock_gate u_gate_store (.clk(wr_clk), .en(push), .scan_en(scan_en), .gclk(store_clk));
+  clock_gate u_gate_store (.clk(wr_gclk), .en(push), .scan_en(scan_en), .gclk(store_clk));
 
   always_ff @(posedge store_clk) begin
     if (push) begin
@@ -132,7 +132,7 @@ module async_fifo #(
     end
   end
 
-  clock_gate u_gate_out (.clk(rd_clk), .en(load), .scan_en(scan_en), .gclk(out_clk));
+  clock_gate u_gate_out (.clk(rd_gclk), .en(load), .scan_en(scan_en), .gclk(out_clk));
 
   // the entry was written before its pointer crossed, so it is stable here
   always_ff @(posedge out_clk) begin

@@ -35,7 +35,8 @@ module backoff_engine
   output logic        sum_valid,
   output logic        cfg_event,
   output logic        drop_head,
-  output logic [31:0] status
+  output logic [31:0] status,
+  output logic        clock_request
 );
 
   localparam logic [15:0] LFSR_SEED = 16'hACE1 ^ 16'(ENGINE * 257);
@@ -274,6 +275,9 @@ module backoff_engine
   assign summary_en = sum_accept && sum_wr_set;
 
   clock_gate u_gate_summary (.clk(clk), .en(summary_en | ~rst_n), .scan_en(scan_en), .gclk(summary_clk));
+
+  // The VIF's unit gate above this engine opens whenever either gate here does.
+  assign clock_request = state_en | summary_en | ~rst_n;
 
   always_ff @(posedge summary_clk or negedge rst_n) begin
     if (!rst_n) begin

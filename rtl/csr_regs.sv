@@ -95,6 +95,7 @@ module csr_regs #(
   logic front_en;
   logic pulse_en;
   logic sb_en;
+  logic unit_clk;
 
   // front end data
   logic [11:0] awaddr_held;
@@ -191,7 +192,7 @@ module csr_regs #(
   // front end data
   assign front_en = (awvalid & awready) | (wvalid & wready) | read_go | read_wait | ~rst_n;
 
-  clock_gate u_gate_front (.clk(clk), .en(front_en), .scan_en(scan_en), .gclk(front_clk));
+  clock_gate u_gate_front (.clk(unit_clk), .en(front_en), .scan_en(scan_en), .gclk(front_clk));
 
   always_ff @(posedge front_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,7 +225,7 @@ module csr_regs #(
 
   assign regs_en = write_go | ~rst_n;
 
-  clock_gate u_gate_regs (.clk(clk), .en(regs_en), .scan_en(scan_en), .gclk(regs_clk));
+  clock_gate u_gate_regs (.clk(unit_clk), .en(regs_en), .scan_en(scan_en), .gclk(regs_clk));
 
   always_ff @(posedge regs_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -278,7 +279,7 @@ module csr_regs #(
   // engine configuration bus and counter clear
   assign pulse_en = write_go | eng_wr_valid | cnt_clear | ~rst_n;
 
-  clock_gate u_gate_pulse (.clk(clk), .en(pulse_en), .scan_en(scan_en), .gclk(pulse_clk));
+  clock_gate u_gate_pulse (.clk(unit_clk), .en(pulse_en), .scan_en(scan_en), .gclk(pulse_clk));
 
   always_ff @(posedge pulse_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -300,7 +301,10 @@ module csr_regs #(
   assign sb_busy = (sb_req_toggle != sb_rsp_seen) | sb_waiting;
   assign sb_en   = write_go | sb_waiting | ~rst_n;
 
-  clock_gate u_gate_sb (.clk(clk), .en(sb_en), .scan_en(scan_en), .gclk(sb_clk));
+  // unit gate of the register file, above its four gates
+  clock_gate u_gate_unit (.clk(clk), .en(front_en | regs_en | pulse_en | sb_en), .scan_en(scan_en), .gclk(unit_clk));
+
+  clock_gate u_gate_sb (.clk(unit_clk), .en(sb_en), .scan_en(scan_en), .gclk(sb_clk));
 
   always_ff @(posedge sb_clk or negedge rst_n) begin
     if (!rst_n) begin

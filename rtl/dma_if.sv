@@ -110,6 +110,7 @@ module dma_if (
   logic        beat_taken;
   logic        event_clk;
   logic        event_en;
+  logic        unit_clk;
   logic        req_seen;
   logic [1:0]  req_seen_ac;
   logic [15:0] req_seen_words;
@@ -131,7 +132,7 @@ module dma_if (
   // (several cycles long) covers.
   assign event_en = req_taken | beat_taken | req_seen | beat_seen | ~dma_rst_n;
 
-  clock_gate u_gate_event (.clk(dma_clk), .en(event_en), .scan_en(scan_en), .gclk(event_clk));
+  clock_gate u_gate_event (.clk(unit_clk), .en(event_en), .scan_en(scan_en), .gclk(event_clk));
 
   always_ff @(posedge event_clk or negedge dma_rst_n) begin
     if (!dma_rst_n) begin
@@ -151,7 +152,7 @@ module dma_if (
 
   assign owed_en = req_seen | beat_seen | ~core_rst_in_dma_n | ~dma_rst_n;
 
-  clock_gate u_gate_owed (.clk(dma_clk), .en(owed_en), .scan_en(scan_en), .gclk(owed_clk));
+  clock_gate u_gate_owed (.clk(unit_clk), .en(owed_en), .scan_en(scan_en), .gclk(owed_clk));
 
   logic [15:0] owed_next [4];
 
@@ -206,7 +207,10 @@ module dma_if (
   assign wr_en_next = (beat_seen && !stale_left[beat_seen_ac]) ? 4'(1 << beat_seen_ac) : 4'b0000;
   assign beat_en    = beat_seen | (pbuf_wr_en != 4'b0000) | (ready_next != dma_pl_ready) | ~dma_side_rst_n;
 
-  clock_gate u_gate_beat (.clk(dma_clk), .en(beat_en), .scan_en(scan_en), .gclk(beat_clk));
+  // unit gate of the DMA side, above the gates of its events, counts and beats
+  clock_gate u_gate_unit (.clk(dma_clk), .en(event_en | owed_en | beat_en), .scan_en(scan_en), .gclk(unit_clk));
+
+  clock_gate u_gate_beat (.clk(unit_clk), .en(beat_en), .scan_en(scan_en), .gclk(beat_clk));
 
   always_ff @(posedge beat_clk or negedge dma_side_rst_n) begin
     if (!dma_side_rst_n) begin
@@ -218,7 +222,7 @@ module dma_if (
     end
   end
 
-  clock_gate u_gate_beat_data (.clk(dma_clk), .en(beat_taken), .scan_en(scan_en), .gclk(beat_data_clk));
+  clock_gate u_gate_beat_data (.clk(unit_clk), .en(beat_taken), .scan_en(scan_en), .gclk(beat_data_clk));
 
   always_ff @(posedge beat_data_clk) begin
     if (beat_taken) begin
@@ -226,7 +230,7 @@ module dma_if (
     end
   end
 
-  clock_gate u_gate_write_data (.clk(dma_clk), .en(beat_seen), .scan_en(scan_en), .gclk(write_data_clk));
+  clock_gate u_gate_write_data (.clk(unit_clk), .en(beat_seen), .scan_en(scan_en), .gclk(write_data_clk));
 
   always_ff @(posedge write_data_clk) begin
     if (beat_seen) begin

@@ -192,9 +192,14 @@ module edca
     .sb_rsp_bitmap       (sb_rsp_bitmap)
   );
 
+  // unit gate of the engine configuration words, open for a write
+  logic cfg_clk;
+
+  clock_gate u_gate_cfg (.clk(csr_clk), .en(eng_wr_valid | ~csr_rst_n), .scan_en(scan_en), .gclk(cfg_clk));
+
   for (genvar e = 0; e < NE; e++) begin : g_cfg
     engine_cfg #(.ENGINE(e)) u_cfg (
-      .clk        (csr_clk),
+      .clk        (cfg_clk),
       .rst_n      (csr_rst_n),
       .scan_en    (scan_en),
       .wr_valid   (eng_wr_valid),
@@ -257,9 +262,17 @@ module edca
   logic [5:0]                 txop_done_engine;
   logic                       txop_ok;
 
+  // unit gates of the engines, one for each VIF's four engines
+  logic [NE-1:0]      eng_clock_request;
+  logic [NUM_VIF-1:0] vif_clk;
+
+  for (genvar v = 0; v < NUM_VIF; v++) begin : g_vif_gate
+    clock_gate u_gate (.clk(core_clk), .en(|eng_clock_request[4*v +: 4]), .scan_en(scan_en), .gclk(vif_clk[v]));
+  end
+
   for (genvar e = 0; e < NE; e++) begin : g_eng
     backoff_engine #(.ENGINE(e)) u_eng (
-      .clk           (core_clk),
+      .clk           (vif_clk[e / 4]),
       .rst_n         (core_rst_n),
       .scan_en       (scan_en),
       .cfg           (eng_cfg[e*32 +: 32]),
@@ -284,7 +297,8 @@ module edca
       .sum_valid     (sum_valid[e]),
       .cfg_event     (cfg_event[e]),
       .drop_head     (drop_head[e]),
-      .status        (eng_status[e*32 +: 32])
+      .status        (eng_status[e*32 +: 32]),
+      .clock_request (eng_clock_request[e])
     );
   end
 
@@ -491,6 +505,7 @@ module edca
 
   sram_1p_256x64 u_ring0 (
     .clk     (core_clk),
+    .rst_n   (core_rst_n),
     .scan_en (scan_en),
     .men     (ring_men[0]),
     .wen     (ring_wen[0]),
@@ -501,6 +516,7 @@ module edca
 
   sram_1p_256x64 u_ring1 (
     .clk     (core_clk),
+    .rst_n   (core_rst_n),
     .scan_en (scan_en),
     .men     (ring_men[1]),
     .wen     (ring_wen[1]),
@@ -737,6 +753,7 @@ module edca
 
   sram_1p_256x64 u_bitmap (
     .clk     (core_clk),
+    .rst_n   (core_rst_n),
     .scan_en (scan_en),
     .men     (bm_men),
     .wen     (bm_wen),
@@ -747,6 +764,7 @@ module edca
 
   sram_1p_256x16 u_seqno (
     .clk     (core_clk),
+    .rst_n   (core_rst_n),
     .scan_en (scan_en),
     .men     (sq_men),
     .wen     (sq_wen),

@@ -100,7 +100,7 @@ module payload_buf (
     end
   end
 
-  clock_gate u_gate_wr_data (.clk(wr_clk), .en(wr_en), .scan_en(scan_en), .gclk(wr_data_clk));
+  clock_gate u_gate_wr_data (.clk(wr_gclk), .en(wr_en), .scan_en(scan_en), .gclk(wr_data_clk));
 
   always_ff @(posedge wr_data_clk) begin
     if (wr_en) begin
@@ -171,7 +171,7 @@ module payload_buf (
     end
   end
 
-  clock_gate u_gate_queue (.clk(rd_clk), .en(land), .scan_en(scan_en), .gclk(queue_clk));
+  clock_gate u_gate_queue (.clk(rd_gclk), .en(land), .scan_en(scan_en), .gclk(queue_clk));
 
   always_ff @(posedge queue_clk) begin
     if (land) begin
@@ -182,9 +182,11 @@ module payload_buf (
   assign rd_valid = queue_count != 3'd0;
   assign rd_data  = queue[queue_head];
 
+  // Each side's gate is the unit gate of that side: its enable covers every
+  // gate below it, the SRAM's included, and the cycle after each read.
   sram_2p_512x32 u_sram (
-    .wr_clk  (wr_clk),
-    .rd_clk  (rd_clk),
+    .wr_clk  (wr_gclk),
+    .rd_clk  (rd_gclk),
     .scan_en (scan_en),
     .wr_en   (sram_wr_en),
     .wr_addr (sram_wr_addr),

@@ -101,7 +101,7 @@ module phy_if (
     end
   end
 
-  clock_gate u_gate_store (.clk(core_clk), .en(push), .scan_en(scan_en), .gclk(store_clk));
+  clock_gate u_gate_store (.clk(core_gclk), .en(push), .scan_en(scan_en), .gclk(store_clk));
 
   always_ff @(posedge store_clk) begin
     if (push) begin

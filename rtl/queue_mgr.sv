@@ -145,6 +145,8 @@ module queue_mgr
   logic qclk;
   logic active;
 
+  // The main gate is the unit's gate. Its enable covers the enable of every
+  // gate below it, so those hang on qclk.
   clock_gate u_gate_main (.clk(clk), .en(active), .scan_en(scan_en), .gclk(qclk));
 
   // ------------------------------------------------------------------
@@ -206,7 +208,7 @@ module queue_mgr
   assign desc_ready  = ~enq_valid | enq_done;
   assign enq_take    = desc_valid & desc_ready;
 
-  clock_gate u_gate_enq_data (.clk(clk), .en(enq_take), .scan_en(scan_en), .gclk(enq_data_clk));
+  clock_gate u_gate_enq_data (.clk(qclk), .en(enq_take), .scan_en(scan_en), .gclk(enq_data_clk));
 
   always_ff @(posedge enq_data_clk) begin
     if (enq_take) begin
@@ -352,7 +354,7 @@ module queue_mgr
     end
   end
 
-  clock_gate u_gate_wdata (.clk(clk), .en(enq_write), .scan_en(scan_en), .gclk(wdata_clk));
+  clock_gate u_gate_wdata (.clk(qclk), .en(enq_write), .scan_en(scan_en), .gclk(wdata_clk));
 
   // Write each memory's slice at a constant offset. Synthesis turns a
   // computed offset into a wide shifted select that the netlist simulation
@@ -384,7 +386,7 @@ module queue_mgr
     end
   end
 
-  clock_gate u_gate_a (.clk(clk), .en(tag_kind[2] != READ_NONE), .scan_en(scan_en), .gclk(a_clk));
+  clock_gate u_gate_a (.clk(qclk), .en(tag_kind[2] != READ_NONE), .scan_en(scan_en), .gclk(a_clk));
 
   always_ff @(posedge a_clk) begin
     a_desc <= ring_rdata[tag_mem[2]*64 +: 64];
@@ -779,7 +781,7 @@ module queue_mgr
     end
   end
 
-  clock_gate u_gate_sn (.clk(clk), .en(fetch_return), .scan_en(scan_en), .gclk(sn_clk));
+  clock_gate u_gate_sn (.clk(qclk), .en(fetch_return), .scan_en(scan_en), .gclk(sn_clk));
 
   always_ff @(posedge sn_clk) begin
     if (fetch_return) begin
@@ -828,7 +830,7 @@ module queue_mgr
   assign resolve_capture = (resolve_state == R_IDLE) & resolve_valid;
   assign resolve_ack     = (resolve_offset[11:6] == 6'd0) & resolve_bitmap_reg[resolve_offset[5:0]];
 
-  clock_gate u_gate_resolve (.clk(clk), .en(resolve_capture), .scan_en(scan_en), .gclk(resolve_clk));
+  clock_gate u_gate_resolve (.clk(qclk), .en(resolve_capture), .scan_en(scan_en), .gclk(resolve_clk));
 
   always_ff @(posedge resolve_clk) begin
     if (resolve_capture) begin

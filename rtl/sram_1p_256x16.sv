@@ -2,6 +2,7 @@
 // is valid two cycles after the read
 module sram_1p_256x16 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        men,
   input  logic        wen,
@@ -10,12 +11,18 @@ module sram_1p_256x16 (
   output logic [15:0] rdata
 );
 
+  logic        unit_clk;
   logic        macro_clk;
   logic        out_clk;
   logic        read_done;
   logic [15:0] dout;
 
-  clock_gate u_gate_macro (.clk(clk), .en(men), .scan_en(scan_en), .gclk(macro_clk));
+  // The unit gate opens for an access and for the cycle after a read, so
+  // nothing behind it runs while the memory is idle. It also opens in reset,
+  // which clears read_done.
+  clock_gate u_gate_unit (.clk(clk), .en(men | read_done | ~rst_n), .scan_en(scan_en), .gclk(unit_clk));
+
+  clock_gate u_gate_macro (.clk(unit_clk), .en(men), .scan_en(scan_en), .gclk(macro_clk));
 
   RM_IHPSG13_1P_256x16_c2_bm_bist u_macro (
     .A_CLK       (macro_clk),
@@ -37,11 +44,11 @@ module sram_1p_256x16 (
     .A_BIST_BM   ('0)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge unit_clk) begin
     read_done <= men & ~wen;
   end
 
-  clock_gate u_gate_out (.clk(clk), .en(read_done), .scan_en(scan_en), .gclk(out_clk));
+  clock_gate u_gate_out (.clk(unit_clk), .en(read_done), .scan_en(scan_en), .gclk(out_clk));
 
   always_ff @(posedge out_clk) begin
     rdata <= dout;
