@@ -480,6 +480,11 @@ reset            effect on traffic in flight
                  transmission.
 ================ ==============================================================
 
+The engines keep counting while ``rst_phy_n`` or ``rst_dma_n`` is low, and
+while ``rst_phy_n`` is low ``phy_cca`` is not seen, so the medium counts as
+idle unless the block itself keeps it busy. An engine that wins a boundary in
+that time sends nothing, and its grant counts as a failed transmission.
+
 Both edges of every reset pass a two-flop synchronizer in each clock that
 it clears. An interface's ready and valid outputs fall at most 3 rising
 edges of the interface's clock after a reset pin that clears the interface

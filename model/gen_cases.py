@@ -228,6 +228,30 @@ class Case:
         self.txop = [winner, agg, 0.0, 0.0]
         return winner, agg, k
 
+    def grant_in_reset(self, domain, during=None):
+        """An idle period held in a PHY or DMA reset: its grant sends nothing and fails.
+
+        The reset starts with the idle period and ends in the slot after the
+        grant, since a PHY reset hides phy_cca and the medium turns busy only
+        then. during() runs while the reset is held.
+        """
+        if not self.m.medium_busy:
+            self.cca(1)
+        self.wait_ns(self.us_ns(self.m.sifs_us + 2))
+        self.cca(0)
+        self.emit("RESET", domain, 0, RESET_ASSERT, 0)
+        if during is not None:
+            during()
+        k, winner, drops = self.m.contend()
+        for word in drops:
+            self.cpl(word)
+        self.emit("WAIT_EV", EV_BOUNDARY, k, int(self.us_ns(self.m.slot_us) / 3 * 1000))
+        self.cca(1)
+        self.emit("RESET", domain, 0, RESET_RELEASE, 0)
+        for word in self.m.abort_txop(winner):
+            self.cpl(word)
+        return winner, k
+
     def respond(self, agg, acked=None, tid=None, ssn=None, after=None):
         """BlockAck from the peer; returns the continuation aggregate or None."""
         engine = agg.engine
@@ -759,6 +783,14 @@ def case_blockack():
     mpdus = [(1040 + i, 0, True) for i in range(30)] + [(900, 0, True), (3000, 0, True)]
     c.rx_aggregate(ra + 1, 5, 2, 20, mpdus)
 
+    # agreement rewritten while its pair is dirty in the cache, then another
+    # pair moves it out and back in
+    c.step()
+    c.sb_write(5, 0, 1200)
+    c.rx_aggregate(ra + 5, 7, 1, 60, [(4094, 3, True), (4095, 3, True)])
+    c.rx_aggregate(ra, 5, 2, 80, [(1201, 0, True), (1203, 0, True)])
+    c.sb_check(5, 0)
+
     # agreement set up again on the active pair
     c.step()
     c.sb_write(5, 0, 200)
@@ -996,6 +1028,74 @@ def reset_case(name, domain, seed):
             c.emit("DESC_SYNC")
             drain(c)
             c.cpl_sync()
+
+        # a short reset while a ring is walked, and a descriptor offered
+        # through it that is taken as soon as the port is ready again
+        c.step()
+        post_run(c, 1, 6, 300, 9, 5, 7)
+        # the reset lands while the walk of the six has ring reads in flight
+        c.wait_ns(425)
+        c.emit("RESET", DOM_CORE, 0, RESET_ASSERT, 0)
+        c.m.core_reset()
+        c.wait_ns(60)
+        waiting = c.new_desc(500, 10, 6, 7)
+        c.emit("DESC", 0, waiting.word() & 0xFFFFFFFF, waiting.word() >> 32)
+        c.emit("RESET", DOM_CORE, 0, RESET_RELEASE, 0)
+        assert c.m.post(0, waiting) is None
+        c.emit("DESC_SYNC")
+
+        # every engine's configuration event after the reset takes its turn
+        # in the walk before the new ring
+        c.wait_ns(c.summary_ns() + 23 * 50 * CORE_NS)
+        c.check_stat(0)
+        c.check_stat(1)
+        drain(c)
+        c.cpl_sync()
+
+    if domain in (DOM_PHY, DOM_DMA):
+        # a boundary decided while the reset is held: the winner sends nothing
+        # and fails, and on the DMA side a descriptor waits through the reset
+        c.step()
+        post_run(c, 0, 1, 600, 11, 6, 7)
+        c.emit("DESC_SYNC")
+        waiting = c.new_desc(700, 12, 5, 7)
+
+        def offer():
+            c.wait_ns(100)
+            c.emit("DESC", 1, waiting.word() & 0xFFFFFFFF, waiting.word() >> 32)
+        winner, k = c.grant_in_reset(domain, offer if domain == DOM_DMA else None)
+        assert winner == 0
+        if domain == DOM_DMA:
+            assert c.m.post(1, waiting) is None
+            c.emit("DESC_SYNC")
+            c.check_stat(1)
+        c.check_stat(0)
+        drain(c)
+        c.cpl_sync()
+
+    if domain == DOM_PHY:
+        # The PHY takes no beat, so the FIFO refuses writes when the reset
+        # makes the assembler drain. The retry starts from clean buffers.
+        c.step()
+        post_run(c, 2, 2, 1500, 13, 0, 7)
+        c.emit("DESC_SYNC")
+        c.set(KNOB_PHY_READY, 0)
+        c.emit("WAIT_EV", EV_MARK, 0, 0)
+        engine, agg, k = c.grant(abort=True)
+        assert engine == 2
+        c.emit("WAIT_EV", EV_HOST_BEATS, 200, 0)
+        c.emit("REQCHK", 0)
+        c.cca(1)
+        c.emit("RESET", DOM_PHY, 20, RESET_PULSE, 0)
+        c.set(KNOB_PHY_READY, 100)
+        c.rx_end()
+        for w in c.m.abort_txop(engine):
+            c.cpl(w)
+        c.emit("WAIT_EV", EV_DRAINED, 200, 0)
+        c.emit("REQCHK", 1)
+        c.wait_ns(5000)
+        drain(c)
+        c.cpl_sync()
     c.end()
     return c
 
