@@ -497,7 +497,13 @@ def case_idle():
     c.wr(reg_eng_cfg(c.m.ne), VO)
     c.rd(reg_eng_cfg(c.m.ne), 0)
 
-    # every engine enabled, rings empty, medium idle
+    # Idle as in use: 120 core cycles a microsecond, 9 us slots, SIFS 16 us,
+    # the default AIFSN and CW of each access category, every engine enabled,
+    # rings empty and the medium idle. The engines count down the backoff
+    # drawn at enable over the first boundaries, then wait at zero, and the
+    # two idle spells with the register checks take about 320 us.
+    c.wr(REG_US_DIV, 119)
+    c.wr(REG_TIMING, 9 | (16 << 8) | (60 << 16))
     for e in range(c.m.ne):
         ac = e % 4
         cfg = [VO, VI, BE, BK][ac]
