@@ -668,6 +668,11 @@ module edca
     .done          (asm_done)
   );
 
+  // work queued or under way, which arms the PHY side's vector register
+  logic tx_pending;
+
+  assign tx_pending = (|occupancy) | grant_valid | tx_req | tx_busy;
+
   phy_if u_phy (
     .core_clk          (core_clk),
     .phy_clk           (phy_clk),
@@ -685,6 +690,7 @@ module edca
     .phy_rx_end        (phy_rx_end),
     .tx_req            (tx_req),
     .tx_vector         (tx_vector),
+    .tx_pending        (tx_pending),
     .tx_done           (tx_done),
     .cca_busy          (cca_busy),
     .rx_end            (rx_end),

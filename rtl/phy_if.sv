@@ -22,6 +22,7 @@ module phy_if (
   input  logic        phy_rx_end,
   input  logic        tx_req,
   input  logic [31:0] tx_vector,
+  input  logic        tx_pending,
   output logic        tx_done,
   output logic        cca_busy,
   output logic        rx_end,
@@ -144,17 +145,47 @@ module phy_if (
   end
 
   // ------------------------------------------------------------------
+  // core side: transmit armed
+  // ------------------------------------------------------------------
+
+  // tx_pending is high while a ring holds a descriptor, a grant or TXOP is
+  // under way or a BlockAck is owed. tx_armed follows it and stays high for
+  // 15 more cycles, so a short gap never reaches the PHY side. A grant
+  // needs a valid summary and so a queued descriptor well before tx_req
+  // rises, which leaves the synchronizer time to open the vector gate.
+  logic       arm_clk;
+  logic       tx_armed;
+  logic [3:0] arm_hold;
+
+  clock_gate u_gate_arm (.clk(core_clk), .en(tx_pending | tx_armed | ~core_cross_rst_n), .scan_en(scan_en), .gclk(arm_clk));
+
+  always_ff @(posedge arm_clk or negedge core_cross_rst_n) begin
+    if (!core_cross_rst_n) begin
+      tx_armed <= 1'b0;
+      arm_hold <= '0;
+    end else if (tx_pending) begin
+      tx_armed <= 1'b1;
+      arm_hold <= '1;
+    end else begin
+      tx_armed <= arm_hold != '0;
+      arm_hold <= arm_hold - 4'(arm_hold != '0);
+    end
+  end
+
+  // ------------------------------------------------------------------
   // phy side: request and vector
   // ------------------------------------------------------------------
 
   logic req_fall;
   logic req_last;
   logic busy_sync;
+  logic armed_sync;
 
   // phy_tx_req is the synchronizer's second flop with nothing after it
   sync_bit u_req_sync (.clk(phy_clk), .rst_n(phy_cross_rst_n), .d(tx_req), .q(phy_tx_req));
 
   sync_bit u_busy_sync (.clk(phy_clk), .rst_n(phy_cross_rst_n), .d(wr_busy), .q(busy_sync));
+  sync_bit u_armed_sync (.clk(phy_clk), .rst_n(phy_cross_rst_n), .d(tx_armed), .q(armed_sync));
 
   // ------------------------------------------------------------------
   // phy side: read and beats
@@ -198,14 +229,15 @@ module phy_if (
     sync_bit u_sync (.clk(phy_gclk), .rst_n(phy_cross_rst_n), .d(wr_gray[i]), .q(wr_gray_sync[i]));
   end
 
-  // While no request is up, the vector register follows the core's held
-  // vector, so it holds the new one on the edge where phy_tx_req rises. Its
-  // enable comes from the synchronizer's last stage alone, which keeps the
-  // first stage free of any other load.
+  // While no request is up and the core side is armed, the vector register
+  // follows the core's held vector, so it holds the new one on the edge where
+  // phy_tx_req rises. Its enable comes from the synchronizers' last stages
+  // alone, which keeps the first stages free of any other load. With nothing
+  // queued the register is left alone, as the PHY ignores it then.
   logic vector_en;
   logic vector_clk;
 
-  assign vector_en = (~phy_tx_req & ~req_last) | beat_take | req_fall | ~phy_cross_rst_n;
+  assign vector_en = (~phy_tx_req & ~req_last & armed_sync) | beat_take | req_fall | ~phy_cross_rst_n;
 
   clock_gate u_gate_vector (.clk(phy_clk), .en(vector_en), .scan_en(scan_en), .gclk(vector_clk));
 
@@ -213,7 +245,7 @@ module phy_if (
     if (!phy_cross_rst_n) begin
       phy_tx_vector <= '0;
       beats_left    <= '0;
-    end else if (!phy_tx_req && !req_last) begin
+    end else if (!phy_tx_req && !req_last && armed_sync) begin
       phy_tx_vector <= tx_vector;
       beats_left    <= tx_vector[15:1];
     end else if (req_fall) begin
@@ -303,5 +335,14 @@ module phy_if (
       end
     end
   end
+
+  // the vector gate is open on the edge where phy_tx_req rises
+  assert property (@(posedge phy_clk) disable iff (phy_cross_rst_n !== 1'b1)
+    $rose(phy_tx_req) |-> $past(vector_en));
+
+  // tx_armed has been high for the eight cycles before tx_req rises
+  assert property (@(posedge core_clk) disable iff (core_cross_rst_n !== 1'b1)
+    $rose(tx_req) |-> ($past(tx_armed, 1) && $past(tx_armed, 2) && $past(tx_armed, 3) && $past(tx_armed, 4) &&
+                       $past(tx_armed, 5) && $past(tx_armed, 6) && $past(tx_armed, 7) && $past(tx_armed, 8)));
 
 endmodule
