@@ -31,18 +31,49 @@ gatesyn counts --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   --top edca -o $(1).counts $(1) > /dev/null
 endef
 
-# equivalence of the last netlist with the RTL
-# The check refuses symbolic links and inputs beside it, so it runs in the
-# real folder with its inputs one folder below. Scan outputs are taken off
-# both designs, and scan_en and test_mode are held at 0.
-# The search takes the hints of synthesis, which lie beside the stages and hold
-# them too, because synthesis infers clock gates.
-define run_equivalence
-rm -rf $(1) && mkdir -p $(1)/in && cd $(1) && cd "$$(pwd -P)" && \
+# equivalence, in two steps: the RTL against the synthesized netlist, then
+# the synthesized netlist against a later one
+# The check refuses symbolic links and inputs beside it, so each step runs in
+# the real folder with its inputs one folder below. Scan outputs are taken off
+# every design, and scan_en and test_mode are held at 0.
+EQUIVALENCE_JOB = sed -e 's|@PLATFORM_DIR@|$(PLATFORM_DIR)|g' -e 's|@SRAM_DIR@|$(SRAM_DIR)|g' \
+  $(if $(2),-e 's|^budget_wall_s:.*|budget_wall_s: $(2)|') $(abspath $(1)) > job.yaml
+
+# $(call equivalence_rtl,FOLDER,SYNTHESIZED_NETLIST,STAGES[,BUDGET_S])
+define equivalence_rtl
+status=0; rm -rf $(1) && mkdir -p $(1)/in && cd $(1) && cd "$$(pwd -P)" && \
 gatesyn ref --top edca --lib $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(abspath $(RTL)) $(foreach macro,$(MACROS),--lib $(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib) \
   --remove-port scan_out --findings findings.txt -o in/ref.v > ref.log 2>&1 && \
 python3 $(abspath tools/drop_ports.py) scan_out < $(abspath $(2)) > in/net.v && \
-cp -r $(abspath $(patsubst %/stages,%/hints,$(3))) in/hints && \
-sed -e 's|@PLATFORM_DIR@|$(PLATFORM_DIR)|g' -e 's|@SRAM_DIR@|$(SRAM_DIR)|g' $(abspath tools/equivalence.yaml) > job.yaml && \
-eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+python3 $(abspath tools/equivalence_hints.py) $(abspath $(3)) in/hints && \
+$(call EQUIVALENCE_JOB,tools/equivalence.yaml,$(4)) && \
+eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+tail -5 eqcheck.log 2>/dev/null; exit $${status:-0}
+endef
+
+# $(call equivalence_layout,FOLDER,SYNTHESIZED_NETLIST,LAYOUT_NETLIST)
+define equivalence_layout
+status=0; rm -rf $(1) && mkdir -p $(1)/in && cd $(1) && cd "$$(pwd -P)" && \
+python3 $(abspath tools/drop_ports.py) scan_out < $(abspath $(2)) > in/golden.v && \
+python3 $(abspath tools/drop_ports.py) scan_out < $(abspath $(3)) > in/net.v && \
+$(call EQUIVALENCE_JOB,tools/equivalence_layout.yaml) && \
+eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
+tail -5 eqcheck.log 2>/dev/null; exit $${status:-0}
+endef
+
+# A planted fault counts as found with exit 1 and the waves of the
+# difference. The RTL step may instead end without an answer (exit 2) once it
+# has named points that differ, because its registers are free and no run
+# from power-up to the difference need turn up within the budget. Anything
+# else fails the case.
+# $(call equivalence_case,NAME,FOLDER,STEP)
+define equivalence_case
+status=0; ( $(3) ) > $(2).log 2>&1 || status=$$?; \
+if [ $$status -eq 1 ] && [ -s $(2)/difference.vcd ]; then \
+  echo "case $(1): fails as it should, with a trace: $$(grep -m1 'Found difference for' $(2)/eqcheck.log | sed 's/.*Found/found/')"; \
+elif [ $$status -eq 2 ] && grep -q 'diagnosis: points that differ' $(2)/eqcheck.log; then \
+  echo "case $(1): fails as it should, without a trace: $$(grep -m1 'points that differ' $(2)/eqcheck.log | sed 's/.*diagnosis: //')"; \
+else \
+  echo "case $(1): exit $$status, the fault was not found"; tail -5 $(2).log; exit 1; \
+fi
 endef
