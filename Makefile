@@ -24,7 +24,7 @@ RTL := $(shell sed -e '/^\s*$$/d' -e '/^\s*\(#\|\/\/\)/d' rtl/files.f)
 STAGES := synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final
 
 .PHONY: all signoff synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final \
-  gds handoff picture picture-routed check check-cases early equivalence ci sim model clean FORCE
+  gds handoff picture picture-routed check check-cases early equivalence equivalence-cases ci sim model clean FORCE
 FORCE:
 
 all: final gds handoff picture picture-routed
@@ -179,8 +179,27 @@ check-cases: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/edca.toml --early $(PLACED_DEF)
 
+# equivalence of the placed netlist with the RTL: the RTL against the
+# synthesized netlist, then that netlist against the placed one register by
+# register
+EQUIVALENCE := $(BUILD)/equivalence
+
 equivalence: $(BUILD)/scan_stitch/edca.odb
-	$(call run_equivalence,$(BUILD)/equivalence,$(BUILD)/scan_stitch/edca.v,$(BUILD)/synth/stages)
+	$(call equivalence_rtl,$(EQUIVALENCE)/rtl,$(BUILD)/synth/edca.v,$(BUILD)/synth/stages)
+	$(call equivalence_layout,$(EQUIVALENCE)/placed,$(BUILD)/synth/edca.v,$(BUILD)/scan_stitch/edca.v)
+
+# each step once on a copy of its netlist with one gate of the CRC inverted,
+# expected to fail; the RTL step gets 150 s, in which it names the points
+# that differ
+EQUIVALENCE_CASES := $(EQUIVALENCE)/cases
+FAULT := python3 tests/cases/equivalence/invert_gate.py 'u_asm.crc[5]'
+
+equivalence-cases: $(BUILD)/scan_stitch/edca.odb
+	rm -rf $(EQUIVALENCE_CASES) && mkdir -p $(EQUIVALENCE_CASES)
+	$(FAULT) < $(BUILD)/synth/edca.v > $(EQUIVALENCE_CASES)/synth.v
+	$(FAULT) < $(BUILD)/scan_stitch/edca.v > $(EQUIVALENCE_CASES)/placed.v
+	$(call equivalence_case,rtl,$(EQUIVALENCE_CASES)/rtl,$(call equivalence_rtl,$(EQUIVALENCE_CASES)/rtl,$(EQUIVALENCE_CASES)/synth.v,$(BUILD)/synth/stages,150))
+	$(call equivalence_case,placed,$(EQUIVALENCE_CASES)/placed,$(call equivalence_layout,$(EQUIVALENCE_CASES)/placed,$(BUILD)/synth/edca.v,$(EQUIVALENCE_CASES)/placed.v))
 
 ci:
 	scripts/ci.sh
