@@ -45,6 +45,7 @@ run own-checks make check-cross-sampled check-clock-gating check-xcheck check-sc
 run own-check-cases make check-cases-own
 run early make early
 run equivalence make equivalence
+run equivalence-cases make equivalence-cases
 
 echo "== function sign-off"
 if wait "$function_pid"; then
