@@ -93,6 +93,44 @@ foreach inst [$block getInsts] {
   }
 }
 
+# early registers of core_clk and csr_clk
+# Flops that hang on the trunk or behind one gate come out well ahead of
+# those behind a unit gate and a bank gate, and they set the group's skew.
+# Each net that drives registers more than CTS_EARLY_LIMIT ahead of the
+# group's latest register gets a buffer in front of those registers, until
+# none is left or the rounds run out.
+proc register_arrivals {clocks} {
+  set arrivals {}
+  foreach clock $clocks {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      if {[regexp {/[AB]_CLK$} [get_full_name $pin]]} continue
+      lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+    }
+  }
+  return $arrivals
+}
+set index 0
+for {set round 0} {$round < $::env(CTS_MAX_PADS)} {incr round} {
+  estimate_parasitics -placement
+  set arrivals [register_arrivals {core_clk csr_clk}]
+  set latest [tcl::mathfunc::max {*}[lmap entry $arrivals {lindex $entry 1}]]
+  array unset early
+  foreach entry $arrivals {
+    lassign $entry pin arrival
+    if {$arrival < $latest - $::env(CTS_EARLY_LIMIT)} {
+      lappend early([get_full_name [get_nets -of_objects $pin]]) $pin
+    }
+  }
+  if {![array size early]} break
+  utl::report [format "clock tree: round %d, %d nets drive registers more than %.2f ns ahead of %.3f ns" \
+    $round [array size early] $::env(CTS_EARLY_LIMIT) $latest]
+  foreach net [array names early] {
+    insert_buffer -load_pins $early($net) -buffer_cell $::env(CTS_EARLY_PAD_BUF) \
+      -buffer_name clock_early_pad_$index -net_name clock_early_pad_net_$index
+    incr index
+  }
+}
+
 # small clocks
 # The builder may leave a clock of ten registers or fewer with no tree, and
 # sign-off wants one on every clock, so such a port gets a buffer.

@@ -46,11 +46,14 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PNR_SEED = 1
 
 # clock tree
-export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CTS_ROOT_BUF = sg13g2_buf_16
+# The trunks above the unit gates run in idle, so the tree keeps to buf_8 and
+# smaller, and gathers the sparse unit gates and free-running flops into
+# clusters of up to 150 um.
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export CTS_ROOT_BUF = sg13g2_buf_8
 export CTS_SMALL_BUF = sg13g2_buf_4
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+export CTS_CLUSTER_DIAMETER = 150
 export CTS_MAX_SKEW = 0.3
 export CTS_MAX_SLEW = 0.25
 export CTS_NDR = none
@@ -58,6 +61,8 @@ export CTS_PAD_BUF = sg13g2_buf_8
 export CTS_PAD_STEP = 0.1
 export CTS_MAX_PADS = 12
 export CTS_SRAM_EARLY = 0.3
+export CTS_EARLY_LIMIT = 0.3
+export CTS_EARLY_PAD_BUF = sg13g2_buf_2
 export CTS_SRAM_PAD_BUF = sg13g2_buf_2
 
 # timing repair, three corners
