@@ -19,22 +19,29 @@ run() {
   local name=$1
   shift
   echo "== $name: $*"
+  local start=$SECONDS
   if "$@"; then
     passed=$((passed + 1))
-    summary+=("pass   $name")
+    summary+=("pass   $name ($((SECONDS - start)) s)")
   elif listed "$name"; then
     missed=$((missed + 1))
-    summary+=("listed $name ($(grep -E "^$name[[:space:]]" signoff/pending | sed -E 's/^[^[:space:]]+[[:space:]]+//'))")
+    summary+=("listed $name ($((SECONDS - start)) s; $(grep -E "^$name[[:space:]]" signoff/pending | sed -E 's/^[^[:space:]]+[[:space:]]+//'))")
   else
     failed=$((failed + 1))
-    summary+=("FAIL   $name")
+    summary+=("FAIL   $name ($((SECONDS - start)) s)")
   fi
 }
 
 # sign-off of the function group runs beside the layout
 mkdir -p build/ci
-signoff run signoff/edca.toml --only lock,design,bench,coverage,mutants -j 4 \
-  --out build/signoff/ci-function > build/ci/function.log 2>&1 &
+rm -f build/ci/function.seconds
+{
+  signoff run signoff/edca.toml --only lock,design,bench,coverage,mutants -j 4 \
+    --out build/signoff/ci-function > build/ci/function.log 2>&1
+  status=$?
+  echo "$SECONDS" > build/ci/function.seconds
+  exit $status
+} &
 function_pid=$!
 
 run model python3 -m pytest -q tests/test_model.py
@@ -50,15 +57,15 @@ run equivalence-cases make equivalence-cases
 echo "== function sign-off"
 if wait "$function_pid"; then
   passed=$((passed + 1))
-  summary+=("pass   function sign-off")
+  summary+=("pass   function sign-off (ended at $(cat build/ci/function.seconds) s)")
 else
   failed=$((failed + 1))
-  summary+=("FAIL   function sign-off")
+  summary+=("FAIL   function sign-off (ended at $(cat build/ci/function.seconds 2>/dev/null || echo "?") s)")
 fi
 tail -20 build/ci/function.log
 
 echo
 printf '%s\n' "${summary[@]}"
 echo "listed misses: $missed"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $SECONDS s in all"
 [ "$failed" -eq 0 ]
