@@ -33,7 +33,7 @@ all: final gds handoff picture picture-routed
 # sign-off command, then the project's own checks. It fails if either does.
 signoff: all
 	status=0; \
-	signoff run signoff/edca.toml --out build/signoff/edca || status=1; \
+	signoff run signoff/edca.toml --record --out build/signoff/edca || status=1; \
 	$(MAKE) -k check-own check-own-final check-cases-own || status=1; \
 	exit $$status
 
