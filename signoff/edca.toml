@@ -56,13 +56,13 @@ reason = "the PHY's carrier sense is asynchronous to core_clk"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_dma.u_cpl_fifo.rd_gray", "u_dma.u_cpl_fifo.wr_busy", "u_dma.u_cpl_fifo.wr_gray", "u_dma.u_desc_fifo.rd_gray", "u_dma.u_desc_fifo.wr_busy", "u_dma.u_desc_fifo.wr_gray", "u_dma.u_req_fifo.rd_gray", "u_dma.u_req_fifo.wr_busy", "u_dma.u_req_fifo.wr_gray", "u_pbuf*.commit_gray", "u_pbuf*.rd_gray", "u_pbuf*.wr_busy", "u_phy.done_toggle", "u_phy.rel_gray", "u_phy.rx_toggle", "u_phy.wr_busy", "u_phy.wr_gray", "u_txop.tx_req"]
-reason = "Gray-coded FIFO pointers, the busy bits that wake each crossing's gated synchronizers, the end-of-transmission and receive-end toggles and the transmit request level, each into a two-flop synchronizer"
+from = ["u_dma.u_cpl_fifo.rd_gray", "u_dma.u_cpl_fifo.wr_busy", "u_dma.u_cpl_fifo.wr_gray", "u_dma.u_desc_fifo.rd_gray", "u_dma.u_desc_fifo.wr_busy", "u_dma.u_desc_fifo.wr_gray", "u_dma.u_req_fifo.rd_gray", "u_dma.u_req_fifo.wr_busy", "u_dma.u_req_fifo.wr_gray", "u_pbuf*.commit_gray", "u_pbuf*.rd_gray", "u_pbuf*.wr_busy", "u_phy.done_toggle", "u_phy.rel_gray", "u_phy.rx_toggle", "u_phy.tx_armed", "u_phy.wr_busy", "u_phy.wr_gray", "u_txop.tx_req"]
+reason = "Gray-coded FIFO pointers, the busy bits that wake each crossing's gated synchronizers, the end-of-transmission and receive-end toggles, the transmit request level and the armed flag that opens the PHY-side vector gate, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_dma.u_desc_fifo.storage", "u_dma.u_req_fifo.storage", "u_dma.u_cpl_fifo.storage", "u_phy.storage", "u_txop.vector"]
-reason = "FIFO words are read only behind the synchronized write pointer, and the TXVECTOR is held from before the request rises until the PHY side has taken it, loaded while the synchronized request is low"
+reason = "FIFO words are read only behind the synchronized write pointer, and the TXVECTOR is held from before the request rises until the PHY side has taken it, loaded while the synchronized request is low and the synchronized armed flag is high"
 
 [[crossing]]
 scheme = "reset"
