@@ -9,3 +9,15 @@ place-1,global placement,0.710,0.000,-0.699,0.099,,1077000
 signoff-1,signoff,0.658,0.000,0.059,0,0,1196176
 signoff-2,signoff,0.685,0.000,0.063,0,0,1199340
 equivalence-1,equivalence,,,,,,
+pd-unit-gates-1,final,0.912,0.000,0.059,31,0,1206787
+pd-unit-gates-2,final,0.980,0.000,0.021,25,0,
+cts-trial-v0,cts,-0.356,,,,,
+cts-trial-v1,cts,-0.437,,,,,
+cts-trial-v2,cts,-0.318,,,,,
+cts-trial-v3,cts,-0.216,,,,,
+cts-trial-v6,cts,-0.646,,,,,
+cts-trial-h1,cts,-2.690,,,,,
+cts-trial-h2,cts,-0.343,,,,,
+cts-trial-h3,cts,-1.543,,,,,
+cts-trial-h4,cts,-7.669,,,,,
+pd-unit-gates-3,final,0.983,0.000,0.014,,0,
