@@ -570,20 +570,52 @@ standard-cell power. Gating 85% of the flops is not enough by itself,
 because in idle the trunks and every ungated flop still toggle at full rate.
 
 Gates are ``sg13g2_slgcp_1`` behind ``clock_gate``, with ``scan_en`` on the
-test enable. Each unit puts its flops behind one or more gates in the first
-levels of its tree (engine groups by VIF, queue manager, assembler,
-scoreboard, FIFO storage, each SRAM clock), and synthesis adds register-bank
-gates below them. A gate's enable means that some flop behind it may change
-in this cycle. The timers sit behind a gate that the microsecond tick opens,
-and the engine groups open once per slot boundary. The pointer synchronizers
-and control of each crossing are gated while the crossing is idle and are
-woken by one synchronized busy bit per crossing, which is high while either
-side has words or pointer changes in flight. The register file is gated
-except for its AXI4-Lite front end. Every gate also opens while its unit's
-reset is low. A reset held low from time zero has no
-falling edge, so in simulation the flops behind a closed gate would
-otherwise keep unknown or zero values (an engine then came out of reset
-with a zero LFSR).
+test enable. A gate's enable means that some flop behind it may change in
+this cycle. The trees have two levels of gates. A unit gate sits in the
+first levels of each tree, and the register-bank gates of the RTL and of
+synthesis hang below it. A unit gate's enable is the OR of the enables of
+every gate below it, so it never holds back a bank that needs its edge.
+
+============================== ========= ===================================
+unit gate                      clock     banks below it
+============================== ========= ===================================
+one for each VIF               core      state and summary gates of its four
+                                         engines
+queue manager (main gate)      core      enqueue, write, read-tag, sequence
+                                         and resolve gates, both small FIFOs
+each single-port SRAM          core      macro clock, read-done flop, output
+                                         register
+payload buffer, read side      core      SRAM read port, landing queue
+payload buffer, write side     dma       SRAM write port, write data
+each DMA FIFO side             core, dma storage or output register
+DMA side of ``dma_if``         dma       event, count and beat gates
+register file                  csr       front end, registers, pulses,
+                                         scoreboard window
+engine configuration           csr       the 24 configuration words
+PHY FIFO, core side            core      FIFO storage
+============================== ========= ===================================
+
+The arbiter, the TXOP controller, the slot timer, the assembler and the
+scoreboard have one or two gates each, which serve as their unit gates.
+The timers sit behind a gate that the microsecond tick opens, and the
+engine groups open once per slot boundary. The pointer synchronizers and
+control of each crossing are gated while the crossing is idle and are woken
+by one synchronized busy bit per crossing, which is high while either side
+has words or pointer changes in flight. The register file is gated except
+for its AXI4-Lite front end. Every gate also opens while its unit's reset is
+low. A reset held low from time zero has no falling edge, so in simulation
+the flops behind a closed gate would otherwise keep unknown or zero values
+(an engine then came out of reset with a zero LFSR).
+
+The PHY-side TXVECTOR register follows the core's vector while no request
+is up, so that it holds the new vector on the edge where ``phy_tx_req``
+rises. It is clocked only while the core side is armed: ``tx_armed`` is high
+while a ring holds a descriptor, a grant or TXOP is under way or a BlockAck
+is owed, and for 15 cycles after, and it reaches phy_clk through its own
+synchronizer. A grant needs a valid summary, and a summary needs a queued
+descriptor, so ``tx_armed`` is up at least eight core cycles before
+``tx_req`` rises, against at most three phy_clk cycles (4.5 core cycles)
+for the synchronizer. Two assertions hold this in every bench run.
 
 The gating check lists these flops as clocked on every edge in the placed
 netlist.
@@ -602,34 +634,41 @@ flops clock     group, and why it runs in idle
                 asynchronous inputs and the PHY's handshake
 7     csr       AXI4-Lite front end and the scoreboard answer flag, which must
                 see a new access or answer
-8     core      SRAM read-done flops, one per read port, which open the output
-                register's gate in the cycle after a read
-64              total (core 39, csr 9, dma 8, phy 8)
+2     phy       ``tx_armed`` synchronizer, which opens the vector gate
+58              total (core 31, csr 9, dma 8, phy 10)
 ===== ========= ==============================================================
 
-That leaves 0.6% of the 10,126 placed flops ungated, so 99.4% sit behind
-clock gates, well above the 85% limit.
-The idle budget follows from the sustained figure. We expect about 2.0 mW of
-sustained standard-cell power at the workload's activity, so idle may use
-0.30 mW.
+That leaves 0.6% of the placed flops ungated, so 99.4% sit behind clock
+gates, well above the 85% limit. The SRAMs' read-done flops ran on every
+edge until the unit gates came in, and now sit behind their unit gates.
+The idle budget follows from the sustained figure. The workload run burns
+7.6 mW of standard-cell power on the routed netlist at the slow corner, so
+idle may use 1.14 mW. The idle run, with the registers of ordinary use (120
+core cycles per microsecond, 9 us slots), gives these figures on the routed
+netlist of run signoff-4.
 
-============= ======================================= ==================
-tree          clocked in idle                         budget (estimate)
-============= ======================================= ==================
-``core_clk``  trunk to 94 unit gates, 39 flops        0.17 mW
-``csr_clk``   trunk to 28 gates, 9 flops              0.04 mW
-``phy_clk``   short trunk to 1 gate, 8 flops          0.03 mW
-``dma_clk``   trunk to 23 gates, 8 flops              0.04 mW
-leakage                                               0.02 mW
-total                                                 0.30 mW
-============= ======================================= ==================
+========================================= ========= =========
+idle, slow corner                         signoff-2 signoff-4
+========================================= ========= =========
+clock (trees, gates and buffers)          1.96 mW   1.00 mW
+flops                                     0.47 mW   0.31 mW
+other logic                               0.04 mW   0.04 mW
+total, standard cells                     2.47 mW   1.35 mW
+share of sustained (limit 15%)            27.4%     17.7%
+========================================= ========= =========
 
-The core trunk is the largest item. At 120 MHz and 1.2 V, 0.17 mW allows
-about 1 pF of switched capacitance, so the trunk must stop at the unit gates
-and must not fan out to leaves. The budget was set for about 30 core gates,
-and the placed netlist has 94 on the ``core_clk`` pin, so the core trunk is
-the first place to look if the ratio misses. Both figures are measured from
-the idle and workload runs on the routed netlist, which is still to come.
+The trunks above the unit gates are the largest item and keep the block
+over its limit. They must reach every unit gate and the 31 core_clk flops
+that run in idle, and those sit all over the die: the busy synchronizers at
+the four payload buffers on the west edge, the PHY status synchronizers on
+the east edge, the prescaler and the reset synchronizers near the middle.
+The trunks are built from buffers no larger than ``sg13g2_buf_8``, with sink
+clusters up to 150 um wide, which took a sixth off their power. Gathering
+the unit gates and these flops next to the clock pins was tried and dropped,
+because the builder then delayed the flops with buffers that run in idle, and
+the gate enables had to cross the die (the run record idle-power-1 has the
+figures). A trunk that the builder does not balance, with the hub's flops
+delayed by cells that we place ourselves, is the next step.
 
 Floorplan
 ---------
@@ -749,30 +788,39 @@ Every tree must keep insertion delay within 2.7 ns and skew within 0.6 ns at
 the slow corner, with the core_clk and csr_clk sinks measured as one group.
 From the pins at the middle of the north edge the farthest core_clk sinks
 are about 2.8 mm away (the south-east corner of the core is 1,151 + 1,659 um
-from them). The trunk is therefore a placed chain of strong clock buffers
-down to the unit gates. The budget below was set for 2.5 mm, and the first
-clock-tree run, still to come, will show whether the trunk keeps to 1.0 ns
-over the longer distance.
+from them).
 
-================================================== ==========
-part of the core_clk and csr_clk trees             slow corner
-================================================== ==========
-trunk from the pin to the unit gates               1.0 ns
-unit gates, bank gates and leaf levels             1.3 ns
-margin                                             0.4 ns
+A register reaches its clock through a trunk from the pin, a unit gate, the
+branch behind it, a bank gate and a leaf buffer. The unit gates and the
+flops that run in idle are the trunk's sinks. Everything behind a unit gate
+is one branch, and the bank gates are the branch's sinks. The tree builder
+balances each branch against the rest of the tree, and it delays the trunk's
+own flops, which have no gate in front, to meet the gated branches. A few
+register groups still come out early, mostly flops behind one gate only.
+After the build, each net that drives registers more than 0.3 ns ahead of
+the group's latest register gets a buffer in front of them, until none is
+left.
+
+================================================== ==========================
+part of the core_clk and csr_clk trees             slow corner, run signoff-4
+================================================== ==========================
+earliest register                                  2.06 ns
+latest register                                    2.61 ns
 insertion limit                                    2.7 ns
-skew limit, core_clk and csr_clk as one group      0.6 ns
-================================================== ==========
+skew, core_clk and csr_clk as one group            0.55 ns (limit 0.6 ns)
+SRAM clock pins                                    1.96 to 2.13 ns
+================================================== ==========================
 
-We build csr_clk's tree first and then core_clk's against csr_clk's mean
-insertion, padding the earlier root with delay cells if needed. This is the
-staged approach of the reference paper on step-by-step clock-tree synthesis
-(its section on the synthesis flow), applied to a divided clock against its
-master. The builder aims gated branches and SRAM clock pins up to 0.3 ns
-ahead of the ungated sinks. That absorbs the gate's own delay, and the early
-SRAM clocks help the read setup and the input hold. phy_clk and dma_clk have
-small trees in their own regions, started from pins in the middle of their
-interfaces.
+We build the trees first and then balance csr_clk against core_clk, padding
+the earlier root with buffers until the mean insertions differ by less than
+one buffer. This is the staged approach of the reference paper on
+step-by-step clock-tree synthesis (its section on the synthesis flow),
+applied to a divided clock against its master. The latest registers are
+csr_clk's configuration words, behind the configuration gate, a bank gate
+and the root's padding. SRAM clock pins may come up to 0.3 ns before the
+registers of their clock, which helps the read setup and the input hold.
+phy_clk and dma_clk have small trees in their own regions, started from pins
+in the middle of their interfaces.
 
 Hold is fixed by balancing first and by delay cells second. At the engine
 array about 600 configuration bits (24 engines of 25 bits) go from csr_clk
