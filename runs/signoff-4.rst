@@ -65,3 +65,10 @@ gates now come later than those behind one. Every path still meets hold
 without an ECO. The
 idle power stays above its limit: the record idle-power-1 gives the split
 and what was tried.
+
+A look at the placed synchronizers after this run found some whose two
+stages lie far apart: 817 um for the transmit-done synchronizer, 519 um for
+``phy_tx_req``'s and 498 um for the core reset's. The wire between the
+stages eats into the first stage's resolution time. No check of the
+sign-off command or of the project looks at that distance, and no flow step
+keeps the stages together yet.
