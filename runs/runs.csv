@@ -23,3 +23,4 @@ cts-trial-h4,cts,-7.669,,,,,
 pd-unit-gates-3,final,0.983,0.000,0.014,,0,
 signoff-3,signoff,0.980,0.000,0.025,0,0,1203638
 signoff-4,signoff,0.980,0.000,0.025,0,0,1203638
+signoff-5,signoff,0.845,0.000,0.024,0,0,1199266

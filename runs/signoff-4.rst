@@ -70,5 +70,5 @@ A look at the placed synchronizers after this run found some whose two
 stages lie far apart: 817 um for the transmit-done synchronizer, 519 um for
 ``phy_tx_req``'s and 498 um for the core reset's. The wire between the
 stages eats into the first stage's resolution time. No check of the
-sign-off command or of the project looks at that distance, and no flow step
-keeps the stages together yet.
+sign-off command or of the project looks at that distance. Run signoff-5
+tried keeping the stages together and was not kept.

@@ -80,8 +80,10 @@ step's planted-fault case ends without a verdict on the RTL side (exit 2,
 counted as the expected failure) and with a trace on the layout side; the
 placer puts some synchronizers' two stages far apart (817 um for the
 transmit-done synchronizer, 519 um for `phy_tx_req`'s, 498 um for the core
-reset's in signoff-4), which takes wire delay out of the resolution time,
-and no flow step keeps the stages together yet.
+reset's in signoff-4), which takes wire delay out of the resolution time.
+Moving each first stage beside its second after global placement brought
+every pair within 34 um, but the tree built on that placement missed the
+skew limit (0.726 ns, run signoff-5), so the flow does not do it yet.
 
 The idle run (`+test=idle`) uses the registers of ordinary use: 120 core
 cycles a microsecond, 9 us slots, SIFS 16 us, the default AIFSN and CW of
