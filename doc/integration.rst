@@ -1,0 +1,150 @@
+Integrating edca
+================
+
+``edca`` is one flat hard block, 2,360.2 x 1,689.2 um, with eight SRAMs
+inside. The chip places it, brings four clocks and four resets to it, joins
+its supply grid from TopMetal2 and hooks its 26 scan chains into the chip's
+test controller. This page says what the chip must give the block and what
+the block's views rest on. The figures come from run signoff-4, release
+``v1.0`` (commit 7e0d658), unless a row names another run. The block is not
+signed off: sign-off ends OPEN on mutants, and its idle power is 17.7% of
+sustained against the specification's 15% (see the README).
+
+Views
+-----
+
+``make handoff`` writes these into ``build/edca/handoff/`` from a clean
+checkout. None of them is committed.
+
+============================= =================================================
+file                          contents
+============================= =================================================
+``edca.gds``                  the block merged with the kit's cells and SRAMs
+``edca.lef``                  outline, every signal pin on its edge and layer,
+                              obstructions on Metal1 to Metal5 and TopMetal1,
+                              the grid's VDD and VSS pins on TopMetal1
+``edca.v``                    the routed netlist with the scan chains, fill
+                              cells removed
+``edca_func.sdc``,            the block's constraints by mode, without the
+``edca_shift.sdc``            driving cells of the slow library
+``edca_slow.lib`` and the     timing model of each corner, with the ports'
+typical and fast ones         timing, the clock pins' insertion delay as
+                              clock-tree paths, written from that corner's
+                              extracted parasitics in a session of its own
+``edca_slow.spef`` and the    extracted parasitics of each corner
+typical and fast ones
+============================= =================================================
+
+The timing models rest on the SRAMs' own Liberty views at each corner and
+on parasitics extracted from the routed block, so none of their figures is
+an estimate. The models have not yet been read back into the timer and
+compared with the flat block's port timing.
+
+Clocks
+------
+
+================ ========== ================================================
+pin              frequency  what the chip must give
+================ ========== ================================================
+``core_clk``     120 MHz    the chip's clock generator, the master
+``csr_clk``      60 MHz     divided from core_clk by 2, with rising edges
+                            aligned at the two pins; the block times the
+                            two as one group
+``phy_clk``      80 MHz     the baseband clock, asynchronous to the others
+``dma_clk``      100 MHz    the host fabric's clock, asynchronous
+all four         20 MHz     in scan shift
+================ ========== ================================================
+
+The block's own trees start at the pins. Their insertion delays at the slow
+corner are 2.06 to 2.61 ns for core_clk and csr_clk together (0.550 ns of
+skew), 1.54 to 1.81 ns for dma_clk and about 1.3 ns for phy_clk. The chip
+must keep csr_clk's and core_clk's edges aligned at the pins, since the
+block balances its two trees against each other and not against anything
+outside. Port budgets are the specification's: PHY inputs 5.0 ns and
+outputs 5.6 ns on phy_clk, DMA 5.0 ns in and out on dma_clk, AXI4-Lite
+8.3 ns in and out on csr_clk, receive status 3.3 ns in on core_clk.
+
+Resets
+------
+
+Every reset is active low, asynchronous at the pin and synchronized inside
+to each clock that it clears. ``doc/interface.rst`` gives the full rules.
+
+============== ============================================================
+reset          what it does alone
+============== ============================================================
+``rst_core_n`` clears the engines, rings, TXOP, assembler and scoreboard;
+               the agreements are cleared 256 cycles after it ends, and the
+               DMA side drops beats owed to the core
+``rst_csr_n``  clears the register file to its reset values
+``rst_phy_n``  clears the PHY side; the assembler drains the failed PPDU's
+               payload, engines keep counting and a grant in that time
+               sends nothing
+``rst_dma_n``  clears the DMA side; the host fabric must cancel its
+               accepted requests with the same reset
+============== ============================================================
+
+No port accepts a transfer while the logic behind it is in reset, and the
+port readies fall within three edges of the reset pin.
+
+Pins and power
+--------------
+
+The PHY interface is on the east edge with ``phy_clk`` in its middle, the
+DMA and AXI4-Lite interfaces on the west edge (``dma_clk`` between the
+second and third payload SRAMs), ``core_clk``, ``csr_clk`` and receive
+status on the north edge, and the test pins on the south edge. Signals use
+Metal2 (north and south) and Metal3 (east and west).
+
+The block's grid uses Metal5 and TopMetal1, and the chip joins its
+TopMetal1 straps from TopMetal2. The static IR drop inside the block is
+0.061% of the supply at the workload's power (9.58 mW at the typical
+corner), which is what the block takes of the chip's drop budget.
+
+Scan
+----
+
+``scan_en`` high selects the scan input of every flop and opens every clock
+gate; ``test_mode`` high takes the reset synchronizers out of the reset
+paths, so that the tester drives the resets directly. Both are held low in
+functional mode. There are 26 chains, ``scan_in[25:0]`` to
+``scan_out[25:0]``, shifted at 20 MHz on all four clock pins: 18 on
+core_clk, 4 on csr_clk, 3 on dma_clk and 1 on phy_clk, none longer than 422
+flops. No chain crosses clock domains, and none ends on a synchronizer's
+first stage.
+
+Timing exceptions
+-----------------
+
+Both modes carry the same exceptions. Each has its reason in the SDC.
+
+========================================= ===================================
+exception                                 reason
+========================================= ===================================
+``scan_en`` and ``test_mode`` held by     the mode's setting of the scan
+case analysis (0 in func, 1 in shift)     muxes, clock gates and reset bypass
+max delay 8.333 ns from ``phy_cca``,      an asynchronous input into a
+no hold check                             two-flop synchronizer
+max delay 8.333 ns from the four reset    asynchronous reset pins into their
+pins, no hold check                       synchronizers
+max delay 8.333 ns between core_clk and   Gray-coded pointers, toggles and
+phy_clk and between core_clk and          data held under a synchronized
+dma_clk, both ways, no hold check         flag; the bound keeps the bits of
+                                          one word within one sample
+========================================= ===================================
+
+Hold-fix cells
+--------------
+
+Hold-fix cells take 2.08% of the standard-cell area of the final layout
+(limit 8%), by cause:
+
+================= ======= ========== =======
+cause             cells   area um2   share
+================= ======= ========== =======
+macro (SRAM pins)     951     14,339   1.19%
+crossing                1         15   0.00%
+scan                  447      3,856   0.32%
+other                 622      6,838   0.57%
+total               2,021     25,048   2.08%
+================= ======= ========== =======

@@ -14,13 +14,15 @@ corner (1.08 V, 125 C).
 ![routed edca, run signoff-4](runs/edca_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
-are in [doc/interface.rst](doc/interface.rst), and the review of the plan is
-[doc/design_review.rst](doc/design_review.rst).
+are in [doc/interface.rst](doc/interface.rst), the review of the plan is
+[doc/design_review.rst](doc/design_review.rst), and the notes for chip
+integration, with the hand-off views and every timing exception, are
+[doc/integration.rst](doc/integration.rst).
 
 ## Targets and results
 
 Figures come from the whole sign-off run `signoff-4` on the layout of commit
-7e0d658 and the project's own checks on that layout (record:
+7e0d658, tagged `v1.0`, and the project's own checks on that layout (record:
 [runs/signoff-4.rst](runs/signoff-4.rst)), unless the row names another run.
 The block is not signed off: the sign-off command ends OPEN on mutants, and
 the idle power target is missed.
@@ -45,6 +47,14 @@ the idle power target is missed.
 | cells | about 31,000 at the NUM_VIF nearest it | 47,640 at NUM_VIF = 6 | signoff-4 |
 
 ## Status
+
+Release 1.0 is tag `v1.0` on commit 7e0d658. Its `make signoff` (run
+signoff-4) ran in a clone whose layout stages had been built from a clean
+checkout of b9e3458 (run signoff-3); the flow's inputs are the same in both
+commits, so make reused every stage and ran the sign-off command and the
+project's checks again. `make handoff` builds the views that
+[doc/integration.rst](doc/integration.rst) lists. The block is released
+unsigned: mutants and idle power stay open.
 
 RTL freeze was declared at commit bea1d15. Since then the RTL changed twice,
 with run signoff-2's idle power report as the reason: unit clock gates above
@@ -155,4 +165,4 @@ the model tests and the project's own checks. The kit is IHP SG13G2 from
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `runs/` | run table, run records, layout pictures |
 | `tools/` | everything that names the tools, with their notes |
-| `doc/` | plan, interface, design review |
+| `doc/` | plan, interface, design review, integration notes |
