@@ -25,7 +25,7 @@ WORKLOAD_VCD ?= $(CHECKS)/activity/workload.vcd
 
 .PHONY: check-own check-own-final check-cases-own check-cross-sampled check-cross-sampled-final \
   check-clock-gating check-xcheck check-scan-shift check-utilization check-clock-tree \
-  check-hold-area check-power-ratio
+  check-hold-area check-power-ratio timing-model-compare
 
 check-own: check-cross-sampled check-cross-sampled-final check-clock-gating check-xcheck \
   check-scan-shift check-utilization
@@ -153,3 +153,17 @@ check-cases-own: $(STITCHED_NETLIST) $(CHAIN_TABLE)
 	  WORKLOAD_VCD=$(CASES)/power_ratio/busy.vcd VCD_SCOPE=tb/dut POWER_REPORT=$(CHECKS)/cases/power.txt \
 	  sta -no_init -exit scripts/power_ratio.tcl,power_ratio); \
 	exit $$status
+
+# the slow timing model read back in place of the block, against the flat block
+HANDOFF_DIR ?= $(BUILD)/handoff
+timing-model-compare: $(HANDOFF_DIR)/edca_slow.lib $(HANDOFF_DIR)/edca.v $(HANDOFF_DIR)/edca_slow.spef $(HANDOFF_DIR)/edca_func.sdc
+	@mkdir -p $(CHECKS)/timing_model
+	python3 scripts/model_wrapper.py $(HANDOFF_DIR)/edca.v $(CHECKS)/timing_model/wrapper.v
+	VIEW=model MODEL_LIB=$(HANDOFF_DIR)/edca_slow.lib WRAPPER=$(CHECKS)/timing_model/wrapper.v SDC=$(HANDOFF_DIR)/edca_func.sdc \
+	  sta -no_init -exit scripts/timing_model_compare.tcl > $(CHECKS)/timing_model/model.log 2>&1 \
+	  || { tail -20 $(CHECKS)/timing_model/model.log; exit 1; }
+	VIEW=flat LIB_FILES="$(LIB_FILES)" NETLIST=$(HANDOFF_DIR)/edca.v SPEF=$(HANDOFF_DIR)/edca_slow.spef SDC=$(HANDOFF_DIR)/edca_func.sdc \
+	  sta -no_init -exit -threads 4 scripts/timing_model_compare.tcl > $(CHECKS)/timing_model/flat.log 2>&1 \
+	  || { tail -20 $(CHECKS)/timing_model/flat.log; exit 1; }
+	paste <(grep '^model' $(CHECKS)/timing_model/model.log) <(grep '^flat' $(CHECKS)/timing_model/flat.log)
+
