@@ -36,9 +36,12 @@ typical and fast ones
 ============================= =================================================
 
 The timing models rest on the SRAMs' own Liberty views at each corner and
-on parasitics extracted from the routed block, so none of their figures is
-an estimate. The models have not yet been read back into the timer and
-compared with the flat block's port timing.
+on parasitics extracted from the routed block. Read back into the timer in
+place of the block (``make timing-model-compare``, run timing-model-1), the
+slow model differs from the flat block's port timing by 1.2 to 2.5 ns at
+every interface, and it shows input hold misses that the block does not
+have. Until that is mended, time the block at the chip from ``edca.v`` and
+the SPEF of each corner, not from the models.
 
 Clocks
 ------

@@ -24,3 +24,4 @@ pd-unit-gates-3,final,0.983,0.000,0.014,,0,
 signoff-3,signoff,0.980,0.000,0.025,0,0,1203638
 signoff-4,signoff,0.980,0.000,0.025,0,0,1203638
 signoff-5,signoff,0.845,0.000,0.024,0,0,1199266
+timing-model-1,hand-off,,,,,,

@@ -54,7 +54,7 @@ checkout of b9e3458 (run signoff-3); the flow's inputs are the same in both
 commits, so make reused every stage and ran the sign-off command and the
 project's checks again. `make handoff` builds the views that
 [doc/integration.rst](doc/integration.rst) lists. The block is released
-unsigned: mutants and idle power stay open.
+unsigned: mutants, idle power and the timing model stay open.
 
 RTL freeze was declared at commit bea1d15. Since then the RTL changed twice,
 with run signoff-2's idle power report as the reason: unit clock gates above
@@ -77,6 +77,10 @@ Open, each in `signoff/pending` with its figure and cause:
   the pins were tried at the clock-tree stage and dropped (record
   [runs/idle-power-1.rst](runs/idle-power-1.rst)). A trunk built by our own
   script, which the tree builder does not balance, is the next step.
+- Timing model: the slow Liberty view differs from the flat block's port
+  timing by 1.2 to 2.5 ns at every interface
+  ([runs/timing-model-1.rst](runs/timing-model-1.rst)); the chip must time
+  the block from its netlist and SPEF until that is mended.
 - Mutants: 24 of 30 caught where 26 are needed (17 of 20 in control logic,
   where 14 are needed). Each survivor has a directed case and changes no
   port behaviour under the interface's rules; `signoff/pending` gives the
