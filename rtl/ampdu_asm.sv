@@ -23,7 +23,8 @@ module ampdu_asm (
   output logic [31:0]  fifo_wr_data,
   input  logic         fifo_wr_ready,
   output logic         busy,
-  output logic         done
+  output logic         done,
+  output logic         clock_request
 );
 
   typedef enum logic [1:0] {
@@ -80,6 +81,8 @@ module ampdu_asm (
   assign gate_en = run | done | start | ~rst_n;
 
   clock_gate u_gate (.clk(clk), .en(gate_en), .scan_en(scan_en), .gclk(gclk));
+
+  assign clock_request = gate_en;
 
   // ------------------------------------------------------------------
   // state

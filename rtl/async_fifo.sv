@@ -3,7 +3,8 @@
 // presents its head in an output register. Each side's control and pointer
 // synchronizers sit behind a clock gate that closes when that side is idle.
 // The read side is woken by the write side's busy flag, which crosses
-// through the only synchronizer that runs every cycle.
+// through the only synchronizer that runs every cycle, on busy_clk (the read
+// clock ahead of any gate).
 module async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 4
@@ -11,6 +12,7 @@ module async_fifo #(
   input  logic             wr_clk,
   input  logic             wr_rst_n,
   input  logic             rd_clk,
+  input  logic             busy_clk,
   input  logic             rd_rst_n,
   input  logic             scan_en,
 
@@ -20,7 +22,11 @@ module async_fifo #(
 
   output logic             rd_valid,
   input  logic             rd_ready,
-  output logic [WIDTH-1:0] rd_data
+  output logic [WIDTH-1:0] rd_data,
+
+  output logic             wr_clock_request,
+  output logic             rd_clock_request,
+  output logic             rd_wake
 );
 
   localparam int AW = $clog2(DEPTH);
@@ -64,6 +70,8 @@ module async_fifo #(
 
   clock_gate u_gate_wr (.clk(wr_clk), .en(wr_en), .scan_en(scan_en), .gclk(wr_gclk));
 
+  assign wr_clock_request = wr_en;
+
   for (genvar i = 0; i < PW; i++) begin : g_rd_sync
     sync_bit u_sync (.clk(wr_gclk), .rst_n(wr_rst_n), .d(rd_gray[i]), .q(rd_gray_sync[i]));
   end
@@ -105,7 +113,7 @@ module async_fifo #(
   logic          available;
   logic          load;
 
-  sync_bit u_busy_sync (.clk(rd_clk), .rst_n(rd_rst_n), .d(wr_busy), .q(busy_sync));
+  sync_bit u_busy_sync (.clk(busy_clk), .rst_n(rd_rst_n), .d(wr_busy), .q(busy_sync));
 
   assign available   = rd_gray != wr_gray_sync;
   assign load        = available & (~rd_valid | rd_ready);
@@ -113,6 +121,9 @@ module async_fifo #(
   assign rd_en       = busy_sync | available | rd_valid | ~rd_rst_n;
 
   clock_gate u_gate_rd (.clk(rd_clk), .en(rd_en), .scan_en(scan_en), .gclk(rd_gclk));
+
+  assign rd_clock_request = rd_en;
+  assign rd_wake = busy_sync;
 
   for (genvar i = 0; i < PW; i++) begin : g_wr_sync
     sync_bit u_sync (.clk(rd_gclk), .rst_n(rd_rst_n), .d(wr_gray[i]), .q(wr_gray_sync[i]));

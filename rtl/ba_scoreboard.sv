@@ -50,7 +50,8 @@ module ba_scoreboard #(
   output logic                  ba_resp_pending,
   input  logic                  ba_resp_sent,
   output logic [15:0]           cnt_ba_dropped,
-  input  logic                  cnt_clear
+  input  logic                  cnt_clear,
+  output logic                  clock_request
 );
 
   import edca_pkg::*;
@@ -130,6 +131,8 @@ module ba_scoreboard #(
   assign sb_rsp_toggle = clearing ? ~sb_req_toggle : rsp_toggle;
 
   clock_gate u_gate (.clk(clk), .en(active), .scan_en(scan_en), .gclk(gclk));
+
+  assign clock_request = active;
 
   // ------------------------------------------------------------------
   // record stream

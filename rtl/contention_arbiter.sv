@@ -18,7 +18,8 @@ module contention_arbiter #(
   output logic          grant_valid,
   output logic [5:0]    grant_engine,
   output logic [15:0]   cnt_collisions,
-  input  logic          cnt_clear
+  input  logic          cnt_clear,
+  output logic          clock_request
 );
 
   localparam int LEVELS = $clog2(NE);
@@ -100,6 +101,8 @@ module contention_arbiter #(
   assign count_en = collided || cnt_clear;
 
   clock_gate u_gate_count (.clk(clk), .en(count_en | ~rst_n), .scan_en(scan_en), .gclk(count_clk));
+
+  assign clock_request = grant_en | count_en | ~rst_n;
 
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -7,6 +7,7 @@
 // and dropped, so stale payload never reaches a buffer.
 module dma_if (
   input  logic        dma_clk,
+  input  logic        hub_clk,
   input  logic        core_clk,
   input  logic        dma_rst_n,
   input  logic        core_rst_n,
@@ -44,7 +45,9 @@ module dma_if (
   input  logic [15:0] req_len,
   output logic [3:0]  pbuf_wr_en,
   output logic [31:0] pbuf_wr_data,
-  input  logic [3:0]  pbuf_full
+  input  logic [3:0]  pbuf_full,
+  output logic        core_clock_request,
+  output logic        hub_wake
 );
 
   // crossing resets: own reset and the other domain's, both synchronized
@@ -58,47 +61,65 @@ module dma_if (
   // crossings
   // ------------------------------------------------------------------
 
+  logic desc_request;
+  logic req_request;
+  logic cpl_request;
+
   async_fifo #(.WIDTH(70), .DEPTH(4)) u_desc_fifo (
-    .wr_clk   (dma_clk),
-    .wr_rst_n (dma_side_rst_n),
-    .rd_clk   (core_clk),
-    .rd_rst_n (core_side_rst_n),
-    .scan_en  (scan_en),
-    .wr_valid (dma_desc_valid),
-    .wr_ready (dma_desc_ready),
-    .wr_data  ({dma_desc_queue, dma_desc_data}),
-    .rd_valid (desc_valid),
-    .rd_ready (desc_ready),
-    .rd_data  ({desc_engine, desc_data})
+    .wr_clk           (dma_clk),
+    .wr_rst_n         (dma_side_rst_n),
+    .rd_clk           (core_clk),
+    .busy_clk         (hub_clk),
+    .rd_rst_n         (core_side_rst_n),
+    .scan_en          (scan_en),
+    .wr_valid         (dma_desc_valid),
+    .wr_ready         (dma_desc_ready),
+    .wr_data          ({dma_desc_queue, dma_desc_data}),
+    .rd_valid         (desc_valid),
+    .rd_ready         (desc_ready),
+    .rd_data          ({desc_engine, desc_data}),
+    .wr_clock_request (),
+    .rd_clock_request (desc_request),
+    .rd_wake          (hub_wake)
   );
 
   async_fifo #(.WIDTH(50), .DEPTH(4)) u_req_fifo (
-    .wr_clk   (core_clk),
-    .wr_rst_n (core_side_rst_n),
-    .rd_clk   (dma_clk),
-    .rd_rst_n (dma_side_rst_n),
-    .scan_en  (scan_en),
-    .wr_valid (req_valid),
-    .wr_ready (req_ready),
-    .wr_data  ({req_ac, req_addr, req_len}),
-    .rd_valid (dma_req_valid),
-    .rd_ready (dma_req_ready),
-    .rd_data  ({dma_req_ac, dma_req_addr, dma_req_len})
+    .wr_clk           (core_clk),
+    .wr_rst_n         (core_side_rst_n),
+    .rd_clk           (dma_clk),
+    .busy_clk         (dma_clk),
+    .rd_rst_n         (dma_side_rst_n),
+    .scan_en          (scan_en),
+    .wr_valid         (req_valid),
+    .wr_ready         (req_ready),
+    .wr_data          ({req_ac, req_addr, req_len}),
+    .rd_valid         (dma_req_valid),
+    .rd_ready         (dma_req_ready),
+    .rd_data          ({dma_req_ac, dma_req_addr, dma_req_len}),
+    .wr_clock_request (req_request),
+    .rd_clock_request (),
+    .rd_wake          ()
   );
 
   async_fifo #(.WIDTH(32), .DEPTH(4)) u_cpl_fifo (
-    .wr_clk   (core_clk),
-    .wr_rst_n (core_side_rst_n),
-    .rd_clk   (dma_clk),
-    .rd_rst_n (dma_side_rst_n),
-    .scan_en  (scan_en),
-    .wr_valid (cpl_valid),
-    .wr_ready (cpl_ready),
-    .wr_data  (cpl_data),
-    .rd_valid (dma_cpl_valid),
-    .rd_ready (dma_cpl_ready),
-    .rd_data  (dma_cpl_data)
+    .wr_clk           (core_clk),
+    .wr_rst_n         (core_side_rst_n),
+    .rd_clk           (dma_clk),
+    .busy_clk         (dma_clk),
+    .rd_rst_n         (dma_side_rst_n),
+    .scan_en          (scan_en),
+    .wr_valid         (cpl_valid),
+    .wr_ready         (cpl_ready),
+    .wr_data          (cpl_data),
+    .rd_valid         (dma_cpl_valid),
+    .rd_ready         (dma_cpl_ready),
+    .rd_data          (dma_cpl_data),
+    .wr_clock_request (cpl_request),
+    .rd_clock_request (),
+    .rd_wake          ()
   );
+
+  assign core_clock_request = desc_request | req_request | cpl_request;
 
   // ------------------------------------------------------------------
   // owed payload words per access category (dma_clk)

@@ -223,6 +223,7 @@ module edca
   logic [15:0] nav_us;
 
   slot_timer u_slot (
+    .hub_clk     (core_clk),
     .clk         (core_clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
@@ -538,6 +539,7 @@ module edca
 
   dma_if u_dma (
     .dma_clk           (dma_clk),
+    .hub_clk           (core_clk),
     .core_clk          (core_clk),
     .dma_rst_n         (dma_rst_n),
     .core_rst_n        (core_rst_n),
@@ -582,6 +584,7 @@ module edca
     .wr_clk    (dma_clk),
     .wr_rst_n  (dma_rst_n & core_rst_in_dma_n),
     .rd_clk    (core_clk),
+    .busy_clk  (core_clk),
     .rd_rst_n  (core_rst_n & dma_rst_in_core_n),
     .scan_en   (scan_en),
     .wr_en     (pbuf_wr_en[0]),
@@ -596,6 +599,7 @@ module edca
     .wr_clk    (dma_clk),
     .wr_rst_n  (dma_rst_n & core_rst_in_dma_n),
     .rd_clk    (core_clk),
+    .busy_clk  (core_clk),
     .rd_rst_n  (core_rst_n & dma_rst_in_core_n),
     .scan_en   (scan_en),
     .wr_en     (pbuf_wr_en[1]),
@@ -610,6 +614,7 @@ module edca
     .wr_clk    (dma_clk),
     .wr_rst_n  (dma_rst_n & core_rst_in_dma_n),
     .rd_clk    (core_clk),
+    .busy_clk  (core_clk),
     .rd_rst_n  (core_rst_n & dma_rst_in_core_n),
     .scan_en   (scan_en),
     .wr_en     (pbuf_wr_en[2]),
@@ -624,6 +629,7 @@ module edca
     .wr_clk    (dma_clk),
     .wr_rst_n  (dma_rst_n & core_rst_in_dma_n),
     .rd_clk    (core_clk),
+    .busy_clk  (core_clk),
     .rd_rst_n  (core_rst_n & dma_rst_in_core_n),
     .scan_en   (scan_en),
     .wr_en     (pbuf_wr_en[3]),
@@ -674,6 +680,7 @@ module edca
   assign tx_pending = (|occupancy) | grant_valid | tx_req | tx_busy;
 
   phy_if u_phy (
+    .hub_clk           (core_clk),
     .core_clk          (core_clk),
     .phy_clk           (phy_clk),
     .core_rst_n        (core_rst_n),

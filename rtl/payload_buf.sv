@@ -9,6 +9,7 @@ module payload_buf (
   input  logic        wr_clk,
   input  logic        wr_rst_n,
   input  logic        rd_clk,
+  input  logic        busy_clk,
   input  logic        rd_rst_n,
   input  logic        scan_en,
   input  logic        wr_en,
@@ -16,7 +17,9 @@ module payload_buf (
   output logic        full,
   output logic        rd_valid,
   output logic [31:0] rd_data,
-  input  logic        rd_pop
+  input  logic        rd_pop,
+  output logic        rd_clock_request,
+  output logic        rd_wake
 );
 
   localparam int PW = 10;
@@ -129,7 +132,9 @@ module payload_buf (
   logic          land;
   logic          pop;
 
-  sync_bit u_busy_sync (.clk(rd_clk), .rst_n(rd_rst_n), .d(wr_busy), .q(busy_sync));
+  // The busy synchronizer runs on busy_clk, ahead of every gate of rd_clk,
+  // and wakes the read side.
+  sync_bit u_busy_sync (.clk(busy_clk), .rst_n(rd_rst_n), .d(wr_busy), .q(busy_sync));
 
   // read ahead while words are published and the queue has room for them
   assign queue_reserved = queue_count + 3'(in_flight[0]) + 3'(in_flight[1]);
@@ -142,6 +147,9 @@ module payload_buf (
   assign rd_active = busy_sync | (rd_gray != wr_gray_sync) | (in_flight != 2'b00) | (queue_count != 3'd0) | ~rd_rst_n;
 
   clock_gate u_gate_rd (.clk(rd_clk), .en(rd_active), .scan_en(scan_en), .gclk(rd_gclk));
+
+  assign rd_clock_request = rd_active;
+  assign rd_wake = busy_sync;
 
   for (genvar i = 0; i < PW; i++) begin : g_wr_sync
     sync_bit u_sync (.clk(rd_gclk), .rst_n(rd_rst_n), .d(commit_gray[i]), .q(wr_gray_sync[i]));

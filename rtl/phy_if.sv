@@ -4,8 +4,10 @@
 // after its second beat, so fifo_empty means the PHY has taken everything. The
 // request crosses through a two-flop synchronizer that drives phy_tx_req and
 // loads the vector as it rises, and the end of transmission and rx_end come
-// back as toggles.
+// back as toggles. Their synchronizers and the CCA's run on hub_clk, the core
+// clock ahead of the core gate.
 module phy_if (
+  input  logic        hub_clk,
   input  logic        core_clk,
   input  logic        phy_clk,
   input  logic        core_rst_n,
@@ -32,7 +34,9 @@ module phy_if (
   input  logic        ba_wr_valid,
   input  logic [31:0] ba_wr_data,
   output logic        ba_wr_ready,
-  output logic        fifo_empty
+  output logic        fifo_empty,
+  output logic        core_clock_request,
+  output logic        hub_wake
 );
 
   localparam int DEPTH = 16;
@@ -120,19 +124,22 @@ module phy_if (
   // ------------------------------------------------------------------
 
   logic event_clk;
+  logic event_en;
   logic done_sync;
   logic done_seen;
   logic rx_sync;
   logic rx_seen;
 
-  sync_bit u_done_sync (.clk(core_clk), .rst_n(core_cross_rst_n), .d(done_toggle), .q(done_sync));
-  sync_bit u_rx_sync   (.clk(core_clk), .rst_n(core_cross_rst_n), .d(rx_toggle),   .q(rx_sync));
-  sync_bit u_cca_sync  (.clk(core_clk), .rst_n(core_cross_rst_n), .d(phy_cca),     .q(cca_busy));
+  sync_bit u_done_sync (.clk(hub_clk), .rst_n(core_cross_rst_n), .d(done_toggle), .q(done_sync));
+  sync_bit u_rx_sync   (.clk(hub_clk), .rst_n(core_cross_rst_n), .d(rx_toggle),   .q(rx_sync));
+  sync_bit u_cca_sync  (.clk(hub_clk), .rst_n(core_cross_rst_n), .d(phy_cca),     .q(cca_busy));
 
   assign tx_done = done_sync ^ done_seen;
   assign rx_end  = rx_sync ^ rx_seen;
 
-  clock_gate u_gate_event (.clk(core_clk), .en(tx_done | rx_end | ~core_cross_rst_n), .scan_en(scan_en), .gclk(event_clk));
+  assign event_en = tx_done | rx_end | ~core_cross_rst_n;
+
+  clock_gate u_gate_event (.clk(core_clk), .en(event_en), .scan_en(scan_en), .gclk(event_clk));
 
   always_ff @(posedge event_clk or negedge core_cross_rst_n) begin
     if (!core_cross_rst_n) begin
@@ -154,10 +161,17 @@ module phy_if (
   // needs a valid summary and so a queued descriptor well before tx_req
   // rises, which leaves the synchronizer time to open the vector gate.
   logic       arm_clk;
+  logic       arm_en;
   logic       tx_armed;
   logic [3:0] arm_hold;
 
-  clock_gate u_gate_arm (.clk(core_clk), .en(tx_pending | tx_armed | ~core_cross_rst_n), .scan_en(scan_en), .gclk(arm_clk));
+  assign arm_en = tx_pending | tx_armed | ~core_cross_rst_n;
+
+  clock_gate u_gate_arm (.clk(core_clk), .en(arm_en), .scan_en(scan_en), .gclk(arm_clk));
+
+  // the event gate reads the synchronizers in the hub
+  assign core_clock_request = core_active | event_en | arm_en;
+  assign hub_wake = tx_done | rx_end;
 
   always_ff @(posedge arm_clk or negedge core_cross_rst_n) begin
     if (!core_cross_rst_n) begin

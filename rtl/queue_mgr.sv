@@ -56,7 +56,8 @@ module queue_mgr
   output logic [1:0]        ring_wen,
   output logic [2*8-1:0]    ring_addr,
   output logic [2*64-1:0]   ring_wdata,
-  input  logic [2*64-1:0]   ring_rdata
+  input  logic [2*64-1:0]   ring_rdata,
+  output logic              clock_request
 );
 
   localparam int RB = $clog2(RD);
@@ -148,6 +149,8 @@ module queue_mgr
   // The main gate is the unit's gate. Its enable covers the enable of every
   // gate below it, so those hang on qclk.
   clock_gate u_gate_main (.clk(clk), .en(active), .scan_en(scan_en), .gclk(qclk));
+
+  assign clock_request = active;
 
   // ------------------------------------------------------------------
   // ring state

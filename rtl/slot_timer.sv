@@ -1,11 +1,12 @@
 // Microsecond prescaler, NAV and slot boundaries. Only the prescaler runs on
-// every cycle. It restarts at the edge where the medium becomes idle, and
-// us_tick is high in the last cycle of each microsecond, so a boundary due
-// T us after that edge is registered exactly T x (US_DIV + 1) cycles after it.
-// The NAV, the medium state and the slot counter sit behind a gate that
-// us_tick opens, and that also opens for a NAV load and for any change of
-// the busy inputs.
+// every cycle, on hub_clk ahead of the core gate. It restarts at the edge
+// where the medium becomes idle, and us_tick is high in the last cycle of
+// each microsecond, so a boundary due T us after that edge is registered
+// exactly T x (US_DIV + 1) cycles after it. The NAV, the medium state and the
+// slot counter sit behind a gate that us_tick opens, and that also opens for
+// a NAV load and for any change of the busy inputs.
 module slot_timer (
+  input  logic        hub_clk,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -18,7 +19,9 @@ module slot_timer (
   input  logic [15:0] nav_us,
   output logic        us_tick,
   output logic        slot_en,
-  output logic        medium_busy
+  output logic        medium_busy,
+  output logic        clock_request,
+  output logic        hub_wake
 );
 
   logic [15:0] nav_count;
@@ -34,7 +37,7 @@ module slot_timer (
   assign idle_edge = medium_busy && !busy_now;
   assign prescale_next = (idle_edge || prescale >= cfg_us_div) ? 8'd0 : prescale + 8'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge hub_clk or negedge rst_n) begin
     if (!rst_n) begin
       prescale <= '0;
       us_tick <= 1'b0;
@@ -52,6 +55,11 @@ module slot_timer (
   assign timer_en = us_tick || nav_load || slot_en || (busy_now != medium_busy);
 
   clock_gate u_gate (.clk(clk), .en(timer_en | ~rst_n), .scan_en(scan_en), .gclk(timer_clk));
+
+  // The tick and the synchronized CCA come from hub flops, so the terms
+  // that read them also open the core gate.
+  assign clock_request = timer_en | ~rst_n;
+  assign hub_wake = us_tick || (busy_now != medium_busy);
 
   // NAV
   logic [15:0] nav_step;

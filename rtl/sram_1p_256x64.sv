@@ -8,7 +8,8 @@ module sram_1p_256x64 (
   input  logic        wen,
   input  logic [7:0]  addr,
   input  logic [63:0] wdata,
-  output logic [63:0] rdata
+  output logic [63:0] rdata,
+  output logic        clock_request
 );
 
   logic        unit_clk;
@@ -21,6 +22,8 @@ module sram_1p_256x64 (
   // nothing behind it runs while the memory is idle. It also opens in reset,
   // which clears read_done.
   clock_gate u_gate_unit (.clk(clk), .en(men | read_done | ~rst_n), .scan_en(scan_en), .gclk(unit_clk));
+
+  assign clock_request = men | read_done | ~rst_n;
 
   clock_gate u_gate_macro (.clk(unit_clk), .en(men), .scan_en(scan_en), .gclk(macro_clk));
 

@@ -59,7 +59,9 @@ module txop_ctrl
   output logic                       txop_done,
   output logic [5:0]                 txop_done_engine,
   output logic                       txop_ok,
-  output logic [31:0]                status
+  output logic [31:0]                status,
+  output logic                       clock_request,
+  output logic                       hub_wake
 );
 
   // The request stays low this many core cycles between two PPDUs, which
@@ -391,6 +393,10 @@ module txop_ctrl
   assign rx_en = rx_end || (since_rx_us != '1) || (cca_busy != cca_seen) || tx_done;
 
   clock_gate u_gate_rx (.clk(clk), .en(rx_en | ~rst_n), .scan_en(scan_en), .gclk(rx_clk));
+
+  // rx_end, tx_done and cca_busy come from synchronizers in the hub
+  assign clock_request = main_en | rx_en | ~rst_n;
+  assign hub_wake = rx_end || (cca_busy != cca_seen) || tx_done;
 
   always_ff @(posedge rx_clk or negedge rst_n) begin
     if (!rst_n) begin
