@@ -57,7 +57,9 @@ module csr_regs #(
   output logic [12:0]             sb_req_wdata,
   input  logic                    sb_rsp_toggle,
   input  logic [12:0]             sb_rsp_rdata,
-  input  logic [63:0]             sb_rsp_bitmap
+  input  logic [63:0]             sb_rsp_bitmap,
+
+  output logic                    core_wake
 );
 
   // word addresses
@@ -302,7 +304,21 @@ module csr_regs #(
   assign sb_en   = write_go | sb_waiting | ~rst_n;
 
   // unit gate of the register file, above its four gates
-  clock_gate u_gate_unit (.clk(clk), .en(front_en | regs_en | pulse_en | sb_en), .scan_en(scan_en), .gclk(unit_clk));
+  clock_gate u_gate_unit (.clk(clk), .en(front_en | regs_en | pulse_en | sb_en | core_wake), .scan_en(scan_en),
+                          .gclk(unit_clk));
+
+  // Core units read the global registers, the pulses and the scoreboard
+  // window, so an edge that may change them opens the core gate for the
+  // following csr_clk cycle. The enables themselves can't go to core_clk
+  // flops: a write commits on AXI inputs that arrive late in the csr_clk
+  // cycle, after the core_clk edge in its middle.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_wake <= 1'b0;
+    end else begin
+      core_wake <= regs_en | pulse_en | sb_en;
+    end
+  end
 
   clock_gate u_gate_sb (.clk(unit_clk), .en(sb_en), .scan_en(scan_en), .gclk(sb_clk));
 

@@ -143,6 +143,7 @@ module edca
   logic                 sb_rsp_toggle;
   logic [12:0]          sb_rsp_rdata;
   logic [63:0]          sb_rsp_bitmap;
+  logic                 csr_core_wake;
 
   csr_regs #(.NUM_VIF(NUM_VIF), .NE(NE)) u_csr (
     .clk                 (csr_clk),
@@ -189,7 +190,8 @@ module edca
     .sb_req_wdata        (sb_req_wdata),
     .sb_rsp_toggle       (sb_rsp_toggle),
     .sb_rsp_rdata        (sb_rsp_rdata),
-    .sb_rsp_bitmap       (sb_rsp_bitmap)
+    .sb_rsp_bitmap       (sb_rsp_bitmap),
+    .core_wake           (csr_core_wake)
   );
 
   // unit gate of the engine configuration words, open for a write
@@ -211,6 +213,75 @@ module edca
   end
 
   // ------------------------------------------------------------------
+  // core gate and idle hub (core_clk)
+  // ------------------------------------------------------------------
+
+  // Every core unit gate hangs below u_gate_core. Only the hub runs on
+  // core_clk itself: the prescaler, the CCA, receive-end, transmit-done and
+  // busy synchronizers, the reset synchronizers and core_idle.
+  logic core_unit_clk;
+
+  // unit gate enables
+  logic               slot_request;
+  logic [NE-1:0]      eng_clock_request;
+  logic               arb_request;
+  logic               txop_request;
+  logic               qmgr_request;
+  logic [1:0]         ring_request;
+  logic               dma_request;
+  logic [3:0]         pbuf_request;
+  logic               asm_request;
+  logic               phy_request;
+  logic               sb_request;
+  logic               bitmap_request;
+  logic               seqno_request;
+  logic               core_request;
+
+  assign core_request = slot_request | (|eng_clock_request) | arb_request | txop_request | qmgr_request |
+                        (|ring_request) | dma_request | (|pbuf_request) | asm_request | phy_request |
+                        sb_request | bitmap_request | seqno_request;
+
+  // enable terms that read hub flops
+  logic       slot_wake;
+  logic       txop_wake;
+  logic       dma_wake;
+  logic [3:0] pbuf_wake;
+  logic       phy_wake;
+  logic       hub_wake;
+
+  assign hub_wake = slot_wake | txop_wake | dma_wake | (|pbuf_wake) | phy_wake |
+                    ~core_rst_n | ~phy_rst_in_core_n | ~dma_rst_in_core_n;
+
+  // A csr_clk edge that may change a register read in the core opens the
+  // gate for the csr_clk cycle after it. A csr reset clears those registers
+  // without an edge, so it opens the gate for as long as it is low.
+  logic csr_wake;
+
+  assign csr_wake = csr_core_wake | ~csr_rst_n;
+
+  // core_idle is low after every edge on which a unit gate was open, and in
+  // reset. A unit gate can open on a later edge only through a hub flop, a
+  // csr_clk register or rxs_valid, and each of those is in the enable directly.
+  logic core_idle;
+  logic core_enable;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_idle <= 1'b0;
+    end else begin
+      core_idle <= ~core_request;
+    end
+  end
+
+  assign core_enable = ~core_idle | hub_wake | csr_wake | rxs_valid;
+
+  clock_gate u_gate_core (.clk(core_clk), .en(core_enable), .scan_en(scan_en), .gclk(core_unit_clk));
+
+  // no unit gate is open while the core gate is closed
+  a_core_gate: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    core_request |-> core_enable);
+
+  // ------------------------------------------------------------------
   // slot timer, engines and arbiter (core_clk)
   // ------------------------------------------------------------------
 
@@ -224,7 +295,7 @@ module edca
 
   slot_timer u_slot (
     .hub_clk     (core_clk),
-    .clk         (core_clk),
+    .clk         (core_unit_clk),
     .rst_n       (core_rst_n),
     .scan_en     (scan_en),
     .cfg_us_div  (cfg_us_div),
@@ -236,7 +307,9 @@ module edca
     .nav_us      (nav_us),
     .us_tick     (us_tick),
     .slot_en     (slot_en),
-    .medium_busy (medium_busy)
+    .medium_busy (medium_busy),
+    .clock_request (slot_request),
+    .hub_wake    (slot_wake)
   );
 
   logic [NE-1:0]              expire;
@@ -264,11 +337,10 @@ module edca
   logic                       txop_ok;
 
   // unit gates of the engines, one for each VIF's four engines
-  logic [NE-1:0]      eng_clock_request;
   logic [NUM_VIF-1:0] vif_clk;
 
   for (genvar v = 0; v < NUM_VIF; v++) begin : g_vif_gate
-    clock_gate u_gate (.clk(core_clk), .en(|eng_clock_request[4*v +: 4]), .scan_en(scan_en), .gclk(vif_clk[v]));
+    clock_gate u_gate (.clk(core_unit_clk), .en(|eng_clock_request[4*v +: 4]), .scan_en(scan_en), .gclk(vif_clk[v]));
   end
 
   for (genvar e = 0; e < NE; e++) begin : g_eng
@@ -304,7 +376,7 @@ module edca
   end
 
   contention_arbiter #(.NUM_VIF(NUM_VIF), .NE(NE)) u_arb (
-    .clk            (core_clk),
+    .clk            (core_unit_clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .slot_en        (slot_en),
@@ -314,7 +386,8 @@ module edca
     .grant_valid    (grant_valid),
     .grant_engine   (grant_engine),
     .cnt_collisions (cnt_collisions),
-    .cnt_clear      (cnt_clear)
+    .cnt_clear      (cnt_clear),
+    .clock_request  (arb_request)
   );
 
   // ENG_STAT readback: the csr side registers this on its next edge
@@ -377,7 +450,7 @@ module edca
   end
 
   txop_ctrl #(.NUM_VIF(NUM_VIF), .NE(NE)) u_txop (
-    .clk                 (core_clk),
+    .clk                 (core_unit_clk),
     .rst_n               (core_rst_n),
     .scan_en             (scan_en),
     .grant_valid         (grant_valid),
@@ -425,7 +498,9 @@ module edca
     .txop_done           (txop_done),
     .txop_done_engine    (txop_done_engine),
     .txop_ok             (txop_ok),
-    .status              (core_status)
+    .status              (core_status),
+    .clock_request       (txop_request),
+    .hub_wake            (txop_wake)
   );
 
   // descriptor, completion and request streams between dma_if and queue_mgr
@@ -456,7 +531,7 @@ module edca
   logic [2*64-1:0]  ring_rdata;
 
   queue_mgr #(.NUM_VIF(NUM_VIF), .NE(NE), .RD(RD)) u_qmgr (
-    .clk             (core_clk),
+    .clk             (core_unit_clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .desc_valid      (desc_valid),
@@ -501,29 +576,32 @@ module edca
     .ring_wen        (ring_wen),
     .ring_addr       (ring_addr),
     .ring_wdata      (ring_wdata),
-    .ring_rdata      (ring_rdata)
+    .ring_rdata      (ring_rdata),
+    .clock_request   (qmgr_request)
   );
 
   sram_1p_256x64 u_ring0 (
-    .clk     (core_clk),
+    .clk     (core_unit_clk),
     .rst_n   (core_rst_n),
     .scan_en (scan_en),
     .men     (ring_men[0]),
     .wen     (ring_wen[0]),
     .addr    (ring_addr[0 +: 8]),
     .wdata   (ring_wdata[0 +: 64]),
-    .rdata   (ring_rdata[0 +: 64])
+    .rdata   (ring_rdata[0 +: 64]),
+    .clock_request (ring_request[0])
   );
 
   sram_1p_256x64 u_ring1 (
-    .clk     (core_clk),
+    .clk     (core_unit_clk),
     .rst_n   (core_rst_n),
     .scan_en (scan_en),
     .men     (ring_men[1]),
     .wen     (ring_wen[1]),
     .addr    (ring_addr[8 +: 8]),
     .wdata   (ring_wdata[64 +: 64]),
-    .rdata   (ring_rdata[64 +: 64])
+    .rdata   (ring_rdata[64 +: 64]),
+    .clock_request (ring_request[1])
   );
 
   // ------------------------------------------------------------------
@@ -540,7 +618,7 @@ module edca
   dma_if u_dma (
     .dma_clk           (dma_clk),
     .hub_clk           (core_clk),
-    .core_clk          (core_clk),
+    .core_clk          (core_unit_clk),
     .dma_rst_n         (dma_rst_n),
     .core_rst_n        (core_rst_n),
     .core_rst_in_dma_n (core_rst_in_dma_n),
@@ -577,13 +655,15 @@ module edca
     .req_len           (req_len),
     .pbuf_wr_en        (pbuf_wr_en),
     .pbuf_wr_data      (pbuf_wr_data),
-    .pbuf_full         (pbuf_full)
+    .pbuf_full         (pbuf_full),
+    .core_clock_request (dma_request),
+    .hub_wake          (dma_wake)
   );
 
   payload_buf u_pbuf0 (
     .wr_clk    (dma_clk),
     .wr_rst_n  (dma_rst_n & core_rst_in_dma_n),
-    .rd_clk    (core_clk),
+    .rd_clk    (core_unit_clk),
     .busy_clk  (core_clk),
     .rd_rst_n  (core_rst_n & dma_rst_in_core_n),
     .scan_en   (scan_en),
@@ -592,13 +672,15 @@ module edca
     .full      (pbuf_full[0]),
     .rd_valid  (pbuf_rd_valid[0]),
     .rd_data   (pbuf_rd_data[0 +: 32]),
-    .rd_pop    (pbuf_rd_pop[0])
+    .rd_pop    (pbuf_rd_pop[0]),
+    .rd_clock_request (pbuf_request[0]),
+    .rd_wake   (pbuf_wake[0])
   );
 
   payload_buf u_pbuf1 (
     .wr_clk    (dma_clk),
     .wr_rst_n  (dma_rst_n & core_rst_in_dma_n),
-    .rd_clk    (core_clk),
+    .rd_clk    (core_unit_clk),
     .busy_clk  (core_clk),
     .rd_rst_n  (core_rst_n & dma_rst_in_core_n),
     .scan_en   (scan_en),
@@ -607,13 +689,15 @@ module edca
     .full      (pbuf_full[1]),
     .rd_valid  (pbuf_rd_valid[1]),
     .rd_data   (pbuf_rd_data[32 +: 32]),
-    .rd_pop    (pbuf_rd_pop[1])
+    .rd_pop    (pbuf_rd_pop[1]),
+    .rd_clock_request (pbuf_request[1]),
+    .rd_wake   (pbuf_wake[1])
   );
 
   payload_buf u_pbuf2 (
     .wr_clk    (dma_clk),
     .wr_rst_n  (dma_rst_n & core_rst_in_dma_n),
-    .rd_clk    (core_clk),
+    .rd_clk    (core_unit_clk),
     .busy_clk  (core_clk),
     .rd_rst_n  (core_rst_n & dma_rst_in_core_n),
     .scan_en   (scan_en),
@@ -622,13 +706,15 @@ module edca
     .full      (pbuf_full[2]),
     .rd_valid  (pbuf_rd_valid[2]),
     .rd_data   (pbuf_rd_data[64 +: 32]),
-    .rd_pop    (pbuf_rd_pop[2])
+    .rd_pop    (pbuf_rd_pop[2]),
+    .rd_clock_request (pbuf_request[2]),
+    .rd_wake   (pbuf_wake[2])
   );
 
   payload_buf u_pbuf3 (
     .wr_clk    (dma_clk),
     .wr_rst_n  (dma_rst_n & core_rst_in_dma_n),
-    .rd_clk    (core_clk),
+    .rd_clk    (core_unit_clk),
     .busy_clk  (core_clk),
     .rd_rst_n  (core_rst_n & dma_rst_in_core_n),
     .scan_en   (scan_en),
@@ -637,7 +723,9 @@ module edca
     .full      (pbuf_full[3]),
     .rd_valid  (pbuf_rd_valid[3]),
     .rd_data   (pbuf_rd_data[96 +: 32]),
-    .rd_pop    (pbuf_rd_pop[3])
+    .rd_pop    (pbuf_rd_pop[3]),
+    .rd_clock_request (pbuf_request[3]),
+    .rd_wake   (pbuf_wake[3])
   );
 
   // ------------------------------------------------------------------
@@ -653,7 +741,7 @@ module edca
   logic        fifo_empty;
 
   ampdu_asm u_asm (
-    .clk           (core_clk),
+    .clk           (core_unit_clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .start         (asm_start),
@@ -671,7 +759,8 @@ module edca
     .fifo_wr_data  (asm_wr_data),
     .fifo_wr_ready (asm_wr_ready),
     .busy          (asm_busy),
-    .done          (asm_done)
+    .done          (asm_done),
+    .clock_request (asm_request)
   );
 
   // work queued or under way, which arms the PHY side's vector register
@@ -681,7 +770,7 @@ module edca
 
   phy_if u_phy (
     .hub_clk           (core_clk),
-    .core_clk          (core_clk),
+    .core_clk          (core_unit_clk),
     .phy_clk           (phy_clk),
     .core_rst_n        (core_rst_n),
     .phy_rst_n         (phy_rst_n),
@@ -707,7 +796,9 @@ module edca
     .ba_wr_valid       (ba_wr_valid),
     .ba_wr_data        (ba_wr_data),
     .ba_wr_ready       (ba_wr_ready),
-    .fifo_empty        (fifo_empty)
+    .fifo_empty        (fifo_empty),
+    .core_clock_request (phy_request),
+    .hub_wake          (phy_wake)
   );
 
   logic        bm_men;
@@ -722,7 +813,7 @@ module edca
   logic [15:0] sq_rdata;
 
   ba_scoreboard #(.NUM_VIF(NUM_VIF)) u_sb (
-    .clk             (core_clk),
+    .clk             (core_unit_clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
     .rxs_valid       (rxs_valid),
@@ -761,29 +852,32 @@ module edca
     .ba_resp_pending (ba_resp_pending),
     .ba_resp_sent    (ba_resp_sent),
     .cnt_ba_dropped  (cnt_ba_dropped),
-    .cnt_clear       (cnt_clear)
+    .cnt_clear       (cnt_clear),
+    .clock_request   (sb_request)
   );
 
   sram_1p_256x64 u_bitmap (
-    .clk     (core_clk),
+    .clk     (core_unit_clk),
     .rst_n   (core_rst_n),
     .scan_en (scan_en),
     .men     (bm_men),
     .wen     (bm_wen),
     .addr    (bm_addr),
     .wdata   (bm_wdata),
-    .rdata   (bm_rdata)
+    .rdata   (bm_rdata),
+    .clock_request (bitmap_request)
   );
 
   sram_1p_256x16 u_seqno (
-    .clk     (core_clk),
+    .clk     (core_unit_clk),
     .rst_n   (core_rst_n),
     .scan_en (scan_en),
     .men     (sq_men),
     .wen     (sq_wen),
     .addr    (sq_addr),
     .wdata   (sq_wdata),
-    .rdata   (sq_rdata)
+    .rdata   (sq_rdata),
+    .clock_request (seqno_request)
   );
 
 endmodule
