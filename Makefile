@@ -134,7 +134,8 @@ CORNERS := slow typ fast
 
 $(HANDOFF)/edca_%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -Ev '^\s*set_driving_cell\b' $< > $@
+	@! grep -En '^[^#]*set_driving_cell' $@ || { echo "$@: a driving cell is left in"; rm $@; exit 1; }
 
 $(HANDOFF)/edca_%.lib $(HANDOFF)/edca_%.spef: $(BUILD)/final/edca.odb flow/handoff.tcl $(HANDOFF)/edca_func.sdc
 	@mkdir -p $(HANDOFF)/$*
