@@ -154,16 +154,34 @@ check-cases-own: $(STITCHED_NETLIST) $(CHAIN_TABLE)
 	  sta -no_init -exit scripts/power_ratio.tcl,power_ratio); \
 	exit $$status
 
-# the slow timing model read back in place of the block, against the flat block
+# each corner's timing model read back in place of the block, against the
+# flat block with the same corner's parasitics
 HANDOFF_DIR ?= $(BUILD)/handoff
-timing-model-compare: $(HANDOFF_DIR)/edca_slow.lib $(HANDOFF_DIR)/edca.v $(HANDOFF_DIR)/edca_slow.spef $(HANDOFF_DIR)/edca_func.sdc
-	@mkdir -p $(CHECKS)/timing_model
-	python3 scripts/model_wrapper.py $(HANDOFF_DIR)/edca.v $(CHECKS)/timing_model/wrapper.v
-	VIEW=model MODEL_LIB=$(HANDOFF_DIR)/edca_slow.lib WRAPPER=$(CHECKS)/timing_model/wrapper.v SDC=$(HANDOFF_DIR)/edca_func.sdc \
-	  sta -no_init -exit scripts/timing_model_compare.tcl > $(CHECKS)/timing_model/model.log 2>&1 \
-	  || { tail -20 $(CHECKS)/timing_model/model.log; exit 1; }
-	VIEW=flat LIB_FILES="$(LIB_FILES)" NETLIST=$(HANDOFF_DIR)/edca.v SPEF=$(HANDOFF_DIR)/edca_slow.spef SDC=$(HANDOFF_DIR)/edca_func.sdc \
-	  sta -no_init -exit -threads 4 scripts/timing_model_compare.tcl > $(CHECKS)/timing_model/flat.log 2>&1 \
-	  || { tail -20 $(CHECKS)/timing_model/flat.log; exit 1; }
-	paste <(grep '^model' $(CHECKS)/timing_model/model.log) <(grep '^flat' $(CHECKS)/timing_model/flat.log)
+MODEL_CHECKS := $(CHECKS)/timing_model
+MODEL_CORNERS := slow typ fast
+MODEL_TOLERANCE_NS := 0.01
+MODEL_LIB_FILES_slow = $(SLOW_LIB_FILES)
+MODEL_LIB_FILES_typ = $(TYP_LIB_FILES)
+MODEL_LIB_FILES_fast = $(FAST_LIB_FILES)
 
+# The flat block also writes the model's constraints, with each budget moved
+# from its reference register to the clock pin.
+$(MODEL_CHECKS)/%/flat.log $(MODEL_CHECKS)/%/environment.sdc &: $(HANDOFF_DIR)/edca_%.spef $(HANDOFF_DIR)/edca.v \
+  $(HANDOFF_DIR)/edca_func.sdc scripts/timing_model_compare.tcl
+	@mkdir -p $(@D)
+	VIEW=flat CORNER=$* LIB_FILES="$(MODEL_LIB_FILES_$*)" NETLIST=$(HANDOFF_DIR)/edca.v SPEF=$(HANDOFF_DIR)/edca_$*.spef \
+	  SDC=$(HANDOFF_DIR)/edca_func.sdc ENVIRONMENT=$(@D)/environment.sdc \
+	  sta -no_init -exit -threads 1 scripts/timing_model_compare.tcl > $(@D)/flat.log 2>&1 \
+	  || { tail -20 $(@D)/flat.log; exit 1; }
+
+$(MODEL_CHECKS)/%/compare.txt: $(MODEL_CHECKS)/%/flat.log $(MODEL_CHECKS)/%/environment.sdc $(HANDOFF_DIR)/edca_%.lib \
+  $(HANDOFF_DIR)/edca.v scripts/timing_model_compare.tcl scripts/model_wrapper.py
+	python3 scripts/model_wrapper.py $(HANDOFF_DIR)/edca.v $(@D)/wrapper.v
+	VIEW=model CORNER=$* MODEL_LIB=$(HANDOFF_DIR)/edca_$*.lib WRAPPER=$(@D)/wrapper.v SDC=$(@D)/environment.sdc \
+	  FLAT_REPORT=$(@D)/flat.log TOLERANCE=$(MODEL_TOLERANCE_NS) \
+	  sta -no_init -exit scripts/timing_model_compare.tcl > $(@D)/model.log 2>&1 \
+	  || { grep -E '^(compare|FAIL)' $(@D)/model.log || tail -20 $(@D)/model.log; exit 1; }
+	grep -E '^(compare|clock)' $(@D)/model.log $(@D)/flat.log | sed 's/^[^:]*://' > $@
+
+timing-model-compare: $(foreach corner,$(MODEL_CORNERS),$(MODEL_CHECKS)/$(corner)/compare.txt)
+	cat $^
