@@ -30,18 +30,45 @@ file                          contents
 ``edca_slow.lib`` and the     timing model of each corner, with the ports'
 typical and fast ones         timing, the clock pins' insertion delay as
                               clock-tree paths, written from that corner's
-                              extracted parasitics in a session of its own
+                              extracted parasitics in a session of its own,
+                              from the constraints without driving cells
 ``edca_slow.spef`` and the    extracted parasitics of each corner
 typical and fast ones
 ============================= =================================================
 
+Timing models
+-------------
+
 The timing models rest on the SRAMs' own Liberty views at each corner and
-on parasitics extracted from the routed block. Read back into the timer in
-place of the block (``make timing-model-compare``, run timing-model-1), the
-slow model differs from the flat block's port timing by 1.2 to 2.5 ns at
-every interface, and it shows input hold misses that the block does not
-have. Until that is mended, time the block at the chip from ``edca.v`` and
-the SPEF of each corner, not from the models.
+on parasitics extracted from the routed block. Every arc is referenced to
+the block's clock pins. A clock-to-output arc runs from the edge at the
+clock pin, so it contains the block's own clock tree. The setup and hold
+arcs of an input are taken against the edge at the clock pin as well, so
+the register's insertion delay is already taken off them. The clock-tree
+paths of each clock pin give the earliest and latest insertion delay of its
+registers, for the chip's tree builder to balance against.
+
+The block's port budgets, on the other hand, count from the mean clock
+arrival at its own registers (see Clocks below). To compare the two, ``make
+timing-model-compare`` times the flat block (``edca.v`` with the SPEF of
+the corner) against ``edca_func.sdc``, and then the model of the same
+corner in a top with the block's ports. The top gets the same budgets,
+moved to the clock pins by the arrival of each budget's reference register
+(early for hold checks, late for setup checks). In run timing-model-2 the
+models of all three corners matched the flat block within 2 ps at the
+inputs and outputs of every interface. The check allows 10 ps, which is
+five times that residue, and less than both the smallest error it must
+catch (24 ps, when the budgets were moved by the plain mean) and the
+block's worst hold slack at sign-off (25 ps).
+
+Two kinds of input are not held to that tolerance, because they carry a
+bound from the pin instead of a budget: ``phy_cca`` and the four resets.
+The block bounds each of them to 8.333 ns from the pin to the first
+synchronizer stage, without regard to the clocks, and closes that bound
+itself. Their arcs in the model are referenced to the clock pin like all
+others, so they read optimistic by the synchronizer's insertion delay
+(1.8 ns for ``phy_cca`` at the slow corner). The chip must treat these five
+pins as asynchronous and must not time them through the model.
 
 Clocks
 ------
@@ -66,6 +93,30 @@ block balances its two trees against each other and not against anything
 outside. Port budgets are the specification's: PHY inputs 5.0 ns and
 outputs 5.6 ns on phy_clk, DMA 5.0 ns in and out on dma_clk, AXI4-Lite
 8.3 ns in and out on csr_clk, receive status 3.3 ns in on core_clk.
+
+Each budget counts from the mean clock arrival at the block's registers of
+that clock, not from the clock pin. The chip's registers on the other end
+of an interface must therefore see the clock edge later than the block's
+clock pin by that mean arrival. In other words, the chip's tree must reach
+the block's clock pin earlier than its own interface registers, by the
+amount in the table, which gives the mean arrival of each corner from run
+timing-model-2. At every corner these figures lie between the model's
+earliest and latest clock-tree paths of the same pin.
+
+=========== ======== ======== ========
+clock       slow     typical  fast
+=========== ======== ======== ========
+core_clk    2.068 ns 1.347 ns 0.924 ns
+csr_clk     2.396 ns 1.520 ns 1.030 ns
+phy_clk     1.107 ns 0.714 ns 0.484 ns
+dma_clk     1.418 ns 0.917 ns 0.618 ns
+=========== ======== ======== ========
+
+With the chip's registers clocked at the same time as the block's pins,
+the inputs would see the whole insertion delay as lost hold time and the
+outputs as lost setup time. At the slow corner that is a hold miss of up
+to 2.0 ns at the AXI4-Lite inputs (run timing-model-1). The model still
+times such a chip correctly, but the block's budgets no longer hold.
 
 Resets
 ------
