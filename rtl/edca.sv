@@ -218,7 +218,7 @@ module edca
 
   // Every core unit gate hangs below u_gate_core. Only the hub runs on
   // core_clk itself: the prescaler, the CCA, receive-end, transmit-done and
-  // busy synchronizers, the reset synchronizers and core_idle.
+  // busy synchronizers and the reset synchronizers.
   logic core_unit_clk;
 
   // unit gate enables
@@ -237,9 +237,19 @@ module edca
   logic               seqno_request;
   logic               core_request;
 
-  assign core_request = slot_request | (|eng_clock_request) | arb_request | txop_request | qmgr_request |
-                        (|ring_request) | dma_request | (|pbuf_request) | asm_request | phy_request |
-                        sb_request | bitmap_request | seqno_request;
+  // One request per unit gate, the engines' by VIF like their gates.
+  localparam int NR = NUM_VIF + 16;
+  logic [NR-1:0]      unit_request;
+  logic [NUM_VIF-1:0] vif_request;
+
+  for (genvar v = 0; v < NUM_VIF; v++) begin : g_vif_request
+    assign vif_request[v] = |eng_clock_request[4*v +: 4];
+  end
+
+  assign unit_request = {vif_request, slot_request, arb_request, txop_request, qmgr_request, ring_request,
+                         dma_request, pbuf_request, asm_request, phy_request, sb_request, bitmap_request,
+                         seqno_request};
+  assign core_request = |unit_request;
 
   // enable terms that read hub flops
   logic       slot_wake;
@@ -259,21 +269,25 @@ module edca
 
   assign csr_wake = csr_core_wake | ~csr_rst_n;
 
-  // core_idle is low after every edge on which a unit gate was open, and in
-  // reset. A unit gate can open on a later edge only through a hub flop, a
-  // csr_clk register or rxs_valid, and each of those is in the enable directly.
-  logic core_idle;
-  logic core_enable;
+  // unit_idle holds each unit gate's enable, inverted, from the last edge
+  // that the core gate let through. The flops sit behind the core gate, so
+  // the core gate's enable starts at registers beside the units rather than
+  // at their late enable logic. A unit gate can open on a later edge only
+  // through a hub flop, a csr_clk register, a reset or rxs_valid, and each
+  // of those is in the enable directly. The flops reset to 0, so the gate is
+  // open on the first edge after reset.
+  logic [NR-1:0] unit_idle;
+  logic          core_enable;
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge core_unit_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      core_idle <= 1'b0;
+      unit_idle <= '0;
     end else begin
-      core_idle <= ~core_request;
+      unit_idle <= ~unit_request;
     end
   end
 
-  assign core_enable = ~core_idle | hub_wake | csr_wake | rxs_valid;
+  assign core_enable = ~(&unit_idle) | hub_wake | csr_wake | rxs_valid;
 
   clock_gate u_gate_core (.clk(core_clk), .en(core_enable), .scan_en(scan_en), .gclk(core_unit_clk));
 
