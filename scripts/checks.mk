@@ -25,12 +25,12 @@ WORKLOAD_VCD ?= $(CHECKS)/activity/workload.vcd
 
 .PHONY: check-own check-own-final check-cases-own check-cross-sampled check-cross-sampled-final \
   check-clock-gating check-xcheck check-scan-shift check-utilization check-clock-tree \
-  check-hold-area check-power-ratio timing-model-compare
+  check-hold-area check-power-ratio check-sync-distance timing-model-compare
 
 check-own: check-cross-sampled check-cross-sampled-final check-clock-gating check-xcheck \
   check-scan-shift check-utilization
 
-check-own-final: check-clock-tree check-hold-area check-power-ratio
+check-own-final: check-clock-tree check-hold-area check-power-ratio check-sync-distance
 
 # registers sampled across core_clk and csr_clk
 check-cross-sampled: $(SYNTH_NETLIST)
@@ -90,6 +90,13 @@ check-clock-tree: $(ROUTED_DEF) $(ROUTED_SPEF)
 # hold-fix cells by cause against 8% of standard-cell area
 check-hold-area: $(ROUTED_NETLIST)
 	python3 scripts/hold_area.py --netlist $< --liberty $(LIB_FILES)
+
+# the two stages of every synchronizer within SYNC_DISTANCE_LIMIT um
+SYNC_DISTANCE_LIMIT := 50
+check-sync-distance: $(ROUTED_DEF)
+	@mkdir -p $(CHECKS)
+	python3 scripts/sync_distance.py --def $< --lef $(SC_LEF) --limit $(SYNC_DISTANCE_LIMIT) \
+	  --report $(CHECKS)/sync_distance.tsv
 
 # idle against sustained standard-cell power
 check-power-ratio: $(ROUTED_NETLIST) $(ROUTED_SPEF) $(IDLE_VCD) $(WORKLOAD_VCD)
@@ -152,6 +159,8 @@ check-cases-own: $(STITCHED_NETLIST) $(CHAIN_TABLE)
 	  SDC=$(CASES)/power_ratio/busy.sdc IDLE_VCD=$(CASES)/power_ratio/busy.vcd \
 	  WORKLOAD_VCD=$(CASES)/power_ratio/busy.vcd VCD_SCOPE=tb/dut POWER_REPORT=$(CHECKS)/cases/power.txt \
 	  sta -no_init -exit scripts/power_ratio.tcl,power_ratio); \
+	$(call expect_failure,python3 scripts/sync_distance.py --def $(CASES)/sync_distance/apart.def --lef $(SC_LEF) \
+	  --limit $(SYNC_DISTANCE_LIMIT),sync_distance); \
 	exit $$status
 
 # each corner's timing model read back in place of the block, against the
