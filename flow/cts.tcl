@@ -15,6 +15,21 @@ set_cts_config -buf_list $::env(CTS_BUF_LIST) -root_buf $::env(CTS_ROOT_BUF) \
   -apply_ndr $::env(CTS_NDR)
 set tree_options [list -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_SLEW)]
 
+# idle clock hub, kept from the builder
+# The hub's flops have no gate in front, so the builder would delay them to
+# meet the gated branches with buffers that run in idle. Their clock pins
+# wait on a net of their own while the tree is built below the core gate.
+set clock_net [[$block findBTerm core_clk] getNet]
+set hub_hold [odb::dbNet_create $block hub_hold]
+set hub_flops {}
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} continue
+  lappend hub_flops [$iterm getInst]
+  $iterm disconnect
+  $iterm connect $hub_hold
+}
+utl::report "clock tree: [llength $hub_flops] hub flops kept from the builder"
+
 clock_tree_synthesis {*}$tree_options
 
 # core_clk against csr_clk
@@ -55,6 +70,62 @@ for {set round 0} {$round < $::env(CTS_MAX_PADS)} {incr round} {
     -buffer_name clock_pad_${root}_$pads -net_name clock_pad_${root}_net_$pads
   incr pads
 }
+
+# hub flops on the root
+# The hub flops go back on the core_clk port's net behind leaf buffers of
+# eight flops at most and a hub root buffer, and delay cells go in front of
+# that buffer until their mean arrival reaches the mean of the other core_clk
+# and csr_clk registers.
+estimate_parasitics -placement
+set target [expr {([mean_insertion core_clk] + [mean_insertion csr_clk]) / 2.0}]
+set port_net [[$block findBTerm core_clk] getNet]
+foreach inst $hub_flops {
+  set iterm [$inst findITerm CLK]
+  $iterm disconnect
+  $iterm connect $port_net
+}
+odb::dbNet_destroy $hub_hold
+set hub_pins {}
+foreach pin [get_pins -of_objects [get_nets [$port_net getName]] -filter "direction == input"] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst ni $hub_flops} continue
+  lappend hub_pins [list $pin {*}[$inst getLocation]]
+}
+if {[llength $hub_pins] != [llength $hub_flops]} {
+  utl::error FLW 31 "[llength $hub_pins] of [llength $hub_flops] hub flops found back on core_clk"
+}
+set hub_pins [lsort -real -index 1 [lsort -real -index 2 $hub_pins]]
+
+# input of the buffer that drives a pin, by connection, since the buffers
+# that insert_buffer adds carry a number after the given name
+proc driver_input {pin} {
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"
+}
+set leaves {}
+for {set first 0} {$first < [llength $hub_pins]} {incr first $::env(CTS_CLUSTER_SIZE)} {
+  set loads [lmap entry [lrange $hub_pins $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]] {lindex $entry 0}]
+  set name hub_leaf_[llength $leaves]
+  insert_buffer -load_pins $loads -buffer_cell $::env(HUB_LEAF_BUF) -buffer_name $name -net_name ${name}_net
+  lappend leaves [driver_input [lindex $loads 0]]
+}
+insert_buffer -load_pins $leaves -buffer_cell $::env(HUB_ROOT_BUF) -buffer_name hub_root -net_name hub_root_net
+set front [driver_input [lindex $leaves 0]]
+proc hub_mean {pins} {
+  set total 0.0
+  foreach entry $pins { set total [expr {$total + [get_property [lindex $entry 0] arrival_max_rise]}] }
+  expr {$total / [llength $pins]}
+}
+for {set index 0} {$index < $::env(HUB_MAX_DELAYS)} {incr index} {
+  estimate_parasitics -placement
+  set gap [expr {$target - [hub_mean $hub_pins]}]
+  if {$gap < $::env(HUB_DELAY_STEP) / 2.0} break
+  insert_buffer -load_pins $front -buffer_cell $::env(HUB_DELAY_CELL) -buffer_name hub_delay_$index -net_name hub_delay_net_$index
+  set front [driver_input $front]
+}
+estimate_parasitics -placement
+utl::report [format "clock tree: hub flops at %.3f ns after %d delay cells, other registers at %.3f ns" \
+  [hub_mean $hub_pins] $index $target]
 
 # SRAM clock pins
 # A gated SRAM clock pin hangs on its gate alone, so it can come far ahead

@@ -65,6 +65,22 @@ export CTS_EARLY_LIMIT = 0.3
 export CTS_EARLY_PAD_BUF = sg13g2_buf_2
 export CTS_SRAM_PAD_BUF = sg13g2_buf_2
 
+# idle clock hub
+# The hub's delay is a chain of small buffers, so that it scales with the
+# tree between corners. Each steps about 0.1 ns at the slow corner.
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+export HUB_WIDTH = 80
+export HUB_UTILIZATION = 0.5
+export HUB_LEAF_BUF = sg13g2_buf_4
+export HUB_ROOT_BUF = sg13g2_buf_4
+export HUB_DELAY_CELL = sg13g2_buf_2
+export HUB_DELAY_STEP = 0.1
+export HUB_MAX_DELAYS = 30
+
+# synchronizer fences
+export SYNC_FENCE_WIDTH = 48
+export SYNC_FENCE_HEIGHT = 11.34
+
 # timing repair, three corners
 export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
