@@ -1,7 +1,10 @@
 # edca scan shift mode
 
 # clocks
-# Every clock pin carries the 20 MHz test clock during shift.
+# The tester drives one 20 MHz test clock on all four clock pins, with the
+# same edges, so every path between the trees is timed as it is inside one.
+# Hold from the phy_clk and dma_clk trees into the core_clk tree is the tight
+# check, since the core_clk tree has by far the longest insertion delay.
 create_clock -name core_clk -period 50.0 [get_ports core_clk]
 create_clock -name csr_clk -period 50.0 [get_ports csr_clk]
 create_clock -name phy_clk -period 50.0 [get_ports phy_clk]
@@ -40,7 +43,8 @@ set_input_delay {*}$outside -min 0.0 $phy_inputs
 set_output_delay {*}$outside -max 5.6 $phy_outputs
 set_output_delay {*}$outside -min 0.0 $phy_outputs
 
-# phy_cca is sampled by a synchronizer, so it gets a bound in place of a
+# phy_cca only reaches the D input of its synchronizer's first stage, which
+# the scan mux leaves unread while shifting, so it gets a bound in place of a
 # budget and no hold check. The zero input delay only clocks the start, so
 # that the bound has an endpoint to act on. phy_rx_end is a phy_clk pulse and
 # is timed with the other PHY inputs.
@@ -78,10 +82,10 @@ set_input_delay {*}$outside -max 3.3 $rxs_inputs
 set_input_delay {*}$outside -min 0.0 $rxs_inputs
 
 # resets
-# Each reset port is asserted asynchronously and only feeds reset_sync chains
-# (and, under test_mode, the flops' clears directly), so it is bounded like an
-# asynchronous input and has no hold check. The zero input delay on its own
-# clock only gives the bound a clocked start.
+# Under test_mode each reset port drives the flops' clears directly, and the
+# tester holds every reset deasserted while it shifts, so a reset port is
+# bounded like an asynchronous input and has no hold (removal) check. The
+# zero input delay on its own clock only gives the bound a clocked start.
 set reset_ports [get_ports {rst_core_n rst_csr_n rst_phy_n rst_dma_n}]
 foreach {port clock} {rst_core_n core_clk rst_csr_n csr_clk rst_phy_n phy_clk rst_dma_n dma_clk} {
   set_input_delay 0.0 -clock $clock [get_ports $port]
@@ -124,20 +128,3 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
     set_output_delay {*}$outside -min 0.0 $port
   }
 }
-
-# crossings
-# Paths between core_clk and phy_clk pass through two-flop synchronizers,
-# Gray-coded pointers or data held under a synchronized toggle. The bound of
-# one core_clk period keeps pointer bits and held data within one sample of
-# each other, and hold is not checked because the clocks are asynchronous.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy_clk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks phy_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks core_clk]
-
-# The payload buffers, descriptor and completion streams cross between
-# core_clk and dma_clk by the same schemes, with the same one-period bound.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dma_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dma_clk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks dma_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks dma_clk] -to [get_clocks core_clk]
