@@ -110,7 +110,7 @@ endef
 ROUTED_STAGE ?= droute
 ECO_EDITS ?=
 
-$(eval $(call timed_stage,repair,cts))
+$(eval $(call timed_stage,repair,cts,constraints/shift.sdc,SHIFT_SDC_FILE=constraints/shift.sdc))
 $(eval $(call timed_stage,groute,repair))
 $(eval $(call timed_stage,droute,groute))
 $(eval $(call timed_stage,eco,droute,$(ECO_EDITS),ECO_EDITS=$(ECO_EDITS)))

@@ -36,6 +36,28 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $
 lassign [count_cells] cells_after area_after
 report_corners $summary "after hold repair"
 
+# shift-mode hold
+# In shift all four clock pins carry the one test clock, so hold is checked
+# between the trees, where the functional constraints cut it as asynchronous.
+# Those cuts are taken off and the shift constraints read over the rest for
+# a second hold pass, with scan_en and test_mode left free as before. The
+# functional constraints are then read back for the rest of the flow.
+foreach {from to} {core_clk phy_clk phy_clk core_clk core_clk dma_clk dma_clk core_clk} {
+  unset_path_exceptions -from [get_clocks $from] -to [get_clocks $to]
+}
+read_sdc $::env(SHIFT_SDC_FILE)
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_corners $summary "shift, before its hold repair"
+lassign [count_cells] shift_cells_before shift_area_before
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+lassign [count_cells] shift_cells_after shift_area_after
+report_corners $summary "shift, after its hold repair"
+report_checks -path_delay min -group_path_count 5 -digits 3 -corner fast > $::env(OUTPUT_DIR)/hold_shift.rpt
+
+read_sdc $::env(SDC_FILE)
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_corners $summary "functional constraints again"
+
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -43,6 +65,8 @@ report_corners $summary "legal placement"
 set out [open $summary a]
 puts $out [format "hold cells %d, %.1f um2, %.2f%% of cell area" [expr {$cells_after - $cells_before}] \
   [expr {$area_after - $area_before}] [expr {100.0 * ($area_after - $area_before) / $area_before}]]
+puts $out [format "shift hold cells %d, %.1f um2" [expr {$shift_cells_after - $shift_cells_before}] \
+  [expr {$shift_area_after - $shift_area_before}]]
 close $out
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 \
   -corner slow > $::env(OUTPUT_DIR)/setup.rpt
