@@ -37,10 +37,13 @@ module tb_edca;
     end
   end
 
+  real phy_origin = 7.0;
+
   initial begin
     int phase_ps;
     if (!$value$plusargs("phy_phase_ps=%d", phase_ps)) phase_ps = 0;
-    #(7.0 + phase_ps / 1000.0);
+    phy_origin = 7.0 + phase_ps / 1000.0;
+    #(phy_origin);
     forever begin
       phy_clk = 1'b1;
       #(PHY_PERIOD / 2.0);
@@ -174,11 +177,18 @@ module tb_edca;
   real   latency_max = 0.0;
   logic  finished = 1'b0;
 
+  int    ba_timed = 0;
+  real   ba_latency_min = 1.0e9;
+  real   ba_latency_max = 0.0;
+
   task automatic finish_run();
     if (finished) return;
     finished = 1'b1;
     $display("RESULT %s: %0d PPDUs, %0d grants timed, slot-to-request %0.3f to %0.3f ns",
              test_name, ppdus_done, grants_timed, (grants_timed > 0) ? latency_min : 0.0, latency_max);
+    if (ba_timed > 0)
+      $display("RESULT %s: %0d BlockAcks timed, END to word 1 at the PHY port %0.3f to %0.3f ns",
+               test_name, ba_timed, ba_latency_min, ba_latency_max);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL %0d errors in %s", errors, test_name);
     $finish;
@@ -366,8 +376,13 @@ module tb_edca;
     axil_bready = 1'b0;
   endtask
 
+  // read data is valid from the first csr_clk edge after the one that takes
+  // the address, so the bench sees rvalid on the second edge
+  localparam int READ_EDGES = 2;
+
   task automatic axi_read(logic [11:0] addr, output logic [31:0] data);
     real deadline;
+    int  edges;
     deadline = $realtime + 5000.0;
     data = 'x;
     #0.05;
@@ -383,13 +398,17 @@ module tb_edca;
     end while (s_arready !== 1'b1);
     axil_arvalid = 1'b0;
     axil_rready = 1'b1;
+    edges = 0;
     do begin
       csr_edge();
+      edges++;
       if ($realtime > deadline) begin
         fail($sformatf("no read data for 0x%03h", addr));
         break;
       end
     end while (s_rvalid !== 1'b1);
+    if (edges != READ_EDGES)
+      fail($sformatf("read of 0x%03h answered on csr_clk edge %0d after the address, expected %0d", addr, edges, READ_EDGES));
     data = s_rdata;
     if (s_rvalid === 1'b1 && s_rresp !== 2'b00) fail($sformatf("read response %0d for 0x%03h", s_rresp, addr));
     axil_rready = 1'b0;
@@ -798,6 +817,21 @@ module tb_edca;
     end
   end
 
+  // The request register is set on core edge 2 after the boundary, and the
+  // synchronizer's second flop drives the pin, so the pin rises on the second
+  // phy_clk edge after it. Where a phy_clk edge falls within 50 ps of core
+  // edge 2, either of the two candidate edges is taken.
+  function automatic bit on_second_phy_edge(real t_register, real t_rise);
+    real n;
+    real edge_after;
+    n = $floor((t_register - phy_origin) / PHY_PERIOD);
+    edge_after = phy_origin + (n + 1.0) * PHY_PERIOD;
+    if (edge_after - t_register < 0.05 || t_register - (edge_after - PHY_PERIOD) < 0.05)
+      return (t_rise > edge_after - 0.01 && t_rise < edge_after + PHY_PERIOD + 0.01) ||
+             (t_rise > edge_after + PHY_PERIOD - 0.01 && t_rise < edge_after + 2.0 * PHY_PERIOD + 0.01);
+    return t_rise > edge_after + PHY_PERIOD - 0.01 && t_rise < edge_after + PHY_PERIOD + 0.01;
+  endfunction
+
   // checks of one finished or cut-off PPDU against its expectation
   task automatic ppdu_end(bit aborted);
     int idx;
@@ -846,6 +880,9 @@ module tb_edca;
         if (latency < 0.0 || latency > 50.0) begin
           fail($sformatf("grant expected at boundary %0d (%0.3f ns): phy_tx_req rose %0.3f ns after it (near boundary %0d)",
                          k, tb, latency, k_seen));
+        end else if (!on_second_phy_edge(tb + 2.0 * core_period, t_req_rise)) begin
+          fail($sformatf("phy_tx_req rose at %0.3f ns, not on the second phy_clk edge after the request register (%0.3f ns)",
+                         t_req_rise, tb + 2.0 * core_period));
         end else begin
           grants_timed++;
           if (latency < latency_min) latency_min = latency;
@@ -968,6 +1005,32 @@ module tb_edca;
     phy_rx_end = 1'b0;
     repeat (8) @(posedge phy_clk);
   endtask
+
+  // BlockAck responses at the PHY port. Word 1 is taken into the PHY FIFO at
+  // the end of cycle 1 after its END is registered, and an idle PHY side
+  // shows it on phy_tx_data at the latest on the fifth phy_clk edge after:
+  // two stages of the busy synchronizer, which open the gated read side, two
+  // stages of the pointer synchronizer and the output register.
+  real t_ba_end = -1.0e9;
+
+  always @(posedge core_clk)
+    if (rxs_valid === 1'b1 && rxs_data[31:28] == 4'd5 && rxs_data[0]) t_ba_end = $realtime;
+
+  always @(posedge phy_tx_valid) begin
+    real t_rise;
+    real latency;
+    t_rise = $realtime;
+    #0.1;
+    latency = t_rise - t_ba_end;
+    if (phy_tx_data === 16'h0094 && latency < 200.0) begin
+      ba_timed++;
+      if (latency < ba_latency_min) ba_latency_min = latency;
+      if (latency > ba_latency_max) ba_latency_max = latency;
+      if (latency > 2.0 * core_period + 5.0 * PHY_PERIOD + 0.01)
+        fail($sformatf("BlockAck word 1 reached the PHY port %0.3f ns after its END, limit %0.3f ns",
+                       latency, 2.0 * core_period + 5.0 * PHY_PERIOD));
+    end
+  end
 
   // Records are counted in core cycles: after a good MPDU record that changes
   // the station/TID pair, the next record waits until rxs_free_cycle.
