@@ -1,8 +1,11 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench and runs every bench run of design.json.
-#   tb/run.sh [verilator|sim] [RUN_NAME_FILTER]
-# "sim" runs the simulator of tools/hooks/sim_bench.sh, which compiles on each run.
-# EDCA_TB_EXTRA names sources that design.json does not list yet.
+#   tb/run.sh [verilator|random|sim] [RUN_NAME_FILTER]
+# "random" starts every flop and memory from random values, once for each seed
+# of EDCA_TB_SEEDS (default 1 2 3). "sim" runs the simulator of
+# tools/hooks/sim_bench.sh, which compiles on each run.
+# EDCA_TB_EXTRA names sources that design.json does not list, such as the
+# assertions of tb/bind.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -37,10 +40,18 @@ period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"]
 
 top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 
+obj="$build/obj"
+seeds="0"
 case "$engine" in
-  verilator)
-    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
-      --top-module "$top" --timescale 1ns/1ps -Mdir "$build/obj" \
+  verilator|random)
+    xflags=()
+    if [ "$engine" = random ]; then
+      obj="$build/obj-random"
+      seeds=${EDCA_TB_SEEDS:-1 2 3}
+      xflags=(--x-initial unique --x-assign unique)
+    fi
+    verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style "${xflags[@]}" \
+      --top-module "$top" --timescale 1ns/1ps -Mdir "$obj" \
       -f "$build/files.f" -o "$top" >"$build/build.log" 2>&1 \
       || { tail -30 "$build/build.log"; echo "0 passed, 1 failed"; exit 1; }
     ;;
@@ -48,7 +59,7 @@ case "$engine" in
     [ -x tools/hooks/sim_bench.sh ] || { echo "tools/hooks/sim_bench.sh missing"; echo "0 passed, 1 failed"; exit 1; }
     ;;
   *)
-    echo "unknown engine $engine (verilator or sim)"; exit 2
+    echo "unknown engine $engine (verilator, random or sim)"; exit 2
     ;;
 esac
 
@@ -57,28 +68,34 @@ failed=0
 start=$(date +%s.%N)
 while read -r entry; do
   [ -z "$entry" ] && continue
-  name=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
-  if [ -n "$filter" ] && [[ "$name" != *"$filter"* ]]; then continue; fi
-  log="$build/${name//[^A-Za-z0-9_=,.-]/_}.log"
-  t0=$(date +%s.%N)
-  # shellcheck disable=SC2086
-  if [ "$engine" = verilator ]; then
-    "$build/obj/$top" $entry +period_ns="$period" >"$log" 2>&1
-  else
-    tools/hooks/sim_bench.sh "$build/files.f" "$top" "$build/sim-cache" $entry +period_ns="$period" >"$log" 2>&1
-  fi
-  rc=$?
-  t1=$(date +%s.%N)
-  # the simulator's own closing report is not part of the bench output
-  last=$(grep -v -e '^\s*$' -e '^- ' "$log" | tail -1)
-  if [ "$rc" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log" \
-      && ! grep -q -i -E 'assert(ion)? ?fail|%Error' "$log"; then
-    passed=$((passed + 1)); verdict=pass
-  else
-    failed=$((failed + 1)); verdict=FAIL
-  fi
-  printf '%-28s %-4s %6.1f s  %s\n' "$name" "$verdict" "$(echo "$t1 - $t0" | bc)" \
-    "$(grep -m1 -i -E '^(ERROR|FIGURE|%Error)|assert(ion)? ?fail' "$log" | cut -c1-150)"
+  run=$(echo "$entry" | sed 's/^+//; s/ +/,/g')
+  if [ -n "$filter" ] && [[ "$run" != *"$filter"* ]]; then continue; fi
+  for seed in $seeds; do
+    name=$run
+    [ "$engine" = random ] && name="$run,seed=$seed"
+    log="$build/${name//[^A-Za-z0-9_=,.-]/_}.log"
+    t0=$(date +%s.%N)
+    # shellcheck disable=SC2086
+    if [ "$engine" = verilator ]; then
+      "$obj/$top" $entry +period_ns="$period" >"$log" 2>&1
+    elif [ "$engine" = random ]; then
+      "$obj/$top" $entry +period_ns="$period" +verilator+rand+reset+2 +verilator+seed+"$seed" >"$log" 2>&1
+    else
+      tools/hooks/sim_bench.sh "$build/files.f" "$top" "$build/sim-cache" $entry +period_ns="$period" >"$log" 2>&1
+    fi
+    rc=$?
+    t1=$(date +%s.%N)
+    # the simulator's own closing report is not part of the bench output
+    last=$(grep -v -e '^\s*$' -e '^- ' "$log" | tail -1)
+    if [ "$rc" -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log" \
+        && ! grep -q -i -E 'assert(ion)? ?fail|%Error' "$log"; then
+      passed=$((passed + 1)); verdict=pass
+    else
+      failed=$((failed + 1)); verdict=FAIL
+    fi
+    printf '%-28s %-4s %6.1f s  %s\n' "$name" "$verdict" "$(echo "$t1 - $t0" | bc)" \
+      "$(grep -m1 -i -E '^(ERROR|FIGURE|%Error)|assert(ion)? ?fail' "$log" | cut -c1-150)"
+  done
 done <"$build/files.f.runs"
 printf 'total %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
 echo "$passed passed, $failed failed"
