@@ -162,7 +162,11 @@ AXI4-Lite (west edge, csr_clk)
 ``axil_rdata[31:0]``, ``axil_rresp[1:0]``.
 
 The slave takes one write and one read at a time. The address and data of a
-write may come in either order or together. Responses are always OKAY.
+write may come in either order or together. Responses are always OKAY. Read
+data is valid (``axil_rvalid`` high) from the first csr_clk edge after the
+edge that takes the read address, for every register and whatever the core
+is doing. A scoreboard command in flight or a pair being written back to the
+scoreboard memory does not delay it.
 Write strobes are ignored: every write is a whole 32-bit word. Reads of
 unmapped addresses return 0, and writes to them are dropped. A read and a
 write that arrive in the same cycle are both served, and the read returns
@@ -209,7 +213,9 @@ gets no BlockAck.
 ``END`` with bit 0 set starts a compressed BlockAck for the aggregate's
 station and TID, if an agreement is valid for that pair. Its eight words are
 in the PHY FIFO at most 8 core cycles after the ``END`` record is registered
-(``rxs_valid`` sampled high on core_clk is cycle 0). ``phy_tx_req`` for the
+(``rxs_valid`` sampled high on core_clk is cycle 0). Word 1 is taken at the
+end of cycle 1, and reaches ``phy_tx_data`` with ``phy_tx_valid`` high at
+most five phy_clk edges later. ``phy_tx_req`` for the
 response rises between SIFS and SIFS + 1 us after ``phy_rx_end``, or at once
 if that is past.
 
@@ -261,7 +267,10 @@ its ``ENG_CFG``. Each other engine that waits adds at most 50 core cycles,
 so with all 24 engines waiting and nothing else changing the bound is
 64 + 23 x 50 = 1,214 core cycles. For example, a descriptor for an engine
 waiting at 0 that is transferred 64 core cycles or more before a boundary
-is granted at that boundary.
+is granted at that boundary. Only these bounds are part of the interface.
+The order in which waiting engines are taken and the edge at which each
+summary becomes valid depend on the ring contents and on what else is
+waiting, and may change within the bounds.
 
 Among the engines that expire at one boundary, the one with the lowest
 access category number wins, and among those the lowest VIF. Each loser
@@ -284,7 +293,8 @@ TXOP
 
 The winner's grant is registered one cycle after the boundary, and the next
 cycle registers ``phy_tx_req`` (in core_clk) and the TXVECTOR from the
-winner's summary. ``phy_tx_req`` rises at most 50.0 ns after the core_clk
+winner's summary. The pin follows on the second phy_clk edge after that
+core_clk edge, so ``phy_tx_req`` rises at most 50.0 ns after the core_clk
 edge that registered the slot boundary.
 
 The block then fetches the aggregate's payload, frames it and fills the PHY
@@ -446,8 +456,9 @@ cycles. Setting enable from 0 to 1 sets ``CW = CWmin``, the retry count to
 A write command to ``SB_CMD`` sets the pair's SSN and valid bit from
 ``SB_WDATA`` and clears its bitmap. A read command copies the pair to
 ``SB_RDATA`` and the ``SB_RBM`` registers. ``SB_CMD`` reads busy until the
-command has finished, at most 40 csr_clk cycles later. A command written
-while busy is dropped.
+command has finished, at most 40 csr_clk cycles later. The exact count
+depends on the status records and pair changes in flight and is left free
+within that bound. A command written while busy is dropped.
 
 Resets of one domain
 --------------------
