@@ -22,12 +22,17 @@ set tree_options [list -max_skew $::env(CTS_MAX_SKEW) -max_slew $::env(CTS_MAX_S
 set clock_net [[$block findBTerm core_clk] getNet]
 set hub_hold [odb::dbNet_create $block hub_hold]
 set hub_flops {}
+set core_gate NULL
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} continue
+  if {[[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+    set core_gate [$iterm getInst]
+    continue
+  }
   lappend hub_flops [$iterm getInst]
   $iterm disconnect
   $iterm connect $hub_hold
 }
+if {$core_gate eq "NULL"} { utl::error FLW 32 "no clock gate on core_clk's port net" }
 utl::report "clock tree: [llength $hub_flops] hub flops kept from the builder"
 
 clock_tree_synthesis {*}$tree_options
@@ -72,13 +77,13 @@ for {set round 0} {$round < $::env(CTS_MAX_PADS)} {incr round} {
 }
 
 # hub flops on the root
-# The hub flops go back on the core_clk port's net behind leaf buffers of
-# eight flops at most and a hub root buffer, and delay cells go in front of
-# that buffer until their mean arrival reaches the mean of the other core_clk
-# and csr_clk registers.
+# The hub flops go back on the root, on the net that reaches the core gate
+# beside them, behind leaf buffers of eight flops at most and a hub root
+# buffer. Small buffers go in front of that buffer until their mean arrival
+# reaches the mean of the other core_clk and csr_clk registers.
 estimate_parasitics -placement
 set target [expr {([mean_insertion core_clk] + [mean_insertion csr_clk]) / 2.0}]
-set port_net [[$block findBTerm core_clk] getNet]
+set port_net [[$core_gate findITerm CLK] getNet]
 foreach inst $hub_flops {
   set iterm [$inst findITerm CLK]
   $iterm disconnect
@@ -92,7 +97,7 @@ foreach pin [get_pins -of_objects [get_nets [$port_net getName]] -filter "direct
   lappend hub_pins [list $pin {*}[$inst getLocation]]
 }
 if {[llength $hub_pins] != [llength $hub_flops]} {
-  utl::error FLW 31 "[llength $hub_pins] of [llength $hub_flops] hub flops found back on core_clk"
+  utl::error FLW 31 "[llength $hub_pins] of [llength $hub_flops] hub flops found back on the core gate's net"
 }
 set hub_pins [lsort -real -index 1 [lsort -real -index 2 $hub_pins]]
 

@@ -24,13 +24,14 @@ proc fence {name x0 y0 x1 y1 insts} {
 
 # idle clock hub
 # The core gate and every flop that runs on core_clk in idle hang on the
-# clock port's net before the tree is built. They go into a fence right
-# below the core_clk pin, with the cells that drive the gate's enable, so
-# that only the hub toggles in idle.
+# clock port's net before the tree is built. They go into a fence in the
+# middle of the core with the cells that drive the gate's enable, so that
+# the tree below the gate spans half the die at most, and only the hub and
+# one trunk from the pin toggle in idle.
 set clock_term [$block findBTerm core_clk]
-set pin_box [[lindex [$clock_term getBPins] 0] getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-set core_top [expr {[[$block getCoreArea] yMax] / double($dbu)}]
+set core [$block getCoreArea]
+set hub_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set hub_y [expr {([$core yMin] + [$core yMax]) / 2.0 / $dbu}]
 set hub {}
 foreach iterm [[$clock_term getNet] getITerms] {
   set inst [$iterm getInst]
@@ -50,10 +51,10 @@ foreach inst $hub {
 }
 set row_height 3.78
 set hub_height [expr {$row_height * ceil($hub_area / $::env(HUB_UTILIZATION) / $::env(HUB_WIDTH) / $row_height)}]
-utl::report [format "placement: %d cells (%.0f um2) in a clock hub of %g x %.2f um below core_clk" \
+utl::report [format "placement: %d cells (%.0f um2) in a clock hub of %g x %.2f um" \
   [llength $hub] $hub_area $::env(HUB_WIDTH) $hub_height]
-fence hub [expr {$pin_x - $::env(HUB_WIDTH) / 2.0}] [expr {$core_top - $hub_height}] \
-  [expr {$pin_x + $::env(HUB_WIDTH) / 2.0}] $core_top $hub
+fence hub [expr {$hub_x - $::env(HUB_WIDTH) / 2.0}] [expr {$hub_y - $hub_height / 2.0}] \
+  [expr {$hub_x + $::env(HUB_WIDTH) / 2.0}] [expr {$hub_y + $hub_height / 2.0}] $hub
 
 global_placement {*}$options
 

@@ -46,15 +46,15 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PNR_SEED = 1
 
 # clock tree
-# The trunks above the unit gates run in idle, so the tree keeps to buf_8 and
-# smaller, and gathers the sparse unit gates and free-running flops into
-# clusters of up to 150 um.
-export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
-export CTS_ROOT_BUF = sg13g2_buf_8
+# Below the core gate the trunks stop in idle, so they are built for delay:
+# buf_8 and buf_16, sink clusters up to 150 um, and a skew bound that lets
+# the builder stop balancing at half the plan's limit.
+export CTS_BUF_LIST = sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_SMALL_BUF = sg13g2_buf_4
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 150
-export CTS_MAX_SKEW = 0.3
+export CTS_MAX_SKEW = 0.5
 export CTS_MAX_SLEW = 0.25
 export CTS_NDR = none
 export CTS_PAD_BUF = sg13g2_buf_8
