@@ -63,9 +63,11 @@ From the probe on the routed netlist, seed 1::
    RESULT blockack: 7 BlockAcks timed, END to word 1 at the PHY port 55.679 to 77.956 ns
    BENCH PASS
 
-The sign-off command's gate-level check, with the new bench::
+The sign-off command's gate-level check, with the bench of this run, which
+also holds the exact checks of the request's phy_clk edge and of the
+AXI4-Lite read latency::
 
-   PASS  gatesim      24 of 24 items passed, 386 s
+   PASS  gatesim      24 of 24 items passed, 376 s
 
 The latency is 8 cycles in every response, as the plan's table has it, so
 the measured range is 8..8. At the pin, word 1 arrives 55.7 to 78.0 ns after
