@@ -6,8 +6,10 @@ design work that it affects. The plan now holds the fix. The last column
 names the testbench run (``+test=NAME``), the check or the flow stage that
 shows the fix holds.
 
-Findings R1 to R11 came from the review of the architecture, and S1 to S6
-from the review of the plan's internal protocols.
+Findings R1 to R11 came from the review of the architecture, S1 to S6 from
+the review of the plan's internal protocols, and C1 to C12 from the review
+of the idle clock hub (the core gate above the unit gates, the hub beside
+the clock pins and the fenced synchronizers), before it was built.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +174,123 @@ from the review of the plan's internal protocols.
        the local clock.
      - ``+test=rst_core``, with a core reset just before and just after a
        dma_clk edge, and the clock-domain crossing check of sign-off
+   * - C1
+     - The core gate's enable flop registered the OR of every unit gate's
+       enable. Those enables settle up to 7.5 ns into the cycle at the VIF
+       gates and must cross up to 2.8 mm to the hub, which is trial h4's
+       failure again; the first placement missed by 1.15 ns into
+       ``core_idle``.
+     - serious
+     - Each unit gate's enable is registered, inverted, in a flop of its
+       own behind the core gate, placed by its unit, and the core gate
+       takes the NAND of those flops, so its enable starts at registers.
+     - static timing into ``u_gate_core`` at every layout stage, and
+       ``a_core_gate`` in every bench run
+   * - C2
+     - A wake term that compared a synchronizer's two stages read the first
+       stage, which must drive only the second, and a metastable first
+       stage could then open the core gate one edge late.
+     - serious
+     - No term reads a first stage. The hub terms compare the second stage
+       with the unit's own copy, so the gate opens on the same edge on
+       which the unit sees the change.
+     - the clock-domain crossing check of sign-off
+   * - C3
+     - ``rst_csr_n`` alone with the core idle clears csr_clk registers that
+       core units read (engine enables, the scoreboard window toggle)
+       without a csr_clk edge, so no registered term sees it coming and a
+       unit gate opens while the core gate is closed.
+     - serious
+     - The csr_clk reset is a term of the core gate's enable by itself. The
+       gate latches its enable while the clock is low, so an asynchronous
+       term makes no runt pulse.
+     - ``a_core_gate`` in every bench run; the term was shown to fire the
+       assertion when dropped only with the core already awake, so a run
+       with ``rst_csr_n`` alone on an idle core is still owed (listed in
+       the README)
+   * - C4
+     - After a reset of one domain alone, an engine's configuration copy
+       would follow the parity of the configuration toggle: two writes
+       before ``rst_csr_n`` leave the toggle equal to the engine's copy, so
+       no configuration event would happen.
+     - none
+     - No fault. An engine also takes a configuration event whenever the
+       enable bit of its ``ENG_CFG`` word differs from its own copy. After
+       ``rst_csr_n`` alone the word's enable is 0 and an enabled engine's
+       copy is 1; after ``rst_core_n`` alone the copy is 0 and an enabled
+       word's bit is 1. Either way the engine loads the whole word, and a
+       disabled engine with equal bits has nothing to load.
+     - argued from ``backoff_engine``; ``+test=rst_csr`` and
+       ``+test=rst_core`` reset with engines enabled, but no run makes an
+       even number of writes first
+   * - C5
+     - Delay cells in the hub's branch scale differently from the tree's
+       buffers between corners, a weak cell driving 32 clock pins gives slow
+       edges, and the chain is sized only once, before routing.
+     - moderate
+     - The hub's delay is a chain of ``sg13g2_buf_2`` with leaf buffers of
+       eight flops and a hub root buffer, sized with estimated parasitics
+       after the tree is built. The offset of the hub from the group is
+       measured at each corner on the routed layout.
+     - the clock-tree check on the routed layout, and the hub's arrival at
+       slow and fast in the run record
+   * - C6
+     - The core gate adds about 0.25 ns to every core sink, and csr_clk is
+       padded to core_clk's mean, so the latest csr_clk register (2.61 ns in
+       signoff-4) can pass the 2.7 ns insertion limit.
+     - moderate
+     - The insertion is read at the clock-tree stage of every trial before
+       routing, and the trunk cells are chosen on it.
+     - the clock-tree check on the routed layout
+   * - C7
+     - The bench never has the core idle when several wake terms fire (a
+       lone CCA change, a receive end, a PHY or DMA reset, a csr reset), so
+       the assertion cannot show those terms are needed.
+     - moderate
+     - The terms are argued in the plan. Each term whose removal no run
+       catches is listed in the README as a weakness until directed runs
+       with the core idle cover it.
+     - ``a_core_gate``, seen to fail when ``us_tick``, ``core_wake``, the
+       descriptor busy bit, ``rxs_valid`` or the CCA terms are dropped
+   * - C8
+     - A core gate flop set straight from the reset pin could release the
+       latch inside its setup window and cut a runt pulse on the whole core
+       tree.
+     - moderate
+     - The enable flops are cleared by the synchronized core reset, and
+       the reset pin reaches no clock gate.
+     - the reset crossing entry of sign-off
+   * - C9
+     - The gated pointer synchronizers of core_clk were not in the hub and
+       had no placement rule, and fences of neighbouring bits overlapped.
+     - moderate
+     - Every synchronizer outside the hub gets a fence, fences that
+       overlap are merged and pushed off the SRAMs, and each first stage
+       is set beside its second before legalization.
+     - the synchronizer distance check on the routed layout (limit
+       50 um)
+   * - C10
+     - In shift mode the hub's flops are stitched next to flops of the
+       tree, and the two clock paths part at the pin, so shift hold at fast
+       can fail at those stitches.
+     - moderate
+     - Shift-mode hold between the trees is timed and repaired like any
+       other hold.
+     - shift-mode hold at the fast corner in sign-off
+   * - C11
+     - ``rxs_valid`` now drives the enable of the whole core clock, so an
+       unknown value there makes every core clock unknown in simulation,
+       and its input budget is taken at the root rather than at the
+       registers.
+     - minor
+     - The integration notes ask that ``rxs_valid`` is held low while the
+       receive MAC is in reset, and the port keeps its constraint.
+     - the netlist X check, and port timing in sign-off
+   * - C12
+     - The idle list and the figures were out of date: the hub adds flops
+       and buffers that run in idle, and a stronger trunk would change the
+       sustained figure too.
+     - minor
+     - Both figures are measured again on the routed layout of the new
+       structure.
+     - the power ratio check on the routed layout

@@ -170,22 +170,38 @@ first stage.
 Timing exceptions
 -----------------
 
-Both modes carry the same exceptions. Each has its reason in the SDC.
+Each exception has its reason in the SDC. Functional mode cuts hold
+between core_clk and phy_clk and between core_clk and dma_clk, which are
+asynchronous there. In shift mode the tester drives one clock on all four
+pins, so every path between the trees is timed like a path inside one, and
+the flow repairs shift hold as well.
 
-========================================= ===================================
-exception                                 reason
-========================================= ===================================
-``scan_en`` and ``test_mode`` held by     the mode's setting of the scan
-case analysis (0 in func, 1 in shift)     muxes, clock gates and reset bypass
-max delay 8.333 ns from ``phy_cca``,      an asynchronous input into a
-no hold check                             two-flop synchronizer
-max delay 8.333 ns from the four reset    asynchronous reset pins into their
-pins, no hold check                       synchronizers
-max delay 8.333 ns between core_clk and   Gray-coded pointers, toggles and
-phy_clk and between core_clk and          data held under a synchronized
-dma_clk, both ways, no hold check         flag; the bound keeps the bits of
-                                          one word within one sample
-========================================= ===================================
+========================================= ======= ===================================
+exception                                 mode    reason
+========================================= ======= ===================================
+``scan_en`` and ``test_mode`` held by     both    the mode's setting of the scan
+case analysis (0 in func, 1 in shift)             muxes, clock gates and reset bypass
+max delay 8.333 ns from ``phy_cca``,      func    an asynchronous input into a
+no hold check                                     two-flop synchronizer
+max delay 8.333 ns from ``phy_cca``,      shift   it reaches only the D input of its
+no hold check                                     synchronizer's first stage, which
+                                                  the scan mux leaves unread while
+                                                  shifting
+max delay 8.333 ns from the four reset    func    asynchronous reset pins into their
+pins, no hold check                               synchronizers
+max delay 8.333 ns from the four reset    shift   under ``test_mode`` they drive the
+pins, no hold (removal) check                     flops' clears directly, and the
+                                                  tester holds them deasserted while
+                                                  it shifts
+max delay 8.333 ns between core_clk and   func    Gray-coded pointers, toggles and
+phy_clk and between core_clk and                  data held under a synchronized
+dma_clk, both ways, no hold check                 flag; the bound keeps the bits of
+                                                  one word within one sample
+========================================= ======= ===================================
+
+``rxs_valid`` opens the core clock gate in its own cycle (see the plan's
+idle clock hub), so it must be driven low, never left unknown or floating,
+while the receive MAC is in reset.
 
 Hold-fix cells
 --------------

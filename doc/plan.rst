@@ -642,144 +642,154 @@ That leaves 0.6% of the placed flops ungated, so 99.4% sit behind clock
 gates, well above the 85% limit. The SRAMs' read-done flops ran on every
 edge until the unit gates came in, and now sit behind their unit gates.
 The idle budget follows from the sustained figure. The workload run burns
-7.6 mW of standard-cell power on the routed netlist at the slow corner, so
-idle may use 1.14 mW. The idle run, with the registers of ordinary use (120
-core cycles per microsecond, 9 us slots), gives these figures on the routed
-netlist of run signoff-4.
+8.86 mW of standard-cell power on the routed netlist of run signoff-6 at the
+slow corner, so idle may use 1.33 mW. The idle run, with the registers of
+ordinary use (120 core cycles per microsecond, 9 us slots), gives these
+figures on the routed netlists. Signoff-6 has the core gate and the hub
+described below.
 
-========================================= ========= =========
-idle, slow corner                         signoff-2 signoff-4
-========================================= ========= =========
-clock (trees, gates and buffers)          1.96 mW   1.00 mW
-flops                                     0.47 mW   0.31 mW
-other logic                               0.04 mW   0.04 mW
-total, standard cells                     2.47 mW   1.35 mW
-share of sustained (limit 15%)            27.4%     17.7%
-========================================= ========= =========
+========================================= ========= ========= =========
+idle, slow corner                         signoff-2 signoff-4 signoff-6
+========================================= ========= ========= =========
+clock (trees, gates and buffers)          1.96 mW   1.00 mW   0.67 mW
+flops                                     0.47 mW   0.31 mW   0.31 mW
+other logic                               0.04 mW   0.04 mW   0.04 mW
+total, standard cells                     2.47 mW   1.35 mW   1.02 mW
+share of sustained (limit 15%)            27.4%     17.7%     11.5%
+========================================= ========= ========= =========
 
-The trunks above the unit gates are the largest item and keep the block
-over its limit. They must reach every unit gate and the 31 core_clk flops
-that run in idle, and those sit all over the die: the busy synchronizers at
-the four payload buffers on the west edge, the PHY status synchronizers on
-the east edge, the prescaler and the reset synchronizers near the middle.
-The trunks are built from buffers no larger than ``sg13g2_buf_8``, with sink
-clusters up to 150 um wide, which took a sixth off their power. Gathering
-the unit gates and these flops next to the clock pins was tried and dropped,
-because the builder then delayed the flops with buffers that run in idle, and
-the gate enables had to cross the die (the run record idle-power-1 has the
-figures). A trunk that the builder does not balance, with the hub's flops
-delayed by cells that we place ourselves, is the next step.
+The trunks above the unit gates were the largest item and kept the block
+over its limit. On the routed netlist of signoff-4 the idle run splits as
+follows (slow corner, idle activity):
 
-Floorplan
----------
+=================================== ======= ======= ======= =======
+idle clock power, mW                core    csr     phy     dma
+=================================== ======= ======= ======= =======
+trunk buffers above the unit gates  0.619   0.099   0.097   0.104
+unit gates on the running trunk     0.037   0.001   0.002   0.009
+flops that run in idle              0.143   0.019   0.027   0.028
+=================================== ======= ======= ======= =======
 
-The die is a 1.4:1 landscape rectangle at 53% utilization of cells and
-macros over the core, with the core 30 um inside the die. The outline is
-derived from the area of the synthesized netlist with every flop counted at
-the size of the scan flop that replaces it, because ``sg13g2_sdfrbp_1`` is
-16.3 um2 larger than ``sg13g2_dfrbp_1`` and the 10,126 flops add about
-0.165 mm2. At the first complete placement the derivation runs as follows.
+The core trunk alone is 0.62 mW, and about 0.21 mW must go. So core_clk
+gets one more level of gating, described next.
 
-==================================================== ======================
-quantity                                             first placement
-==================================================== ======================
-standard cells, flops at scan size                   1.077 mm2
-4 payload buffers, 685.5 x 219.8 um                  0.603 mm2
-3 memories of 256x64, 784.5 x 118.8 um               0.280 mm2
-1 memory of 256x16, 236.8 x 118.8 um                 0.028 mm2
-cells and macros                                     1.987 mm2
-core at 53%, 1.987 / 0.53                            3.749 mm2
-die, solving ``(1.4 H - 60)(H - 60) = 3.749 mm2``    about 2,363 x 1,688 um
-core, 431 rows of 3.78 um and 4,794 sites of 0.48 um 2,301.12 x 1,629.18 um
-die                                                  2,361.12 x 1,689.18 um
-==================================================== ======================
+Idle clock hub
+~~~~~~~~~~~~~~
 
-Rounding the core to whole rows and sites leaves the die at 1.398:1 and the
-netlist at 53.00% of the core. Placement repair then removes synthesis
-buffers and adds its own, and all placed cells fill 54.37%. With ideal
-clocks the placed design has +0.71 ns of setup slack on core_clk at the slow
-corner.
+core_clk runs from its pin in the middle of the north edge to a hub in the
+middle of the core. The hub holds the core gate ``u_gate_core``, which sits above every core unit
+gate, and the core_clk flops that must run in idle: the prescaler and
+microsecond tick, the CCA, receive-end and transmit-done synchronizers, the
+five busy synchronizers of the payload buffers and the descriptor FIFO, the
+three reset synchronizers of core_clk, and ``core_idle``. Everything else on core_clk hangs below ``u_gate_core``. While every
+core unit is idle the core gate is closed, so the core trunk, the unit gates
+and everything below them stop, and only the hub and the trunk from the pin
+to it run. The hub sits in the middle rather than at the pin because the
+tree below the core gate then spans half the die at most, which the
+insertion limit needs (see below), while the trunk to the hub is one wire of
+about 0.8 mm with a few buffers.
 
-The floorplan script derives every macro position from the outline, the halo
-and the channel widths, which are snapped to rows, so the outline can move at
-RTL freeze without new coordinates. Every SRAM has its signal pins on its
-south edge in R0 (Metal2), so macros face each other in pairs across a shared
-channel, one MX below and one R0 above. Macros keep a 10 um halo and sit on
-the manufacturing grid.
+A unit gate's enable is decided late in its cycle (up to 7.5 ns after the
+edge at the VIF gates in signoff-4), across the die, while the core gate's
+clock arrives early, at the root. So the core gate cannot take the unit
+enables directly (that failed by up to 7.7 ns in trial h4). Its enable is
+the OR of terms that each start at a flop or a pin:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 76
+- ``core_idle``, a hub flop that registers the NOR of every core unit gate's
+  enable (``core_request``). A unit that ran keeps the core gate open for one
+  more edge. The flop resets to 0, so the gate is open while core_clk's
+  synchronized reset is low.
+- the wake terms of the hub: each unit enable term that reads a hub flop.
+  These are the microsecond tick, the CCA, receive-end and transmit-done
+  synchronizers compared with the units' own copies, the five busy bits,
+  and the outputs of the three core_clk reset synchronizers.
+- csr_clk: ``u_csr.core_wake``, a csr_clk flop that registers the enables of
+  the register, pulse and scoreboard-window gates, so the core gate stays
+  open for the two core_clk edges after any csr_clk edge that may change a
+  register that the core reads. It sits on the csr_clk side because those
+  enables come from AXI4-Lite inputs with 8.3 ns of input delay, which a
+  core_clk flop would also sample at the core edge in the middle of the
+  csr_clk cycle. The csr_clk reset, which clears those registers without an
+  edge, is a term of its own.
+- ``rxs_valid``, the only input that opens a core unit gate in its own cycle
+  (the scoreboard latches receive status on the next edge).
 
-   * - region
-     - placement (lower-left corners at the first placement, in um)
-   * - payload buffers and DMA
-     - West column against the core edge, ``u_pbuf0`` MX (30.24, 30.24) and
-       ``u_pbuf1`` R0 (30.24, 340.20) across channel A (90.19 um),
-       ``u_pbuf2`` MX (30.24, 582.12) and ``u_pbuf3`` R0 (30.24, 892.08)
-       across channel B (90.19 um). The DMA logic fills the channels, with
-       each buffer's pin registers along its pin edge. The DMA pins face the
-       channels, and ``dma_clk`` and ``rst_dma_n`` sit between ``u_pbuf1``
-       and ``u_pbuf2``.
-   * - register file
-     - North-west corner above the payload column, with the AXI pins and
-       ``rst_csr_n``.
-   * - rings
-     - South edge, 120 um east of the payload column, ``u_ring0`` MX
-       (836.16, 30.24) and ``u_ring1`` R0 (836.16, 230.58) across channel C
-       (81.56 um), with ``queue_mgr`` in and above the channel.
-   * - scoreboard stores
-     - North edge against the north-east corner, R0 with pins facing south,
-       ``u_bitmap`` (1,289.28, 1,538.46) and ``u_seqno`` (2,094.24,
-       1,538.46), with ``ba_scoreboard`` below them.
-   * - north pins
-     - ``core_clk`` and ``csr_clk`` adjacent at the middle of the edge
-       (x = 1,180.8), so that both trunks start together, then
-       ``rst_core_n`` and the ``rxs_*`` pins to the west.
-   * - engine array
-     - Centre, each ``engine_cfg`` beside its engine, the arbiter in the
-       middle.
-   * - transmit path
-     - East third, the assembler and the PHY FIFO with its read side at the
-       east edge, and the request register and synchronizer beside
-       ``phy_tx_req``. ``phy_clk`` is in the middle of the PHY pins.
-   * - test pins
-     - South edge, east of the rings.
+Why no edge is lost: if no core unit gate was open on the last edge, no
+flop below the core gate changed there. A unit gate can then open on this
+edge only through a hub flop, a csr_clk register, a reset or ``rxs_valid``
+that changed. Hub flops, resets and ``rxs_valid`` are in the enable
+directly, and a csr_clk register changes only where its gate was open (seen
+by ``core_wake``) or under the csr_clk reset. A synchronizer's first stage
+is never read, so the wake waits for the second stage like the unit does.
+The assertion ``a_core_gate`` in ``edca`` checks on every core_clk edge of
+every bench run that no unit gate enable is high while the core gate is
+closed. No latency changes: the slot boundary, the grant and the request
+register are clocked exactly as before, and receive status opens the gate
+in its own cycle. In the idle run the core gate is open on 2.7% of core_clk
+edges, mostly for the microsecond tick.
 
-Channel A holds the pin registers of two buffers (about 80 signal pins
-each) with their hold delay cells, about 30,000 um2 of cells in a
-685 x 90 um channel, so 90 um leaves room to route. Channel C holds about
-280 pin registers of the two rings in 784 x 82 um for the same reason. The
-two stores need 1,041 um with their halos, which fits in the east half of
-the core (1,151 um), so the clock pins sit at the middle, 108 um west of
-``u_bitmap``.
+The gate latches its enable while the clock is low, so an enable that rises
+anywhere in the cycle opens the next edge, and an asynchronous reset makes
+no runt pulse. The terms must arrive before the next edge at the root,
+about 8.5 ns. The hub terms have about 2 ns of logic after registers
+clocked at about 2.3 ns, and ``rxs_valid`` one gate after 3.3 ns of input
+delay on top of the registers' mean arrival. Into ``core_idle`` there are
+up to 4.6 ns of logic and the wire from the farthest unit, against a
+capture at about 10.5 ns. Hold at the gate is met by the 2 ns between the
+root and the registers.
 
-=========== =============================================== ======
-edge        pins                                            count
-=========== =============================================== ======
-west        DMA ports, ``dma_clk``, ``rst_dma_n``            197
-west        AXI4-Lite ports, ``rst_csr_n``                   107
-east        PHY ports, ``phy_clk``, ``rst_phy_n``            55
-north       ``rxs_*``, ``core_clk``, ``csr_clk``,            36
-            ``rst_core_n``
-south       ``scan_en``, ``test_mode``, 26 + 26 scan pins    54
-=========== =============================================== ======
+In shift mode ``scan_en`` opens the core gate like every other gate, the
+four pins carry the 20 MHz test clock, and the hub flops are scan flops in
+core_clk chains. No chain ends on a first synchronizer stage. Hold between
+hub flops and their chain neighbours in the tree is repaired like any other
+shift hold.
 
-The DMA data pins are split between the fronts of channels A and B, 97 and 98
-pins in 90.19 um each, about 0.93 um apart or a little over two Metal3 tracks.
-The AXI4-Lite pins sit 1.68 um apart (four Metal3 tracks) in the middle of the
-537 um of edge above the payload column. The scan pins are added by the scan
-stage.
+The hub's flops have no gate in front, so the tree builder would delay them
+with buffers that run in idle (trial h1). They are therefore kept from the
+builder: before the tree is built their clock pins are moved to a holding
+net, the builder builds everything below the core gate as before, and then
+the flow hangs the hub flops back on the root behind leaf buffers of eight
+flops, a hub root buffer and a chain of small clock buffers that it places
+beside them. The chain is sized with estimated parasitics so that the hub
+arrives at the mean of the core_clk and csr_clk registers. Buffers are used
+rather than delay cells, so that the hub scales with the tree between
+corners. The gated branches below the core gate are balanced by the
+builder against each other as before.
 
-The power grid is Metal1 follow-pins, TopMetal1 vertical stripes across the
-die, and Metal5 horizontal stripes over each SRAM where they cross its
-Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!``). The ring is
-Metal5 and TopMetal1, and the block's supply pins are on TopMetal1.
-TopMetal2 stays free for the chip, and signals route on Metal1 to Metal5.
-Static IR drop must stay within 3% of 1.2 V (36 mV) on each rail at the
-workload's power. At about 2 mW the block draws under 2 mA, so the stripe
-pitch is set by access to the macro pins and the rows rather than by
-current.
+The core gate and the tree below it cost insertion. With the hub at the pin
+and the trunk cells of signoff-4 (buf_8 and buf_4), the core_clk registers
+came to a mean of 2.97 ns at the clock-tree stage, with five more tree
+levels than before, against the 2.7 ns limit. Stronger trunk cells (buf_8
+and buf_16, the builder's skew bound at 0.5 ns) took the mean to 2.74 ns,
+and the hub in the middle of the core to 2.47 ns, with the latest register
+at 2.58 ns. Power in those trunks no longer counts in idle, so the stronger
+cells cost only sustained power.
+
+csr_clk, phy_clk and dma_clk keep their structure. We expected about
+0.75 mW of idle standard-cell power with the core trunk stopped. The routed
+layout of signoff-6 gives 1.02 mW, 11.5% of sustained: the core trunk, the
+pin-to-hub wire and the hub's buffers take 0.115 mW, but the stronger trunk
+cells, which the flow gives every tree, raised the csr_clk, phy_clk and
+dma_clk trunks from 0.30 to 0.47 mW in idle.
+
+Synchronizer stages
+~~~~~~~~~~~~~~~~~~~
+
+The two stages of a synchronizer must sit together, so that the first
+stage's resolution time is not spent on wire. The core synchronizers that
+run in idle are in the hub. Every other synchronizer, the gated pointer
+synchronizers of core_clk included, is fenced around the spot where a first
+global placement puts its second stage, and is placed again inside the
+fence by the global placement that the tree is built on. Fences are
+48 x 11.3 um, pushed off the SRAMs, and fences that overlap become one. An
+own check reports the largest distance between the stages of any
+synchronizer on the routed layout and fails above 50 um. In signoff-6 the
+largest distance was 39.3 um (839 um in signoff-4).
+
+The time left for a first stage to resolve is the setup slack from the
+first stage to the second at the slow corner. In signoff-6 it is at least
+7.24 ns on core_clk (of the 8.33 ns period), 8.61 ns on dma_clk, 11.34 ns
+on phy_clk and 15.48 ns on csr_clk.
 
 Clock trees
 -----------
@@ -790,26 +800,29 @@ From the pins at the middle of the north edge the farthest core_clk sinks
 are about 2.8 mm away (the south-east corner of the core is 1,151 + 1,659 um
 from them).
 
-A register reaches its clock through a trunk from the pin, a unit gate, the
-branch behind it, a bank gate and a leaf buffer. The unit gates and the
-flops that run in idle are the trunk's sinks. Everything behind a unit gate
-is one branch, and the bank gates are the branch's sinks. The tree builder
-balances each branch against the rest of the tree, and it delays the trunk's
-own flops, which have no gate in front, to meet the gated branches. A few
-register groups still come out early, mostly flops behind one gate only.
-After the build, each net that drives registers more than 0.3 ns ahead of
-the group's latest register gets a buffer in front of them, until none is
-left.
+A core_clk register reaches its clock through the trunk from the pin to
+the hub, the core gate, the tree below it to a unit gate, the branch behind
+that gate, a bank gate and a leaf buffer. The unit gates and the clock
+request flops are the sinks of the tree below the core gate. Everything
+behind a unit gate is one branch, and the bank gates are the branch's sinks.
+The tree builder balances each branch against the rest of the tree. The
+hub's flops are kept from the builder and hung back after it with their own
+delay (see the idle clock hub above). A few register groups still come out
+early, mostly flops behind one gate only. After the build, each net that
+drives registers more than 0.3 ns ahead of the group's latest register gets
+a buffer in front of them, until none is left. csr_clk's tree has no core
+gate and starts at its pin.
 
-================================================== ==========================
-part of the core_clk and csr_clk trees             slow corner, run signoff-4
-================================================== ==========================
-earliest register                                  2.06 ns
-latest register                                    2.61 ns
-insertion limit                                    2.7 ns
-skew, core_clk and csr_clk as one group            0.55 ns (limit 0.6 ns)
-SRAM clock pins                                    1.96 to 2.13 ns
-================================================== ==========================
+================================================== =========== ===========
+part of the core_clk and csr_clk trees, slow       signoff-4   signoff-6
+================================================== =========== ===========
+earliest register                                  2.06 ns     2.05 ns
+latest register                                    2.61 ns     2.59 ns
+insertion limit                                    2.7 ns      2.7 ns
+skew, core_clk and csr_clk as one group            0.55 ns     0.54 ns
+SRAM clock pins                                    1.96 to     2.10 to
+                                                   2.13 ns     2.46 ns
+================================================== =========== ===========
 
 We build the trees first and then balance csr_clk against core_clk, padding
 the earlier root with buffers until the mean insertions differ by less than

@@ -25,3 +25,10 @@ signoff-3,signoff,0.980,0.000,0.025,0,0,1203638
 signoff-4,signoff,0.980,0.000,0.025,0,0,1203638
 signoff-5,signoff,0.845,0.000,0.024,0,0,1199266
 timing-model-1,hand-off,,,,,,
+shift-timing-1,timing,0.980,0.000,-0.597,,,
+shift-timing-1-repair,repair,0.930,0.000,0.051,,,
+timing-model-2,hand-off,,,,,,
+blockack-latency-1,verification,,,,,,
+mutants-3,verification,,,,,,
+signoff-6,signoff,0.428,0.000,0.034,0,0,1206736
+idle-power-2,final,0.428,0.000,0.034,,0,1206736
