@@ -129,8 +129,12 @@ for {set index 0} {$index < $::env(HUB_MAX_DELAYS)} {incr index} {
   set front [driver_input $front]
 }
 estimate_parasitics -placement
+set hub_arrival [hub_mean $hub_pins]
 utl::report [format "clock tree: hub flops at %.3f ns after %d delay cells, other registers at %.3f ns" \
-  [hub_mean $hub_pins] $index $target]
+  $hub_arrival $index $target]
+if {abs($target - $hub_arrival) > $::env(HUB_DELAY_STEP)} {
+  utl::error FLW 33 [format "the hub flops stay %.3f ns off the other registers" [expr {$target - $hub_arrival}]]
+}
 
 # SRAM clock pins
 # A gated SRAM clock pin hangs on its gate alone, so it can come far ahead
