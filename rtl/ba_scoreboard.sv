@@ -502,15 +502,20 @@ module ba_scoreboard #(
 
   assign ba_write = ba_wr_valid & ba_wr_ready;
 
-  a_ba_decided_on_arrival: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The checks are armed by the first reset, so a random start is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) checks_armed <= checks_armed | ~rst_n;
+
+  a_ba_decided_on_arrival: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     ba_send |-> ~head_from_fifo);
 
   for (genvar k = 1; k <= 8; k++) begin : g_ba_on_time
-    a_ba_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_ba_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
       $past(ba_send, k) |-> ba_write);
   end
 
-  a_fifo_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_fifo_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     fifo_count <= 3'(FIFO_DEPTH));
 
 endmodule

@@ -291,8 +291,13 @@ module edca
 
   clock_gate u_gate_core (.clk(core_clk), .en(core_enable), .scan_en(scan_en), .gclk(core_unit_clk));
 
+  // The checks are armed by the first reset, so a random start is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge core_clk) checks_armed <= checks_armed | ~core_rst_n;
+
   // no unit gate is open while the core gate is closed
-  a_core_gate: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+  a_core_gate: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !checks_armed)
     core_request |-> core_enable);
 
   // ------------------------------------------------------------------

@@ -350,12 +350,20 @@ module phy_if (
     end
   end
 
+  // The checks are armed by the first reset of each side, so a random start
+  // is not judged.
+  logic phy_checks_armed = 1'b0;
+  logic core_checks_armed = 1'b0;
+
+  always_ff @(posedge phy_clk) phy_checks_armed <= phy_checks_armed | ~phy_cross_rst_n;
+  always_ff @(posedge core_clk) core_checks_armed <= core_checks_armed | ~core_cross_rst_n;
+
   // the vector gate is open on the edge where phy_tx_req rises
-  assert property (@(posedge phy_clk) disable iff (phy_cross_rst_n !== 1'b1)
+  assert property (@(posedge phy_clk) disable iff (phy_cross_rst_n !== 1'b1 || !phy_checks_armed)
     $rose(phy_tx_req) |-> $past(vector_en));
 
   // tx_armed has been high for the eight cycles before tx_req rises
-  assert property (@(posedge core_clk) disable iff (core_cross_rst_n !== 1'b1)
+  assert property (@(posedge core_clk) disable iff (core_cross_rst_n !== 1'b1 || !core_checks_armed)
     $rose(tx_req) |-> ($past(tx_armed, 1) && $past(tx_armed, 2) && $past(tx_armed, 3) && $past(tx_armed, 4) &&
                        $past(tx_armed, 5) && $past(tx_armed, 6) && $past(tx_armed, 7) && $past(tx_armed, 8)));
 

@@ -1069,15 +1069,20 @@ module queue_mgr
   // checks
   // ------------------------------------------------------------------
 
+  // The checks are armed by the first reset, so a random start is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) checks_armed <= checks_armed | ~rst_n;
+
   for (genvar e = 0; e < NE; e++) begin : g_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count[e] <= 5'(RD))
+    assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) count[e] <= 5'(RD))
       else $error("ring %0d holds more than its depth", e);
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) NE == 4 * NUM_VIF)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) NE == 4 * NUM_VIF)
     else $error("engine count does not match the VIF count");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read_go && enq_write && read_mem == enq_engine[0]))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) !(read_go && enq_write && read_mem == enq_engine[0]))
     else $error("ring read and enqueue write on one memory");
 
   logic unused;

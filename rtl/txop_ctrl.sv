@@ -441,8 +441,13 @@ module txop_ctrl
   logic unused;
   assign unused = ^{asm_done, chosen.station};
 
+  // The checks are armed by the first reset, so a random start is not judged.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) checks_armed <= checks_armed | ~rst_n;
+
   // request and TXVECTOR in the cycle after the grant
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (grant_valid && state == S_IDLE && !ba_busy && !in_reset) |=> (tx_req && !ba_active && vector[20]));
 
 endmodule
