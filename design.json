@@ -99,7 +99,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle +core_idle",
       "+test=rst_core +phy_phase_ps=3100",
       "+test=rst_csr +phy_phase_ps=5300",
       "+test=rst_phy +phy_phase_ps=7700",

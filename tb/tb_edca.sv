@@ -1163,6 +1163,139 @@ module tb_edca;
   endtask
 
   // ------------------------------------------------------------------
+  // wake events on an idle core
+  // ------------------------------------------------------------------
+
+  // With +core_idle the idle run ends with one port event at a time, each in
+  // the middle of a microsecond, where only the microsecond tick has opened
+  // the core gate, and with quiet spans between them. quiet and wake_event
+  // mark these for the probes of tb/bind, which also check that the core
+  // gate was closed when each event came.
+  bit    quiet = 1'b0;
+  int    wake_event = 0;
+  string wake_name = "";
+
+  // core_clk edge at which microsecond m after the last idle edge starts
+  function automatic real us_start(int m);
+    return t_idle + real'(m * (idle_us_div + 1)) * core_period;
+  endfunction
+
+  // to the edge a given number of cycles into the next microsecond
+  task automatic to_us_cycle(int cycle);
+    int m;
+    m = $rtoi(($realtime - t_idle) / ((idle_us_div + 1) * core_period)) + 1;
+    #(us_start(m) + real'(cycle) * core_period - $realtime);
+    #0.1;
+  endtask
+
+  // the first microseconds after an event are left out
+  task automatic quiet_span(int us);
+    #3000.0;
+    quiet = 1'b1;
+    #(real'(us) * 1000.0);
+    quiet = 1'b0;
+  endtask
+
+  task automatic mark_event(int id, string name);
+    wake_name = name;
+    wake_event = id;
+    $display("WAKE %0d %s at %0.3f ns", id, name, $realtime);
+  endtask
+
+  task automatic rxs_record(logic [31:0] record);
+    rxs_valid = 1'b1;
+    rxs_data = record;
+    @(posedge core_clk);
+    #0.1;
+    rxs_valid = 1'b0;
+    rxs_data = '0;
+  endtask
+
+  // the AXI4-Lite inputs change in the first or the second core_clk cycle
+  // of a csr_clk cycle
+  task automatic axi_write_phase(logic [11:0] addr, logic [31:0] data, int phase);
+    @(posedge csr_clk);
+    #(phase * core_period);
+    axi_write(addr, data, 0);
+  endtask
+
+  localparam logic [31:0] NAV_RECORD = 32'h6000_0BB8;
+
+  // The gate opens on the two edges after the tick and is closed from the
+  // third, so the first record comes in the cycle after the last open edge
+  // and the second in the cycle after the first closed one.
+  localparam int TICK_LAST_OPEN = 1;
+
+  task automatic core_idle_events();
+    logic [31:0] cfg0;
+
+    // CCA busy, NAV clear, engines at zero and rings empty
+    quiet_span(20);
+
+    // lone CCA pulse: both CCA terms
+    to_us_cycle(60);
+    mark_event(1, "CCA pulse");
+    set_cca(1'b0);
+    repeat (3) @(posedge core_clk);
+    set_cca(1'b1);
+    quiet_span(10);
+
+    // register writes on either core_clk phase of the csr_clk cycle
+    axi_read(12'h100, cfg0);
+    to_us_cycle(50);
+    mark_event(2, "ENG_CFG write, first core_clk cycle");
+    axi_write_phase(12'h100, cfg0, 0);
+    quiet_span(5);
+    to_us_cycle(50);
+    mark_event(3, "ENG_CFG write, second core_clk cycle");
+    axi_write_phase(12'h100, cfg0, 1);
+    quiet_span(10);
+
+    // receive status right at the gate's close: NAV records
+    to_us_cycle(TICK_LAST_OPEN);
+    mark_event(4, "rxs_valid in the cycle after the last open edge");
+    rxs_record(NAV_RECORD);
+    quiet_span(5);
+    to_us_cycle(TICK_LAST_OPEN + 1);
+    mark_event(5, "rxs_valid in the cycle after the first closed edge");
+    rxs_record(NAV_RECORD);
+    quiet_span(10);
+
+    // CCA under NAV: the medium stays busy, so only the TXOP controller's term
+    to_us_cycle(60);
+    mark_event(6, "CCA fall under NAV");
+    phy_cca = 1'b0;
+    quiet_span(10);
+
+    // domain resets alone, CCA idle
+    to_us_cycle(40);
+    mark_event(7, "rst_phy_n alone");
+    do_reset(DOM_PHY, 4, RESET_PULSE, 0);
+    quiet_span(10);
+    to_us_cycle(40);
+    mark_event(8, "rst_dma_n alone");
+    do_reset(DOM_DMA, 4, RESET_PULSE, 0);
+    quiet_span(10);
+
+    to_us_cycle(60);
+    mark_event(9, "CCA rise under NAV");
+    phy_cca = 1'b1;
+    quiet_span(10);
+
+    to_us_cycle(40);
+    mark_event(10, "rst_csr_n alone");
+    do_reset(DOM_CSR, 4, RESET_PULSE, 0);
+    quiet_span(10);
+
+    // receive end: the TXOP controller then counts 63 us
+    to_us_cycle(60);
+    mark_event(11, "phy_rx_end");
+    pulse_rx_end();
+    wake_event = 0;
+    #2000.0;
+  endtask
+
+  // ------------------------------------------------------------------
   // case interpreter
   // ------------------------------------------------------------------
 
@@ -1217,6 +1350,7 @@ module tb_edca;
       arg = w[23:0];
       case (op)
         OP_END: begin
+          if ($test$plusargs("core_idle")) core_idle_events();
           #2000.0;
           if (ppdu_expect.size() > 0) fail($sformatf("%0d expected PPDUs never came", ppdu_expect.size()));
           if (cpl_expect.size() > 0) fail($sformatf("%0d expected completions never came, first 0x%08h", cpl_expect.size(), cpl_expect[0]));
