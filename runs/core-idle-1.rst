@@ -104,7 +104,7 @@ Three kinds of term are caught by no run:
   the resolve the TXOP controller is out of its idle state, so its gate and
   the core gate are open. After a PHY reset the assembler drains up to the
   last word requested before the PPDU is resolved, and a DMA reset makes the
-  host cancel the rest. So no legal run rises a busy bit while the core is
+  host cancel the rest. So no legal run raises a busy bit while the core is
   idle. An unsolicited payload beat would, but the interface does not allow
   one, and it was not tried.
 
@@ -154,8 +154,8 @@ that is cleared at time zero and set on the first edge that sees its reset
 low, and the assertions are disabled until then. Synthesis drops the flag,
 which has no load once the assertions are removed. That the armed
 assertions still fire is shown by every failing entry of the drop table
-(with ``csr_core_wake`` removed, ``a_core_gate`` fires 2,513 ns into most
-runs, 700 ns after the reset ends).
+(with ``csr_core_wake`` removed, ``a_core_gate`` fires at 2,513 ns in 11
+of the 12 runs, at the first register write after the reset).
 
 ==================================== ========================= ===============
 runs of the design of this record    Verilator                 simulator
