@@ -1166,9 +1166,9 @@ module tb_edca;
   // wake events on an idle core
   // ------------------------------------------------------------------
 
-  // With +core_idle the idle run ends with one port event at a time, each in
-  // the middle of a microsecond, where only the microsecond tick has opened
-  // the core gate, and with quiet spans between them. quiet and wake_event
+  // With +core_idle the idle run ends with one port event at a time, each at
+  // a set cycle of a microsecond while only the microsecond tick opens the
+  // core gate, and with quiet spans between them. quiet and wake_event
   // mark these for the probes of tb/bind, which also check that the core
   // gate was closed when each event came.
   bit    quiet = 1'b0;
