@@ -24,10 +24,10 @@ RTL := $(shell sed -e '/^\s*$$/d' -e '/^\s*\(#\|\/\/\)/d' rtl/files.f)
 STAGES := synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final
 
 .PHONY: all signoff synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final \
-  gds handoff picture picture-routed check check-cases early equivalence equivalence-cases ci sim model clean FORCE
+  gds handoff picture picture-routed picture-clock check check-cases early equivalence equivalence-cases ci sim model clean FORCE
 FORCE:
 
-all: final gds handoff picture picture-routed
+all: final gds handoff picture picture-routed picture-clock
 
 # The whole sign-off: every stage from the committed files to GDS, the
 # sign-off command, then the project's own checks. It fails if either does.
@@ -167,6 +167,12 @@ runs/edca_routed.png: $(BUILD)/final/edca.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1
 
 picture-routed: runs/edca_routed.png
+
+# picture of the routed clock nets, red where they toggle on every edge
+runs/edca_clock.png: $(BUILD)/final/edca.def scripts/clock_picture.py
+	python3 scripts/clock_picture.py --def $< --lef $(ADDITIONAL_LEFS) -o $@
+
+picture-clock: runs/edca_clock.png
 
 # checks of the placed block
 check: $(PLACED_DEF)
