@@ -172,12 +172,19 @@ design, in an output folder of their own::
    PASS  bench        18 of 18 items passed, 68 s
    PASS  coverage     3 of 3 items passed, 73 s
 
+Its mutation check gives the same draw and count as before the armed flags,
+so the flags moved nothing. Mutants 11, 15 and 108 stay survivors there,
+because the duty probe reaches inside the block::
+
+   OPEN  mutants      1 of 2 items passed, 673 s
+         fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+
 Not checked
 -----------
 
 No run raises a payload buffer's busy bit on an idle core, so the four
 ``pbuf_wake`` terms are argued and not shown. The sign-off mutation check
-was not run again, so mutants 11 and 15 still count as survivors there:
-the duty probe reaches inside the block and runs only in our own builds.
+still counts mutants 11 and 15 as survivors, because the duty probe
+reaches inside the block and runs only in our own builds.
 The mutant 108 argument is not backed by a proof. The events run on the RTL
 only, not on a netlist, and only at the phy_clk phase of the idle run.
