@@ -204,10 +204,9 @@ the clock pins and the fenced synchronizers), before it was built.
      - The csr_clk reset is a term of the core gate's enable by itself. The
        gate latches its enable while the clock is low, so an asynchronous
        term makes no runt pulse.
-     - ``a_core_gate`` in every bench run; the term was shown to fire the
-       assertion when dropped only with the core already awake, so a run
-       with ``rst_csr_n`` alone on an idle core is still owed (listed in
-       the README)
+     - ``+test=idle +core_idle``: ``rst_csr_n`` asserted and released alone
+       with the core gate closed for 39 edges before it; ``a_core_gate``
+       fires there when the term is dropped (run core-idle-1)
    * - C4
      - After a reset of one domain alone, an engine's configuration copy
        would follow the parity of the configuration toggle: two writes
@@ -247,11 +246,18 @@ the clock pins and the fenced synchronizers), before it was built.
        lone CCA change, a receive end, a PHY or DMA reset, a csr reset), so
        the assertion cannot show those terms are needed.
      - moderate
-     - The terms are argued in the plan. Each term whose removal no run
-       catches is listed in the README as a weakness until directed runs
-       with the core idle cover it.
-     - ``a_core_gate``, seen to fail when ``us_tick``, ``core_wake``, the
-       descriptor busy bit, ``rxs_valid`` or the CCA terms are dropped
+     - The idle run ends with wake events on an idle core, each with the
+       core gate closed before it. A term whose removal no run catches is
+       listed in the README as a weakness.
+     - ``+test=idle +core_idle``: wake events with the core gate closed (a
+       CCA pulse, CCA changes under NAV, register writes on both core_clk
+       phases, receive status in the cycles at the gate's close, PHY, DMA
+       and csr resets alone, a receive end). ``a_core_gate`` fails when
+       ``us_tick``, ``txop_wake``, ``dma_wake``, ``~csr_rst_n``,
+       ``~phy_rst_in_core_n``, ``~dma_rst_in_core_n``, ``core_wake`` or
+       ``rxs_valid`` is dropped. ``phy_wake`` and the slot timer's CCA
+       compare repeat the TXOP controller's terms, and the ``pbuf_wake``
+       terms have no legal case on an idle core (run core-idle-1)
    * - C8
      - A core gate flop set straight from the reset pin could release the
        latch inside its setup window and cut a runt pulse on the whole core

@@ -32,3 +32,4 @@ blockack-latency-1,verification,,,,,,
 mutants-3,verification,,,,,,
 signoff-6,signoff,0.428,0.000,0.034,0,0,1206736
 idle-power-2,final,0.428,0.000,0.034,,0,1206736
+core-idle-1,verification,,,,,,
