@@ -242,6 +242,18 @@ foreach net $port_nets {
 detailed_placement
 check_placement -verbose
 
+# fences off
+# The hub and synchronizer fences have done their work once the tree is
+# built on them. Repair buffers that later stages add on their nets may
+# join a fence's group and land outside it, which the placement check then
+# reports, so the fences go and later stages only legalize.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 # timing with the tree
 estimate_parasitics -placement
 report_cts -out_file $::env(OUTPUT_DIR)/cts.rpt
