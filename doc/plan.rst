@@ -781,8 +781,11 @@ run in idle are in the hub. Every other synchronizer, the gated pointer
 synchronizers of core_clk included, is fenced around the spot where a first
 global placement puts its second stage, and is placed again inside the
 fence by the global placement that the tree is built on. Fences are
-48 x 11.3 um, pushed off the SRAMs, and fences that overlap become one. An
-own check reports the largest distance between the stages of any
+48 x 11.3 um, pushed off the SRAMs, and fences that overlap become one.
+Every first stage is then set beside its second before legalization. The
+hub's and the synchronizers' fences are removed once the tree is built on
+them, since repair buffers on a fenced net would join its group, and later
+stages only legalize. An own check reports the largest distance between the stages of any
 synchronizer on the routed layout and fails above 50 um. In signoff-6 the
 largest distance was 39.3 um (839 um in signoff-4).
 
