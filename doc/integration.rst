@@ -1,14 +1,13 @@
 Integrating edca
 ================
 
-``edca`` is one flat hard block, 2,360.2 x 1,689.2 um, with eight SRAMs
+``edca`` is one flat hard block, 2,366.4 x 1,689.2 um, with eight SRAMs
 inside. The chip places it, brings four clocks and four resets to it, joins
 its supply grid from TopMetal2 and hooks its 26 scan chains into the chip's
 test controller. This page says what the chip must give the block and what
-the block's views rest on. The figures come from run signoff-4, release
-``v1.0`` (commit 7e0d658), unless a row names another run. The block is not
-signed off: sign-off ends OPEN on mutants, and its idle power is 17.7% of
-sustained against the specification's 15% (see the README).
+the block's views rest on. The figures come from run release-1.1, release
+``v1.1`` (commit e3b360b), unless a row names another run. The block is not
+signed off: sign-off ends OPEN on mutants alone (see the README).
 
 Views
 -----
@@ -85,9 +84,12 @@ pin              frequency  what the chip must give
 all four         20 MHz     in scan shift
 ================ ========== ================================================
 
-The block's own trees start at the pins. Their insertion delays at the slow
-corner are 2.06 to 2.61 ns for core_clk and csr_clk together (0.550 ns of
-skew), 1.54 to 1.81 ns for dma_clk and about 1.3 ns for phy_clk. The chip
+The block's own trees start at the pins. core_clk runs from its pin to a
+hub in the middle of the block, where a clock gate stops the rest of the
+tree while every core unit is idle (see the plan's idle clock hub). The
+insertion delays at the slow corner are 2.11 to 2.63 ns for core_clk and
+csr_clk together (0.517 ns of skew), 1.41 to 1.84 ns for dma_clk and 1.40
+to 1.52 ns for phy_clk. The chip
 must keep csr_clk's and core_clk's edges aligned at the pins, since the
 block balances its two trees against each other and not against anything
 outside. Port budgets are the specification's: PHY inputs 5.0 ns and
@@ -152,7 +154,7 @@ Metal2 (north and south) and Metal3 (east and west).
 
 The block's grid uses Metal5 and TopMetal1, and the chip joins its
 TopMetal1 straps from TopMetal2. The static IR drop inside the block is
-0.061% of the supply at the workload's power (9.58 mW at the typical
+0.064% of the supply at the workload's power (11.22 mW at the typical
 corner), which is what the block takes of the chip's drop budget.
 
 Scan
@@ -206,15 +208,16 @@ while the receive MAC is in reset.
 Hold-fix cells
 --------------
 
-Hold-fix cells take 2.08% of the standard-cell area of the final layout
-(limit 8%), by cause:
+Hold-fix cells take 1.95% of the standard-cell area of the final layout
+(limit 8%), by cause. They include the hold repair of shift mode between
+the clock trees.
 
 ================= ======= ========== =======
 cause             cells   area um2   share
 ================= ======= ========== =======
-macro (SRAM pins)     951     14,339   1.19%
-crossing                1         15   0.00%
-scan                  447      3,856   0.32%
-other                 622      6,838   0.57%
-total               2,021     25,048   2.08%
+macro (SRAM pins)     811     11,641   0.96%
+crossing              118      1,867   0.15%
+scan                  404      3,172   0.26%
+other                 745      7,063   0.58%
+total               2,078     23,743   1.95%
 ================= ======= ========== =======

@@ -33,3 +33,5 @@ mutants-3,verification,,,,,,
 signoff-6,signoff,0.428,0.000,0.034,0,0,1206736
 idle-power-2,final,0.428,0.000,0.034,,0,1206736
 core-idle-1,verification,,,,,,
+release-1.1-a,signoff,0.682,0.000,0.001,0,0,1223960
+release-1.1,signoff,0.601,0.000,0.050,0,0,1215973
