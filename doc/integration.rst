@@ -55,7 +55,8 @@ corner in a top with the block's ports. The top gets the same budgets,
 moved to the clock pins by the arrival of each budget's reference register
 (early for hold checks, late for setup checks). In run timing-model-2 the
 models of all three corners matched the flat block within 2 ps at the
-inputs and outputs of every interface. The check allows 10 ps, which is
+inputs and outputs of every interface, and in run release-1.1 within 4 ps
+at slow and 2 ps at typical and fast. The check allows 10 ps, which is
 five times that residue, and less than both the smallest error it must
 catch (24 ps, when the budgets were moved by the plain mean) and the
 block's worst hold slack at sign-off (25 ps).
@@ -102,16 +103,16 @@ of an interface must therefore see the clock edge later than the block's
 clock pin by that mean arrival. In other words, the chip's tree must reach
 the block's clock pin earlier than its own interface registers, by the
 amount in the table, which gives the mean arrival of each corner from run
-timing-model-2. At every corner these figures lie between the model's
-earliest and latest clock-tree paths of the same pin.
+release-1.1, as the flat side of ``make timing-model-compare`` reports
+them.
 
 =========== ======== ======== ========
 clock       slow     typical  fast
 =========== ======== ======== ========
-core_clk    2.068 ns 1.347 ns 0.924 ns
-csr_clk     2.396 ns 1.520 ns 1.030 ns
-phy_clk     1.107 ns 0.714 ns 0.484 ns
-dma_clk     1.418 ns 0.917 ns 0.618 ns
+core_clk    2.156 ns 1.410 ns 0.965 ns
+csr_clk     2.378 ns 1.520 ns 1.035 ns
+phy_clk     1.222 ns 0.801 ns 0.558 ns
+dma_clk     1.383 ns 0.907 ns 0.621 ns
 =========== ======== ======== ========
 
 With the chip's registers clocked at the same time as the block's pins,

@@ -65,7 +65,15 @@ cross-sampled resets           pass
 every bad input                fails as it should (9 cases)
 ============================== ========================================== =======
 
-@TMCRECORD@
+``make timing-model-compare`` on this layout's views (16 minutes) passed at
+every corner: the model of each corner matched the flat block at the 14
+interface rows within 4 ps at slow and 2 ps at typical and fast, against
+10 ps allowed. ``phy_cca`` and the resets carry bounds and are not compared.
+From its slow report::
+
+   compare slow  dma      out  max  model   2.673 flat   2.677 difference -0.004 ok
+   compare slow  axil     out  max  model   5.508 flat   5.511 difference -0.003 ok
+   clock  slow  core_clk mean 2.156 reference 2.156 early 2.048 late 2.264
 
 The routed picture is ``runs/edca_routed.png`` and the clock nets,
 red where they toggle on every edge, ``runs/edca_clock.png``, both from this

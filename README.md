@@ -11,7 +11,7 @@ aggregates with compressed BlockAcks. The block is one flat layout on IHP
 SG13G2 with eight SRAMs and four clocks, built for 120 MHz at the slow
 corner (1.08 V, 125 C).
 
-![routed edca, run signoff-4](runs/edca_routed.png)
+![routed edca, run release-1.1](runs/edca_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -21,91 +21,111 @@ integration, with the hand-off views and every timing exception, are
 
 ## Targets and results
 
-Figures come from the whole sign-off run `signoff-4` on the layout of commit
-7e0d658, tagged `v1.0`, and the project's own checks on that layout (record:
-[runs/signoff-4.rst](runs/signoff-4.rst)), unless the row names another run.
-The block is not signed off: the sign-off command ends OPEN on mutants, and
-the idle power target is missed.
+Figures come from run `release-1.1`: one `make signoff` in a clean clone of
+commit e3b360b, tagged `v1.1`, with the project's own checks on that layout
+(record: [runs/release-1.1.rst](runs/release-1.1.rst)), unless the row names
+another run. The block is not signed off: the sign-off command ends OPEN on
+mutants alone.
 
 | target | limit | result | from |
 |---|---|---|---|
-| setup, func and shift, slow, typical, fast | >= 0 ns | +0.980 ns (func, slow); shift +1.168 ns | signoff-4 |
-| hold, func and shift, every corner | >= 0 ns | +0.025 ns (fast) | signoff-4 |
-| hold-fix cells | < 8% of cell area | 2.08%: macro 1.19, scan 0.32, crossing 0, other 0.57 | `make check-hold-area` |
-| insertion delay, every tree, slow | <= 2.7 ns | 2.61 ns | `make check-clock-tree` |
-| skew, core_clk and csr_clk as one group | <= 0.6 ns | 0.550 ns (phy 0.062, dma 0.269) | `make check-clock-tree` |
-| flops behind clock gates | >= 85% | 99.4% (58 of 10,133 flops run in idle) | `make check-clock-gating` |
-| idle / sustained standard-cell power | <= 15% | **17.7%** (1.35 / 7.60 mW), missed | `make check-power-ratio` |
-| slot boundary to `phy_tx_req` at the pin | <= 50.0 ns | 29.4 to 41.5 ns over every grant | bench on RTL; also checked in every gate-level run |
-| receive status to the BlockAck's last word | <= 8 core cycles | held by an assertion in every RTL run | bench on RTL |
-| PHY utilization in the workload | 100% | 100% | signoff-4 bench |
-| static IR drop | <= 3% per rail | 0.061% | signoff-4 |
-| die area | <= 4,000,000 um2 | 3,986,735 um2 (2,360.2 x 1,689.2 um) | signoff-4 |
-| DRC, LVS, router | clean | 0, 0, 0 (the kit's extra DRC rules not run) | signoff-4 |
-| mutants caught | 26 of 30, 14 of 20 | **24 of 30**, 17 of 20 | signoff-4 |
-| line and branch coverage | 90%, 90% | 97.2%, 92.9% | signoff-4 |
-| cells | about 31,000 at the NUM_VIF nearest it | 47,640 at NUM_VIF = 6 | signoff-4 |
+| setup, func and shift, slow, typical, fast | >= 0 ns | +0.601 ns (func, slow); shift +0.909 ns | release-1.1 |
+| hold, func and shift, every corner | >= 0 ns | +0.050 ns (shift, fast); func +0.054 ns (fast) | release-1.1 |
+| hold-fix cells | < 8% of cell area | 1.95%: macro 0.96, crossing 0.15, scan 0.26, other 0.58 | `make check-hold-area` |
+| insertion delay, every tree, slow | <= 2.7 ns | 2.63 ns (core_clk and csr_clk 2.11 to 2.63 ns) | `make check-clock-tree` |
+| skew, core_clk and csr_clk as one group | <= 0.6 ns | 0.517 ns (phy 0.123, dma 0.431) | `make check-clock-tree` |
+| flops behind clock gates | >= 85% | 99.4% (58 of 10,156 flops run in idle) | `make check-clock-gating` |
+| idle / sustained standard-cell power | <= 15% | 11.7% (1.04 / 8.90 mW) | `make check-power-ratio` |
+| synchronizer stages apart | <= 50 um (own limit) | 36.9 um at most | `make check-sync-distance` |
+| slot boundary to `phy_tx_req` at the pin | <= 50.0 ns | 29.4 to 41.5 ns over every grant; rises on the second phy_clk edge after the request register | every RTL and gate-level run |
+| receive status to the BlockAck's last word | <= 8 core cycles | 8 in all 7 responses, RTL and routed netlist of release 1.0; word 1 at the PHY pins 55.7 to 78.0 ns (limit 79.2 ns) in every gate-level run | blockack-latency-1 |
+| PHY utilization in the workload | 100% | 100% | release-1.1 bench |
+| static IR drop | <= 3% per rail | 0.064% | release-1.1 |
+| die area | <= 4,000,000 um2 | 3,997,276 um2 (2,366.4 x 1,689.2 um) | release-1.1 |
+| DRC, LVS, router | clean | 0, 0, 0 (the kit's extra DRC rules not run) | release-1.1 |
+| mutants caught | 26 of 30, 14 of 20 | **22 of 30**, 16 of 20 | release-1.1 |
+| line and branch coverage | 90%, 90% | 97.2%, 92.9% | release-1.1 |
+| timing models against the flat block | within 10 ps | within 4 ps at slow, 2 ps at typical and fast, on every interface of the release-1.1 views | `make timing-model-compare` |
+| cells | about 31,000 at the NUM_VIF nearest it | 47,846 at NUM_VIF = 6 | release-1.1 |
 
 ## Status
 
-Release 1.0 is tag `v1.0` on commit 7e0d658. Its `make signoff` (run
-signoff-4) ran in a clone whose layout stages had been built from a clean
-checkout of b9e3458 (run signoff-3); the flow's inputs are the same in both
-commits, so make reused every stage and ran the sign-off command and the
-project's checks again. `make handoff` builds the views that
-[doc/integration.rst](doc/integration.rst) lists. The block is released
-unsigned: mutants, idle power and the timing model stay open.
+Release 1.1 is tag `v1.1` on commit e3b360b. Its `make signoff` ran in a clean
+clone with an empty `build/` (run release-1.1), and `make handoff` and `make
+timing-model-compare` ran on the same layout. Release 1.0 (tag `v1.0`,
+commit 7e0d658) stands as the first, unsigned release.
 
-RTL freeze was declared at commit bea1d15. Since then the RTL changed twice,
-with run signoff-2's idle power report as the reason: unit clock gates above
-the register-bank gates (05ceeb7), and a PHY-side vector register that is
-clocked only while work is queued (9fc1760).
+RTL freeze was declared at commit bea1d15. The RTL changed since, each time
+with a run as the reason: unit clock gates (05ceeb7) and the armed PHY vector
+register (9fc1760) after signoff-2's idle power, and the core gate above the
+unit gates (3629bc1, bf75258) after signoff-4's (record
+[runs/idle-power-2.rst](runs/idle-power-2.rst)).
 
-Closed: every unit's RTL, the testbench (12 runs) and the reference model,
-the Murphi models, constraints for both modes, the flow from synthesis to
-GDS with the hand-off views, and the equivalence proof of the placed netlist
-against the RTL in CI (about 20 s, record
-[runs/equivalence-2.rst](runs/equivalence-2.rst)). In `signoff-4` every
-check of the sign-off command passed but mutants.
+Closed since release 1.0:
 
-Open, each in `signoff/pending` with its figure and cause:
+- Idle power: 11.5% of sustained in signoff-6 (was 17.7%), 11.7% in
+  release 1.1. A core gate above every core unit gate stops the core_clk
+  trunk in idle, and only a hub of 31 flops in the middle of the core, with
+  its own delay, runs on every edge
+  ([runs/idle-power-2.rst](runs/idle-power-2.rst), picture
+  [runs/edca_clock.png](runs/edca_clock.png)). The design was reviewed
+  before it was built (findings C1 to C12 in the design review).
+- Synchronizer stages: fenced from placement onward, at most 36.9 um
+  apart (839 um in release 1.0), with at least 7.24 ns of resolution time
+  left at slow on core_clk in signoff-6.
+- Shift mode times every path between the four trees, since the tester
+  drives one clock on all four pins; release 1.0's layout missed that hold
+  by up to 0.597 ns, and the repair stage now repairs it
+  ([runs/shift-timing-1.rst](runs/shift-timing-1.rst)).
+- Timing models: the Liberty views of all three corners match the flat
+  block's port timing within 2 ps once the budgets are counted from the
+  block's mean register arrival, which the chip's interface registers must
+  see after the block's clock pins
+  ([runs/timing-model-2.rst](runs/timing-model-2.rst));
+  [doc/integration.rst](doc/integration.rst) gives the arrivals and the five
+  asynchronous pins that the chip must not time through the model.
+- The BlockAck latency is measured on the routed netlist
+  ([runs/blockack-latency-1.rst](runs/blockack-latency-1.rst)).
 
-- Idle power: 17.7% of sustained against 15% (27.4% in signoff-2). Unit
-  gates, the armed vector register and lighter clock trunks took it down;
-  what is left is mostly the trunks that reach the unit gates and the 58
-  flops that run in idle, which sit all over the die. Clock hubs next to
-  the pins were tried at the clock-tree stage and dropped (record
-  [runs/idle-power-1.rst](runs/idle-power-1.rst)). A trunk built by our own
-  script, which the tree builder does not balance, is the next step.
-- Timing model: the slow Liberty view differs from the flat block's port
-  timing by 1.2 to 2.5 ns at every interface
-  ([runs/timing-model-1.rst](runs/timing-model-1.rst)); the chip must time
-  the block from its netlist and SPEF until that is mended.
-- Mutants: 24 of 30 caught where 26 are needed (17 of 20 in control logic,
-  where 14 are needed). Each survivor has a directed case and changes no
-  port behaviour under the interface's rules; `signoff/pending` gives the
-  argument for each.
+Open, in `signoff/pending` with its figure and cause: mutants, 22 of 30
+caught where 26 are needed (16 of 20 in control logic, where 14 are needed).
+Directed cases, random starts and assertions bound into the units were
+tried ([runs/mutants-3.rst](runs/mutants-3.rst),
+[runs/core-idle-1.rst](runs/core-idle-1.rst)); what survives changes no
+port behaviour, and `signoff/pending` gives the argument for each. Three
+survivors (11, 15 and 16) hold a clock gate or clock request open, which
+only power shows.
 
-Weaknesses known but not failing a check: the 8-cycle BlockAck latency is
-held by an RTL assertion and not measured on the netlist; the summary
-latency bound of the interface is checked for one engine at a time, and the
-50 cycles that each other waiting engine may add are not tested; the equivalence
-step's planted-fault case ends without a verdict on the RTL side (exit 2,
-counted as the expected failure) and with a trace on the layout side; the
-placer puts some synchronizers' two stages far apart (817 um for the
-transmit-done synchronizer, 519 um for `phy_tx_req`'s, 498 um for the core
-reset's in signoff-4), which takes wire delay out of the resolution time.
-Moving each first stage beside its second after global placement brought
-every pair within 34 um, but the tree built on that placement missed the
-skew limit (0.726 ns, run signoff-5), so the flow does not do it yet.
+Weaknesses known but not failing a check: the summary latency bound of the
+interface is checked for one engine at a time, and the 50 cycles that each
+other waiting engine may add are not tested; the equivalence step's
+planted-fault case ends without a verdict on the RTL side (exit 2, counted
+as the expected failure) and with a trace on the layout side. Of the wake
+terms of the core gate's enable, `phy_wake` and the slot timer's CCA compare
+repeat the TXOP controller's terms, so dropping either alone fails no run,
+and no legal run raises a payload buffer's busy bit on an idle core, so the
+four `pbuf_wake` terms are argued and not shown. The core gate's idle duty
+(at most 2.5% of core_clk edges in the quiet spans of the idle run, 1.67%
+measured) and the closed gate before each wake event are checked only by a
+probe bound from `tb/bind` in our own runs (run core-idle-1). The BlockAck
+word-1 check at the pins keeps a margin of 1.2 ns that comes from clock
+phase. The hand-off SPEFs of all three corners come from the kit's one
+extraction rule set, so the models of the typical and fast corners carry
+the slow corner's wire RC. The stronger trunk cells that the core gate
+needed apply to every tree, so the csr_clk, phy_clk and dma_clk trunks cost
+0.17 mW more in idle than in release 1.0. The power check can stop before
+its figures when the simulator gives a vector or real variable an
+identifier that begins with `#`, which the timer's VCD reader takes for a
+time stamp; that happened on the layout of 1ef5366 (run release-1.1-a) and
+is not mended in the flow.
 
 The idle run (`+test=idle`) uses the registers of ordinary use: 120 core
 cycles a microsecond, 9 us slots, SIFS 16 us, the default AIFSN and CW of
 each access category, and every engine enabled with empty rings and an idle
 medium. It runs 320 us, in which the engines count their backoff down over
-30 slot boundaries and then wait at zero. Run signoff-2's record says that
-it counted a microsecond in 12 core cycles, which was wrong: the run left
-`US_DIV` at its reset value of 119.
+30 slot boundaries and then wait at zero. With `+core_idle` the bench then
+brings wake events to the idle core (run core-idle-1); the power check's
+activity is taken without them.
 
 ## Building and testing
 
@@ -119,19 +139,20 @@ placed-design checks and their bad inputs, the project's own checks with
 their bad inputs, early sign-off on the placed DEF, and the equivalence
 proof of the placed netlist against the RTL with its planted-fault case. A
 failing step whose key stands in `signoff/pending` is reported as a listed
-miss. In a clean clone of commit 7e0d658 on this machine, beside a whole
-sign-off run at low priority, it took 18.3 minutes:
+miss. In a clean clone of commit 1ef5366 on this machine, beside a whole
+sign-off run, it took 12.2 minutes (the commits after it change no step of
+CI):
 
 | step | time |
 |---|---|
 | model tests | 1 s |
-| flow through placement and scan stitching (8 threads) | 88 s |
-| placed-design check and its bad inputs | 9 s, 41 s |
-| own checks and their bad inputs | 38 s, 16 s |
-| early sign-off | 729 s |
-| equivalence and its planted fault | 20 s, 155 s |
-| function sign-off, beside the steps above (4 jobs) | ended at 984 s |
-| all | 1,097 s |
+| flow through placement and scan stitching (8 threads) | 52 s |
+| placed-design check and its bad inputs | 5 s, 24 s |
+| own checks and their bad inputs | 23 s, 11 s |
+| early sign-off | 445 s |
+| equivalence and its planted fault | 21 s, 151 s |
+| function sign-off, beside the steps above (4 jobs) | ended at 698 s |
+| all | 733 s |
 
 | command | what it does |
 |---|---|
@@ -140,6 +161,8 @@ sign-off run at low priority, it took 18.3 minutes:
 | `make scan_stitch` | synthesis, floorplan, power grid, scan swap, placement, chain stitching |
 | `make final gds` | clock trees, repair, routing, fill, final netlist and DEF, GDS |
 | `make handoff` | GDS, LEF, netlist, SDC by mode, Liberty and SPEF per corner |
+| `make timing-model-compare` | each corner's timing model against the flat block (about 10 minutes a corner) |
+| `make check-own-final` | the own checks of the routed layout: clock trees, hold-fix cells, idle power, synchronizer distance |
 | `make signoff` | everything from a clean checkout to GDS, then sign-off and the own checks |
 
 Each stage writes `build/edca/STAGE/` and is redone only when the content
@@ -150,9 +173,10 @@ of its inputs changes. `build/` may be a link to a cache folder.
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools described with
 their versions in [tools/README.rst](tools/README.rst). OpenROAD draws the
-pictures, KLayout merges the GDS, Verilator and the simulator run the
-testbench, `rumur` runs the Murphi models, and Python 3 with `pytest` runs
-the model tests and the project's own checks. The kit is IHP SG13G2 from
+layout pictures, KLayout merges the GDS, Verilator and the simulator run the
+testbench, `rumur` runs the Murphi models, and Python 3 with NumPy and
+`pytest` runs the model tests, the project's own checks and the clock-net
+picture. The kit is IHP SG13G2 from
 `$PDK_ROOT`.
 
 ## Layout of the repository
