@@ -681,7 +681,8 @@ middle of the core. The hub holds the core gate ``u_gate_core``, which sits abov
 gate, and the core_clk flops that must run in idle: the prescaler and
 microsecond tick, the CCA, receive-end and transmit-done synchronizers, the
 five busy synchronizers of the payload buffers and the descriptor FIFO, the
-three reset synchronizers of core_clk, and ``core_idle``. Everything else on core_clk hangs below ``u_gate_core``. While every
+three reset synchronizers of core_clk. Everything else on core_clk hangs
+below ``u_gate_core``. While every
 core unit is idle the core gate is closed, so the core trunk, the unit gates
 and everything below them stop, and only the hub and the trunk from the pin
 to it run. The hub sits in the middle rather than at the pin because the
@@ -695,10 +696,12 @@ clock arrives early, at the root. So the core gate cannot take the unit
 enables directly (that failed by up to 7.7 ns in trial h4). Its enable is
 the OR of terms that each start at a flop or a pin:
 
-- ``core_idle``, a hub flop that registers the NOR of every core unit gate's
-  enable (``core_request``). A unit that ran keeps the core gate open for one
-  more edge. The flop resets to 0, so the gate is open while core_clk's
-  synchronized reset is low.
+- ``unit_idle``, one flop beside each core unit gate, clocked behind the
+  core gate, that holds that gate's enable of the last edge, inverted. A
+  unit that ran keeps the core gate open for one more edge. The flops reset
+  to 0, so the gate is open on the first edge after core_clk's synchronized
+  reset. A first version registered all unit enables in one hub flop,
+  ``core_idle``, and missed timing at placement (design review C1).
 - the wake terms of the hub: each unit enable term that reads a hub flop.
   These are the microsecond tick, the CCA, receive-end and transmit-done
   synchronizers compared with the units' own copies, the five busy bits,
@@ -733,10 +736,11 @@ anywhere in the cycle opens the next edge, and an asynchronous reset makes
 no runt pulse. The terms must arrive before the next edge at the root,
 about 8.5 ns. The hub terms have about 2 ns of logic after registers
 clocked at about 2.3 ns, and ``rxs_valid`` one gate after 3.3 ns of input
-delay on top of the registers' mean arrival. Into ``core_idle`` there are
-up to 4.6 ns of logic and the wire from the farthest unit, against a
-capture at about 10.5 ns. Hold at the gate is met by the 2 ns between the
-root and the registers.
+delay on top of the registers' mean arrival. The ``unit_idle`` flops start
+at about 2.3 ns and reach the gate from up to 2.8 mm away, which we
+estimated at about 4 ns to spare; the gate's enable is timed with every
+other path in sign-off, which passed in run release-1.1. Hold at the gate is met by the 2 ns between the root and the
+registers.
 
 In shift mode ``scan_en`` opens the core gate like every other gate, the
 four pins carry the 20 MHz test clock, and the hub flops are scan flops in
