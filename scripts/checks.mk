@@ -25,12 +25,12 @@ WORKLOAD_VCD ?= $(CHECKS)/activity/workload.vcd
 
 .PHONY: check-own check-own-final check-cases-own check-cross-sampled check-cross-sampled-final \
   check-clock-gating check-xcheck check-scan-shift check-utilization check-clock-tree \
-  check-hold-area check-power-ratio check-sync-distance timing-model-compare
+  check-hold-area check-power-ratio check-sync-distance check-spare-cells timing-model-compare
 
 check-own: check-cross-sampled check-cross-sampled-final check-clock-gating check-xcheck \
   check-scan-shift check-utilization
 
-check-own-final: check-clock-tree check-hold-area check-power-ratio check-sync-distance
+check-own-final: check-clock-tree check-hold-area check-power-ratio check-sync-distance check-spare-cells
 
 # registers sampled across core_clk and csr_clk
 check-cross-sampled: $(SYNTH_NETLIST)
@@ -98,6 +98,15 @@ check-sync-distance: $(ROUTED_DEF)
 	python3 scripts/sync_distance.py --def $< --lef $(SC_LEF) --limit $(SYNC_DISTANCE_LIMIT) \
 	  --report $(CHECKS)/sync_distance.tsv
 
+# every spare group complete, tied and open, its flop on a gated clock
+SPARE_GROUPS = $(shell echo $$(( $(word 1,$(SPARE_GRID)) * $(word 2,$(SPARE_GRID)) \
+  $(foreach count,$(filter-out u_%,$(SPARE_UNITS)),+ $(count)) + $(SPARE_GATE_GROUPS) )))
+SPARE_CHECK = python3 scripts/spare_cells.py --tie $(SPARE_TIE) --tie-fanout $(SPARE_TIE_FANOUT)
+check-spare-cells: $(ROUTED_NETLIST)
+	@mkdir -p $(CHECKS)
+	$(SPARE_CHECK) --netlist $< --liberty $(LIB_FILES) --cells "$(SPARE_CELLS)" --groups $(SPARE_GROUPS) \
+	  --report $(CHECKS)/spare_cells.txt
+
 # idle against sustained standard-cell power
 check-power-ratio: $(ROUTED_NETLIST) $(ROUTED_SPEF) $(IDLE_VCD) $(WORKLOAD_VCD)
 	@mkdir -p $(CHECKS)/power
@@ -161,6 +170,8 @@ check-cases-own: $(STITCHED_NETLIST) $(CHAIN_TABLE)
 	  sta -no_init -exit scripts/power_ratio.tcl,power_ratio); \
 	$(call expect_failure,python3 scripts/sync_distance.py --def $(CASES)/sync_distance/apart.def --lef $(SC_LEF) \
 	  --limit $(SYNC_DISTANCE_LIMIT),sync_distance); \
+	$(call expect_failure,$(SPARE_CHECK) --netlist $(CASES)/spare_cells/untied.v --liberty $(CASE_LIBERTY) \
+	  --cells "sg13g2_nand2_1 1 sg13g2_sdfrbp_1 1" --groups 1,spare_cells); \
 	exit $$status
 
 # each corner's timing model read back in place of the block, against the

@@ -12,6 +12,7 @@ parser.add_argument("--netlist", required=True, help="netlist after hold repair"
 parser.add_argument("--liberty", nargs="+", required=True)
 parser.add_argument("--cells", default=r"sg13g2_dlygate\w*", help="masters that only hold repair places")
 parser.add_argument("--names", default=r"hold\d+", help="instance names that hold repair gives its buffers")
+parser.add_argument("--spares", default=r"spare_\w+", help="spare cells, never hold-fix cells")
 parser.add_argument("--limit", type=float, default=8.0, help="percent of standard-cell area")
 args = parser.parse_args()
 
@@ -22,9 +23,12 @@ except netlist.NetlistError as error:
 tracer = netlist.ClockTracer(design)
 cell_pattern = re.compile(args.cells + "$")
 name_pattern = re.compile(args.names + "$")
+spare_pattern = re.compile(args.spares + "$")
 
 
 def is_hold(instance):
+    if spare_pattern.match(instance):
+        return False
     return bool(cell_pattern.match(design.netlist.instances[instance][0])
                 or name_pattern.match(instance.split(".")[-1].split("/")[-1]))
 

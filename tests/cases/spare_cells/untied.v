@@ -1,0 +1,14 @@
+// deliberate bad input: a spare nand input on a logic net
+module spare_case (clk, en, y);
+  input clk;
+  input en;
+  output y;
+  wire gclk;
+  wire spare_g0_tielo_0_net;
+  sg13g2_slgcp_1 gate (.CLK(clk), .GATE(en), .SCE(1'b0), .GCLK(gclk));
+  sg13g2_inv_1 logic (.A(en), .Y(y));
+  sg13g2_tielo spare_g0_tielo_0 (.L_LO(spare_g0_tielo_0_net));
+  sg13g2_nand2_1 spare_g0_nand2_1_0 (.A(spare_g0_tielo_0_net), .B(en), .Y());
+  sg13g2_sdfrbp_1 spare_g0_sdfrbp_1_0 (.CLK(gclk), .D(spare_g0_tielo_0_net), .SCD(spare_g0_tielo_0_net),
+    .SCE(spare_g0_tielo_0_net), .RESET_B(spare_g0_tielo_0_net), .Q(), .Q_N());
+endmodule
