@@ -37,7 +37,8 @@ endef
 # the real folder with its inputs one folder below. Scan outputs are taken off
 # every design, and scan_en and test_mode are held at 0.
 EQUIVALENCE_JOB = sed -e 's|@PLATFORM_DIR@|$(PLATFORM_DIR)|g' -e 's|@SRAM_DIR@|$(SRAM_DIR)|g' \
-  $(if $(2),-e 's|^budget_wall_s:.*|budget_wall_s: $(2)|') $(abspath $(1)) > job.yaml
+  $(if $(2),-e 's|^budget_wall_s:.*|budget_wall_s: $(2)|') \
+  $(if $(EQUIVALENCE_THREADS),-e 's|^threads:.*|threads: $(EQUIVALENCE_THREADS)|') $(abspath $(1)) > job.yaml
 
 # $(call equivalence_rtl,FOLDER,SYNTHESIZED_NETLIST,STAGES[,BUDGET_S])
 define equivalence_rtl
@@ -61,19 +62,16 @@ eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$$?; \
 tail -5 eqcheck.log 2>/dev/null; exit $${status:-0}
 endef
 
-# A planted fault counts as found with exit 1 and the waves of the
-# difference. The RTL step may instead end without an answer (exit 2) once it
-# has named points that differ, because its registers are free and no run
-# from power-up to the difference need turn up within the budget. Anything
-# else fails the case.
-# $(call equivalence_case,NAME,FOLDER,STEP)
+# A planted fault counts as found only with exit 1, its waves, and a report
+# whose every difference lies at the planted port or register. Exit 2 is no
+# answer and fails the case, also where the diagnosis names points that differ.
+# $(call equivalence_case,NAME,FOLDER,STEP,POINT)
 define equivalence_case
 status=0; ( $(3) ) > $(2).log 2>&1 || status=$$?; \
-if [ $$status -eq 1 ] && [ -s $(2)/difference.vcd ]; then \
-  echo "case $(1): fails as it should, with a trace: $$(grep -m1 'Found difference for' $(2)/eqcheck.log | sed 's/.*Found/found/')"; \
-elif [ $$status -eq 2 ] && grep -q 'diagnosis: points that differ' $(2)/eqcheck.log; then \
-  echo "case $(1): fails as it should, without a trace: $$(grep -m1 'points that differ' $(2)/eqcheck.log | sed 's/.*diagnosis: //')"; \
+report_status=0; verdict=$$(python3 $(abspath tools/equivalence_verdict.py) $(2)/report.json '$(4)' 2>&1) || report_status=$$?; \
+if [ $$status -eq 1 ] && [ $$report_status -eq 0 ] && [ -s $(2)/difference.vcd ]; then \
+  echo "case $(1): fails as it should, $$verdict"; \
 else \
-  echo "case $(1): exit $$status, the fault was not found"; tail -5 $(2).log; exit 1; \
+  echo "case $(1): exit $$status, not refuted at $(4) alone: $$verdict"; tail -5 $(2).log; exit 1; \
 fi
 endef
