@@ -195,18 +195,22 @@ equivalence: $(BUILD)/scan_stitch/edca.odb
 	$(call equivalence_rtl,$(EQUIVALENCE)/rtl,$(BUILD)/synth/edca.v,$(BUILD)/synth/stages)
 	$(call equivalence_layout,$(EQUIVALENCE)/placed,$(BUILD)/synth/edca.v,$(BUILD)/scan_stitch/edca.v)
 
-# each step once on a copy of its netlist with one gate of the CRC inverted,
-# expected to fail; the RTL step gets 150 s, in which it names the points
-# that differ
+# each step once on a copy of its netlist with the port axil_bvalid inverted,
+# which must be refuted at that port alone. The RTL step needed 70 to 114 s
+# for the run that shows the fault, so it gets 240 s. The layout step then
+# runs on the placed netlist with spare cells added and must prove equal.
 EQUIVALENCE_CASES := $(EQUIVALENCE)/cases
-FAULT := python3 tests/cases/equivalence/invert_gate.py 'u_asm.crc[5]'
+FAULT := sed -f tests/cases/equivalence/invert_bvalid.sed
 
 equivalence-cases: $(BUILD)/scan_stitch/edca.odb
 	rm -rf $(EQUIVALENCE_CASES) && mkdir -p $(EQUIVALENCE_CASES)
-	$(FAULT) < $(BUILD)/synth/edca.v > $(EQUIVALENCE_CASES)/synth.v
-	$(FAULT) < $(BUILD)/scan_stitch/edca.v > $(EQUIVALENCE_CASES)/placed.v
-	$(call equivalence_case,rtl,$(EQUIVALENCE_CASES)/rtl,$(call equivalence_rtl,$(EQUIVALENCE_CASES)/rtl,$(EQUIVALENCE_CASES)/synth.v,$(BUILD)/synth/stages,150))
-	$(call equivalence_case,placed,$(EQUIVALENCE_CASES)/placed,$(call equivalence_layout,$(EQUIVALENCE_CASES)/placed,$(BUILD)/synth/edca.v,$(EQUIVALENCE_CASES)/placed.v))
+	$(FAULT) $(BUILD)/synth/edca.v > $(EQUIVALENCE_CASES)/synth.v
+	$(FAULT) $(BUILD)/scan_stitch/edca.v > $(EQUIVALENCE_CASES)/placed.v
+	python3 tests/cases/equivalence/add_spares.py < $(BUILD)/scan_stitch/edca.v > $(EQUIVALENCE_CASES)/spares.v
+	$(call equivalence_case,rtl,$(EQUIVALENCE_CASES)/rtl,$(call equivalence_rtl,$(EQUIVALENCE_CASES)/rtl,$(EQUIVALENCE_CASES)/synth.v,$(BUILD)/synth/stages,240),axil_bvalid)
+	$(call equivalence_case,placed,$(EQUIVALENCE_CASES)/placed,$(call equivalence_layout,$(EQUIVALENCE_CASES)/placed,$(BUILD)/synth/edca.v,$(EQUIVALENCE_CASES)/placed.v),axil_bvalid)
+	$(call equivalence_layout,$(EQUIVALENCE_CASES)/spares,$(BUILD)/synth/edca.v,$(EQUIVALENCE_CASES)/spares.v)
+	@echo "case spares: equal with the spare cells"
 
 ci:
 	scripts/ci.sh
