@@ -107,11 +107,19 @@ check-spare-cells: $(ROUTED_NETLIST)
 	$(SPARE_CHECK) --netlist $< --liberty $(LIB_FILES) --cells "$(SPARE_CELLS)" --groups $(SPARE_GROUPS) \
 	  --report $(CHECKS)/spare_cells.txt
 
+# The timer reads a copy of each VCD, written beside it, in which the
+# identifier codes its reader misreads are renamed. A real variable's code
+# that begins with # is otherwise taken for a time stamp and the read stops.
+RENAMED = $(1:.vcd=.renamed.vcd)
+$(sort $(call RENAMED,$(IDLE_VCD) $(WORKLOAD_VCD))): %.renamed.vcd: %.vcd scripts/vcd_rename.py
+	python3 scripts/vcd_rename.py $< $@
+
 # idle against sustained standard-cell power
-check-power-ratio: $(ROUTED_NETLIST) $(ROUTED_SPEF) $(IDLE_VCD) $(WORKLOAD_VCD)
+check-power-ratio: $(ROUTED_NETLIST) $(ROUTED_SPEF) $(call RENAMED,$(IDLE_VCD) $(WORKLOAD_VCD))
 	@mkdir -p $(CHECKS)/power
 	LIB_FILES="$(LIB_FILES)" NETLIST=$(ROUTED_NETLIST) SPEF=$(ROUTED_SPEF) SDC=constraints/func.sdc \
-	  IDLE_VCD=$(IDLE_VCD) WORKLOAD_VCD=$(WORKLOAD_VCD) VCD_SCOPE=tb_edca/dut POWER_REPORT=$(CHECKS)/power/power.txt \
+	  IDLE_VCD=$(call RENAMED,$(IDLE_VCD)) WORKLOAD_VCD=$(call RENAMED,$(WORKLOAD_VCD)) VCD_SCOPE=tb_edca/dut \
+	  POWER_REPORT=$(CHECKS)/power/power.txt \
 	  sta -no_init -exit -threads 4 scripts/power_ratio.tcl > $(CHECKS)/power/power.log 2>&1 \
 	  || { tail -20 $(CHECKS)/power/power.log; exit 1; }
 	cat $(CHECKS)/power/power.txt
@@ -131,7 +139,8 @@ $(CHECKS)/activity/%.vcd: $(POWER_NETLIST) design.json
 	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	grep -q '^BENCH PASS' $(@D)/$*.log || { tail -20 $(@D)/$*.log; exit 1; }
 
-# every check once on a bad input, each expected to fail
+# every check once on a bad input, each expected to fail, and a VCD with the
+# codes the timer's reader misreads, which must read as its table says
 CASES := tests/cases
 CASE_LIBERTY := $(filter %sg13g2_stdcell_slow_1p08V_125C.lib,$(LIB_FILES))
 
@@ -164,10 +173,25 @@ check-cases-own: $(STITCHED_NETLIST) $(CHAIN_TABLE)
 	  sta -no_init -exit scripts/clock_tree.tcl,clock_tree); \
 	$(call expect_failure,python3 scripts/hold_area.py --netlist $(CASES)/hold_area/delay_chains.v \
 	  --liberty $(CASE_LIBERTY),hold_area); \
+	python3 scripts/vcd_rename.py $(CASES)/power_ratio/busy.vcd $(CHECKS)/cases/busy.renamed.vcd \
+	  > $(CHECKS)/cases/busy_rename.log || { cat $(CHECKS)/cases/busy_rename.log; status=1; }; \
 	$(call expect_failure,env LIB_FILES="$(CASE_LIBERTY)" NETLIST=$(CASES)/clock_gating/ungated_engines.v \
-	  SDC=$(CASES)/power_ratio/busy.sdc IDLE_VCD=$(CASES)/power_ratio/busy.vcd \
-	  WORKLOAD_VCD=$(CASES)/power_ratio/busy.vcd VCD_SCOPE=tb/dut POWER_REPORT=$(CHECKS)/cases/power.txt \
+	  SDC=$(CASES)/power_ratio/busy.sdc IDLE_VCD=$(CHECKS)/cases/busy.renamed.vcd \
+	  WORKLOAD_VCD=$(CHECKS)/cases/busy.renamed.vcd VCD_SCOPE=tb/dut POWER_REPORT=$(CHECKS)/cases/power.txt \
 	  sta -no_init -exit scripts/power_ratio.tcl,power_ratio); \
+	if python3 scripts/vcd_rename.py $(CASES)/power_ratio/hash_codes.vcd $(CHECKS)/cases/hash_codes.renamed.vcd \
+	    > $(CHECKS)/cases/vcd_rename.log 2>&1 \
+	  && env LIB_FILES="$(CASE_LIBERTY)" NETLIST=$(CASES)/clock_gating/ungated_engines.v \
+	    SDC=$(CASES)/power_ratio/busy.sdc VCD=$(CHECKS)/cases/hash_codes.renamed.vcd VCD_SCOPE=tb/dut \
+	    EXPECTED=$(CASES)/power_ratio/hash_codes.activity \
+	    sta -no_init -exit $(CASES)/power_ratio/activity.tcl >> $(CHECKS)/cases/vcd_rename.log 2>&1; then \
+	  echo "case vcd_rename: the misread codes are renamed and every pin reads as expected"; \
+	else \
+	  echo "case vcd_rename: the renamed VCD does not read as expected"; tail -12 $(CHECKS)/cases/vcd_rename.log; status=1; \
+	fi; \
+	sed -f $(CASES)/power_ratio/tab_in_real.sed $(CASES)/power_ratio/hash_codes.vcd > $(CHECKS)/cases/tab_in_real.vcd; \
+	$(call expect_failure,python3 scripts/vcd_rename.py $(CHECKS)/cases/tab_in_real.vcd \
+	  $(CHECKS)/cases/tab_in_real.renamed.vcd,vcd_rename_unreadable); \
 	$(call expect_failure,python3 scripts/sync_distance.py --def $(CASES)/sync_distance/apart.def --lef $(SC_LEF) \
 	  --limit $(SYNC_DISTANCE_LIMIT),sync_distance); \
 	$(call expect_failure,$(SPARE_CHECK) --netlist $(CASES)/spare_cells/untied.v --liberty $(CASE_LIBERTY) \
