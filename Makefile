@@ -24,10 +24,10 @@ RTL := $(shell sed -e '/^\s*$$/d' -e '/^\s*\(#\|\/\/\)/d' rtl/files.f)
 STAGES := synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final
 
 .PHONY: all signoff synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final \
-  gds handoff picture picture-routed picture-clock check check-cases early equivalence equivalence-cases ci sim model clean FORCE
+  gds handoff picture picture-routed picture-clock picture-spares check check-cases early equivalence equivalence-cases ci sim model clean FORCE
 FORCE:
 
-all: final gds handoff picture picture-routed picture-clock
+all: final gds handoff picture picture-routed picture-clock picture-spares
 
 # The whole sign-off: every stage from the committed files to GDS, the
 # sign-off command, then the project's own checks. It fails if either does.
@@ -45,7 +45,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LAYOUT_COMMON := flow/settings.mk flow/load.tcl constraints/func.sdc
+LAYOUT_COMMON := flow/settings.mk flow/load.tcl flow/check_spares.tcl flow/spares.tcl constraints/func.sdc
 
 # synthesis
 $(BUILD)/synth/inputs.sha: FORCE
@@ -173,6 +173,12 @@ runs/edca_clock.png: $(BUILD)/final/edca.def scripts/clock_picture.py
 	python3 scripts/clock_picture.py --def $< --lef $(ADDITIONAL_LEFS) -o $@
 
 picture-clock: runs/edca_clock.png
+
+# picture of the spare cells over the routed clock nets
+runs/edca_spares.png: $(BUILD)/final/edca.def scripts/clock_picture.py
+	python3 scripts/clock_picture.py --def $< --lef $(ADDITIONAL_LEFS) --cell-lef $(SC_LEF) --spares 'spare_' -o $@
+
+picture-spares: runs/edca_spares.png
 
 # checks of the placed block
 check: $(PLACED_DEF)

@@ -17,6 +17,7 @@ if {[info exists ::env(LAYOUT_TOOL_TCL)]} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/check_spares.tcl
 
 # Shift mode holds scan_en and test_mode at 1 where the functional mode holds
 # them at 0. Both are left free here, so that the scan paths get hold repair

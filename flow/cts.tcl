@@ -268,4 +268,5 @@ puts $skew
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+check_spares
 write_db $::env(OUTPUT_DIR)/edca.odb

@@ -10,6 +10,7 @@ check_antennas -report_file $::env(OUTPUT_DIR)/antenna.rpt
 
 # The database and DEF are written ahead of extraction, which drops the
 # router's patches.
+check_spares
 write_db $::env(OUTPUT_DIR)/edca.odb
 write_def $::env(OUTPUT_DIR)/edca.def
 

@@ -64,6 +64,7 @@ detailed_route -output_drc $::env(OUTPUT_DIR)/drc.rpt -droute_end_iter $::env(DR
   -or_seed $::env(PNR_SEED) -verbose 1
 check_antennas -report_file $::env(OUTPUT_DIR)/antenna.rpt
 
+check_spares
 write_db $::env(OUTPUT_DIR)/edca.odb
 write_def $::env(OUTPUT_DIR)/edca.def
 

@@ -9,6 +9,7 @@ global_connect
 check_placement -verbose
 check_antennas -report_file $::env(OUTPUT_DIR)/antenna.rpt
 
+check_spares
 write_db $::env(OUTPUT_DIR)/edca.odb
 write_def $::env(OUTPUT_DIR)/edca.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(OUTPUT_DIR)/edca.v

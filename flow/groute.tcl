@@ -56,4 +56,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(OU
 report_design_area
 puts [exec cat $summary]
 
+check_spares
 write_db $::env(OUTPUT_DIR)/edca.odb

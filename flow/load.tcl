@@ -9,6 +9,7 @@ set_thread_count $::env(NUM_CORES)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+source flow/check_spares.tcl
 
 # every supply pin on a net
 proc check_supplies {} {

@@ -134,7 +134,17 @@ foreach fence $fences {
 }
 utl::report "placement: $pairs synchronizers in $index fences"
 
+# spare cells
+# The groups stay fixed through the placement that the trees are built on,
+# so that the logic is placed around them. They are then left to the first
+# legalization, which moves them off the tap cells, and fixed again after it.
+source flow/spares.tcl
+
 global_placement {*}$options -incremental
+
+foreach inst [$block getInsts] {
+  if {[string match "spare_*" [$inst getName]]} { $inst setPlacementStatus PLACED }
+}
 
 # first stage beside the second
 # The fences keep each synchronizer in its neighbourhood, but a merged fence
@@ -160,4 +170,5 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 
+check_spares
 write_db $::env(OUTPUT_DIR)/edca.odb

@@ -61,6 +61,7 @@ proc first_stage {flop flop_domain} {
 array set flops {}
 foreach inst [$block getInsts] {
   if {![string match $scan_flops [[$inst getMaster] getName]]} continue
+  if {[string match "spare_*" [$inst getName]]} continue
   set clock [domain $inst]
   if {$clock ni $clock_ports} {
     utl::error FLW 10 "scan: [$inst getName] has no clock port behind it"
@@ -197,6 +198,12 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# spare groups fixed where they are now legal, so that no later legalization
+# pulls a group apart
+foreach inst [$block getInsts] {
+  if {[string match "spare_*" [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
 # timing at placement
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $::env(OUTPUT_DIR)/setup.rpt
@@ -213,6 +220,7 @@ puts $summary "all setup_wns [worst_slack -max] setup_tns [total_negative_slack 
 puts $summary "all hold_wns [worst_slack -min] hold_tns [total_negative_slack -min]"
 close $summary
 
+check_spares
 write_db $::env(OUTPUT_DIR)/edca.odb
 write_def $::env(OUTPUT_DIR)/edca.def
 write_verilog $::env(OUTPUT_DIR)/edca.v

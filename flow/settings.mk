@@ -45,6 +45,25 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PNR_SEED = 1
 
+# spare cells
+# Groups of spares for metal-only fixes: an even grid over the core and
+# more among the units that late fixes usually touch, each where the first
+# placement left room. The ties keep to the library's fanout limit.
+export SPARE_CELLS = sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_inv_2 2 \
+  sg13g2_buf_4 1 sg13g2_mux2_1 1 sg13g2_xor2_1 1 sg13g2_dlygate4sd3_1 1 sg13g2_sdfrbp_1 1 sg13g2_tiehi 1
+export SPARE_TIE = sg13g2_tielo
+export SPARE_TIE_FANOUT = 8
+export SPARE_GRID = 8 5
+export SPARE_UNITS = u_csr 8 u_sb 8 u_phy 8 u_txop 6 u_arb 6
+export SPARE_GATE_GROUPS = 4
+export SPARE_SEARCH_STEP = 10
+export SPARE_SEARCH_RADIUS = 400
+export SPARE_BIN = 20
+export SPARE_WINDOW = 30
+export SPARE_MAX_DENSITY = 0.45
+export SPARE_UNIT_RADIUS = 60
+export SPARE_GATE_MIN_REGISTERS = 16
+
 # clock tree
 # Below the core gate the trunks stop in idle, so they are built for delay:
 # buf_8 and buf_16, sink clusters up to 150 um, and a skew bound that lets

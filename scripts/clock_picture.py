@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""PNG of a routed DEF's clock nets: those that toggle on every edge and those behind a gate."""
+"""PNG of a routed DEF's clock nets: those that toggle on every edge and those behind a gate, and the spare cells."""
 import argparse
 import re
 import struct
@@ -88,6 +88,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--ports", nargs="+", default=["core_clk", "csr_clk", "phy_clk", "dma_clk"])
     parser.add_argument("--lef", nargs="*", default=[], help="LEFs with the macros' sizes")
+    parser.add_argument("--spares", help="instance names of spare cells to draw in yellow, a regular expression")
+    parser.add_argument("--cell-lef", help="LEF with the spare cells' sizes")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -104,14 +106,15 @@ def main():
         return height - (value - die[1]) * scale
 
     sizes = {}
-    for path in args.lef:
+    cell_sizes = {}
+    for path, table in [(path, sizes) for path in args.lef] + ([(args.cell_lef, cell_sizes)] if args.cell_lef else []):
         macro = None
         for line in open(path):
             words = line.split()
             if words[:1] == ["MACRO"]:
                 macro = words[1]
             elif macro and words[:1] == ["SIZE"]:
-                sizes[macro] = (float(words[1]) * units, float(words[3]) * units)
+                table[macro] = (float(words[1]) * units, float(words[3]) * units)
                 macro = None
 
     image = numpy.zeros((height + 1, args.width + 1, 3), dtype=numpy.uint8)
@@ -136,6 +139,18 @@ def main():
             for (x0, y0), (x1, y1) in net["segments"]:
                 box(x0, y0, x1, y1, colour, grow)
 
+    spares = 0
+    if args.spares:
+        pattern = re.compile(args.spares)
+        for name, (master, place) in comps.items():
+            if not place or not pattern.match(name):
+                continue
+            if master not in cell_sizes:
+                sys.exit(f"FAIL clock picture: no size for {master} ({name}); give --cell-lef")
+            width, tall = cell_sizes[master]
+            box(place[0], place[1], place[0] + width, place[1] + tall, (255, 220, 0), 1)
+            spares += 1
+
     rows = b"".join(b"\x00" + image[row].tobytes() for row in range(image.shape[0]))
     def chunk(kind, data):
         return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
@@ -144,7 +159,8 @@ def main():
         png.write(chunk(b"IHDR", struct.pack(">IIBBBBB", image.shape[1], image.shape[0], 8, 2, 0, 0, 0)))
         png.write(chunk(b"IDAT", zlib.compress(rows, 9)))
         png.write(chunk(b"IEND", b""))
-    print(f"clock picture: {counts[True]} nets that toggle on every edge (red), {counts[False]} behind a gate (blue)")
+    print(f"clock picture: {counts[True]} nets that toggle on every edge (red), {counts[False]} behind a gate (blue)"
+          + (f", {spares} spare cells (yellow)" if args.spares else ""))
 
 
 if __name__ == "__main__":
