@@ -412,7 +412,7 @@ class Checker:
         limit = int(self.settings["SCAN_MAX_CHAIN_LENGTH"])
         count = int(self.settings["SCAN_CHAIN_COUNT"])
         flops = {name for name, component in self.design["components"].items()
-                 if re.match(r"sg13g2_sdfrbp_\d+$", component["master"])}
+                 if re.match(r"sg13g2_sdfrbp_\d+$", component["master"]) and not name.startswith("spare_")}
         plain = [name for name, component in self.design["components"].items()
                  if re.match(r"sg13g2_dfrbp", component["master"])]
         if plain:
@@ -462,6 +462,20 @@ class Checker:
         if missing:
             self.fail("scan", f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[0]}")
 
+        # spare flops stay off the chains with their scan pins tied
+        spares = sorted(name for name, component in self.design["components"].items()
+                        if re.match(r"sg13g2_sdfrbp_\d+$", component["master"]) and name.startswith("spare_"))
+        for flop in spares:
+            if flop in chained:
+                self.fail("scan", f"spare flop {flop} is on a chain")
+            for pin in ("SCE", "SCD"):
+                net = self.pin_nets.get((flop, pin))
+                source = self.driver(net) if net else None
+                if source is None or source[0] == "PIN" or \
+                        not self.design["components"][source[0]]["master"].startswith("sg13g2_tielo"):
+                    self.fail("scan", f"spare flop {flop} has {pin} not on a tie")
+        self.report("scan", f"{len(spares)} spare flops off the chains")
+
     def run(self):
         self.check_utilization()
         self.check_macros()
@@ -501,6 +515,9 @@ def main():
     if not args.cases:
         return Checker(read_def(args.def_file), cells, settings, netlist).run()
 
+    if Checker(read_def(args.def_file), cells, settings, netlist).run() != 0:
+        print("check_placed: FAIL, the unchanged DEF must pass before its cases count")
+        return 1
     missed = []
     cases = sorted(name for name in os.listdir(args.cases) if name.endswith(".sed"))
     if not cases:

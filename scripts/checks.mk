@@ -98,13 +98,17 @@ check-sync-distance: $(ROUTED_DEF)
 	python3 scripts/sync_distance.py --def $< --lef $(SC_LEF) --limit $(SYNC_DISTANCE_LIMIT) \
 	  --report $(CHECKS)/sync_distance.tsv
 
-# every spare group complete, tied and open, its flop on a gated clock
+# every spare group complete, tied and open, its flop on a gated clock,
+# every sizeable branch with a spare flop, and each group within about four
+# rows and 50 um
 SPARE_GROUPS = $(shell echo $$(( $(word 1,$(SPARE_GRID)) * $(word 2,$(SPARE_GRID)) \
   $(foreach count,$(filter-out u_%,$(SPARE_UNITS)),+ $(count)) + $(SPARE_GATE_GROUPS) )))
 SPARE_CHECK = python3 scripts/spare_cells.py --tie $(SPARE_TIE) --tie-fanout $(SPARE_TIE_FANOUT)
-check-spare-cells: $(ROUTED_NETLIST)
+SPARE_SPAN := 50 15.2
+check-spare-cells: $(ROUTED_NETLIST) $(ROUTED_DEF)
 	@mkdir -p $(CHECKS)
 	$(SPARE_CHECK) --netlist $< --liberty $(LIB_FILES) --cells "$(SPARE_CELLS)" --groups $(SPARE_GROUPS) \
+	  --def $(ROUTED_DEF) --max-span $(SPARE_SPAN) --gate-min-registers $(SPARE_GATE_MIN_REGISTERS) \
 	  --report $(CHECKS)/spare_cells.txt
 
 # The timer reads a copy of each VCD, written beside it, in which the
@@ -196,6 +200,16 @@ check-cases-own: $(STITCHED_NETLIST) $(CHAIN_TABLE)
 	  --limit $(SYNC_DISTANCE_LIMIT),sync_distance); \
 	$(call expect_failure,$(SPARE_CHECK) --netlist $(CASES)/spare_cells/untied.v --liberty $(CASE_LIBERTY) \
 	  --cells "sg13g2_nand2_1 1 sg13g2_sdfrbp_1 1" --groups 1,spare_cells); \
+	$(SPARE_CHECK) --netlist $(CASES)/spare_cells/tied.v --liberty $(CASE_LIBERTY) \
+	  --cells "sg13g2_nand2_1 1 sg13g2_sdfrbp_1 1" --groups 1 --def $(CASES)/spare_cells/together.def \
+	  --max-span $(SPARE_SPAN) --gate-min-registers 1 > $(CHECKS)/cases/spare_cells_good.log 2>&1 \
+	  && echo "case spare_cells_good: passes as it should" \
+	  || { echo "case spare_cells_good: a good group fails"; tail -5 $(CHECKS)/cases/spare_cells_good.log; status=1; }; \
+	$(call expect_failure,$(SPARE_CHECK) --netlist $(CASES)/spare_cells/uncovered.v --liberty $(CASE_LIBERTY) \
+	  --cells "sg13g2_nand2_1 1 sg13g2_sdfrbp_1 1" --groups 1 --gate-min-registers 1,spare_cells_uncovered); \
+	$(call expect_failure,$(SPARE_CHECK) --netlist $(CASES)/spare_cells/tied.v --liberty $(CASE_LIBERTY) \
+	  --cells "sg13g2_nand2_1 1 sg13g2_sdfrbp_1 1" --groups 1 --def $(CASES)/spare_cells/spread.def \
+	  --max-span $(SPARE_SPAN),spare_cells_spread); \
 	exit $$status
 
 # each corner's timing model read back in place of the block, against the

@@ -15,6 +15,13 @@ parser.add_argument("--cells", required=True, help="a group's mix: CELL COUNT ..
 parser.add_argument("--tie", required=True, help="the cell that ties a group's inputs")
 parser.add_argument("--tie-fanout", type=int, required=True)
 parser.add_argument("--groups", type=int, required=True)
+parser.add_argument("--def", dest="def_file", help="placed layout, for the span of each group")
+parser.add_argument("--max-span", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                    help="largest spread of a group's cell origins in um")
+parser.add_argument("--gate-min-registers", type=int,
+                    help="every unit gate with this many registers has a spare flop")
+parser.add_argument("--core-gate-root", default="core_clk",
+                    help="the clock whose unit gates sit below a core gate")
 parser.add_argument("--report")
 args = parser.parse_args()
 
@@ -92,6 +99,79 @@ for group, members in sorted(groups.items(), key=lambda item: int(item[0][7:])):
                 source = "nothing" if driver is None else f"{driver[0]}/{driver[1]}"
                 problems.append(f"{name}/{pin}: driven by {source}, not by a tie of {group}")
 
+# every sizeable branch has a spare flop
+# A register's unit gate is the gate just below the root, or just below the
+# core gate on the clock that has one. A spare flop hangs on a unit gate.
+spare_gates = collections.Counter()
+registers = collections.Counter()
+if args.gate_min_registers is not None:
+    for instance, name in design.instance_cells():
+        cell = design.cells.get(name)
+        if cell is None or not cell.is_flop:
+            continue
+        root, gates, failure = tracer.of(instance, sorted(cell.clock_pins)[0])
+        if failure or not gates:
+            continue
+        if instance.startswith("spare_"):
+            spare_gates[gates[0]] += 1
+            continue
+        levels = 2 if root == args.core_gate_root else 1
+        if len(gates) >= levels:
+            registers[gates[-levels]] += 1
+    for gate, count in sorted(registers.items()):
+        if count >= args.gate_min_registers and not spare_gates[gate]:
+            problems.append(f"{gate}: {count} registers and no spare flop")
+
+# each group kept together
+spans = {}
+if args.def_file:
+    ORIGIN = re.compile(r"^\s*- (spare_g\d+)_\S+ \S+ \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)")
+    units = None
+    origins = collections.defaultdict(list)
+    with open(args.def_file) as layout:
+        for line in layout:
+            if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+                units = int(line.split()[3])
+            match = ORIGIN.match(line)
+            if match:
+                origins[match.group(1)].append((int(match.group(2)), int(match.group(3))))
+    if units is None:
+        netlist.fail(f"{args.def_file}: no UNITS line")
+    registers_at = {}
+    PLACED = re.compile(r"^\s*- (\S+) \S+ \+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)")
+    flops = {name for name, cell in design.instance_cells()
+             if not name.startswith("spare_") and cell in design.cells and design.cells[cell].is_flop}
+    with open(args.def_file) as layout:
+        for line in layout:
+            match = PLACED.match(line)
+            if match and match.group(1).replace("\\", "") in flops:
+                registers_at[match.group(1).replace("\\", "")] = (int(match.group(2)) / units, int(match.group(3)) / units)
+    if set(origins) != set(groups):
+        problems.append(f"{args.def_file}: groups placed {len(origins)}, in the netlist {len(groups)}")
+    for group, points in origins.items():
+        width = (max(x for x, _ in points) - min(x for x, _ in points)) / units
+        height = (max(y for _, y in points) - min(y for _, y in points)) / units
+        spans[group] = (width, height)
+        if args.max_span and (width > args.max_span[0] or height > args.max_span[1]):
+            problems.append(f"{group}: cells spread over {width:.1f} x {height:.1f} um, "
+                            f"above {args.max_span[0]:g} x {args.max_span[1]:g} um")
+
+# distance from each register to the nearest group, by unit
+reach = []
+if spans and registers_at:
+    centres = [(sum(x for x, _ in points) / len(points) / units, sum(y for _, y in points) / len(points) / units)
+               for points in origins.values()]
+    by_unit = collections.defaultdict(list)
+    for name, (x, y) in registers_at.items():
+        nearest = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        by_unit[re.sub(r"\[\d+\]$", "", name.split(".")[0]) if "." in name else "top"].append(nearest)
+        by_unit["all"].append(nearest)
+    for unit in sorted(by_unit, key=lambda unit: (unit == "all", unit)):
+        distances = sorted(by_unit[unit])
+        within = sum(1 for distance in distances if distance <= 150) / len(distances)
+        reach.append(f"  {unit:<14} {len(distances):>6} {100 * within:6.1f}% {distances[len(distances) // 2]:7.0f} "
+                     f"{distances[-1]:7.0f}")
+
 lines = [f"spare cells: {args.netlist}",
          f"{len(groups)} groups, {sum(kinds.values())} cells"]
 for cell, count in sorted(kinds.items()):
@@ -99,6 +179,17 @@ for cell, count in sorted(kinds.items()):
 lines.append("spare flops by clock and first gate")
 for (root, gate), count in sorted(flops_by_clock.items()):
     lines.append(f"  {root:<10} {gate:<44} {count:>3}")
+if registers:
+    lines.append("unit gates: registers and spare flops")
+    for gate, count in sorted(registers.items()):
+        lines.append(f"  {gate:<44} {count:>5} {spare_gates[gate]:>3}")
+if spans:
+    widest = max(spans.items(), key=lambda item: item[1][0])
+    tallest = max(spans.items(), key=lambda item: item[1][1])
+    lines.append(f"group spread: widest {widest[0]} {widest[1][0]:.1f} um, tallest {tallest[0]} {tallest[1][1]:.1f} um")
+if reach:
+    lines.append("registers to the nearest group (Manhattan, um): unit, registers, within 150, median, worst")
+    lines.extend(reach)
 for problem in problems[:20]:
     lines.append(f"FAIL {problem}")
 if len(problems) > 20:

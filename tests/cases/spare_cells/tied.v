@@ -1,12 +1,16 @@
-// one spare group of a nand and a flop, tied and open as the flow leaves it
-module spare_case (clk, en, y);
+// one spare group of a nand and a flop, tied and open as the flow leaves it,
+// beside a register behind the same clock gate
+module spare_case (clk, en, d, q, y);
   input clk;
   input en;
+  input d;
+  output q;
   output y;
   wire gclk;
   wire spare_g0_tielo_0_net;
   sg13g2_slgcp_1 gate (.CLK(clk), .GATE(en), .SCE(1'b0), .GCLK(gclk));
   sg13g2_inv_1 logic (.A(en), .Y(y));
+  sg13g2_dfrbp_1 register (.CLK(gclk), .D(d), .RESET_B(en), .Q(q), .Q_N());
   sg13g2_tielo spare_g0_tielo_0 (.L_LO(spare_g0_tielo_0_net));
   sg13g2_nand2_1 spare_g0_nand2_1_0 (.A(spare_g0_tielo_0_net), .B(spare_g0_tielo_0_net), .Y());
   sg13g2_sdfrbp_1 spare_g0_sdfrbp_1_0 (.CLK(gclk), .D(spare_g0_tielo_0_net), .SCD(spare_g0_tielo_0_net),
