@@ -9,7 +9,12 @@ shows the fix holds.
 Findings R1 to R11 came from the review of the architecture, S1 to S6 from
 the review of the plan's internal protocols, and C1 to C12 from the review
 of the idle clock hub (the core gate above the unit gates, the hub beside
-the clock pins and the fenced synchronizers), before it was built.
+the clock pins and the fenced synchronizers), each before it was built.
+P1 to P7 came from the review of the spare cells, which worked its cases
+on a trial placement of the first spare design. It found no fault in
+hold at fast on a spare flop (0.05 ns or more before derate), in the ties
+(four ties of at most 8 pins a group, each cut metal-only), in leakage and
+IR drop (about 0.24 uW for all groups at typical) or in the gate mix.
 
 .. list-table::
    :header-rows: 1
@@ -300,3 +305,75 @@ the clock pins and the fenced synchronizers), before it was built.
      - Both figures are measured again on the routed layout of the new
        structure.
      - the power ratio check on the routed layout
+   * - P1
+     - The spare flops are scan flops left off the chains, and the placed
+       design check counts every scan flop on no chain as a fault, so CI's
+       placed check failed on the trial's stitched layout. Its bad inputs
+       then failed against a base that already failed.
+     - serious
+     - The check leaves ``spare_*`` flops out of the chains and fails a
+       spare flop whose scan enable or scan input is not on a tie. The
+       cases run only once the unchanged layout passes.
+     - ``make check`` and ``make check-cases`` with the case
+       ``spare_flop_untied``
+   * - P2
+     - Each spare flop hung on the unit gate of the nearest register, so 13
+       of 41 unit gates had none, among them ``u_gate_cfg`` (792 csr_clk
+       registers), ``u_dma.u_gate_unit`` and ``u_phy.u_gate_vector``. The
+       plan also said that a spare mux could build another enable, but a
+       hold loop only removes clock edges, so a sticky bit set by
+       ``rx_end`` while its unit gate is closed misses the event.
+     - serious
+     - Every unit gate with 16 or more registers takes a spare flop from a
+       gate that has two or more. The plan states that a fix needing
+       edges its unit gate does not give adds the term to that gate's
+       enable (and, on core_clk, to the core gate's wake terms) with the
+       spare gates.
+     - ``make check-spare-cells`` (a gate of 16 or more registers without
+       a spare flop fails, case ``spare_cells_uncovered``)
+   * - P3
+     - The density rule (45% in a 30 um window, about the core's mean at
+       the first placement) moved unit groups up to 255 um out of their
+       units, so 27 to 34% of the ``ba_scoreboard``, ``phy_if``,
+       ``txop_ctrl`` and ``contention_arbiter`` registers were more than
+       150 um from a group, and the plan's 140 um grid pitch was wrong.
+     - moderate
+     - The unit and clock-gate groups take the least dense spot within
+       60 um of their target, and only the grid groups search further.
+       The plan gives the grid pitch of 288 x 326 um.
+     - the spare placement report of the placement stage, and
+       ``make check-spare-cells``
+   * - P4
+     - The density bins counted the SRAM halos as free area, so groups
+       went into the pin channels between the SRAMs, whose rows hold most
+       of the hold-fix delay cells (up to 75% full after repair).
+     - moderate
+     - The halos are taken out of the free area, so the channels read as
+       full and get no grid group.
+     - hold-fix area in ``make check-hold-area``, and the layout picture
+       of the spares
+   * - P5
+     - A spare flop hangs on its unit gate's output, level with the bank
+       gates, so it is clocked up to 0.29 ns ahead of its neighbours at
+       slow, and 47 tree buffers drive spare flops alone.
+     - minor
+     - None in the layout. A fix through a spare flop loses that much
+       setup on its input path and gains it on its output path; the plan
+       says so.
+     - setup and hold of the ECO's own sign-off run
+   * - P6
+     - The gates, ties and tie nets are don't-touch, and the layout
+       database refuses to connect or disconnect such an object, so the
+       plan's "a fix cuts the tie net" fails at the first cut.
+     - minor
+     - The plan says that a fix clears the marks on the cells and nets it
+       uses, and sets them again afterwards.
+     - the ECO script of the next metal fix
+   * - P7
+     - The spare check counted groups by name only, and legalization
+       spread one group over six rows (47.5 x 22.7 um) after repair.
+     - minor
+     - The groups are fixed once the first legalization has moved them
+       off the tap cells, and the check fails a group whose cell origins
+       spread over more than 50 x 15.2 um.
+     - ``make check-spare-cells`` (case ``spare_cells_spread``)

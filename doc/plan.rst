@@ -884,6 +884,90 @@ chain never ends on a first stage. ``scan_en`` gets a buffer tree, and
 flops per chain, it gets one more chain and the scan port count grows with
 it.
 
+Spare cells
+-----------
+
+A fix after tape-out should need new metal only, so the layout carries
+groups of unused kit cells that such a fix can wire in. Each group has the
+cells that a small logic change needs, in two rows of about 31 um:
+
+=================== ===== ==================================================
+cell                count use in a fix
+=================== ===== ==================================================
+``nand2_1``         2     any two-input function with the inverters
+``nor2_1``          2
+``a21oi_1``         1     an extra term in an enable or a next-state
+``o21ai_1``         1
+``inv_2``           2     polarity, or a small driver
+``buf_4``           1     a driver for a long new wire
+``mux2_1``          1     a select, or a hold loop around a flop
+``xor2_1``          1     a compare or a toggle
+``dlygate4sd3_1``   1     a hold fix on a changed path
+``sdfrbp_1``        1     a new state bit, with reset and scan pins
+``tiehi``           1     a constant 1 for a fix
+``tielo``           4     holds the inputs of the group low
+=================== ===== ==================================================
+
+That is 18 cells and 230 um2 a group. There are 80 groups, 1,440 cells and
+about 18,400 um2, 1.5% of the standard-cell area. We sized the count so
+that most registers of the units that late fixes usually touch have a group
+within 150 um of wire (Manhattan), and every register has one within about
+500 um. A small fix then needs no new buffer on its wires at the slow
+corner. Doubling the count would cost 1.5% more area and leakage for a
+reach that only a larger change needs. ``make check-spare-cells`` reports
+the reach by unit.
+
+The groups sit on an even grid of 8 by 5 over the core, 40 groups 288 um
+apart across and 326 um apart up the core, and 36 more go among the
+registers of the units that late fixes usually touch: 8 each in
+``csr_regs``, ``ba_scoreboard`` and ``phy_if``, and 6 each in ``txop_ctrl``
+and ``contention_arbiter``. Four more sit by the clock gates, two beside
+the hub and two over the unit gates, for a change to an enable. No group
+touches the SRAMs and their halos, the hub, the synchronizer fences or
+another group. A grid group moves, in steps of 10 um, to the nearest place
+where the first placement left the cells in a 30 um window at 45% density
+or less, so it takes room that the logic didn't need. A unit or clock-gate
+group takes the least dense place within 60 um of its target, so that it
+stays in its unit. The density counts the SRAM halos as full, which keeps
+groups out of the pin channels between the SRAMs, where the hold-fix delay
+cells go.
+
+The groups are made after the first global placement and before the
+incremental placement that the clock trees are built on, fixed there so
+that the logic settles around them. The first legalization, at scan
+stitching, moves them off the tap cells, and they are fixed again from then
+on. Every input is tied low through the group's ``tielo`` cells, no more
+than 8 pins on a tie, so that no input floats and no gate draws current.
+Outputs are left open. With ``RESET_B`` low the flop holds 0 from power-up.
+
+Each spare flop's clock pin is connected to the output of the unit gate
+above the nearest register (of the group's own unit for the unit groups),
+so it costs no clock power in idle and a fix that needs a flop of that unit
+finds one already on its clock. Every unit gate with 16 or more registers
+then takes the nearest spare flop from a gate that has two or more, so each
+sizeable branch on every clock has at least one. A spare flop sits level
+with the bank gates, so it is clocked up to about 0.3 ns ahead of the
+unit's registers at slow: a fix through it loses that much setup on its
+input path and gains it on its output. A fix that needs clock edges that
+its unit gate does not give adds the term to that gate's enable with the
+spare gates (on core_clk also to the core gate's wake terms), because the
+spare mux can hold a flop but never add an edge. The extra edges change no
+register, since the unit gates only save power. Spare flops are left off
+the scan chains.
+
+The cells are named ``spare_gN_CELL_K`` (group, kind, index) and their tie
+nets ``spare_gN_tielo_K_net``. Repair and every later stage keep the gates,
+the ties and the tie nets (they are marked don't-touch), and the filler
+goes around them. The flops stay free of the mark, since a don't-touch flop
+stops the tree builder. A fix clears the marks on the cells and nets it
+uses and sets them again afterwards, because the layout database refuses to
+connect or cut a marked object. Every stage after placement fails if the
+count of spare cells differs from the one the placement recorded, and
+``make check-spare-cells`` checks the routed layout: every group complete
+and within 50 x 15.2 um, every input tied within its group, every output
+open, every flop behind a clock gate, and a spare flop on every unit gate
+with 16 or more registers.
+
 Protocol models
 ---------------
 
