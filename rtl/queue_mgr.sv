@@ -307,8 +307,11 @@ module queue_mgr
   assign enq_blocks[0] = enq_valid & ~enq_engine[0];
   assign enq_blocks[1] = enq_valid & enq_engine[0];
 
+  // The reads after the head go out while the limit is worked out, and none
+  // returns before W_READ. A walk of a full ring then takes 46 cycles, so one
+  // that enqueues hold up still fits the interface's 50.
   assign walk_want = (walk_state == W_HEAD) |
-                     ((walk_state == W_READ) & ~walk_stop & (walk_issue < walk_count));
+                     (((walk_state == W_LIMIT) | (walk_state == W_READ)) & ~walk_stop & (walk_issue < walk_count));
 
   // read priority fetch, drop, walk
   // A read waits while an enqueue holds its memory, even one to be rejected.
