@@ -10,6 +10,8 @@ MPDU_MAX = 4091
 # A lone engine's summary is valid at most this many core cycles after the
 # descriptor transfer or ENG_CFG write that changed it.
 SUMMARY_CYCLES = 64
+# and each other engine that waits adds at most this many
+SUMMARY_STEP_CYCLES = 50
 
 NDBPS = [26, 52, 78, 104, 156, 208, 234, 260]
 

@@ -15,8 +15,8 @@ from edca_model import (  # noqa: E402
     CPL_REJECTED, Descriptor, Edca, NUM_VIF, REG_BA_VECTOR, REG_COUNTERS, REG_CTRL, REG_ID, REG_SB_CMD,
     REG_SB_RBM_HI, REG_SB_RBM_LO, REG_SB_RDATA, REG_SB_WDATA, REG_STATUS, REG_TIMING, REG_US_DIV, RXS_BA_BM0,
     RXS_BA_BM1, RXS_BA_BM2, RXS_BA_INFO, RXS_END, RXS_MPDU, RXS_NAV, RXS_OPEN_INFO, RXS_OPEN_RA_HI,
-    RXS_OPEN_RA_LO, SUMMARY_CYCLES, completion, crc32, record, reg_bssid_hi, reg_bssid_lo, reg_eng_cfg,
-    reg_eng_stat)
+    RXS_OPEN_RA_LO, SUMMARY_CYCLES, SUMMARY_STEP_CYCLES, completion, crc32, record, reg_bssid_hi, reg_bssid_lo,
+    reg_eng_cfg, reg_eng_stat)
 
 COMMAND = "python3 model/gen_cases.py"
 MAGIC = 0xEDCA0002
@@ -26,6 +26,9 @@ OP = dict(END=0x00, WR=0x01, RD=0x02, DESC=0x03, DESC_SYNC=0x04, CCA=0x05, WAIT_
           WAIT_EV=0x10, SET=0x11, NOREQ=0x12, STEP=0x13, FIGURE=0x14, AXI_SAME=0x15, REQ_AFTER=0x16,
           SUMMARY_DUE=0x17)
 MODE_NONE, MODE_GRANT, MODE_CONT, MODE_RESP, MODE_ABORT, MODE_NAV = range(6)
+# SUMMARY_DUE arguments besides the lone engine's
+WATCH_START = 2
+WATCH_END = 4
 EV_REQ_RISE, EV_PHY_BEATS, EV_HOST_BEATS, EV_BOUNDARY, EV_REQ_OFFER, EV_DRAINED, EV_MARK, EV_PPDU_END = range(8)
 KNOB_PHY_READY, KNOB_CPL_READY, KNOB_PL_VALID, KNOB_PREAMBLE, KNOB_REQ_READY, KNOB_UTIL = range(6)
 DOM_CORE, DOM_CSR, DOM_PHY, DOM_DMA = range(4)
@@ -849,6 +852,64 @@ def case_blockack():
     return c
 
 
+def watch(c, changes):
+    """Descriptors and ENG_CFG writes back to back on an idle medium, with
+    every changed engine's summary watched against its bound.
+
+    changes holds ("desc", engine), ("cfg", engine) and ("wait", ns) in
+    order. An engine's first descriptor goes to an empty ring, and a write
+    repeats the configuration of an engine whose ring is not empty, so the
+    bench sees the summary become valid. Later descriptors of an engine are
+    not timed. The watch ends well before the first boundary, so no engine
+    counts and none is granted.
+    """
+    window_ns = 500 + (SUMMARY_CYCLES + SUMMARY_STEP_CYCLES * c.m.ne + 100) * CORE_NS
+    for kind, value in changes:
+        window_ns += {"desc": DMA_NS, "cfg": 4 * CORE_NS, "wait": value}[kind]
+    assert window_ns < c.us_ns(c.m.sifs_us + c.m.slot_us), window_ns
+    c.cca(0)
+    c.wait_ns(500)
+    c.emit("SUMMARY_DUE", WATCH_START)
+    changed = set()
+    for kind, value in changes:
+        if kind == "wait":
+            c.emit("WAIT_NS", 0, value)
+            continue
+        engine = value
+        if kind == "desc":
+            assert engine in changed or not c.m.engines[engine].ring
+            d = c.new_desc(64, 8 + engine, engine % 8, 7)
+            assert c.m.post(engine, d) is None
+            c.emit("DESC", engine, d.word() & 0xFFFFFFFF, d.word() >> 32)
+        else:
+            assert engine not in changed and c.m.engines[engine].ring
+            c.wr(reg_eng_cfg(engine), c.m.engines[engine].cfg)
+        changed.add(engine)
+    c.emit("SUMMARY_DUE", WATCH_END)
+    c.cca(1)
+
+
+def fill_rings(c, engines):
+    for e in engines:
+        while len(c.m.engines[e].ring) < c.m.rd:
+            c.desc(e, c.new_desc(64, 8 + e, e % 8, 7))
+    c.emit("DESC_SYNC")
+    c.wait_ns((SUMMARY_CYCLES + SUMMARY_STEP_CYCLES * c.m.ne) * CORE_NS)
+
+
+def empty_rings(c):
+    c.emit("RESET", DOM_CORE, 20, RESET_PULSE, 0)
+    c.m.core_reset()
+    c.wait_ns((SUMMARY_CYCLES + SUMMARY_STEP_CYCLES * c.m.ne) * CORE_NS)
+
+
+def turn_order(first, engines):
+    """first, the engine before it, then the rest from first on: the second
+    change is walked after all the others."""
+    rest = sorted(engines, key=lambda e: (e - first) % 64)
+    return [first, rest[-1]] + rest[1:-1]
+
+
 def case_latency():
     c = Case("latency", 4000, seed=7)
     c.set(KNOB_PREAMBLE, 40)
@@ -866,6 +927,45 @@ def case_latency():
         c.cca(1)
     drain(c)
     c.cpl_sync()
+
+    # Many engines' summaries at once, with the timing in use. Every engine is
+    # on without a TXOP limit, so each walk reads the whole ring.
+    c.step()
+    c.wr(REG_US_DIV, 119)
+    every = range(c.m.ne)
+    for e in every:
+        c.wr(reg_eng_cfg(e), [VO, VI, BE, BK][e % 4] & ~0xFF0000)
+    empty_rings(c)
+    watch(c, [("desc", e) for e in turn_order(12, every)])
+    fill_rings(c, every)
+    watch(c, [("cfg", e) for e in turn_order(6, [6, 5, 7, 15, 20])])
+    watch(c, [("cfg", e) for e in turn_order(18, every)])
+
+    # writes over full rings while descriptors reach empty ones
+    c.step()
+    empty_rings(c)
+    fill_rings(c, range(12))
+    writes = turn_order(6, range(12))
+    posts = list(range(12, c.m.ne))
+    c.rand.shuffle(posts)
+    watch(c, [change for pair in zip([("cfg", e) for e in writes], [("desc", e) for e in posts]) for change in pair])
+
+    # Every engine waits, and two of them fill their rings meanwhile. The
+    # enqueues hold up the ring reads of the walks before the last engine.
+    c.step()
+    empty_rings(c)
+    fill_rings(c, range(c.m.ne - 2))
+    changes = [("cfg", e) for e in turn_order(12, range(c.m.ne - 2))]
+    changes[2:2] = [("desc", c.m.ne - 2), ("desc", c.m.ne - 1)]
+    changes.append(("wait", 200))
+    for e in (c.m.ne - 2, c.m.ne - 1):
+        changes += [("desc", e)] * (c.m.rd - 1)
+    watch(c, changes)
+
+    # a few engines
+    c.step()
+    empty_rings(c)
+    watch(c, [("desc", e) for e in turn_order(9, [8, 9, 10, 13, 17, 21])])
     c.end()
     return c
 

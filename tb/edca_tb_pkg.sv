@@ -9,6 +9,9 @@ package edca_tb_pkg;
   // after the descriptor transfer or ENG_CFG write that changed it.
   localparam int          SUMMARY_CYCLES = 64;
 
+  // Each other engine that waits adds at most this many core cycles.
+  localparam int          SUMMARY_STEP_CYCLES = 50;
+
   // commands of a case file
   localparam int OP_END       = 8'h00;
   localparam int OP_WR        = 8'h01;

@@ -252,6 +252,7 @@ module tb_edca;
       eng_limit[e] = data[23:16];
       eng_limit_time[e] = $realtime;
       t_cfg_written = $realtime - 0.1;
+      watch_change(e, t_cfg_written, 1'b1);
     end
   endfunction
 
@@ -488,6 +489,7 @@ module tb_edca;
       end while (s_desc_ready !== 1'b1);
       dma_desc_valid = 1'b0;
       t_desc_taken = $realtime - 0.1;
+      watch_change(item[69:64], t_desc_taken, 1'b0);
       desc_sent++;
       if (desc_fast[desc_sent - 1] && waited > 40)
         fail($sformatf("descriptor for engine %0d waited %0d dma cycles", item[69:64], waited));
@@ -1296,6 +1298,233 @@ module tb_edca;
   endtask
 
   // ------------------------------------------------------------------
+  // summary watch
+  // ------------------------------------------------------------------
+
+  // From the start of a watch to its end every descriptor transfer and
+  // ENG_CFG write is a change, and a process of its own reads ENG_STAT of
+  // the changed engines to see their summaries become valid. An engine's
+  // first change must be a descriptor for an empty ring or a write over a
+  // ring that is not empty, so that bit 29 stays low until the summary that
+  // the change requires is written. The bound is SUMMARY_CYCLES, and
+  // SUMMARY_STEP_CYCLES for each other engine that waits at the change or
+  // changes before the summary is valid. The reads show a summary valid
+  // later than it is, so the count can only come out too high, and a summary
+  // that the reads show late is late.
+  bit  summary_watch = 1'b0;
+  bit  watch_reading = 1'b0;
+  bit  watch_used [MAX_ENGINES];
+  bit  watch_open [MAX_ENGINES];
+  bit  watch_again [MAX_ENGINES];
+  bit  watch_write [MAX_ENGINES];
+  bit  watch_late [MAX_ENGINES];
+  bit  watch_due_read [MAX_ENGINES];
+  real watch_change_at [MAX_ENGINES];
+  real watch_invalid [MAX_ENGINES];
+  real watch_valid [MAX_ENGINES];
+  int  watch_at_change [MAX_ENGINES];
+  bit  watch_met [MAX_ENGINES][MAX_ENGINES];
+  int  watch_count = 0;
+
+  // core_clk edge m is at 5 ns + m periods, and the even ones are csr_clk edges
+  function automatic real core_edge(longint m);
+    return 5.0 + real'(m) * core_period;
+  endfunction
+
+  function automatic longint edge_index(real t);
+    return longint'($floor((t - 5.0) / core_period + 0.5));
+  endfunction
+
+  function automatic longint first_edge_after(real t);
+    return longint'($floor((t - 5.0) / core_period + 1.0e-5)) + 1;
+  endfunction
+
+  // core_clk edges after the engine's change up to the edge at t
+  function automatic int edges_after(int engine, real t);
+    return int'(edge_index(t) - first_edge_after(watch_change_at[engine]) + 1);
+  endfunction
+
+  function automatic int watch_others(int engine);
+    int n;
+    n = 0;
+    for (int j = 0; j < ne; j++) n += int'(watch_met[engine][j]);
+    return n;
+  endfunction
+
+  function automatic int watch_bound(int engine);
+    return SUMMARY_CYCLES + SUMMARY_STEP_CYCLES * watch_others(engine);
+  endfunction
+
+  // the edge on which the summary must be valid at the latest
+  function automatic longint watch_due(int engine);
+    return first_edge_after(watch_change_at[engine]) + longint'(watch_bound(engine)) - 1;
+  endfunction
+
+  // A further change of an engine is not timed, and the engine counts as
+  // waiting to the end of the watch.
+  function automatic void watch_change(int engine, real t, bit write);
+    if (!summary_watch || engine >= ne) return;
+    for (int j = 0; j < ne; j++) if (watch_open[j] && j != engine) watch_met[j][engine] = 1'b1;
+    if (watch_used[engine]) begin
+      watch_again[engine] = 1'b1;
+      return;
+    end
+    watch_at_change[engine] = 0;
+    for (int j = 0; j < ne; j++) begin
+      watch_met[engine][j] = (watch_open[j] || watch_again[j]) && j != engine;
+      watch_at_change[engine] += int'(watch_met[engine][j]);
+    end
+    watch_used[engine] = 1'b1;
+    watch_open[engine] = 1'b1;
+    watch_write[engine] = write;
+    watch_late[engine] = 1'b0;
+    watch_due_read[engine] = 1'b0;
+    watch_change_at[engine] = t;
+    watch_invalid[engine] = t;
+    watch_valid[engine] = 0.0;
+    watch_count++;
+  endfunction
+
+  function automatic void watch_clear();
+    for (int e = 0; e < MAX_ENGINES; e++) begin
+      watch_used[e] = 1'b0;
+      watch_open[e] = 1'b0;
+      watch_again[e] = 1'b0;
+      for (int j = 0; j < MAX_ENGINES; j++) watch_met[e][j] = 1'b0;
+    end
+    watch_count = 0;
+  endfunction
+
+  // A read takes its address on a csr_clk edge and shows the core state
+  // after the next core_clk edge, and the next read follows three csr_clk
+  // cycles later. The engines are read in turn, except that one near its due
+  // edge is read to show the state after that edge, or after the edge before
+  // where the due edge is a csr_clk edge. A summary not seen there is either
+  // late or not shown within its bound, and both fail.
+  real t_csr_edge = 0.0;
+
+  always @(posedge csr_clk) t_csr_edge = $realtime;
+
+  initial begin
+    int          rr;
+    int          pick;
+    longint      address;
+    longint      due_address;
+    longint      next_address;
+    real         t_state;
+    logic [31:0] data;
+    rr = 0;
+    forever begin
+      wait (summary_watch);
+      watch_reading = 1'b1;
+      next_address = edge_index(t_csr_edge) + 2;
+      pick = -1;
+      due_address = 0;
+      for (int e = 0; e < ne; e++) begin
+        if (watch_open[e] && !watch_due_read[e]) begin
+          address = watch_due(e) - 1;
+          if (address % 2 != 0) address--;
+          if (pick < 0 || address < due_address) begin
+            pick = e;
+            due_address = address;
+          end
+        end
+      end
+      if (pick >= 0 && due_address < next_address + 6) begin
+        watch_due_read[pick] = 1'b1;
+        while (edge_index(t_csr_edge) < due_address - 2) begin
+          @(posedge csr_clk);
+          #0.1;
+        end
+      end else begin
+        pick = -1;
+        for (int i = 0; i < ne && pick < 0; i++) if (watch_open[(rr + i) % ne]) pick = (rr + i) % ne;
+        if (pick >= 0) rr = (pick + 1) % ne;
+      end
+      if (pick < 0) begin
+        watch_reading = 1'b0;
+        @(posedge csr_clk);
+        #0.1;
+        continue;
+      end
+      axi_read(12'h104 + 12'(8 * pick), data);
+      t_state = $realtime - 0.1 - 3.0 * core_period;
+      watch_reading = 1'b0;
+
+      // A write clears the old summary on the third core_clk edge after it,
+      // and no walk ends within 16.
+      if (!watch_open[pick] || edges_after(pick, t_state) < 16) continue;
+      if (data[29] === 1'b1) begin
+        watch_valid[pick] = t_state;
+        watch_open[pick] = 1'b0;
+      end else begin
+        watch_invalid[pick] = t_state;
+        watch_due_read[pick] = 1'b0;
+        if (edge_index(t_state) >= watch_due(pick)) begin
+          fail($sformatf("summary of engine %0d not valid on core_clk edge %0d after its %0s at %0.3f ns, bound %0d for %0d others waiting",
+                         pick, edges_after(pick, t_state), watch_write[pick] ? "ENG_CFG write" : "descriptor transfer",
+                         watch_change_at[pick], watch_bound(pick), watch_others(pick)));
+          watch_late[pick] = 1'b1;
+          watch_open[pick] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // every change of the watch against its bound
+  task automatic watch_end();
+    real deadline;
+    int  worst;
+    int  worst_high;
+    int  most;
+    int  over_strict;
+    bit  open;
+    while (desc_sent < desc_posted) @(posedge dma_clk);
+    deadline = $realtime + real'(SUMMARY_CYCLES + SUMMARY_STEP_CYCLES * (ne - 1) + 100) * core_period;
+    do begin
+      open = 1'b0;
+      for (int e = 0; e < ne; e++) open |= watch_open[e];
+      if (open) @(posedge csr_clk);
+    end while (open && $realtime < deadline);
+    summary_watch = 1'b0;
+    wait (!watch_reading);
+    worst = -1;
+    worst_high = 0;
+    most = 0;
+    over_strict = 0;
+    for (int e = 0; e < ne; e++) begin
+      int low;
+      int high;
+      int bound;
+      if (!watch_used[e]) continue;
+      bound = watch_bound(e);
+      low = (watch_invalid[e] > watch_change_at[e]) ? edges_after(e, watch_invalid[e]) + 1 : 1;
+      if (watch_open[e]) begin
+        fail($sformatf("summary of engine %0d not seen valid after its change at %0.3f ns", e, watch_change_at[e]));
+        continue;
+      end
+      if (watch_late[e]) continue;
+      high = edges_after(e, watch_valid[e]);
+      $display("SUMMARY engine %0d, %0s at %0.3f ns: valid on core_clk edge %0d to %0d, bound %0d for %0d others waiting, %0d at the change",
+               e, watch_write[e] ? "ENG_CFG write" : "descriptor", watch_change_at[e], low, high, bound, watch_others(e), watch_at_change[e]);
+      if (high > bound)
+        fail($sformatf("summary of engine %0d valid on core_clk edge %0d to %0d after its change, bound %0d: not shown within it",
+                       e, low, high, bound));
+      if (worst < 0 || high - bound > worst_high - watch_bound(worst)) begin
+        worst = e;
+        worst_high = high;
+      end
+      if (watch_others(e) > most) most = watch_others(e);
+      if (low - SUMMARY_CYCLES - SUMMARY_STEP_CYCLES * watch_at_change[e] > over_strict)
+        over_strict = low - SUMMARY_CYCLES - SUMMARY_STEP_CYCLES * watch_at_change[e];
+    end
+    if (worst >= 0)
+      $display("RESULT %s: summary watch of %0d changes, up to %0d others waiting: engine %0d valid by core_clk edge %0d, bound %0d; %0d cycles past a count taken at the change",
+               test_name, watch_count, most, worst, worst_high, watch_bound(worst), over_strict);
+    watch_clear();
+  endtask
+
+  // ------------------------------------------------------------------
   // case interpreter
   // ------------------------------------------------------------------
 
@@ -1499,6 +1728,18 @@ module tb_edca;
           real t_due;
           real t_limit;
           int  k;
+
+          // bit 1 starts a watch of every change instead, and bit 2 ends it
+          if (arg[1]) begin
+            watch_clear();
+            summary_watch = 1'b1;
+          end
+          if (arg[2]) watch_end();
+          if (arg[2:1] != 2'd0) begin
+            pc += 1;
+            continue;
+          end
+
           if (!arg[0]) while (desc_sent < desc_posted) @(posedge dma_clk);
           t_change = arg[0] ? t_cfg_written : t_desc_taken;
           t_due = t_change + SUMMARY_CYCLES * core_period - 0.01;
