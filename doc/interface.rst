@@ -263,14 +263,16 @@ summary is waiting or being computed, an engine's summary is valid at the
 latest on the 64th core_clk edge after the change that requires it. The
 change is the dma_clk edge that transfers the engine's descriptor, or the
 csr_clk edge at which the slave has taken the address and data of a write to
-its ``ENG_CFG``. Each other engine that waits adds at most 50 core cycles,
-so with all 24 engines waiting and nothing else changing the bound is
-64 + 23 x 50 = 1,214 core cycles. For example, a descriptor for an engine
-waiting at 0 that is transferred 64 core cycles or more before a boundary
-is granted at that boundary. Only these bounds are part of the interface.
-The order in which waiting engines are taken and the edge at which each
-summary becomes valid depend on the ring contents and on what else is
-waiting, and may change within the bounds.
+its ``ENG_CFG``. Each other engine that waits at the change, or starts to
+wait before the summary is valid, adds at most 50 core cycles, since an
+engine whose change comes later can be taken first. So with all 24 engines
+waiting and nothing else changing the bound is 64 + 23 x 50 = 1,214 core
+cycles. For example, a descriptor for an engine waiting at 0 that is
+transferred 64 core cycles or more before a boundary is granted at that
+boundary. Only these bounds are part of the interface. The order in which
+waiting engines are taken and the edge at which each summary becomes valid
+depend on the ring contents and on what else is waiting, and may change
+within the bounds.
 
 Among the engines that expire at one boundary, the one with the lowest
 access category number wins, and among those the lowest VIF. Each loser
