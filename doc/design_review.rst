@@ -348,8 +348,11 @@ IR drop (about 0.24 uW for all groups at typical) or in the gate mix.
        went into the pin channels between the SRAMs, whose rows hold most
        of the hold-fix delay cells (up to 75% full after repair).
      - moderate
-     - The halos are taken out of the free area, so the channels read as
-       full and get no grid group.
+     - The halos are taken out of the free area. The channel between the
+       first two payload buffers still had room at the first placement and
+       keeps four grid groups, and the hold repair still fits there
+       (hold-fix cells 1.57% of cell area in run spare-cells-2, 1.95% in
+       release 1.1).
      - hold-fix area in ``make check-hold-area``, and the layout picture
        of the spares
    * - P5
