@@ -31,8 +31,10 @@ typical and fast ones         timing, the clock pins' insertion delay as
                               clock-tree paths, written from that corner's
                               extracted parasitics in a session of its own,
                               from the constraints without driving cells
-``edca_slow.spef`` and the    extracted parasitics of each corner
-typical and fast ones
+``edca_slow.spef`` and the    extracted parasitics of each corner, with the
+typical and fast ones         wire capacitance that sign-off takes there
+                              (1.12, 1 and 0.88 times the kit's nominal
+                              rules) and the technology LEF's via resistance
 ============================= =================================================
 
 Timing models
@@ -56,7 +58,9 @@ moved to the clock pins by the arrival of each budget's reference register
 (early for hold checks, late for setup checks). In run timing-model-2 the
 models of all three corners matched the flat block within 2 ps at the
 inputs and outputs of every interface, and in run release-1.1 within 4 ps
-at slow and 2 ps at typical and fast. The check allows 10 ps, which is
+at slow and 2 ps at typical and fast. With each corner's own wire RC (run
+timing-model-3) they matched within 5 ps at slow and 1 ps at typical and
+fast. The check allows 10 ps, which is
 five times that residue, and less than both the smallest error it must
 catch (24 ps, when the budgets were moved by the plain mean) and the
 block's worst hold slack at sign-off (25 ps).
