@@ -104,16 +104,16 @@ $(BUILD)/$(1)/edca.odb: $(BUILD)/$(1)/inputs.sha $(BUILD)/$(2)/edca.odb
 $(1): $(BUILD)/$(1)/edca.odb
 endef
 
-# The ECO stage sits between detailed routing and fill, and the final stage
-# takes its input from ROUTED_STAGE: `make final ROUTED_STAGE=eco` with
-# ECO_EDITS=FILE, or none for a repair on extracted wires.
-ROUTED_STAGE ?= droute
+# The ECO stage sits between detailed routing and fill, and repairs setup
+# and hold in both modes on the extracted wires, or makes the edits of
+# ECO_EDITS=FILE. `make final ROUTED_STAGE=droute` leaves it out.
+ROUTED_STAGE ?= eco
 ECO_EDITS ?=
 
 $(eval $(call timed_stage,repair,cts,constraints/shift.sdc,SHIFT_SDC_FILE=constraints/shift.sdc))
 $(eval $(call timed_stage,groute,repair))
 $(eval $(call timed_stage,droute,groute))
-$(eval $(call timed_stage,eco,droute,$(ECO_EDITS),ECO_EDITS=$(ECO_EDITS)))
+$(eval $(call timed_stage,eco,droute,$(ECO_EDITS) constraints/shift.sdc,ECO_EDITS=$(ECO_EDITS) SHIFT_SDC_FILE=constraints/shift.sdc))
 $(eval $(call timed_stage,final,$(ROUTED_STAGE)))
 
 $(BUILD)/final/edca.def $(BUILD)/final/edca.v: $(BUILD)/final/edca.odb

@@ -43,6 +43,21 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
 } else {
   repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+
+  # shift hold on the routed wires
+  # The repair stage repairs shift hold between the trees on estimated
+  # wires only, and the routed wires of a crossing can take that margin
+  # away (0.4 ps left at fast in run spare-cells-1), so it is repaired here
+  # once more under the shift constraints.
+  foreach {from to} {core_clk phy_clk phy_clk core_clk core_clk dma_clk dma_clk core_clk} {
+    unset_path_exceptions -from [get_clocks $from] -to [get_clocks $to]
+  }
+  read_sdc $::env(SHIFT_SDC_FILE)
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  report_corners $summary "shift, before the ECO"
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
+  read_sdc $::env(SDC_FILE)
+  unset_case_analysis [get_ports {scan_en test_mode}]
 }
 detailed_placement
 check_placement -verbose
@@ -72,4 +87,11 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 report_corners $summary "after the ECO, extracted"
 report_checks -path_delay max -group_path_count 5 -digits 3 -corner slow > $::env(OUTPUT_DIR)/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 -corner fast > $::env(OUTPUT_DIR)/hold.rpt
+foreach {from to} {core_clk phy_clk phy_clk core_clk core_clk dma_clk dma_clk core_clk} {
+  unset_path_exceptions -from [get_clocks $from] -to [get_clocks $to]
+}
+read_sdc $::env(SHIFT_SDC_FILE)
+unset_case_analysis [get_ports {scan_en test_mode}]
+report_corners $summary "shift, after the ECO, extracted"
+report_checks -path_delay min -group_path_count 5 -digits 3 -corner fast > $::env(OUTPUT_DIR)/hold_shift.rpt
 puts [exec cat $summary]
