@@ -543,6 +543,21 @@ def case_rings():
     c.check_stat(3)
     c.check_stat(0)
 
+    # A descriptor for a disabled engine is rejected when it arrives, also
+    # with the completion path full. The host holds its completions until
+    # five rejects fill that path, so the sixth waits in the queue manager's
+    # completion slot, and enabling engine 7 after it must not put it in the
+    # ring.
+    c.set(KNOB_CPL_READY, 0)
+    for _ in range(6):
+        c.desc(7, c.new_desc(100, 4, 6, 7))
+        c.wait_ns(200)
+    c.emit("DESC_SYNC")
+    c.wr(reg_eng_cfg(7), BE)
+    c.set(KNOB_CPL_READY, 100)
+    c.cpl_sync(50)
+    c.wr(reg_eng_cfg(7), BE & ~(1 << 31))
+
     # station, TID and MCS runs
     for station, tid, mcs in ((1, 0, 5), (1, 0, 5), (2, 0, 5), (1, 0, 5), (1, 0, 6), (1, 1, 6)):
         c.desc(2, c.new_desc(700, station, tid, mcs))
