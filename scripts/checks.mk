@@ -25,7 +25,8 @@ WORKLOAD_VCD ?= $(CHECKS)/activity/workload.vcd
 
 .PHONY: check-own check-own-final check-cases-own check-cross-sampled check-cross-sampled-final \
   check-clock-gating check-xcheck check-scan-shift check-utilization check-clock-tree \
-  check-hold-area check-power-ratio check-sync-distance check-spare-cells timing-model-compare
+  check-hold-area check-power-ratio check-sync-distance check-spare-cells timing-model-compare \
+  mutant-proofs mutant-proofs-case
 
 check-own: check-cross-sampled check-cross-sampled-final check-clock-gating check-xcheck \
   check-scan-shift check-utilization
@@ -243,3 +244,31 @@ $(MODEL_CHECKS)/%/compare.txt: $(MODEL_CHECKS)/%/flat.log $(MODEL_CHECKS)/%/envi
 
 timing-model-compare: $(foreach corner,$(MODEL_CORNERS),$(MODEL_CHECKS)/$(corner)/compare.txt)
 	cat $^
+
+# Own proofs of the survivors of sign-off's mutation check, from the mutants
+# folder of a sign-off run: each one changes no output, or its trace is shown.
+# A proof takes up to MUTANT_PROOF_BUDGET CPU seconds, so these stay out of CI.
+# MUTANTS picks mutants by number in place of the survivors.
+MUTANTS_DIR ?= build/signoff/edca/mutants
+MUTANT_PROOF_BUDGET ?= 1800
+MUTANT_PROOF_JOBS ?= 4
+MUTANT_PROOF = python3 scripts/mutant_proof.py --mutants $(MUTANTS_DIR) --budget $(MUTANT_PROOF_BUDGET) \
+  --jobs $(MUTANT_PROOF_JOBS)
+
+mutant-proofs:
+	@mkdir -p $(CHECKS)
+	$(MUTANT_PROOF) --work $(CHECKS)/mutant_proofs --report $(CHECKS)/mutant_proofs.txt $(MUTANTS)
+
+# A mutant that the bench catches must come out as a difference, with a trace
+# that the netlist itself shows.
+MUTANT_PROOF_CASE ?= 6
+mutant-proofs-case:
+	@mkdir -p $(CHECKS)/cases
+	@if $(MUTANT_PROOF) --work $(CHECKS)/cases/mutant_proof $(MUTANT_PROOF_CASE) \
+	    > $(CHECKS)/cases/mutant_proof.log 2>&1; then \
+	  echo "case mutant_proof: the check passed mutant $(MUTANT_PROOF_CASE), which the bench catches"; exit 1; \
+	elif grep -q '^mutant $(MUTANT_PROOF_CASE): differs' $(CHECKS)/cases/mutant_proof.log; then \
+	  echo "case mutant_proof: fails as it should: $$(grep -m1 '^mutant $(MUTANT_PROOF_CASE):' $(CHECKS)/cases/mutant_proof.log)"; \
+	else \
+	  echo "case mutant_proof: mutant $(MUTANT_PROOF_CASE) shows no difference"; tail -5 $(CHECKS)/cases/mutant_proof.log; exit 1; \
+	fi
