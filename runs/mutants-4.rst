@@ -180,8 +180,15 @@ The proofs ran on the netlist of 262374f. On 7393d39 the summary walk of
 ``queue_mgr`` has changed, where 0 and 28 sit, and no proof was run again
 there.
 
-The merge pairs no flops of the two sides even when both sides are the
-unchanged design, and we did not find out why. A merge that pairs them would
+The merge pairs no flops of the two sides, for two reasons that we found
+after the run. ABC's newer merge (``&lcorr`` and ``&scorr``) pairs none even
+when both sides are the unchanged design, where the older ``lcorr`` pairs
+all of them within seconds. With a mutant in one side the older ``lcorr``
+pairs none either (tried on 11, 15, 16 and 108). Its random simulation from
+the start state leaves about 289,000 of the miter's nodes looking constant,
+so the older ``scorr`` refines them a few thousand at a time, at up to two
+minutes a round, and it had not settled after 2 to 4 rounds with 2, 4 and 8
+frames of induction (108 and 16). A merge that pairs the two sides would
 leave PDR only the logic near each mutant. We did not try the proofs on each
 unit alone with its inputs free, which would be sound for a proof but not for
 a trace.
