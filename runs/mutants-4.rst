@@ -1,5 +1,5 @@
 mutants-4: own proofs of the mutation survivors, the patience trial and a completion test
-========================================================================================
+=========================================================================================
 
 Sign-off's mutation check catches 22 of 30 mutants over all modules and 16
 of 20 in control logic on release 1.1. It counts a mutant as a survivor when
