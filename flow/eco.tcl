@@ -65,6 +65,26 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   read_sdc $::env(SDC_FILE)
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
+# a buffer at every input port
+# Sign-off wants a buffer between each port and the logic behind it, and a
+# timing repair can hang logic on a port's net beside the buffer that the
+# repair stage put there (axil_wvalid in the first run of f6bbd26).
+set clock_ports {core_clk csr_clk phy_clk dma_clk}
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![string match "sg13g2_antennanp*" [[[$iterm getInst] getMaster] getName]]} { lappend loads $iterm }
+  }
+  if {[llength $loads] == 1 && [string match "sg13g2_buf_*" [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+  insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
+    -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
+  utl::report "eco: buffer on port [$bterm getName] ([llength $loads] loads)"
+  incr port_buffers
+}
+
 detailed_placement
 check_placement -verbose
 
