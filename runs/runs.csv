@@ -35,3 +35,10 @@ idle-power-2,final,0.428,0.000,0.034,,0,1206736
 core-idle-1,verification,,,,,,
 release-1.1-a,signoff,0.682,0.000,0.001,0,0,1223960
 release-1.1,signoff,0.601,0.000,0.050,0,0,1215973
+equivalence-3,equivalence,,,,,,
+power-vcd-1,final,,,,,,
+spare-cells-1,signoff,0.540,0.000,0.000,0,0,1230657
+spare-cells-2,final,0.933,0.000,0.058,0,0,1238399
+summary-latency-1,sim,,,,,,
+timing-model-3,handoff,,,,,,
+mutants-4,verification,,,,,,
