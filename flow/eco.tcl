@@ -78,6 +78,7 @@ foreach bterm [$block getBTerms] {
   foreach iterm [$net getITerms] {
     if {![string match "sg13g2_antennanp*" [[[$iterm getInst] getMaster] getName]]} { lappend loads $iterm }
   }
+  if {[llength $loads] == 0} continue
   if {[llength $loads] == 1 && [string match "sg13g2_buf_*" [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
   insert_buffer -net [$net getName] -buffer_cell $::env(PORT_BUFFER) \
     -buffer_name eco_port_buffer_$port_buffers -net_name eco_port_net_$port_buffers
