@@ -44,9 +44,10 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   # The extraction here takes the platform's via resistance, a tenth of the
   # technology LEF's, and the nominal capacitance, where sign-off takes the
   # LEF's vias and 1.12 times the capacitance at slow. Sign-off read 0.23 ns
-  # less setup than this stage on run spare-cells-1 (+0.540 against +0.774
-  # ns), so setup is repaired here to that much more margin.
-  set eco_setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 0.25}]
+  # less setup than this stage on run spare-cells-1 and 0.40 ns less on run
+  # release-1.2-b (+0.288 against +0.685 ns), so setup is repaired here to
+  # 0.45 ns more margin.
+  set eco_setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 0.45}]
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 

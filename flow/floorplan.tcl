@@ -51,6 +51,12 @@ set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $ratio * $core_target)) / (2.
 set core_width [expr {$core_target / $core_height}]
 set rows [expr {int(round($core_height / $row_height))}]
 set sites [expr {int(round($core_target / ($rows * $row_height) / $site_width))}]
+
+# The die may not pass the specification's area, so a larger netlist takes
+# columns of sites off the core and runs at a little more utilization.
+while {($rows * $row_height + 2 * $margin) * ($sites * $site_width + 2 * $margin) > $::env(DIE_AREA_LIMIT)} {
+  incr sites -1
+}
 initialize_floorplan -rows $rows -sites $sites -core_space $margin -site $::env(PLACE_SITE)
 
 set core [$block getCoreArea]

@@ -19,6 +19,7 @@ export NUM_CORES = 8
 export CORE_UTILIZATION = 53
 export DIE_ASPECT_RATIO = 1.4
 export CORE_MARGIN = 30
+export DIE_AREA_LIMIT = 4000000
 export PLACE_SITE = CoreSite
 export MACRO_PLACE_HALO = 10
 export CHANNEL_A_WIDTH = 90
