@@ -42,3 +42,6 @@ spare-cells-2,final,0.933,0.000,0.058,0,0,1238399
 summary-latency-1,sim,,,,,,
 timing-model-3,handoff,,,,,,
 mutants-4,verification,,,,,,
+release-1.2-a,signoff,,,,,,
+release-1.2-b,signoff,0.288,0.000,0.084,0,0,1247000
+release-1.2,signoff,0.625,0.000,0.077,0,0,1240059
