@@ -1,12 +1,12 @@
 Integrating edca
 ================
 
-``edca`` is one flat hard block, 2,366.4 x 1,689.2 um, with eight SRAMs
+``edca`` is one flat hard block, 2,367.8 x 1,689.2 um, with eight SRAMs
 inside. The chip places it, brings four clocks and four resets to it, joins
 its supply grid from TopMetal2 and hooks its 26 scan chains into the chip's
 test controller. This page says what the chip must give the block and what
-the block's views rest on. The figures come from run release-1.1, release
-``v1.1`` (commit e3b360b), unless a row names another run. The block is not
+the block's views rest on. The figures come from run release-1.2, release
+``v1.2`` (commit ea52090), unless a row names another run. The block is not
 signed off: sign-off ends OPEN on mutants alone (see the README).
 
 Views
@@ -58,21 +58,23 @@ moved to the clock pins by the arrival of each budget's reference register
 (early for hold checks, late for setup checks). In run timing-model-2 the
 models of all three corners matched the flat block within 2 ps at the
 inputs and outputs of every interface, and in run release-1.1 within 4 ps
-at slow and 2 ps at typical and fast. With each corner's own wire RC (run
-timing-model-3) they matched within 5 ps at slow and 1 ps at typical and
-fast. The check allows 10 ps, which is
-five times that residue, and less than both the smallest error it must
-catch (24 ps, when the budgets were moved by the plain mean) and the
-block's worst hold slack at sign-off (25 ps).
+at slow and 2 ps at typical and fast. With each corner's own wire RC they
+matched within 5 ps at slow and 1 ps at typical and fast in run timing-
+model-3, and within 5 ps at slow, 7 ps at typical and 6 ps at fast in run
+release-1.2, the largest on the AXI4-Lite rows. The check allows 10 ps,
+which is less than both the smallest error it must catch (24 ps, when the
+budgets were moved by the plain mean) and the block's worst hold slack at
+sign-off (77 ps in release-1.2).
 
 Two kinds of input are not held to that tolerance, because they carry a
 bound from the pin instead of a budget: ``phy_cca`` and the four resets.
 The block bounds each of them to 8.333 ns from the pin to the first
 synchronizer stage, without regard to the clocks, and closes that bound
 itself. Their arcs in the model are referenced to the clock pin like all
-others, so they read optimistic by the synchronizer's insertion delay
-(1.8 ns for ``phy_cca`` at the slow corner). The chip must treat these five
-pins as asynchronous and must not time them through the model.
+others, so they read optimistic by the synchronizer's insertion delay (2.2
+ns for ``phy_cca`` at the slow corner in run release-1.2). The chip must
+treat these five pins as asynchronous and must not time them through the
+model.
 
 Clocks
 ------
@@ -107,16 +109,16 @@ of an interface must therefore see the clock edge later than the block's
 clock pin by that mean arrival. In other words, the chip's tree must reach
 the block's clock pin earlier than its own interface registers, by the
 amount in the table, which gives the mean arrival of each corner from run
-release-1.1, as the flat side of ``make timing-model-compare`` reports
+release-1.2, as the flat side of ``make timing-model-compare`` reports
 them.
 
 =========== ======== ======== ========
 clock       slow     typical  fast
 =========== ======== ======== ========
-core_clk    2.156 ns 1.410 ns 0.965 ns
-csr_clk     2.378 ns 1.520 ns 1.035 ns
-phy_clk     1.222 ns 0.801 ns 0.558 ns
-dma_clk     1.383 ns 0.907 ns 0.621 ns
+core_clk    2.251 ns 1.443 ns 0.969 ns
+csr_clk     2.427 ns 1.537 ns 1.037 ns
+phy_clk     0.758 ns 0.488 ns 0.335 ns
+dma_clk     1.438 ns 0.924 ns 0.623 ns
 =========== ======== ======== ========
 
 With the chip's registers clocked at the same time as the block's pins,
@@ -215,14 +217,66 @@ Hold-fix cells
 
 Hold-fix cells take 1.95% of the standard-cell area of the final layout
 (limit 8%), by cause. They include the hold repair of shift mode between
-the clock trees.
+the clock trees, on estimated wires and again on the routed ones.
 
 ================= ======= ========== =======
 cause             cells   area um2   share
 ================= ======= ========== =======
-macro (SRAM pins)     811     11,641   0.96%
-crossing              118      1,867   0.15%
-scan                  404      3,172   0.26%
-other                 745      7,063   0.58%
-total               2,078     23,743   1.95%
+macro (SRAM pins)     817     11,398   0.92%
+crossing              140      2,110   0.17%
+scan                  636      4,886   0.39%
+other                 654      5,781   0.47%
+total               2,247     24,175   1.95%
 ================= ======= ========== =======
+
+Spare cells
+-----------
+
+The layout carries 80 groups of spare cells for fixes in metal only (see
+the plan's section on spare cells). Their names begin with ``spare_``, their
+inputs are tied low inside the group, their outputs are open, and the
+flops sit behind unit clock gates, off the scan chains. The chip needs to
+do nothing for them: the netlist, LEF and timing models include them, and
+they add no port, no timing arc and no scan cell. Every group holds the
+same cells:
+
+=================== ========= ====== ==========
+cell                per group total  area um2
+=================== ========= ====== ==========
+``nand2_1``         2         160    1,161
+``nor2_1``          2         160    1,161
+``a21oi_1``         1         80     726
+``o21ai_1``         1         80     726
+``inv_2``           2         160    1,161
+``buf_4``           1         80     1,161
+``mux2_1``          1         80     1,452
+``xor2_1``          1         80     1,161
+``dlygate4sd3_1``   1         80     1,306
+``sdfrbp_1``        1         80     5,516
+``tiehi``           1         80     581
+``tielo``           4         320    2,322
+total               18        1,440  18,434
+=================== ========= ====== ==========
+
+By region, in run release-1.2 (the clock gate behind which each group's
+flop sits is given by the unit that owns it):
+
+============================ ====== ====== ==============================================
+region                       groups cells  spare flops behind the gates of
+============================ ====== ====== ==============================================
+grid over the core (8 x 5)   40     720    ``dma_if`` 9 (dma_clk 6), payload buffers 7
+                                           (dma_clk 4), ``sb`` 5, ``qmgr`` 3, rings 3,
+                                           engine groups 4, ``phy_if`` 3 (phy_clk 1),
+                                           ``asm`` 2, ``txop`` 2, and one each for
+                                           ``csr`` (csr_clk) and ``bitmap``
+``csr_regs``                 8      144    ``csr`` 6 and the configuration gate 1
+                                           (csr_clk), ``slot`` 1
+``ba_scoreboard``            8      144    ``sb`` 7, ``seqno`` 1
+``phy_if``                   8      144    ``phy_if`` core side 7, PHY side 1 (phy_clk)
+``txop_ctrl``                6      108    ``txop`` 5, engine group 1
+``contention_arbiter``       6      108    ``arb`` 4, engine groups 2
+clock gates (hub and gates)  4      72     ``qmgr`` 1, ``dma_if`` 1 (dma_clk), payload
+                                           buffer 2 1, engine group 1
+total                        80     1,440  80
+============================ ====== ====== ==============================================
+
