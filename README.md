@@ -11,7 +11,7 @@ aggregates with compressed BlockAcks. The block is one flat layout on IHP
 SG13G2 with eight SRAMs and four clocks, built for 120 MHz at the slow
 corner (1.08 V, 125 C).
 
-![routed edca, run release-1.1](runs/edca_routed.png)
+![routed edca, run release-1.2](runs/edca_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -21,103 +21,125 @@ integration, with the hand-off views and every timing exception, are
 
 ## Targets and results
 
-Figures come from run `release-1.1`: one `make signoff` in a clean clone of
-commit e3b360b, tagged `v1.1`, with the project's own checks on that layout
-(record: [runs/release-1.1.rst](runs/release-1.1.rst)), unless the row names
-another run. The block is not signed off: the sign-off command ends OPEN on
-mutants alone.
+Figures come from run `release-1.2`: one `make signoff` in a clean clone of
+commit ea52090, tagged `v1.2`, with the project's own checks on that layout
+(record: [runs/release-1.2.rst](runs/release-1.2.rst)), unless the row names
+another run. The block is not signed off: the sign-off command ends OPEN on mutants alone.
 
 | target | limit | result | from |
 |---|---|---|---|
-| setup, func and shift, slow, typical, fast | >= 0 ns | +0.601 ns (func, slow); shift +0.909 ns | release-1.1 |
-| hold, func and shift, every corner | >= 0 ns | +0.050 ns (shift, fast); func +0.054 ns (fast) | release-1.1 |
-| hold-fix cells | < 8% of cell area | 1.95%: macro 0.96, crossing 0.15, scan 0.26, other 0.58 | `make check-hold-area` |
-| insertion delay, every tree, slow | <= 2.7 ns | 2.63 ns (core_clk and csr_clk 2.11 to 2.63 ns) | `make check-clock-tree` |
-| skew, core_clk and csr_clk as one group | <= 0.6 ns | 0.517 ns (phy 0.123, dma 0.431) | `make check-clock-tree` |
+| setup, func and shift, slow, typical, fast | >= 0 ns | +0.625 ns (func, slow); shift +0.859 ns; typical +2.432 ns, fast +3.212 ns | release-1.2 |
+| hold, func and shift, every corner | >= 0 ns | +0.077 ns (func and shift, fast); typical +0.162 ns, slow +0.322 ns | release-1.2 |
+| hold-fix cells | < 8% of cell area | 1.95%: macro 0.92, crossing 0.17, scan 0.39, other 0.47 | `make check-hold-area` |
+| insertion delay, every tree, slow | <= 2.7 ns | 2.65 ns (core_clk and csr_clk 2.19 to 2.65 ns) | `make check-clock-tree` |
+| skew, core_clk and csr_clk as one group | <= 0.6 ns | 0.459 ns (phy 0.067, dma 0.509) | `make check-clock-tree` |
 | flops behind clock gates | >= 85% | 99.4% (58 of 10,156 flops run in idle) | `make check-clock-gating` |
-| idle / sustained standard-cell power | <= 15% | 11.7% (1.04 / 8.90 mW) | `make check-power-ratio` |
-| synchronizer stages apart | <= 50 um (own limit) | 36.9 um at most | `make check-sync-distance` |
+| idle / sustained standard-cell power | <= 15% | 11.4% (1.03 / 8.98 mW) | `make check-power-ratio` |
+| synchronizer stages apart | <= 50 um (own limit) | 37.3 um at most | `make check-sync-distance` |
+| spare cells | groups complete, tied, open, kept (own check) | 80 groups, 1,440 cells, 1.5% of cell area; 83 to 96% of the registers of csr_regs, ba_scoreboard, phy_if, txop_ctrl and contention_arbiter within 150 um of a group, every register within 445 um | `make check-spare-cells` |
 | slot boundary to `phy_tx_req` at the pin | <= 50.0 ns | 29.4 to 41.5 ns over every grant; rises on the second phy_clk edge after the request register | every RTL and gate-level run |
+| change to valid summary, other engines waiting | 64 core cycles + 50 per other waiting engine | 1,117 of 1,214 core cycles at worst with all 24 engines waiting, and within its bound in each of six cases on the RTL and the synthesized netlist; the latency run with these watches passed on the routed netlist of release-1.2 in sign-off's gate-level check | summary-latency-1 |
 | receive status to the BlockAck's last word | <= 8 core cycles | 8 in all 7 responses, RTL and routed netlist of release 1.0; word 1 at the PHY pins 55.7 to 78.0 ns (limit 79.2 ns) in every gate-level run | blockack-latency-1 |
-| PHY utilization in the workload | 100% | 100% | release-1.1 bench |
-| static IR drop | <= 3% per rail | 0.064% | release-1.1 |
-| die area | <= 4,000,000 um2 | 3,997,276 um2 (2,366.4 x 1,689.2 um) | release-1.1 |
-| DRC, LVS, router | clean | 0, 0, 0 (the kit's extra DRC rules not run) | release-1.1 |
-| mutants caught | 26 of 30, 14 of 20 | **22 of 30**, 16 of 20 | release-1.1 |
-| line and branch coverage | 90%, 90% | 97.2%, 92.9% | release-1.1 |
-| timing models against the flat block | within 10 ps | within 4 ps at slow, 2 ps at typical and fast, on every interface of the release-1.1 views | `make timing-model-compare` |
-| cells | about 31,000 at the NUM_VIF nearest it | 47,846 at NUM_VIF = 6 | release-1.1 |
+| PHY utilization in the workload | 100% | 100% | release-1.2 bench |
+| static IR drop | <= 3% per rail | 0.075% | release-1.2 |
+| die area | <= 4,000,000 um2 | 3,999,708 um2 (2,367.8 x 1,689.2 um), 57.2% utilization | release-1.2 |
+| DRC, LVS, router | clean | 0, 0, 0 (the kit's extra DRC rules not run) | release-1.2 |
+| mutants caught | 26 of 30, 14 of 20 | **22 of 30**, 17 of 20 | release-1.2 |
+| line and branch coverage | 90%, 90% | 97.2%, 93.0% | release-1.2 |
+| timing models against the flat block | within 10 ps | within 5 ps at slow, 7 ps at typical and 6 ps at fast, on every interface of the release-1.2 views, each corner with its own wire RC | `make timing-model-compare` |
+| cells | about 31,000 at the NUM_VIF nearest it | 48,145 (51,440 after synthesis) at NUM_VIF = 6 | release-1.2 |
 
 ## Status
 
-Release 1.1 is tag `v1.1` on commit e3b360b. Its `make signoff` ran in a clean
-clone with an empty `build/` (run release-1.1), and `make handoff` and `make
-timing-model-compare` ran on the same layout. Release 1.0 (tag `v1.0`,
-commit 7e0d658) stands as the first, unsigned release.
+Release 1.2 is tag `v1.2` on commit ea52090. Its `make signoff` ran in a
+clean clone with an empty `build/` (run release-1.2), and `make handoff`
+and `make timing-model-compare` ran on the same layout. Releases 1.1 (tag
+`v1.1`, commit e3b360b) and 1.0 (tag `v1.0`, commit 7e0d658) stand as
+earlier unsigned releases; runs/release-1.2.rst compares 1.2 with 1.1.
 
 RTL freeze was declared at commit bea1d15. The RTL changed since, each time
 with a run as the reason: unit clock gates (05ceeb7) and the armed PHY vector
-register (9fc1760) after signoff-2's idle power, and the core gate above the
+register (9fc1760) after signoff-2's idle power, the core gate above the
 unit gates (3629bc1, bf75258) after signoff-4's (record
-[runs/idle-power-2.rst](runs/idle-power-2.rst)).
+[runs/idle-power-2.rst](runs/idle-power-2.rst)), and the summary walk's
+earlier ring reads (36d5ba4), after a summary came one cycle late with all
+24 engines waiting (run summary-latency-1).
 
-Closed since release 1.0:
+Closed since release 1.1:
 
-- Idle power: 11.5% of sustained in signoff-6 (was 17.7%), 11.7% in
-  release 1.1. A core gate above every core unit gate stops the core_clk
-  trunk in idle, and only a hub of 31 flops in the middle of the core, with
-  its own delay, runs on every edge
-  ([runs/idle-power-2.rst](runs/idle-power-2.rst), picture
-  [runs/edca_clock.png](runs/edca_clock.png)). The design was reviewed
-  before it was built (findings C1 to C12 in the design review).
-- Synchronizer stages: fenced from placement onward, at most 36.9 um
-  apart (839 um in release 1.0), with at least 7.24 ns of resolution time
-  left at slow on core_clk in signoff-6.
-- Shift mode times every path between the four trees, since the tester
-  drives one clock on all four pins; release 1.0's layout missed that hold
-  by up to 0.597 ns, and the repair stage now repairs it
-  ([runs/shift-timing-1.rst](runs/shift-timing-1.rst)).
-- Timing models: the Liberty views of all three corners match the flat
-  block's port timing within 2 ps once the budgets are counted from the
-  block's mean register arrival, which the chip's interface registers must
-  see after the block's clock pins
-  ([runs/timing-model-2.rst](runs/timing-model-2.rst));
-  [doc/integration.rst](doc/integration.rst) gives the arrivals and the five
-  asynchronous pins that the chip must not time through the model.
-- The BlockAck latency is measured on the routed netlist
-  ([runs/blockack-latency-1.rst](runs/blockack-latency-1.rst)).
+- Spare cells: 80 groups of 18 kit cells for fixes in metal only, on a grid
+  over the core and among the units that late fixes touch, with their
+  inputs tied, their outputs open and a flop behind every sizeable unit
+  gate. The design was reviewed before the release layout (findings P1 to
+  P7 in the design review) and is checked by `make check-spare-cells`
+  ([runs/spare-cells-1.rst](runs/spare-cells-1.rst), picture
+  [runs/edca_spares.png](runs/edca_spares.png)). Their cost against
+  release 1.1 is in [runs/release-1.2.rst](runs/release-1.2.rst).
+- The ECO stage now runs in every build. It repairs shift-mode hold on the
+  routed wires, which the first spare layout had left at 0.4 ps in
+  sign-off, repairs setup to 0.45 ns more margin, since its extraction
+  reads more setup than sign-off's slow corner (0.23 and 0.40 ns more on
+  the two layouts measured), and puts a buffer back on
+  an input port whose net reaches logic beside its buffer, which the first
+  sign-off of this release failed on (run release-1.2-a).
+- The floorplan keeps the die within the specification's 4.0 mm2 when the
+  netlist grows, which the second sign-off of this release failed on at
+  4,002,138 um2 (run release-1.2-b).
+- The summary latency with many engines waiting is tested in the latency
+  run on the RTL and, through sign-off's gate-level check, on the routed
+  netlist ([runs/summary-latency-1.rst](runs/summary-latency-1.rst)). The
+  interface now says which engines count as waiting.
+- The equivalence step's planted-fault case plants an inverter at the port
+  `axil_bvalid` and passes only when both steps refute it there (exit 1,
+  waves and every difference at that point); the layout step also proves
+  the placed netlist equal with spare cells added
+  ([runs/equivalence-3.rst](runs/equivalence-3.rst)).
+- The power check reads a copy of each VCD in which the identifier codes
+  that the timer's reader misreads are renamed; a case with such codes
+  must read to its table ([runs/power-vcd-1.rst](runs/power-vcd-1.rst)).
+- The hand-off SPEFs carry sign-off's wire RC at each corner (the technology
+  LEF's via resistance, capacitance at 1.12, 1 and 0.88 times nominal), so
+  the fast model no longer reads hold better than sign-off
+  ([runs/timing-model-3.rst](runs/timing-model-3.rst)).
+- Mutant 102 differed at an output in our own proof and the rings run now
+  catches it ([runs/mutants-4.rst](runs/mutants-4.rst)).
 
-Open, in `signoff/pending` with its figure and cause: mutants, 22 of 30
-caught where 26 are needed (16 of 20 in control logic, where 14 are needed).
-Directed cases, random starts and assertions bound into the units were
-tried ([runs/mutants-3.rst](runs/mutants-3.rst),
-[runs/core-idle-1.rst](runs/core-idle-1.rst)); what survives changes no
-port behaviour, and `signoff/pending` gives the argument for each. Three
-survivors (11, 15 and 16) hold a clock gate or clock request open, which
-only power shows.
+Open, in `signoff/pending` with its figure and cause: mutants, 22 of 30 caught where 26 are needed (17 of 20 in control logic, where 14 are needed).
+The row starts with 'tool:', since the sign-off command stops every proof
+of a survivor at 20 CPU seconds whatever `patience` says, so no survivor
+gets a verdict from it; our own proof (`make mutant-proofs`, outside CI)
+stands in and leaves eleven survivors undecided after 30 CPU minutes each
+(run mutants-4). The arguments for each survivor stand in
+`signoff/pending`. CI and `make signoff` run the mutation check the same
+way, with `patience = 3`.
 
-Weaknesses known but not failing a check: the summary latency bound of the
-interface is checked for one engine at a time, and the 50 cycles that each
-other waiting engine may add are not tested; the equivalence step's
-planted-fault case ends without a verdict on the RTL side (exit 2, counted
-as the expected failure) and with a trace on the layout side. Of the wake
-terms of the core gate's enable, `phy_wake` and the slot timer's CCA compare
-repeat the TXOP controller's terms, so dropping either alone fails no run,
-and no legal run raises a payload buffer's busy bit on an idle core, so the
-four `pbuf_wake` terms are argued and not shown. The core gate's idle duty
-(at most 2.5% of core_clk edges in the quiet spans of the idle run, 1.67%
+Weaknesses known but not failing a check: eleven survivors of the mutation
+check (0, 3, 11, 15, 16, 22, 24, 28, 95, 106, 108) are argued and not
+proved. A stream of rejected descriptors still delays the summary walks,
+and 300 of them made a summary 9 cycles late in a scratch case outside the
+bench; the interface does not bound latency while descriptors are
+rejected. No summary watch has a slot boundary or a TXOP in it. The flow's
+own timing extracts with the platform's via resistance, a tenth of the
+technology LEF's, and nominal capacitance, so it reads about 0.2 to 0.4 ns
+more setup at slow than sign-off; the ECO stage repairs to a margin that
+covers the gaps measured on runs spare-cells-1 and release-1.2-b, which
+is a measurement and not a derivation.
+The hand-off SPEFs read 1.8% more capacitance than sign-off's, nearly all
+on short nets. The spare flops are clocked up to about 0.3 ns ahead of
+their unit's registers, and a fix that needs clock edges that its unit
+gate does not give must change that gate's enable. Of the wake terms of the
+core gate's enable, `phy_wake` and the slot timer's CCA compare repeat the
+TXOP controller's terms, so dropping either alone fails no run, and no
+legal run raises a payload buffer's busy bit on an idle core, so the four
+`pbuf_wake` terms are argued and not shown. The core gate's idle duty (at
+most 2.5% of core_clk edges in the quiet spans of the idle run, 1.67%
 measured) and the closed gate before each wake event are checked only by a
 probe bound from `tb/bind` in our own runs (run core-idle-1). The BlockAck
 word-1 check at the pins keeps a margin of 1.2 ns that comes from clock
-phase. The hand-off SPEFs of all three corners come from the kit's one
-extraction rule set, so the models of the typical and fast corners carry
-the slow corner's wire RC. The stronger trunk cells that the core gate
-needed apply to every tree, so the csr_clk, phy_clk and dma_clk trunks cost
-0.17 mW more in idle than in release 1.0. The power check can stop before
-its figures when the simulator gives a vector or real variable an
-identifier that begins with `#`, which the timer's VCD reader takes for a
-time stamp; that happened on the layout of 1ef5366 (run release-1.1-a) and
-is not mended in the flow.
+phase. The stronger trunk cells that the core gate needed apply to every
+tree, so the csr_clk, phy_clk and dma_clk trunks cost 0.17 mW more in idle
+than in release 1.0. The bench's twelve runs take about 43 s in Verilator,
+over the 40 s that sign-off's bench check notes.
 
 The idle run (`+test=idle`) uses the registers of ordinary use: 120 core
 cycles a microsecond, 9 us slots, SIFS 16 us, the default AIFSN and CW of
@@ -139,30 +161,35 @@ placed-design checks and their bad inputs, the project's own checks with
 their bad inputs, early sign-off on the placed DEF, and the equivalence
 proof of the placed netlist against the RTL with its planted-fault case. A
 failing step whose key stands in `signoff/pending` is reported as a listed
-miss. In a clean clone of commit 1ef5366 on this machine, beside a whole
-sign-off run, it took 12.2 minutes (the commits after it change no step of
-CI):
+miss. In a clean clone of commit 2988529 on this machine it took 25
+minutes, beside two layout runs, a sign-off run and four proofs (a load of
+about 20 on 15 cores); release 1.1's CI took 12.2 minutes beside one
+sign-off run. The commits after 2988529 change what CI runs by the
+latency run's watches, one step of the rings run, the summary walk's RTL
+change and the floorplan's die limit. Early sign-off, which waits on the
+timer at six corners and modes, took most of the extra time:
 
 | step | time |
 |---|---|
-| model tests | 1 s |
-| flow through placement and scan stitching (8 threads) | 52 s |
-| placed-design check and its bad inputs | 5 s, 24 s |
-| own checks and their bad inputs | 23 s, 11 s |
-| early sign-off | 445 s |
-| equivalence and its planted fault | 21 s, 151 s |
-| function sign-off, beside the steps above (4 jobs) | ended at 698 s |
-| all | 733 s |
+| model tests | 3 s |
+| flow through placement and scan stitching (8 threads) | 166 s |
+| placed-design check and its bad inputs | 9 s, 51 s |
+| own checks and their bad inputs | 50 s, 36 s |
+| early sign-off | 1,038 s |
+| equivalence and its planted fault | 33 s, 105 s |
+| function sign-off, beside the steps above (4 jobs) | ended at 1,412 s |
+| all | 1,491 s |
 
 | command | what it does |
 |---|---|
-| `make sim` | the top-level testbench, 12 runs (about 25 s in Verilator) |
+| `make sim` | the top-level testbench, 12 runs (about 43 s in Verilator) |
 | `make model` | the two Murphi models of the block-ack protocol (about 3 minutes) |
 | `make scan_stitch` | synthesis, floorplan, power grid, scan swap, placement, chain stitching |
-| `make final gds` | clock trees, repair, routing, fill, final netlist and DEF, GDS |
+| `make final gds` | clock trees, repair, routing, the ECO stage, fill, final netlist and DEF, GDS |
 | `make handoff` | GDS, LEF, netlist, SDC by mode, Liberty and SPEF per corner |
 | `make timing-model-compare` | each corner's timing model against the flat block (about 10 minutes a corner) |
-| `make check-own-final` | the own checks of the routed layout: clock trees, hold-fix cells, idle power, synchronizer distance |
+| `make check-own-final` | the own checks of the routed layout: clock trees, hold-fix cells, idle power, synchronizer distance, spare cells |
+| `make mutant-proofs` | our own proof of each survivor of the mutation check, 30 CPU minutes each (outside CI) |
 | `make signoff` | everything from a clean checkout to GDS, then sign-off and the own checks |
 
 Each stage writes `build/edca/STAGE/` and is redone only when the content
