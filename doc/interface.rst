@@ -281,6 +281,24 @@ count rises by one, and it draws a new backoff. A loser whose retry count
 passes its retry limit drops its head MPDU (completion status 1), sets
 ``CW = CWmin`` and its retry count to 0.
 
+Transmit hold
+~~~~~~~~~~~~~
+
+``CTRL.TX_HOLD`` (bit 1, from revision 1) stops new TXOPs for a quiet period
+or a channel switch without losing the engines' state. While it is 1, a slot
+boundary grants no engine and counts no internal collision. The engines go
+on counting at every boundary as above, and an engine that expires waits at
+backoff 0 with its ``CW`` and retry count unchanged. A TXOP under way and a
+pending BlockAck response are not affected and finish as usual. After
+``TX_HOLD`` is cleared, the next boundary grants the winner among the
+waiting engines, with the same timing as any other grant.
+
+A write takes effect on the csr_clk edge where the slave commits it, which
+is also a core_clk edge. The boundary registered on that edge already sees
+the new value: a set holds it, a clear lets it grant. ``TX_HOLD`` reads
+back as written and is 0 after the csr reset. Software can tell the parts
+apart by ``STATUS[31:24]``, which is 1 on parts that have ``TX_HOLD``.
+
 Backoff draws
 ~~~~~~~~~~~~~
 
@@ -409,6 +427,8 @@ full or disabled ring            Completion status 2 at once, see `DMA`_.
 engine configuration write and   The grant uses the state before the write. A
 slot boundary in one cycle       write that becomes visible on a boundary
                                  takes effect one cycle later.
+``CTRL`` write and slot boundary The boundary uses the new ``TX_HOLD``, see
+on one edge                      `Transmit hold`_.
 ================================ ==============================================
 
 Registers
@@ -421,7 +441,8 @@ given.
 address    name           access contents
 ========== ============== ===== ===============================================
 0x000      ``ID``         RO    0x45444341
-0x004      ``CTRL``       RW    0 enable: engines count and grant only when 1
+0x004      ``CTRL``       RW    0 enable: engines count and grant only when 1,
+                                1 ``TX_HOLD``: no grant while 1 (revision 1)
 0x008      ``US_DIV``     RW    7:0 core cycles per microsecond minus 1, reset
                                 119
 0x00C      ``TIMING``     RW    5:0 SLOT in us (reset 9), 13:8 SIFS in us
@@ -433,7 +454,8 @@ address    name           access contents
                                 with an internal collision, both
                                 saturating, cleared by a write
 0x018      ``STATUS``     RO    0 TXOP active, 6:1 active engine, 7 BlockAck
-                                pending
+                                pending, 31:24 revision (0 on release 1.2,
+                                1 from release 1.3)
 0x040+8v   ``BSSID_LO``   RW    BSSID bytes 0 to 3 of VIF v
 0x044+8v   ``BSSID_HI``   RW    15:0 BSSID bytes 4 and 5 of VIF v
 0x100+8e   ``ENG_CFG``    RW    3:0 AIFSN (at least 1), 7:4 ECWmin, 11:8

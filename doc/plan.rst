@@ -968,6 +968,56 @@ and within 50 x 15.2 um, every input tied within its group, every output
 open, every flop behind a clock gate, and a spare flop on every unit gate
 with 16 or more registers.
 
+Revision 1: transmit hold
+-------------------------
+
+Release 1.3 adds ``CTRL.TX_HOLD`` and a revision field in ``STATUS[31:24]``
+(see *Transmit hold* in the interface). An access point needs to stop new
+TXOPs for a quiet period or a channel switch, and today it can only clear
+``CTRL.enable``, which stops the engines' counting and makes every engine
+draw again when it is set. The revision field lets a driver tell release
+1.2 parts from later ones. The change is made in metal only on release
+1.2's layout, so every base layer stays as it was and the part needs new
+masks for the wiring alone.
+
+The RTL change is the smallest that gives the behaviour:
+
+============================ ================================================
+unit                         change
+============================ ================================================
+``csr_regs``                 ``cfg_tx_hold``, one flop on the register
+                             file's unit clock, loaded by a write to ``CTRL``
+                             bit 1; ``CTRL`` and ``STATUS`` read-back
+``contention_arbiter``       the grant registers' gate enable becomes
+                             ``(slot_en & ~tx_hold) | grant_valid``; the
+                             clock request keeps the raw boundary
+``edca``                     ``cfg_tx_hold`` from ``csr_regs`` to the arbiter
+============================ ================================================
+
+The hold works through the grant registers' clock gate. At a boundary
+``grant_valid`` is always low, since boundaries are a slot apart and
+``grant_valid`` is a one-cycle pulse after one, so the grant, collision and
+``grant_valid`` registers already hold 0 and a closed gate gives the same
+result as a boundary without a winner. The engines see neither a grant nor
+a collision, keep counting, and stay expired at backoff 0. Because
+``tx_hold`` is a csr_clk register read by core_clk logic and every csr_clk
+edge is a core_clk edge, the path is timed as any other csr-to-core path,
+with a full core_clk period.
+
+In the gates the change takes spare cells only. Release 1.2 has no spare
+flop on the ``regs`` gate of ``csr_regs``, so the new flop is a spare on the
+unit gate above it, whose enable covers every write. A spare mux holds it
+when the write is to another address. The arbiter's gate enable is a
+three-input NAND of ``~slot_en``, ``~grant_valid`` and the reset; a spare
+NAND2 of ``slot_en`` and the flop's inverted output replaces its
+``~slot_en`` input. The read-back ORs one term into the ``rdata`` register's
+next state for bit 1 (``CTRL`` read with the flop set) and for bit 24
+(``STATUS`` read), using the address decode that the read mux of release
+1.2 already has. The ECO script names every spare that it uses and every
+pin that it connects, ``make check-spare-cells`` checks that all other
+spares are still tied, and sign-off's frozen check compares the result with
+the release 1.2 layout.
+
 Protocol models
 ---------------
 
