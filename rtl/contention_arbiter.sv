@@ -12,6 +12,7 @@ module contention_arbiter #(
   input  logic          rst_n,
   input  logic          scan_en,
   input  logic          slot_en,
+  input  logic          tx_hold,
   input  logic [NE-1:0] expire,
   output logic [NE-1:0] grant,
   output logic [NE-1:0] collide,
@@ -70,7 +71,13 @@ module contention_arbiter #(
   logic grant_en;
   logic grant_clk;
 
-  assign grant_en = slot_en || grant_valid;
+  // While TX_HOLD is set the grant registers skip slot boundaries, so no
+  // engine is granted and none collides; the expired engines keep waiting
+  // at zero. A boundary never meets grant_valid (boundaries are a slot
+  // apart), so at a skipped boundary the registers already hold zero,
+  // which is what they would load without a winner. The clock request
+  // keeps the raw boundary.
+  assign grant_en = (slot_en && !tx_hold) || grant_valid;
 
   clock_gate u_gate_grant (.clk(clk), .en(grant_en | ~rst_n), .scan_en(scan_en), .gclk(grant_clk));
 
@@ -102,7 +109,7 @@ module contention_arbiter #(
 
   clock_gate u_gate_count (.clk(clk), .en(count_en | ~rst_n), .scan_en(scan_en), .gclk(count_clk));
 
-  assign clock_request = grant_en | count_en | ~rst_n;
+  assign clock_request = slot_en | grant_valid | count_en | ~rst_n;
 
   always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -31,6 +31,7 @@ module csr_regs #(
   output logic [1:0]              rresp,
 
   output logic                    cfg_enable,
+  output logic                    cfg_tx_hold,
   output logic [7:0]              cfg_us_div,
   output logic [5:0]              cfg_slot_us,
   output logic [5:0]              cfg_sifs_us,
@@ -79,6 +80,10 @@ module csr_regs #(
   localparam logic [9:0] ADDR_SB_RBM_HI = 10'h104;
 
   localparam logic [31:0] ID_VALUE = 32'h4544_4341;
+
+  // revision of the part, read in STATUS bits 31:24: 0 on release 1.2,
+  // 1 from release 1.3 on (CTRL.TX_HOLD)
+  localparam logic [7:0] REVISION = 8'd1;
 
   // handshake state, clocked every cycle
   logic running;
@@ -322,6 +327,18 @@ module csr_regs #(
 
   clock_gate u_gate_sb (.clk(unit_clk), .en(sb_en), .scan_en(scan_en), .gclk(sb_clk));
 
+  // CTRL.TX_HOLD, added in revision 1 as a change in metal only: a spare
+  // flop on the unit clock, which runs on every write, so it takes the
+  // write's enable in its data path. The arbiter reads it at slot
+  // boundaries on core_clk, whose edges include every csr_clk edge.
+  always_ff @(posedge unit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_tx_hold <= 1'b0;
+    end else if (write_go && write_addr == ADDR_CTRL) begin
+      cfg_tx_hold <= write_data[1];
+    end
+  end
+
   always_ff @(posedge sb_clk or negedge rst_n) begin
     if (!rst_n) begin
       sb_req_toggle <= 1'b0;
@@ -353,12 +370,12 @@ module csr_regs #(
     read_value = '0;
     case (read_addr)
       ADDR_ID:        read_value = ID_VALUE;
-      ADDR_CTRL:      read_value = {31'b0, cfg_enable};
+      ADDR_CTRL:      read_value = {30'b0, cfg_tx_hold, cfg_enable};
       ADDR_US_DIV:    read_value = {24'b0, cfg_us_div};
       ADDR_TIMING:    read_value = {6'b0, cfg_resp_timeout_us, 2'b0, cfg_sifs_us, 2'b0, cfg_slot_us};
       ADDR_BA_VECTOR: read_value = {6'b0, cfg_ba_dur_us, 12'b0, cfg_ba_rate};
       ADDR_COUNTERS:  read_value = {cnt_collisions, cnt_ba_dropped};
-      ADDR_STATUS:    read_value = {24'b0, core_status[7:0]};
+      ADDR_STATUS:    read_value = {REVISION, 16'b0, core_status[7:0]};
       ADDR_SB_CMD:    read_value = {sb_req_write, sb_busy, 22'b0, sb_req_index};
       ADDR_SB_WDATA:  read_value = {19'b0, sb_wdata_reg};
       ADDR_SB_RDATA:  read_value = {19'b0, sb_rdata_reg};

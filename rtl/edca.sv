@@ -115,6 +115,7 @@ module edca
   // ------------------------------------------------------------------
 
   logic                 cfg_enable;
+  logic                 cfg_tx_hold;
   logic [7:0]           cfg_us_div;
   logic [5:0]           cfg_slot_us;
   logic [5:0]           cfg_sifs_us;
@@ -167,6 +168,7 @@ module edca
     .rdata               (axil_rdata),
     .rresp               (axil_rresp),
     .cfg_enable          (cfg_enable),
+    .cfg_tx_hold         (cfg_tx_hold),
     .cfg_us_div          (cfg_us_div),
     .cfg_slot_us         (cfg_slot_us),
     .cfg_sifs_us         (cfg_sifs_us),
@@ -399,6 +401,7 @@ module edca
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .slot_en        (slot_en),
+    .tx_hold        (cfg_tx_hold),
     .expire         (expire),
     .grant          (grant),
     .collide        (collide),
