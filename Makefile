@@ -14,6 +14,18 @@ NUM_VIF ?=
 include flow/settings.mk
 include tools/edca.mk
 
+# A release in metal only (BASE_COMMIT, see the release base below) keeps
+# the base's placement, so the placed layout and its checks are the base's.
+BASE := build/base
+ifneq ($(BASE_COMMIT),)
+ECO_EDITS ?= $(BASE_ECO_EDITS)
+PLACED_BUILD := $(BASE)/src/build/edca
+FINAL_NETLIST := $(BUILD)/final/edca.v
+else
+ECO_EDITS ?=
+PLACED_BUILD := $(BUILD)
+endif
+
 # routed layout for the checks
 ROUTED_NETLIST := $(BUILD)/final/edca.v
 ROUTED_DEF := $(BUILD)/final/edca.def
@@ -23,7 +35,7 @@ include scripts/checks.mk
 RTL := $(shell sed -e '/^\s*$$/d' -e '/^\s*\(#\|\/\/\)/d' rtl/files.f)
 STAGES := synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final
 
-.PHONY: all signoff synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final \
+.PHONY: all base signoff synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final \
   gds handoff picture picture-routed picture-clock picture-spares check check-cases early equivalence equivalence-cases ci sim model clean FORCE
 FORCE:
 
@@ -108,13 +120,57 @@ endef
 # and hold in both modes on the extracted wires, or makes the edits of
 # ECO_EDITS=FILE. `make final ROUTED_STAGE=droute` leaves it out.
 ROUTED_STAGE ?= eco
-ECO_EDITS ?=
 
 $(eval $(call timed_stage,repair,cts,constraints/shift.sdc,SHIFT_SDC_FILE=constraints/shift.sdc))
 $(eval $(call timed_stage,groute,repair))
 $(eval $(call timed_stage,droute,groute))
+
+# release base
+# A release in metal only starts from the routed layout of an earlier
+# release, built from that release's commit in a folder of its own, with
+# the environment cleared so that no setting of this checkout reaches it.
+# Its final DEF and netlist must match the released layout's checksums.
+# BASE_COMMIT= (empty) builds every layer from this checkout instead.
+BASE_FINAL := $(BASE)/src/build/edca/final
+
+ifneq ($(BASE_COMMIT),)
+
+$(BASE)/inputs.sha: FORCE
+	$(call stamp,flow/base.sha256,$(BASE_COMMIT))
+
+$(BASE)/src/Makefile: $(BASE)/inputs.sha
+	rm -rf $(BASE)/src && mkdir -p $(BASE)/src
+	git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src
+
+$(BASE_FINAL)/edca.odb: $(BASE)/src/Makefile FORCE
+	env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$${PYTHON_EXE:-}" TMPDIR=/tmp \
+	  $(MAKE) -C $(BASE)/src final > $(BASE)/make.log 2>&1 || { tail -20 $(BASE)/make.log; exit 1; }
+	cd $(BASE_FINAL) && sha256sum --check $(abspath flow/base.sha256)
+
+$(BASE_FINAL)/edca.def: $(BASE_FINAL)/edca.odb
+
+base: $(BASE_FINAL)/edca.odb
+
+# the change in metal only
+$(BUILD)/final/inputs.sha: FORCE $(BASE_FINAL)/edca.odb
+	$(call stamp,$(BASE_FINAL)/edca.odb flow/eco_metal.tcl $(ECO_EDITS) $(TIMED_COMMON) constraints/shift.sdc,$(PNR_VERSION))
+
+$(BUILD)/final/edca.odb: $(BUILD)/final/inputs.sha $(BASE_FINAL)/edca.odb
+	INPUT_DB=$(BASE_FINAL)/edca.odb OUTPUT_DIR=$(@D) ECO_EDITS=$(ECO_EDITS) SHIFT_SDC_FILE=constraints/shift.sdc \
+	  $(call run_layout,flow/eco_metal.tcl,$(@D))
+	$(call check_layout_log,$(@D)/eco_metal.log)
+
+final: $(BUILD)/final/edca.odb
+
+# the base's placed stages, made with it
+$(PLACED_BUILD)/%/edca.odb: | $(BASE_FINAL)/edca.odb ;
+$(PLACED_BUILD)/%/edca.def: | $(BASE_FINAL)/edca.odb ;
+$(PLACED_BUILD)/%/edca.v: | $(BASE_FINAL)/edca.odb ;
+$(PLACED_BUILD)/scan_stitch/scan_chains.tsv: | $(BASE_FINAL)/edca.odb ;
+else
 $(eval $(call timed_stage,eco,droute,$(ECO_EDITS) constraints/shift.sdc,ECO_EDITS=$(ECO_EDITS) SHIFT_SDC_FILE=constraints/shift.sdc))
 $(eval $(call timed_stage,final,$(ROUTED_STAGE)))
+endif
 
 $(BUILD)/final/edca.def $(BUILD)/final/edca.v: $(BUILD)/final/edca.odb
 
@@ -153,8 +209,10 @@ $(HANDOFF)/edca.gds: $(BUILD)/final/edca.gds
 handoff: $(HANDOFF)/edca.gds $(HANDOFF)/edca.lef $(HANDOFF)/edca.v $(HANDOFF)/edca_func.sdc $(HANDOFF)/edca_shift.sdc \
   $(foreach corner,$(CORNERS),$(HANDOFF)/edca_$(corner).lib $(HANDOFF)/edca_$(corner).spef)
 
-PLACED_DEF := $(BUILD)/scan_stitch/edca.def
+PLACED_DEF := $(PLACED_BUILD)/scan_stitch/edca.def
+ifeq ($(BASE_COMMIT),)
 $(PLACED_DEF): $(BUILD)/scan_stitch/edca.odb
+endif
 
 # picture of the placed block
 runs/edca_placed.png: $(PLACED_DEF) flow/picture.tcl

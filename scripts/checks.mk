@@ -5,12 +5,13 @@
 include tools/hooks/checks.mk
 
 BUILD ?= build/edca
+PLACED_BUILD ?= $(BUILD)
 CHECKS := $(BUILD)/checks
 CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 SYNTH_NETLIST := $(BUILD)/synth/edca.v
-STITCHED_NETLIST := $(BUILD)/scan_stitch/edca.v
-CHAIN_TABLE := $(BUILD)/scan_stitch/scan_chains.tsv
+STITCHED_NETLIST := $(PLACED_BUILD)/scan_stitch/edca.v
+CHAIN_TABLE := $(PLACED_BUILD)/scan_stitch/scan_chains.tsv
 LEF_SETTINGS = TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) ADDITIONAL_LEFS="$(ADDITIONAL_LEFS)"
 
 # Later stages: the last netlist and layout with parasitics, and the activity
@@ -60,20 +61,20 @@ check-scan-shift: $(STITCHED_NETLIST) $(CHAIN_TABLE)
 	python3 scripts/scan_shift.py --netlist $< --chains $(CHAIN_TABLE) --cell-models $(CELL_MODELS) \
 	  --simulator "$(CHECK_SIMULATOR)" --build $(CHECKS)/scan_shift
 
-$(CHAIN_TABLE): $(BUILD)/scan_stitch/edca.odb
+$(CHAIN_TABLE): $(PLACED_BUILD)/scan_stitch/edca.odb
 
 # Utilization at each stage. The plan's 53% is for the netlist with its scan
 # flops and before placement buffers it, so the target binds at scan_swap
 # and the other stages are reported.
 UTILIZATION_STAGES := floorplan scan_swap place scan_stitch \
-  $(patsubst $(BUILD)/%/edca.odb,%,$(wildcard $(BUILD)/cts/edca.odb $(BUILD)/route/edca.odb))
+  $(patsubst $(PLACED_BUILD)/%/edca.odb,%,$(wildcard $(PLACED_BUILD)/cts/edca.odb $(PLACED_BUILD)/route/edca.odb))
 
-check-utilization: $(foreach stage,floorplan scan_swap place scan_stitch,$(BUILD)/$(stage)/edca.odb)
+check-utilization: $(foreach stage,floorplan scan_swap place scan_stitch,$(PLACED_BUILD)/$(stage)/edca.odb)
 	@mkdir -p $(CHECKS)/utilization
 	@rm -f $(CHECKS)/utilization.txt
 	@for stage in $(UTILIZATION_STAGES); do \
 	  limits=; [ $$stage = scan_swap ] && limits="UTILIZATION_TARGET=$(CORE_UTILIZATION) UTILIZATION_TOLERANCE=0.5"; \
-	  ( env STAGE=$$stage STAGE_DB=$(BUILD)/$$stage/edca.odb UTILIZATION_REPORT=$(CHECKS)/utilization.txt $$limits \
+	  ( env STAGE=$$stage STAGE_DB=$(PLACED_BUILD)/$$stage/edca.odb UTILIZATION_REPORT=$(CHECKS)/utilization.txt $$limits \
 	    $(call run_layout,scripts/utilization.tcl,$(CHECKS)/utilization) ) > /dev/null || status=1; \
 	  mv $(CHECKS)/utilization/utilization.log $(CHECKS)/utilization/$$stage.log; \
 	  grep '^FAIL' $(CHECKS)/utilization/$$stage.log || true; \
