@@ -37,6 +37,7 @@ package edca_tb_pkg;
   localparam int OP_AXI_SAME  = 8'h15;
   localparam int OP_REQ_AFTER = 8'h16;
   localparam int OP_SUMMARY_DUE = 8'h17;
+  localparam int OP_WR_AT     = 8'h18;
 
   // how a PPDU's start is checked
   localparam int MODE_NONE  = 0;

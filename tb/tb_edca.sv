@@ -328,6 +328,9 @@ module tb_edca;
   // AXI4-Lite master
   // ------------------------------------------------------------------
 
+  // csr_clk edge on which the last write was committed
+  real t_write_commit = 0.0;
+
   task automatic axi_write(logic [11:0] addr, logic [31:0] data, int order);
     bit aw_done;
     bit w_done;
@@ -347,6 +350,7 @@ module tb_edca;
       csr_edge();
       aw_taken = axil_awvalid && s_awready === 1'b1;
       w_taken = axil_wvalid && s_wready === 1'b1;
+      if ((aw_done || aw_taken) && (w_done || w_taken)) t_write_commit = $realtime - 0.1;
       if (aw_taken) begin
         aw_done = 1;
         axil_awvalid = 1'b0;
@@ -984,9 +988,16 @@ module tb_edca;
   // receive MAC and medium
   // ------------------------------------------------------------------
 
-  task automatic set_cca(bit level);
+  // With on_csr set, phy_cca falls one core_clk edge after a csr_clk edge, so
+  // that the idle edge is a csr_clk edge, and so is every slot boundary while
+  // US_DIV + 1 is even.
+  task automatic set_cca(bit level, bit on_csr = 1'b0);
     @(posedge core_clk);
     #1.0;
+    if (on_csr && csr_clk) begin
+      @(posedge core_clk);
+      #1.0;
+    end
     phy_cca = level;
     if (!level) begin
       t_cca_fall = $realtime;
@@ -1600,6 +1611,24 @@ module tb_edca;
                            mem[pc + 1][11:0], data, mem[pc + 2], mem[pc + 3]));
           pc += 4;
         end
+        OP_WR_AT: begin
+          // a write that the slave commits on the edge of slot boundary k
+          real t_edge;
+          t_edge = boundary_time(mem[pc + 1]);
+          if (edge_index(t_edge) % 2 != 0)
+            fail($sformatf("boundary %0d at %0.3f ns is no csr_clk edge, so no write can commit on it", mem[pc + 1], t_edge));
+          else if (t_edge - 2.0 * core_period < $realtime)
+            fail($sformatf("boundary %0d too close for a write to commit on its edge", mem[pc + 1]));
+          else begin
+            while ($realtime < t_edge - 2.0 * core_period - 0.01) @(posedge core_clk);
+            #0.2;
+            axi_write(mem[pc + 2][11:0], mem[pc + 3], 0);
+            if (t_write_commit < t_edge - 0.05 || t_write_commit > t_edge + 0.05)
+              fail($sformatf("write to 0x%03h committed at %0.3f ns, not on the edge of boundary %0d at %0.3f ns",
+                             mem[pc + 2][11:0], t_write_commit, mem[pc + 1], t_edge));
+          end
+          pc += 4;
+        end
         OP_AXI_SAME: begin
           axi_same(mem[pc + 1][11:0], mem[pc + 2], data);
           if (data !== mem[pc + 3])
@@ -1623,7 +1652,7 @@ module tb_edca;
           pc += 1;
         end
         OP_CCA: begin
-          set_cca(arg[0]);
+          set_cca(arg[0], arg[1]);
           pc += 1;
         end
         OP_WAIT_NS: begin
