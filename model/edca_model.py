@@ -29,6 +29,11 @@ REG_SB_RDATA = 0x408
 REG_SB_RBM_LO = 0x40C
 REG_SB_RBM_HI = 0x410
 ID_VALUE = 0x45444341
+REVISION = 1
+
+# CTRL bits
+CTRL_ENABLE = 1
+CTRL_TX_HOLD = 2
 
 
 def reg_bssid_lo(vif):
@@ -362,7 +367,7 @@ class Edca:
     def write(self, addr, data):
         data &= 0xFFFFFFFF
         if addr == REG_CTRL:
-            self.ctrl = data & 1
+            self.ctrl = data & (CTRL_ENABLE | CTRL_TX_HOLD)
         elif addr == REG_US_DIV:
             self.us_div = data & 0xFF
         elif addr == REG_TIMING:
@@ -400,6 +405,9 @@ class Edca:
             return self.ba_vector
         if addr == REG_COUNTERS:
             return min(self.ba_dropped, 0xFFFF) | (min(self.collisions, 0xFFFF) << 16)
+        if addr == REG_STATUS:
+            # the model keeps no TXOP or response state, so bits 7:0 read as idle
+            return REVISION << 24
         if 0x040 <= addr < 0x040 + 8 * self.num_vif:
             vif = (addr - 0x040) // 8
             return self.bssid[vif] & 0xFFFFFFFF if addr % 8 == 0 else self.bssid[vif] >> 32
@@ -425,8 +433,12 @@ class Edca:
 
     # contention
 
+    @property
+    def tx_hold(self):
+        return bool(self.ctrl & CTRL_TX_HOLD)
+
     def counting(self, engine):
-        return engine.enabled and self.ctrl == 1 and not engine.frozen
+        return engine.enabled and bool(self.ctrl & CTRL_ENABLE) and not engine.frozen
 
     def boundary(self, k):
         """Applies the engine rules at boundary k and returns the engines that expire."""
@@ -454,7 +466,8 @@ class Edca:
         completions = []
         for k in range(1, max_k + 1):
             expiring = self.boundary(k)
-            if expiring:
+            # under TX_HOLD the expired engines wait at zero, neither granted nor colliding
+            if expiring and not self.tx_hold:
                 expiring.sort(key=lambda x: (x.ac, x.vif))
                 winner = expiring[0]
                 if len(expiring) > 1:
@@ -474,7 +487,7 @@ class Edca:
         """Runs count boundaries that must not grant."""
         self.medium_busy = False
         for k in range(1, count + 1):
-            if self.boundary(k):
+            if self.boundary(k) and not self.tx_hold:
                 raise RuntimeError("unexpected grant at boundary %d" % k)
         self.medium_busy = True
 

@@ -92,6 +92,25 @@ def test_collision_doubles_cw_to_cwmax():
     assert model.collisions == 1
 
 
+def test_tx_hold_keeps_engines_waiting():
+    # both voice engines expire at boundary 2 and wait there while TX_HOLD is
+    # set; the boundary after the clear grants one and counts the collision
+    model = m.Edca()
+    for e in (0, 4):
+        model.write(m.reg_eng_cfg(e), (1 << 31) | (7 << 12) | (2 << 8) | (0 << 4) | 2)
+        model.post(e, m.Descriptor(0x1000 * (e + 1), 100, e, 0, e, 7))
+    model.write(m.REG_CTRL, 3)
+    assert model.read(m.REG_CTRL) == 3 and model.read(m.REG_STATUS) >> 24 == 1
+    cleared = []
+
+    def clear():
+        model.write(m.REG_CTRL, 1)
+        cleared.append(True)
+    k, winner, _ = model.contend({5: [clear]})
+    assert cleared and (k, winner) == (6, 0)
+    assert model.engines[4].cw == 1 and model.engines[4].retry == 1 and model.collisions == 1
+
+
 def test_length_limits():
     model = m.Edca()
     model.write(m.reg_eng_cfg(2), (1 << 31) | (7 << 12) | (4 << 8) | (2 << 4) | 3)
