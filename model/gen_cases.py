@@ -13,8 +13,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from edca_model import (  # noqa: E402
     CPL_REJECTED, Descriptor, Edca, NUM_VIF, REG_BA_VECTOR, REG_COUNTERS, REG_CTRL, REG_ID, REG_SB_CMD,
-    REG_SB_RBM_HI, REG_SB_RBM_LO, REG_SB_RDATA, REG_SB_WDATA, REG_STATUS, REG_TIMING, REG_US_DIV, RXS_BA_BM0,
-    RXS_BA_BM1, RXS_BA_BM2, RXS_BA_INFO, RXS_END, RXS_MPDU, RXS_NAV, RXS_OPEN_INFO, RXS_OPEN_RA_HI,
+    REG_SB_RBM_HI, REG_SB_RBM_LO, REG_SB_RDATA, REG_SB_WDATA, REG_STATUS, REG_TIMING, REG_US_DIV, REVISION,
+    RXS_BA_BM0, RXS_BA_BM1, RXS_BA_BM2, RXS_BA_INFO, RXS_END, RXS_MPDU, RXS_NAV, RXS_OPEN_INFO, RXS_OPEN_RA_HI,
     RXS_OPEN_RA_LO, SUMMARY_CYCLES, SUMMARY_STEP_CYCLES, completion, crc32, record, reg_bssid_hi, reg_bssid_lo,
     reg_eng_cfg, reg_eng_stat)
 
@@ -24,7 +24,7 @@ MAGIC = 0xEDCA0002
 OP = dict(END=0x00, WR=0x01, RD=0x02, DESC=0x03, DESC_SYNC=0x04, CCA=0x05, WAIT_NS=0x06, PPDU=0x07,
           WAIT_PPDU=0x08, RXS=0x09, RXEND=0x0A, CPL=0x0B, CPL_SYNC=0x0C, REQ=0x0D, REQCHK=0x0E, RESET=0x0F,
           WAIT_EV=0x10, SET=0x11, NOREQ=0x12, STEP=0x13, FIGURE=0x14, AXI_SAME=0x15, REQ_AFTER=0x16,
-          SUMMARY_DUE=0x17)
+          SUMMARY_DUE=0x17, WR_AT=0x18)
 MODE_NONE, MODE_GRANT, MODE_CONT, MODE_RESP, MODE_ABORT, MODE_NAV = range(6)
 # SUMMARY_DUE arguments besides the lone engine's
 WATCH_START = 2
@@ -108,6 +108,11 @@ class Case:
         self.emit("WR", order, addr, data)
         self.event_ns += 8 * CSR_NS
 
+    def wr_at(self, k, addr, data):
+        """A write that the slave commits on the edge of boundary k."""
+        self.m.write(addr, data)
+        self.emit("WR_AT", 0, k, addr, data)
+
     def rd(self, addr, expect=None, mask=0xFFFFFFFF):
         if expect is None:
             expect = self.m.read(addr)
@@ -145,9 +150,10 @@ class Case:
 
     # medium
 
-    def cca(self, level):
+    def cca(self, level, on_csr=False):
+        """on_csr puts the idle edge on a csr_clk edge, and the boundaries with it while US_DIV + 1 is even."""
         self.m.medium_busy = bool(level)
-        self.emit("CCA", level)
+        self.emit("CCA", level | (2 if on_csr else 0))
 
     def rx_end(self):
         self.emit("RXEND")
@@ -209,7 +215,7 @@ class Case:
         high = low * 100.0 / max(self.phy_ready, 1) + 3000.0
         return low, high
 
-    def grant(self, events=None, abort=False, mode=MODE_GRANT):
+    def grant(self, events=None, abort=False, mode=MODE_GRANT, on_csr=False):
         """Lets the medium go idle until the model's next grant and expects its PPDU."""
         events = dict(events or [])
         # The block may keep the medium busy up to SIFS after the last response,
@@ -217,7 +223,7 @@ class Case:
         if not self.m.medium_busy:
             self.cca(1)
         self.wait_ns(self.us_ns(self.m.sifs_us + 2))
-        self.cca(0)
+        self.cca(0, on_csr)
         self.m.medium_busy = False
         k, winner, drops = self.m.contend({j: [fn] for j, fn in events.items()})
         for word in drops:
@@ -367,8 +373,12 @@ class Case:
         self.rd(REG_SB_RBM_LO, bitmap & 0xFFFFFFFF)
         self.rd(REG_SB_RBM_HI, bitmap >> 32)
 
-    def rx_aggregate(self, ra, station, vif, duration, mpdus, ba_request=True, respond=True):
-        """An aggregate addressed to us: records, phy_rx_end and the expected response."""
+    def rx_aggregate(self, ra, station, vif, duration, mpdus, ba_request=True, respond=True, before_end=None):
+        """An aggregate addressed to us: records, phy_rx_end and the expected response.
+
+        before_end() runs between the records and phy_rx_end, while the
+        response waits for its SIFS.
+        """
         recs = [record(RXS_OPEN_RA_LO, ra & 0xFFFFFF), record(RXS_OPEN_RA_HI, ra >> 24),
                 record(RXS_OPEN_INFO, duration | (station << 16) | (vif << 21))]
         good_tid = None
@@ -382,6 +392,8 @@ class Case:
         # the bench spaces the records after each change of pair itself
         self.cca(1)
         self.records(recs)
+        if before_end is not None:
+            before_end()
         self.rx_end()
         self.cca(0)
         words = None
@@ -672,8 +684,100 @@ def case_contention():
     c.cca(1)
     c.check_stat(17)
     c.cpl_sync()
+    hold_checks(c)
     c.end()
     return c
+
+
+def hold_checks(c):
+    """CTRL.TX_HOLD set during a TXOP, at a boundary and with a response pending."""
+    slot_ns = c.us_ns(c.m.slot_us)
+    hold_on = REG_CTRL, 3
+    hold_off = REG_CTRL, 1
+    running = (REVISION << 24) | 1
+
+    def held(k, reads=(), then=None):
+        """Boundary k under the hold: reads, no request, then the next step."""
+        def run():
+            for addr in reads:
+                c.rd(addr)
+            c.emit("NOREQ", 0, int(slot_ns - 350))
+            if then is not None:
+                then()
+        return c.at_boundary(k, 100.0, run)
+
+    # set while a TXOP with a continuation is under way
+    c.step()
+    c.sb_write(3, 5, 700)
+    c.wr(reg_eng_cfg(1), eng_cfg(2, 2, 4, 7, 47))
+    post_run(c, 1, 2, 120, 31, 4, 4)
+    post_run(c, 1, 1, 100, 30, 4, 4)
+    c.emit("DESC_SYNC")
+    engine, agg, k = c.grant()
+    assert engine == 1
+    c.emit("WAIT_EV", EV_REQ_RISE, 0, 0)
+    c.wr(*hold_on)
+    c.rd(REG_CTRL)
+    c.rd(REG_STATUS, running | (1 << 1), 0xFF0000FF)
+    waiting = (4, 8)
+    for e in waiting:
+        c.desc(e, c.new_desc(100, 12 + e, 6, 4))
+    c.desc(5, c.new_desc(100, 25, 2, 4))
+    c.emit("DESC_SYNC")
+    bursts = 1
+    while agg is not None:
+        agg = c.respond(agg)
+        bursts += agg is not None
+    assert bursts == 2, bursts
+
+    # Both voice engines expire at boundary 2 and engine 5 counts down to 0
+    # under the hold. The clear commits on the edge of boundary 9, which
+    # grants with the usual timing and counts one collision.
+    c.step()
+    count_down = c.m.engines[5].backoff
+    assert all(c.m.engines[e].backoff == 0 for e in waiting) and 2 <= count_down <= 5, count_down
+    clear_k = 4 + count_down
+    events = [held(2, (REG_COUNTERS,)), held(3, (reg_eng_stat(4), reg_eng_stat(5)))]
+    events += [held(j) for j in range(4, 2 + count_down)]
+    events += [held(2 + count_down, (reg_eng_stat(5), REG_COUNTERS)),
+               held(clear_k - 1, then=lambda: c.wr_at(clear_k, *hold_off))]
+    engine, agg, k = c.grant(events, on_csr=True)
+    assert engine == 4 and k == clear_k, (engine, k)
+    c.respond(agg)
+    c.rd(REG_COUNTERS)
+    c.check_stat(8)
+    c.check_stat(5)
+
+    # Set while a BlockAck response waits for its SIFS. The carrier drops for
+    # a moment first, because a response counts from a phy_rx_end after the
+    # carrier last rose, and otherwise the peer's last BlockAck would count.
+    c.step()
+    c.cca(0)
+    c.wait_ns(200)
+
+    def set_pending():
+        c.wr(*hold_on)
+        c.rd(REG_STATUS, (REVISION << 24) | (1 << 7), 0xFF000081)
+    c.rx_aggregate(0x00000A0B0C0D0E0F, 3, 1, 200, [(700 + i, 5, True) for i in range(3)], before_end=set_pending)
+    c.cca(1)
+    c.rd(REG_CTRL)
+    c.wr(*hold_off)
+    c.rd(REG_CTRL)
+
+    # Set on the edge of the boundary where the first engine reaches 0, which
+    # holds that boundary, and cleared in the slot after the next two.
+    c.step()
+    trial = copy.deepcopy(c.m)
+    first_k, first, _ = trial.contend()
+    assert c.m.engines[first].backoff > 0 and first_k >= 3, (first, first_k)
+    events = [held(first_k - 1, then=lambda: c.wr_at(first_k, *hold_on)),
+              held(first_k, (reg_eng_stat(first),)),
+              held(first_k + 1, (REG_COUNTERS,)),
+              c.at_boundary(first_k + 2, slot_ns / 2, lambda: c.wr(*hold_off))]
+    engine, agg, k = c.grant(events, on_csr=True)
+    assert k == first_k + 3, (k, first_k)
+    c.respond(agg)
+    c.cpl_sync()
 
 
 def case_txop():
