@@ -191,8 +191,8 @@ for group, members in sorted(groups.items(), key=lambda item: int(item[0][7:])):
             if driver is None or driver[0] not in ties:
                 source = "nothing" if driver is None else f"{driver[0]}/{driver[1]}"
                 if used:
-                    problems.append(f"{name}/{pin}: driven by {source}, neither tied in {group} "
-                                    f"nor connected by the ECO edits")
+                    state = "floats" if driver is None else f"driven by {source}"
+                    problems.append(f"{name}/{pin}: {state}, neither tied in {group} nor connected by the ECO edits")
                 else:
                     problems.append(f"{name}/{pin}: driven by {source}, not by a tie of {group}{unnamed}")
 
