@@ -102,7 +102,8 @@ check-sync-distance: $(ROUTED_DEF)
 
 # every spare group complete, tied and open, its flop on a gated clock,
 # every sizeable branch with a spare flop, and each group within about four
-# rows and 50 um
+# rows and 50 um. With ECO_EDITS only the spares that the edits name may
+# leave their ties, and only for the nets the edits give.
 SPARE_GROUPS = $(shell echo $$(( $(word 1,$(SPARE_GRID)) * $(word 2,$(SPARE_GRID)) \
   $(foreach count,$(filter-out u_%,$(SPARE_UNITS)),+ $(count)) + $(SPARE_GATE_GROUPS) )))
 SPARE_CHECK = python3 scripts/spare_cells.py --tie $(SPARE_TIE) --tie-fanout $(SPARE_TIE_FANOUT)
@@ -111,7 +112,7 @@ check-spare-cells: $(ROUTED_NETLIST) $(ROUTED_DEF)
 	@mkdir -p $(CHECKS)
 	$(SPARE_CHECK) --netlist $< --liberty $(LIB_FILES) --cells "$(SPARE_CELLS)" --groups $(SPARE_GROUPS) \
 	  --def $(ROUTED_DEF) --max-span $(SPARE_SPAN) --gate-min-registers $(SPARE_GATE_MIN_REGISTERS) \
-	  --report $(CHECKS)/spare_cells.txt
+	  $(if $(ECO_EDITS),--eco $(ECO_EDITS)) --report $(CHECKS)/spare_cells.txt
 
 # The timer reads a copy of each VCD, written beside it, in which the
 # identifier codes its reader misreads are renamed. A real variable's code
