@@ -213,6 +213,21 @@ check-cases-own: $(STITCHED_NETLIST) $(CHAIN_TABLE)
 	$(call expect_failure,$(SPARE_CHECK) --netlist $(CASES)/spare_cells/tied.v --liberty $(CASE_LIBERTY) \
 	  --cells "sg13g2_nand2_1 1 sg13g2_sdfrbp_1 1" --groups 1 --def $(CASES)/spare_cells/spread.def \
 	  --max-span $(SPARE_SPAN),spare_cells_spread); \
+	$(SPARE_CHECK) --netlist $(CASES)/spare_cells/eco.v --liberty $(CASE_LIBERTY) \
+	  --cells "sg13g2_nand2_1 1 sg13g2_sdfrbp_1 1" --groups 1 --gate-min-registers 1 \
+	  --eco $(CASES)/spare_cells/eco.tcl > $(CHECKS)/cases/spare_cells_eco_good.log 2>&1 \
+	  && echo "case spare_cells_eco_good: passes as it should" \
+	  || { echo "case spare_cells_eco_good: a good change fails"; tail -5 $(CHECKS)/cases/spare_cells_eco_good.log; \
+	       status=1; }; \
+	$(call expect_failure,$(SPARE_CHECK) --netlist $(CASES)/spare_cells/eco.v --liberty $(CASE_LIBERTY) \
+	  --cells "sg13g2_nand2_1 1 sg13g2_sdfrbp_1 1" --groups 1 \
+	  --eco $(CASES)/spare_cells/eco_unnamed.tcl,spare_cells_eco_unnamed); \
+	$(call expect_failure,$(SPARE_CHECK) --netlist $(CASES)/spare_cells/eco_floating.v --liberty $(CASE_LIBERTY) \
+	  --cells "sg13g2_nand2_1 1 sg13g2_sdfrbp_1 1" --groups 1 \
+	  --eco $(CASES)/spare_cells/eco.tcl,spare_cells_eco_floating); \
+	$(call expect_failure,$(SPARE_CHECK) --netlist $(CASES)/spare_cells/eco.v --liberty $(CASE_LIBERTY) \
+	  --cells "sg13g2_nand2_1 1 sg13g2_sdfrbp_1 1" --groups 1 \
+	  --eco $(CASES)/spare_cells/eco_unreadable.tcl,spare_cells_eco_unreadable); \
 	exit $$status
 
 # each corner's timing model read back in place of the block, against the
