@@ -141,6 +141,7 @@ $(BASE)/inputs.sha: FORCE
 $(BASE)/src/Makefile: $(BASE)/inputs.sha
 	rm -rf $(BASE)/src && mkdir -p $(BASE)/src
 	git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src
+	touch $@
 
 $(BASE_FINAL)/edca.odb: $(BASE)/src/Makefile FORCE
 	env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$${PYTHON_EXE:-}" TMPDIR=/tmp \
