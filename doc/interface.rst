@@ -289,13 +289,16 @@ or a channel switch without losing the engines' state. While it is 1, a slot
 boundary grants no engine and counts no internal collision. The engines go
 on counting at every boundary as above, and an engine that expires waits at
 backoff 0 with its ``CW`` and retry count unchanged. A TXOP under way and a
-pending BlockAck response are not affected and finish as usual. After
-``TX_HOLD`` is cleared, the next boundary grants the winner among the
-waiting engines, with the same timing as any other grant.
+pending BlockAck response are not affected and finish as usual, and a TXOP
+under way still sends its continuation aggregates up to its TXOP limit. A
+driver that needs the medium free sooner waits for ``STATUS`` bit 0 to
+fall. After ``TX_HOLD`` is cleared, the next boundary grants the winner
+among the waiting engines, with the same timing as any other grant.
 
-A write takes effect on the csr_clk edge where the slave commits it, which
-is also a core_clk edge. The boundary registered on that edge already sees
-the new value: a set holds it, a clear lets it grant. ``TX_HOLD`` reads
+A write takes effect on the csr_clk edge at which the slave has taken the
+address and data of the write, which is also a core_clk edge. The boundary
+registered on that edge already sees the new value: a set holds it, a clear
+lets it grant. ``TX_HOLD`` reads
 back as written and is 0 after the csr reset. Software can tell the parts
 apart by ``STATUS[31:24]``, which is 1 on parts that have ``TX_HOLD``.
 
@@ -453,9 +456,10 @@ address    name           access contents
 0x014      ``COUNTERS``   RO    15:0 ``BA_DROPPED``, 31:16 slot boundaries
                                 with an internal collision, both
                                 saturating, cleared by a write
-0x018      ``STATUS``     RO    0 TXOP active, 6:1 active engine, 7 BlockAck
-                                pending, 31:24 revision (0 on release 1.2,
-                                1 from release 1.3)
+0x018      ``STATUS``     RO    0 TXOP active, 6:1 engine of the current or
+                                last TXOP, 7 BlockAck pending, 31:24
+                                revision (0 on release 1.2, 1 from release
+                                1.3)
 0x040+8v   ``BSSID_LO``   RW    BSSID bytes 0 to 3 of VIF v
 0x044+8v   ``BSSID_HI``   RW    15:0 BSSID bytes 4 and 5 of VIF v
 0x100+8e   ``ENG_CFG``    RW    3:0 AIFSN (at least 1), 7:4 ECWmin, 11:8
