@@ -233,9 +233,11 @@ runs/edca_clock.png: $(BUILD)/final/edca.def scripts/clock_picture.py
 
 picture-clock: runs/edca_clock.png
 
-# picture of the spare cells over the routed clock nets
-runs/edca_spares.png: $(BUILD)/final/edca.def scripts/clock_picture.py
-	python3 scripts/clock_picture.py --def $< --lef $(ADDITIONAL_LEFS) --cell-lef $(SC_LEF) --spares 'spare_' -o $@
+# picture of the spare cells over the routed clock nets, with those that a
+# change in metal only uses and its new nets
+runs/edca_spares.png: $(BUILD)/final/edca.def scripts/clock_picture.py $(ECO_EDITS)
+	python3 scripts/clock_picture.py --def $< --lef $(ADDITIONAL_LEFS) --cell-lef $(SC_LEF) --spares 'spare_' \
+	  $(if $(ECO_EDITS),--eco $(ECO_EDITS)) -o $@
 
 picture-spares: runs/edca_spares.png
 

@@ -90,6 +90,7 @@ def main():
     parser.add_argument("--lef", nargs="*", default=[], help="LEFs with the macros' sizes")
     parser.add_argument("--spares", help="instance names of spare cells to draw in yellow, a regular expression")
     parser.add_argument("--cell-lef", help="LEF with the spare cells' sizes")
+    parser.add_argument("--eco", help="edits of a change in metal only: its spares in green and its new nets in white")
     parser.add_argument("--width", type=int, default=1600)
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
@@ -151,6 +152,29 @@ def main():
             box(place[0], place[1], place[0] + width, place[1] + tall, (255, 220, 0), 1)
             spares += 1
 
+    used = 0
+    if args.eco:
+        names = set()
+        new_nets = set()
+        for line in open(args.eco):
+            words = line.split()
+            if words[:1] == ["eco_spare"]:
+                names.add(words[1])
+            elif words[:1] == ["eco_net"]:
+                new_nets.add(words[1])
+        for name in new_nets:
+            if name not in nets:
+                sys.exit(f"FAIL clock picture: new net {name} is not in the DEF")
+            for (x0, y0), (x1, y1) in nets[name]["segments"]:
+                box(x0, y0, x1, y1, (255, 255, 255), 1)
+        for name in names:
+            if name not in comps or not comps[name][1]:
+                sys.exit(f"FAIL clock picture: used spare {name} is not placed in the DEF")
+            master, place = comps[name]
+            width, tall = cell_sizes[master]
+            box(place[0], place[1], place[0] + width, place[1] + tall, (0, 255, 96), 4)
+            used += 1
+
     rows = b"".join(b"\x00" + image[row].tobytes() for row in range(image.shape[0]))
     def chunk(kind, data):
         return struct.pack(">I", len(data)) + kind + data + struct.pack(">I", zlib.crc32(kind + data) & 0xFFFFFFFF)
@@ -160,7 +184,8 @@ def main():
         png.write(chunk(b"IDAT", zlib.compress(rows, 9)))
         png.write(chunk(b"IEND", b""))
     print(f"clock picture: {counts[True]} nets that toggle on every edge (red), {counts[False]} behind a gate (blue)"
-          + (f", {spares} spare cells (yellow)" if args.spares else ""))
+          + (f", {spares} spare cells (yellow)" if args.spares else "")
+          + (f", {used} used by the change (green) and its new nets (white)" if args.eco else ""))
 
 
 if __name__ == "__main__":
