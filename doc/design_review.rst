@@ -16,6 +16,19 @@ hold at fast on a spare flop (0.05 ns or more before derate), in the ties
 (four ties of at most 8 pins a group, each cut metal-only), in leakage and
 IR drop (about 0.24 uW for all groups at typical) or in the gate mix.
 
+T1 to T7 came from the review of revision 1 (``CTRL.TX_HOLD`` and the
+revision field) and its change in metal only, before the release layout.
+The reviewer simulated the register file, slot timer, four engines and the
+arbiter on the RTL, and timed the planned connections at the fast corner
+on the routed netlist of release 1.2. No fault was found with the bit set
+or cleared on a boundary's edge or one edge before or after it, with an
+engine reaching zero while held, with engines that would collide, with
+``CTRL.enable`` or a configuration event at a held boundary, with a TXOP,
+a deferred grant or a BlockAck response under way, on the path from
+csr_clk into the core (a full core cycle, the arbiter's gate latching its
+enable) or with hold at fast on the new paths (0.10 ns or more). Every
+group that the change uses is within the plan's 500 um reach.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 9 31 20
@@ -380,3 +393,70 @@ IR drop (about 0.24 uW for all groups at typical) or in the gate mix.
        off the tap cells, and the check fails a group whose cell origins
        spread over more than 50 x 15.2 um.
      - ``make check-spare-cells`` (case ``spare_cells_spread``)
+   * - T1
+     - Spare flops hold 0 with ``RESET_B`` on their group's tie. A change
+       that wires only D, the mux and the outputs leaves the hold flop at
+       0, so ``CTRL`` written 3 reads 1 and every boundary grants.
+     - major
+     - The ECO cuts ``RESET_B`` from the tie and joins it to the csr
+       reset of ``CTRL.enable``; the plan names the pin.
+     - contention run at gate level on the ECO'd netlist (sign-off's
+       gatesim), equivalence with the resynthesized RTL
+   * - T2
+     - No single net of release 1.2 decodes a ``CTRL`` read: the read mux
+       merges the decode with ``CTRL.enable``, so a term built on that
+       merged net reads ``CTRL`` = 3 as 1.
+     - major
+     - None needed in the number of cells: two decode nets
+       (``net11299``, ``net4385``) are low together exactly for the
+       ``CTRL`` address, found by evaluating every net driven only by
+       the read address, and one spare NOR2 joins them.
+     - sign-off's equiv and rtl on the ECO'd netlist, contention run
+       reading ``CTRL`` = 3
+   * - T3
+     - ``rdata`` also loads on the ``ENG_STAT`` data edge and on other
+       front-end edges. A read-back term without the accepted read
+       would put 1 into bit 24 of an ``ENG_STAT`` read that meets a
+       waiting ``STATUS`` address.
+     - major
+     - Both terms include ``read_go`` (its inverse ``net15295`` exists);
+       the plan says so.
+     - sign-off's equiv and rtl on the ECO'd netlist
+   * - T4
+     - A renamed hold flop breaks checks that find spares by the
+       ``spare_`` prefix, and one that keeps its spare name has no
+       partner by name in the equivalence step that pairs registers by
+       name, while the spare check failed every spare off its tie.
+     - major
+     - The flop keeps its spare name. The spare check reads the ECO's
+       edits (``--eco``) and still fails any other spare off its tie;
+       sign-off's equiv and rtl pair the renamed register themselves. The
+       project's own equivalence steps run on the placed layout of this
+       checkout's flow, not on the ECO'd one.
+     - ``make check-spare-cells`` (cases ``spare_cells_eco_*``), sign-off's
+       equiv
+   * - T5
+     - With ``US_DIV`` = 0 and ``SLOT`` = 1 the boundaries come on every
+       core cycle, so a boundary can meet ``grant_valid`` and the hold's
+       premise fails: a held boundary granted. Release 1.2 already grants
+       twice there.
+     - minor
+     - The interface now requires ``(US_DIV + 1) x SLOT`` of at least 2;
+       every setting in use gives hundreds of cycles.
+     - none: such settings are outside the interface
+   * - T6
+     - The hold flop is off the scan chains and drives the grant gate's
+       enable, so in capture the enable of 55 flops is unknown unless the
+       flop is held.
+     - minor
+     - The plan's Scan section says that a test program holds
+       ``rst_csr_n`` low in capture. No ATPG is run for the block.
+     - none
+   * - T7
+     - No run wrote ``CTRL`` bit 1, and a release 1.2 driver that writes
+       ``0xFFFFFFFF`` to enable would stop every grant on revision 1.
+     - minor
+     - The contention run now sets and clears ``TX_HOLD`` on and between
+       boundaries, during a TXOP and with a response pending; the
+       interface says that the other ``CTRL`` bits are written 0.
+     - ``+test=contention``, ``+test=idle`` (revision)

@@ -295,6 +295,14 @@ driver that needs the medium free sooner waits for ``STATUS`` bit 0 to
 fall. After ``TX_HOLD`` is cleared, the next boundary grants the winner
 among the waiting engines, with the same timing as any other grant.
 
+Software must write the other bits of ``CTRL`` as 0. A release 1.2 driver
+that writes ``0xFFFFFFFF`` to enable the block sets ``TX_HOLD`` on a
+revision 1 part and nothing is granted. The hold also relies on slot
+boundaries being at least two core cycles apart, that is ``(US_DIV + 1) x
+SLOT`` of at least 2, which holds for every setting in use (``SLOT`` of
+9 us at 120 cycles per us gives 1,080). Settings below that are not
+supported, and release 1.2 already grants twice at one-cycle boundaries.
+
 A write takes effect on the csr_clk edge at which the slave has taken the
 address and data of the write, which is also a core_clk edge. The boundary
 registered on that edge already sees the new value: a set holds it, a clear
@@ -445,7 +453,8 @@ address    name           access contents
 ========== ============== ===== ===============================================
 0x000      ``ID``         RO    0x45444341
 0x004      ``CTRL``       RW    0 enable: engines count and grant only when 1,
-                                1 ``TX_HOLD``: no grant while 1 (revision 1)
+                                1 ``TX_HOLD``: no grant while 1 (revision 1);
+                                write other bits as 0
 0x008      ``US_DIV``     RW    7:0 core cycles per microsecond minus 1, reset
                                 119
 0x00C      ``TIMING``     RW    5:0 SLOT in us (reset 9), 13:8 SIFS in us

@@ -861,6 +861,10 @@ clock domains, since the four trees differ in insertion delay, and within a
 domain the order follows placement and gated branch. Chains are about equal
 within each domain and none passes 500 flops.
 
+The ``TX_HOLD`` flop of revision 1 is a spare and stays off the chains, as
+the spares are. It drives the enable of the arbiter's grant gate, so a test
+program holds ``rst_csr_n`` low during capture to keep it at 0.
+
 The synthesis that set ``NUM_VIF`` counted 7,523 core_clk, 1,369 csr_clk,
 1,045 dma_clk and 100 phy_clk flops, which need at least 16 + 3 + 3 + 1 =
 23 chains. There are 26, and the stitcher gives the spare chains to the
@@ -1004,19 +1008,49 @@ a collision, keep counting, and stay expired at backoff 0. Because
 edge is a core_clk edge, the path is timed as any other csr-to-core path,
 with a full core_clk period.
 
-In the gates the change takes spare cells only. Release 1.2 has no spare
-flop on the ``regs`` gate of ``csr_regs``, so the new flop is a spare on the
-unit gate above it, whose enable covers every write. A spare mux holds it
-when the write is to another address. The arbiter's gate enable is a
-three-input NAND of ``~slot_en``, ``~grant_valid`` and the reset; a spare
-NAND2 of ``slot_en`` and the flop's inverted output replaces its
-``~slot_en`` input. The read-back ORs one term into the ``rdata`` register's
-next state for bit 1 (``CTRL`` read with the flop set) and for bit 24
-(``STATUS`` read), using the address decode that the read mux of release
-1.2 already has. The ECO script names every spare that it uses and every
-pin that it connects, ``make check-spare-cells`` checks that all other
-spares are still tied, and sign-off's frozen check compares the result with
-the release 1.2 layout.
+In the gates the change takes twelve spare cells from four groups and
+moves two pins of existing cells, and nothing else in the layout changes.
+Release 1.2 has no spare flop on the ``regs`` gate of ``csr_regs``, so the
+new flop is the spare on the unit gate above it, whose enable covers every
+write, and a spare mux holds it when the write is to another address. Its
+``RESET_B`` leaves the group's tie for the csr reset of the ``CTRL.enable``
+register beside it, so the flop clears with the csr reset. The read-back
+ORs one term into the next state of the ``rdata`` register for bit 1 (a
+``CTRL`` read with the flop set) and for bit 24 (a ``STATUS`` read). Each
+term includes the accepted read (``read_go``), because ``rdata`` also loads
+on other edges (the ``ENG_STAT`` data one cycle after its read). No single
+net of release 1.2 decodes a ``CTRL`` read, since its read mux merges that
+decode with ``CTRL.enable``, but two nets of the decode are low together
+exactly for that address and a spare NOR2 joins them. ``STATUS`` has its
+own decode net.
+
+====== ===================================== ===============================
+group  cells used                            job
+====== ===================================== ===============================
+g40    ``sdfrbp_1``, ``mux2_1``, ``nand2_1``, the hold flop and its hold
+       ``buf_4``                             mux, the grant gate's new
+                                             enable term, a driver for the
+                                             read-back
+g46    ``nor2_1``, ``nand2_1``, ``buf_4``    ``CTRL`` decode, and with the
+                                             flop, beside the read decode
+g74    two ``nor2_1``, ``inv_2``             the ``CTRL`` term into
+                                             ``rdata[1]``
+g70    ``inv_2``, ``o21ai_1``                the ``STATUS`` term into
+                                             ``rdata[24]``
+====== ===================================== ===============================
+
+The arbiter's gate enable in release 1.2 is a NAND3 of ``~slot_en``,
+``~grant_valid`` and the reset. Its ``~slot_en`` input moves to the new
+NAND2 of ``slot_en`` and the flop's inverted output, which gives the RTL's
+``(slot_en & ~tx_hold) | grant_valid``. The two ``rdata`` registers take
+their next state from the new gates instead of the old ones, which now
+drive the new gates. ``flow/eco/tx_hold.tcl`` lists every spare and every
+pin that the change connects, the ECO stage routes only the nets whose
+pins changed, and ``make check-spare-cells`` checks that every other spare
+is still tied. The new paths need no repair: on the released layout the
+worst of them has 1.76 ns of setup at the slow corner (a ``STATUS`` read
+from ``axil_araddr``) and 0.24 ns of hold at the fast corner (the flop's
+own hold loop), in both modes.
 
 Protocol models
 ---------------
