@@ -1050,7 +1050,7 @@ pins changed, and ``make check-spare-cells`` checks that every other spare
 is still tied. The new paths need no repair: on the released layout the
 worst of them has 1.76 ns of setup at the slow corner (a ``STATUS`` read
 from ``axil_araddr``) and 0.24 ns of hold at the fast corner (the flop's
-own hold loop), in both modes.
+own hold loop), in both modes (run eco-1).
 
 Protocol models
 ---------------
