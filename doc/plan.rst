@@ -798,6 +798,16 @@ first stage to the second at the slow corner. In signoff-6 it is at least
 7.24 ns on core_clk (of the 8.33 ns period), 8.61 ns on dma_clk, 11.34 ns
 on phy_clk and 15.48 ns on csr_clk.
 
+Floorplan
+---------
+
+The outline is fixed at release 1.2's die, 2,367.84 x 1,689.18 um
+(3,999,708 um2), with the core 30 um inside it. It was sized for the netlist
+of that release at 53% utilization of a 1.4:1 core, with every flop counted
+at the size of its scan flop. Later netlists are placed in the same outline,
+so a larger one runs at a higher utilization, which the floorplan reports,
+and the die stays within the specification's 4.0 mm2.
+
 Clock trees
 -----------
 

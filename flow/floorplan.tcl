@@ -14,11 +14,9 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set halo $::env(MACRO_PLACE_HALO)
-set margin $::env(CORE_MARGIN)
 
-# area to be placed
-# The outline is sized for the netlist as it will be placed, so every flop
-# counts at the size of the scan flop that replaces it after the floorplan.
+# area to be placed, every flop at the size of the scan flop that replaces
+# it after the floorplan
 lassign [split $::env(SCAN_FLOP_MAP) :] plain_flop scan_flop
 set scan_master [$db findMaster $scan_flop]
 set cell_area 0.0
@@ -39,25 +37,12 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die is DIE_ASPECT_RATIO wide for 1 high with the core CORE_MARGIN inside
-# it, so the core height h solves (r h + 2 m (r - 1)) h = area.
+# The die and core stay those of release 1.2, so the utilization follows
+# from the netlist and is only reported.
 set site [[lindex [$db getLibs] 0] findSite $::env(PLACE_SITE)]
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
-set ratio $::env(DIE_ASPECT_RATIO)
-set b [expr {2.0 * $margin * ($ratio - 1.0)}]
-set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $ratio * $core_target)) / (2.0 * $ratio)}]
-set core_width [expr {$core_target / $core_height}]
-set rows [expr {int(round($core_height / $row_height))}]
-set sites [expr {int(round($core_target / ($rows * $row_height) / $site_width))}]
-
-# The die may not pass the specification's area, so a larger netlist takes
-# columns of sites off the core and runs at a little more utilization.
-while {($rows * $row_height + 2 * $margin) * ($sites * $site_width + 2 * $margin) > $::env(DIE_AREA_LIMIT)} {
-  incr sites -1
-}
-initialize_floorplan -rows $rows -sites $sites -core_space $margin -site $::env(PLACE_SITE)
+initialize_floorplan -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA) -site $::env(PLACE_SITE)
 
 set core [$block getCoreArea]
 set core_x0 [expr {double([$core xMin]) / $dbu}]

@@ -22,10 +22,14 @@ BASE_COMMIT ?= ea5209021545840529c7b0769409090d5b34a4d2
 BASE_ECO_EDITS = flow/eco/tx_hold.tcl
 
 # floorplan
+# The outline is release 1.2's die (3,999,708 um2), with the core 30 um
+# inside it. The utilization target, ratio and margin are those that sized
+# it, and the placed-design check still holds the layout to them.
+export DIE_AREA = 0.24 0.24 2368.08 1689.42
+export CORE_AREA = 30.24 30.24 2338.08 1659.42
 export CORE_UTILIZATION = 53
 export DIE_ASPECT_RATIO = 1.4
 export CORE_MARGIN = 30
-export DIE_AREA_LIMIT = 4000000
 export PLACE_SITE = CoreSite
 export MACRO_PLACE_HALO = 10
 export CHANNEL_A_WIDTH = 90
