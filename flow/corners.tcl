@@ -1,5 +1,5 @@
-# libraries of the three corners, the stage's input database and the
-# constraints with the clock trees propagated
+# libraries of the three corners, the stage's input database, the
+# constraints with the clock trees propagated and sign-off's wire RC
 define_corners slow typ fast
 foreach corner {slow typ fast} {
   foreach lib $::env([string toupper $corner]_LIB_FILES) {
@@ -10,6 +10,8 @@ read_db $::env(INPUT_DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(RCX_SETTINGS)
+source flow/parasitics.tcl
+set_signoff_estimates
 set_thread_count $::env(NUM_CORES)
 if {[info exists ::env(LAYOUT_TOOL_TCL)]} {
   source $::env(LAYOUT_TOOL_TCL)

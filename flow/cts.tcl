@@ -1,6 +1,8 @@
 # edca clock trees
 
 source flow/load.tcl
+source flow/parasitics.tcl
+set_signoff_estimates
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement

@@ -14,7 +14,7 @@ check_spares
 write_db $::env(OUTPUT_DIR)/edca.odb
 write_def $::env(OUTPUT_DIR)/edca.def
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_signoff_parasitics
 set summary $::env(OUTPUT_DIR)/timing.rpt
 file delete $summary
 report_corners $summary "detailed route, extracted"

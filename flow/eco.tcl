@@ -15,7 +15,7 @@ foreach inst [$block getInsts] {
 }
 set_clock_uncertainty -hold [expr {0.05 + $::env(HOLD_SRAM_MARGIN)}] [get_pins $sram_clock_pins]
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_signoff_parasitics
 set summary $::env(OUTPUT_DIR)/timing.rpt
 file delete $summary
 report_corners $summary "before the ECO, extracted"
@@ -41,13 +41,11 @@ global_route -start_incremental
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 } else {
-  # The extraction here takes the platform's via resistance, a tenth of the
-  # technology LEF's, and the nominal capacitance, where sign-off takes the
-  # LEF's vias and 1.12 times the capacitance at slow. Sign-off read 0.23 ns
-  # less setup than this stage on run spare-cells-1 and 0.40 ns less on run
-  # release-1.2-b (+0.288 against +0.685 ns), so setup is repaired here to
-  # 0.45 ns more margin.
-  set eco_setup_margin [expr {$::env(SETUP_SLACK_MARGIN) + 0.45}]
+  # Setup is repaired to core_clk's setup uncertainty in the specification
+  # (0.25 ns) and 0.05 ns more. With sign-off's wire RC this stage read at
+  # most 0.05 ns more setup than sign-off at any endpoint within 1 ns of the
+  # worst on release 1.2 (run flow-rc-1).
+  set eco_setup_margin [expr {0.25 + 0.05}]
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 
@@ -111,7 +109,7 @@ check_spares
 write_db $::env(OUTPUT_DIR)/edca.odb
 write_def $::env(OUTPUT_DIR)/edca.def
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_signoff_parasitics
 report_corners $summary "after the ECO, extracted"
 report_checks -path_delay max -group_path_count 5 -digits 3 -corner slow > $::env(OUTPUT_DIR)/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 -corner fast > $::env(OUTPUT_DIR)/hold.rpt

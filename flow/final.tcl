@@ -15,7 +15,7 @@ write_def $::env(OUTPUT_DIR)/edca.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(OUTPUT_DIR)/edca.v
 
 # timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+read_signoff_parasitics
 set summary $::env(OUTPUT_DIR)/timing.rpt
 file delete $summary
 report_corners $summary "final, extracted"
