@@ -41,11 +41,11 @@ global_route -start_incremental
 if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   source $::env(ECO_EDITS)
 } else {
-  # Setup is repaired to core_clk's setup uncertainty in the specification
-  # (0.25 ns) and 0.05 ns more. With sign-off's wire RC this stage read at
-  # most 0.05 ns more setup than sign-off at any endpoint within 1 ns of the
-  # worst on release 1.2 (run flow-rc-1).
-  set eco_setup_margin [expr {0.25 + 0.05}]
+  # The constraints hold the specification's setup uncertainty, so setup
+  # is repaired to the residual alone. With sign-off's wire RC this stage
+  # read at most 0.05 ns more setup than sign-off at any endpoint within
+  # 1 ns of the worst on release 1.2 (run flow-rc-1).
+  set eco_setup_margin 0.05
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 

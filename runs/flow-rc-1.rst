@@ -107,11 +107,11 @@ shift fast   4,102     -0.004   +0.015        ``unit_idle[14]``
 
 Within 0.5 ns of the worst the flow is at most 9 ps above sign-off. The
 residual is taken as 0.05 ns, from ``u_qmgr.enq_to_empty[21]`` at slow
-(+1.514 ns in the flow, +1.465 ns in sign-off). The ECO stage now repairs
-setup to 0.30 ns: core_clk's setup uncertainty of 0.25 ns in the
-specification and this residual. Note that both timers already take the
-clock uncertainty off every path, so the stage keeps that 0.25 ns in hand
-a second time. On hold the flow read at most 0.017 ns more than sign-off
+(+1.514 ns in the flow, +1.465 ns in sign-off). Both timers already take
+the specification's clock uncertainty off every path, since the
+constraints hold it, so the ECO stage now repairs setup to this residual
+alone, 0.05 ns, in place of 0.50 ns. Its margin against sign-off is then
+the uncertainty and the residual. On hold the flow read at most 0.017 ns more than sign-off
 at a register endpoint at fast and 0.052 ns at slow (a removal check behind
 core_clk's reset synchronizer), within the flow's hold margin at fast, and
 up to 0.126 ns more on paths from scan input ports, whose budgets count
@@ -127,7 +127,7 @@ ECO stage's input, with a trial repair to 0.70 ns::
    cells 65470 -> 65470, area 10.9 um2 more
 
 So repair works on the per-corner SPEFs, here by resizing alone. At the
-new margin of 0.30 ns it has nothing to do on this layout.
+new margin of 0.05 ns it has nothing to do on this layout.
 
 The estimates scale as they should, with signal wire capacitance of 0.1938,
 0.1731 and 0.1523 fF per um at slow, typical and fast. They cost more than
