@@ -80,8 +80,8 @@ proc eco_connect {inst_name pin net_name} {
 }
 
 # timing before the change
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-report_corners $summary "release base, extracted"
+read_signoff_parasitics
+report_corners $summary "release base, sign-off RC"
 
 # pins and places of every net
 proc net_pins {} {
@@ -137,9 +137,9 @@ write_db $::env(OUTPUT_DIR)/edca.odb
 write_def $::env(OUTPUT_DIR)/edca.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(OUTPUT_DIR)/edca.v
 
-# timing on extracted wires, in both modes, with the new logic's paths
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
-report_corners $summary "after the change, extracted"
+# timing with sign-off's wire RC, in both modes, with the new logic's paths
+read_signoff_parasitics
+report_corners $summary "after the change, sign-off RC"
 set new_nets [get_nets [lmap net $::eco_nets { $net getName }]]
 report_checks -path_delay max -through $new_nets -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 3 -corner slow > $::env(OUTPUT_DIR)/eco_setup.rpt
@@ -152,7 +152,7 @@ foreach {from to} {core_clk phy_clk phy_clk core_clk core_clk dma_clk dma_clk co
   unset_path_exceptions -from [get_clocks $from] -to [get_clocks $to]
 }
 read_sdc $::env(SHIFT_SDC_FILE)
-report_corners $summary "shift, after the change, extracted"
+report_corners $summary "shift, after the change, sign-off RC"
 report_checks -path_delay max -through $new_nets -group_path_count 5 -digits 3 -corner slow \
   > $::env(OUTPUT_DIR)/eco_setup_shift.rpt
 report_checks -path_delay min -through $new_nets -group_path_count 5 -digits 3 -corner fast \
