@@ -280,3 +280,32 @@ clock gates (hub and gates)  4      72     ``qmgr`` 1, ``dma_if`` 1 (dma_clk), p
 total                        80     1,440  80
 ============================ ====== ====== ==============================================
 
+Release 1.3 (revision 1, ``CTRL.TX_HOLD``) uses 12 of them in metal only,
+four groups beside ``csr_regs``' read decode and the arbiter (see the plan's
+section on revision 1). What is left, by kind and region, as ``make
+check-spare-cells`` reports it with the release's edits:
+
+=================== ====== ==== ==== ===================================
+cell                placed used left used in
+=================== ====== ==== ==== ===================================
+``nor2_1``          160    3    157  ``csr_regs`` g46, arbiter g74 (2)
+``nand2_1``         160    2    158  ``csr_regs`` g40, g46
+``inv_2``           160    2    158  arbiter g70, g74
+``buf_4``           80     2    78   ``csr_regs`` g40, g46
+``mux2_1``          80     1    79   ``csr_regs`` g40
+``o21ai_1``         80     1    79   arbiter g70
+``sdfrbp_1``        80     1    79   ``csr_regs`` g40 (``csr`` unit gate)
+``a21oi_1``         80     0    80
+``xor2_1``          80     0    80
+``dlygate4sd3_1``   80     0    80
+``tiehi``           80     0    80
+``tielo``           320    0    320
+total               1,440  12   1,428
+=================== ====== ==== ==== ===================================
+
+The ``csr_regs`` region keeps 137 of its 144 cells and 5 of its 6 spare
+flops on the ``csr`` unit gate, and the arbiter's region 103 of 108. No
+unit gate lost its last spare flop. The used spares keep their names
+(``spare_g40_sdfrbp_1_0`` is the ``TX_HOLD`` register), so a netlist of
+release 1.3 reads them as spares that are wired.
+

@@ -7,7 +7,7 @@ its ``END`` record is registered. Until now only an assertion in
 gate-level runs never checked it. The slot-to-request latency was already
 timed at the pin in every RTL and gate-level run. This run adds the BlockAck
 latency in two forms, and both pass on the RTL and on the routed netlist of
-run signoff-4 (release ``v1.0``).
+run signoff-4 (release 1.0, commit 7e0d658).
 
 Method
 ------

@@ -1,7 +1,7 @@
 release-1.1: clean sign-off of commit e3b360b
 ==============================================
 
-Release 1.1 is tag ``v1.1`` on commit e3b360b. One ``make signoff`` ran in a
+Release 1.1 is commit e3b360b. One ``make signoff`` ran in a
 clean clone of that commit with an empty ``build/`` (63 minutes on 8
 threads, 08:14 to 09:17): synthesis, every layout stage to GDS, the hand-off
 views, the pictures, the sign-off command in modes func and shift at the

@@ -1,7 +1,7 @@
 release-1.2: clean sign-off of commit ea52090
 ==============================================
 
-Release 1.2 is tag ``v1.2`` on commit ea52090. One ``make signoff`` ran in a
+Release 1.2 is commit ea52090. One ``make signoff`` ran in a
 clean clone of that commit with an empty ``build/`` (87 minutes on 8
 threads, 17:54 to 19:21): synthesis, every layout stage to GDS with the
 spare cells and the ECO stage, the hand-off views, the pictures, the

@@ -25,7 +25,7 @@ D input a capture would read.
 Timing the old layout
 ---------------------
 
-The routed layout of release ``v1.0`` (run signoff-4) was timed again with
+The routed layout of release 1.0, commit 7e0d658 (run signoff-4) was timed again with
 ``signoff run --only timing``: run so-before with the old shift constraints
 and so-after-1 with the new ones, on the same extraction. Per clock pair,
 OpenSTA read the routed netlist with the sign-off command's parasitics, the

@@ -2,7 +2,7 @@ timing-model-1: the slow timing model read back against the flat block
 =======================================================================
 
 ``make timing-model-compare`` was run on the hand-off views of run
-signoff-4 (release ``v1.0``). It wraps ``edca_slow.lib`` in a top with the
+signoff-4 (release 1.0, commit 7e0d658). It wraps ``edca_slow.lib`` in a top with the
 block's ports, reads ``edca_func.sdc`` onto it and reports the worst slack
 at each interface's inputs and outputs, then does the same on the routed
 netlist with its slow parasitics. Figures are in ns.

@@ -14,7 +14,7 @@ reference register's late arrival (setup) or early arrival (hold) to the
 picosecond.
 
 We tested this with the views that ``make handoff`` writes from the routed
-layout of run signoff-4 (release ``v1.0``), the same files as that run's.
+layout of run signoff-4 (release 1.0, commit 7e0d658), the same files as that run's.
 The flat block now reads its parasitics before the SDC, as sign-off does,
 so that the reference registers are chosen with the wires counted. It then
 writes the constraints as the timer holds them, with each budget moved
