@@ -138,11 +138,60 @@ did. On the routed database above, the placement estimate read -0.137 ns
 and the global-route estimate +0.448 ns at slow, against +0.571 ns
 extracted.
 
+Trial build
+-----------
+
+We then ran the stages from the clock tree to the final database with the
+change, from release 1.2's stitched database, in a scratch folder on 4
+threads (28 minutes). Setup at slow and hold at fast in each stage's own
+timing, against release 1.2's build:
+
+================================= ============ ============ ============ ============
+stage                             setup, trial setup, 1.2   hold, trial  hold, 1.2
+================================= ============ ============ ============ ============
+clock tree, before repair         -1.487       -1.247       -0.239       -0.208
+repair, legal placement           +0.942       +0.459       +0.051       +0.050
+global route, after antennas      +0.695       +0.958       +0.067       +0.064
+detailed route, extracted         +0.963       +0.934       +0.055       +0.038
+ECO, after                        +0.963       +0.934       +0.091       +0.091
+final                             +0.963       +0.934       +0.098       +0.101
+================================= ============ ============ ============ ============
+
+The trial's figures are on the new RC throughout, those of release 1.2 on
+the old. The clock tree stage now sees the slow
+corner's wires at sign-off's capacitance, so the mean clock arrival at
+the core_clk and csr_clk registers came out at 2.66 ns against 2.49 ns in
+its own estimate, and repair closed setup further for
+about 1,000 um2 more cell area (2,138,821 against 2,137,856 um2), with
+857 hold cells (0.97% of cell area) against 874. The ECO stage had no
+setup to repair at its new margin.
+
+Sign-off's slack check on the trial layout (``--only slack``, 4 cores,
+627 s) passed and read within 4 ps of the final stage at slow and fast
+in func::
+
+   PASS  slack        39 of 39 items passed, 627 s
+   figures: period_ns=8.333 setup_slack_ns=0.95879 hold_slack_ns=0.097289
+
+===== ====== =========== =============== ========== ==============
+mode  corner setup, flow setup, sign-off hold, flow hold, sign-off
+===== ====== =========== =============== ========== ==============
+func  slow   +0.963      +0.959          +0.195     +0.195
+func  typ    +2.477      +2.488          +0.156     +0.157
+func  fast   +3.251      +3.248          +0.098     +0.097
+shift slow   +1.471      +1.533          +0.195     +0.195
+shift typ    +4.188      +4.223          +0.156     +0.157
+shift fast   +5.666      +5.678          +0.091     +0.097
+===== ====== =========== =============== ========== ==============
+
+The flow's figures are the final stage's in func and the ECO stage's last
+report in shift.
+
 Not run or open
 ---------------
 
-No build and no sign-off have run with the change yet, so neither the
-repair stages on the new estimates nor the new margin have been through a
-whole layout. The repair's own view after the trial repair was not
+The trial started from release 1.2's stitched database, so synthesis,
+the floorplan and placement were not run again, and of sign-off only the
+slack check ran on it. The repair's own view after the trial repair was not
 checked by a new extraction, since the resized cells were not routed
 again. Port budgets still differ from sign-off's as described above.
