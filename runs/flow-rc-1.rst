@@ -164,7 +164,8 @@ the core_clk and csr_clk registers came out at 2.66 ns against 2.49 ns in
 its own estimate, and repair closed setup further for
 about 1,000 um2 more cell area (2,138,821 against 2,137,856 um2), with
 857 hold cells (0.97% of cell area) against 874. The ECO stage had no
-setup to repair at its new margin.
+setup to repair at the 0.30 ns margin that the trial used, nor would it
+have at 0.05 ns.
 
 Sign-off's slack check on the trial layout (``--only slack``, 4 cores,
 627 s) passed and read within 4 ps of the final stage at slow and fast
