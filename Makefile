@@ -57,7 +57,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LAYOUT_COMMON := flow/settings.mk flow/load.tcl flow/check_spares.tcl flow/spares.tcl constraints/func.sdc
+LAYOUT_COMMON := flow/settings.mk flow/load.tcl flow/check_spares.tcl flow/spares.tcl flow/parasitics.tcl constraints/func.sdc
 
 # synthesis
 $(BUILD)/synth/inputs.sha: FORCE
