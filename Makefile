@@ -39,7 +39,10 @@ STAGES := synth floorplan pdn scan_swap place scan_stitch cts repair groute drou
   gds handoff picture picture-routed picture-clock picture-spares check check-cases early equivalence equivalence-cases ci sim model clean FORCE
 FORCE:
 
-all: final gds handoff picture picture-routed picture-clock picture-spares
+# Synthesis is named on its own, since sign-off compares the final netlist
+# with this checkout's synthesized one, which a release in metal only does
+# not otherwise build.
+all: synth final gds handoff picture picture-routed picture-clock picture-spares
 
 # The whole sign-off: every stage from the committed files to GDS, the
 # sign-off command, then the project's own checks. It fails if either does.
