@@ -5,9 +5,12 @@ Integrating edca
 inside. The chip places it, brings four clocks and four resets to it, joins
 its supply grid from TopMetal2 and hooks its 26 scan chains into the chip's
 test controller. This page says what the chip must give the block and what
-the block's views rest on. The figures come from run release-1.2, release
-``v1.2`` (commit ea52090), unless a row names another run. The block is not
-signed off: sign-off ends OPEN on mutants alone (see the README).
+the block's views rest on. The figures come from run release-1.3 (commit
+53795af), unless a row names another run. Release 1.3 is a change in metal
+only on release 1.2's layout (commit ea52090), so the outline, pins, cells
+and clock trees are release 1.2's and its figures below still hold where a
+row names release 1.2. The block is not signed off: sign-off ends OPEN on
+mutants alone (see the README).
 
 Views
 -----

@@ -11,7 +11,12 @@ aggregates with compressed BlockAcks. The block is one flat layout on IHP
 SG13G2 with eight SRAMs and four clocks, built for 120 MHz at the slow
 corner (1.08 V, 125 C).
 
-![routed edca, run release-1.2](runs/edca_routed.png)
+Release 1.3 adds `CTRL.TX_HOLD`, which stops new grants for a quiet period
+or a channel switch while the engines go on counting, and a revision field
+in `STATUS[31:24]`. It is a change in metal only on release 1.2's layout:
+twelve spare cells wired, every base layer as released.
+
+![routed edca, run release-1.3](runs/edca_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -19,127 +24,130 @@ are in [doc/interface.rst](doc/interface.rst), the review of the plan is
 integration, with the hand-off views and every timing exception, are
 [doc/integration.rst](doc/integration.rst).
 
+## Releases
+
+The repository carries no tags, so releases are named by commit.
+
+| release | commit | run | verdict | what changed |
+|---|---|---|---|---|
+| 1.0 | 7e0d658 | signoff-4 | SIGNOFF OPEN (mutants) | first complete layout, unit clock gates |
+| 1.1 | e3b360b | release-1.1 | SIGNOFF OPEN (mutants) | core gate above the unit gates and the idle clock hub, shift-mode timing between the trees, synchronizer fences |
+| 1.2 | ea52090 | release-1.2 | SIGNOFF OPEN (mutants) | 80 groups of spare cells, the ECO stage in every build, die kept within 4.0 mm2 |
+| 1.3 | 53795af | release-1.3 | SIGNOFF OPEN (mutants) | `CTRL.TX_HOLD` and the revision in metal only on release 1.2's base layers |
+
 ## Targets and results
 
-Figures come from run `release-1.2`: one `make signoff` in a clean clone of
-commit ea52090, tagged `v1.2`, with the project's own checks on that layout
-(record: [runs/release-1.2.rst](runs/release-1.2.rst)), unless the row names
-another run. The block is not signed off: the sign-off command ends OPEN on mutants alone.
+Figures come from run `release-1.3`: one `make signoff` in a clean clone of
+commit 53795af with an empty `build/`, which builds release 1.2's layout
+from commit ea52090, checks it against the released layout's checksums,
+wires the change in metal only and runs sign-off and the project's own
+checks on the result (record: [runs/release-1.3.rst](runs/release-1.3.rst)),
+unless the row names another run. The block is not signed off: the
+sign-off command ends OPEN on mutants alone.
 
 | target | limit | result | from |
 |---|---|---|---|
-| setup, func and shift, slow, typical, fast | >= 0 ns | +0.625 ns (func, slow); shift +0.859 ns; typical +2.432 ns, fast +3.212 ns | release-1.2 |
-| hold, func and shift, every corner | >= 0 ns | +0.077 ns (func and shift, fast); typical +0.162 ns, slow +0.322 ns | release-1.2 |
+| setup, func and shift, slow, typical, fast | >= 0 ns | +0.625 ns (func, slow); shift +0.859 ns; typical +2.432 ns, fast +3.212 ns | release-1.3 |
+| hold, func and shift, every corner | >= 0 ns | +0.077 ns (func and shift, fast); typical +0.162 ns, slow +0.322 ns | release-1.3 |
+| paths through the change | >= 0 ns | setup +1.327 ns (slow, a `STATUS` read from `axil_araddr`), hold +0.239 ns (fast, the hold flop's own loop), in both modes | the ECO stage of release-1.3 |
+| change in metal only | base layers, ports, pins, pin order, outline and trees as released | kept: 0 cells added, removed, resized or moved, 40 nets routed again, no entry under `except` | release-1.3 (frozen) |
 | hold-fix cells | < 8% of cell area | 1.95%: macro 0.92, crossing 0.17, scan 0.39, other 0.47 | `make check-hold-area` |
 | insertion delay, every tree, slow | <= 2.7 ns | 2.65 ns (core_clk and csr_clk 2.19 to 2.65 ns) | `make check-clock-tree` |
-| skew, core_clk and csr_clk as one group | <= 0.6 ns | 0.459 ns (phy 0.067, dma 0.509) | `make check-clock-tree` |
-| flops behind clock gates | >= 85% | 99.4% (58 of 10,156 flops run in idle) | `make check-clock-gating` |
+| skew, core_clk and csr_clk as one group | <= 0.6 ns | 0.458 ns (phy 0.067, dma 0.509) | `make check-clock-tree` |
+| flops behind clock gates | >= 85% | 99.4% (58 of 10,157 flops run in idle) | `make check-clock-gating` |
 | idle / sustained standard-cell power | <= 15% | 11.4% (1.03 / 8.98 mW) | `make check-power-ratio` |
 | synchronizer stages apart | <= 50 um (own limit) | 37.3 um at most | `make check-sync-distance` |
-| spare cells | groups complete, tied, open, kept (own check) | 80 groups, 1,440 cells, 1.5% of cell area; 83 to 96% of the registers of csr_regs, ba_scoreboard, phy_if, txop_ctrl and contention_arbiter within 150 um of a group, every register within 445 um | `make check-spare-cells` |
-| slot boundary to `phy_tx_req` at the pin | <= 50.0 ns | 29.4 to 41.5 ns over every grant; rises on the second phy_clk edge after the request register | every RTL and gate-level run |
-| change to valid summary, other engines waiting | 64 core cycles + 50 per other waiting engine | 1,117 of 1,214 core cycles at worst with all 24 engines waiting, and within its bound in each of six cases on the RTL and the synthesized netlist; the latency run with these watches passed on the routed netlist of release-1.2 in sign-off's gate-level check | summary-latency-1 |
-| receive status to the BlockAck's last word | <= 8 core cycles | 8 in all 7 responses, RTL and routed netlist of release 1.0; word 1 at the PHY pins 55.7 to 78.0 ns (limit 79.2 ns) in every gate-level run | blockack-latency-1 |
-| PHY utilization in the workload | 100% | 100% | release-1.2 bench |
-| static IR drop | <= 3% per rail | 0.075% | release-1.2 |
-| die area | <= 4,000,000 um2 | 3,999,708 um2 (2,367.8 x 1,689.2 um), 57.2% utilization | release-1.2 |
-| DRC, LVS, router | clean | 0, 0, 0 (the kit's extra DRC rules not run) | release-1.2 |
-| mutants caught | 26 of 30, 14 of 20 | **22 of 30**, 17 of 20 | release-1.2 |
-| line and branch coverage | 90%, 90% | 97.2%, 93.0% | release-1.2 |
-| timing models against the flat block | within 10 ps | within 5 ps at slow, 7 ps at typical and 6 ps at fast, on every interface of the release-1.2 views, each corner with its own wire RC | `make timing-model-compare` |
-| cells | about 31,000 at the NUM_VIF nearest it | 48,145 (51,440 after synthesis) at NUM_VIF = 6 | release-1.2 |
+| spare cells | groups complete, tied, open, kept (own check) | 80 groups; 12 cells used by release 1.3 as its edits list them, the other 1,428 tied and open; no unit gate lost its last spare flop | `make check-spare-cells` |
+| slot boundary to `phy_tx_req` at the pin | <= 50.0 ns | 29.4 to 41.5 ns over every grant; rises on the second phy_clk edge after the request register; a grant after `TX_HOLD` is cleared keeps this timing | every RTL and gate-level run |
+| change to valid summary, other engines waiting | 64 core cycles + 50 per other waiting engine | 1,117 of 1,214 core cycles at worst with all 24 engines waiting, and within its bound in each of six cases on the RTL and the synthesized netlist; the latency run passed on the routed netlist in sign-off's gate-level check | summary-latency-1, release-1.3 |
+| receive status to the BlockAck's last word | <= 8 core cycles | 8 in all 7 responses, RTL and routed netlist of release 1.0; word 1 at the PHY pins 55.7 to 78.0 ns (limit 79.2 ns) in every gate-level run | blockack-latency-1, release-1.3 |
+| PHY utilization in the workload | 100% | 100% | release-1.3 bench |
+| static IR drop | <= 3% per rail | 0.075% | release-1.3 |
+| die area | <= 4,000,000 um2 | 3,999,708 um2 (2,367.8 x 1,689.2 um), 57.2% utilization | release-1.3 |
+| DRC, LVS, router, antennas | clean | 0, 0, 0, 0 (the kit's extra DRC rules not run) | release-1.3 |
+| mutants caught | 26 of 30, 14 of 20 | **22 of 30**, 17 of 20 | release-1.3 |
+| line and branch coverage | 90%, 90% | 97.3%, 93.0% | release-1.3 |
+| timing models against the flat block | within 10 ps | see [runs/release-1.3.rst](runs/release-1.3.rst) | `make timing-model-compare` |
+| cells | about 31,000 at the NUM_VIF nearest it | 48,145 placed in release 1.2 at NUM_VIF = 6; the revision 1 RTL synthesizes to one flop and a few gates more | release-1.2, release-1.3 |
 
 ## Status
 
-Release 1.2 is tag `v1.2` on commit ea52090. Its `make signoff` ran in a
-clean clone with an empty `build/` (run release-1.2), and `make handoff`
-and `make timing-model-compare` ran on the same layout. Releases 1.1 (tag
-`v1.1`, commit e3b360b) and 1.0 (tag `v1.0`, commit 7e0d658) stand as
-earlier unsigned releases; runs/release-1.2.rst compares 1.2 with 1.1.
+Release 1.3 is commit 53795af (run release-1.3). Its `make signoff` ran in
+a clean clone with an empty `build/`, followed by `make
+timing-model-compare` on the same layout; the hand-off views are part of
+`make signoff`. The first clean run, of 1cb831c (run release-1.3-a),
+failed the gate-level, size and equivalence checks because `make all` did
+not build this checkout's synthesized netlist in a release in metal only;
+53795af builds it. Later commits change documents and run records only.
 
-RTL freeze was declared at commit bea1d15. The RTL changed since, each time
-with a run as the reason: unit clock gates (05ceeb7) and the armed PHY vector
-register (9fc1760) after signoff-2's idle power, the core gate above the
-unit gates (3629bc1, bf75258) after signoff-4's (record
-[runs/idle-power-2.rst](runs/idle-power-2.rst)), and the summary walk's
-earlier ring reads (36d5ba4), after a summary came one cycle late with all
-24 engines waiting (run summary-latency-1).
+Closed since release 1.2:
 
-Closed since release 1.1:
+- `CTRL.TX_HOLD` and `STATUS[31:24]`: specified in the interface and the
+  plan first, then made in the RTL, the bench (the contention run, each new
+  check seen to fail on the release 1.2 RTL, run tx-hold-bench-1) and the
+  model. A review broke the change and its plan in metal only before the
+  release layout (findings T1 to T7 in the design review).
+- The change in metal only: `flow/eco/tx_hold.tcl` wires 12 spares of four
+  groups and moves three pins of existing cells; `flow/eco_metal.tcl` routes
+  only the nets whose pins changed. Sign-off's frozen check keeps the base
+  layers, ports, pins, pin order, outline and clock trees, equivalence
+  proves the ECO'd netlist equal to the resynthesized RTL, and the extended
+  bench passes on it at gate level (runs [eco-1](runs/eco-1.rst) and
+  release-1.3). The spare-cell check reads the edits and fails on any other
+  spare off its tie. The release's base is rebuilt from commit ea52090 in
+  every clean build and must match the released layout's checksums
+  (`flow/base.sha256`); four builds on this machine did.
+- The flow's timing from the clock tree on reads sign-off's wire RC at each
+  corner (the technology LEF's via resistance, capacitance at 1.12, 1 and
+  0.88 times nominal). On release 1.2 it read within 63 ps of sign-off at
+  every corner and mode, always on the cautious side, and at most 0.05 ns
+  above it at any endpoint near the worst; the ECO stage repairs setup to
+  that residual, with the specification's uncertainty in the constraints
+  ([runs/flow-rc-1.rst](runs/flow-rc-1.rst)).
+- The outline is fixed at release 1.2's die in the layout settings for
+  later builds of every layer, with utilization a measured figure.
 
-- Spare cells: 80 groups of 18 kit cells for fixes in metal only, on a grid
-  over the core and among the units that late fixes touch, with their
-  inputs tied, their outputs open and a flop behind every sizeable unit
-  gate. The design was reviewed before the release layout (findings P1 to
-  P7 in the design review) and is checked by `make check-spare-cells`
-  ([runs/spare-cells-1.rst](runs/spare-cells-1.rst), picture
-  [runs/edca_spares.png](runs/edca_spares.png)). Their cost against
-  release 1.1 is in [runs/release-1.2.rst](runs/release-1.2.rst).
-- The ECO stage now runs in every build. It repairs shift-mode hold on the
-  routed wires, which the first spare layout had left at 0.4 ps in
-  sign-off, repairs setup to 0.45 ns more margin, since its extraction
-  reads more setup than sign-off's slow corner (0.23 and 0.40 ns more on
-  the two layouts measured), and puts a buffer back on
-  an input port whose net reaches logic beside its buffer, which the first
-  sign-off of this release failed on (run release-1.2-a).
-- The floorplan keeps the die within the specification's 4.0 mm2 when the
-  netlist grows, which the second sign-off of this release failed on at
-  4,002,138 um2 (run release-1.2-b).
-- The summary latency with many engines waiting is tested in the latency
-  run on the RTL and, through sign-off's gate-level check, on the routed
-  netlist ([runs/summary-latency-1.rst](runs/summary-latency-1.rst)). The
-  interface now says which engines count as waiting.
-- The equivalence step's planted-fault case plants an inverter at the port
-  `axil_bvalid` and passes only when both steps refute it there (exit 1,
-  waves and every difference at that point); the layout step also proves
-  the placed netlist equal with spare cells added
-  ([runs/equivalence-3.rst](runs/equivalence-3.rst)).
-- The power check reads a copy of each VCD in which the identifier codes
-  that the timer's reader misreads are renamed; a case with such codes
-  must read to its table ([runs/power-vcd-1.rst](runs/power-vcd-1.rst)).
-- The hand-off SPEFs carry sign-off's wire RC at each corner (the technology
-  LEF's via resistance, capacitance at 1.12, 1 and 0.88 times nominal), so
-  the fast model no longer reads hold better than sign-off
-  ([runs/timing-model-3.rst](runs/timing-model-3.rst)).
-- Mutant 102 differed at an output in our own proof and the rings run now
-  catches it ([runs/mutants-4.rst](runs/mutants-4.rst)).
-
-Open, in `signoff/pending` with its figure and cause: mutants, 22 of 30 caught where 26 are needed (17 of 20 in control logic, where 14 are needed).
-The row starts with 'tool:', since the sign-off command stops every proof
-of a survivor at 20 CPU seconds whatever `patience` says, so no survivor
-gets a verdict from it; our own proof (`make mutant-proofs`, outside CI)
-stands in and leaves eleven survivors undecided after 30 CPU minutes each
-(run mutants-4). The arguments for each survivor stand in
-`signoff/pending`. CI and `make signoff` run the mutation check the same
-way, with `patience = 3`.
+Open, in `signoff/pending` with its figure and cause: mutants, 22 of 30
+caught where 26 are needed (17 of 20 in control logic, where 14 are
+needed). The row starts with 'tool:', since the sign-off command stops
+every proof of a survivor at 20 CPU seconds whatever `patience` says, so no
+survivor gets a verdict from it. Tried again with sign-off 1.6d in release-1.3
+(`patience = 3`) and run mutants-5 (`patience = 30`): every proof still ran
+under `--cpu=20`. Our own proof (`make mutant-proofs`, outside CI) stands
+in and leaves eleven survivors undecided after 30 CPU minutes each (run
+mutants-4). The arguments for each survivor stand in `signoff/pending`.
 
 Weaknesses known but not failing a check: eleven survivors of the mutation
 check (0, 3, 11, 15, 16, 22, 24, 28, 95, 106, 108) are argued and not
 proved. A stream of rejected descriptors still delays the summary walks,
 and 300 of them made a summary 9 cycles late in a scratch case outside the
 bench; the interface does not bound latency while descriptors are
-rejected. No summary watch has a slot boundary or a TXOP in it. The flow's
-own timing extracts with the platform's via resistance, a tenth of the
-technology LEF's, and nominal capacitance, so it reads about 0.2 to 0.4 ns
-more setup at slow than sign-off; the ECO stage repairs to a margin that
-covers the gaps measured on runs spare-cells-1 and release-1.2-b, which
-is a measurement and not a derivation.
-The hand-off SPEFs read 1.8% more capacitance than sign-off's, nearly all
-on short nets. The spare flops are clocked up to about 0.3 ns ahead of
-their unit's registers, and a fix that needs clock edges that its unit
-gate does not give must change that gate's enable. Of the wake terms of the
-core gate's enable, `phy_wake` and the slot timer's CCA compare repeat the
-TXOP controller's terms, so dropping either alone fails no run, and no
-legal run raises a payload buffer's busy bit on an idle core, so the four
-`pbuf_wake` terms are argued and not shown. The core gate's idle duty (at
-most 2.5% of core_clk edges in the quiet spans of the idle run, 1.67%
-measured) and the closed gate before each wake event are checked only by a
-probe bound from `tb/bind` in our own runs (run core-idle-1). The BlockAck
-word-1 check at the pins keeps a margin of 1.2 ns that comes from clock
-phase. The stronger trunk cells that the core gate needed apply to every
-tree, so the csr_clk, phy_clk and dma_clk trunks cost 0.17 mW more in idle
-than in release 1.0. The bench's twelve runs take about 43 s in Verilator,
-over the 40 s that sign-off's bench check notes.
+rejected. No summary watch has a slot boundary or a TXOP in it. A BlockAck
+response is timed from the earlier `phy_rx_end` when `phy_cca` stays high
+from a peer's BlockAck straight into a received aggregate, which the
+interface's SIFS rule does not allow; the bench drops the carrier between
+the two (run tx-hold-bench-1), and release 1.2 behaves the same. The
+`TX_HOLD` flop is a spare off the scan chains that drives the arbiter's
+grant gate, so a test program must hold `rst_csr_n` low in capture (T6).
+The flow's extraction reads 1.8% more capacitance than sign-off's, as the
+hand-off SPEFs do, and its estimates before routing read worse than the
+routed wires at slow; later builds of every layer have run with them only
+in a trial from release 1.2's stitched placement (run flow-rc-1). The
+spare flops are clocked up to about 0.3 ns ahead of their unit's registers,
+and a fix that needs clock edges that its unit gate does not give must
+change that gate's enable. Of the wake terms of the core gate's enable,
+`phy_wake` and the slot timer's CCA compare repeat the TXOP controller's
+terms, so dropping either alone fails no run, and no legal run raises a
+payload buffer's busy bit on an idle core, so the four `pbuf_wake` terms
+are argued and not shown. The core gate's idle duty (at most 2.5% of
+core_clk edges in the quiet spans of the idle run, 1.67% measured) and the
+closed gate before each wake event are checked only by a probe bound from
+`tb/bind` in our own runs (run core-idle-1). The BlockAck word-1 check at
+the pins keeps a margin of 1.2 ns that comes from clock phase. The stronger
+trunk cells that the core gate needed apply to every tree, so the csr_clk,
+phy_clk and dma_clk trunks cost 0.17 mW more in idle than in release 1.0.
+The bench's twelve runs take about 45 s in Verilator, over the 40 s that
+sign-off's bench check notes.
 
 The idle run (`+test=idle`) uses the registers of ordinary use: 120 core
 cycles a microsecond, 9 us slots, SIFS 16 us, the default AIFSN and CW of
@@ -161,31 +169,30 @@ placed-design checks and their bad inputs, the project's own checks with
 their bad inputs, early sign-off on the placed DEF, and the equivalence
 proof of the placed netlist against the RTL with its planted-fault case. A
 failing step whose key stands in `signoff/pending` is reported as a listed
-miss. In a clean clone of commit 2988529 on this machine it took 25
-minutes, beside two layout runs, a sign-off run and four proofs (a load of
-about 20 on 15 cores); release 1.1's CI took 12.2 minutes beside one
-sign-off run. The commits after 2988529 change what CI runs by the
-latency run's watches, one step of the rings run, the summary walk's RTL
-change and the floorplan's die limit. Early sign-off, which waits on the
-timer at six corners and modes, took most of the extra time:
+miss. CI runs `BASE_COMMIT` empty, so it checks this checkout's own flow
+through placement, not the release built on release 1.2's layout. In a
+clean clone of commit 7c21075 with an empty `HOME` it took 15.7 minutes,
+beside the first clean sign-off of release 1.3 (a load of about 16 on 15
+cores):
 
 | step | time |
 |---|---|
-| model tests | 3 s |
-| flow through placement and scan stitching (8 threads) | 166 s |
-| placed-design check and its bad inputs | 9 s, 51 s |
-| own checks and their bad inputs | 50 s, 36 s |
-| early sign-off | 1,038 s |
-| equivalence and its planted fault | 33 s, 105 s |
-| function sign-off, beside the steps above (4 jobs) | ended at 1,412 s |
-| all | 1,491 s |
+| model tests | 1 s |
+| flow through placement and scan stitching (8 threads) | 69 s |
+| placed-design check and its bad inputs | 4 s, 32 s |
+| own checks and their bad inputs | 23 s, 22 s |
+| early sign-off | 539 s |
+| equivalence and its planted fault | 22 s, 78 s |
+| function sign-off, beside the steps above (4 jobs) | ended at 941 s |
+| all | 941 s |
 
 | command | what it does |
 |---|---|
-| `make sim` | the top-level testbench, 12 runs (about 43 s in Verilator) |
+| `make sim` | the top-level testbench, 12 runs (about 45 s in Verilator) |
 | `make model` | the two Murphi models of the block-ack protocol (about 3 minutes) |
 | `make scan_stitch` | synthesis, floorplan, power grid, scan swap, placement, chain stitching |
-| `make final gds` | clock trees, repair, routing, the ECO stage, fill, final netlist and DEF, GDS |
+| `make base` | release 1.2's layout, built from commit ea52090 in `build/base` and checked against its checksums (about 30 minutes on 8 threads) |
+| `make final gds` | the release: the change in metal only on the base, final netlist and DEF, GDS; with `BASE_COMMIT=` every layer from this checkout (clock trees, repair, routing, the ECO stage, fill) |
 | `make handoff` | GDS, LEF, netlist, SDC by mode, Liberty and SPEF per corner |
 | `make timing-model-compare` | each corner's timing model against the flat block (about 10 minutes a corner) |
 | `make check-own-final` | the own checks of the routed layout: clock trees, hold-fix cells, idle power, synchronizer distance, spare cells |
