@@ -49,3 +49,5 @@ eco-1,eco,0.936,0.000,0.101,0,0,
 flow-rc-1,final,0.571,0.000,0.077,,,
 tx-hold-bench-1,verification,,,,,,
 mutants-5,verification,,,,,,
+release-1.3-a,signoff,0.625,0.000,0.077,0,0,1240059
+release-1.3,signoff,0.625,0.000,0.077,0,0,1240059

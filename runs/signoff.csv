@@ -3,13 +3,13 @@ edca,bench_phy_util_pct,100
 edca,cell_area_um2,1.24006e+06
 edca,core_area_um2,3.75989e+06
 edca,die_area_um2,3.99971e+06
-edca,excepted_endpoints,14870
+edca,excepted_endpoints,14872
 edca,exceptions,20
 edca,hold_slack_ns,0.077494
 edca,max_delays_ns,8.333
 edca,period_ns,8.333
-edca,power_mw,11.1439
-edca,setup_slack_ns,0.624786
-edca,synth_cells,51440
-edca,timed_endpoints,55734
-edca,wire_length_um,4.69322e+06
+edca,power_mw,11.1441
+edca,setup_slack_ns,0.624784
+edca,synth_cells,51109
+edca,timed_endpoints,55738
+edca,wire_length_um,4.69655e+06
