@@ -78,7 +78,7 @@ timing-model-compare` on the same layout; the hand-off views are part of
 `make signoff`. The first clean run, of 1cb831c (run release-1.3-a),
 failed the gate-level, size and equivalence checks because `make all` did
 not build this checkout's synthesized netlist in a release in metal only;
-53795af builds it. Later commits change documents and run records only.
+53795af builds it. Later commits change documents, run records and the text of the pending list only.
 
 Closed since release 1.2:
 
