@@ -180,3 +180,13 @@ scan shift                      all 26 chains of the base
 spare cells                     pass: 12 used as the edits list them,
                                 1,428 tied and open
 =============================== ===========================================
+
+Timing models
+-------------
+
+``make timing-model-compare`` on the same layout's hand-off views (14
+minutes after the sign-off run) passed at every corner: the models match
+the flat block within 9 ps at slow, 8 ps at typical and 5 ps at fast (the
+largest on the AXI4-Lite inputs), against 5, 7 and 6 ps in release 1.2.
+The six rows that the check bounds rather than matches (``phy_cca`` and
+the resets, timed by ``set_max_delay``) were within their bounds.

@@ -67,7 +67,7 @@ sign-off command ends OPEN on mutants alone.
 | DRC, LVS, router, antennas | clean | 0, 0, 0, 0 (the kit's extra DRC rules not run) | release-1.3 |
 | mutants caught | 26 of 30, 14 of 20 | **22 of 30**, 17 of 20 | release-1.3 |
 | line and branch coverage | 90%, 90% | 97.3%, 93.0% | release-1.3 |
-| timing models against the flat block | within 10 ps | see [runs/release-1.3.rst](runs/release-1.3.rst) | `make timing-model-compare` |
+| timing models against the flat block | within 10 ps | within 9 ps at slow, 8 ps at typical and 5 ps at fast, on every interface of the release-1.3 views, each corner with its own wire RC | `make timing-model-compare` |
 | cells | about 31,000 at the NUM_VIF nearest it | 48,145 in release 1.2's synthesized netlist, which the layout carries; the revision 1 RTL synthesizes to 47,699 (51,109 with buffers and ties) at NUM_VIF = 6 | release-1.2, release-1.3 |
 
 ## Status
