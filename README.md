@@ -171,20 +171,19 @@ proof of the placed netlist against the RTL with its planted-fault case. A
 failing step whose key stands in `signoff/pending` is reported as a listed
 miss. CI runs `BASE_COMMIT` empty, so it checks this checkout's own flow
 through placement, not the release built on release 1.2's layout. In a
-clean clone of commit 7c21075 with an empty `HOME` it took 15.7 minutes,
-beside the first clean sign-off of release 1.3 (a load of about 16 on 15
-cores):
+clean clone of commit 7e982e8 with an empty `HOME` it took 14.7 minutes,
+beside the release's timing-model comparison:
 
 | step | time |
 |---|---|
-| model tests | 1 s |
-| flow through placement and scan stitching (8 threads) | 69 s |
-| placed-design check and its bad inputs | 4 s, 32 s |
-| own checks and their bad inputs | 23 s, 22 s |
+| model tests | 2 s |
+| flow through placement and scan stitching (8 threads) | 56 s |
+| placed-design check and its bad inputs | 5 s, 35 s |
+| own checks and their bad inputs | 24 s, 19 s |
 | early sign-off | 539 s |
-| equivalence and its planted fault | 22 s, 78 s |
-| function sign-off, beside the steps above (4 jobs) | ended at 941 s |
-| all | 941 s |
+| equivalence and its planted fault | 25 s, 82 s |
+| function sign-off, beside the steps above (4 jobs) | ended at 880 s |
+| all | 880 s |
 
 | command | what it does |
 |---|---|
