@@ -1058,9 +1058,9 @@ drive the new gates. ``flow/eco/tx_hold.tcl`` lists every spare and every
 pin that the change connects, the ECO stage routes only the nets whose
 pins changed, and ``make check-spare-cells`` checks that every other spare
 is still tied. The new paths need no repair: on the released layout the
-worst of them has 1.76 ns of setup at the slow corner (a ``STATUS`` read
+worst of them has 1.33 ns of setup at the slow corner (a ``STATUS`` read
 from ``axil_araddr``) and 0.24 ns of hold at the fast corner (the flop's
-own hold loop), in both modes (run eco-1).
+own hold loop), in both modes, with sign-off's wire RC (run release-1.3).
 
 Protocol models
 ---------------
