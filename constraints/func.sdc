@@ -1,20 +1,29 @@
 # edca functional mode
 
 # clocks
-create_clock -name core_clk -period 8.333 [get_ports core_clk]
+# CORE_PERIOD_NS sets the speed grade: 8.333 for the 120 MHz part and 7.142
+# for the 140 MHz grade. csr_clk, the crossing bounds and the setup
+# uncertainty (3% of each period, rounded up to the picosecond) follow it.
+# phy_clk, dma_clk and the port budgets belong to the chip and stay fixed.
+set core_period [expr {[info exists ::env(CORE_PERIOD_NS)] ? $::env(CORE_PERIOD_NS) : 8.333}]
+set csr_period [expr {2 * $core_period}]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # csr_clk is divided from core_clk outside the block with rising edges aligned
 # at the pins, so it is created on its own port with the same origin and the
 # two are timed together.
-create_clock -name csr_clk -period 16.666 -waveform {0 8.333} [get_ports csr_clk]
+create_clock -name csr_clk -period $csr_period -waveform [list 0 $core_period] [get_ports csr_clk]
 
 create_clock -name phy_clk -period 12.5 [get_ports phy_clk]
 create_clock -name dma_clk -period 10.0 [get_ports dma_clk]
 
-set_clock_uncertainty -setup 0.25 [get_clocks core_clk]
-set_clock_uncertainty -setup 0.5 [get_clocks csr_clk]
-set_clock_uncertainty -setup 0.375 [get_clocks phy_clk]
-set_clock_uncertainty -setup 0.3 [get_clocks dma_clk]
+proc setup_uncertainty {period} {
+  expr {ceil(30.0 * $period) / 1000.0}
+}
+set_clock_uncertainty -setup [setup_uncertainty $core_period] [get_clocks core_clk]
+set_clock_uncertainty -setup [setup_uncertainty $csr_period] [get_clocks csr_clk]
+set_clock_uncertainty -setup [setup_uncertainty 12.5] [get_clocks phy_clk]
+set_clock_uncertainty -setup [setup_uncertainty 10.0] [get_clocks dma_clk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
@@ -54,7 +63,7 @@ set_output_delay {*}$outside -min 0.0 $phy_outputs
 # is timed with the other PHY inputs.
 set phy_async [get_ports {phy_cca}]
 set_input_delay 0.0 -clock phy_clk $phy_async
-set_max_delay 8.333 -ignore_clock_latency -from $phy_async
+set_max_delay $core_period -ignore_clock_latency -from $phy_async
 set_false_path -hold -from $phy_async
 
 # DMA (dma_clk)
@@ -94,7 +103,7 @@ set reset_ports [get_ports {rst_core_n rst_csr_n rst_phy_n rst_dma_n}]
 foreach {port clock} {rst_core_n core_clk rst_csr_n csr_clk rst_phy_n phy_clk rst_dma_n dma_clk} {
   set_input_delay 0.0 -clock $clock [get_ports $port]
 }
-set_max_delay 8.333 -ignore_clock_latency -from $reset_ports
+set_max_delay $core_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # scan ports
@@ -138,14 +147,14 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 # Gray-coded pointers or data held under a synchronized toggle. The bound of
 # one core_clk period keeps pointer bits and held data within one sample of
 # each other, and hold is not checked because the clocks are asynchronous.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks phy_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks phy_clk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks phy_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks phy_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks phy_clk] -to [get_clocks core_clk]
 
 # The payload buffers, descriptor and completion streams cross between
 # core_clk and dma_clk by the same schemes, with the same one-period bound.
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dma_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks dma_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks dma_clk]
-set_max_delay 8.333 -ignore_clock_latency -from [get_clocks dma_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks dma_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks dma_clk] -to [get_clocks core_clk]

@@ -5,12 +5,15 @@
 # same edges, so every path between the trees is timed as it is inside one.
 # Hold from the phy_clk and dma_clk trees into the core_clk tree is the tight
 # check, since the core_clk tree has by far the longest insertion delay.
-create_clock -name core_clk -period 50.0 [get_ports core_clk]
-create_clock -name csr_clk -period 50.0 [get_ports csr_clk]
-create_clock -name phy_clk -period 50.0 [get_ports phy_clk]
-create_clock -name dma_clk -period 50.0 [get_ports dma_clk]
+# SHIFT_PERIOD_NS is the test clock's period, 50 ns in both speed grades,
+# and the setup uncertainty is 3% of it.
+set shift_period [expr {[info exists ::env(SHIFT_PERIOD_NS)] ? $::env(SHIFT_PERIOD_NS) : 50.0}]
+create_clock -name core_clk -period $shift_period [get_ports core_clk]
+create_clock -name csr_clk -period $shift_period [get_ports csr_clk]
+create_clock -name phy_clk -period $shift_period [get_ports phy_clk]
+create_clock -name dma_clk -period $shift_period [get_ports dma_clk]
 
-set_clock_uncertainty -setup 1.5 [all_clocks]
+set_clock_uncertainty -setup [expr {ceil(30.0 * $shift_period) / 1000.0}] [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
