@@ -12,11 +12,9 @@ set_thread_count $::env(NUM_CORES)
 # via resistance
 # The platform's RC settings, sourced above and by every stage, give each
 # via a tenth of the technology LEF's resistance, and extraction takes the
-# vias from the database. Sign-off extracts with the LEF's values, so they
-# are set here, in ohms over the libraries' kilohm.
-foreach {layer ohms} {Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2} {
-  set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-}
+# vias from the database. Sign-off extracts with the LEF's values, which
+# the stages' wire RC sets again.
+source flow/parasitics.tcl
 
 # parasitics at the corner's wire capacitance
 # The kit's extraction rules are nominal. Sign-off takes the slow corner's

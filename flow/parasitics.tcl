@@ -4,8 +4,36 @@
 # platform's RC settings give each via a tenth of it. It then takes the slow
 # corner's wire capacitance at 1.12 times the extracted value and the fast
 # corner's at 0.88, with resistance as extracted.
-set signoff_via_ohms {Cont 22 Via1 20 Via2 20 Via3 20 Via4 20 TopVia1 4 TopVia2 2.2}
 set signoff_cap_scale {slow 1.12 typ 1 fast 0.88}
+
+# cut layers and their resistance per cut in ohms, from the technology LEF
+# The file is read as text, since the platform's settings have already
+# changed the database's copy of these values by the time this runs.
+proc lef_via_ohms {file} {
+  set vias {}
+  set layer ""
+  set cut 0
+  set in [open $file]
+  while {[gets $in line] >= 0} {
+    set line [string trim [lindex [split $line "#"] 0]]
+    if {[regexp {^LAYER\s+(\S+)$} $line -> name]} {
+      set layer $name
+      set cut 0
+    } elseif {$layer ne "" && $line eq "END $layer"} {
+      set layer ""
+    } elseif {$layer ne "" && [regexp {^TYPE\s+CUT\s*;$} $line]} {
+      set cut 1
+    } elseif {$layer ne "" && $cut && [regexp {^RESISTANCE\s+([0-9.eE+-]+)\s*;$} $line -> ohms]} {
+      dict set vias $layer $ohms
+    }
+  }
+  close $in
+  if {![dict size $vias]} {
+    utl::error FLW 52 "$file gives no cut layer a resistance"
+  }
+  return $vias
+}
+set signoff_via_ohms [lef_via_ohms $::env(TECH_LEF)]
 
 # via resistance for extraction, in ohms over the libraries' kilohm
 foreach {layer ohms} $signoff_via_ohms {
