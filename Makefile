@@ -11,6 +11,12 @@ SHELL := /bin/bash
 BUILD := build/edca
 NUM_VIF ?=
 
+# speed grade
+# The constraints take core_clk's period from CORE_PERIOD_NS: 8.333 ns for
+# the 120 MHz part, 7.142 ns for the 140 MHz grade (make edca140).
+CORE_PERIOD_NS ?= 8.333
+export CORE_PERIOD_NS
+
 include flow/settings.mk
 include tools/edca.mk
 
@@ -35,7 +41,7 @@ include scripts/checks.mk
 RTL := $(shell sed -e '/^\s*$$/d' -e '/^\s*\(#\|\/\/\)/d' rtl/files.f)
 STAGES := synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final
 
-.PHONY: all base signoff synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final \
+.PHONY: all base signoff edca140 synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final \
   gds handoff picture picture-routed picture-clock picture-spares check check-cases early equivalence equivalence-cases ci sim model clean FORCE
 FORCE:
 
@@ -64,7 +70,7 @@ LAYOUT_COMMON := flow/settings.mk flow/load.tcl flow/check_spares.tcl flow/spare
 
 # synthesis
 $(BUILD)/synth/inputs.sha: FORCE
-	$(call stamp,rtl/files.f $(RTL) tools/synth.tcl constraints/func.sdc,$(NUM_VIF) $(SYNTH_VERSION))
+	$(call stamp,rtl/files.f $(RTL) tools/synth.tcl constraints/func.sdc,$(NUM_VIF) $(CORE_PERIOD_NS) $(SYNTH_VERSION))
 
 $(BUILD)/synth/edca.v: $(BUILD)/synth/inputs.sha
 	rm -rf $(@D)/stages $(@D)/hints
@@ -78,7 +84,7 @@ synth: $(BUILD)/synth/edca.v
 
 # floorplan
 $(BUILD)/floorplan/inputs.sha: FORCE $(BUILD)/synth/edca.v
-	$(call stamp,$(BUILD)/synth/edca.v flow/floorplan.tcl $(LAYOUT_COMMON),$(PNR_VERSION))
+	$(call stamp,$(BUILD)/synth/edca.v flow/floorplan.tcl $(LAYOUT_COMMON),$(CORE_PERIOD_NS) $(PNR_VERSION))
 
 $(BUILD)/floorplan/edca.odb: $(BUILD)/floorplan/inputs.sha $(BUILD)/synth/edca.v
 	NETLIST=$(BUILD)/synth/edca.v OUTPUT_DIR=$(@D) $(call run_layout,flow/floorplan.tcl,$(@D))
@@ -89,7 +95,7 @@ floorplan: $(BUILD)/floorplan/edca.odb
 # layout stages after the floorplan: script, input stage
 define layout_stage
 $(BUILD)/$(1)/inputs.sha: FORCE $(BUILD)/$(2)/edca.odb
-	$$(call stamp,$(BUILD)/$(2)/edca.odb flow/$(1).tcl $(LAYOUT_COMMON),$$(PNR_VERSION))
+	$$(call stamp,$(BUILD)/$(2)/edca.odb flow/$(1).tcl $(LAYOUT_COMMON),$$(CORE_PERIOD_NS) $$(PNR_VERSION))
 
 $(BUILD)/$(1)/edca.odb: $(BUILD)/$(1)/inputs.sha $(BUILD)/$(2)/edca.odb
 	INPUT_DB=$(BUILD)/$(2)/edca.odb OUTPUT_DIR=$$(@D) $$(call run_layout,flow/$(1).tcl,$$(@D))
@@ -110,7 +116,7 @@ TIMED_COMMON := $(LAYOUT_COMMON) flow/corners.tcl
 
 define timed_stage
 $(BUILD)/$(1)/inputs.sha: FORCE $(BUILD)/$(2)/edca.odb
-	$$(call stamp,$(BUILD)/$(2)/edca.odb flow/$(1).tcl $(TIMED_COMMON) $(3),$$(PNR_VERSION))
+	$$(call stamp,$(BUILD)/$(2)/edca.odb flow/$(1).tcl $(TIMED_COMMON) $(3),$$(CORE_PERIOD_NS) $$(PNR_VERSION))
 
 $(BUILD)/$(1)/edca.odb: $(BUILD)/$(1)/inputs.sha $(BUILD)/$(2)/edca.odb
 	INPUT_DB=$(BUILD)/$(2)/edca.odb OUTPUT_DIR=$$(@D) $(4) $$(call run_layout,flow/$(1).tcl,$$(@D))
@@ -157,7 +163,7 @@ base: $(BASE_FINAL)/edca.odb
 
 # the change in metal only
 $(BUILD)/final/inputs.sha: FORCE $(BASE_FINAL)/edca.odb
-	$(call stamp,$(BASE_FINAL)/edca.odb flow/eco_metal.tcl $(ECO_EDITS) $(TIMED_COMMON) constraints/shift.sdc,$(PNR_VERSION))
+	$(call stamp,$(BASE_FINAL)/edca.odb flow/eco_metal.tcl $(ECO_EDITS) $(TIMED_COMMON) constraints/shift.sdc,$(CORE_PERIOD_NS) $(PNR_VERSION))
 
 $(BUILD)/final/edca.odb: $(BUILD)/final/inputs.sha $(BASE_FINAL)/edca.odb
 	INPUT_DB=$(BASE_FINAL)/edca.odb OUTPUT_DIR=$(@D) ECO_EDITS=$(ECO_EDITS) SHIFT_SDC_FILE=constraints/shift.sdc \
@@ -197,7 +203,7 @@ $(HANDOFF)/edca_%.sdc: constraints/%.sdc
 	grep -Ev '^\s*set_driving_cell\b' $< > $@
 	@! grep -En '^[^#]*set_driving_cell' $@ || { echo "$@: a driving cell is left in"; rm $@; exit 1; }
 
-$(HANDOFF)/edca_%.lib $(HANDOFF)/edca_%.spef: $(BUILD)/final/edca.odb flow/handoff.tcl $(HANDOFF)/edca_func.sdc
+$(HANDOFF)/edca_%.lib $(HANDOFF)/edca_%.spef: $(BUILD)/final/edca.odb flow/handoff.tcl flow/parasitics.tcl $(HANDOFF)/edca_func.sdc
 	@mkdir -p $(HANDOFF)/$*
 	CORNER=$* INPUT_DB=$< OUTPUT_DIR=$(HANDOFF) HANDOFF_SDC=$(HANDOFF)/edca_func.sdc \
 	  $(call run_layout,flow/handoff.tcl,$(HANDOFF)/$*)
@@ -225,10 +231,12 @@ runs/edca_placed.png: $(PLACED_DEF) flow/picture.tcl
 picture: runs/edca_placed.png
 
 # picture of the routed block
-runs/edca_routed.png: $(BUILD)/final/edca.def flow/picture.tcl
+ROUTED_PICTURE ?= runs/edca_routed.png
+
+$(ROUTED_PICTURE): $(BUILD)/final/edca.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$@ openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture_routed.log 2>&1
 
-picture-routed: runs/edca_routed.png
+picture-routed: $(ROUTED_PICTURE)
 
 # picture of the routed clock nets, red where they toggle on every edge
 runs/edca_clock.png: $(BUILD)/final/edca.def scripts/clock_picture.py
@@ -281,6 +289,17 @@ equivalence-cases: $(BUILD)/scan_stitch/edca.odb
 	$(call equivalence_case,placed,$(EQUIVALENCE_CASES)/placed,$(call equivalence_layout,$(EQUIVALENCE_CASES)/placed,$(BUILD)/synth/edca.v,$(EQUIVALENCE_CASES)/placed.v),axil_bvalid)
 	$(call equivalence_layout,$(EQUIVALENCE_CASES)/spares,$(BUILD)/synth/edca.v,$(EQUIVALENCE_CASES)/spares.v)
 	@echo "case spares: equal with the spare cells"
+
+# 140 MHz speed grade
+# Every layer from this checkout, on release 1.2's outline, in a folder of
+# its own. make signoff still builds and signs off release 1.3.
+GRADE140 := BUILD=build/edca140 BASE_COMMIT= CORE_PERIOD_NS=7.142 ROUTED_PICTURE=runs/edca140_routed.png
+
+edca140:
+	$(MAKE) $(GRADE140) synth final gds picture-routed
+
+edca140-%:
+	$(MAKE) $(GRADE140) $*
 
 ci:
 	scripts/ci.sh

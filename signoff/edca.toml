@@ -30,10 +30,12 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_NS = "8.333" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { SHIFT_PERIOD_NS = "50.0" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
