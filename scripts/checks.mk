@@ -26,7 +26,7 @@ WORKLOAD_VCD ?= $(CHECKS)/activity/workload.vcd
 
 .PHONY: check-own check-own-final check-cases-own check-cross-sampled check-cross-sampled-final \
   check-clock-gating check-xcheck check-scan-shift check-utilization check-clock-tree \
-  check-hold-area check-power-ratio check-sync-distance check-spare-cells timing-model-compare \
+  check-hold-area check-power-ratio check-sync-distance check-spare-cells check-pins timing-model-compare \
   mutant-proofs mutant-proofs-case
 
 check-own: check-cross-sampled check-cross-sampled-final check-clock-gating check-xcheck \
@@ -146,6 +146,12 @@ $(CHECKS)/activity/%.vcd: $(POWER_NETLIST) design.json
 	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	grep -q '^BENCH PASS' $(@D)/$*.log || { tail -20 $(@D)/$*.log; exit 1; }
 
+# outline and pins of a speed grade against the 120 MHz part's
+PIN_REFERENCE_DEF ?= build/edca/final/edca.def
+
+check-pins: $(BUILD)/final/edca.def
+	python3 scripts/compare_pins.py --reference $(PIN_REFERENCE_DEF) --def $<
+
 # every check once on a bad input, each expected to fail, and a VCD with the
 # codes the timer's reader misreads, which must read as its table says
 CASES := tests/cases
@@ -164,6 +170,9 @@ check-cases-own: $(STITCHED_NETLIST) $(CHAIN_TABLE)
 	@status=0; \
 	$(call expect_failure,python3 scripts/check_cross_sampled.py --netlist $(CASES)/cross_sampled/raw_reset.v \
 	  --liberty $(CASE_LIBERTY),cross_sampled); \
+	sed -f $(CASES)/pins/moved_pin.sed $(PLACED_BUILD)/scan_stitch/edca.def > $(CHECKS)/cases/moved_pin.def; \
+	$(call expect_failure,python3 scripts/compare_pins.py --reference $(PLACED_BUILD)/scan_stitch/edca.def \
+	  --def $(CHECKS)/cases/moved_pin.def,pins); \
 	$(call expect_failure,python3 scripts/clock_gating.py --netlist $(CASES)/clock_gating/ungated_engines.v \
 	  --liberty $(CASE_LIBERTY),clock_gating); \
 	$(call expect_failure,python3 scripts/xcheck.py --netlist $(CASES)/xcheck/x_output.v --cell-models $(CELL_MODELS) \
