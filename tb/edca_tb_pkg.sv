@@ -12,6 +12,10 @@ package edca_tb_pkg;
   // Each other engine that waits adds at most this many core cycles.
   localparam int          SUMMARY_STEP_CYCLES = 50;
 
+  // phy_tx_req rises at most this many core cycles after the core_clk edge
+  // that registered the slot boundary (50.0 ns at 120 MHz, 42.852 ns at 140 MHz)
+  localparam int          GRANT_CYCLES = 6;
+
   // commands of a case file
   localparam int OP_END       = 8'h00;
   localparam int OP_WR        = 8'h01;
@@ -38,6 +42,7 @@ package edca_tb_pkg;
   localparam int OP_REQ_AFTER = 8'h16;
   localparam int OP_SUMMARY_DUE = 8'h17;
   localparam int OP_WR_AT     = 8'h18;
+  localparam int OP_PERIOD    = 8'h19;
 
   // how a PPDU's start is checked
   localparam int MODE_NONE  = 0;

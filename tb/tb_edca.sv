@@ -1,4 +1,4 @@
-// Top-level testbench of edca: runs one case file of tests/cases against the block
+// Top-level testbench of edca: runs one case file of a speed grade against the block
 `timescale 1ns/1ps
 
 module tb_edca;
@@ -226,6 +226,7 @@ module tb_edca;
   real eng_limit_time [MAX_ENGINES];
   real t_cfg_written = 0.0;
 
+  // the registers' reset values, the same at every speed grade
   function automatic void csr_defaults();
     us_div = 119;
     slot_us = 9;
@@ -880,12 +881,14 @@ module tb_edca;
         real tb;
         real latency;
         int  k_seen;
+        real limit;
         tb = snap_idle + real'((snap_sifs + k * snap_slot) * (snap_us_div + 1)) * core_period;
         latency = t_req_rise - tb;
+        limit = real'(GRANT_CYCLES) * core_period;
         k_seen = $rtoi($floor((t_req_rise - snap_idle) / (real'((snap_us_div + 1)) * core_period) - snap_sifs) / snap_slot);
-        if (latency < 0.0 || latency > 50.0) begin
-          fail($sformatf("grant expected at boundary %0d (%0.3f ns): phy_tx_req rose %0.3f ns after it (near boundary %0d)",
-                         k, tb, latency, k_seen));
+        if (latency < 0.0 || latency > limit) begin
+          fail($sformatf("grant expected at boundary %0d (%0.3f ns): phy_tx_req rose %0.3f ns after it (near boundary %0d), limit %0.3f ns (%0d core cycles)",
+                         k, tb, latency, k_seen, limit, GRANT_CYCLES));
         end else if (!on_second_phy_edge(tb + 2.0 * core_period, t_req_rise)) begin
           fail($sformatf("phy_tx_req rose at %0.3f ns, not on the second phy_clk edge after the request register (%0.3f ns)",
                          t_req_rise, tb + 2.0 * core_period));
@@ -1542,6 +1545,8 @@ module tb_edca;
   real watchdog_ns = 1.0e6;
   real t_last_desc = 0.0;
 
+  string cases_dir = "tests/cases";
+
   initial begin
     string path;
     logic [31:0] w;
@@ -1551,17 +1556,22 @@ module tb_edca;
 
     for (int i = 0; i < MEM_WORDS; i++) mem[i] = '0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    path = {"tests/cases/", test_name, ".hex"};
+    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
+    path = {cases_dir, "/", test_name, ".hex"};
     $readmemh(path, mem);
     if (mem[0] !== CASE_MAGIC) begin
       fail($sformatf("case file %s missing or not a case", path));
+      finish_run();
+    end else if (mem[4][31:24] != OP_PERIOD) begin
+      // the first command states the core_clk period that the case is written for
+      fail($sformatf("case file %s states no core_clk period", path));
       finish_run();
     end
     watchdog_ns = real'(mem[1]) * 1000.0;
     void'($urandom(mem[2]));
     num_vif = mem[3];
     ne = 4 * num_vif;
-    if (num_vif < 6 || num_vif > 10) begin
+    if (!finished && (num_vif < 6 || num_vif > 10)) begin
       fail($sformatf("case file %s written for %0d VIFs", path, num_vif));
       finish_run();
     end
@@ -1774,11 +1784,22 @@ module tb_edca;
           t_due = t_change + SUMMARY_CYCLES * core_period - 0.01;
           k = 1;
           while (boundary_time(k) < t_due) k++;
-          t_limit = boundary_time(k) + 50.0;
+          // the grant's own bound at the pin after that boundary
+          t_limit = boundary_time(k) + real'(GRANT_CYCLES) * core_period;
           while (!(phy_state != 0 && t_req_rise > t_change) && $realtime < t_limit + 100.0) @(posedge phy_clk);
           if (!(phy_state != 0 && t_req_rise > t_change) || t_req_rise > t_limit)
             fail($sformatf("summary late: no request by boundary %0d, the first %0d core cycles after the %0s at %0.3f ns",
                            k, SUMMARY_CYCLES, arg[0] ? "ENG_CFG write" : "descriptor transfer", t_change));
+          pc += 1;
+        end
+        OP_PERIOD: begin
+          int bench_ps;
+          bench_ps = $rtoi(core_period * 1000.0 + 0.5);
+          if (arg != bench_ps) begin
+            fail($sformatf("case file %s written for a core_clk period of %0d ps, the bench runs at %0d ps",
+                           path, arg, bench_ps));
+            finish_run();
+          end
           pc += 1;
         end
         OP_STEP: begin

@@ -171,3 +171,81 @@ def test_change_late_in_the_slot_is_refused():
     except RuntimeError:
         return
     raise AssertionError("a descriptor past the summary latency was accepted")
+
+
+# The programs of each speed grade: (core_clk period, folder, as written in the command)
+GRADES = [(8.333, None, "tests/cases"), (7.142, "tests/cases/edca140", "tests/cases/edca140")]
+
+
+def _gen():
+    sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
+    import gen_cases as g
+    return g
+
+
+def _writes(case, addr):
+    """Data of every register write to addr, decoding the commands as the bench does."""
+    g = _gen()
+    fixed = {"END": 1, "WR": 3, "RD": 4, "DESC": 3, "DESC_SYNC": 1, "CCA": 1, "WAIT_NS": 2, "WAIT_PPDU": 1,
+             "RXEND": 1, "CPL": 2, "CPL_SYNC": 1, "REQ": 3, "REQCHK": 1, "RESET": 4, "WAIT_EV": 3, "SET": 2,
+             "NOREQ": 2, "STEP": 1, "FIGURE": 1, "AXI_SAME": 4, "REQ_AFTER": 2, "SUMMARY_DUE": 1, "WR_AT": 4,
+             "PERIOD": 1}
+    names = {code: name for name, code in g.OP.items()}
+    out = []
+    words = case.words
+    pc = 4
+    while True:
+        name = names[words[pc] >> 24]
+        if name == "END":
+            assert pc == len(words) - 1, (case.name, pc, len(words))
+            return out
+        if name == "WR" and words[pc + 1] == addr:
+            out.append(words[pc + 2])
+        if name == "WR_AT" and words[pc + 2] == addr:
+            out.append(words[pc + 3])
+        if name == "PPDU":
+            count = words[pc + 3] & 0xFFFF
+            pc += 5 + (count if words[pc + 3] >> 31 else 2 * count)
+        elif name == "RXS":
+            pc += 1 + (words[pc] & 0xFF)
+        else:
+            pc += fixed[name]
+
+
+def test_grade_140_programs_use_its_microsecond():
+    g = _gen()
+    try:
+        cases = {c.name: c for c in g.build_cases(7.142)}
+        assert (g.USE_US_DIV, g.FAST_US_DIV) == (139, 13)
+        for c in cases.values():
+            # the first command states the period in ps
+            assert c.words[4] == (g.OP["PERIOD"] << 24) | 7142, c.name
+        # the runs with the registers of ordinary use write 139, a real microsecond
+        assert 139 in _writes(cases["idle"], m.REG_US_DIV)
+        assert 139 in _writes(cases["latency"], m.REG_US_DIV)
+        for c in cases.values():
+            assert not set(_writes(c, m.REG_US_DIV)) - {139, 13}, (c.name, _writes(c, m.REG_US_DIV))
+        cases = {c.name: c for c in g.build_cases(8.333)}
+        assert (g.USE_US_DIV, g.FAST_US_DIV) == (119, 11)
+        assert 119 in _writes(cases["idle"], m.REG_US_DIV)
+        for c in cases.values():
+            assert c.words[4] == (g.OP["PERIOD"] << 24) | 8333, c.name
+            assert not set(_writes(c, m.REG_US_DIV)) - {119, 11}, (c.name, _writes(c, m.REG_US_DIV))
+    finally:
+        g.set_grade(g.DEFAULT_CORE_NS)
+
+
+def test_committed_programs_are_the_generators():
+    # regenerating each grade's programs gives the committed files, byte for byte
+    g = _gen()
+    root = os.path.join(os.path.dirname(__file__), "..")
+    try:
+        for core_ns, out, folder in GRADES:
+            cases = g.build_cases(core_ns, command=g.command_line(out, core_ns, g.NUM_VIF))
+            assert len(cases) == 12
+            for c in cases:
+                path = os.path.join(root, folder, c.name + ".hex")
+                with open(path) as f:
+                    assert f.read() == c.text(), "%s differs from its generator" % path
+    finally:
+        g.set_grade(g.DEFAULT_CORE_NS)

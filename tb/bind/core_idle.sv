@@ -15,7 +15,8 @@ module core_idle_probe #(
   input logic          rxs_valid
 );
 
-  // the quiet spans have only the microsecond tick, which opens two edges of 120
+  // the quiet spans have only the microsecond tick, which opens two edges of
+  // each microsecond (120 core cycles at 120 MHz, 140 at 140 MHz)
   localparam real OPEN_LIMIT_PCT = 2.5;
 
   logic open_now;
