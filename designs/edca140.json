@@ -82,34 +82,34 @@
       "tb"
     ],
     "data": [
-      "tests/cases/workload.hex",
-      "tests/cases/idle.hex",
-      "tests/cases/rst_core.hex",
-      "tests/cases/rst_csr.hex",
-      "tests/cases/rst_phy.hex",
-      "tests/cases/rst_dma.hex",
-      "tests/cases/contention.hex",
-      "tests/cases/txop.hex",
-      "tests/cases/blockack.hex",
-      "tests/cases/rings.hex",
-      "tests/cases/latency.hex",
-      "tests/cases/engines.hex"
+      "tests/cases/edca140/workload.hex",
+      "tests/cases/edca140/idle.hex",
+      "tests/cases/edca140/rst_core.hex",
+      "tests/cases/edca140/rst_csr.hex",
+      "tests/cases/edca140/rst_phy.hex",
+      "tests/cases/edca140/rst_dma.hex",
+      "tests/cases/edca140/contention.hex",
+      "tests/cases/edca140/txop.hex",
+      "tests/cases/edca140/blockack.hex",
+      "tests/cases/edca140/rings.hex",
+      "tests/cases/edca140/latency.hex",
+      "tests/cases/edca140/engines.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload",
-      "+test=idle +core_idle",
-      "+test=rst_core +phy_phase_ps=3100",
-      "+test=rst_csr +phy_phase_ps=5300",
-      "+test=rst_phy +phy_phase_ps=7700",
-      "+test=rst_dma +phy_phase_ps=10900",
-      "+test=contention +phy_phase_ps=1900",
-      "+test=txop +phy_phase_ps=4700",
-      "+test=blockack +phy_phase_ps=8900",
-      "+test=rings +phy_phase_ps=11700",
-      "+test=latency +phy_phase_ps=6200",
-      "+test=engines +phy_phase_ps=2700"
+      "+test=workload +cases=tests/cases/edca140",
+      "+test=idle +cases=tests/cases/edca140 +core_idle",
+      "+test=rst_core +cases=tests/cases/edca140 +phy_phase_ps=3100",
+      "+test=rst_csr +cases=tests/cases/edca140 +phy_phase_ps=5300",
+      "+test=rst_phy +cases=tests/cases/edca140 +phy_phase_ps=7700",
+      "+test=rst_dma +cases=tests/cases/edca140 +phy_phase_ps=10900",
+      "+test=contention +cases=tests/cases/edca140 +phy_phase_ps=1900",
+      "+test=txop +cases=tests/cases/edca140 +phy_phase_ps=4700",
+      "+test=blockack +cases=tests/cases/edca140 +phy_phase_ps=8900",
+      "+test=rings +cases=tests/cases/edca140 +phy_phase_ps=11700",
+      "+test=latency +cases=tests/cases/edca140 +phy_phase_ps=6200",
+      "+test=engines +cases=tests/cases/edca140 +phy_phase_ps=2700"
     ]
   },
   "spec": "doc/plan.rst",

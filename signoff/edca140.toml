@@ -126,4 +126,4 @@ input_ns = [0.0, 3.3]
 extra_rules = false
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=edca140"

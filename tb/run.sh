@@ -1,6 +1,8 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench and runs every bench run of design.json.
 #   tb/run.sh [verilator|random|sim] [RUN_NAME_FILTER]
+# EDCA_DESIGN names another design file, such as designs/edca140.json for the
+# 140 MHz grade: its sources, bench runs and first clock's period are used.
 # "random" starts every flop and memory from random values, once for each seed
 # of EDCA_TB_SEEDS (default 1 2 3). "sim" runs the simulator of
 # tools/hooks/sim_bench.sh, which compiles on each run.
@@ -12,12 +14,14 @@ cd "$(dirname "$0")/.."
 engine=${1:-verilator}
 filter=${2:-}
 build=${EDCA_TB_BUILD:-/var/cache/edca-tb}
+design=${EDCA_DESIGN:-design.json}
 mkdir -p "$build"
+[ -f "$design" ] || { echo "design file $design missing"; echo "0 passed, 1 failed"; exit 1; }
 
 # design and bench sources, then the kit's memory models
-python3 - "$build/files.f" <<'EOF'
+python3 - "$build/files.f" "$design" <<'EOF' || { echo "design file $design not read"; echo "0 passed, 1 failed"; exit 1; }
 import json, os, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[2]))
 bench = design["bench"]
 sram = os.path.expandvars("$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
 lines = ["+define+FUNCTIONAL"]
@@ -36,9 +40,10 @@ with open(sys.argv[1] + ".runs", "w") as runs:
         runs.write(entry + "\n")
 EOF
 
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+period=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' "$design")
 
-top=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+top=$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' "$design")
+echo "design $design, core_clk $period ns"
 
 obj="$build/obj"
 seeds="0"
@@ -98,5 +103,10 @@ while read -r entry; do
   done
 done <"$build/files.f.runs"
 printf 'total %.1f s\n' "$(echo "$(date +%s.%N) - $start" | bc)"
+# a filter that selects no run has checked nothing
+if [ $((passed + failed)) -eq 0 ]; then
+  echo "no run of $design matches '$filter'"
+  failed=1
+fi
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
