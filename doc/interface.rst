@@ -325,8 +325,9 @@ TXOP
 The winner's grant is registered one cycle after the boundary, and the next
 cycle registers ``phy_tx_req`` (in core_clk) and the TXVECTOR from the
 winner's summary. The pin follows on the second phy_clk edge after that
-core_clk edge, so ``phy_tx_req`` rises at most 50.0 ns after the core_clk
-edge that registered the slot boundary.
+core_clk edge, so ``phy_tx_req`` rises at most 6 core cycles after the
+core_clk edge that registered the slot boundary: 50.0 ns at 120 MHz and
+42.85 ns at 140 MHz.
 
 The block then fetches the aggregate's payload, frames it and fills the PHY
 FIFO. After the last beat it waits ``RESP_TIMEOUT`` us for a BlockAck. A

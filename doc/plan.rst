@@ -1242,3 +1242,132 @@ reset net clears asynchronously, and expects none. Each script fails on a
 bad input kept with the tests. The testbench measures the latencies. A
 check that cannot run fails, and each miss stands in ``signoff/pending``
 with its figure until it is met.
+
+Bench constants at both clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench runs the 120 MHz part (core_clk 8.333 ns) and the 140 MHz grade
+(core_clk 7.142 ns, csr_clk 14.284 ns), with phy_clk and dma_clk as they
+are. Each grade has its own programs, written by the case generator for its
+core_clk period (``tests/cases`` and ``tests/cases/edca140``, chosen with
+``+cases``), and each program states that period in its first command, so a
+program run at the other clock fails. The programs use the registers of
+ordinary use at each grade: ``US_DIV`` 119 and 139, a microsecond of real
+time, where the idle and latency runs need it, and 11 and 13, a
+microsecond of 0.1 us, in the other runs. A bound that the interface gives
+in core or csr_clk cycles follows the period, and a bound that it gives in
+time stays in time. Sub-nanosecond offsets that keep the bench's inputs off
+clock edges, and 0.01 to 0.05 ns tolerances for rounding to the picosecond,
+are the same at both clocks and are not listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 18 18
+
+   * - constant (where)
+     - stands for
+     - 120 MHz
+     - 140 MHz
+   * - core_clk period (``+period_ns``), csr_clk twice it
+     - the grade's clocks
+     - 8.333, 16.666 ns
+     - 7.142, 14.284 ns
+   * - ``PHY_PERIOD``, ``DMA_PERIOD``
+     - phy_clk and dma_clk, real time
+     - 12.5, 10.0 ns
+     - 12.5, 10.0 ns
+   * - clock origins: core 5.0 ns, phy 7.0 ns plus ``+phy_phase_ps``,
+       dma 6.23 ns
+     - start of each clock, real time
+     - same
+     - same
+   * - grant check, slot boundary to ``phy_tx_req`` (``GRANT_CYCLES``)
+     - 6 core cycles, cycle-derived
+     - 49.998 ns
+     - 42.852 ns
+   * - lone summary due (``SUMMARY_DUE``): request by the boundary after
+       64 core cycles, plus the grant's bound
+     - 64 + 6 core cycles, cycle-derived
+     - 533.3 + 49.998 ns
+     - 457.1 + 42.852 ns
+   * - request after the last descriptor (``REQ_AFTER``, in the program)
+     - one slot and 6 core cycles, cycle-derived
+     - 949.962 ns
+     - 942.744 ns
+   * - ``phy_tx_req`` falls after the last beat
+     - 100 ns, a real-time bound of the interface
+     - 100.0 ns
+     - 100.0 ns
+   * - ``phy_tx_req`` rises again after it fell
+     - 2 phy_clk cycles, real time
+     - 25.0 ns
+     - 25.0 ns
+   * - BlockAck word 1 at the PHY port after its ``END``
+     - 2 core cycles and 5 phy_clk cycles, cycle-derived
+     - 79.166 ns
+     - 76.784 ns
+   * - window that ties a word 1 to its ``END``
+     - real-time window, not a bound
+     - 200 ns
+     - 200 ns
+   * - continuation and response after ``phy_rx_end``
+     - SIFS to SIFS + 1 us of the block's microsecond (``US_DIV`` + 1 core
+       cycles)
+     - as written
+     - as written
+   * - grant after a NAV
+     - real-time window of about two slots of the 0.1 us microsecond
+     - +-2,000 ns
+     - +-2,000 ns
+   * - idle edge after ``phy_cca`` falls; summary watch's read, 3 core
+       cycles before its data
+     - cycle-derived
+     - 25.0 ns
+     - 21.4 ns
+   * - ``SB_CMD`` idle after a command (in the program)
+     - 48 csr_clk cycles: the interface's 40 and the read
+     - 800 ns
+     - 686 ns
+   * - ``SB_CMD`` idle after a core reset (in the program)
+     - 360 core cycles: the 256 of the clear and margin
+     - 3,000 ns
+     - 2,572 ns
+   * - core reset into a walk's ring reads (in the program)
+     - 51 core cycles after the posts, the last read of the walk
+     - 425 ns
+     - 365 ns
+   * - configuration write after a grant (in the program)
+     - 0.1 ns after core_clk edges 0, 1 and 2 of the boundary
+     - 0.1, 8.4, 16.8 ns
+     - 0.1, 7.2, 14.4 ns
+   * - settle after a descriptor sync
+     - real-time wait, "a few core cycles"
+     - 500 ns (60 cycles)
+     - 500 ns (70 cycles)
+   * - quiet spans of the idle run: 3,000 ns lead, then N us
+     - real time, which the block's microsecond of ordinary use matches
+     - same
+     - same
+   * - reset release at start, 200 ns; settle at the end and after the
+       last wake event, 2,000 ns
+     - real-time waits
+     - same
+     - same
+   * - deadlines: one AXI transfer 5,000 ns, a descriptor sync 1 ms, an
+       event 3 ms, the case's watchdog in us
+     - real-time watchdogs; a miss fails
+     - same
+     - same
+   * - program waits: the peer's BlockAck 2,000 ns after the PPDU, 5,000 ns
+       past a response timeout, 40 us with no response, 100 ns into a slot
+       for reads, 1,500 ns before a boundary for a racing write, and
+       waits of 200 to 5,000 ns between steps
+     - real time, chosen against the PHY's and host's own times
+     - same
+     - same
+
+The grant bound is the 6 core cycles of *Slot boundary to transmit
+request*, which the interface's *TXOP* section gives at the pin, 42.852 ns
+at 140 MHz. On the RTL the grants take 26.9 to 39.1 ns at 140 MHz, and
+the worst case at the pin adds up to about 40.1 ns before clock insertion
+delay (14.3 ns, 25.0 ns and 0.8 ns, as in the table of that section).
