@@ -1,8 +1,9 @@
 #!/usr/bin/env bash
 # Checks of every landing: model tests, sign-off of the function group,
-# the flow through placement with its checks, early sign-off and the
-# equivalence of the placed netlist with the RTL. A failing check whose key
-# is listed in signoff/pending is reported as a listed miss.
+# the bench of the 140 MHz grade, the flow through placement with its
+# checks, early sign-off and the equivalence of the placed netlist with the
+# RTL. A failing check whose key is listed in signoff/pending is reported
+# as a listed miss.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -48,6 +49,17 @@ rm -f build/ci/function.seconds
 } &
 function_pid=$!
 
+# the 140 MHz grade's bench, on the same RTL at its own clocks
+rm -f build/ci/bench140.seconds
+{
+  signoff run signoff/edca140.toml --only lock,design,bench -j 2 \
+    --out build/signoff/ci-bench140 > build/ci/bench140.log 2>&1
+  status=$?
+  echo "$SECONDS" > build/ci/bench140.seconds
+  exit $status
+} &
+bench140_pid=$!
+
 run model python3 -m pytest -q tests/test_model.py
 run placement make scan_stitch
 run placed-check make check
@@ -67,6 +79,16 @@ else
   summary+=("FAIL   function sign-off (ended at $(cat build/ci/function.seconds 2>/dev/null || echo "?") s)")
 fi
 tail -20 build/ci/function.log
+
+echo "== bench sign-off of the 140 MHz grade"
+if wait "$bench140_pid"; then
+  passed=$((passed + 1))
+  summary+=("pass   bench sign-off, 140 MHz (ended at $(cat build/ci/bench140.seconds) s)")
+else
+  failed=$((failed + 1))
+  summary+=("FAIL   bench sign-off, 140 MHz (ended at $(cat build/ci/bench140.seconds 2>/dev/null || echo "?") s)")
+fi
+tail -20 build/ci/bench140.log
 
 echo
 printf '%s\n' "${summary[@]}"
