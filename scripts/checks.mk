@@ -27,7 +27,7 @@ WORKLOAD_VCD ?= $(CHECKS)/activity/workload.vcd
 .PHONY: check-own check-own-final check-cases-own check-cross-sampled check-cross-sampled-final \
   check-clock-gating check-xcheck check-scan-shift check-utilization check-clock-tree \
   check-hold-area check-power-ratio check-sync-distance check-spare-cells check-pins timing-model-compare \
-  mutant-proofs mutant-proofs-case
+  estimate-rc mutant-proofs mutant-proofs-case
 
 check-own: check-cross-sampled check-cross-sampled-final check-clock-gating check-xcheck \
   check-scan-shift check-utilization
@@ -270,6 +270,16 @@ $(MODEL_CHECKS)/%/compare.txt: $(MODEL_CHECKS)/%/flat.log $(MODEL_CHECKS)/%/envi
 
 timing-model-compare: $(foreach corner,$(MODEL_CORNERS),$(MODEL_CHECKS)/$(corner)/compare.txt)
 	cat $^
+
+# wire RC of the estimates against extraction on a routed layout, by layer,
+# by length and on the worst paths; the tables go to ESTIMATE_RC_DIR
+ESTIMATE_RC_DB ?= $(PLACED_BUILD)/final/edca.odb
+ESTIMATE_RC_DIR ?= $(CHECKS)/estimate_rc
+
+estimate-rc: $(ESTIMATE_RC_DB) scripts/estimate_rc.tcl flow/corners.tcl flow/parasitics.tcl
+	@mkdir -p $(ESTIMATE_RC_DIR)
+	INPUT_DB=$(ESTIMATE_RC_DB) OUTPUT_DIR=$(ESTIMATE_RC_DIR) $(call run_layout,scripts/estimate_rc.tcl,$(ESTIMATE_RC_DIR))
+	@sed -n '/^== /,$$p' $(ESTIMATE_RC_DIR)/estimate_rc.log
 
 # Own proofs of the survivors of sign-off's mutation check, from the mutants
 # folder of a sign-off run: each one changes no output, or its trace is shown.
