@@ -26,7 +26,7 @@ WORKLOAD_VCD ?= $(CHECKS)/activity/workload.vcd
 
 .PHONY: check-own check-own-final check-cases-own check-cross-sampled check-cross-sampled-final \
   check-clock-gating check-xcheck check-scan-shift check-utilization check-clock-tree \
-  check-hold-area check-power-ratio check-sync-distance check-spare-cells check-pins timing-model-compare \
+  check-hold-area check-power-ratio check-sync-distance check-spare-cells check-pins path-classes timing-model-compare \
   estimate-rc mutant-proofs mutant-proofs-case
 
 check-own: check-cross-sampled check-cross-sampled-final check-clock-gating check-xcheck \
@@ -145,6 +145,22 @@ $(CHECKS)/activity/%.vcd: $(POWER_NETLIST) design.json
 	  +period_ns=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
 	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	grep -q '^BENCH PASS' $(@D)/$*.log || { tail -20 $(@D)/$*.log; exit 1; }
+
+# worst path and failing endpoints by path class, setup at slow and hold at
+# fast, on the routed layout and the parasitics of a sign-off run
+SIGNOFF_OUT ?= build/signoff/edca
+
+path-classes: $(ROUTED_DEF)
+	@mkdir -p $(CHECKS)
+	$(LEF_SETTINGS) LIB_FILES="$(SLOW_LIB_FILES)" DEF=$(ROUTED_DEF) SDC=constraints/func.sdc \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CHECK=setup REPORT=$(CHECKS)/paths_setup_slow.txt \
+	  openroad -no_init -exit -threads 4 scripts/path_classes.tcl > $(CHECKS)/paths_setup_slow.log 2>&1 \
+	  || { tail -5 $(CHECKS)/paths_setup_slow.log; exit 1; }
+	$(LEF_SETTINGS) LIB_FILES="$(FAST_LIB_FILES)" DEF=$(ROUTED_DEF) SDC=constraints/func.sdc \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef CHECK=hold REPORT=$(CHECKS)/paths_hold_fast.txt \
+	  openroad -no_init -exit -threads 4 scripts/path_classes.tcl > $(CHECKS)/paths_hold_fast.log 2>&1 \
+	  || { tail -5 $(CHECKS)/paths_hold_fast.log; exit 1; }
+	cat $(CHECKS)/paths_setup_slow.txt $(CHECKS)/paths_hold_fast.txt
 
 # outline and pins of a speed grade against the 120 MHz part's
 PIN_REFERENCE_DEF ?= build/edca/final/edca.def
