@@ -67,30 +67,32 @@ set axil_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*] 
 
 # classes
 # Each path is counted in every class that it fits, and the last class
-# takes the endpoints of the whole mode.
+# takes the endpoints of the whole mode. The asynchronous crossings have no
+# hold check, so they are classes of setup alone.
 set classes [list \
-  "payload buffer read" [list -from $payload_macros] \
-  "other SRAM read" [list -from $other_macros] \
-  "payload buffer read data onward" [list -from $payload_data] \
-  "payload buffer inputs" [list -to $payload_macros] \
-  "other SRAM inputs" [list -to $other_macros] \
-  "clock-gate enable" [list -to $gate_enables] \
-  "VIF gate enable from u_txop.active_engine" [list -from $active_engine -to $gate_enables] \
-  "engine configuration to expire" [list -from $engine_config -to $expire] \
-  "AXI4-Lite input port" [list -from $axil_inputs] \
-  "AXI4-Lite output port" [list -to $axil_outputs] \
-  "csr_clk to core_clk" [list -from [get_clocks csr_clk] -to [get_clocks core_clk]] \
-  "core_clk to csr_clk" [list -from [get_clocks core_clk] -to [get_clocks csr_clk]] \
-  "core_clk to phy_clk" [list -from [get_clocks core_clk] -to [get_clocks phy_clk]] \
-  "phy_clk to core_clk" [list -from [get_clocks phy_clk] -to [get_clocks core_clk]] \
-  "core_clk to dma_clk" [list -from [get_clocks core_clk] -to [get_clocks dma_clk]] \
-  "dma_clk to core_clk" [list -from [get_clocks dma_clk] -to [get_clocks core_clk]] \
-  "every endpoint" {}]
+  "payload buffer read" [list -from $payload_macros] {setup hold} \
+  "other SRAM read" [list -from $other_macros] {setup hold} \
+  "payload buffer read data onward" [list -from $payload_data] {setup hold} \
+  "payload buffer inputs" [list -to $payload_macros] {setup hold} \
+  "other SRAM inputs" [list -to $other_macros] {setup hold} \
+  "clock-gate enable" [list -to $gate_enables] {setup hold} \
+  "VIF gate enable from u_txop.active_engine" [list -from $active_engine -to $gate_enables] {setup hold} \
+  "engine configuration to expire" [list -from $engine_config -to $expire] {setup hold} \
+  "AXI4-Lite input port" [list -from $axil_inputs] {setup hold} \
+  "AXI4-Lite output port" [list -to $axil_outputs] {setup hold} \
+  "csr_clk to core_clk" [list -from [get_clocks csr_clk] -to [get_clocks core_clk]] {setup hold} \
+  "core_clk to csr_clk" [list -from [get_clocks core_clk] -to [get_clocks csr_clk]] {setup hold} \
+  "core_clk to phy_clk" [list -from [get_clocks core_clk] -to [get_clocks phy_clk]] setup \
+  "phy_clk to core_clk" [list -from [get_clocks phy_clk] -to [get_clocks core_clk]] setup \
+  "core_clk to dma_clk" [list -from [get_clocks core_clk] -to [get_clocks dma_clk]] setup \
+  "dma_clk to core_clk" [list -from [get_clocks dma_clk] -to [get_clocks core_clk]] setup \
+  "every endpoint" {} {setup hold}]
 
 set out [open [require REPORT] w]
 puts $out [format "%-42s %9s %8s %9s  %s" class endpoints failing "worst ns" "worst path"]
 set failed 0
-foreach {name arguments} $classes {
+foreach {name arguments checks} $classes {
+  if {$check ni $checks} continue
   set ends [sta::find_timing_paths -path_delay $side -group_path_count 10000000 -endpoint_path_count 1 \
     -unique_paths_to_endpoint {*}$arguments]
   if {![llength $ends]} {
