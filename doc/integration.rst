@@ -71,9 +71,9 @@ sign-off (77 ps in release-1.2).
 
 Two kinds of input are not held to that tolerance, because they carry a
 bound from the pin instead of a budget: ``phy_cca`` and the four resets.
-The block bounds each of them to 8.333 ns from the pin to the first
-synchronizer stage, without regard to the clocks, and closes that bound
-itself. Their arcs in the model are referenced to the clock pin like all
+The block bounds each of them to one core_clk period from the pin to the
+first synchronizer stage (8.333 ns, and 7.142 ns in the 140 MHz grade),
+without regard to the clocks, and closes that bound itself. Their arcs in the model are referenced to the clock pin like all
 others, so they read optimistic by the synchronizer's insertion delay (2.2
 ns for ``phy_cca`` at the slow corner in run release-1.2). The chip must
 treat these five pins as asynchronous and must not time them through the
@@ -193,22 +193,23 @@ exception                                 mode    reason
 ========================================= ======= ===================================
 ``scan_en`` and ``test_mode`` held by     both    the mode's setting of the scan
 case analysis (0 in func, 1 in shift)             muxes, clock gates and reset bypass
-max delay 8.333 ns from ``phy_cca``,      func    an asynchronous input into a
-no hold check                                     two-flop synchronizer
+max delay of one core_clk period          func    an asynchronous input into a
+(8.333 ns, 7.142 ns at 140 MHz) from              two-flop synchronizer
+``phy_cca``, no hold check
 max delay 8.333 ns from ``phy_cca``,      shift   it reaches only the D input of its
 no hold check                                     synchronizer's first stage, which
                                                   the scan mux leaves unread while
                                                   shifting
-max delay 8.333 ns from the four reset    func    asynchronous reset pins into their
-pins, no hold check                               synchronizers
+max delay of one core_clk period from     func    asynchronous reset pins into their
+the four reset pins, no hold check                synchronizers
 max delay 8.333 ns from the four reset    shift   under ``test_mode`` they drive the
 pins, no hold (removal) check                     flops' clears directly, and the
                                                   tester holds them deasserted while
                                                   it shifts
-max delay 8.333 ns between core_clk and   func    Gray-coded pointers, toggles and
-phy_clk and between core_clk and                  data held under a synchronized
-dma_clk, both ways, no hold check                 flag; the bound keeps the bits of
-                                                  one word within one sample
+max delay of one core_clk period          func    Gray-coded pointers, toggles and
+between core_clk and phy_clk and                  data held under a synchronized
+between core_clk and dma_clk, both                flag; the bound keeps the bits of
+ways, no hold check                               one word within one sample
 ========================================= ======= ===================================
 
 ``rxs_valid`` opens the core clock gate in its own cycle (see the plan's
@@ -288,23 +289,23 @@ four groups beside ``csr_regs``' read decode and the arbiter (see the plan's
 section on revision 1). What is left, by kind and region, as ``make
 check-spare-cells`` reports it with the release's edits:
 
-=================== ====== ==== ==== ===================================
-cell                placed used left used in
-=================== ====== ==== ==== ===================================
-``nor2_1``          160    3    157  ``csr_regs`` g46, arbiter g74 (2)
-``nand2_1``         160    2    158  ``csr_regs`` g40, g46
-``inv_2``           160    2    158  arbiter g70, g74
-``buf_4``           80     2    78   ``csr_regs`` g40, g46
-``mux2_1``          80     1    79   ``csr_regs`` g40
-``o21ai_1``         80     1    79   arbiter g70
-``sdfrbp_1``        80     1    79   ``csr_regs`` g40 (``csr`` unit gate)
-``a21oi_1``         80     0    80
-``xor2_1``          80     0    80
-``dlygate4sd3_1``   80     0    80
-``tiehi``           80     0    80
-``tielo``           320    0    320
+=================== ====== ==== ===== ===================================
+cell                placed used  left used in
+=================== ====== ==== ===== ===================================
+``nor2_1``          160    3     157  ``csr_regs`` g46, arbiter g74 (2)
+``nand2_1``         160    2     158  ``csr_regs`` g40, g46
+``inv_2``           160    2     158  arbiter g70, g74
+``buf_4``           80     2     78   ``csr_regs`` g40, g46
+``mux2_1``          80     1     79   ``csr_regs`` g40
+``o21ai_1``         80     1     79   arbiter g70
+``sdfrbp_1``        80     1     79   ``csr_regs`` g40 (``csr`` unit gate)
+``a21oi_1``         80     0     80
+``xor2_1``          80     0     80
+``dlygate4sd3_1``   80     0     80
+``tiehi``           80     0     80
+``tielo``           320    0     320
 total               1,440  12   1,428
-=================== ====== ==== ==== ===================================
+=================== ====== ==== ===== ===================================
 
 The ``csr_regs`` region keeps 137 of its 144 cells and 5 of its 6 spare
 flops on the ``csr`` unit gate, and the arbiter's region 103 of 108. No

@@ -44,17 +44,17 @@ its own clock and 4 cycles of core_clk. What a reset of one domain does is given
 PHY (east edge, phy_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-===================== ===== ====================================================
-port                  dir   function
-===================== ===== ====================================================
-``phy_tx_req``        out   transmit request, a level (see below)
-``phy_tx_vector[31:0]`` out TXVECTOR, valid while ``phy_tx_req`` is high
-``phy_tx_data[15:0]`` out   PSDU beat, first byte on bits 7:0
-``phy_tx_valid``      out   beat valid
-``phy_tx_ready``      in    PHY takes the beat
-``phy_cca``           in    clear channel assessment, 1 = medium busy
-``phy_rx_end``        in    one phy_clk pulse at the end of each received PPDU
-===================== ===== ====================================================
+======================= ===== ====================================================
+port                    dir   function
+======================= ===== ====================================================
+``phy_tx_req``          out   transmit request, a level (see below)
+``phy_tx_vector[31:0]`` out   TXVECTOR, valid while ``phy_tx_req`` is high
+``phy_tx_data[15:0]``   out   PSDU beat, first byte on bits 7:0
+``phy_tx_valid``        out   beat valid
+``phy_tx_ready``        in    PHY takes the beat
+``phy_cca``             in    clear channel assessment, 1 = medium busy
+``phy_rx_end``          in    one phy_clk pulse at the end of each received PPDU
+======================= ===== ====================================================
 
 A transmission starts when ``phy_tx_req`` rises. The PHY samples
 ``phy_tx_vector`` in the cycle where it first sees the request high, sends
@@ -435,7 +435,7 @@ or fetch reads                   cycle.
 payload buffer: host writes and  Never one address in one cycle: the host side
 assembler reads                  writes only free words, the core side reads
                                  only published ones.
-full or disabled ring            Completion status 2 at once, see `DMA`_.
+full or disabled ring            Completion status 2 at once, see `DMA (west edge, dma_clk)`_.
 engine configuration write and   The grant uses the state before the write. A
 slot boundary in one cycle       write that becomes visible on a boundary
                                  takes effect one cycle later.
@@ -449,42 +449,42 @@ Registers
 All registers are 32 bits wide at word addresses. Reset values are 0 unless
 given.
 
-========== ============== ===== ===============================================
+========== ============== ====== ===============================================
 address    name           access contents
-========== ============== ===== ===============================================
-0x000      ``ID``         RO    0x45444341
-0x004      ``CTRL``       RW    0 enable: engines count and grant only when 1,
-                                1 ``TX_HOLD``: no grant while 1 (revision 1);
-                                write other bits as 0
-0x008      ``US_DIV``     RW    7:0 core cycles per microsecond minus 1, reset
-                                119
-0x00C      ``TIMING``     RW    5:0 SLOT in us (reset 9), 13:8 SIFS in us
-                                (reset 16), 25:16 RESP_TIMEOUT in us (reset
-                                60)
-0x010      ``BA_VECTOR``  RW    3:0 legacy rate index of the BlockAck (reset
-                                4), 25:16 ``BA_DUR`` in us (reset 32)
-0x014      ``COUNTERS``   RO    15:0 ``BA_DROPPED``, 31:16 slot boundaries
-                                with an internal collision, both
-                                saturating, cleared by a write
-0x018      ``STATUS``     RO    0 TXOP active, 6:1 engine of the current or
-                                last TXOP, 7 BlockAck pending, 31:24
-                                revision (0 on release 1.2, 1 from release
-                                1.3)
-0x040+8v   ``BSSID_LO``   RW    BSSID bytes 0 to 3 of VIF v
-0x044+8v   ``BSSID_HI``   RW    15:0 BSSID bytes 4 and 5 of VIF v
-0x100+8e   ``ENG_CFG``    RW    3:0 AIFSN (at least 1), 7:4 ECWmin, 11:8
-                                ECWmax, 15:12 retry limit, 23:16 TXOP limit
-                                (32 us units), 31 enable
-0x104+8e   ``ENG_STAT``   RO    4:0 ring occupancy, 14:5 CW, 24:15 backoff
-                                counter, 28:25 retry count, 29 summary valid
-0x400      ``SB_CMD``     RW    7:0 index (station x 8 + TID), 31 write
-                                agreement; a write starts the command. Read:
-                                30 busy
-0x404      ``SB_WDATA``   RW    11:0 SSN, 12 agreement valid
-0x408      ``SB_RDATA``   RO    11:0 SSN, 12 agreement valid, of the last read
-0x40C      ``SB_RBM_LO``  RO    bitmap bits 31:0 of the last read
-0x410      ``SB_RBM_HI``  RO    bitmap bits 63:32 of the last read
-========== ============== ===== ===============================================
+========== ============== ====== ===============================================
+0x000      ``ID``         RO     0x45444341
+0x004      ``CTRL``       RW     0 enable: engines count and grant only when 1,
+                                 1 ``TX_HOLD``: no grant while 1 (revision 1);
+                                 write other bits as 0
+0x008      ``US_DIV``     RW     7:0 core cycles per microsecond minus 1, reset
+                                 119
+0x00C      ``TIMING``     RW     5:0 SLOT in us (reset 9), 13:8 SIFS in us
+                                 (reset 16), 25:16 RESP_TIMEOUT in us (reset
+                                 60)
+0x010      ``BA_VECTOR``  RW     3:0 legacy rate index of the BlockAck (reset
+                                 4), 25:16 ``BA_DUR`` in us (reset 32)
+0x014      ``COUNTERS``   RO     15:0 ``BA_DROPPED``, 31:16 slot boundaries
+                                 with an internal collision, both
+                                 saturating, cleared by a write
+0x018      ``STATUS``     RO     0 TXOP active, 6:1 engine of the current or
+                                 last TXOP, 7 BlockAck pending, 31:24
+                                 revision (0 on release 1.2, 1 from release
+                                 1.3)
+0x040+8v   ``BSSID_LO``   RW     BSSID bytes 0 to 3 of VIF v
+0x044+8v   ``BSSID_HI``   RW     15:0 BSSID bytes 4 and 5 of VIF v
+0x100+8e   ``ENG_CFG``    RW     3:0 AIFSN (at least 1), 7:4 ECWmin, 11:8
+                                 ECWmax, 15:12 retry limit, 23:16 TXOP limit
+                                 (32 us units), 31 enable
+0x104+8e   ``ENG_STAT``   RO     4:0 ring occupancy, 14:5 CW, 24:15 backoff
+                                 counter, 28:25 retry count, 29 summary valid
+0x400      ``SB_CMD``     RW     7:0 index (station x 8 + TID), 31 write
+                                 agreement; a write starts the command. Read:
+                                 30 busy
+0x404      ``SB_WDATA``   RW     11:0 SSN, 12 agreement valid
+0x408      ``SB_RDATA``   RO     11:0 SSN, 12 agreement valid, of the last read
+0x40C      ``SB_RBM_LO``  RO     bitmap bits 31:0 of the last read
+0x410      ``SB_RBM_HI``  RO     bitmap bits 63:32 of the last read
+========== ============== ====== ===============================================
 
 ``ENG_CFG`` gives ``CWmin = 2^ECWmin - 1`` and ``CWmax = 2^ECWmax - 1``,
 with ECW values up to 10. A write to it is seen by the engine within 3 core
