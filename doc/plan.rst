@@ -1037,8 +1037,8 @@ own decode net.
 ====== ===================================== ===============================
 group  cells used                            job
 ====== ===================================== ===============================
-g40    ``sdfrbp_1``, ``mux2_1``, ``nand2_1``, the hold flop and its hold
-       ``buf_4``                             mux, the grant gate's new
+g40    ``sdfrbp_1``, ``mux2_1``,             the hold flop and its hold
+       ``nand2_1``, ``buf_4``                mux, the grant gate's new
                                              enable term, a driver for the
                                              read-back
 g46    ``nor2_1``, ``nand2_1``, ``buf_4``    ``CTRL`` decode, and with the
@@ -1061,6 +1061,157 @@ is still tied. The new paths need no repair: on the released layout the
 worst of them has 1.33 ns of setup at the slow corner (a ``STATUS`` read
 from ``axil_araddr``) and 0.24 ns of hold at the fast corner (the flop's
 own hold loop), in both modes, with sign-off's wire RC (run release-1.3).
+
+The 140 MHz grade
+-----------------
+
+The 140 MHz grade (level ``edca140``) is the same block at a faster core
+clock: core_clk at 7.142 ns and csr_clk at 14.284 ns, still 1:2 with
+rising edges aligned, phy_clk and dma_clk as they are, and every port
+budget in ns as for the 120 MHz part. Function, interfaces, outline, pins
+and every other target stay the same, so the chip can take either part.
+Both grades read the same constraints, which take core_clk's period from
+``CORE_PERIOD_NS``, and ``make edca140`` builds every layer from this
+checkout in ``build/edca140``. Release 1.3 is built and signed off as
+before.
+
+Budgets at 140 MHz
+~~~~~~~~~~~~~~~~~~
+
+==================================== =============== =============== ==============================
+item                                 120 MHz         140 MHz         trial (grade140-trial-1)
+==================================== =============== =============== ==============================
+slot boundary to ``phy_tx_req``      50.0 ns         42.85 ns        26.9 to 39.1 ns on the RTL
+(6 core cycles)                                                      (run bench140-1)
+two core cycles, two phy_clk         16.7 + 25.0 +   14.3 + 25.0 +   
+periods, flops and wire              0.8 = 42.5 ns   0.8 = 40.1 ns
+BlockAck word 1 at the PHY pins      79.2 ns         76.8 ns         52.6 to 75.9 ns on the RTL
+(2 core cycles and 5 phy_clk)
+SRAM read: period less uncertainty   8.08 ns         6.93 ns         -0.375 ns, 128 endpoints
+and 6.93 ns clock to output
+AXI4-Lite: 8.3 ns outside, logic     7.87 ns         5.56 ns         +0.90 ns in, +3.56 ns out
+within csr_clk less uncertainty
+csr_clk to core_clk, one core cycle  8.333 ns        7.142 ns        +0.403 ns
+receive status, 3.3 ns outside       4.78 ns         3.63 ns         +0.221 ns (``rxs_valid`` to
+                                                                     the core gate's enable)
+==================================== =============== =============== ==============================
+
+The grant bound is counted from the core_clk edge that registers the slot
+boundary. Both insertion delays then cancel, since the wait for a phy_clk
+edge at the synchronizer is at most one period whatever the two trees'
+latencies are, and the worst case is 40.1 ns. Counted from the core_clk
+pin instead, it grows by the core_clk insertion delay, to 42.8 ns at the
+2.7 ns limit, 0.05 ns inside the bound, so at this grade that reading
+holds only while the insertion limit does.
+
+What fails and how it closes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trial (run grade140-trial-1) built the grade with the flow as it is and
+only the period changed. Sign-off's timing failed on two counts, and
+nothing else: the payload buffers' reads miss setup at slow, and the latest
+core_clk and csr_clk register arrives at 2.854 ns, over the 2.7 ns
+insertion limit. Every other path class keeps at least 0.22 ns of setup at
+slow and 0.096 ns of hold at fast.
+
+*Payload buffer reads* (128 endpoints, -0.375 ns at ``u_pbuf3``). The
+macro's clock to output is 6.60 ns at slow, 6.93 ns with the 5% derate,
+against 6.93 ns of period left after the uncertainty, and the capture
+register is a scan flop with 0.33 ns of setup. The tree clocks the macro
+pin about as late as its capture flops, so it adds nothing. We looked at
+four ways to close it:
+
+============================== ============ ===================================================
+way                            gain         what it costs
+============================== ============ ===================================================
+macro clock early: the read    up to the    SRAM input setup (1.64 ns left at slow) loses the
+side's SRAM gate fed from the  skew bound   advance; input hold at fast gains it, so fewer
+unit gate's first level                     macro hold cells; an SRAM pin 0.6 ns ahead of the
+                                            latest register sits at the skew bound
+capture flops late: delay on   up to the    their scan inputs' hold at fast (0.196 ns left)
+the branch behind              group's      takes about 128 delay cells, 0.1% of cell area;
+``u_sram.u_gate_out``          latest       every path from them keeps 2.5 ns of setup
+                               register
+capture flops without scan     0.13 ns      128 flops off the chains, so the read data of the
+(``sg13g2_dfrbp_1``)                        payload buffers is no longer observed by scan
+read of two cycles             a whole      one word every two core cycles, 280 MB/s: the
+                               cycle        assembler's rate of one word per cycle is lost,
+                                            ``dma_pl_ready`` follows the slower drain, and the
+                                            RTL changes
+============================== ============ ===================================================
+
+The closure takes the first two together. The macro pin may lead the
+latest register of the group by the skew bound, 0.6 ns, and the capture
+flops may come as late as that register, so the read gains up to 0.6 ns
+against the 0.43 ns it needs (0.375 ns and the ECO stage's residual of
+0.05 ns). Each payload buffer's read-side gate (``u_pbuf*.u_sram.u_gate_rd``)
+is hung from the first level below its unit gate with a target of the
+latest register less 0.55 ns, and the capture branch gets delay cells up
+to the latest register, in the tree stage after the build, as the early
+registers get theirs today. The scan-free capture flop stays in reserve,
+and the read of two cycles is not used, since it changes the assembler's
+rate and a port's cycle behaviour. The rings', bitmap's and sequence
+store's reads keep 0.69 ns with the macros clocked as today.
+
+*Insertion delay* (2.854 ns against 2.7 ns). The tree builder made
+core_clk's tree two levels deeper at 140 MHz than at 120 MHz from the same
+flow (path depth 9 to 12 against 7 to 11), and csr_clk's padding and the
+idle clock hub followed it. We take this to be the builder spending skew on
+timing within ``CTS_MAX_SKEW``, and the closure job first builds the tree
+with that off, which at 120 MHz gives a mean insertion of 2.64 ns in the
+tree stage's estimate and a latest register of 2.65 ns routed (release
+1.3). The paths that the builder's skew helped then fall to repair: at
+slow the near ones are the core gate's enable from ``rxs_valid``
+(+0.221 ns), csr_clk to core_clk (+0.403 ns), the VIF gates' enables from
+``u_txop.active_engine`` (+0.559 ns) and configuration to ``expire``
+(+0.638 ns). With the latest register at 2.65 ns the macro pins' target
+above is 2.10 ns.
+
+*Estimates before routing.* Repair at placement acts on the placement
+estimate, which at 140 MHz flags 196 of the 200 worst failing endpoints of
+the extraction and reads reset and clock-gate paths 0.2 to 1.0 ns too
+slow (run estimate-rc-1). The closure job keeps the platform's values
+there, repairs to the flow's margin, and closes setup on the extraction in
+the ECO stage as today. The four CSR reads from ``axil_araddr`` and some
+``expire`` paths that the estimates read as better than they are are left
+to that stage. If repair at global route stays, its Metal5 capacitance is
+corrected first (0.162, 0.144 and 0.127 fF per um at slow, typical and
+fast).
+
+Costs against the other targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================== ===========================================================
+target                      effect of the closure
+=========================== ===========================================================
+skew, 0.6 ns                the macro pins and the capture branches use the bound, so
+                            the registers' own spread must stay within it (0.484 ns
+                            in the trial); the SRAM clock pins, which the own check
+                            holds to 0.3 ns before the earliest register today, may
+                            lead the latest register by up to 0.6 ns in this grade
+insertion delay, 2.7 ns     the builder's skew off brings the latest register back to
+                            about 2.65 ns; the capture branches end at the latest
+                            register and add nothing
+hold-fix cells, 8%          macro cells fall as the macro clocks move earlier, scan
+                            cells rise by about 128 at the capture flops; the trial
+                            has 2.19% in all
+idle power, 15% of          no clock gate moves or opens more often; the delay cells
+sustained                   on four capture branches toggle only when the read gates
+                            open, so idle power does not change
+one word per core cycle     unchanged, since the read stays one cycle
+=========================== ===========================================================
+
+No RTL change is proposed, so every port keeps its cycle behaviour, and
+the locked bench and the model hold as they are. The closure changes the
+tree stage and its settings for the grade alone, set on ``make edca140``'s
+command line, so that the 120 MHz part's flow through placement, which CI
+checks, stays as it is. Release 1.3 is built from release 1.2's layout
+(commit ea52090) with the change in metal only, and sign-off compares its
+final netlist with this checkout's synthesis of the same RTL, so nothing
+of the grade's closure reaches it. If the closure does need an RTL change,
+it goes into a patch in ``eco/`` that make applies to a copy of the RTL for
+the grade's build, so that release 1.3 still compares against the RTL it
+was made from.
 
 Protocol models
 ---------------
