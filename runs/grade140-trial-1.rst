@@ -193,7 +193,11 @@ outline and pins                    equal (check-pins, 451
 
 The grade keeps the 120 MHz part's abstract: ``make edca140-check-pins``
 compared the trial's final DEF with release 1.3's and found the outline,
-all 451 pin names, directions, layers, shapes and places equal.
+all 451 pin names, directions, layers, shapes and places equal. The
+abstract that the hand-off stage wrote from the trial's layout is release
+1.3's hand-off LEF line for line, but for the pins' antenna figures
+(partial metal and gate areas), which follow the wiring inside the block
+and which the chip's antenna check reads from whichever part it takes.
 
 .. image:: edca140_routed.png
    :width: 600
