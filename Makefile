@@ -293,7 +293,8 @@ equivalence-cases: $(BUILD)/scan_stitch/edca.odb
 # 140 MHz speed grade
 # Every layer from this checkout, on release 1.2's outline, in a folder of
 # its own. make signoff still builds and signs off release 1.3.
-GRADE140 := BUILD=build/edca140 BASE_COMMIT= CORE_PERIOD_NS=7.142 ROUTED_PICTURE=runs/edca140_routed.png
+GRADE140 := BUILD=build/edca140 BASE_COMMIT= CORE_PERIOD_NS=7.142 ROUTED_PICTURE=runs/edca140_routed.png \
+  DESIGN_JSON=designs/edca140.json BENCH_CASES=+cases=tests/cases/edca140
 
 edca140:
 	$(MAKE) $(GRADE140) synth final gds picture-routed

@@ -132,17 +132,21 @@ check-power-ratio: $(ROUTED_NETLIST) $(ROUTED_SPEF) $(call RENAMED,$(IDLE_VCD) $
 	cat $(CHECKS)/power/power.txt
 
 # activity of a testbench run on the netlist: the bench's own sources with
-# the netlist and the kit's cell models in place of the RTL
-$(CHECKS)/activity/%.vcd: $(POWER_NETLIST) design.json
+# the netlist and the kit's cell models in place of the RTL, at the clock and
+# with the programs of the speed grade's design file
+DESIGN_JSON ?= design.json
+BENCH_CASES ?=
+
+$(CHECKS)/activity/%.vcd: $(POWER_NETLIST) $(DESIGN_JSON)
 	@mkdir -p $(@D)
-	python3 -c 'import json, os; d = json.load(open("design.json")); b = d["bench"]; \
+	python3 -c 'import json, os; d = json.load(open("$(DESIGN_JSON)")); b = d["bench"]; \
 	  s = os.path.expandvars("$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"); \
 	  print("\n".join(["+define+FUNCTIONAL"] + ["+incdir+" + i for i in b.get("inc", [])] \
 	    + [f"{s}/{m}.v" for m in d["macros"]] \
 	    + [f"{s}/RM_IHPSG13_1P_core_behavioral_bm_bist.v", f"{s}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"] \
 	    + ["$<"] + ["-v " + m for m in "$(CELL_MODELS)".split()] + ["rtl/edca_pkg.sv"] + b["files"]))' > $(@D)/$*.f
-	$(call CHECK_SIMULATOR_VCD,$@) -f $(@D)/$*.f --top tb_edca +test=$* \
-	  +period_ns=$$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
+	$(call CHECK_SIMULATOR_VCD,$@) -f $(@D)/$*.f --top tb_edca +test=$* $(BENCH_CASES) \
+	  +period_ns=$$(python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["clocks"][0]["period_ns"])') \
 	  > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
 	grep -q '^BENCH PASS' $(@D)/$*.log || { tail -20 $(@D)/$*.log; exit 1; }
 
