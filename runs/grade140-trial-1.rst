@@ -145,19 +145,32 @@ at 2.854 ns, over the specification's 2.7 ns. Sign-off's own clock
 figures (mean arrival 2.646 ns at csr_clk's registers, skew 0.457 ns) pass,
 since its latency is a mean.
 
-The tree builder made core_clk's tree deeper at 140 MHz. From the same
-flow, outline and settings, a scratch build at 8.333 ns up to the clock
-tree gave path depths of 7 to 11 buffers and a mean insertion of 2.641 ns
-in the tree stage's own estimate, against 9 to 12 and 2.858 ns in the
-trial. We take this to be the builder spending skew on timing within its bound
-(``CTS_MAX_SKEW`` = 0.5 ns), which at 140 MHz finds many more failing
-paths to spend it on; the closure job confirms it by building the tree
-with that off. csr_clk's root is then padded to core_clk's mean (ten steps
-of 0.1 ns) and the idle clock hub follows it (21 delay cells), so both
-come out late as well. A second scratch run of the tree stage with the
-clock wires' estimate set to the extraction's values of run estimate-rc-1
-(1.597 ohm and 0.1539 fF per um) built the same tree to the picosecond,
-so the clock-wire estimate is not the cause.
+The tree builder made core_clk's tree deeper at 140 MHz. To tell the
+period from the grade's netlist and placement, we ran the tree stage in
+scratch folders on two stitched placements, each at both periods: a
+scratch build of this checkout at 8.333 ns up to the stitched placement,
+and the trial's. Mean insertion of core_clk in the tree stage's own
+estimate, and its path depth in buffers:
+
+==================== ================== ==================
+tree stage at        120 MHz placement  trial's placement
+==================== ================== ==================
+8.333 ns             2.641 ns, 7 to 11  2.767 ns, 8 to 11
+7.142 ns             2.665 ns, 7 to 12  2.858 ns, 9 to 12
+==================== ================== ==================
+
+The grade's netlist and placement account for 0.13 to 0.19 ns of the
+0.22 ns, the period at the tree stage for 0.02 to 0.09 ns. phy_clk's tree,
+whose period did not change, also comes out about 0.13 ns later on the
+trial's placement at either period (1.48 against 1.36 ns), so the sinks'
+spread after the timing-driven placement at 7.142 ns is the larger part.
+csr_clk's root is then padded to core_clk's mean (ten steps of 0.1 ns) and
+the idle clock hub follows it (21 delay cells), so both come out late as
+well. The builder reported no skew spent on timing in any of these runs.
+A further run of the tree stage with the clock wires' estimate set to the
+extraction's values of run estimate-rc-1 (1.597 ohm and 0.1539 fF per um)
+built the same tree to the picosecond, so the clock-wire estimate is not
+the cause either.
 
 Release 1.3's trees put the payload buffers' clock pins 0.22 to 0.37 ns
 ahead of the registers' mean. Counted as sinks under the 0.6 ns bound,
@@ -187,6 +200,8 @@ global route                        294 gcell edges over the    217 edges over b
                                     tracks
 router DRC, antennas                0, 0                        0, 0
 power in the workload               12.516 mW                   11.144 mW
+idle / sustained standard-cell      11.9% (1.198 / 10.043 mW)   11.4% (1.03 / 8.98 mW)
+power (limit 15%)
 outline and pins                    equal (check-pins, 451      
                                     pins)
 =================================== =========================== ==========================
@@ -208,6 +223,7 @@ Not run
 Of sign-off only the timing group and the power check ran. Gate-level
 simulation, equivalence, the RTL match, structure, crossings, DRC, LVS, IR
 drop and the goals were not run on the trial, nor were the own checks of
-idle power, gated flops, synchronizer distance and spare cells. The idle
-to sustained power ratio at 140 MHz is therefore not measured. The trial's
-layout is not a release and is not kept in the repository.
+gated flops, synchronizer distance and spare cells. The idle power ratio
+comes from ``make edca140-check-power-ratio`` on sign-off's slow SPEF, with
+the idle and workload runs of the 140 MHz programs on the final netlist.
+The trial's layout is not a release and is not kept in the repository.
