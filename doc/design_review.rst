@@ -29,6 +29,21 @@ csr_clk into the core (a full core cycle, the arbiter's gate latching its
 enable) or with hold at fast on the new paths (0.10 ns or more). Every
 group that the change uses is within the plan's 500 um reach.
 
+G1 to G6 came from the review of the 140 MHz grade's plan, after the trial
+layout of run grade140-trial-1 and before any change for speed. The
+reviewer timed that layout on sign-off's parasitics at 7.142 ns, at slow
+and fast in func and at fast in shift, reproduced sign-off's worst setup
+(-0.3755 ns) and worst shift hold (+0.096 ns), and worked the plan's
+budgets edge by edge on it. Figures for the layout after the closure are
+the reviewer's arithmetic on the trial's clock arrivals, not a new build.
+No fault was found in the AXI4-Lite budgets (+0.90 ns in, +3.56 ns out),
+the receive-status budget (+0.221 ns), the csr_clk to core_clk paths
+(+0.403 ns) or the ``ENG_STAT`` read (+2.28 ns), in the payload buffers'
+input setup and hold with the macro clocks advanced (over 1.3 ns and
+0.2 ns), in scan shift between the trees (+0.096 ns), in the hold-fix share
+or in the assembler's rate. The plan's section on the grade now holds each
+fix.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 9 31 20
@@ -460,3 +475,76 @@ group that the change uses is within the plan's 500 um reach.
        boundaries, during a TXOP and with a response pending; the
        interface says that the other ``CTRL`` bits are written 0.
      - ``+test=contention``, ``+test=idle`` (revision)
+   * - G1
+     - The grant at 140 MHz was budgeted at 40.1 ns with 0.8 ns for flops
+       and wire. Edge by edge on the trial the layout adds 2.92 ns (skew
+       between ``slot_en`` and ``tx_req`` 0.16, wire to the synchronizer
+       0.64, its first flop's setup 0.47, clock to pin 1.65 ns), so the
+       worst case is 42.20 ns against 42.85 ns from the ``slot_en``
+       register, and 44.7 ns, over the bound, from the core_clk pin.
+     - serious
+     - The bound counts from the ``slot_en`` register, as the boundary is
+       defined, and the layout's part is budgeted at 3.57 ns. The closure
+       job fences ``tx_req`` and the synchronizer at the PHY pins, which
+       sit 510 um from them in the trial.
+     - the grant row of the grade's budget table, timed on each routed
+       layout of the grade; the bench's latency check at the pin
+       (``+test=latency`` and every grant)
+   * - G2
+     - BlockAck word 1 at the PHY pins: the RTL reaches the bench's bound
+       of 2 core and 5 phy_clk cycles (76.8 ns) exactly, and the trial's
+       crossing and output path add 3.05 ns, 79.8 ns worst, since the
+       ``phy_tx_data`` flops sit 2.2 mm from their pins. The same holds at
+       120 MHz.
+     - moderate
+     - The plan states the bench's bound as a cycle count on runs without
+       cell delays and gives the layout's figure. The specification's
+       bound, the last word in the PHY FIFO by cycle 8, holds exactly. The
+       closure job places the phy side of ``phy_if`` at the east edge.
+     - ``+test=blockack`` with the RTL; the BlockAck row of the grade's
+       budget table on each routed layout
+   * - G3
+     - The plan put the trial's deeper core_clk tree (2.854 ns latest,
+       path depth 9 to 12 against 7 to 11) on the tree builder spending
+       skew, but the builder spent none in any run, and phy_clk's tree,
+       whose period did not change, deepened too.
+     - serious
+     - The tree stage was run on both placements at both periods: 0.13 to
+       0.19 ns of the 0.22 ns come from the grade's placement, 0.02 to
+       0.09 ns from the period. The plan now puts the fix on the unit
+       gates' placement and on csr_clk's padding against core_clk's latest
+       register.
+     - ``make edca140-check-clock-tree``, latest register at or below
+       2.7 ns (run grade140-trial-1 has the tree runs)
+   * - G4
+     - The plan's macro clock advance to the latest register less 0.55 ns
+       is undone by the tree stage, which pads every SRAM clock pin back
+       to 0.3 ns ahead of its clock's mean in steps of 0.1 ns: the read
+       would keep +0.03 ns or less against the ECO stage's residual of
+       0.05 ns. Delaying the capture flops gains little, since they
+       already sit at the latest register.
+     - moderate
+     - For the grade the payload buffers' B_CLK pins get a floor at the
+       latest register less 0.60 ns, a finer pad cell toward less 0.57 ns,
+       and a stop at less 0.50 ns; the advance carries the gain alone,
+       about +0.13 ns at a latest register of 2.65 ns.
+     - the clock-tree check extended to fail a payload B_CLK pin outside
+       0.50 to 0.60 ns ahead of the latest register; ``make
+       edca140-path-classes``, payload buffer reads at +0.05 ns or more
+   * - G5
+     - The plan quoted 0.196 ns of scan-input hold and 128 delay cells at
+       the delayed capture flops, but that path runs between two capture
+       flops on the same branch. Only 15 chain entries come from other
+       branches, the worst at +0.124 ns at fast.
+     - minor
+     - The capture flops are no longer delayed (G4), so no scan-input
+       hold is spent there; 15 cells would be 0.02% of cell area.
+     - hold at fast in both modes on the grade's routed layout
+   * - G6
+     - The trial record's power row was a placeholder, and the idle to
+       sustained power ratio at 140 MHz had not been measured, so the
+       plan's claim on idle power rested on no figure.
+     - minor
+     - The record gives 12.5 mW in the workload and 11.9% idle to
+       sustained (limit 15%), measured on the trial at 7.142 ns.
+     - ``make edca140-check-power-ratio``, run grade140-trial-1

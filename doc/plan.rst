@@ -1081,12 +1081,14 @@ Budgets at 140 MHz
 ==================================== =============== =============== ==============================
 item                                 120 MHz         140 MHz         trial (grade140-trial-1)
 ==================================== =============== =============== ==============================
-slot boundary to ``phy_tx_req``      50.0 ns         42.85 ns        26.9 to 39.1 ns on the RTL
-(6 core cycles)                                                      (run bench140-1)
-two core cycles, two phy_clk         16.7 + 25.0 +   14.3 + 25.0 +   
-periods, flops and wire              0.8 = 42.5 ns   0.8 = 40.1 ns
-BlockAck word 1 at the PHY pins      79.2 ns         76.8 ns         52.6 to 75.9 ns on the RTL
-(2 core cycles and 5 phy_clk)
+slot boundary to ``phy_tx_req``,     50.0 ns         42.85 ns        26.9 to 39.1 ns on the RTL
+6 core cycles from the ``slot_en``                                   (run bench140-1), 42.20 ns
+register                                                             worst case on the layout
+two core cycles and two phy_clk      41.7 ns         39.3 ns
+periods
+left for the layout's part           8.3 ns          3.57 ns         2.92 ns
+BlockAck word 1 at the PHY pins,     79.2 ns         76.8 ns         52.6 to 75.9 ns on the RTL,
+2 core and 5 phy_clk cycles                                          79.8 ns worst on the layout
 SRAM read: period less uncertainty   8.08 ns         6.93 ns         -0.375 ns, 128 endpoints
 and 6.93 ns clock to output
 AXI4-Lite: 8.3 ns outside, logic     7.87 ns         5.56 ns         +0.90 ns in, +3.56 ns out
@@ -1096,23 +1098,39 @@ receive status, 3.3 ns outside       4.78 ns         3.63 ns         +0.221 ns (
                                                                      the core gate's enable)
 ==================================== =============== =============== ==============================
 
-The grant bound is counted from the core_clk edge that registers the slot
-boundary. Both insertion delays then cancel, since the wait for a phy_clk
-edge at the synchronizer is at most one period whatever the two trees'
-latencies are, and the worst case is 40.1 ns. Counted from the core_clk
-pin instead, it grows by the core_clk insertion delay, to 42.8 ns at the
-2.7 ns limit, 0.05 ns inside the bound, so at this grade that reading
-holds only while the insertion limit does.
+The grant bound counts from the core_clk edge at the ``slot_en`` register,
+as the slot boundary is defined. The phy_clk insertion delay then cancels,
+since the wait for a phy_clk edge at the synchronizer is at most one period
+whatever the tree's latency, and the core_clk insertion delay cancels down
+to the skew between ``slot_en`` and ``u_txop.tx_req``. What the layout adds
+is that skew, the request's wire to the first synchronizer flop, that
+flop's setup and the second flop's clock to the pin: 2.92 ns on the trial
+(0.16, 0.64, 0.47 and 1.65 ns at slow), which leaves 0.65 ns. Counted from
+the core_clk pin instead, the trial reads 44.7 ns, over the bound, and no
+placement of the flops brings that reading under it at 140 MHz. Both
+synchronizer flops sit about 510 um from the east edge in the trial, with
+two inverters and a buffer after the second, so the closure job fences
+``tx_req`` and the synchronizer at the PHY pins as the plan's *Slot boundary
+to transmit request* asks.
+
+The bench's bound on BlockAck word 1 at the PHY pins is a cycle count on
+runs without cell delays, and the RTL can reach it exactly. The layout adds
+the busy crossing's wire and setup and the ``phy_tx_data`` flops' clock to
+the pins, 3.05 ns on the trial, where those flops are placed about 2.2 mm
+from their pins (the same at 120 MHz). The specification's bound, the last
+word in the PHY FIFO by cycle 8, holds exactly. The closure job places the
+phy side of ``phy_if`` at the east edge, which saves about 1.5 ns, and the
+integration notes give the chip the layout's figure.
 
 What fails and how it closes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The trial (run grade140-trial-1) built the grade with the flow as it is and
-only the period changed. Sign-off's timing failed on two counts, and
-nothing else: the payload buffers' reads miss setup at slow, and the latest
-core_clk and csr_clk register arrives at 2.854 ns, over the 2.7 ns
-insertion limit. Every other path class keeps at least 0.22 ns of setup at
-slow and 0.096 ns of hold at fast.
+only the period changed. It misses two targets, and nothing else: the
+payload buffers' reads miss setup at slow, and the latest core_clk and
+csr_clk register arrives at 2.854 ns, over the 2.7 ns insertion limit.
+Every other path class keeps at least 0.22 ns of setup at slow and
+0.096 ns of hold at fast.
 
 *Payload buffer reads* (128 endpoints, -0.375 ns at ``u_pbuf3``). The
 macro's clock to output is 6.60 ns at slow, 6.93 ns with the 5% derate,
@@ -1124,14 +1142,13 @@ four ways to close it:
 ============================== ============ ===================================================
 way                            gain         what it costs
 ============================== ============ ===================================================
-macro clock early: the read    up to the    SRAM input setup (1.64 ns left at slow) loses the
-side's SRAM gate fed from the  skew bound   advance; input hold at fast gains it, so fewer
-unit gate's first level                     macro hold cells; an SRAM pin 0.6 ns ahead of the
-                                            latest register sits at the skew bound
-capture flops late: delay on   up to the    their scan inputs' hold at fast (0.196 ns left)
-the branch behind              group's      takes about 128 delay cells, 0.1% of cell area;
-``u_sram.u_gate_out``          latest       every path from them keeps 2.5 ns of setup
-                               register
+macro clock early: the read    about 0.9    SRAM input setup (1.64 ns left at slow) loses the
+side's SRAM gate fed from the  times the    advance; input hold at fast gains it; an SRAM pin
+unit gate's first level        advance      0.6 ns ahead of the latest register sits at the
+                                            skew bound
+capture flops late: delay on   little       the trial's capture flops already sit within
+the branch behind                           0.07 ns of the latest register, or past it
+``u_sram.u_gate_out``
 capture flops without scan     0.13 ns      128 flops off the chains, so the read data of the
 (``sg13g2_dfrbp_1``)                        payload buffers is no longer observed by scan
 read of two cycles             a whole      one word every two core cycles, 280 MB/s: the
@@ -1140,32 +1157,43 @@ read of two cycles             a whole      one word every two core cycles, 280 
                                             RTL changes
 ============================== ============ ===================================================
 
-The closure takes the first two together. The macro pin may lead the
-latest register of the group by the skew bound, 0.6 ns, and the capture
-flops may come as late as that register, so the read gains up to 0.6 ns
-against the 0.43 ns it needs (0.375 ns and the ECO stage's residual of
-0.05 ns). Each payload buffer's read-side gate (``u_pbuf*.u_sram.u_gate_rd``)
-is hung from the first level below its unit gate with a target of the
-latest register less 0.55 ns, and the capture branch gets delay cells up
-to the latest register, in the tree stage after the build, as the early
-registers get theirs today. The scan-free capture flop stays in reserve,
-and the read of two cycles is not used, since it changes the assembler's
-rate and a port's cycle behaviour. The rings', bitmap's and sequence
-store's reads keep 0.69 ns with the macros clocked as today.
+The closure takes the first. On the trial's numbers the read's slack is
+about -0.188 + 0.905 K - M ns, with K the capture flops' clock arrival and
+M the macro pin's (both late, as the clock-tree check reports them), and
+the common point stays at the first level below the unit gate. With the
+capture flops at the latest register and the macro pin 0.57 ns ahead of
+it, the read keeps about +0.13 ns at a latest register of 2.65 ns. The
+tree stage today pads every SRAM clock pin back to no more than
+``CTS_SRAM_EARLY`` (0.3 ns) ahead of its clock's mean, in steps of about
+0.1 ns, which would leave the read at +0.03 ns or less. For the grade the
+payload buffers' B_CLK pins therefore get their own floor, the latest
+register less 0.60 ns, are padded with a finer cell toward the latest
+register less 0.57 ns, and must stay ahead of the latest register less
+0.50 ns. The window is about one step of today's pad cell wide, so the
+clock-tree check reports each payload B_CLK pin's lead over the latest
+register and fails it outside 0.50 to 0.60 ns. The scan-free capture flop
+stays in reserve, and the read of two cycles is not used. The rings',
+bitmap's and sequence store's reads keep 0.69 ns with the macros clocked
+as today.
 
-*Insertion delay* (2.854 ns against 2.7 ns). The tree builder made
-core_clk's tree two levels deeper at 140 MHz than at 120 MHz from the same
-flow (path depth 9 to 12 against 7 to 11), and csr_clk's padding and the
-idle clock hub followed it. We take this to be the builder spending skew on
-timing within ``CTS_MAX_SKEW``, and the closure job first builds the tree
-with that off, which at 120 MHz gives a mean insertion of 2.64 ns in the
-tree stage's estimate and a latest register of 2.65 ns routed (release
-1.3). The paths that the builder's skew helped then fall to repair: at
-slow the near ones are the core gate's enable from ``rxs_valid``
-(+0.221 ns), csr_clk to core_clk (+0.403 ns), the VIF gates' enables from
-``u_txop.active_engine`` (+0.559 ns) and configuration to ``expire``
-(+0.638 ns). With the latest register at 2.65 ns the macro pins' target
-above is 2.10 ns.
+*Insertion delay* (2.854 ns against 2.7 ns). The latest register is a
+csr_clk configuration word behind 1.17 ns of root padding, which balances
+csr_clk's mean against core_clk's. core_clk's tree came out 0.22 ns later
+than at 120 MHz from the same flow, and the tree stage run on both
+placements at both periods puts 0.13 to 0.19 ns of that on the grade's
+placement and 0.02 to 0.09 ns on the period at the tree stage. phy_clk's
+tree, whose period did not change, is 0.13 ns later on the grade's
+placement too, so the sinks' spread after timing-driven placement at
+7.142 ns is the main cause. The builder spent no skew on timing in any of
+these runs. The closure job compares the levels from the core gate to the
+unit gates on the two placements and places the unit gates as the 120 MHz
+part has them. It also stops csr_clk's root padding where csr_clk's
+latest register meets core_clk's latest, rather than where the two means
+meet, as long as csr_clk's leaves at the engine array still arrive no
+earlier than core_clk's (see *Clock trees*). The target is the latest register at 2.65 ns,
+release 1.3's figure, which the macro pins' window above assumes. The
+csr_clk to core_clk path at +0.403 ns carries 2.04 ns of hold delay cells,
+so any change of csr_clk's padding reaches its setup directly.
 
 *Estimates before routing.* Repair at placement acts on the placement
 estimate, which at 140 MHz flags 196 of the 200 worst failing endpoints of
@@ -1184,20 +1212,16 @@ Costs against the other targets
 =========================== ===========================================================
 target                      effect of the closure
 =========================== ===========================================================
-skew, 0.6 ns                the macro pins and the capture branches use the bound, so
-                            the registers' own spread must stay within it (0.484 ns
-                            in the trial); the SRAM clock pins, which the own check
-                            holds to 0.3 ns before the earliest register today, may
-                            lead the latest register by up to 0.6 ns in this grade
-insertion delay, 2.7 ns     the builder's skew off brings the latest register back to
-                            about 2.65 ns; the capture branches end at the latest
-                            register and add nothing
-hold-fix cells, 8%          macro cells fall as the macro clocks move earlier, scan
-                            cells rise by about 128 at the capture flops; the trial
-                            has 2.19% in all
-idle power, 15% of          no clock gate moves or opens more often; the delay cells
-sustained                   on four capture branches toggle only when the read gates
-                            open, so idle power does not change
+skew, 0.6 ns                the payload buffers' clock pins lead the latest register
+                            by 0.50 to 0.60 ns, at the bound when counted as sinks;
+                            the own check holds the other SRAM pins to 0.3 ns before
+                            the earliest register as today
+insertion delay, 2.7 ns     the latest register back to about 2.65 ns; the early
+                            macro pins add nothing to it
+hold-fix cells, 8%          the macro input cells fall as the macro clocks move
+                            earlier; the trial has 2.19% in all
+idle power, 15% of          no clock gate moves or opens more often; the trial reads
+sustained                   11.9% at 140 MHz (11.4% at 120 MHz)
 one word per core cycle     unchanged, since the read stays one cycle
 =========================== ===========================================================
 
