@@ -162,6 +162,16 @@ second and third payload SRAMs), ``core_clk``, ``csr_clk`` and receive
 status on the north edge, and the test pins on the south edge. Signals use
 Metal2 (north and south) and Metal3 (east and west).
 
+The PHY pins carry what the interface specifies in core and phy_clk cycles,
+and the layout adds its own delay on top. A BlockAck's first word, which
+the bench holds to 2 core and 5 phy_clk cycles on runs without cell delays,
+reached the pins 3.05 ns later than that count on the layout of the
+140 MHz trial at slow (run grade140-trial-1), from the busy crossing into
+phy_clk and from ``phy_tx_data`` flops placed far from their pins. The
+120 MHz layout was not timed this way. The specification's own bound, the
+last word in the PHY FIFO within 8 core cycles of the receive status, is
+a cycle count inside the block and holds exactly.
+
 The block's grid uses Metal5 and TopMetal1, and the chip joins its
 TopMetal1 straps from TopMetal2. The static IR drop inside the block is
 0.064% of the supply at the workload's power (11.22 mW at the typical
