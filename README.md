@@ -16,6 +16,13 @@ or a channel switch while the engines go on counting, and a revision field
 in `STATUS[31:24]`. It is a change in metal only on release 1.2's layout:
 twelve spare cells wired, every base layer as released.
 
+A 140 MHz speed grade of the same block (level `edca140`, core_clk at
+7.142 ns and csr_clk at 14.284 ns) is in progress. The bench passes at both
+clocks, and a trial layout built with the flow as it is and only the period
+changed misses setup on the payload buffers' reads and the insertion limit
+(run grade140-trial-1). The plan's section *The 140 MHz grade* says how the
+next job closes them.
+
 ![routed edca, run release-1.3](runs/edca_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
@@ -58,7 +65,7 @@ sign-off command ends OPEN on mutants alone.
 | idle / sustained standard-cell power | <= 15% | 11.4% (1.03 / 8.98 mW) | `make check-power-ratio` |
 | synchronizer stages apart | <= 50 um (own limit) | 37.3 um at most | `make check-sync-distance` |
 | spare cells | groups complete, tied, open, kept (own check) | 80 groups; 12 cells used by release 1.3 as its edits list them, the other 1,428 tied and open; no unit gate lost its last spare flop | `make check-spare-cells` |
-| slot boundary to `phy_tx_req` at the pin | <= 50.0 ns | 29.4 to 41.5 ns over every grant; rises on the second phy_clk edge after the request register; a grant after `TX_HOLD` is cleared keeps this timing | every RTL and gate-level run |
+| slot boundary to `phy_tx_req` at the pin | <= 6 core cycles, 50.0 ns | 29.4 to 41.5 ns over every grant; rises on the second phy_clk edge after the request register; a grant after `TX_HOLD` is cleared keeps this timing | every RTL and gate-level run |
 | change to valid summary, other engines waiting | 64 core cycles + 50 per other waiting engine | 1,117 of 1,214 core cycles at worst with all 24 engines waiting, and within its bound in each of six cases on the RTL and the synthesized netlist; the latency run passed on the routed netlist in sign-off's gate-level check | summary-latency-1, release-1.3 |
 | receive status to the BlockAck's last word | <= 8 core cycles | 8 in all 7 responses, RTL and routed netlist of release 1.0; word 1 at the PHY pins 55.7 to 78.0 ns (limit 79.2 ns) in every gate-level run | blockack-latency-1, release-1.3 |
 | PHY utilization in the workload | 100% | 100% | release-1.3 bench |
@@ -70,7 +77,59 @@ sign-off command ends OPEN on mutants alone.
 | timing models against the flat block | within 10 ps | within 9 ps at slow, 8 ps at typical and 5 ps at fast, on every interface of the release-1.3 views, each corner with its own wire RC | `make timing-model-compare` |
 | cells | about 31,000 at the NUM_VIF nearest it | 48,145 in release 1.2's synthesized netlist, which the layout carries; the revision 1 RTL synthesizes to 47,699 (51,109 with buffers and ties) at NUM_VIF = 6 | release-1.2, release-1.3 |
 
+## The 140 MHz grade
+
+Figures of the trial layout, built by `make edca140` from commit 5fc9845's
+flow with only the period changed and timed by sign-off's timing group and
+power check (record: [runs/grade140-trial-1.rst](runs/grade140-trial-1.rst)),
+unless the row names another run. The grade is not signed off, and only
+those parts of sign-off ran on it.
+
+| target | limit | trial | from |
+|---|---|---|---|
+| setup, func and shift, slow, typical, fast | >= 0 ns | **-0.375 ns** (func, slow: all 128 failing endpoints are payload buffer reads); typical +1.495, fast +2.231 ns; shift +2.374 ns | grade140-trial-1 |
+| hold, func and shift, every corner | >= 0 ns | +0.096 ns (fast) | grade140-trial-1 |
+| insertion delay, every tree, slow | <= 2.7 ns | **2.854 ns** (core_clk and csr_clk 2.371 to 2.854 ns) | `make edca140-check-clock-tree` |
+| skew, core_clk and csr_clk as one group | <= 0.6 ns | 0.484 ns | `make edca140-check-clock-tree` |
+| hold-fix cells | < 8% of cell area | 2.19%: macro 0.95, crossing 0.23, scan 0.49, other 0.53 | `make edca140-check-hold-area` |
+| idle / sustained standard-cell power | <= 15% | 11.9% (1.20 / 10.04 mW) | `make edca140-check-power-ratio` |
+| slot boundary to `phy_tx_req` at the pin | <= 6 core cycles, 42.85 ns | 26.9 to 39.1 ns over every grant on the RTL | bench140-1 |
+| BlockAck word 1 at the PHY pins | <= 2 core and 5 phy_clk cycles, 76.8 ns | 52.6 to 75.9 ns on the RTL | bench140-1 |
+| PHY utilization in the workload | 100% | 100% on the RTL | bench140-1 |
+| outline and pins | as the 120 MHz part | equal: 451 pins, outline, layers and places; the abstract differs only in antenna figures | `make edca140-check-pins` |
+| die area | <= 4,000,000 um2 | 3,999,708 um2, 58% utilization | grade140-trial-1 |
+| power in the workload | | 12.5 mW (11.1 mW at 120 MHz) | grade140-trial-1 |
+| cells | | 51,372 synthesized (48,551 without buffers, ties and macros) | grade140-trial-1 |
+
 ## Status
+
+The 140 MHz grade is in progress, and nothing has been changed for speed
+yet. Since release 1.3:
+
+- The bench passes all twelve runs at 8.333 and 7.142 ns. The case
+  generator writes each grade's programs for its core period, with the
+  registers of ordinary use (`US_DIV` 119 or 139) and waits that follow
+  the cycles they stand for, and each program states its period. Bounds
+  that the interface gives in core cycles follow the period, the grant's
+  among them, and the plan lists every ns constant that the bench keeps.
+  Each changed check failed on a planted fault at 7.142 ns, and the
+  120 MHz runs print the same figures as before (run
+  [bench140-1](runs/bench140-1.rst)). CI runs sign-off's bench of the grade.
+- The constraints take core_clk's period from `CORE_PERIOD_NS`, and
+  `signoff/edca140.toml` signs off the grade with its locked limits; at
+  8.333 ns the constraints and the synthesized netlist are exactly as
+  before. The stages read the via resistance from the technology LEF.
+- `make edca140` builds the grade with every layer from this checkout on
+  release 1.2's outline. Its trial (run
+  [grade140-trial-1](runs/grade140-trial-1.rst)) keeps the 120 MHz part's
+  pins and outline and misses setup on the 128 payload buffer reads by
+  0.375 ns and the insertion limit by 0.154 ns, both listed in
+  `signoff/pending`. The placement estimate's error was measured against
+  the extraction on release 1.2's layout (run
+  [estimate-rc-1](runs/estimate-rc-1.rst)).
+- The plan's section *The 140 MHz grade* gives each miss's cause, the
+  closure and its cost, and a review of it broke six points, now fixed in
+  the plan (findings G1 to G6 in the design review).
 
 Release 1.3 is commit 53795af (run release-1.3). Its `make signoff` ran in
 a clean clone with an empty `build/`, followed by `make
@@ -107,13 +166,22 @@ Closed since release 1.2:
 - The outline is fixed at release 1.2's die in the layout settings for
   later builds of every layer, with utilization a measured figure.
 
-Open, in `signoff/pending` with its figure and cause: mutants, 22 of 30
+Release 1.3 still builds and signs off as it did: a clean `make signoff`
+of commit 615b39b, after the changes above, gave the same ECO'd DEF
+(sha256 0fa5daed...) and synthesized netlist, SIGNOFF OPEN on mutants
+alone with 28 checks passing and the same figures, and every own check
+and bad input as before (run [release-1.3-check](runs/release-1.3-check.rst)).
+
+Open, in `signoff/pending` with its figure and cause: the 140 MHz grade's
+setup at slow (-0.375 ns) and insertion delay (2.854 ns) on its trial
+layout, and mutants, 22 of 30
 caught where 26 are needed (17 of 20 in control logic, where 14 are
 needed). The row starts with 'tool:', since the sign-off command stops
 every proof of a survivor at 20 CPU seconds whatever `patience` says, so no
 survivor gets a verdict from it. Tried again with sign-off 1.6d in release-1.3
-(`patience = 3`) and run mutants-5 (`patience = 30`): every proof still ran
-under `--cpu=20`. Our own proof (`make mutant-proofs`, outside CI) stands
+(`patience = 3`), run mutants-5 (`patience = 30`) and run
+release-1.3-check (`patience = 3`): every proof still ran under
+`--cpu=20`. Our own proof (`make mutant-proofs`, outside CI) stands
 in and leaves eleven survivors undecided after 30 CPU minutes each (run
 mutants-4). The arguments for each survivor stand in `signoff/pending`.
 
@@ -164,7 +232,8 @@ The test command, which CI runs on a clean checkout, is
     make ci
 
 It runs the model's unit tests, sign-off of the function group (design,
-bench, coverage and mutants) beside the flow through global placement, the
+bench, coverage and mutants) and sign-off of the 140 MHz grade's bench
+beside the flow through global placement, the
 placed-design checks and their bad inputs, the project's own checks with
 their bad inputs, early sign-off on the placed DEF, and the equivalence
 proof of the placed netlist against the RTL with its planted-fault case. A
@@ -187,7 +256,7 @@ beside the release's timing-model comparison:
 
 | command | what it does |
 |---|---|
-| `make sim` | the top-level testbench, 12 runs (about 45 s in Verilator) |
+| `make sim` | the top-level testbench, 12 runs (about 35 s in Verilator); `EDCA_DESIGN=designs/edca140.json tb/run.sh` runs the 140 MHz grade's |
 | `make model` | the two Murphi models of the block-ack protocol (about 3 minutes) |
 | `make scan_stitch` | synthesis, floorplan, power grid, scan swap, placement, chain stitching |
 | `make base` | release 1.2's layout, built from commit ea52090 in `build/base` and checked against its checksums (about 30 minutes on 8 threads) |
@@ -197,6 +266,10 @@ beside the release's timing-model comparison:
 | `make check-own-final` | the own checks of the routed layout: clock trees, hold-fix cells, idle power, synchronizer distance, spare cells |
 | `make mutant-proofs` | our own proof of each survivor of the mutation check, 30 CPU minutes each (outside CI) |
 | `make signoff` | everything from a clean checkout to GDS, then sign-off and the own checks |
+| `make edca140` | the 140 MHz grade with every layer from this checkout in `build/edca140`, GDS and picture (31 minutes on 8 threads) |
+| `make edca140-TARGET` | any other target for the grade, such as `check-pins`, `check-clock-tree`, `check-hold-area`, `check-power-ratio` or `path-classes SIGNOFF_OUT=...` |
+| `make path-classes` | the worst path and failing endpoints of each path class on a sign-off run's parasitics |
+| `make estimate-rc ESTIMATE_RC_DB=...` | a routed layout's wire estimates against its extraction, by layer and on the worst paths |
 
 Each stage writes `build/edca/STAGE/` and is redone only when the content
 of its inputs changes. `build/` may be a link to a cache folder.
