@@ -111,7 +111,11 @@ about 7.5 ns  margin to 50.0 ns
 ============= ===============================================================
 
 The margin also covers the core_clk insertion delay (at most 2.7 ns) when
-the boundary is taken at the clock pin rather than at the register. It holds
+the boundary is taken at the clock pin rather than at the register. The
+0.8 ns for flops and wire is an estimate: on the 140 MHz grade's trial
+layout the part after the cycles came to 2.92 ns, since the synchronizer
+sat about 510 um from the pin (see *The 140 MHz grade*), which at 120 MHz
+would still leave 5.4 ns. It holds
 only if the request register and both synchronizer flops sit beside the PHY
 pins and the second flop drives the pin with no logic after it. The
 TXVECTOR is held from edge core 2 until the PHY has taken it, and the phy
