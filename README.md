@@ -240,19 +240,19 @@ proof of the placed netlist against the RTL with its planted-fault case. A
 failing step whose key stands in `signoff/pending` is reported as a listed
 miss. CI runs `BASE_COMMIT` empty, so it checks this checkout's own flow
 through placement, not the release built on release 1.2's layout. In a
-clean clone of commit 7e982e8 with an empty `HOME` it took 14.7 minutes,
-beside the release's timing-model comparison:
+clean clone of commit 597ab4c with an empty `HOME` it took 13.5 minutes:
 
 | step | time |
 |---|---|
 | model tests | 2 s |
-| flow through placement and scan stitching (8 threads) | 56 s |
-| placed-design check and its bad inputs | 5 s, 35 s |
-| own checks and their bad inputs | 24 s, 19 s |
-| early sign-off | 539 s |
-| equivalence and its planted fault | 25 s, 82 s |
-| function sign-off, beside the steps above (4 jobs) | ended at 880 s |
-| all | 880 s |
+| flow through placement and scan stitching (8 threads) | 58 s |
+| placed-design check and its bad inputs | 4 s, 28 s |
+| own checks and their bad inputs | 25 s, 17 s |
+| early sign-off | 461 s |
+| equivalence and its planted fault | 22 s, 74 s |
+| function sign-off, beside the steps above (4 jobs) | ended at 804 s |
+| bench sign-off of the 140 MHz grade, beside them (2 jobs) | ended at 72 s |
+| all | 804 s |
 
 | command | what it does |
 |---|---|
