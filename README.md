@@ -94,7 +94,7 @@ those parts of sign-off ran on it.
 | hold-fix cells | < 8% of cell area | 2.19%: macro 0.95, crossing 0.23, scan 0.49, other 0.53 | `make edca140-check-hold-area` |
 | idle / sustained standard-cell power | <= 15% | 11.9% (1.20 / 10.04 mW) | `make edca140-check-power-ratio` |
 | slot boundary to `phy_tx_req` at the pin | <= 6 core cycles, 42.85 ns | 26.9 to 39.1 ns over every grant on the RTL; 42.20 ns worst case on the trial layout from the `slot_en` register (design review G1) | bench140-1, grade140-trial-1 |
-| receive status to the BlockAck's last word | <= 8 core cycles | 8 on the RTL; word 1 at the PHY pins 52.6 to 75.9 ns on the RTL (bench bound 76.8 ns), and up to 3.05 ns more on the trial layout (design review G2) | bench140-1, grade140-trial-1 |
+| receive status to the BlockAck's last word | <= 8 core cycles | within 8 on the RTL (the probe of `tb/bind`); word 1 at the PHY pins 52.6 to 75.9 ns on the RTL (bench bound 76.8 ns), and up to 3.05 ns more on the trial layout (design review G2) | bench140-1, grade140-trial-1 |
 | PHY utilization in the workload | 100% | 100% on the RTL | bench140-1 |
 | outline and pins | as the 120 MHz part | equal: 451 pins, outline, layers and places; the abstract differs only in antenna figures | `make edca140-check-pins` |
 | die area | <= 4,000,000 um2 | 3,999,708 um2, 58% utilization | grade140-trial-1 |
