@@ -189,7 +189,11 @@ release-1.3-check (`patience = 3`): every proof still ran under
 in and leaves eleven survivors undecided after 30 CPU minutes each (run
 mutants-4). The arguments for each survivor stand in `signoff/pending`.
 
-Weaknesses known but not failing a check: eleven survivors of the mutation
+Weaknesses known but not failing a check: the bench's check that
+`SB_CMD` is idle after a command allows 48 csr_clk cycles and the read,
+not the interface's 40 (a fault of 90 extra core cycles passed), and the
+txop run's configuration write that is meant to meet a summary walk finds
+the walk idle, at both clocks (run bench140-1). Eleven survivors of the mutation
 check (0, 3, 11, 15, 16, 22, 24, 28, 95, 106, 108) are argued and not
 proved. A stream of rejected descriptors still delays the summary walks,
 and 300 of them made a summary 9 cycles late in a scratch case outside the
