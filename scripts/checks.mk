@@ -82,11 +82,16 @@ check-utilization: $(foreach stage,floorplan scan_swap place scan_stitch,$(PLACE
 	cat $(CHECKS)/utilization.txt; exit $${status:-0}
 
 # clock trees at the slow corner, core_clk and csr_clk as one group
+# PBUF_CLK_LEAD is the payload buffers' B_CLK lead on the latest register,
+# "MIN MAX" in ns. Empty keeps those pins in the SRAM window.
+PBUF_CLK_LEAD ?=
 check-clock-tree: $(ROUTED_DEF) $(ROUTED_SPEF)
 	@mkdir -p $(CHECKS)
 	$(LEF_SETTINGS) LIB_FILES="$(LIB_FILES)" DEF=$(ROUTED_DEF) SPEF=$(ROUTED_SPEF) SDC=constraints/func.sdc \
+	  PBUF_CLK_LEAD="$(PBUF_CLK_LEAD)" \
 	  openroad -no_init -exit -threads 4 scripts/clock_tree.tcl > $(CHECKS)/clock_tree.log 2>&1 \
 	  || status=1; sed -n '/^clock tree:/,$$p' $(CHECKS)/clock_tree.log; \
+	  grep -q '^clock tree:' $(CHECKS)/clock_tree.log || tail -5 $(CHECKS)/clock_tree.log; \
 	  exit $${status:-0}
 
 # hold-fix cells by cause against 8% of standard-cell area
@@ -207,6 +212,20 @@ check-cases-own: $(STITCHED_NETLIST) $(CHAIN_TABLE)
 	$(call expect_failure,env LIB_FILES="$(CASE_LIBERTY)" NETLIST=$(CASES)/clock_tree/long_trunk.v \
 	  SDC=$(CASES)/clock_tree/long_trunk.sdc CELLS_ONLY=1 CLOCK_GROUPS=core_clk+csr_clk \
 	  sta -no_init -exit scripts/clock_tree.tcl,clock_tree); \
+	$(call expect_failure,env LIB_FILES="$(LIB_FILES)" NETLIST=$(CASES)/clock_tree/payload_lead.v \
+	  SDC=$(CASES)/clock_tree/sram_pins.sdc CELLS_ONLY=1 CLOCK_GROUPS=core_clk PBUF_CLK_LEAD="0.50 0.60" \
+	  sta -no_init -exit scripts/clock_tree.tcl,clock_tree_payload_lead); \
+	if ! grep -q '^FAIL.*leads the latest register' $(CHECKS)/cases/clock_tree_payload_lead.log \
+	    || grep '^FAIL' $(CHECKS)/cases/clock_tree_payload_lead.log | grep -qv 'leads the latest register'; then \
+	  echo "case clock_tree_payload_lead: fails for another reason than the payload lead"; status=1; \
+	fi; \
+	$(call expect_failure,env LIB_FILES="$(LIB_FILES)" NETLIST=$(CASES)/clock_tree/ring_early.v \
+	  SDC=$(CASES)/clock_tree/sram_pins.sdc CELLS_ONLY=1 CLOCK_GROUPS=core_clk PBUF_CLK_LEAD= \
+	  sta -no_init -exit scripts/clock_tree.tcl,clock_tree_sram_skew); \
+	if ! grep -q '^FAIL.*with SRAM pins skew' $(CHECKS)/cases/clock_tree_sram_skew.log \
+	    || grep '^FAIL' $(CHECKS)/cases/clock_tree_sram_skew.log | grep -qv 'with SRAM pins skew'; then \
+	  echo "case clock_tree_sram_skew: fails for another reason than the skew with SRAM pins"; status=1; \
+	fi; \
 	$(call expect_failure,python3 scripts/hold_area.py --netlist $(CASES)/hold_area/delay_chains.v \
 	  --liberty $(CASE_LIBERTY),hold_area); \
 	python3 scripts/vcd_rename.py $(CASES)/power_ratio/busy.vcd $(CHECKS)/cases/busy.renamed.vcd \
