@@ -18,6 +18,11 @@ CORE_PERIOD_NS ?= 8.333
 export CORE_PERIOD_NS
 
 include flow/settings.mk
+# a speed grade's own settings, read after the part's
+GRADE_SETTINGS ?=
+ifneq ($(GRADE_SETTINGS),)
+include $(GRADE_SETTINGS)
+endif
 include tools/edca.mk
 
 # A release in metal only (BASE_COMMIT, see the release base below) keeps
@@ -52,9 +57,12 @@ all: synth final gds handoff picture picture-routed picture-clock picture-spares
 
 # The whole sign-off: every stage from the committed files to GDS, the
 # sign-off command, then the project's own checks. It fails if either does.
+SIGNOFF_CONFIG ?= signoff/edca.toml
+SIGNOFF_RUN ?= build/signoff/edca
+
 signoff: all
 	status=0; \
-	signoff run signoff/edca.toml --record --out build/signoff/edca || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --record --out $(SIGNOFF_RUN) || status=1; \
 	$(MAKE) -k check-own check-own-final check-cases-own || status=1; \
 	exit $$status
 
@@ -66,7 +74,7 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-LAYOUT_COMMON := flow/settings.mk flow/load.tcl flow/check_spares.tcl flow/spares.tcl flow/parasitics.tcl constraints/func.sdc
+LAYOUT_COMMON := flow/settings.mk $(GRADE_SETTINGS) flow/load.tcl flow/check_spares.tcl flow/spares.tcl flow/parasitics.tcl constraints/func.sdc
 
 # synthesis
 $(BUILD)/synth/inputs.sha: FORCE
@@ -197,11 +205,18 @@ gds: $(BUILD)/final/edca.gds
 # read with constraints that leave out the input drivers.
 HANDOFF := $(BUILD)/handoff
 CORNERS := slow typ fast
+MODES := func shift
 
-$(HANDOFF)/edca_%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	grep -Ev '^\s*set_driving_cell\b' $< > $@
+# Each mode's SDC carries the part's clock periods as numbers, so it is
+# written again whenever a period that the constraints take from the
+# environment changes.
+$(foreach mode,$(MODES),$(HANDOFF)/edca_$(mode).sdc.sha): $(HANDOFF)/edca_%.sdc.sha: FORCE
+	$(call stamp,constraints/$*.sdc scripts/handoff_sdc.py,$(CORE_PERIOD_NS) $(SHIFT_PERIOD_NS))
+
+$(foreach mode,$(MODES),$(HANDOFF)/edca_$(mode).sdc): $(HANDOFF)/edca_%.sdc: $(HANDOFF)/edca_%.sdc.sha
+	python3 scripts/handoff_sdc.py constraints/$*.sdc $@
 	@! grep -En '^[^#]*set_driving_cell' $@ || { echo "$@: a driving cell is left in"; rm $@; exit 1; }
+	@! grep -En '^[^#]*::env\(' $@ || { echo "$@: a value is left to the environment"; rm $@; exit 1; }
 
 $(HANDOFF)/edca_%.lib $(HANDOFF)/edca_%.spef: $(BUILD)/final/edca.odb flow/handoff.tcl flow/parasitics.tcl $(HANDOFF)/edca_func.sdc
 	@mkdir -p $(HANDOFF)/$*
@@ -216,8 +231,26 @@ $(HANDOFF)/edca.gds: $(BUILD)/final/edca.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: $(HANDOFF)/edca.gds $(HANDOFF)/edca.lef $(HANDOFF)/edca.v $(HANDOFF)/edca_func.sdc $(HANDOFF)/edca_shift.sdc \
+handoff: $(HANDOFF)/edca.gds $(HANDOFF)/edca.lef $(HANDOFF)/edca.v $(foreach mode,$(MODES),$(HANDOFF)/edca_$(mode).sdc) \
   $(foreach corner,$(CORNERS),$(HANDOFF)/edca_$(corner).lib $(HANDOFF)/edca_$(corner).spef)
+
+# insertion delay from each clock pin to its registers, per corner, on the
+# hand-off's parasitics, for the integration notes
+.PHONY: insertion-delays
+INSERTION := $(CHECKS)/insertion
+INSERTION_LIB_FILES_slow = $(SLOW_LIB_FILES)
+INSERTION_LIB_FILES_typ = $(TYP_LIB_FILES)
+INSERTION_LIB_FILES_fast = $(FAST_LIB_FILES)
+
+$(INSERTION)/%.txt: $(BUILD)/final/edca.def $(HANDOFF)/edca_%.spef constraints/func.sdc scripts/insertion_delay.tcl
+	@mkdir -p $(@D)
+	CORNER=$* LIB_FILES="$(INSERTION_LIB_FILES_$*)" DEF=$< SPEF=$(HANDOFF)/edca_$*.spef SDC=constraints/func.sdc \
+	  openroad -no_init -exit -threads 4 scripts/insertion_delay.tcl > $(@D)/$*.log 2>&1 \
+	  || { tail -5 $(@D)/$*.log; exit 1; }
+	sed -n '/^insertion delay:/,$$p' $(@D)/$*.log > $@
+
+insertion-delays: $(foreach corner,$(CORNERS),$(INSERTION)/$(corner).txt)
+	cat $^
 
 PLACED_DEF := $(PLACED_BUILD)/scan_stitch/edca.def
 ifeq ($(BASE_COMMIT),)
@@ -225,10 +258,12 @@ $(PLACED_DEF): $(BUILD)/scan_stitch/edca.odb
 endif
 
 # picture of the placed block
-runs/edca_placed.png: $(PLACED_DEF) flow/picture.tcl
+PLACED_PICTURE ?= runs/edca_placed.png
+
+$(PLACED_PICTURE): $(PLACED_DEF) flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$(PLACED_DEF) IMAGE=$@ openroad -exit -no_init flow/picture.tcl > $(BUILD)/picture.log 2>&1
 
-picture: runs/edca_placed.png
+picture: $(PLACED_PICTURE)
 
 # picture of the routed block
 ROUTED_PICTURE ?= runs/edca_routed.png
@@ -239,18 +274,22 @@ $(ROUTED_PICTURE): $(BUILD)/final/edca.def flow/picture.tcl
 picture-routed: $(ROUTED_PICTURE)
 
 # picture of the routed clock nets, red where they toggle on every edge
-runs/edca_clock.png: $(BUILD)/final/edca.def scripts/clock_picture.py
+CLOCK_PICTURE ?= runs/edca_clock.png
+
+$(CLOCK_PICTURE): $(BUILD)/final/edca.def scripts/clock_picture.py
 	python3 scripts/clock_picture.py --def $< --lef $(ADDITIONAL_LEFS) -o $@
 
-picture-clock: runs/edca_clock.png
+picture-clock: $(CLOCK_PICTURE)
 
 # picture of the spare cells over the routed clock nets, with those that a
 # change in metal only uses and its new nets
-runs/edca_spares.png: $(BUILD)/final/edca.def scripts/clock_picture.py $(ECO_EDITS)
+SPARES_PICTURE ?= runs/edca_spares.png
+
+$(SPARES_PICTURE): $(BUILD)/final/edca.def scripts/clock_picture.py $(ECO_EDITS)
 	python3 scripts/clock_picture.py --def $< --lef $(ADDITIONAL_LEFS) --cell-lef $(SC_LEF) --spares 'spare_' \
 	  $(if $(ECO_EDITS),--eco $(ECO_EDITS)) -o $@
 
-picture-spares: runs/edca_spares.png
+picture-spares: $(SPARES_PICTURE)
 
 # checks of the placed block
 check: $(PLACED_DEF)
@@ -293,11 +332,20 @@ equivalence-cases: $(BUILD)/scan_stitch/edca.odb
 # 140 MHz speed grade
 # Every layer from this checkout, on release 1.2's outline, in a folder of
 # its own. make signoff still builds and signs off release 1.3.
-GRADE140 := BUILD=build/edca140 BASE_COMMIT= CORE_PERIOD_NS=7.142 ROUTED_PICTURE=runs/edca140_routed.png \
-  DESIGN_JSON=designs/edca140.json BENCH_CASES=+cases=tests/cases/edca140
+EDCA140_BUILD ?= build/edca140
+GRADE140 := BUILD=$(EDCA140_BUILD) BASE_COMMIT= CORE_PERIOD_NS=7.142 GRADE_SETTINGS=flow/edca140.mk \
+  DESIGN_JSON=designs/edca140.json BENCH_CASES=+cases=tests/cases/edca140 SIGNOFF_CONFIG=signoff/edca140.toml \
+  PLACED_PICTURE=runs/edca140_placed.png ROUTED_PICTURE=runs/edca140_routed.png CLOCK_PICTURE=runs/edca140_clock.png \
+  SPARES_PICTURE=runs/edca140_spares.png
+
+# The checks on a sign-off run read the grade's own run, not the 120 MHz
+# part's, unless SIGNOFF_OUT or MUTANTS_DIR is given on the command line.
+EDCA140_SIGNOFF ?= build/signoff/edca140
+GRADE140 += SIGNOFF_RUN=$(EDCA140_SIGNOFF) $(if $(filter command line,$(origin SIGNOFF_OUT)),,SIGNOFF_OUT=$(EDCA140_SIGNOFF)) \
+  $(if $(filter command line,$(origin MUTANTS_DIR)),,MUTANTS_DIR=$(EDCA140_SIGNOFF)/mutants)
 
 edca140:
-	$(MAKE) $(GRADE140) synth final gds picture-routed
+	$(MAKE) $(GRADE140) synth final gds handoff picture-routed
 
 edca140-%:
 	$(MAKE) $(GRADE140) $*

@@ -12,11 +12,19 @@ and clock trees are release 1.2's and its figures below still hold where a
 row names release 1.2. The block is not signed off: sign-off ends OPEN on
 mutants alone (see the README).
 
+The 140 MHz grade (``edca140``) is the same block with core_clk at
+7.142 ns and csr_clk at 14.284 ns, on the same outline and pins, so the
+chip can take either part. Its figures below come from the trial layout of
+run grade140-trial-1, which was built before any change for speed and
+misses setup on the payload buffers' reads and the 2.7 ns insertion limit.
+The closed layout's figures will replace them.
+
 Views
 -----
 
 ``make handoff`` writes these into ``build/edca/handoff/`` from a clean
-checkout. None of them is committed.
+checkout, and ``make edca140-handoff`` (part of ``make edca140``) writes the
+grade's into ``build/edca140/handoff/``. None of them is committed.
 
 ============================= =================================================
 file                          contents
@@ -27,18 +35,30 @@ file                          contents
                               the grid's VDD and VSS pins on TopMetal1
 ``edca.v``                    the routed netlist with the scan chains, fill
                               cells removed
-``edca_func.sdc``,            the block's constraints by mode, without the
-``edca_shift.sdc``            driving cells of the slow library
+``edca_func.sdc``,            the block's constraints by mode, with the
+``edca_shift.sdc``            part's clock periods written in as numbers and
+                              without the driving cells of the slow library
 ``edca_slow.lib`` and the     timing model of each corner, with the ports'
 typical and fast ones         timing, the clock pins' insertion delay as
                               clock-tree paths, written from that corner's
                               extracted parasitics in a session of its own,
-                              from the constraints without driving cells
+                              from the constraints without driving cells;
+                              its comment names the clock periods
 ``edca_slow.spef`` and the    extracted parasitics of each corner, with the
 typical and fast ones         wire capacitance that sign-off takes there
                               (1.12, 1 and 0.88 times the kit's nominal
                               rules) and the technology LEF's via resistance
 ============================= =================================================
+
+The two parts' views differ where the period reaches them. The grade's
+``edca_func.sdc`` sets core_clk to 7.142 ns, and the 120 MHz part's to
+8.333 ns, so neither depends on the environment it is read in. A timing
+model holds no clock period, which is why its comment names the periods it
+was written with (``core_clk 7.142 ns, csr_clk 14.284 ns`` in the grade's).
+The model's minimum period on core_clk is the block's own limit. On the
+trial it is 7.519 ns at slow, above 7.142 ns, because the payload buffers'
+reads miss setup there. The grade's abstract from the trial layout is the
+120 MHz part's LEF line for line but for the pins' antenna figures.
 
 Timing models
 -------------
@@ -64,7 +84,10 @@ inputs and outputs of every interface, and in run release-1.1 within 4 ps
 at slow and 2 ps at typical and fast. With each corner's own wire RC they
 matched within 5 ps at slow and 1 ps at typical and fast in run timing-
 model-3, and within 5 ps at slow, 7 ps at typical and 6 ps at fast in run
-release-1.2, the largest on the AXI4-Lite rows. The check allows 10 ps,
+release-1.2, the largest on the AXI4-Lite rows. The 140 MHz grade's
+models of the trial layout matched within 3 ps at slow, 1 ps at typical and
+2 ps at fast (``make edca140-timing-model-compare``, run grade140-trial-1).
+The check allows 10 ps,
 which is less than both the smallest error it must catch (24 ps, when the
 budgets were moved by the plain mean) and the block's worst hold slack at
 sign-off (77 ps in release-1.2).
@@ -82,27 +105,49 @@ model.
 Clocks
 ------
 
-================ ========== ================================================
-pin              frequency  what the chip must give
-================ ========== ================================================
-``core_clk``     120 MHz    the chip's clock generator, the master
-``csr_clk``      60 MHz     divided from core_clk by 2, with rising edges
-                            aligned at the two pins; the block times the
-                            two as one group
-``phy_clk``      80 MHz     the baseband clock, asynchronous to the others
-``dma_clk``      100 MHz    the host fabric's clock, asynchronous
-all four         20 MHz     in scan shift
-================ ========== ================================================
+============ ======== ======== ================================================
+pin          120 MHz  140 MHz  what the chip must give
+             part     grade
+============ ======== ======== ================================================
+``core_clk`` 120 MHz  140 MHz  the chip's clock generator, the master
+``csr_clk``  60 MHz   70 MHz   divided from core_clk by 2, with rising edges
+                               aligned at the two pins; the block times the
+                               two as one group
+``phy_clk``  80 MHz   80 MHz   the baseband clock, asynchronous to the others
+``dma_clk``  100 MHz  100 MHz  the host fabric's clock, asynchronous
+all four     20 MHz   20 MHz   in scan shift
+============ ======== ======== ================================================
 
 The block's own trees start at the pins. core_clk runs from its pin to a
 hub in the middle of the block, where a clock gate stops the rest of the
 tree while every core unit is idle (see the plan's idle clock hub). The
-insertion delays at the slow corner are 2.11 to 2.63 ns for core_clk and
-csr_clk together (0.517 ns of skew), 1.41 to 1.84 ns for dma_clk and 1.40
-to 1.52 ns for phy_clk. The chip
-must keep csr_clk's and core_clk's edges aligned at the pins, since the
-block balances its two trees against each other and not against anything
-outside. Port budgets are the specification's: PHY inputs 5.0 ns and
+table gives the insertion delay from each clock pin to its registers, as
+the earliest and latest clock edge at their clock pins. These are late
+arrivals, with the constraints' driving cell on the pin and their 5% late
+derate, and the SRAM clock pins are left out, as in the clock-tree check.
+``make insertion-delays`` (``make edca140-insertion-delays`` for the
+grade) measures them on the hand-off's parasitics of each corner.
+
+=========== ============== ============== ============== ==============
+clock pin   120 MHz, slow  140 MHz, slow  140 MHz,       140 MHz, fast
+                                          typical
+=========== ============== ============== ============== ==============
+core_clk    2.11 to 2.63   2.372 to 2.856 1.504 to 1.786 0.989 to 1.215
+            with csr_clk
+csr_clk     with core_clk  2.555 to 2.859 1.602 to 1.805 1.087 to 1.221
+phy_clk     1.40 to 1.52   1.420 to 1.456 0.890 to 0.934 0.589 to 0.637
+dma_clk     1.41 to 1.84   1.267 to 1.747 0.783 to 1.091 0.499 to 0.709
+=========== ============== ============== ============== ==============
+
+All figures are in ns. The 120 MHz part's come from the clock-tree check
+of run release-1.1, which gave core_clk and csr_clk as one group. Release
+1.2's trees, which release 1.3 keeps, read 2.19 to 2.65 ns for that group
+(run release-1.2). The grade's are from run grade140-trial-1, where the
+latest register at slow is over the 2.7 ns limit.
+
+The chip must keep csr_clk's and core_clk's edges aligned at the pins,
+since the block balances its two trees against each other and not against
+anything outside. Port budgets are the specification's: PHY inputs 5.0 ns and
 outputs 5.6 ns on phy_clk, DMA 5.0 ns in and out on dma_clk, AXI4-Lite
 8.3 ns in and out on csr_clk, receive status 3.3 ns in on core_clk.
 
@@ -111,18 +156,20 @@ that clock, not from the clock pin. The chip's registers on the other end
 of an interface must therefore see the clock edge later than the block's
 clock pin by that mean arrival. In other words, the chip's tree must reach
 the block's clock pin earlier than its own interface registers, by the
-amount in the table, which gives the mean arrival of each corner from run
-release-1.2, as the flat side of ``make timing-model-compare`` reports
-them.
+amount in the table. It gives the mean arrival of each corner as the flat
+side of ``make timing-model-compare`` reports it, from run release-1.2 for
+the 120 MHz part and from run grade140-trial-1 for the grade.
 
-=========== ======== ======== ========
-clock       slow     typical  fast
-=========== ======== ======== ========
-core_clk    2.251 ns 1.443 ns 0.969 ns
-csr_clk     2.427 ns 1.537 ns 1.037 ns
-phy_clk     0.758 ns 0.488 ns 0.335 ns
-dma_clk     1.438 ns 0.924 ns 0.623 ns
-=========== ======== ======== ========
+=========== ======== ======== ======== ======== ======== ========
+\           120 MHz part               140 MHz grade
+----------- -------------------------- --------------------------
+clock       slow     typical  fast     slow     typical  fast
+=========== ======== ======== ======== ======== ======== ========
+core_clk    2.251 ns 1.443 ns 0.969 ns 2.415 ns 1.538 ns 1.029 ns
+csr_clk     2.427 ns 1.537 ns 1.037 ns 2.609 ns 1.647 ns 1.111 ns
+phy_clk     0.758 ns 0.488 ns 0.335 ns 1.283 ns 0.824 ns 0.562 ns
+dma_clk     1.438 ns 0.924 ns 0.623 ns 1.292 ns 0.829 ns 0.555 ns
+=========== ======== ======== ======== ======== ======== ========
 
 With the chip's registers clocked at the same time as the block's pins,
 the inputs would see the whole insertion delay as lost hold time and the
@@ -163,12 +210,38 @@ status on the north edge, and the test pins on the south edge. Signals use
 Metal2 (north and south) and Metal3 (east and west).
 
 The PHY pins carry what the interface specifies in core and phy_clk cycles,
-and the layout adds its own delay on top. A BlockAck's first word, which
-the bench holds to 2 core and 5 phy_clk cycles on runs without cell delays,
-reached the pins 3.05 ns later than that count on the layout of the
-140 MHz trial at slow (run grade140-trial-1), from the busy crossing into
-phy_clk and from ``phy_tx_data`` flops placed far from their pins. The
-120 MHz layout was not timed this way. The specification's own bound, the
+and the layout adds its own delay on top. The bench counts the grant from
+the core_clk edge at the ``slot_en`` register to ``phy_tx_req`` at the pin,
+and a BlockAck's first word from the core_clk edge that samples its
+``END`` record to the rise of ``phy_tx_valid``, both on runs without cell
+delays. On the layout the clock skew between the counting register and
+the one that crosses into phy_clk, the crossing's wire and setup, and the
+path from the synchronizer's phy_clk edge to the pin come on top of that
+count. At the slow corner:
+
+================================ ============= ==========================
+figure                           120 MHz part  140 MHz grade
+================================ ============= ==========================
+grant, bound (6 core cycles)     50.0 ns       42.85 ns
+grant, the cycles alone (2 core  41.7 ns       39.3 ns
+and 2 phy_clk)
+grant, the layout's part         not timed     2.92 ns (grade140-trial-1)
+grant, worst case at the pin     not timed     42.20 ns (grade140-trial-1)
+BlockAck word 1, the bench's     79.2 ns       76.8 ns
+bound (2 core and 5 phy_clk
+cycles)
+BlockAck word 1, the layout's    not timed     3.05 ns (grade140-trial-1)
+part
+BlockAck word 1, worst case at   not timed     79.8 ns (grade140-trial-1)
+the pins
+================================ ============= ==========================
+
+On the trial the grant's part is 0.16 ns of skew, 0.64 ns to the
+synchronizer, 0.47 ns of its setup and 1.65 ns from the second flop's
+clock to the pin, with both synchronizer flops about 510 um from the east
+edge. BlockAck word 1 exceeds the bench's bound because the
+``phy_tx_data`` flops sit about 2.2 mm from their pins. The chip must
+allow for the worst case at the pins. The specification's own bound, the
 last word in the PHY FIFO within 8 core cycles of the receive status, is
 a cycle count inside the block and holds exactly.
 

@@ -53,6 +53,24 @@ read_spef $spef
 # sign-off
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
-write_timing_model -library_name edca_$corner $::env(OUTPUT_DIR)/edca_$corner.lib
+set liberty $::env(OUTPUT_DIR)/edca_$corner.lib
+write_timing_model -library_name edca_$corner $liberty
+
+# A timing model holds no clock period, so its comment names the periods of
+# the constraints it was written with, to tell the two grades' views apart.
+set periods {}
+foreach clock [all_clocks] {
+  lappend periods "[get_name $clock] [format %g [get_property $clock period]] ns"
+}
+set file [open $liberty]
+set text [read $file]
+close $file
+if {![regsub {\n  comment : "";} $text "\n  comment : \"[join $periods {, }]\";" text]} {
+  utl::error FLW 53 "$liberty has no empty comment to name the periods in"
+}
+set file [open $liberty w]
+puts -nonewline $file $text
+close $file
+
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

@@ -307,6 +307,9 @@ $(MODEL_CHECKS)/%/compare.txt: $(MODEL_CHECKS)/%/flat.log $(MODEL_CHECKS)/%/envi
 	  || { grep -E '^(compare|FAIL)' $(@D)/model.log || tail -20 $(@D)/model.log; exit 1; }
 	grep -E '^(compare|clock)' $(@D)/model.log $(@D)/flat.log | sed 's/^[^:]*://' > $@
 
+# the flat side's report and constraints are kept for reading afterwards
+.SECONDARY: $(foreach corner,$(MODEL_CORNERS),$(MODEL_CHECKS)/$(corner)/flat.log $(MODEL_CHECKS)/$(corner)/environment.sdc)
+
 timing-model-compare: $(foreach corner,$(MODEL_CORNERS),$(MODEL_CHECKS)/$(corner)/compare.txt)
 	cat $^
 
