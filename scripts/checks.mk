@@ -26,7 +26,7 @@ WORKLOAD_VCD ?= $(CHECKS)/activity/workload.vcd
 
 .PHONY: check-own check-own-final check-cases-own check-cross-sampled check-cross-sampled-final \
   check-clock-gating check-xcheck check-scan-shift check-utilization check-clock-tree \
-  check-hold-area check-power-ratio check-sync-distance check-spare-cells check-pins path-classes timing-model-compare \
+  check-hold-area check-power-ratio check-sync-distance check-spare-cells check-pins path-classes phy-latency timing-model-compare \
   estimate-rc mutant-proofs mutant-proofs-case
 
 check-own: check-cross-sampled check-cross-sampled-final check-clock-gating check-xcheck \
@@ -171,6 +171,25 @@ path-classes: $(ROUTED_DEF)
 	  || { tail -5 $(CHECKS)/paths_hold_fast.log; exit 1; }
 	cat $(CHECKS)/paths_setup_slow.txt $(CHECKS)/paths_hold_fast.txt
 
+# The layout's part of the grant (skew from slot_en, the request's way into
+# the synchronizer, its setup, clock to the pin) and of BlockAck word 1, at
+# slow on the routed layout and the parasitics of a sign-off run. The grant's
+# budget is its six core cycles less the two core cycles of the logic and
+# the two phy_clk periods of the synchronizer.
+GRANT_LAYOUT_BUDGET_NS ?= $(shell awk 'BEGIN { printf "%.2f", 4 * $(CORE_PERIOD_NS) - 2 * 12.5 }')
+
+phy-latency: $(ROUTED_DEF)
+	@mkdir -p $(CHECKS)
+	$(LEF_SETTINGS) LIB_FILES="$(SLOW_LIB_FILES)" DEF=$(ROUTED_DEF) SDC=constraints/func.sdc \
+	  SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef GRANT_LAYOUT_BUDGET_NS=$(GRANT_LAYOUT_BUDGET_NS) \
+	  REPORT=$(CHECKS)/phy_latency.txt \
+	  openroad -no_init -exit -threads 4 scripts/phy_latency.tcl > $(CHECKS)/phy_latency.log 2>&1 \
+	  || status=1; sed -n '/^phy latency at/,$$p' $(CHECKS)/phy_latency.log; \
+	  grep -q '^phy latency at' $(CHECKS)/phy_latency.log || grep '^FAIL' $(CHECKS)/phy_latency.log \
+	    || tail -5 $(CHECKS)/phy_latency.log; \
+	  grep -q '^phy latency: PASS' $(CHECKS)/phy_latency.log || status=1; \
+	  exit $${status:-0}
+
 # outline and pins of a speed grade against the 120 MHz part's
 PIN_REFERENCE_DEF ?= build/edca/final/edca.def
 
@@ -212,6 +231,9 @@ check-cases-own: $(STITCHED_NETLIST) $(CHAIN_TABLE)
 	$(call expect_failure,env LIB_FILES="$(CASE_LIBERTY)" NETLIST=$(CASES)/clock_tree/long_trunk.v \
 	  SDC=$(CASES)/clock_tree/long_trunk.sdc CELLS_ONLY=1 CLOCK_GROUPS=core_clk+csr_clk \
 	  sta -no_init -exit scripts/clock_tree.tcl,clock_tree); \
+	$(call expect_failure,env LIB_FILES="$(CASE_LIBERTY)" NETLIST=$(CASES)/phy_latency/far_request.v \
+	  SDC=$(CASES)/phy_latency/far_request.sdc GRANT_LAYOUT_BUDGET_NS=$(GRANT_LAYOUT_BUDGET_NS) \
+	  sta -no_init -exit scripts/phy_latency.tcl,phy_latency); \
 	$(call expect_failure,env LIB_FILES="$(LIB_FILES)" NETLIST=$(CASES)/clock_tree/payload_lead.v \
 	  SDC=$(CASES)/clock_tree/sram_pins.sdc CELLS_ONLY=1 CLOCK_GROUPS=core_clk PBUF_CLK_LEAD="0.50 0.60" \
 	  sta -no_init -exit scripts/clock_tree.tcl,clock_tree_payload_lead); \

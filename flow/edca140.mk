@@ -1,0 +1,21 @@
+# 140 MHz grade: settings that differ from the 120 MHz part's, by stage
+
+# placement
+# The grant's request register and synchronizer, and the phy_clk side of
+# the PHY interface, are fenced at the PHY pins on the east edge.
+export PHY_EDGE_FENCE = 1
+export PHY_FENCE_WIDTH = 120
+export PHY_FENCE_UTILIZATION = 0.5
+export REQUEST_FENCE_ROWS = 2
+
+# clock tree
+export PBUF_CLK_LEAD = 0.50 0.60
+export PBUF_CLK_AIM = 0.57
+export PBUF_PAD_BUF = sg13g2_buf_1
+
+# timed stages
+# Metal resistance and capacitance per um at typical as extracted from
+# release 1.2's routed layout (run estimate-rc-1). The tree builder prices
+# clock trunks by layer, and the platform's resistance, up to six times the
+# extracted one, made every tree about 0.4 ns deeper than extraction reads.
+export LAYER_RC = Metal1 0.687 0.135 Metal2 0.439 0.122 Metal3 0.440 0.166 Metal4 0.440 0.123 Metal5 0.440 0.144
