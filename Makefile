@@ -186,7 +186,7 @@ $(PLACED_BUILD)/%/edca.def: | $(BASE_FINAL)/edca.odb ;
 $(PLACED_BUILD)/%/edca.v: | $(BASE_FINAL)/edca.odb ;
 $(PLACED_BUILD)/scan_stitch/scan_chains.tsv: | $(BASE_FINAL)/edca.odb ;
 else
-$(eval $(call timed_stage,eco,droute,$(ECO_EDITS) constraints/shift.sdc,ECO_EDITS=$(ECO_EDITS) SHIFT_SDC_FILE=constraints/shift.sdc))
+$(eval $(call timed_stage,eco,droute,$(ECO_EDITS) constraints/shift.sdc flow/eco_clocks.tcl,ECO_EDITS=$(ECO_EDITS) SHIFT_SDC_FILE=constraints/shift.sdc))
 $(eval $(call timed_stage,final,$(ROUTED_STAGE)))
 endif
 

@@ -138,6 +138,47 @@ if {abs($target - $hub_arrival) > $::env(HUB_DELAY_STEP)} {
   utl::error FLW 33 [format "the hub flops stay %.3f ns off the other registers" [expr {$target - $hub_arrival}]]
 }
 
+# payload buffer read clocks
+# At 140 MHz the payload buffers' read misses setup by the SRAM's clock to
+# output, so each B_CLK gate is taken off its leaf and hung on the first
+# tree buffer behind the buffer's unit gate, whose own output is too weak
+# for the wire to the SRAM. Once the other registers have their
+# padding, the pins are padded back with small buffers to PBUF_CLK_AIM ahead
+# of the group's latest register. The ECO stage sets them and the read's
+# capture flops again on the extraction.
+set payload_lead [expr {[info exists ::env(PBUF_CLK_LEAD)] && $::env(PBUF_CLK_LEAD) ne ""}]
+if {$payload_lead} {
+  proc drop_dead_buffers {net} {
+    while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
+      set driver [lindex [$net getITerms] 0]
+      set inst [$driver getInst]
+      if {![string match "*buf*" [[$inst getMaster] getName]]} break
+      set input_net [[$inst findITerm A] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      set net $input_net
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1} break
+    }
+  }
+  foreach index {0 1 2 3} {
+    set unit_gate [$block findInst "u_pbuf$index.u_gate_rd.u_icg"]
+    set sram_gate [$block findInst "u_pbuf$index.u_sram.u_gate_rd.u_icg"]
+    if {$unit_gate eq "NULL" || $sram_gate eq "NULL"} { utl::error FLW 34 "no read gates in u_pbuf$index" }
+    set first_level NULL
+    foreach iterm [[[$unit_gate findITerm GCLK] getNet] getITerms] {
+      set output [[$iterm getInst] findITerm X]
+      if {[$iterm isInputSignal] && $output ne "NULL"} { set first_level [$output getNet] }
+    }
+    if {$first_level eq "NULL"} { utl::error FLW 35 "no tree buffer behind u_pbuf$index.u_gate_rd" }
+    set clock_pin [$sram_gate findITerm CLK]
+    set old_net [$clock_pin getNet]
+    if {$old_net eq $first_level} continue
+    $clock_pin disconnect
+    $clock_pin connect $first_level
+    drop_dead_buffers $old_net
+  }
+}
+
 # SRAM clock pins
 # A gated SRAM clock pin hangs on its gate alone, so it can come far ahead
 # of the flops of its clock. Early SRAM clocks help the read paths but cost
@@ -159,6 +200,7 @@ foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach name {A_CLK B_CLK} {
     if {[$inst findITerm $name] eq "NULL"} continue
+    if {$payload_lead && $name eq "B_CLK" && [string match "u_pbuf*" [$inst getName]]} continue
     set pin [get_pins "[$inst getName]/$name"]
     set clock [get_name [lindex [get_property $pin clocks] 0]]
     set target [expr {[flop_mean $clock] - $::env(CTS_SRAM_EARLY)}]
@@ -210,6 +252,44 @@ for {set round 0} {$round < $::env(CTS_MAX_PADS)} {incr round} {
     insert_buffer -load_pins $early($net) -buffer_cell $::env(CTS_EARLY_PAD_BUF) \
       -buffer_name clock_early_pad_$index -net_name clock_early_pad_net_$index
     incr index
+  }
+}
+
+# payload buffer read clocks, padded
+if {$payload_lead} {
+  lassign $::env(PBUF_CLK_LEAD) lead_min lead_max
+  set aim $::env(PBUF_CLK_AIM)
+  set index 0
+  foreach unit {0 1 2 3} {
+    set pin [get_pins "u_pbuf$unit.u_sram.u_macro/B_CLK"]
+    set macro_pin [[$block findInst "u_pbuf$unit.u_sram.u_macro"] findITerm B_CLK]
+    for {set round 0} {$round < $::env(CTS_MAX_PADS)} {incr round} {
+      estimate_parasitics -placement
+      set latest [tcl::mathfunc::max {*}[lmap entry [register_arrivals {core_clk csr_clk}] {lindex $entry 1}]]
+      if {$latest - [get_property $pin arrival_max_rise] <= $aim} break
+      insert_buffer -load_pins $pin -buffer_cell $::env(PBUF_PAD_BUF) \
+        -buffer_name clock_pbuf_pad_$index -net_name clock_pbuf_pad_net_$index
+      incr index
+      estimate_parasitics -placement
+      if {$latest - [get_property $pin arrival_max_rise] >= $lead_min} continue
+
+      # one pad too many: the pin goes back on the pad's input
+      set pad_net [$macro_pin getNet]
+      set pad [[lindex [lmap iterm [$pad_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+      set input_net [[$pad findITerm A] getNet]
+      $macro_pin disconnect
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      $macro_pin connect $input_net
+      break
+    }
+    estimate_parasitics -placement
+    set lead [expr {$latest - [get_property $pin arrival_max_rise]}]
+    utl::report [format "clock tree: %s at %.3f ns, %.3f ns ahead of the latest register %.3f ns" \
+      [get_full_name $pin] [get_property $pin arrival_max_rise] $lead $latest]
+    if {$lead < $lead_min || $lead > $lead_max} {
+      utl::warn FLW 36 [format "%s leads by %.3f ns, outside %.2f to %.2f ns" [get_full_name $pin] $lead $lead_min $lead_max]
+    }
   }
 }
 

@@ -46,6 +46,14 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   # read at most 0.05 ns more setup than sign-off at any endpoint within
   # 1 ns of the worst on release 1.2 (run flow-rc-1).
   set eco_setup_margin 0.05
+
+  # payload buffer read clocks on the extraction
+  if {[info exists ::env(PBUF_CLK_LEAD)] && $::env(PBUF_CLK_LEAD) ne ""} {
+    source flow/eco_clocks.tcl
+    trim_csr_root
+    set_payload_clocks 1
+  }
+
   repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_MAX_BUFFER_PERCENT)
 
@@ -104,6 +112,33 @@ global_route -end_incremental -congestion_report_file $::env(OUTPUT_DIR)/congest
 detailed_route -output_drc $::env(OUTPUT_DIR)/drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
   -or_seed $::env(PNR_SEED) -verbose 1
 check_antennas -report_file $::env(OUTPUT_DIR)/antenna.rpt
+
+# payload buffer read clocks, routed
+# New pads are timed without wires of their own, so the payload clocks are
+# set again on the routed extraction by resizes alone, and the few nets
+# that these touch are routed again.
+if {[info commands set_payload_clocks] ne ""} {
+  read_signoff_parasitics
+  global_route -start_incremental
+  set before [net_pins]
+  set_payload_clocks 0
+  detailed_placement
+  set after [net_pins]
+  set touched 0
+  dict for {name entry} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $entry} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr touched
+  }
+  global_route -end_incremental
+  if {$touched} {
+    utl::report "eco: $touched nets to route again after the payload clocks"
+    detailed_route -output_drc $::env(OUTPUT_DIR)/drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
+      -or_seed $::env(PNR_SEED) -verbose 1
+    check_antennas -report_file $::env(OUTPUT_DIR)/antenna.rpt
+  }
+}
 
 check_spares
 write_db $::env(OUTPUT_DIR)/edca.odb

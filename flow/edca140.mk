@@ -9,9 +9,18 @@ export PHY_FENCE_UTILIZATION = 0.5
 export REQUEST_FENCE_ROWS = 2
 
 # clock tree
+# The payload buffers' B_CLK pins lead the latest core_clk or csr_clk
+# register by PBUF_CLK_LEAD, aimed at PBUF_CLK_AIM on the estimate.
 export PBUF_CLK_LEAD = 0.50 0.60
 export PBUF_CLK_AIM = 0.57
 export PBUF_PAD_BUF = sg13g2_buf_1
+
+# ECO
+# On the extraction the read's capture flops get pads while they are more
+# than PBUF_CAPTURE_STEP ahead of the latest register, and the payload
+# clocks' pads and buffers are resized among PBUF_PAD_CELLS.
+export PBUF_CAPTURE_STEP = 0.12
+export PBUF_PAD_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 
 # timed stages
 # Metal resistance and capacitance per um at typical as extracted from

@@ -62,8 +62,27 @@ proc platform_rc_calls {} {
 # takes the slow factor. These are fitted values, not the kit's rules, so
 # the estimates still differ from sign-off's extraction, and no factor
 # corrects that here.
+# A speed grade may give the metal layers their own values (LAYER_RC: layer,
+# ohm per um and fF per um at typical, as fitted from an extraction), since
+# the platform's layer resistance is up to six times the extracted one and
+# clock trunks are estimated by layer.
 proc set_signoff_estimates {} {
   set calls [platform_rc_calls]
+  if {[info exists ::env(LAYER_RC)] && $::env(LAYER_RC) ne ""} {
+    set fitted [dict create]
+    foreach {layer ohms femtofarads} $::env(LAYER_RC) {
+      dict set fitted $layer [list $ohms $femtofarads]
+    }
+    set calls [lmap call $calls {
+      set layer [lindex $call [expr {[lsearch -exact $call -layer] + 1}]]
+      if {[lindex $call 0] eq "set_layer_rc" && [dict exists $fitted $layer]} {
+        lassign [dict get $fitted $layer] ohms femtofarads
+        list set_layer_rc -layer $layer -resistance [expr {$ohms / 1000.0}] -capacitance [expr {$femtofarads / 1000.0}]
+      } else {
+        set call
+      }
+    }]
+  }
   foreach scene [sta::scenes] {
     set corner [$scene name]
     set scale [expr {[dict exists $::signoff_cap_scale $corner] ? [dict get $::signoff_cap_scale $corner] \
