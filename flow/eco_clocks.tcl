@@ -104,22 +104,71 @@ proc clock_buffers {iterm} {
   return $buffers
 }
 
+# worst setup slack through the unit's read: the macro's B inputs, its
+# read data into the capture flops, and the paths out of those flops
+proc payload_slack {unit} {
+  set pins [get_pins "u_pbuf$unit.u_sram.rd_data*/D u_pbuf$unit.u_sram.rd_data*/Q"]
+  foreach pin [get_pins "u_pbuf$unit.u_sram.u_macro/B_*"] {
+    if {[get_property $pin direction] eq "input" && ![regexp {/B_CLK$} [get_full_name $pin]]} { lappend pins $pin }
+  }
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && abs($slack) < 1e6} { set worst [expr {min($worst, $slack)}] }
+  }
+  return $worst
+}
+
 proc payload_state {unit} {
   set pin [get_pins "u_pbuf$unit.u_sram.u_macro/B_CLK"]
   set capture [tcl::mathfunc::max {*}[lmap flop [get_pins "u_pbuf$unit.u_sram.rd_data*/CLK"] {
     get_property $flop arrival_max_rise
   }]]
-  list [expr {$::payload_latest - [get_property $pin arrival_max_rise]}] $capture [latest_register]
+  list [expr {$::payload_latest - [get_property $pin arrival_max_rise]}] $capture [latest_register] [payload_slack $unit]
 }
 
-# A lead inside the window comes first, then one near its middle, then
-# capture flops late, and no register may pass the latest one.
+# A lead inside the window comes first, with no register past the latest
+# one; then the read's slack, up to PBUF_SLACK_AIM; then a lead near the
+# window's middle.
 proc payload_cost {state} {
-  lassign $state lead capture latest
-  set cost [expr {abs($lead - $::lead_mid)}]
-  if {$lead < $::lead_min + $::lead_guard || $lead > $::lead_max - $::lead_guard} { set cost [expr {$cost + 10.0}] }
+  lassign $state lead capture latest slack
+  set cost [expr {abs($lead - $::lead_mid) / 10.0 - min($slack, $::env(PBUF_SLACK_AIM))}]
+  if {$lead < $::lead_min + $::lead_guard || $lead > $::lead_max - $::lead_guard} {
+    set cost [expr {$cost + 10.0 + abs($lead - $::lead_mid)}]
+  }
   if {$latest > $::payload_latest + 0.001} { set cost [expr {$cost + 100.0}] }
-  expr {$cost + ($::payload_latest - $capture) / 10.0}
+  return $cost
+}
+
+# A pad before a pin stays, in the size that costs least, only where it
+# lowers the cost.
+proc try_pad {unit iterm name} {
+  set cost [payload_cost [payload_state $unit]]
+  set cells $::env(PBUF_PAD_CELLS)
+  add_pad $iterm [lindex $cells 0] $name
+  # the buffer may take a name other than the one asked for
+  set name [[driver_of $iterm] getName]
+  set best_cell {}
+  foreach cell $cells {
+    replace_cell $name $cell
+    set with [payload_cost [payload_state $unit]]
+    if {$with < $cost - 1e-4} {
+      set cost $with
+      set best_cell $cell
+    }
+  }
+  if {$best_cell ne ""} {
+    replace_cell $name $best_cell
+    return 1
+  }
+  set pad [driver_of $iterm]
+  set in_net [[$pad findITerm A] getNet]
+  set out_net [[$pad findITerm X] getNet]
+  set loads [lmap other [$out_net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $out_net
+  foreach other $loads { $other connect $in_net }
+  return 0
 }
 
 proc resize_best {unit buffers} {
@@ -145,9 +194,9 @@ proc resize_best {unit buffers} {
   }
 }
 
-# Pads come first, on the estimate of their own delay: B_CLK gets pads
-# while its lead is over the window, the capture gate while its flops are
-# more than a pad ahead of the latest register. Resizes then settle both.
+# Resizes come first; then pads, on the estimate of their own delay, where
+# a pad on B_CLK or before the capture gate lowers the cost. Resizes on the
+# routed extraction then settle both.
 proc set_payload_clocks {with_pads} {
   set ::payload_latest [latest_register]
   set index 0
@@ -158,23 +207,20 @@ proc set_payload_clocks {with_pads} {
     set flop_pin [$flop findITerm CLK]
     set before [payload_state $unit]
     if {$with_pads} {
+      resize_best $unit [lsort -unique [concat [clock_buffers $macro_pin] [clock_buffers $flop_pin]]]
       for {set round 0} {$round < $::env(CTS_MAX_PADS)} {incr round} {
-        lassign [payload_state $unit] lead capture
-        if {$lead <= $::lead_max - $::lead_guard} break
-        add_pad $macro_pin [lindex $::env(PBUF_PAD_CELLS) 0] eco_pbuf_pad_$index
+        if {![try_pad $unit $macro_pin eco_pbuf_pad_$index]} break
         incr index
       }
       for {set round 0} {$round < $::env(CTS_MAX_PADS)} {incr round} {
-        lassign [payload_state $unit] lead capture
-        if {$::payload_latest - $capture < $::env(PBUF_CAPTURE_STEP)} break
-        add_pad $gate_pin [lindex $::env(PBUF_PAD_CELLS) 0] eco_capture_pad_$index
+        if {![try_pad $unit $gate_pin eco_capture_pad_$index]} break
         incr index
       }
     }
     resize_best $unit [lsort -unique [concat [clock_buffers $macro_pin] [clock_buffers $flop_pin]]]
-    lassign $before lead_before capture_before
-    lassign [payload_state $unit] lead capture latest
-    utl::report [format "eco: u_pbuf%d B_CLK lead %.3f ns, was %.3f; capture flops up to %.3f ns, were %.3f; latest register %.3f ns" \
-      $unit $lead $lead_before $capture $capture_before $latest]
+    lassign $before lead_before capture_before latest_before slack_before
+    lassign [payload_state $unit] lead capture latest slack
+    utl::report [format "eco: u_pbuf%d B_CLK lead %.3f ns, was %.3f; capture flops up to %.3f ns, were %.3f; latest register %.3f ns; read slack %.3f ns, was %.3f" \
+      $unit $lead $lead_before $capture $capture_before $latest $slack $slack_before]
   }
 }

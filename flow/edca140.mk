@@ -16,10 +16,13 @@ export PBUF_CLK_AIM = 0.57
 export PBUF_PAD_BUF = sg13g2_buf_1
 
 # ECO
-# On the extraction the read's capture flops get pads while they are more
-# than PBUF_CAPTURE_STEP ahead of the latest register, and the payload
-# clocks' pads and buffers are resized among PBUF_PAD_CELLS.
-export PBUF_CAPTURE_STEP = 0.12
+# On the extraction the payload clocks get pads where a pad lowers the
+# cost, and their pads and buffers are resized among PBUF_PAD_CELLS.
+# Within the window, pads and resizes raise the read's worst setup slack
+# (macro inputs, read data and the capture flops' own paths) up to
+# PBUF_SLACK_AIM, three times the ECO stage's residual of 0.05 ns, so that
+# routing the touched nets leaves the residual.
+export PBUF_SLACK_AIM = 0.15
 export PBUF_PAD_CELLS = sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 
 # timed stages
