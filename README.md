@@ -103,8 +103,7 @@ those parts of sign-off ran on it.
 
 ## Status
 
-The 140 MHz grade is in progress, and nothing has been changed for speed
-yet. Since release 1.3:
+The 140 MHz grade is in progress and not signed off. Since release 1.3:
 
 - The bench passes all twelve runs at 8.333 and 7.142 ns. The case
   generator writes each grade's programs for its core period, with the
@@ -130,6 +129,22 @@ yet. Since release 1.3:
 - The plan's section *The 140 MHz grade* gives each miss's cause, the
   closure and its cost, and a review of it broke six points, now fixed in
   the plan (findings G1 to G6 in the design review).
+- Closure so far (commits f628829 to a3ddafe): the clock-tree check reports
+  the group's skew with and without the SRAM clock pins and each payload
+  B_CLK pin's lead; the PHY-side registers are fenced at the east edge
+  (`make edca140-phy-latency` measures the grant's layout part); the tree
+  stage advances the payload buffers' B_CLK into the lead window with
+  layer RC fitted from the extraction; and the ECO stage sets those clocks
+  by the read's own slack. The ECO stage's extracted report on that layout
+  (run [eco-140-1](runs/eco-140-1.rst)) reads setup +0.084 ns at slow
+  (the trial: -0.375 ns), hold +0.092 ns at fast, the latest register at
+  2.692 ns (limit 2.7 ns), and two B_CLK leads at 0.604 and 0.614 ns,
+  outside the 0.50 to 0.60 ns window. Sign-off was not run on that
+  layout, so both grade rows stay in `signoff/pending`, and release 1.4
+  is not yet recorded.
+- Release 1.3 is unchanged by this work: a clean `make signoff` of
+  commit 7119251 gave the same ECO'd DEF and SIGNOFF OPEN on mutants
+  alone with 28 checks passing (run eco-140-1's record).
 
 Release 1.3 is commit 53795af (run release-1.3). Its `make signoff` ran in
 a clean clone with an empty `build/`, followed by `make
