@@ -20,7 +20,10 @@ set summary $::env(OUTPUT_DIR)/timing.rpt
 file delete $summary
 report_corners $summary "before the ECO, extracted"
 
-# pins and places of every net
+# pins, places and cells of every net
+# A resized cell keeps its place and pin names but not its pin shapes, so
+# its nets count as touched too (a resize left two clock nets open on run
+# eco-140-2).
 proc net_pins {} {
   set pins [dict create]
   foreach net [[ord::get_db_block] getNets] {
@@ -28,7 +31,7 @@ proc net_pins {} {
     set entry {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend entry "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient]"
+      lappend entry "[$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation][$inst getOrient][[$inst getMaster] getName]"
     }
     dict set pins [$net getName] [lsort $entry]
   }
@@ -146,6 +149,9 @@ write_def $::env(OUTPUT_DIR)/edca.def
 
 read_signoff_parasitics
 report_corners $summary "after the ECO, extracted"
+if {[info commands report_payload_clocks] ne ""} {
+  report_payload_clocks "after the ECO, extracted"
+}
 report_checks -path_delay max -group_path_count 5 -digits 3 -corner slow > $::env(OUTPUT_DIR)/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 -corner fast > $::env(OUTPUT_DIR)/hold.rpt
 foreach {from to} {core_clk phy_clk phy_clk core_clk core_clk dma_clk dma_clk core_clk} {

@@ -15,7 +15,18 @@
 
 lassign $::env(PBUF_CLK_LEAD) lead_min lead_max
 set lead_mid [expr {($lead_min + $lead_max) / 2.0}]
-set lead_guard 0.005
+
+# Each lead is measured against the latest core_clk or csr_clk register
+# outside the read's capture flops (the tree's own latest register), and
+# the capture flops stay at least a guard behind that register. The pass
+# before routing keeps the leads and the capture flops a guard inside their
+# bounds at least as wide as the drift that routing the touched nets gave
+# on run eco-140-1 (u_pbuf1's capture flops rose 21 ps, and every lead
+# moved 16 ps with them); the pass after routing, which only resizes and
+# whose nets the extraction times, keeps 5 ps.
+set guard_before_route 0.020
+set guard_after_route 0.005
+set lead_guard $guard_before_route
 
 proc latest_register {} {
   set latest 0.0
@@ -104,6 +115,30 @@ proc clock_buffers {iterm} {
   return $buffers
 }
 
+# read capture flops of the payload buffers
+proc is_capture_pin {name} {
+  regexp {^u_pbuf\d\.u_sram\.rd_data[^/]*/CLK$} $name
+}
+
+# the latest core_clk or csr_clk register outside the SRAM clock pins and
+# the read's capture flops: {arrival pin}
+proc tree_latest {} {
+  set latest 0.0
+  set name ""
+  foreach clock {core_clk csr_clk} {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set full [get_full_name $pin]
+      if {[regexp {/[AB]_CLK$} $full] || [is_capture_pin $full]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {$arrival > $latest} {
+        set latest $arrival
+        set name $full
+      }
+    }
+  }
+  list $latest $name
+}
+
 # worst setup slack through the unit's read: the macro's B inputs, its
 # read data into the capture flops, and the paths out of those flops
 proc payload_slack {unit} {
@@ -119,49 +154,87 @@ proc payload_slack {unit} {
   return $worst
 }
 
-proc payload_state {unit} {
-  set pin [get_pins "u_pbuf$unit.u_sram.u_macro/B_CLK"]
-  set capture [tcl::mathfunc::max {*}[lmap flop [get_pins "u_pbuf$unit.u_sram.rd_data*/CLK"] {
+proc capture_latest {unit} {
+  tcl::mathfunc::max {*}[lmap flop [get_pins "u_pbuf$unit.u_sram.rd_data*/CLK"] {
     get_property $flop arrival_max_rise
-  }]]
-  list [expr {$::payload_latest - [get_property $pin arrival_max_rise]}] $capture [latest_register] [payload_slack $unit]
+  }]
 }
 
-# A lead inside the window comes first, with no register past the latest
-# one; then the read's slack, up to PBUF_SLACK_AIM; then a lead near the
-# window's middle.
+# {lead capture reference slack}: the B_CLK lead and the capture flops'
+# latest arrival, both against the live reference
+proc payload_state {unit} {
+  set pin [get_pins "u_pbuf$unit.u_sram.u_macro/B_CLK"]
+  set reference [lindex [tree_latest] 0]
+  list [expr {$reference - [get_property $pin arrival_max_rise]}] [capture_latest $unit] $reference [payload_slack $unit]
+}
+
+# In order: the tree's own latest register stays where the pass found it
+# (an edit that delays a register sharing the unit's buffers must not move
+# the reference that the other bounds are measured from); the capture flops
+# stay a guard behind it; the lead stays a guard inside the window; then
+# the read's slack, up to PBUF_SLACK_AIM; then a lead near the window's
+# middle. Each penalty grows ten times faster with the distance past its
+# bound than the slack can pay for, so that a pass that starts outside a
+# bound is drawn back to it and none is traded for slack.
 proc payload_cost {state} {
-  lassign $state lead capture latest slack
+  lassign $state lead capture reference slack
   set cost [expr {abs($lead - $::lead_mid) / 10.0 - min($slack, $::env(PBUF_SLACK_AIM))}]
-  if {$lead < $::lead_min + $::lead_guard || $lead > $::lead_max - $::lead_guard} {
-    set cost [expr {$cost + 10.0 + abs($lead - $::lead_mid)}]
+  set low [expr {$::lead_min + $::lead_guard}]
+  set high [expr {$::lead_max - $::lead_guard}]
+  if {$lead < $low || $lead > $high} {
+    set cost [expr {$cost + 10.0 + 10.0 * max($low - $lead, $lead - $high)}]
   }
-  if {$latest > $::payload_latest + 0.001} { set cost [expr {$cost + 100.0}] }
+  set capture_bound [expr {$reference - $::lead_guard}]
+  if {$capture > $capture_bound} {
+    set cost [expr {$cost + 10.0 + 10.0 * ($capture - $capture_bound)}]
+  }
+  if {$reference > $::payload_reference + 0.001} {
+    set cost [expr {$cost + 100.0 + 10.0 * ($reference - $::payload_reference)}]
+  }
   return $cost
 }
 
-# A pad before a pin stays, in the size that costs least, only where it
-# lowers the cost.
-proc try_pad {unit iterm name} {
+# cells that a pad or a buffer on the payload clock paths may take: the pad
+# cells and the tree builder's own
+proc resize_cells {} {
+  lsort -unique [concat $::env(PBUF_PAD_CELLS) $::env(CTS_BUF_LIST)]
+}
+
+# A pad before a pin stays, in the size that costs least with the path's
+# buffers resized around it, only where it lowers the cost. A pad is longer
+# than the guarded window is wide, so it only helps together with resizes.
+proc try_pad {unit iterm name buffers} {
   set cost [payload_cost [payload_state $unit]]
-  set cells $::env(PBUF_PAD_CELLS)
-  add_pad $iterm [lindex $cells 0] $name
-  # the buffer may take a name other than the one asked for
-  set name [[driver_of $iterm] getName]
-  set best_cell {}
-  foreach cell $cells {
+  set masters [lmap buffer $buffers {[$buffer getMaster] getName}]
+  set old_driver [driver_of $iterm]
+  set old_net [$iterm getNet]
+  add_pad $iterm [lindex $::env(PBUF_PAD_CELLS) 0] $name
+  # the buffer may take a name other than the one asked for; the pad that
+  # goes again below must be the one just put in
+  set pad [driver_of $iterm]
+  if {$pad eq $old_driver || $pad eq "NULL" || [[$pad findITerm A] getNet] ne $old_net} {
+    utl::error FLW 61 "no pad in front of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set name [$pad getName]
+  set best {}
+  foreach cell $::env(PBUF_PAD_CELLS) {
     replace_cell $name $cell
+    foreach buffer $buffers master $masters { replace_cell [$buffer getName] $master }
+    resize_best $unit $buffers
     set with [payload_cost [payload_state $unit]]
     if {$with < $cost - 1e-4} {
       set cost $with
-      set best_cell $cell
+      set best [list $cell [lmap buffer $buffers {[$buffer getMaster] getName}]]
     }
   }
-  if {$best_cell ne ""} {
-    replace_cell $name $best_cell
+  if {[llength $best]} {
+    lassign $best cell chosen
+    replace_cell $name $cell
+    foreach buffer $buffers master $chosen { replace_cell [$buffer getName] $master }
     return 1
   }
-  set pad [driver_of $iterm]
+  foreach buffer $buffers master $masters { replace_cell [$buffer getName] $master }
+  # the pad goes, and its loads return to the net that fed it
   set in_net [[$pad findITerm A] getNet]
   set out_net [[$pad findITerm X] getNet]
   set loads [lmap other [$out_net getITerms] {expr {[$other isInputSignal] ? $other : [continue]}}]
@@ -172,7 +245,7 @@ proc try_pad {unit iterm name} {
 }
 
 proc resize_best {unit buffers} {
-  set cells $::env(PBUF_PAD_CELLS)
+  set cells [resize_cells]
   for {set round 0} {$round < 3} {incr round} {
     set best {}
     set best_cost [payload_cost [payload_state $unit]]
@@ -194,33 +267,61 @@ proc resize_best {unit buffers} {
   }
 }
 
-# Resizes come first; then pads, on the estimate of their own delay, where
-# a pad on B_CLK or before the capture gate lowers the cost. Resizes on the
-# routed extraction then settle both.
-proc set_payload_clocks {with_pads} {
-  set ::payload_latest [latest_register]
-  set index 0
+proc unit_pins {unit} {
+  set block [ord::get_db_block]
+  set macro_pin [[$block findInst "u_pbuf$unit.u_sram.u_macro"] findITerm B_CLK]
+  set gate_pin [[$block findInst "u_pbuf$unit.u_sram.u_gate_out.u_icg"] findITerm CLK]
+  set flop [sta::sta_to_db_inst [get_cells -of_objects [lindex [get_pins "u_pbuf$unit.u_sram.rd_data*/CLK"] 0]]]
+  list $macro_pin $gate_pin [$flop findITerm CLK]
+}
+
+# the payload clocks, the latest registers and the worst slacks, so that a
+# run record shows at once a pass that moved the trees
+proc report_payload_clocks {title} {
+  lassign [tree_latest] reference name
+  set all_latest [latest_register]
+  utl::report [format "eco: %s: tree's latest register %.3f ns (%s), latest with the capture flops %.3f ns" \
+    $title $reference $name $all_latest]
   foreach unit {0 1 2 3} {
-    set macro_pin [[[ord::get_db_block] findInst "u_pbuf$unit.u_sram.u_macro"] findITerm B_CLK]
-    set gate_pin [[[ord::get_db_block] findInst "u_pbuf$unit.u_sram.u_gate_out.u_icg"] findITerm CLK]
-    set flop [sta::sta_to_db_inst [get_cells -of_objects [lindex [get_pins "u_pbuf$unit.u_sram.rd_data*/CLK"] 0]]]
-    set flop_pin [$flop findITerm CLK]
-    set before [payload_state $unit]
-    if {$with_pads} {
-      resize_best $unit [lsort -unique [concat [clock_buffers $macro_pin] [clock_buffers $flop_pin]]]
-      for {set round 0} {$round < $::env(CTS_MAX_PADS)} {incr round} {
-        if {![try_pad $unit $macro_pin eco_pbuf_pad_$index]} break
-        incr index
-      }
-      for {set round 0} {$round < $::env(CTS_MAX_PADS)} {incr round} {
-        if {![try_pad $unit $gate_pin eco_capture_pad_$index]} break
-        incr index
-      }
-    }
-    resize_best $unit [lsort -unique [concat [clock_buffers $macro_pin] [clock_buffers $flop_pin]]]
-    lassign $before lead_before capture_before latest_before slack_before
-    lassign [payload_state $unit] lead capture latest slack
-    utl::report [format "eco: u_pbuf%d B_CLK lead %.3f ns, was %.3f; capture flops up to %.3f ns, were %.3f; latest register %.3f ns; read slack %.3f ns, was %.3f" \
-      $unit $lead $lead_before $capture $capture_before $latest $slack $slack_before]
+    lassign [payload_state $unit] lead capture reference slack
+    utl::report [format "eco: %s: u_pbuf%d B_CLK lead %.3f ns, capture flops up to %.3f ns (%+.3f ns to the reference), read slack %.3f ns" \
+      $title $unit $lead $capture [expr {$capture - $reference}] $slack]
   }
+  utl::report [format "eco: %s: worst setup slow %.3f ns; worst hold slow %.3f, typ %.3f, fast %.3f ns" $title \
+    [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner typ] [worst_slack -min -corner fast]]
+}
+
+# Resizes come first; then pads, on the estimate of their own delay, where
+# a pad on B_CLK or before the capture gate lowers the cost; then resizes
+# again. The units are set twice over, so that each is judged once more
+# against the reference that the others leave. The pass after routing
+# resizes only, on the routed extraction.
+proc set_payload_clocks {with_pads} {
+  set ::lead_guard [expr {$with_pads ? $::guard_before_route : $::guard_after_route}]
+  set ::payload_reference [lindex [tree_latest] 0]
+  set title [expr {$with_pads ? "before routing" : "after routing"}]
+  report_payload_clocks "$title, before the pass"
+  set index 0
+  foreach round {0 1} {
+    foreach unit {0 1 2 3} {
+      lassign [unit_pins $unit] macro_pin gate_pin flop_pin
+      set before [payload_state $unit]
+      set buffers [lsort -unique [concat [clock_buffers $macro_pin] [clock_buffers $flop_pin]]]
+      resize_best $unit $buffers
+      if {$with_pads} {
+        foreach {pin kind} [list $macro_pin pbuf $gate_pin capture] {
+          for {set pad 0} {$pad < $::env(CTS_MAX_PADS)} {incr pad} {
+            set buffers [lsort -unique [concat [clock_buffers $macro_pin] [clock_buffers $flop_pin]]]
+            if {![try_pad $unit $pin eco_${kind}_pad_$index $buffers]} break
+            incr index
+          }
+        }
+      }
+      lassign $before lead_before capture_before reference_before slack_before
+      lassign [payload_state $unit] lead capture reference slack
+      utl::report [format "eco: round %d u_pbuf%d B_CLK lead %.3f ns, was %.3f; capture flops up to %.3f ns, were %.3f; reference %.3f ns; read slack %.3f ns, was %.3f" \
+        $round $unit $lead $lead_before $capture $capture_before $reference $slack $slack_before]
+    }
+  }
+  report_payload_clocks "$title, after the pass"
 }
