@@ -56,3 +56,5 @@ estimate-rc-1,measurement,0.571,0.000,0.077,,,
 grade140-trial-1,final,-0.375,-20.2,0.096,0,0,1258482
 release-1.3-check,signoff,0.625,0.000,0.077,0,0,1240059
 eco-140-1,eco,0.084,0.000,0.092,,,
+eco-140-2,eco,0.080,0.000,0.083,,,
+signoff-140-1,signoff,0.079,0.000,0.089,0,0,1254376

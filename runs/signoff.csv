@@ -13,3 +13,17 @@ edca,setup_slack_ns,0.624784
 edca,synth_cells,51109
 edca,timed_endpoints,55738
 edca,wire_length_um,4.69655e+06
+edca140,bench_phy_util_pct,100
+edca140,cell_area_um2,1.25438e+06
+edca140,core_area_um2,3.75989e+06
+edca140,die_area_um2,3.99971e+06
+edca140,excepted_endpoints,14870
+edca140,exceptions,20
+edca140,hold_slack_ns,0.088642
+edca140,max_delays_ns,15.475
+edca140,period_ns,7.142
+edca140,power_mw,12.4701
+edca140,setup_slack_ns,0.079353
+edca140,synth_cells,51364
+edca140,timed_endpoints,55725
+edca140,wire_length_um,4.68709e+06
