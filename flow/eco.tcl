@@ -152,6 +152,16 @@ report_corners $summary "after the ECO, extracted"
 if {[info commands report_payload_clocks] ne ""} {
   report_payload_clocks "after the ECO, extracted"
 }
+
+# The payload clock pass after routing moves clock buffers that other
+# registers share and nothing repairs hold behind it, so a hold miss that
+# it leaves stops the stage.
+foreach corner {slow typ fast} {
+  set hold [worst_slack -min -corner $corner]
+  if {$hold < 0} {
+    utl::error FLW 71 [format "hold misses by %.3f ns at %s after the ECO" [expr {-$hold}] $corner]
+  }
+}
 report_checks -path_delay max -group_path_count 5 -digits 3 -corner slow > $::env(OUTPUT_DIR)/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 -corner fast > $::env(OUTPUT_DIR)/hold.rpt
 foreach {from to} {core_clk phy_clk phy_clk core_clk core_clk dma_clk dma_clk core_clk} {

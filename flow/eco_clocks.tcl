@@ -5,7 +5,8 @@
 # later than the extraction does, so csr_clk's registers come out about a
 # pad later than core_clk's and set the group's latest register. Pads come
 # off csr_clk's root while its latest register is over half a pad behind
-# core_clk's, as long as its mean stays within a pad of core_clk's.
+# core_clk's, as long as its mean stays no earlier than core_clk's. Both
+# latest registers leave out the payload reads' capture flops.
 #
 # The tree stage sets the payload buffers' B_CLK pins and read capture flops
 # on estimated wires, and the extraction moves them by up to 0.1 ns. A pad
@@ -44,9 +45,10 @@ proc clock_range {clock} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[regexp {/[AB]_CLK$} [get_full_name $pin]]} continue
+    set name [get_full_name $pin]
+    if {[regexp {/[AB]_CLK$} $name]} continue
     set arrival [get_property $pin arrival_max_rise]
-    set latest [expr {max($latest, $arrival)}]
+    if {![is_capture_pin $name]} { set latest [expr {max($latest, $arrival)}] }
     set total [expr {$total + $arrival}]
     incr count
   }
@@ -61,7 +63,7 @@ proc trim_csr_root {} {
     lassign [clock_range csr_clk] csr_mean csr_latest
     utl::report [format "eco: core_clk mean %.3f ns, latest %.3f ns; csr_clk mean %.3f ns, latest %.3f ns" \
       $core_mean $core_latest $csr_mean $csr_latest]
-    if {$csr_latest - $core_latest <= $step / 2.0 || $csr_mean - $step < $core_mean - $step} break
+    if {$csr_latest - $core_latest <= $step / 2.0 || $csr_mean - $step < $core_mean} break
 
     # the pad next to the port goes
     set port_net [[$block findBTerm csr_clk] getNet]
@@ -213,7 +215,7 @@ proc try_pad {unit iterm name buffers} {
   # goes again below must be the one just put in
   set pad [driver_of $iterm]
   if {$pad eq $old_driver || $pad eq "NULL" || [[$pad findITerm A] getNet] ne $old_net} {
-    utl::error FLW 61 "no pad in front of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    utl::error FLW 70 "no pad in front of [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   set name [$pad getName]
   set best {}
