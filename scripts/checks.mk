@@ -27,12 +27,13 @@ WORKLOAD_VCD ?= $(CHECKS)/activity/workload.vcd
 .PHONY: check-own check-own-final check-cases-own check-cross-sampled check-cross-sampled-final \
   check-clock-gating check-xcheck check-scan-shift check-utilization check-clock-tree \
   check-hold-area check-power-ratio check-sync-distance check-spare-cells check-pins path-classes phy-latency timing-model-compare \
-  estimate-rc mutant-proofs mutant-proofs-case
+  estimate-rc mutant-proofs mutant-proofs-case ba-latency ba-latency-cases
 
 check-own: check-cross-sampled check-cross-sampled-final check-clock-gating check-xcheck \
   check-scan-shift check-utilization
 
-check-own-final: check-clock-tree check-hold-area check-power-ratio check-sync-distance check-spare-cells
+check-own-final: check-clock-tree check-hold-area check-power-ratio check-sync-distance check-spare-cells \
+  ba-latency ba-latency-cases
 
 # registers sampled across core_clk and csr_clk
 check-cross-sampled: $(SYNTH_NETLIST)
@@ -84,10 +85,14 @@ check-utilization: $(foreach stage,floorplan scan_swap place scan_stitch,$(PLACE
 # clock trees at the slow corner, core_clk and csr_clk as one group
 # PBUF_CLK_LEAD is the payload buffers' B_CLK lead on the latest register,
 # "MIN MAX" in ns. Empty keeps those pins in the SRAM window.
+# The trees are timed on the sign-off run's parasitics, since the hand-off's
+# extraction read the grade's latest register 9 ps earlier (run eco-140-2),
+# as much as some of its margins.
 PBUF_CLK_LEAD ?=
-check-clock-tree: $(ROUTED_DEF) $(ROUTED_SPEF)
+CLOCK_TREE_SPEF = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+check-clock-tree: $(ROUTED_DEF)
 	@mkdir -p $(CHECKS)
-	$(LEF_SETTINGS) LIB_FILES="$(LIB_FILES)" DEF=$(ROUTED_DEF) SPEF=$(ROUTED_SPEF) SDC=constraints/func.sdc \
+	$(LEF_SETTINGS) LIB_FILES="$(LIB_FILES)" DEF=$(ROUTED_DEF) SPEF=$(CLOCK_TREE_SPEF) SDC=constraints/func.sdc \
 	  PBUF_CLK_LEAD="$(PBUF_CLK_LEAD)" \
 	  openroad -no_init -exit -threads 4 scripts/clock_tree.tcl > $(CHECKS)/clock_tree.log 2>&1 \
 	  || status=1; sed -n '/^clock tree:/,$$p' $(CHECKS)/clock_tree.log; \
@@ -372,3 +377,28 @@ mutant-proofs-case:
 	else \
 	  echo "case mutant_proof: mutant $(MUTANT_PROOF_CASE) shows no difference"; tail -5 $(CHECKS)/cases/mutant_proof.log; exit 1; \
 	fi
+
+# BlockAck latency on the routed netlist
+# The probe of tb/bind/ba_latency.sv binds to the netlist's names with
+# EDCA_NETLIST and gives the core cycle of each BlockAck's last word, which
+# the port cannot show. It runs the bench's blockack run of the design file.
+BA_LATENCY = python3 scripts/ba_latency.py --design $(DESIGN_JSON) --cell-models $(CELL_MODELS) \
+  --simulator "$(CHECK_SIMULATOR)"
+
+ba-latency: $(ROUTED_NETLIST)
+	$(BA_LATENCY) --netlist $< --build $(CHECKS)/ba_latency
+
+# the netlist with the BlockAck's write one core cycle late, and with a
+# probed net renamed
+ba-latency-cases: $(ROUTED_NETLIST)
+	@mkdir -p $(CHECKS)/cases
+	python3 $(CASES)/ba_latency/late_write.py late < $< > $(CHECKS)/cases/ba_late.v
+	python3 $(CASES)/ba_latency/late_write.py missing < $< > $(CHECKS)/cases/ba_missing.v
+	@status=0; \
+	$(call expect_failure,$(BA_LATENCY) --netlist $(CHECKS)/cases/ba_late.v --build $(CHECKS)/cases/ba_late,ba_latency_late); \
+	grep -q '^FAIL END at .*: last word in cycle 9, limit 8' $(CHECKS)/cases/ba_latency_late.log \
+	  || { echo "case ba_latency_late: fails for another reason than the last word's cycle"; status=1; }; \
+	$(call expect_failure,$(BA_LATENCY) --netlist $(CHECKS)/cases/ba_missing.v --build $(CHECKS)/cases/ba_missing,ba_latency_missing); \
+	grep -q '^FAIL 0 BlockAcks probed' $(CHECKS)/cases/ba_latency_missing.log \
+	  || { echo "case ba_latency_missing: fails for another reason than the missing net"; status=1; }; \
+	exit $$status

@@ -64,6 +64,13 @@ set axil_inputs [get_ports {axil_awvalid axil_awaddr[*] axil_wvalid axil_wdata[*
   axil_arvalid axil_araddr[*] axil_rready}]
 set axil_outputs [get_ports {axil_awready axil_wready axil_bvalid axil_bresp[*] axil_arready axil_rvalid
   axil_rdata[*] axil_rresp[*]}]
+set phy_inputs [get_ports {phy_tx_ready phy_rx_end}]
+set phy_outputs [get_ports {phy_tx_req phy_tx_vector[*] phy_tx_data[*] phy_tx_valid}]
+set dma_inputs [get_ports {dma_desc_valid dma_desc_queue[*] dma_desc_data[*] dma_req_ready dma_pl_valid
+  dma_pl_ac[*] dma_pl_data[*] dma_pl_last dma_cpl_ready}]
+set dma_outputs [get_ports {dma_desc_ready dma_req_valid dma_req_ac[*] dma_req_addr[*] dma_req_len[*]
+  dma_pl_ready dma_cpl_valid dma_cpl_data[*]}]
+set rxs_inputs [get_ports {rxs_valid rxs_data[*]}]
 
 # classes
 # Each path is counted in every class that it fits, and the last class
@@ -80,6 +87,14 @@ set classes [list \
   "engine configuration to expire" [list -from $engine_config -to $expire] {setup hold} \
   "AXI4-Lite input port" [list -from $axil_inputs] {setup hold} \
   "AXI4-Lite output port" [list -to $axil_outputs] {setup hold} \
+  "PHY input port" [list -from $phy_inputs] {setup hold} \
+  "PHY output port" [list -to $phy_outputs] {setup hold} \
+  "DMA input port" [list -from $dma_inputs] {setup hold} \
+  "DMA output port" [list -to $dma_outputs] {setup hold} \
+  "receive status input port" [list -from $rxs_inputs] {setup hold} \
+  "scan input port" [list -from [get_ports {scan_in[*]}]] {setup hold} \
+  "scan output port" [list -to [get_ports {scan_out[*]}]] {setup hold} \
+  "core_clk to core_clk" [list -from [get_clocks core_clk] -to [get_clocks core_clk]] {setup hold} \
   "csr_clk to core_clk" [list -from [get_clocks csr_clk] -to [get_clocks core_clk]] {setup hold} \
   "core_clk to csr_clk" [list -from [get_clocks core_clk] -to [get_clocks csr_clk]] {setup hold} \
   "core_clk to phy_clk" [list -from [get_clocks core_clk] -to [get_clocks phy_clk]] setup \
