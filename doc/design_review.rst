@@ -44,6 +44,20 @@ input setup and hold with the macro clocks advanced (over 1.3 ns and
 or in the assembler's rate. The plan's section on the grade now holds each
 fix.
 
+H1 to H9 came from a review of the grade's closed layout (run eco-140-2,
+sign-off run signoff-140-1), read by someone who had not worked on it,
+before release 1.4. The reviewer read the plan, G1 to G6, the ECO stage's
+clock edits and log, the trees' table, the path classes, the exceptions,
+the pending list and the pictures, and timed the final DEF on sign-off's
+own parasitics at slow and fast in func, which gave sign-off's worst setup
+(+0.079 ns) exactly. Shift mode was taken from sign-off's report. No
+failing figure was found. The findings are about margins, checks that read
+the wrong data or too little of it, and documents that no longer match the
+layout. Nothing was found in the exceptions (each maps to a crossing of the
+architecture, and no path between csr_clk, phy_clk and dma_clk is left
+untimed), in the grant's layout part (1.729 ns of 3.57 ns), in the SRAM
+clock pins' drivers (all within 27 um) or in the spare cells.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 35 9 31 20
@@ -548,3 +562,92 @@ fix.
      - The record gives 12.5 mW in the workload and 11.9% idle to
        sustained (limit 15%), measured on the trial at 7.142 ns.
      - ``make edca140-check-power-ratio``, run grade140-trial-1
+   * - H1
+     - The ECO stage pads u_pbuf1's read capture clock
+       (``eco_capture_pad_022269``, 0.148 ns at slow), which G4 and G5 said
+       the closure would not do. u_pbuf1's capture flops sat 0.134 ns ahead
+       of the tree's latest register, so G4's premise did not hold there.
+     - moderate
+     - The pad stays: it takes u_pbuf1's read from -0.021 to +0.074 ns, and
+       the scan-input hold it costs at those flops is +0.156 ns at fast. The
+       plan now says that the ECO stage may delay a unit's capture flops up
+       to a guard behind the tree's latest register.
+     - hold at fast in both modes; path class "payload buffer read data
+       onward" (+0.169 ns hold, signoff-140-1)
+   * - H2
+     - The payload clock edits may resize a unit's first tree buffer
+       (``clkbuf_0__000573_``, 212 sinks) and a leaf that also clocks
+       u_pbuf3's queue registers, and no hold repair runs after the pass
+       behind routing.
+     - moderate
+     - The stage now stops if hold misses at any corner after the ECO
+       (shown once on tests/cases/eco_hold, run eco-140-2). The cost only
+       holds the tree's latest register still; a limit to unshared buffers
+       would leave u_pbuf1's read without the resizes that close it, so it
+       was not made. Hold is +0.083 ns at fast in the stage and +0.089 ns at
+       sign-off.
+     - ``FLW 71`` in the ECO stage; sign-off's hold items
+   * - H3
+     - ``make edca140-check-clock-tree`` read the hand-off's extraction.
+       On sign-off's parasitics a capture flop of u_pbuf2 is the latest
+       register (2.685 ns), the leads are 0.545, 0.510, 0.563 and
+       0.589 ns, and the margins (5 to 15 ps) are as large as the gap
+       between the two extractions. csr_clk's root is still padded until
+       the means meet, not the latest registers as G3's fix said.
+     - moderate
+     - The tree check now reads the sign-off run's slow parasitics. The
+       padding rule stays: one pad less lowers the reference by 56 ps and
+       puts u_pbuf0's and u_pbuf1's leads under 0.50 ns, and their B_CLK
+       cannot come earlier than the first tree buffer. The thin margins are
+       listed in the README.
+     - ``make edca140-check-clock-tree`` in release-1.4
+   * - H4
+     - The path classes left out the ports other than AXI4-Lite and the
+       paths within core_clk. The worst hold of all endpoints (+0.049 ns,
+       ``scan_in[10]`` to a scan input with ``scan_en`` at 0) and the
+       receive-status input hold (+0.067 ns) fell in no class, and
+       sign-off's hold figure leaves input ports out.
+     - moderate
+     - Classes for the PHY, DMA, receive-status and scan ports and for
+       core_clk to core_clk were added. Every class has a positive worst
+       slack at slow and fast.
+     - ``make edca140-path-classes``
+   * - H5
+     - The pending row ``edca140:mutants`` counted 64 proof commands at the
+       20 s limit (there are 51, with 13 spread commands at 29 s), and did
+       not say that a longer limit may not close the miss.
+     - moderate
+     - The row now gives the counts, says that survivor 108 stopped at the
+       prover's conflict limit, and that our own proofs of 1,800 CPU s left
+       every survivor undecided, with five of eight needed for the bar.
+     - ``signoff/pending``
+   * - H6
+     - Some classes are closer to their bound than the plan quotes (payload
+       read +0.079 against about +0.13 ns, AXI4-Lite input +0.636 against
+       +0.90 ns, payload buffer inputs +1.133 and +0.182 ns against over
+       1.3 and 0.2 ns).
+     - minor
+     - The plan's grade section gives the closed layout's figures.
+     - path classes of signoff-140-1
+   * - H7
+     - The ECO stage's csr_clk root trim counted the capture flops in
+       core_clk's latest register, and its mean test let csr_clk end a whole
+       pad earlier than core_clk on average.
+     - minor
+     - Both corrected. No pad comes off on this layout either way, and the
+       ECO'd DEF is the same file as before the change.
+     - ``eco:`` lines of the ECO stage
+   * - H8
+     - dma_clk's root net runs 1,327 um along the west edge for a Manhattan
+       distance of 927 um (the red line by u_pbuf1 and u_pbuf2 in the clock
+       picture).
+     - minor
+     - It can stand: dma_clk's insertion is 1.80 to 2.18 ns and its skew
+       0.286 ns (0.374 ns with its SRAM pins), within the limits.
+     - ``make edca140-check-clock-tree``
+   * - H9
+     - Sign-off ran with the pending list of before the run, so its verdict
+       rested on a stale row and no run had read the current list.
+     - minor
+     - The release run reads the current list.
+     - release-1.4
