@@ -130,6 +130,46 @@ DRC, LVS, antenna, router             clean, 0 router violations
 outline and pins                      equal to the 120 MHz part's  (check-pins)
 ===================================== ============================ ===================
 
+After the review
+----------------
+
+A review of this layout (findings H1 to H9 in the design review) led to
+four changes that leave the layout as it is and to checks on it:
+
+- The ECO stage stops if hold misses at any corner after the ECO. With
+  ``tests/cases/eco_hold/tight_hold.tcl`` as the edits (0.5 ns of hold
+  uncertainty and no repair, ``make edca140-eco ECO_EDITS=...`` on a copy
+  of the routed database) it stopped with ``[ERROR FLW-0071] hold misses by
+  0.255 ns at slow after the ECO``.
+- The csr_clk root trim now leaves the capture flops out of core_clk's
+  latest register and keeps csr_clk's mean no earlier than core_clk's. The
+  stage then read core_clk's latest register at 2.620 ns and still took no
+  pad off, and the ECO'd and final DEFs came out the same files (final
+  sha256 c610f4d3...).
+- ``make edca140-check-clock-tree`` now reads the sign-off run's slow
+  parasitics. On signoff-140-1's, the latest register is a capture flop of
+  u_pbuf2 at 2.685 ns (9 ps later than on the hand-off's extraction), the
+  leads are 0.545, 0.510, 0.563 and 0.589 ns and the skew with the SRAM
+  clock pins is 0.589 ns. All pass, u_pbuf1's lead by 10 ps and the latest
+  register by 15 ps.
+- ``make edca140-path-classes`` has classes for every port group and for
+  core_clk to core_clk. The worst hold at fast is +0.049 ns, from
+  ``scan_in[10]`` to a scan input (``scan_en`` is held at 0 there), and the
+  receive-status inputs keep +0.067 ns. Sign-off's hold figure of
+  +0.089 ns leaves input ports out.
+
+``make edca140-ba-latency`` runs the bench's ``blockack`` run on the routed
+netlist in the simulator with the probe of ``tb/bind`` bound to it. All 7
+BlockAcks have 8 words with the last in core cycle 8, and word 1 reaches the
+PHY port 52.6 to 75.9 ns after its ``END`` on this run without cell delays
+(the bench's bound is 76.8 ns, and the layout adds up to 1.495 ns, as
+``make edca140-phy-latency`` gives). The same target passes on the 120 MHz
+part. ``make edca140-ba-latency-cases`` fails it on a copy of the netlist
+with the BlockAck write one core cycle late (cycle 9 in all 7) and on one
+whose ``u_phy.wr_ready`` is renamed. The simulator makes an implicit net for
+a probed name that is missing, without a warning, so that case fails only
+because the probe then sees no words.
+
 Not checked here
 ----------------
 
