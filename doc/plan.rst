@@ -1082,25 +1082,26 @@ before.
 Budgets at 140 MHz
 ~~~~~~~~~~~~~~~~~~
 
-==================================== =============== =============== ==============================
-item                                 120 MHz         140 MHz         trial (grade140-trial-1)
-==================================== =============== =============== ==============================
-slot boundary to ``phy_tx_req``,     50.0 ns         42.85 ns        26.9 to 39.1 ns on the RTL
-6 core cycles from the ``slot_en``                                   (run bench140-1), 42.20 ns
-register                                                             worst case on the layout
+==================================== =============== =============== ============================== ==============================
+item                                 120 MHz         140 MHz         trial (grade140-trial-1)       closed (signoff-140-1)
+==================================== =============== =============== ============================== ==============================
+slot boundary to ``phy_tx_req``,     50.0 ns         42.85 ns        26.9 to 39.1 ns on the RTL     26.9 to 39.1 ns at gate level,
+6 core cycles from the ``slot_en``                                   (run bench140-1), 42.20 ns     40.87 ns worst case on the
+register                                                             worst case on the layout       layout
 two core cycles and two phy_clk      41.7 ns         39.3 ns
 periods
-left for the layout's part           8.3 ns          3.57 ns         2.92 ns
-BlockAck word 1 at the PHY pins,     79.2 ns         76.8 ns         52.6 to 75.9 ns on the RTL,
-2 core and 5 phy_clk cycles                                          79.8 ns worst on the layout
-SRAM read: period less uncertainty   8.08 ns         6.93 ns         -0.375 ns, 128 endpoints
+left for the layout's part           8.3 ns          3.57 ns         2.92 ns                        1.729 ns
+BlockAck word 1 at the PHY pins,     79.2 ns         76.8 ns         52.6 to 75.9 ns on the RTL,    52.6 to 75.9 ns at gate
+2 core and 5 phy_clk cycles                                          79.8 ns worst on the layout    level, 77.4 ns worst on the
+                                                                                                    layout
+SRAM read: period less uncertainty   8.08 ns         6.93 ns         -0.375 ns, 128 endpoints       +0.079 ns
 and 6.93 ns clock to output
-AXI4-Lite: 8.3 ns outside, logic     7.87 ns         5.56 ns         +0.90 ns in, +3.56 ns out
+AXI4-Lite: 8.3 ns outside, logic     7.87 ns         5.56 ns         +0.90 ns in, +3.56 ns out      +0.636 ns in, +2.940 ns out
 within csr_clk less uncertainty
-csr_clk to core_clk, one core cycle  8.333 ns        7.142 ns        +0.403 ns
-receive status, 3.3 ns outside       4.78 ns         3.63 ns         +0.221 ns (``rxs_valid`` to
-                                                                     the core gate's enable)
-==================================== =============== =============== ==============================
+csr_clk to core_clk, one core cycle  8.333 ns        7.142 ns        +0.403 ns                      +0.417 ns
+receive status, 3.3 ns outside       4.78 ns         3.63 ns         +0.221 ns (``rxs_valid`` to    +0.446 ns setup, +0.067 ns
+                                                                     the core gate's enable)        hold
+==================================== =============== =============== ============================== ==============================
 
 The grant bound counts from the core_clk edge at the ``slot_en`` register,
 as the slot boundary is defined. The phy_clk insertion delay then cancels,
@@ -1113,18 +1114,21 @@ flop's setup and the second flop's clock to the pin: 2.92 ns on the trial
 the core_clk pin instead, the trial reads 44.7 ns, over the bound, and no
 placement of the flops brings that reading under it at 140 MHz. Both
 synchronizer flops sit about 510 um from the east edge in the trial, with
-two inverters and a buffer after the second, so the closure job fences
-``tx_req`` and the synchronizer at the PHY pins as the plan's *Slot boundary
-to transmit request* asks.
+two inverters and a buffer after the second. The grade's placement
+therefore fences ``tx_req`` and the synchronizer at the PHY pins as the
+plan's *Slot boundary to transmit request* asks, which brings the layout's
+part to 1.729 ns (skew -0.032, wire 0.544, setup 0.425 and clock to pin
+0.793 ns on the closed layout, ``make edca140-phy-latency``).
 
 The bench's bound on BlockAck word 1 at the PHY pins is a cycle count on
 runs without cell delays, and the RTL can reach it exactly. The layout adds
 the busy crossing's wire and setup and the ``phy_tx_data`` flops' clock to
 the pins, 3.05 ns on the trial, where those flops are placed about 2.2 mm
 from their pins (the same at 120 MHz). The specification's bound, the last
-word in the PHY FIFO by cycle 8, holds exactly. The closure job places the
-phy side of ``phy_if`` at the east edge, which saves about 1.5 ns, and the
-integration notes give the chip the layout's figure.
+word in the PHY FIFO by cycle 8, holds exactly, on the RTL and on the
+routed netlist (``make edca140-ba-latency``). The grade places the phy
+side of ``phy_if`` at the east edge, which brings the layout's part to
+1.495 ns, and the integration notes give the chip the layout's figure.
 
 What fails and how it closes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1189,26 +1193,60 @@ placement and 0.02 to 0.09 ns on the period at the tree stage. phy_clk's
 tree, whose period did not change, is 0.13 ns later on the grade's
 placement too, so the sinks' spread after timing-driven placement at
 7.142 ns is the main cause. The builder spent no skew on timing in any of
-these runs. The closure job compares the levels from the core gate to the
-unit gates on the two placements and places the unit gates as the 120 MHz
-part has them. It also stops csr_clk's root padding where csr_clk's
-latest register meets core_clk's latest, rather than where the two means
-meet, as long as csr_clk's leaves at the engine array still arrive no
-earlier than core_clk's (see *Clock trees*). The target is the latest register at 2.65 ns,
-release 1.3's figure, which the macro pins' window above assumes. The
-csr_clk to core_clk path at +0.403 ns carries 2.04 ns of hold delay cells,
-so any change of csr_clk's padding reaches its setup directly.
+these runs. The fitted layer RC of the tree stage (run estimate-rc-1) took
+the trial placement's latest register to 2.489 ns at sign-off. csr_clk's
+root is still padded until the two means meet, and on the closed layout
+the eleventh pad, taken right at the bound of half a pad, sets the latest
+register (see *The closed layout*). The csr_clk to core_clk path carries
+2.04 ns of hold delay cells on the trial, so any change of csr_clk's
+padding reaches its setup directly.
 
 *Estimates before routing.* Repair at placement acts on the placement
 estimate, which at 140 MHz flags 196 of the 200 worst failing endpoints of
 the extraction and reads reset and clock-gate paths 0.2 to 1.0 ns too
-slow (run estimate-rc-1). The closure job keeps the platform's values
-there, repairs to the flow's margin, and closes setup on the extraction in
-the ECO stage as today. The four CSR reads from ``axil_araddr`` and some
-``expire`` paths that the estimates read as better than they are are left
-to that stage. If repair at global route stays, its Metal5 capacitance is
-corrected first (0.162, 0.144 and 0.127 fF per um at slow, typical and
-fast).
+slow (run estimate-rc-1). The grade's stages take the metal layers'
+resistance and capacitance fitted from that extraction (``LAYER_RC`` in
+``flow/edca140.mk``), repair to the flow's margin, and close setup on the
+extraction in the ECO stage as the 120 MHz part does.
+
+The closed layout
+~~~~~~~~~~~~~~~~~
+
+The closed layout (run eco-140-2, sign-off run signoff-140-1) was built
+this way. The tree stage hangs each payload buffer's SRAM read gate on the
+first tree buffer below the unit gate and pads the B_CLK pin with small
+buffers toward 0.57 ns ahead of the latest register. On the extraction the
+ECO stage then sets the B_CLK paths and the read's capture clocks again by
+resizing their buffers and adding pads where they help, with the read's
+own worst slack as the aim. It measures each lead against the latest
+core_clk or csr_clk register outside the capture flops, keeps that
+register where it found it, and holds the capture flops a guard behind it
+(20 ps before routing, 5 ps after). Delaying the capture flops turned out
+to be useful for one unit after all. u_pbuf1's flops sat 0.134 ns ahead of
+the latest register, and a pad in front of its capture gate took its read
+from -0.021 to +0.074 ns for +0.156 ns of scan-input hold at fast (finding
+H1).
+
+================================ ==================================================
+figure, signoff-140-1            closed layout
+================================ ==================================================
+setup at slow                    +0.079 ns, a payload buffer read (u_pbuf1)
+hold at fast                     +0.089 ns at sign-off; +0.049 ns over every
+                                 endpoint, a scan input with ``scan_en`` at 0
+latest register                  2.685 ns, a capture flop of u_pbuf2 (2.676 ns,
+                                 csr_clk's ``g_cfg[9].u_cfg.cfg[22]``, outside
+                                 the capture flops)
+B_CLK leads                      0.545, 0.510, 0.563 and 0.589 ns
+skew, with the SRAM clock pins   0.351 ns, 0.589 ns
+================================ ==================================================
+
+The latest register is set by csr_clk's root padding. Eleven pads of
+0.10 ns bring csr_clk's mean to 2.605 ns against core_clk's 2.539 ns on the
+extraction, and core_clk's own latest register outside the capture flops is
+2.620 ns. One pad less would lower the reference by 56 ps and put u_pbuf0's
+and u_pbuf1's leads under the window, and their B_CLK pins cannot come
+earlier than the first tree buffer, so the pads stay. This leaves 15 ps on
+the insertion limit and 10 ps on u_pbuf1's lead, which the README lists.
 
 Costs against the other targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1217,15 +1255,14 @@ Costs against the other targets
 target                      effect of the closure
 =========================== ===========================================================
 skew, 0.6 ns                the payload buffers' clock pins lead the latest register
-                            by 0.50 to 0.60 ns, at the bound when counted as sinks;
-                            the own check holds the other SRAM pins to 0.3 ns before
-                            the earliest register as today
-insertion delay, 2.7 ns     the latest register back to about 2.65 ns; the early
-                            macro pins add nothing to it
-hold-fix cells, 8%          the macro input cells fall as the macro clocks move
-                            earlier; the trial has 2.19% in all
-idle power, 15% of          no clock gate moves or opens more often; the trial reads
-sustained                   11.9% at 140 MHz (11.4% at 120 MHz)
+                            by 0.50 to 0.60 ns, at the bound when counted as sinks
+                            (0.589 ns on the closed layout); the own check holds the
+                            other SRAM pins to 0.3 ns before the earliest register
+insertion delay, 2.7 ns     the latest register at 2.685 ns on the closed layout; the
+                            early macro pins add nothing to it
+hold-fix cells, 8%          1.95% on the closed layout (2.19% on the trial)
+idle power, 15% of          no clock gate moves or opens more often; 11.5% on the
+sustained                   closed layout (11.9% on the trial)
 one word per core cycle     unchanged, since the read stays one cycle
 =========================== ===========================================================
 

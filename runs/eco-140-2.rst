@@ -43,32 +43,36 @@ so the macro clocks come out early by construction (2.08 to 2.16 ns) and
 nothing delays the register trees to make the lead. Taking one pad off
 csr_clk's root would lower the reference by about 56 ps and pull every
 lead below the window's floor except u_pbuf2's and u_pbuf3's, so we kept
-the pads and left the latest register at 2.676 ns, 24 ps under the limit.
+the pads and left the latest register at 2.676 ns, 24 ps under the limit
+(2.685 ns and 15 ps on sign-off's parasitics).
 The 2.489 ns of the trial placement in commit 7119251's message cannot be
 split further, since that database no longer exists.
 
 Results
 -------
 
-===================================== ============= ============= ============= ============
-figure                                eco-140-1     eco-140-2,    eco-140-2,    signoff-140-1
-                                      after the ECO before routing after the ECO
-===================================== ============= ============= ============= ============
-B_CLK lead u_pbuf0 (0.50 to 0.60 ns)  0.557         0.556         0.544         0.545
-B_CLK lead u_pbuf1                    0.530         0.523         0.512         0.513
-B_CLK lead u_pbuf2                    **0.604**     0.584         0.571         0.573
-B_CLK lead u_pbuf3                    **0.614**     0.593         0.593         0.595
-capture flops to the reference        +0.021        -0.021 to     -0.042 to     
-                                                    -0.036        -0.003
-latest register (limit 2.7 ns)        2.692         2.676         2.676         2.676
-read slack at slow, worst unit        0.084         0.075         0.080         0.079
-setup, func, slow                     +0.084        +0.075        +0.080        +0.079
-hold, func, fast                      +0.092        +0.047        +0.083        +0.089
-===================================== ============= ============= ============= ============
+===================================== ============== ============== ============== ==============
+figure                                eco-140-1,     eco-140-2,     eco-140-2,     signoff-140-1
+                                      after the ECO  before         after the ECO
+                                                     routing
+===================================== ============== ============== ============== ==============
+B_CLK lead u_pbuf0 (0.50 to 0.60 ns)  0.557          0.556          0.544          0.545
+B_CLK lead u_pbuf1                    0.530          0.523          0.512          0.510
+B_CLK lead u_pbuf2                    **0.604**      0.584          0.571          0.563
+B_CLK lead u_pbuf3                    **0.614**      0.593          0.593          0.589
+capture flops to the reference        +0.021         -0.021 to      -0.042 to      +0.009
+                                                     -0.036         -0.003
+latest register (limit 2.7 ns)        2.692          2.676          2.676          2.685
+read slack at slow, worst unit        0.084          0.075          0.080          0.079
+setup, func, slow                     +0.084         +0.075         +0.080         +0.079
+hold, func, fast                      +0.092         +0.047         +0.083         +0.089
+===================================== ============== ============== ============== ==============
 
-The first and last columns' leads come from different readers (the ECO
-stage's extraction and ``make edca140-check-clock-tree`` on the hand-off's
-parasitics) and agree within 2 ps. The pass before routing could not bring
+The first three columns come from the ECO stage's extraction, the last from
+sign-off's parasitics (the tree check on those, see *After the review*).
+The two extractions differ by up to 17 ps on the B_CLK pins, and on
+sign-off's a capture flop of u_pbuf2 is 9 ps later than the tree's own
+latest register. The pass before routing could not bring
 u_pbuf2 and u_pbuf3 inside the guarded window (0.52 to 0.58 ns): each
 B_CLK path holds one tree buffer, already the largest, and a pad moves the
 lead by 0.07 to 0.12 ns in any size. A search over pairs of resizes on the
@@ -115,9 +119,9 @@ setup, func, slow / typ / fast        +0.079 / +1.674 / +2.343 ns  >= 0
 setup, shift, slow / typ / fast       +2.249 / +4.647 / +5.970 ns  >= 0
 hold, func and shift, slow / typ /    +0.314 / +0.169 / +0.089 ns  >= 0
 fast
-latest register, skew                 2.676 ns, 0.348 ns           2.7 ns, 0.6 ns
-skew with the SRAM clock pins         0.595 ns                     0.6 ns
-phy_clk, dma_clk skew                 0.150 ns, 0.286 ns           0.6 ns
+latest register, skew                 2.685 ns, 0.351 ns           2.7 ns, 0.6 ns
+skew with the SRAM clock pins         0.589 ns                     0.6 ns
+phy_clk, dma_clk skew                 0.146 ns, 0.286 ns           0.6 ns
 grant, layout's part                  1.729 ns                     3.57 ns
 BlockAck word 1, layout's part        1.495 ns (trial 3.05 ns)
 grants at the pin, gate level         26.9 to 39.1 ns              42.85 ns
@@ -173,9 +177,9 @@ because the probe then sees no words.
 Not checked here
 ----------------
 
-The leads of u_pbuf1 and u_pbuf3 keep 13 and 5 ps to the window, and the
-skew with the SRAM clock pins 5 ps to its limit, since the two are one
-bound. (c) of run eco-140-1, whose latest register came out at 3.37 ns,
+On sign-off's parasitics u_pbuf1's lead keeps 10 ps to the window's floor,
+u_pbuf3's 11 ps to its ceiling, and the latest register 15 ps to the limit;
+the skew with the SRAM clock pins is the same bound as the leads. (c) of run eco-140-1, whose latest register came out at 3.37 ns,
 was rebuilt from that record's description on this build's routed
 database (lead guard 25 ps, capture flops 25 ps behind the live latest
 register) and did not break the trees: the latest register stayed at
