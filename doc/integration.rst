@@ -14,10 +14,9 @@ mutants alone (see the README).
 
 The 140 MHz grade (``edca140``) is the same block with core_clk at
 7.142 ns and csr_clk at 14.284 ns, on the same outline and pins, so the
-chip can take either part. Its figures below come from the trial layout of
-run grade140-trial-1, which was built before any change for speed and
-misses setup on the payload buffers' reads and the 2.7 ns insertion limit.
-The closed layout's figures will replace them.
+chip can take either part. Its figures below come from its closed layout,
+release 1.4 (run release-1.4), which sign-off also leaves OPEN on mutants
+alone.
 
 Views
 -----
@@ -55,10 +54,10 @@ The two parts' views differ where the period reaches them. The grade's
 8.333 ns, so neither depends on the environment it is read in. A timing
 model holds no clock period, which is why its comment names the periods it
 was written with (``core_clk 7.142 ns, csr_clk 14.284 ns`` in the grade's).
-The model's minimum period on core_clk is the block's own limit. On the
-trial it is 7.519 ns at slow, above 7.142 ns, because the payload buffers'
-reads miss setup there. The grade's abstract from the trial layout is the
-120 MHz part's LEF line for line but for the pins' antenna figures.
+The model's minimum period on core_clk is the block's own limit: 7.062 ns
+at slow on the grade's closed layout, where the payload buffers' reads are
+the tightest paths. ``make edca140-check-pins`` finds the grade's outline,
+pin names, layers, shapes and places equal to the 120 MHz part's.
 
 Timing models
 -------------
@@ -85,8 +84,8 @@ at slow and 2 ps at typical and fast. With each corner's own wire RC they
 matched within 5 ps at slow and 1 ps at typical and fast in run timing-
 model-3, and within 5 ps at slow, 7 ps at typical and 6 ps at fast in run
 release-1.2, the largest on the AXI4-Lite rows. The 140 MHz grade's
-models of the trial layout matched within 3 ps at slow, 1 ps at typical and
-2 ps at fast (``make edca140-timing-model-compare``, run grade140-trial-1).
+models of its closed layout matched within 4 ps at slow and typical and
+2 ps at fast (``make edca140-timing-model-compare``, run release-1.4).
 The check allows 10 ps,
 which is less than both the smallest error it must catch (24 ps, when the
 budgets were moved by the plain mean) and the block's worst hold slack at
@@ -132,18 +131,19 @@ grade) measures them on the hand-off's parasitics of each corner.
 clock pin   120 MHz, slow  140 MHz, slow  140 MHz,       140 MHz, fast
                                           typical
 =========== ============== ============== ============== ==============
-core_clk    2.11 to 2.63   2.372 to 2.856 1.504 to 1.786 0.989 to 1.215
+core_clk    2.11 to 2.63   2.328 to 2.672 1.465 to 1.700 0.957 to 1.152
             with csr_clk
-csr_clk     with core_clk  2.555 to 2.859 1.602 to 1.805 1.087 to 1.221
-phy_clk     1.40 to 1.52   1.420 to 1.456 0.890 to 0.934 0.589 to 0.637
-dma_clk     1.41 to 1.84   1.267 to 1.747 0.783 to 1.091 0.499 to 0.709
+csr_clk     with core_clk  2.352 to 2.676 1.474 to 1.695 1.007 to 1.151
+phy_clk     1.40 to 1.52   0.758 to 0.908 0.478 to 0.574 0.328 to 0.384
+dma_clk     1.41 to 1.84   1.893 to 2.179 1.199 to 1.409 0.775 to 0.952
 =========== ============== ============== ============== ==============
 
 All figures are in ns. The 120 MHz part's come from the clock-tree check
 of run release-1.1, which gave core_clk and csr_clk as one group. Release
 1.2's trees, which release 1.3 keeps, read 2.19 to 2.65 ns for that group
-(run release-1.2). The grade's are from run grade140-trial-1, where the
-latest register at slow is over the 2.7 ns limit.
+(run release-1.2). The grade's are from run release-1.4. On the sign-off
+run's own parasitics the grade's latest register reads 2.685 ns at slow,
+9 ps later than on the hand-off's, and the clock-tree check uses those.
 
 The chip must keep csr_clk's and core_clk's edges aligned at the pins,
 since the block balances its two trees against each other and not against
@@ -158,17 +158,17 @@ clock pin by that mean arrival. In other words, the chip's tree must reach
 the block's clock pin earlier than its own interface registers, by the
 amount in the table. It gives the mean arrival of each corner as the flat
 side of ``make timing-model-compare`` reports it, from run release-1.2 for
-the 120 MHz part and from run grade140-trial-1 for the grade.
+the 120 MHz part and from run release-1.4 for the grade.
 
 =========== ======== ======== ======== ======== ======== ========
 \           120 MHz part               140 MHz grade
 ----------- -------------------------- --------------------------
 clock       slow     typical  fast     slow     typical  fast
 =========== ======== ======== ======== ======== ======== ========
-core_clk    2.251 ns 1.443 ns 0.969 ns 2.415 ns 1.538 ns 1.029 ns
-csr_clk     2.427 ns 1.537 ns 1.037 ns 2.609 ns 1.647 ns 1.111 ns
-phy_clk     0.758 ns 0.488 ns 0.335 ns 1.283 ns 0.824 ns 0.562 ns
-dma_clk     1.438 ns 0.924 ns 0.623 ns 1.292 ns 0.829 ns 0.555 ns
+core_clk    2.251 ns 1.443 ns 0.969 ns 2.329 ns 1.480 ns 0.988 ns
+csr_clk     2.427 ns 1.537 ns 1.037 ns 2.440 ns 1.550 ns 1.054 ns
+phy_clk     0.758 ns 0.488 ns 0.335 ns 0.749 ns 0.479 ns 0.326 ns
+dma_clk     1.438 ns 0.924 ns 0.623 ns 1.815 ns 1.173 ns 0.797 ns
 =========== ======== ======== ======== ======== ======== ========
 
 With the chip's registers clocked at the same time as the block's pins,
@@ -225,23 +225,24 @@ figure                           120 MHz part  140 MHz grade
 grant, bound (6 core cycles)     50.0 ns       42.85 ns
 grant, the cycles alone (2 core  41.7 ns       39.3 ns
 and 2 phy_clk)
-grant, the layout's part         not timed     2.92 ns (grade140-trial-1)
-grant, worst case at the pin     not timed     42.20 ns (grade140-trial-1)
+grant, the layout's part         not timed     1.729 ns (release-1.4)
+grant, worst case at the pin     not timed     40.87 ns (release-1.4)
 BlockAck word 1, the bench's     79.2 ns       76.8 ns
 bound (2 core and 5 phy_clk
 cycles)
-BlockAck word 1, the layout's    not timed     3.05 ns (grade140-trial-1)
+BlockAck word 1, the layout's    not timed     1.495 ns (release-1.4)
 part
-BlockAck word 1, worst case at   not timed     79.8 ns (grade140-trial-1)
+BlockAck word 1, worst case at   not timed     77.4 ns (release-1.4)
 the pins
 ================================ ============= ==========================
 
-On the trial the grant's part is 0.16 ns of skew, 0.64 ns to the
-synchronizer, 0.47 ns of its setup and 1.65 ns from the second flop's
-clock to the pin, with both synchronizer flops about 510 um from the east
-edge. BlockAck word 1 exceeds the bench's bound because the
-``phy_tx_data`` flops sit about 2.2 mm from their pins. The chip must
-allow for the worst case at the pins. The specification's own bound, the
+On the grade's layout the request register and both synchronizer flops
+are fenced at the east edge, and the grant's part is -0.032 ns of skew,
+0.544 ns to the synchronizer, 0.425 ns of its setup and 0.793 ns from the
+second flop's clock to the pin. The worst grant at the pin adds that to the
+slowest gate-level grant (39.14 ns). BlockAck word 1 can still reach the
+pins 0.6 ns past the bench's bound, which is a cycle count on runs without
+cell delays, and the chip must allow for the worst case at the pins. The specification's own bound, the
 last word in the PHY FIFO within 8 core cycles of the receive status, is
 a cycle count inside the block and holds exactly.
 
