@@ -16,12 +16,12 @@ or a channel switch while the engines go on counting, and a revision field
 in `STATUS[31:24]`. It is a change in metal only on release 1.2's layout:
 twelve spare cells wired, every base layer as released.
 
-A 140 MHz speed grade of the same block (level `edca140`, core_clk at
-7.142 ns and csr_clk at 14.284 ns) is in progress. The bench passes at both
-clocks, and a trial layout built with the flow as it is and only the period
-changed misses setup on the payload buffers' reads and the insertion limit
-(run grade140-trial-1). The plan's section *The 140 MHz grade* says how the
-next job closes them.
+Release 1.4 is the 140 MHz speed grade of the same block (level `edca140`,
+core_clk at 7.142 ns and csr_clk at 14.284 ns), with every layer built from
+this checkout on release 1.2's outline and pins, so the chip can take
+either part. Its payload buffers' SRAMs are clocked 0.50 to 0.60 ns ahead of
+the latest register so that their one-cycle reads fit the shorter period.
+Both releases end SIGNOFF OPEN on the mutation check alone.
 
 ![routed edca, run release-1.3](runs/edca_routed.png)
 
@@ -41,6 +41,7 @@ The repository carries no tags, so releases are named by commit.
 | 1.1 | e3b360b | release-1.1 | SIGNOFF OPEN (mutants) | core gate above the unit gates and the idle clock hub, shift-mode timing between the trees, synchronizer fences |
 | 1.2 | ea52090 | release-1.2 | SIGNOFF OPEN (mutants) | 80 groups of spare cells, the ECO stage in every build, die kept within 4.0 mm2 |
 | 1.3 | 53795af | release-1.3 | SIGNOFF OPEN (mutants) | `CTRL.TX_HOLD` and the revision in metal only on release 1.2's base layers |
+| 1.4 | 9a17d12 | release-1.4 | SIGNOFF OPEN (mutants) | the 140 MHz grade (`edca140`): payload SRAM read clocks advanced, PHY side fenced at its pins; release 1.3 rebuilt unchanged |
 
 ## Targets and results
 
@@ -79,31 +80,53 @@ sign-off command ends OPEN on mutants alone.
 
 ## The 140 MHz grade
 
-Figures of the trial layout, built by `make edca140` from commit 5fc9845's
-flow with only the period changed and timed by sign-off's timing group and
-power check (record: [runs/grade140-trial-1.rst](runs/grade140-trial-1.rst)),
-unless the row names another run. The grade is not signed off, and only
-those parts of sign-off ran on it.
+Figures of release 1.4's layout from run `release-1.4`: `make
+edca140-signoff` in a clean clone of commit 9a17d12 with an empty `build/`,
+which builds the grade (`make edca140`), signs it off and runs the
+project's own checks (record: [runs/release-1.4.rst](runs/release-1.4.rst)),
+unless the row names another run. Sign-off ends OPEN on the mutation check
+alone, whose row starts with 'tool:'.
 
-| target | limit | trial | from |
+![routed edca140, run release-1.4](runs/edca140_routed.png)
+
+| target | limit | result | from |
 |---|---|---|---|
-| setup, func and shift, slow, typical, fast | >= 0 ns | **-0.375 ns** (func, slow: all 128 failing endpoints are payload buffer reads); typical +1.495, fast +2.231 ns; shift +2.374 ns | grade140-trial-1 |
-| hold, func and shift, every corner | >= 0 ns | +0.096 ns (fast) | grade140-trial-1 |
-| insertion delay, every tree, slow | <= 2.7 ns | **2.854 ns** (core_clk and csr_clk 2.371 to 2.854 ns) | `make edca140-check-clock-tree` |
-| skew, core_clk and csr_clk as one group | <= 0.6 ns | 0.484 ns | `make edca140-check-clock-tree` |
-| hold-fix cells | < 8% of cell area | 2.19%: macro 0.95, crossing 0.23, scan 0.49, other 0.53 | `make edca140-check-hold-area` |
-| idle / sustained standard-cell power | <= 15% | 11.9% (1.20 / 10.04 mW) | `make edca140-check-power-ratio` |
-| slot boundary to `phy_tx_req` at the pin | <= 6 core cycles, 42.85 ns | 26.9 to 39.1 ns over every grant on the RTL; 42.20 ns worst case on the trial layout from the `slot_en` register (design review G1) | bench140-1, grade140-trial-1 |
-| receive status to the BlockAck's last word | <= 8 core cycles | within 8 on the RTL (the probe of `tb/bind`); word 1 at the PHY pins 52.6 to 75.9 ns on the RTL (bench bound 76.8 ns), and up to 3.05 ns more on the trial layout (design review G2) | bench140-1, grade140-trial-1 |
-| PHY utilization in the workload | 100% | 100% on the RTL | bench140-1 |
-| outline and pins | as the 120 MHz part | equal: 451 pins, outline, layers and places; the abstract differs only in antenna figures | `make edca140-check-pins` |
-| die area | <= 4,000,000 um2 | 3,999,708 um2, 58% utilization | grade140-trial-1 |
-| power in the workload | | 12.5 mW (11.1 mW at 120 MHz) | grade140-trial-1 |
-| cells | | 51,372 synthesized (48,551 without buffers, ties and macros) | grade140-trial-1 |
+| setup, func and shift, slow, typical, fast | >= 0 ns | +0.079 ns (func, slow, a payload buffer read); typical +1.674, fast +2.343 ns; shift +2.249 ns | release-1.4 |
+| hold, func and shift, every corner | >= 0 ns | +0.089 ns (fast, both modes); +0.049 ns over every endpoint with the input ports (a scan input, `scan_en` at 0), receive status +0.067 ns | release-1.4, `make edca140-path-classes` |
+| payload buffer read at slow (own bound) | >= 0.05 ns | +0.079 ns | `make edca140-path-classes` |
+| insertion delay, every tree, slow | <= 2.7 ns | 2.685 ns (core_clk and csr_clk 2.333 to 2.685 ns, on sign-off's parasitics) | `make edca140-check-clock-tree` |
+| skew, core_clk and csr_clk as one group | <= 0.6 ns | 0.351 ns; 0.589 ns with the SRAM clock pins (phy 0.146, dma 0.286) | `make edca140-check-clock-tree` |
+| payload B_CLK lead on the latest register (own bound) | 0.50 to 0.60 ns | 0.545, 0.510, 0.563, 0.589 ns | `make edca140-check-clock-tree` |
+| hold-fix cells | < 8% of cell area | 1.95%: macro 0.90, crossing 0.14, scan 0.57, other 0.34 | `make edca140-check-hold-area` |
+| flops behind clock gates | >= 85% | 99.4% | `make edca140-check-clock-gating` |
+| idle / sustained standard-cell power | <= 15% | 11.5% (1.16 / 10.04 mW) | `make edca140-check-power-ratio` |
+| slot boundary to `phy_tx_req` at the pin | <= 6 core cycles, 42.85 ns | 26.9 to 39.1 ns over every grant at gate level; the layout adds 1.729 ns (budget 3.57 ns), 40.87 ns worst case | release-1.4, `make edca140-phy-latency` |
+| receive status to the BlockAck's last word | <= 8 core cycles | 8 in all 7 responses on the RTL and the routed netlist; word 1 at the PHY port 52.6 to 75.9 ns at gate level, and the layout adds 1.495 ns | `make edca140-ba-latency`, `make edca140-phy-latency` |
+| PHY utilization in the workload | 100% | 100% | release-1.4 |
+| static IR drop | <= 3% per rail | 0.14% | release-1.4 |
+| DRC, LVS, router, antennas | clean | 0, 0, 0, 0 (the kit's extra DRC rules not run) | release-1.4 |
+| mutants caught | 26 of 30, 14 of 20 | **22 of 30**, 17 of 20 (the 120 MHz part's survivors) | release-1.4 |
+| line and branch coverage | 90%, 90% | 97.3%, 93.1% | release-1.4 |
+| outline and pins | as the 120 MHz part | equal: 451 pins, outline, layers, shapes and places | `make edca140-check-pins` |
+| timing models against the flat block | within 10 ps | within 4 ps at slow and typical, 2 ps at fast | `make edca140-timing-model-compare` |
+| die area | <= 4,000,000 um2 | 3,999,708 um2, 57.6% utilization | release-1.4 |
+| power in the workload | | 12.5 mW (11.1 mW at 120 MHz) | release-1.4 |
+| cells | | 51,364 synthesized | release-1.4 |
+
+The thin margins are the trees': the latest register is 15 ps under 2.7 ns,
+u_pbuf1's B_CLK lead 10 ps over 0.50 ns and the skew with the SRAM clock
+pins 11 ps under 0.6 ns, all on sign-off's parasitics, which read the
+latest register 9 ps later than the flow's extraction. csr_clk's root
+padding sets the latest register, and one pad less would take two B_CLK
+leads out of their window (run [eco-140-2](runs/eco-140-2.rst)).
 
 ## Status
 
-The 140 MHz grade is in progress and not signed off. Since release 1.3:
+Release 1.4, the 140 MHz grade, is commit 9a17d12 (run release-1.4). One
+clean clone with an empty `build/` ran `make signoff` (release 1.3) and
+`make edca140-signoff` side by side on 8 threads each: SIGNOFF OPEN on
+mutants alone for both levels, every own check passing and each bad input
+failing as it should. Since release 1.3:
 
 - The bench passes all twelve runs at 8.333 and 7.142 ns. The case
   generator writes each grade's programs for its core period, with the
@@ -119,32 +142,30 @@ The 140 MHz grade is in progress and not signed off. Since release 1.3:
   8.333 ns the constraints and the synthesized netlist are exactly as
   before. The stages read the via resistance from the technology LEF.
 - `make edca140` builds the grade with every layer from this checkout on
-  release 1.2's outline. Its trial (run
-  [grade140-trial-1](runs/grade140-trial-1.rst)) keeps the 120 MHz part's
-  pins and outline and misses setup on the 128 payload buffer reads by
-  0.375 ns and the insertion limit by 0.154 ns, both listed in
-  `signoff/pending`. The placement estimate's error was measured against
-  the extraction on release 1.2's layout (run
-  [estimate-rc-1](runs/estimate-rc-1.rst)).
-- The plan's section *The 140 MHz grade* gives each miss's cause, the
-  closure and its cost, and a review of it broke six points, now fixed in
-  the plan (findings G1 to G6 in the design review).
-- Closure so far (commits f628829 to a3ddafe): the clock-tree check reports
-  the group's skew with and without the SRAM clock pins and each payload
-  B_CLK pin's lead; the PHY-side registers are fenced at the east edge
-  (`make edca140-phy-latency` measures the grant's layout part); the tree
-  stage advances the payload buffers' B_CLK into the lead window with
-  layer RC fitted from the extraction; and the ECO stage sets those clocks
-  by the read's own slack. The ECO stage's extracted report on that layout
-  (run [eco-140-1](runs/eco-140-1.rst)) reads setup +0.084 ns at slow
-  (the trial: -0.375 ns), hold +0.092 ns at fast, the latest register at
-  2.692 ns (limit 2.7 ns), and two B_CLK leads at 0.604 and 0.614 ns,
-  outside the 0.50 to 0.60 ns window. Sign-off was not run on that
-  layout, so both grade rows stay in `signoff/pending`, and release 1.4
-  is not yet recorded.
-- Release 1.3 is unchanged by this work: a clean `make signoff` of
-  commit 7119251 gave the same ECO'd DEF and SIGNOFF OPEN on mutants
-  alone with 28 checks passing (run eco-140-1's record).
+  release 1.2's outline (16 minutes on 8 threads). Its trial with only the
+  period changed (run [grade140-trial-1](runs/grade140-trial-1.rst))
+  missed setup on the 128 payload buffer reads by 0.375 ns and the
+  insertion limit by 0.154 ns. The plan's section *The 140 MHz grade*
+  gives each miss's cause and the closure, and a review of it broke six
+  points (findings G1 to G6 in the design review).
+- The closure: the request register, its synchronizer and the phy_clk side
+  are fenced at the PHY pins (`make edca140-phy-latency`); the tree stage
+  takes layer RC fitted from the extraction (run
+  [estimate-rc-1](runs/estimate-rc-1.rst)) and hangs each payload buffer's
+  SRAM read clock on the first tree buffer below its unit gate; the ECO
+  stage sets those clocks and the read's capture clocks on the extraction
+  by the read's own slack, against the latest register outside the capture
+  flops (runs [eco-140-1](runs/eco-140-1.rst) and
+  [eco-140-2](runs/eco-140-2.rst)). Setup at slow went from -0.375 to
+  +0.079 ns and the latest register from 2.854 to 2.685 ns.
+- A review of the closed layout (findings H1 to H9) led to the tree check
+  on sign-off's parasitics, path classes for every port, an ECO stage that
+  stops on a hold miss it leaves, and `make ba-latency`, which runs the
+  BlockAck latency probe on the routed netlist (8 core cycles in all 7
+  responses on both grades).
+- Release 1.3 is unchanged by this work: the same clean run rebuilt it
+  with the same ECO'd DEF (sha256 0fa5daed...) and SIGNOFF OPEN on
+  mutants alone with 28 checks passing.
 
 Release 1.3 is commit 53795af (run release-1.3). Its `make signoff` ran in
 a clean clone with an empty `build/`, followed by `make
@@ -189,11 +210,12 @@ Release 1.3 still builds and signs off as it did: a clean `make signoff`
 of commit 615b39b, after the changes above, gave the same ECO'd DEF
 (sha256 0fa5daed...) and synthesized netlist, SIGNOFF OPEN on mutants
 alone with 28 checks passing and the same figures, and every own check
-and bad input as before (run [release-1.3-check](runs/release-1.3-check.rst)).
+and bad input as before (run [release-1.3-check](runs/release-1.3-check.rst)),
+and so did the clean run of release 1.4 (run
+[release-1.4](runs/release-1.4.rst)).
 
-Open, in `signoff/pending` with its figure and cause: the 140 MHz grade's
-setup at slow (-0.375 ns) and insertion delay (2.854 ns) on its trial
-layout, and mutants, 22 of 30
+Open, in `signoff/pending` with its figure and cause: mutants, at both
+levels, 22 of 30
 caught where 26 are needed (17 of 20 in control logic, where 14 are
 needed). The row starts with 'tool:', since the sign-off command stops
 every proof of a survivor at 20 CPU seconds whatever `patience` says, so no
@@ -204,7 +226,11 @@ release-1.3-check (`patience = 3`): every proof still ran under
 in and leaves eleven survivors undecided after 30 CPU minutes each (run
 mutants-4). The arguments for each survivor stand in `signoff/pending`.
 
-Weaknesses known but not failing a check: the bench's check that
+Weaknesses known but not failing a check: the 140 MHz grade's trees keep
+10 to 15 ps of margin (above), and its ECO stage resizes clock buffers that
+other registers share, with only the stop on a hold miss behind it (H2).
+`make ba-latency` catches a missing probed net only because the probe then
+sees no words, since the simulator makes the net without a warning. the bench's check that
 `SB_CMD` is idle after a command allows 48 csr_clk cycles and the read,
 not the interface's 40 (a fault of 90 extra core cycles passed), and the
 txop run's configuration write that is meant to meet a summary walk finds
@@ -286,10 +312,11 @@ clean clone of commit 597ab4c with an empty `HOME` it took 13.5 minutes:
 | `make final gds` | the release: the change in metal only on the base, final netlist and DEF, GDS; with `BASE_COMMIT=` every layer from this checkout (clock trees, repair, routing, the ECO stage, fill) |
 | `make handoff` | GDS, LEF, netlist, SDC by mode, Liberty and SPEF per corner |
 | `make timing-model-compare` | each corner's timing model against the flat block (about 10 minutes a corner) |
-| `make check-own-final` | the own checks of the routed layout: clock trees, hold-fix cells, idle power, synchronizer distance, spare cells |
+| `make check-own-final` | the own checks of the routed layout: clock trees (on the sign-off run's parasitics), hold-fix cells, idle power, synchronizer distance, spare cells, BlockAck latency on the routed netlist (`make ba-latency`) with its bad inputs |
 | `make mutant-proofs` | our own proof of each survivor of the mutation check, 30 CPU minutes each (outside CI) |
 | `make signoff` | everything from a clean checkout to GDS, then sign-off and the own checks |
-| `make edca140` | the 140 MHz grade with every layer from this checkout in `build/edca140`, GDS and picture (31 minutes on 8 threads) |
+| `make edca140` | the 140 MHz grade with every layer from this checkout in `build/edca140`, GDS and picture (16 minutes on 8 threads) |
+| `make edca140-signoff` | the grade built, signed off and checked as `make signoff` does release 1.3 |
 | `make edca140-TARGET` | any other target for the grade, such as `check-pins`, `check-clock-tree`, `check-hold-area`, `check-power-ratio` or `path-classes SIGNOFF_OUT=...` |
 | `make path-classes` | the worst path and failing endpoints of each path class on a sign-off run's parasitics |
 | `make estimate-rc ESTIMATE_RC_DB=...` | a routed layout's wire estimates against its extraction, by layer and on the worst paths |
