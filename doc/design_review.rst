@@ -45,12 +45,11 @@ or in the assembler's rate. The plan's section on the grade now holds each
 fix.
 
 H1 to H9 came from a review of the grade's closed layout (run eco-140-2,
-sign-off run signoff-140-1), read by someone who had not worked on it,
-before release 1.4. The reviewer read the plan, G1 to G6, the ECO stage's
-clock edits and log, the trees' table, the path classes, the exceptions,
-the pending list and the pictures, and timed the final DEF on sign-off's
-own parasitics at slow and fast in func, which gave sign-off's worst setup
-(+0.079 ns) exactly. Shift mode was taken from sign-off's report. No
+sign-off run signoff-140-1), made fresh before release 1.4. It covered the
+plan, G1 to G6, the ECO stage's clock edits and log, the trees' table, the
+path classes, the exceptions, the pending list and the pictures, and timed
+the final DEF on sign-off's own parasitics at slow and fast in func, which
+gave sign-off's worst setup (+0.079 ns) exactly. Shift mode was taken from sign-off's report. No
 failing figure was found. The findings are about margins, checks that read
 the wrong data or too little of it, and documents that no longer match the
 layout. Nothing was found in the exceptions (each maps to a crossing of the
