@@ -122,8 +122,8 @@ bits    field
 63:60   MCS
 ======= ========================================================================
 
-A descriptor for a disabled engine, an engine number of ``NE`` or above, a
-full ring, or a length of 0 or above 4,091 (the delimiter's 12-bit length
+A descriptor for a disabled engine (every engine while ``CTRL.enable`` is
+0), an engine number of ``NE`` or above, a full ring, or a length of 0 or above 4,091 (the delimiter's 12-bit length
 field must hold the length with its FCS) is taken at once and returned on
 ``dma_cpl`` with status 2.
 Descriptors of other engines are never held up by it.
@@ -149,8 +149,9 @@ bits    field
 ======= ========================================================================
 
 Every descriptor that was taken gets exactly one completion. Completions of
-one engine come in descriptor order. A completion for status 2 may come
-before completions of descriptors taken earlier for other engines.
+status 0 and 1 of one engine come in descriptor order. A completion for
+status 2 may come before completions of descriptors taken earlier, its own
+engine's included.
 
 AXI4-Lite (west edge, csr_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -171,6 +172,13 @@ Write strobes are ignored: every write is a whole 32-bit word. Reads of
 unmapped addresses return 0, and writes to them are dropped. A read and a
 write that arrive in the same cycle are both served, and the read returns
 the value from before the write.
+
+A write to ``CTRL``, ``US_DIV``, ``TIMING``, ``BA_VECTOR``, ``SB_WDATA`` or a
+BSSID register takes effect on the csr_clk edge at which the slave has taken
+its address and data. An ``ENG_CFG`` word is written one csr_clk edge later,
+so a read of it whose address is taken on the csr_clk edge after the write
+returns the old value. A read issued after the write's response returns the
+new one.
 
 Receive status (north edge, core_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -206,6 +214,9 @@ subframe and ``END``, in that order. A BlockAck addressed to us arrives as
 consecutive cycles. After an ``MPDU`` record with good FCS whose station/TID
 pair differs from that of the previous good ``MPDU`` record (the first of an
 aggregate included), the next record must come at least 4 cycles later.
+A ``NAV`` record loads the NAV only if its duration is longer than what is
+left of the NAV. The VIF of ``OPEN_INFO`` names the BSSID that a BlockAck
+sends as TA. A VIF of ``NUM_VIF`` or above gives TA 0.
 ``MPDU`` records with a bad FCS change nothing, and ``END`` answers for the
 pair of the last good ``MPDU`` record. An aggregate without a good ``MPDU``
 gets no BlockAck.
@@ -239,7 +250,13 @@ is busy while ``phy_cca`` is high, while the NAV runs, and while the block
 transmits or has a response pending. ``phy_cca`` passes two synchronizer
 flops and one register, so the medium becomes idle at the third core_clk
 edge after ``phy_cca`` falls, when nothing else keeps it busy. Call that edge
-``I``. The slot timer restarts its microsecond prescaler (``US_DIV + 1`` core
+``I``. In the same way the rise of ``phy_cca`` makes the medium busy at the
+third core_clk edge after it, and a boundary due on that edge does not
+come. After a NAV of ``d`` us the medium is idle from the edge after the
+``d``-th microsecond tick since the NAV was loaded (between ``d - 1`` and
+``d`` us), and after the block's own transmission from the edge after the
+one on which ``STATUS`` bits 0 and 7 are both low. Either edge then takes
+the place of ``I``. The slot timer restarts its microsecond prescaler (``US_DIV + 1`` core
 cycles) at ``I``, and slot boundary ``k = 1, 2, ...`` is the core_clk edge
 ``I + (SIFS + k x SLOT) x (US_DIV + 1)``: the edge at which the slot enable
 is registered high. A busy medium stops the boundaries and sets every AIFS
@@ -303,8 +320,8 @@ SLOT`` of at least 2, which holds for every setting in use (``SLOT`` of
 9 us at 120 cycles per us gives 1,080). Settings below that are not
 supported, and release 1.2 already grants twice at one-cycle boundaries.
 
-A write takes effect on the csr_clk edge at which the slave has taken the
-address and data of the write, which is also a core_clk edge. The boundary
+A write to ``CTRL`` takes effect on the csr_clk edge at which the slave has
+taken its address and data, which is also a core_clk edge. The boundary
 registered on that edge already sees the new value: a set holds it, a clear
 lets it grant. ``TX_HOLD`` reads
 back as written and is 0 after the csr reset. Software can tell the parts
@@ -330,7 +347,9 @@ core_clk edge that registered the slot boundary: 50.0 ns at 120 MHz and
 42.85 ns at 140 MHz.
 
 The block then fetches the aggregate's payload, frames it and fills the PHY
-FIFO. After the last beat it waits ``RESP_TIMEOUT`` us for a BlockAck. A
+FIFO. After the last beat it waits ``RESP_TIMEOUT`` us for a BlockAck. The
+timeout is counted in ticks of the block's microsecond, so it ends between
+``RESP_TIMEOUT - 1`` and ``RESP_TIMEOUT`` us after the last beat. A
 ``BA_INFO`` with the aggregate's TID followed by its bitmap acknowledges
 MPDU ``i`` if ``(SN_i - SSN) mod 4096 < 64`` and bitmap bit
 ``(SN_i - SSN) mod 4096`` is set. The acknowledged MPDUs at the head of the
@@ -349,6 +368,13 @@ long as the time since the first PPDU's request, plus SIFS and the next
 aggregate's airtime, stays within the engine's TXOP limit. The response
 to a received aggregate (below) has the same timing. Otherwise, and after a failure, the engine draws a new
 backoff, whether or not its ring holds more descriptors (post-backoff).
+
+Only a ``phy_rx_end`` that came after the carrier last rose and after the
+block's own last transmission times a continuation. Without such a
+``phy_rx_end`` within ``RESP_TIMEOUT`` of the BlockAck, the TXOP ends. A
+continuation also needs its engine's ``ENG_CFG`` enable and
+``CTRL.enable`` set, and clearing either ends the TXOP after the current
+PPDU.
 
 Aggregates
 ~~~~~~~~~~
@@ -369,8 +395,9 @@ Each MPDU becomes one A-MPDU subframe: a delimiter word, the host's bytes,
 the FCS (CRC-32 of IEEE 802.3 over the host's bytes) and zero padding to a
 multiple of 4 bytes. The delimiter is: bits 3:0 zero, bits 15:4 the MPDU
 length including FCS, bits 23:16 the CRC-8 (polynomial x^8 + x^2 + x + 1,
-initial value 0xFF, result inverted) over bits 15:0, bits 31:24 the signature
-0x4E. The last subframe is padded too, so the PSDU length is a multiple of
+initial value 0xFF, result inverted) over bits 15:0 taken bit 0 first, as
+IEEE 802.11 does, bits 31:24 the signature 0x4E. A null delimiter reads
+0x4E140000. The last subframe is padded too, so the PSDU length is a multiple of
 4.
 
 A summary changes when its engine's ring changes (descriptor in or out) or
@@ -512,21 +539,30 @@ reset            effect on traffic in flight
                  still owed for requests accepted before it are taken and
                  dropped up to their ``dma_pl_last``; later requests start
                  clean. A PPDU in progress is cut off: ``phy_tx_req`` falls.
-``rst_csr_n``    Registers return to their reset values, so every engine is
-                 disabled. AXI transfers in flight are lost. The core
+                 ``COUNTERS`` is cleared.
+``rst_csr_n``    Every register but ``COUNTERS`` returns to its reset value,
+                 so every engine is disabled. ``COUNTERS`` keeps its counts. AXI transfers in flight are lost. The core
                  scheduler sees the engines disabled; a TXOP in progress runs
                  to its end.
 ``rst_phy_n``    The PHY FIFO and the PHY side of every crossing are cleared.
-                 A TXOP in progress ends as a failed transmission. Owed
+                 A PPDU whose request is up ends as a failed transmission.
+                 A PPDU already sent whole is resolved by its BlockAck or
+                 its timeout as usual, and a reset between the PPDUs of a
+                 burst ends the TXOP with the outcome of the PPDU before it.
+                 A pending BlockAck response is abandoned, and so is one
+                 whose ``END`` is registered while the reset is low. Owed
                  payload keeps arriving and the assembler drops the rest of
                  that PPDU's payload; the retry starts from clean buffers.
 ``rst_dma_n``    The DMA side of every crossing is cleared and owed-word
                  counts are cleared. The host fabric must cancel the payload
                  requests that it had accepted when it sees this reset, since
                  its reset comes from the same source. Both sides of the
-                 payload buffers are cleared. A TXOP in progress is aborted
-                 (``phy_tx_req`` falls) and counts as a failed
-                 transmission.
+                 payload buffers are cleared. A PPDU whose request is up is
+                 aborted (``phy_tx_req`` falls) and counts as a failed
+                 transmission. A PPDU already sent whole is resolved by its
+                 BlockAck or its timeout as usual, and a reset between the
+                 PPDUs of a burst ends the TXOP with the outcome of the PPDU
+                 before it.
 ================ ==============================================================
 
 The engines keep counting while ``rst_phy_n`` or ``rst_dma_n`` is low, and

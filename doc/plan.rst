@@ -528,9 +528,9 @@ requests with it.
        descriptors in the rings are lost without completion. Both sides of the
        descriptor, request, completion, payload and PHY crossings are cleared,
        so ``phy_tx_req`` falls and the PHY aborts the PPDU. In the DMA domain
-       each owed count is copied to a stale count, and ``dma_pl_ready`` stays
-       high for those beats, which are taken and dropped until the count
-       reaches 0. Only then is new payload written, and requests issued after
+       each owed count is copied to a stale count. After the reset
+       ``dma_pl_ready`` is high for those beats, which are taken and dropped
+       until the count reaches 0. Only then is new payload written, and requests issued after
        the reset start clean. After the reset every enabled engine draws once.
    * - ``rst_csr_n``
      - Registers return to their reset values, so every engine sees itself
@@ -992,8 +992,9 @@ Revision 1: transmit hold
 Release 1.3 adds ``CTRL.TX_HOLD`` and a revision field in ``STATUS[31:24]``
 (see *Transmit hold* in the interface). An access point needs to stop new
 TXOPs for a quiet period or a channel switch, and today it can only clear
-``CTRL.enable``, which stops the engines' counting and makes every engine
-draw again when it is set. The revision field lets a driver tell release
+``CTRL.enable``, which stops the engines' counting and refuses every
+descriptor with status 2. When it is set again the engines resume with their
+backoff counts. The revision field lets a driver tell release
 1.2 parts from later ones. The change is made in metal only on release
 1.2's layout, so every base layer stays as it was and the part needs new
 masks for the wiring alone.
