@@ -25,17 +25,8 @@ include $(GRADE_SETTINGS)
 endif
 include tools/edca.mk
 
-# A release in metal only (BASE_COMMIT, see the release base below) keeps
-# the base's placement, so the placed layout and its checks are the base's.
-BASE := build/base
-ifneq ($(BASE_COMMIT),)
-ECO_EDITS ?= $(BASE_ECO_EDITS)
-PLACED_BUILD := $(BASE)/src/build/edca
-FINAL_NETLIST := $(BUILD)/final/edca.v
-else
 ECO_EDITS ?=
 PLACED_BUILD := $(BUILD)
-endif
 
 # routed layout for the checks
 ROUTED_NETLIST := $(BUILD)/final/edca.v
@@ -46,13 +37,10 @@ include scripts/checks.mk
 RTL := $(shell sed -e '/^\s*$$/d' -e '/^\s*\(#\|\/\/\)/d' rtl/files.f)
 STAGES := synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final
 
-.PHONY: all base signoff edca140 synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final \
+.PHONY: all signoff edca140 synth floorplan pdn scan_swap place scan_stitch cts repair groute droute eco final \
   gds handoff picture picture-routed picture-clock picture-spares check check-cases early equivalence equivalence-cases ci sim model clean FORCE
 FORCE:
 
-# Synthesis is named on its own, since sign-off compares the final netlist
-# with this checkout's synthesized one, which a release in metal only does
-# not otherwise build.
 all: synth final gds handoff picture picture-routed picture-clock picture-spares
 
 # The whole sign-off: every stage from the committed files to GDS, the
@@ -142,53 +130,8 @@ $(eval $(call timed_stage,repair,cts,constraints/shift.sdc,SHIFT_SDC_FILE=constr
 $(eval $(call timed_stage,groute,repair))
 $(eval $(call timed_stage,droute,groute))
 
-# release base
-# A release in metal only starts from the routed layout of an earlier
-# release, built from that release's commit in a folder of its own, with
-# the environment cleared so that no setting of this checkout reaches it.
-# Its final DEF and netlist must match the released layout's checksums.
-# BASE_COMMIT= (empty) builds every layer from this checkout instead.
-BASE_FINAL := $(BASE)/src/build/edca/final
-
-ifneq ($(BASE_COMMIT),)
-
-$(BASE)/inputs.sha: FORCE
-	$(call stamp,flow/base.sha256,$(BASE_COMMIT))
-
-$(BASE)/src/Makefile: $(BASE)/inputs.sha
-	rm -rf $(BASE)/src && mkdir -p $(BASE)/src
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE)/src
-	touch $@
-
-$(BASE_FINAL)/edca.odb: $(BASE)/src/Makefile FORCE
-	env -i PATH="$$PATH" HOME="$$HOME" PDK_ROOT="$$PDK_ROOT" FLOW_HOME="$$FLOW_HOME" PYTHON_EXE="$${PYTHON_EXE:-}" TMPDIR=/tmp \
-	  $(MAKE) -C $(BASE)/src final > $(BASE)/make.log 2>&1 || { tail -20 $(BASE)/make.log; exit 1; }
-	cd $(BASE_FINAL) && sha256sum --check $(abspath flow/base.sha256)
-
-$(BASE_FINAL)/edca.def: $(BASE_FINAL)/edca.odb
-
-base: $(BASE_FINAL)/edca.odb
-
-# the change in metal only
-$(BUILD)/final/inputs.sha: FORCE $(BASE_FINAL)/edca.odb
-	$(call stamp,$(BASE_FINAL)/edca.odb flow/eco_metal.tcl $(ECO_EDITS) $(TIMED_COMMON) constraints/shift.sdc,$(CORE_PERIOD_NS) $(PNR_VERSION))
-
-$(BUILD)/final/edca.odb: $(BUILD)/final/inputs.sha $(BASE_FINAL)/edca.odb
-	INPUT_DB=$(BASE_FINAL)/edca.odb OUTPUT_DIR=$(@D) ECO_EDITS=$(ECO_EDITS) SHIFT_SDC_FILE=constraints/shift.sdc \
-	  $(call run_layout,flow/eco_metal.tcl,$(@D))
-	$(call check_layout_log,$(@D)/eco_metal.log)
-
-final: $(BUILD)/final/edca.odb
-
-# the base's placed stages, made with it
-$(PLACED_BUILD)/%/edca.odb: | $(BASE_FINAL)/edca.odb ;
-$(PLACED_BUILD)/%/edca.def: | $(BASE_FINAL)/edca.odb ;
-$(PLACED_BUILD)/%/edca.v: | $(BASE_FINAL)/edca.odb ;
-$(PLACED_BUILD)/scan_stitch/scan_chains.tsv: | $(BASE_FINAL)/edca.odb ;
-else
 $(eval $(call timed_stage,eco,droute,$(ECO_EDITS) constraints/shift.sdc flow/eco_clocks.tcl,ECO_EDITS=$(ECO_EDITS) SHIFT_SDC_FILE=constraints/shift.sdc))
 $(eval $(call timed_stage,final,$(ROUTED_STAGE)))
-endif
 
 $(BUILD)/final/edca.def $(BUILD)/final/edca.v: $(BUILD)/final/edca.odb
 
@@ -253,9 +196,7 @@ insertion-delays: $(foreach corner,$(CORNERS),$(INSERTION)/$(corner).txt)
 	cat $^
 
 PLACED_DEF := $(PLACED_BUILD)/scan_stitch/edca.def
-ifeq ($(BASE_COMMIT),)
 $(PLACED_DEF): $(BUILD)/scan_stitch/edca.odb
-endif
 
 # picture of the placed block
 PLACED_PICTURE ?= runs/edca_placed.png
@@ -330,10 +271,10 @@ equivalence-cases: $(BUILD)/scan_stitch/edca.odb
 	@echo "case spares: equal with the spare cells"
 
 # 140 MHz speed grade
-# Every layer from this checkout, on release 1.2's outline, in a folder of
-# its own. make signoff still builds and signs off release 1.3.
+# The 120 MHz part's RTL and flow with core_clk at 7.142 ns, in a folder of
+# its own.
 EDCA140_BUILD ?= build/edca140
-GRADE140 := BUILD=$(EDCA140_BUILD) BASE_COMMIT= CORE_PERIOD_NS=7.142 GRADE_SETTINGS=flow/edca140.mk \
+GRADE140 := BUILD=$(EDCA140_BUILD) CORE_PERIOD_NS=7.142 GRADE_SETTINGS=flow/edca140.mk \
   DESIGN_JSON=designs/edca140.json BENCH_CASES=+cases=tests/cases/edca140 SIGNOFF_CONFIG=signoff/edca140.toml \
   PLACED_PICTURE=runs/edca140_placed.png ROUTED_PICTURE=runs/edca140_routed.png CLOCK_PICTURE=runs/edca140_clock.png \
   SPARES_PICTURE=runs/edca140_spares.png

@@ -1,4 +1,6 @@
 # edca change in metal only, on a routed and filled database
+# Release 1.3's change on release 1.2's layout runs this at commit 53795af
+# (make signoff there); the build of this checkout lays out every layer.
 # The edits come from ECO_EDITS and may only wire spare cells and move pins
 # of existing cells between nets: no cell is added, removed, resized or
 # moved, and there is no timing repair. Only the nets whose pins changed are

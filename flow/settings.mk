@@ -15,12 +15,6 @@ export RCX_SETTINGS = $(PLATFORM_DIR)/setRC.tcl
 export SDC_FILE = constraints/func.sdc
 export NUM_CORES = 8
 
-# release base
-# Release 1.3 is a change in metal only on release 1.2's layout, which is
-# built from its own commit. The edits wire spare cells alone.
-BASE_COMMIT ?= ea5209021545840529c7b0769409090d5b34a4d2
-BASE_ECO_EDITS = flow/eco/tx_hold.tcl
-
 # floorplan
 # The outline is release 1.2's die (3,999,708 um2), with the core 30 um
 # inside it. The utilization target, ratio and margin are those that sized

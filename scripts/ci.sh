@@ -7,10 +7,6 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# CI checks this checkout's own flow through placement, not the release
-# that is built in metal only on an earlier release's layout.
-export BASE_COMMIT=
-
 passed=0
 failed=0
 missed=0

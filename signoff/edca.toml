@@ -11,13 +11,6 @@ synth = "build/edca/synth/edca.v"
 def = "build/edca/final/edca.def"
 gds = "build/edca/final/edca.gds"
 
-# Release 1.3 is a change in metal only on release 1.2's layout, which make
-# builds from that release's commit in build/base.
-[frozen]
-start = "build/base/src/build/edca/final/edca.def"
-keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "release 1.3 wires spare cells of release 1.2 in metal only: every base layer, the ports, the pins and their order, the outline and the clock trees stay as released"
-
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 

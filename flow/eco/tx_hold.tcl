@@ -1,5 +1,6 @@
 # Release 1.3 on release 1.2's layout: CTRL.TX_HOLD and the revision in
-# STATUS, with spare cells only
+# STATUS, with spare cells only. Run by flow/eco_metal.tcl at commit 53795af;
+# this checkout's build carries the change in its RTL.
 
 # spares used
 eco_spare spare_g40_sdfrbp_1_0
