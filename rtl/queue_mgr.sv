@@ -183,6 +183,7 @@ module queue_mgr
   logic [RB-1:0] enq_head;
   logic          enq_bad_len;
   logic          enq_reject;
+  logic          enq_refused;
   logic          enq_write;
   logic          enq_done;
   logic          enq_take;
@@ -204,8 +205,10 @@ module queue_mgr
 
   // An engine number of NE or above never matches, so it reads as disabled.
   // The delimiter's 12-bit length field must hold the length with its FCS.
+  // A refusal that waits for the completion slot stays refused, even if its
+  // engine is enabled or its ring drains meanwhile.
   assign enq_bad_len = (enq_data[39:28] == 12'd0) | (enq_data[39:28] > MPDU_MAX);
-  assign enq_reject  = enq_valid & (~enq_enabled | (enq_count == 5'(RD)) | enq_bad_len);
+  assign enq_reject  = enq_valid & (enq_refused | ~enq_enabled | (enq_count == 5'(RD)) | enq_bad_len);
   assign enq_write   = enq_valid & ~enq_reject;
   assign enq_address = ring_address(enq_engine, enq_head + enq_count[RB-1:0]);
   assign desc_ready  = ~enq_valid | enq_done;
@@ -304,8 +307,12 @@ module queue_mgr
 
   logic          wdata_clk;
 
-  assign enq_blocks[0] = enq_valid & ~enq_engine[0];
-  assign enq_blocks[1] = enq_valid & enq_engine[0];
+  // Whether an enqueue writes is known late in its cycle, so its first cycle
+  // blocks the reads of its memory. A refusal that then waits for the
+  // completion slot blocks them no longer, so a stalled completion port holds
+  // only the descriptor port.
+  assign enq_blocks[0] = enq_valid & ~enq_refused & ~enq_engine[0];
+  assign enq_blocks[1] = enq_valid & ~enq_refused & enq_engine[0];
 
   // The reads after the head go out while the limit is worked out, and none
   // returns before W_READ. A walk of a full ring then takes 46 cycles, so one
@@ -314,7 +321,6 @@ module queue_mgr
                      (((walk_state == W_LIMIT) | (walk_state == W_READ)) & ~walk_stop & (walk_issue < walk_count));
 
   // read priority fetch, drop, walk
-  // A read waits while an enqueue holds its memory, even one to be rejected.
   always_comb begin
     read_go      = 1'b0;
     read_kind    = READ_NONE;
@@ -1020,6 +1026,7 @@ module queue_mgr
       drop_req      <= '0;
       clear_req     <= '0;
       enq_valid     <= 1'b0;
+      enq_refused   <= 1'b0;
       enq_to_empty  <= '0;
       urgent_valid  <= 1'b0;
       urgent_engine <= '0;
@@ -1045,6 +1052,7 @@ module queue_mgr
       end else if (enq_done) begin
         enq_valid <= 1'b0;
       end
+      enq_refused <= enq_reject & ~reject_go;
 
       // the engine just resolved is walked first
       if (resolve_state == R_DONE) begin
