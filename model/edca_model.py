@@ -423,7 +423,7 @@ class Edca:
         if engine_index >= self.ne or not desc.valid_length():
             return completion(engine_index, CPL_REJECTED, desc.seq)
         engine = self.engines[engine_index]
-        if not engine.enabled or len(engine.ring) >= self.rd:
+        if not engine.enabled or not self.ctrl & CTRL_ENABLE or len(engine.ring) >= self.rd:
             return completion(engine_index, CPL_REJECTED, desc.seq)
         was_empty = not engine.ring
         engine.ring.append(desc)

@@ -82,10 +82,10 @@ def test_block_ack_window():
 
 def test_collision_doubles_cw_to_cwmax():
     model = m.Edca()
+    model.write(m.REG_CTRL, 1)
     for e in (0, 4):
         model.write(m.reg_eng_cfg(e), (1 << 31) | (7 << 12) | (2 << 8) | (0 << 4) | 2)
         model.post(e, m.Descriptor(0x1000 * (e + 1), 100, e, 0, e, 7))
-    model.write(m.REG_CTRL, 1)
     k, winner, _ = model.contend()
     assert (k, winner) == (2, 0)
     assert model.engines[4].cw == 1 and model.engines[4].retry == 1
@@ -96,10 +96,10 @@ def test_tx_hold_keeps_engines_waiting():
     # both voice engines expire at boundary 2 and wait there while TX_HOLD is
     # set; the boundary after the clear grants one and counts the collision
     model = m.Edca()
+    model.write(m.REG_CTRL, 3)
     for e in (0, 4):
         model.write(m.reg_eng_cfg(e), (1 << 31) | (7 << 12) | (2 << 8) | (0 << 4) | 2)
         model.post(e, m.Descriptor(0x1000 * (e + 1), 100, e, 0, e, 7))
-    model.write(m.REG_CTRL, 3)
     assert model.read(m.REG_CTRL) == 3 and model.read(m.REG_STATUS) >> 24 == 1
     cleared = []
 
@@ -113,6 +113,7 @@ def test_tx_hold_keeps_engines_waiting():
 
 def test_length_limits():
     model = m.Edca()
+    model.write(m.REG_CTRL, 1)
     model.write(m.reg_eng_cfg(2), (1 << 31) | (7 << 12) | (4 << 8) | (2 << 4) | 3)
     for length, status in ((0, m.CPL_REJECTED), (4092, m.CPL_REJECTED), (4095, m.CPL_REJECTED)):
         assert model.post(2, m.Descriptor(0x1000, length, 7, 0, 1, 7)) == m.completion(2, status, 7)
@@ -120,6 +121,16 @@ def test_length_limits():
     assert model.post(2, m.Descriptor(0x3000, 1, 9, 0, 1, 7)) is None
     # the delimiter of the longest MPDU still holds its length with the FCS
     assert (m.delimiter(4091) >> 4) & 0xFFF == 4095
+
+
+def test_ctrl_enable_zero_refuses():
+    # with CTRL.enable at 0 every engine refuses, also one enabled in ENG_CFG
+    model = m.Edca()
+    model.write(m.reg_eng_cfg(5), (1 << 31) | (7 << 12) | 2)
+    assert model.post(5, m.Descriptor(0x1000, 100, 4, 0, 1, 7)) == m.completion(5, m.CPL_REJECTED, 4)
+    model.write(m.REG_CTRL, 1)
+    assert model.post(5, m.Descriptor(0x1000, 100, 5, 0, 1, 7)) is None
+    assert len(model.engines[5].ring) == 1
 
 
 def test_engines_follow_num_vif():
