@@ -93,7 +93,8 @@
       "tests/cases/blockack.hex",
       "tests/cases/rings.hex",
       "tests/cases/latency.hex",
-      "tests/cases/engines.hex"
+      "tests/cases/engines.hex",
+      "tests/cases/refusals.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -109,7 +110,8 @@
       "+test=blockack +phy_phase_ps=8900",
       "+test=rings +phy_phase_ps=11700",
       "+test=latency +phy_phase_ps=6200",
-      "+test=engines +phy_phase_ps=2700"
+      "+test=engines +phy_phase_ps=2700",
+      "+test=refusals +phy_phase_ps=9500"
     ]
   },
   "spec": "doc/plan.rst",

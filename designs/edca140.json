@@ -93,7 +93,8 @@
       "tests/cases/edca140/blockack.hex",
       "tests/cases/edca140/rings.hex",
       "tests/cases/edca140/latency.hex",
-      "tests/cases/edca140/engines.hex"
+      "tests/cases/edca140/engines.hex",
+      "tests/cases/edca140/refusals.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -109,7 +110,8 @@
       "+test=blockack +cases=tests/cases/edca140 +phy_phase_ps=8900",
       "+test=rings +cases=tests/cases/edca140 +phy_phase_ps=11700",
       "+test=latency +cases=tests/cases/edca140 +phy_phase_ps=6200",
-      "+test=engines +cases=tests/cases/edca140 +phy_phase_ps=2700"
+      "+test=engines +cases=tests/cases/edca140 +phy_phase_ps=2700",
+      "+test=refusals +cases=tests/cases/edca140 +phy_phase_ps=9500"
     ]
   },
   "spec": "doc/plan.rst",

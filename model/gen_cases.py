@@ -36,6 +36,8 @@ WATCH_START = 2
 WATCH_END = 4
 EV_REQ_RISE, EV_PHY_BEATS, EV_HOST_BEATS, EV_BOUNDARY, EV_REQ_OFFER, EV_DRAINED, EV_MARK, EV_PPDU_END = range(8)
 KNOB_PHY_READY, KNOB_CPL_READY, KNOB_PL_VALID, KNOB_PREAMBLE, KNOB_REQ_READY, KNOB_UTIL = range(6)
+# the PHY takes its first beat right after the preamble and fails it if not valid
+KNOB_FIRST_BEAT = 6
 DOM_CORE, DOM_CSR, DOM_PHY, DOM_DMA = range(4)
 RESET_PULSE, RESET_NEAR_DMA, RESET_ASSERT, RESET_RELEASE = range(4)
 
@@ -1183,6 +1185,68 @@ def case_engines():
     return c
 
 
+def refused_during_grant(c, engine, targets, station):
+    """A PPDU of two 1,500-byte MPDUs while refusals for targets wait on a stalled completion port."""
+    c.step()
+    post_run(c, engine, 2, 1500, station, engine % 4, 7)
+    c.emit("DESC_SYNC")
+    c.set(KNOB_CPL_READY, 0)
+    for target in targets:
+        assert c.desc(target, c.new_desc(200, 20, 3, 7)) is not None
+    winner, agg, k = c.grant()
+    assert winner == engine and agg.length == 3016, (winner, agg.length)
+    assert c.respond(agg) is None
+    c.set(KNOB_CPL_READY, 100)
+    c.cpl_sync(300)
+    c.emit("DESC_SYNC")
+
+
+def case_refusals():
+    c = Case("refusals", 1500, seed=9)
+    # a 36 us preamble, after which the PHY wants data at once
+    c.set(KNOB_PREAMBLE, 2880)
+    c.set(KNOB_FIRST_BEAT, 1)
+    quick = eng_cfg(2, 0, 0, 7, 0)
+    slow = eng_cfg(15, 0, 0, 7, 0)
+    standard_setup(c, {2: quick, 3: quick, 5: slow, 6: slow})
+
+    # engine 6 shares ring memory 0 with engine 2 and waits behind it with a full ring
+    post_run(c, 6, c.m.rd, 100, 21, 2, 7)
+    c.emit("DESC_SYNC")
+
+    # Forty refusals fill the completion path, park one in the queue manager
+    # and fill the descriptor path behind it. Each set names engines of the
+    # granted engine's memory: out of range, disabled, and a full ring.
+    ne = c.m.ne
+    refused_during_grant(c, 2, [ne + 2 * (i % ((64 - ne) // 2)) for i in range(40)], 22)
+    refused_during_grant(c, 3, [7] * 40, 23)
+    refused_during_grant(c, 2, [6] * 40, 24)
+
+    # With CTRL.enable at 0 every engine refuses. Six refusals for engine 5
+    # fill the completion path and the seventh waits in the queue manager,
+    # where it must stay refused after the enable returns.
+    c.step()
+    post_run(c, 3, 2, 1500, 25, 3, 7)
+    c.emit("DESC_SYNC")
+    c.wr(REG_CTRL, 0)
+    c.set(KNOB_CPL_READY, 0)
+    for _ in range(7):
+        assert c.desc(5, c.new_desc(200, 26, 1, 7)) is not None
+    c.emit("DESC_SYNC")
+    c.wr(REG_CTRL, 1)
+    winner, agg, k = c.grant()
+    assert winner == 3 and agg.length == 3016, (winner, agg.length)
+    assert c.respond(agg) is None
+    c.set(KNOB_CPL_READY, 100)
+    c.cpl_sync(300)
+
+    c.cca(1)
+    drain(c)
+    c.cpl_sync()
+    c.end()
+    return c
+
+
 def reset_case(name, domain, seed):
     c = Case(name, 4000, seed=seed)
     c.set(KNOB_PREAMBLE, 160)
@@ -1385,6 +1449,7 @@ CASES = [
     case_rings,
     case_latency,
     case_engines,
+    case_refusals,
 ]
 
 

@@ -69,6 +69,7 @@ package edca_tb_pkg;
   localparam int KNOB_PREAMBLE  = 3;
   localparam int KNOB_REQ_READY = 4;
   localparam int KNOB_UTIL      = 5;
+  localparam int KNOB_FIRST_BEAT = 6;
 
   // reset phases
   localparam int RESET_PULSE    = 0;

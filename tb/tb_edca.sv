@@ -213,6 +213,7 @@ module tb_edca;
   int req_ready_pct = 100;
   int preamble_cycles = 80;
   int util_on = 0;
+  int first_beat_check = 0;
 
   // timing registers as the bench wrote them
   int us_div = 119;
@@ -797,6 +798,12 @@ module tb_edca;
               cur_ready_cycles++;
               underruns++;
               if (underruns <= 3) fail($sformatf("phy_tx_valid low with phy_tx_ready high after %0d beats", beats_got));
+            end else if (phy_tx_ready && first_beat_check) begin
+              // a PHY that starts its data right after the preamble
+              first_beat = 1;
+              underruns++;
+              if (underruns <= 3) fail($sformatf("phy_tx_valid low at the first beat after a preamble of %0d phy_clk cycles",
+                                                 preamble_cycles));
             end
             if (beats_got >= beats_needed) begin
               phy_tx_ready = 1'b0;
@@ -1735,6 +1742,7 @@ module tb_edca;
             KNOB_PREAMBLE:  preamble_cycles = mem[pc + 1];
             KNOB_REQ_READY: req_ready_pct = mem[pc + 1];
             KNOB_UTIL:      util_on = mem[pc + 1];
+            KNOB_FIRST_BEAT: first_beat_check = mem[pc + 1];
             default: fail("unknown setting");
           endcase
           pc += 2;
