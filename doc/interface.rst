@@ -122,11 +122,24 @@ bits    field
 63:60   MCS
 ======= ========================================================================
 
-A descriptor for a disabled engine, an engine number of ``NE`` or above, a
-full ring, or a length of 0 or above 4,091 (the delimiter's 12-bit length
-field must hold the length with its FCS) is taken at once and returned on
-``dma_cpl`` with status 2.
-Descriptors of other engines are never held up by it.
+A descriptor for a disabled engine (every engine while ``CTRL`` enable is
+0), an engine number of ``NE`` or above, a full ring, or a length of 0 or
+above 4,091 (the delimiter's 12-bit length field must hold the length with
+its FCS) is taken at once and returned on ``dma_cpl`` with status 2. It stays
+refused even if its engine is enabled or its ring drains before the
+completion is written.
+
+While the host holds ``dma_cpl_ready`` low, the block keeps up to six
+completions. Once these are full, the following wait for room:
+
+* a refused descriptor, which keeps ``dma_desc_ready`` low, so descriptors
+  for every engine wait behind it,
+* the resolution of a PPDU, so its TXOP ends and the next grant comes only
+  after its completions have found room,
+* a head drop at the retry limit.
+
+Payload requests, the PPDU under way and summary computations go on, and a
+granted PPDU is fetched and sent as usual.
 
 For every MPDU that the block sends it asks the host for the payload with one
 request of ``ceil(length / 4)`` words. The host returns the words of each
@@ -149,8 +162,9 @@ bits    field
 ======= ========================================================================
 
 Every descriptor that was taken gets exactly one completion. Completions of
-one engine come in descriptor order. A completion for status 2 may come
-before completions of descriptors taken earlier for other engines.
+the descriptors that enter one engine's ring come in descriptor order. A
+completion for status 2 may come before the completions of descriptors taken
+earlier, also for the same engine.
 
 AXI4-Lite (west edge, csr_clk)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -333,8 +333,19 @@ is not empty. ``fetch_start`` reads the granted count of descriptors from the
 head. For each one it issues one payload request (``ceil(length / 4)``
 words) and, on the same handshake, one entry on the assembler's MPDU list,
 with ``mpdu_last`` on the final one. On resolve it completes the leading
-acknowledged MPDUs in order with status 0 and marks the engine pending. The
-completion stream has a small FIFO, and its sources stall when it is full.
+acknowledged MPDUs in order with status 0 and marks the engine pending.
+
+Completions from the resolution, from head drops and from refused
+descriptors share one output register in front of the completion FIFO, in
+that order of priority. A descriptor is decided in its first cycle in the
+enqueue register. A write goes to the ring memory at once, and the memory's
+reads wait that one cycle. A refusal takes the output register if it is
+free. Otherwise it stays in the enqueue register, marked refused, until the
+register frees. Only the first cycle holds the ring memory, so a stalled
+completion port holds the descriptor port but never the fetch, drop or
+summary reads. The mark keeps a waiting refusal from turning into a write
+when its engine is enabled or its ring drains, since such a write would meet
+the reads that go on meanwhile.
 
 A-MPDU assembly
 ---------------
@@ -419,8 +430,8 @@ tied high, BIST ports tied off, and the ``*_DLY`` pins tied to 1. The two
 ports of a payload buffer never touch one address in the same cycle, because
 the write side writes only words that the read side has freed and the read
 side reads only words that the write side has published, both through Gray
-pointers. In a ring memory an enqueue write wins the port, and a summary or
-fetch read waits one cycle.
+pointers. In a ring memory an enqueue wins the port in its first cycle, and
+a summary, fetch or drop read waits that cycle.
 
 The read path leaves little room at the slow corner.
 
@@ -1380,8 +1391,8 @@ hardest unit first (engine array with arbiter, then the scoreboard, then the
 assembler). The self-checking top-level testbench is written from the
 specification by someone other than the RTL's author and compares against
 the reference model, which writes each run's stimulus and expectations into
-a case file. It has eleven runs with the phy_clk phase varied from run to
-run, under 40 seconds together (about 22 s on the RTL).
+a case file. The phy_clk phase is varied from run to run, and the runs take
+under 40 seconds together (about 22 s on the RTL).
 
 =============== ===========================================================
 run             covers
@@ -1423,6 +1434,13 @@ run             covers
                 out-of-range engines, lengths 0 and 4,092, station, TID and
                 MCS runs, the PSDU limit
 ``latency``     36 contention rounds of short aggregates on four engines
+``refusals``    a PPDU of two 1,500-byte MPDUs granted while the host holds
+                its completions and offers 40 refused descriptors, once each
+                for engine numbers of ``NE`` or above, a disabled engine and
+                a full ring in the granted engine's ring memory, with a 36 us
+                preamble after which the first beat must be valid, then a
+                refusal made while ``CTRL`` enable is 0 that stays refused
+                after the enable returns
 =============== ===========================================================
 
 In every run the testbench checks each PPDU against the specification and
