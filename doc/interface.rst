@@ -476,6 +476,14 @@ payload buffer: host writes and  Never one address in one cycle: the host side
 assembler reads                  writes only free words, the core side reads
                                  only published ones.
 full or disabled ring            Completion status 2 at once, see `DMA (west edge, dma_clk)`_.
+slot of a full ring: a new       The head leaves the ring on the core_clk edge
+descriptor and the dequeue of    that writes its completion, before that
+the head                         completion can reach ``dma_cpl``. A descriptor
+                                 transferred after the dma_clk edge on which
+                                 the completion is taken finds the slot free,
+                                 unless a descriptor for the same engine
+                                 transferred earlier took it. One transferred
+                                 before that edge may be taken or refused.
 engine configuration write and   The grant uses the state before the write. A
 slot boundary in one cycle       write that becomes visible on a boundary
                                  takes effect one cycle later.
