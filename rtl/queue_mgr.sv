@@ -236,13 +236,14 @@ module queue_mgr
   resolve_state_t resolve_state;
   drop_state_t    drop_state;
   logic           resolve_ack;
+  logic           resolve_hole;
   logic [5:0]     fetch_eng;
   logic [5:0]     drop_engine;
   logic [11:0]    resolve_sn;
   logic [11:0]    drop_sn;
 
   assign cpl_free     = ~cpl_valid | cpl_ready;
-  assign resolve_want = (resolve_state == R_ACT) & resolve_ack;
+  assign resolve_want = (resolve_state == R_ACT) & resolve_ack & ~resolve_hole;
   assign drop_want    = drop_state == D_COMPLETE;
   assign resolve_go   = cpl_free & resolve_want;
   assign drop_go      = cpl_free & drop_want & ~resolve_want;
@@ -829,6 +830,7 @@ module queue_mgr
   logic [63:0] resolve_bitmap_reg;
   logic        resolve_timeout_reg;
   logic [4:0]  resolve_index;
+  logic [4:0]  resolve_count;
   logic [11:0] resolve_offset;
   logic        resolve_clk;
   logic        resolve_capture;
@@ -850,6 +852,8 @@ module queue_mgr
       resolve_state       <= R_IDLE;
       resolve_timeout_reg <= 1'b0;
       resolve_index       <= '0;
+      resolve_count       <= '0;
+      resolve_hole        <= 1'b0;
       resolve_offset      <= '0;
       resolve_sn          <= '0;
       resolve_done        <= 1'b0;
@@ -857,13 +861,15 @@ module queue_mgr
     end else begin
       resolve_done <= resolve_state == R_DONE;
       if (resolve_state == R_DONE) begin
-        resolve_acked <= resolve_index;
+        resolve_acked <= resolve_count;
       end
       case (resolve_state)
         R_IDLE: begin
           if (resolve_valid) begin
             resolve_timeout_reg <= resolve_timeout;
             resolve_index       <= '0;
+            resolve_count       <= '0;
+            resolve_hole        <= 1'b0;
             resolve_state       <= R_WAIT;
           end
         end
@@ -886,10 +892,17 @@ module queue_mgr
           end
         end
 
+        // Only the acknowledged run at the head completes. The MPDUs after
+        // the first gap stay in the ring, but their bits still count, since
+        // any acknowledged MPDU makes the PPDU a success.
         R_ACT: begin
-          if (!resolve_ack) begin
-            resolve_state <= R_DONE;
+          if (!resolve_want) begin
+            resolve_hole  <= 1'b1;
+            resolve_count <= resolve_count + 5'(resolve_ack);
+            resolve_index <= resolve_index + 1'b1;
+            resolve_state <= R_CALC;
           end else if (resolve_go) begin
+            resolve_count <= resolve_count + 1'b1;
             resolve_index <= resolve_index + 1'b1;
             resolve_state <= R_CALC;
           end
