@@ -95,13 +95,17 @@ module backoff_engine
 
   assign sum_accept = sum_wr_valid && (sum_wr_engine == 6'(ENGINE)) && !held && !pending && !cfg_event;
 
-  // outcome of a contention or a TXOP
+  // outcome of a contention, a PPDU or a TXOP
   logic txop_end;
+  logic ppdu_ok;
   logic failed;
   logic enq_draw;
   logic draw;
 
   assign txop_end = txop_done && (txop_done_engine == 6'(ENGINE));
+  // txop_ctrl sets txop_ok to the PPDU's outcome on the edge that ends the
+  // hold, so a success inside a burst resets CW and retry count without a draw.
+  assign ppdu_ok = hold_seen && !holding && txop_ok;
   assign failed = collide || (txop_end && !txop_ok);
   assign enq_draw = enq_to_empty && enabled && medium_busy && !in_txop && !sum_present && (backoff == '0);
   assign draw = enable_rise || collide || txop_end || enq_draw;
@@ -135,7 +139,7 @@ module backoff_engine
         cw_next = (cw_double > {1'b0, cw_max}) ? cw_max : cw_double[9:0];
         retry_next = retry_up[3:0];
       end
-    end else if (txop_end) begin
+    end else if (txop_end || ppdu_ok) begin
       cw_next = cw_min;
       retry_next = '0;
     end

@@ -316,15 +316,17 @@ module txop_ctrl
           end
         end
 
+        // The engine takes txop_ok as the PPDU's outcome where the hold
+        // ends, so a success resets its CW and retry count before the burst.
         S_RESOLVE: begin
           if (resolve_done) begin
             hold_valid <= 1'b0;
+            txop_ok <= resolved_ok;
             if (resolved_ok && chosen_limit != '0) begin
               settle <= '0;
               state <= S_BURST;
             end else begin
               txop_done <= 1'b1;
-              txop_ok <= resolved_ok;
               state <= S_IDLE;
             end
           end
