@@ -1,5 +1,6 @@
 """Reference model of the EDCA transmit scheduler, at the level of slot boundaries and PPDUs."""
 
+import math
 import zlib
 
 NUM_VIF = 6
@@ -533,12 +534,16 @@ class Edca:
         return False, out
 
     def continuation(self, engine_index, elapsed_us):
-        """The next aggregate if the engine keeps its TXOP, else None."""
+        """The next aggregate if the engine keeps its TXOP, else None.
+
+        elapsed_us is the time from the first PPDU's request to the
+        continuation's request, which the block rounds up to whole microseconds.
+        """
         engine = self.engines[engine_index]
         agg = engine.aggregate()
         if agg is None:
             return None
-        if elapsed_us + self.sifs_us + agg.airtime <= engine.txop_limit_us:
+        if math.ceil(elapsed_us) + agg.airtime <= engine.txop_limit_us:
             return agg
         return None
 

@@ -341,9 +341,10 @@ class Case:
         return nxt
 
     def continuation(self, engine):
+        # the continuation's request comes SIFS to SIFS + 1 us after phy_rx_end
         unit = (self.m.us_div + 1) * CORE_NS
-        low = self.m.continuation(engine, self.txop[2] / unit)
-        high = self.m.continuation(engine, self.txop[3] / unit)
+        low = self.m.continuation(engine, self.txop[2] / unit + self.m.sifs_us)
+        high = self.m.continuation(engine, self.txop[3] / unit + self.m.sifs_us + 1)
         if (low is None) != (high is None):
             raise RuntimeError("%s: TXOP continuation of engine %d too close to its limit" % (self.name, engine))
         return low

@@ -85,6 +85,7 @@ module txop_ctrl
   logic [2:0]  active_tid;
   logic [9:0]  timer_us;
   logic [13:0] elapsed_us;
+  logic [7:0]  elapsed_cycles;
   logic [1:0]  settle;
   logic [2:0]  gap;
   logic        dma_seen;
@@ -178,6 +179,7 @@ module txop_ctrl
       ba_resp_sent <= 1'b0;
       timer_us <= '0;
       elapsed_us <= '0;
+      elapsed_cycles <= '0;
       settle <= '0;
       gap <= '0;
       dma_seen <= 1'b0;
@@ -204,8 +206,15 @@ module txop_ctrl
       if (us_tick && timer_us != '1) begin
         timer_us <= timer_us + 10'd1;
       end
-      if (us_tick && state != S_IDLE && elapsed_us != '1) begin
-        elapsed_us <= elapsed_us + 14'd1;
+      if (state != S_IDLE) begin
+        if (elapsed_cycles < cfg_us_div) begin
+          elapsed_cycles <= elapsed_cycles + 8'd1;
+        end else begin
+          elapsed_cycles <= '0;
+          if (elapsed_us != '1) begin
+            elapsed_us <= elapsed_us + 14'd1;
+          end
+        end
       end
       if (settle != 2'd3) begin
         settle <= settle + 2'd1;
@@ -239,7 +248,8 @@ module txop_ctrl
               fetch_start <= 1'b1;
               asm_start <= 1'b1;
               hold_valid <= 1'b1;
-              elapsed_us <= '0;
+              elapsed_us <= 14'd1;
+              elapsed_cycles <= '0;
               state <= S_TX;
             end
           end
@@ -259,7 +269,8 @@ module txop_ctrl
             fetch_start <= 1'b1;
             asm_start <= 1'b1;
             hold_valid <= 1'b1;
-            elapsed_us <= '0;
+            elapsed_us <= 14'd1;
+            elapsed_cycles <= '0;
             state <= S_TX;
           end
         end
