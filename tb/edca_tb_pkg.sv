@@ -43,6 +43,7 @@ package edca_tb_pkg;
   localparam int OP_SUMMARY_DUE = 8'h17;
   localparam int OP_WR_AT     = 8'h18;
   localparam int OP_PERIOD    = 8'h19;
+  localparam int OP_RXEND_AT  = 8'h1A;
 
   // how a PPDU's start is checked
   localparam int MODE_NONE  = 0;

@@ -679,6 +679,7 @@ module tb_edca;
 
   int  phy_state = 0;
   real t_req_rise = 0.0;
+  real t_txop_request = 0.0;
   real t_req_fall = -1.0e9;
   real t_last_beat = 0.0;
   real t_start = 0.0;
@@ -884,6 +885,7 @@ module tb_edca;
         real limit;
         tb = snap_idle + real'((snap_sifs + k * snap_slot) * (snap_us_div + 1)) * core_period;
         latency = t_req_rise - tb;
+        t_txop_request = tb + 2.0 * core_period;
         limit = real'(GRANT_CYCLES) * core_period;
         k_seen = $rtoi($floor((t_req_rise - snap_idle) / (real'((snap_us_div + 1)) * core_period) - snap_sifs) / snap_slot);
         if (latency < 0.0 || latency > limit) begin
@@ -1690,6 +1692,17 @@ module tb_edca;
         OP_RXEND: begin
           pulse_rx_end();
           pc += 1;
+        end
+        OP_RXEND_AT: begin
+          // phy_rx_end on the first phy_clk edge after a time counted from
+          // the request register of the TXOP's first PPDU
+          real target;
+          target = t_txop_request + real'(mem[pc + 1]) / 1000.0;
+          if (target < $realtime) fail($sformatf("phy_rx_end due at %0.3f ns, already past", target));
+          else #(target - $realtime);
+          pulse_rx_end();
+          $display("RXEND %0.3f ns after the TXOP's first request register", t_rx_end - t_txop_request);
+          pc += 2;
         end
         OP_CPL: begin
           expect_completion(mem[pc + 1]);
