@@ -93,7 +93,10 @@
       "tests/cases/blockack.hex",
       "tests/cases/rings.hex",
       "tests/cases/latency.hex",
-      "tests/cases/engines.hex"
+      "tests/cases/engines.hex",
+      "tests/cases/burst_fail.hex",
+      "tests/cases/ba_hole.hex",
+      "tests/cases/txop_limit.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -109,7 +112,10 @@
       "+test=blockack +phy_phase_ps=8900",
       "+test=rings +phy_phase_ps=11700",
       "+test=latency +phy_phase_ps=6200",
-      "+test=engines +phy_phase_ps=2700"
+      "+test=engines +phy_phase_ps=2700",
+      "+test=burst_fail +phy_phase_ps=5900",
+      "+test=ba_hole +phy_phase_ps=9500",
+      "+test=txop_limit +phy_phase_ps=3700"
     ]
   },
   "spec": "doc/plan.rst",

@@ -93,7 +93,10 @@
       "tests/cases/edca140/blockack.hex",
       "tests/cases/edca140/rings.hex",
       "tests/cases/edca140/latency.hex",
-      "tests/cases/edca140/engines.hex"
+      "tests/cases/edca140/engines.hex",
+      "tests/cases/edca140/burst_fail.hex",
+      "tests/cases/edca140/ba_hole.hex",
+      "tests/cases/edca140/txop_limit.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -109,7 +112,10 @@
       "+test=blockack +cases=tests/cases/edca140 +phy_phase_ps=8900",
       "+test=rings +cases=tests/cases/edca140 +phy_phase_ps=11700",
       "+test=latency +cases=tests/cases/edca140 +phy_phase_ps=6200",
-      "+test=engines +cases=tests/cases/edca140 +phy_phase_ps=2700"
+      "+test=engines +cases=tests/cases/edca140 +phy_phase_ps=2700",
+      "+test=burst_fail +cases=tests/cases/edca140 +phy_phase_ps=5900",
+      "+test=ba_hole +cases=tests/cases/edca140 +phy_phase_ps=9500",
+      "+test=txop_limit +cases=tests/cases/edca140 +phy_phase_ps=3700"
     ]
   },
   "spec": "doc/plan.rst",

@@ -29,7 +29,7 @@ MAGIC = 0xEDCA0002
 OP = dict(END=0x00, WR=0x01, RD=0x02, DESC=0x03, DESC_SYNC=0x04, CCA=0x05, WAIT_NS=0x06, PPDU=0x07,
           WAIT_PPDU=0x08, RXS=0x09, RXEND=0x0A, CPL=0x0B, CPL_SYNC=0x0C, REQ=0x0D, REQCHK=0x0E, RESET=0x0F,
           WAIT_EV=0x10, SET=0x11, NOREQ=0x12, STEP=0x13, FIGURE=0x14, AXI_SAME=0x15, REQ_AFTER=0x16,
-          SUMMARY_DUE=0x17, WR_AT=0x18, PERIOD=0x19)
+          SUMMARY_DUE=0x17, WR_AT=0x18, PERIOD=0x19, RXEND_AT=0x1A)
 MODE_NONE, MODE_GRANT, MODE_CONT, MODE_RESP, MODE_ABORT, MODE_NAV = range(6)
 # SUMMARY_DUE arguments besides the lone engine's
 WATCH_START = 2
@@ -1373,6 +1373,226 @@ def reset_case(name, domain, seed):
     return c
 
 
+# outcome of every PPDU of a TXOP
+
+# ENG_STAT's CW and retry count
+STAT_CW_RETRY = (0x3FF << 5) | (0xF << 25)
+# from the BlockAck's records to the ENG_STAT read, well after the hold ends
+STAT_READ_NS = 1000
+
+
+def ba_records(ssn, tid, bitmap):
+    return [record(RXS_BA_INFO, ssn | (tid << 12)), record(RXS_BA_BM0, bitmap & 0xFFFFFF),
+            record(RXS_BA_BM1, (bitmap >> 24) & 0xFFFFFF), record(RXS_BA_BM2, bitmap >> 48)]
+
+
+def ba_bitmap(agg, acked, ssn):
+    bitmap = 0
+    for d, flag in zip(agg.descs, acked):
+        if flag:
+            bitmap |= 1 << ((d.seq - ssn) % 4096)
+    return bitmap
+
+
+def go_on(c, engine, nxt):
+    """Expects the continuation nxt, or ends the TXOP without one."""
+    if nxt is None:
+        c.wait_ns(c.us_ns(c.m.sifs_us + 2))
+        c.m.end_txop(engine)
+        return None
+    c.expect_requests(nxt)
+    c.expect_ppdu(MODE_CONT, engine, 0, nxt)
+    c.txop[1] = nxt
+    return nxt
+
+
+def respond_read(c, agg, acked=None):
+    """A BlockAck, then ENG_STAT's CW and retry count before its phy_rx_end.
+
+    Returns the continuation or None, as Case.respond does.
+    """
+    engine = agg.engine
+    low, high = c.ppdu_ns(agg)
+    c.emit("WAIT_PPDU", 3000)
+    c.cca(1)
+    c.wait_ns(c.ba_delay_ns)
+    acked = acked or [True] * len(agg.descs)
+    ssn = agg.descs[0].seq
+    bitmap = ba_bitmap(agg, acked, ssn)
+    c.records(ba_records(ssn, agg.descs[0].tid, bitmap))
+    ok, words = c.m.resolve(agg, (ssn, bitmap))
+    for w in words:
+        c.cpl(w)
+    c.wait_ns(STAT_READ_NS)
+    c.rd(reg_eng_stat(engine), c.m.engines[engine].stat(), STAT_CW_RETRY)
+    c.rx_end()
+    # the read's csr_clk cycles go into the upper estimate
+    c.txop[2] += low + c.ba_delay_ns + STAT_READ_NS
+    c.txop[3] += high + c.ba_delay_ns + STAT_READ_NS + 2000.0
+    nxt = c.continuation(engine) if ok else None
+    if go_on(c, engine, nxt) is not None:
+        c.txop[2] += c.us_ns(c.m.sifs_us)
+        c.txop[3] += c.us_ns(c.m.sifs_us) + 2000.0
+    return nxt
+
+
+def respond_at(c, agg, rx_end_us):
+    """A BlockAck whose phy_rx_end comes rx_end_us after the first request register.
+
+    Returns the continuation or None.
+    """
+    engine = agg.engine
+    unit_ns = (c.m.us_div + 1) * CORE_NS
+    c.emit("WAIT_PPDU", 3000)
+    c.cca(1)
+    # the records come well inside RESP_TIMEOUT after the PPDU, and
+    # phy_rx_end within RESP_TIMEOUT after the records
+    c.wait_ns(c.us_ns(30))
+    ssn = agg.descs[0].seq
+    bitmap = ba_bitmap(agg, [True] * len(agg.descs), ssn)
+    c.records(ba_records(ssn, agg.descs[0].tid, bitmap))
+    c.emit("RXEND_AT", 0, int(round(rx_end_us * unit_ns * 1000)))
+    ok, words = c.m.resolve(agg, (ssn, bitmap))
+    assert ok
+    for w in words:
+        c.cpl(w)
+
+    # The pin follows on the next phy_clk edge, and the continuation's
+    # request SIFS to SIFS + 1 us after it.
+    early = rx_end_us + c.m.sifs_us
+    late = rx_end_us + (PHY_NS + 0.1) / unit_ns + c.m.sifs_us + 1
+    nxt = c.m.continuation(engine, early)
+    if (nxt is None) != (c.m.continuation(engine, late) is None):
+        raise RuntimeError("%s: phy_rx_end at %.1f us leaves the continuation open" % (c.name, rx_end_us))
+    c.txop[2] = early * unit_ns
+    c.txop[3] = late * unit_ns + 2000.0
+    return go_on(c, engine, nxt)
+
+
+def case_burst_fail():
+    """A failed continuation after a success in the same TXOP."""
+    c = Case("burst_fail", 3000, seed=31)
+    c.set(KNOB_PREAMBLE, 40)
+    engine = 0
+    standard_setup(c, {engine: eng_cfg(2, 1, 6, 1, 255)})
+    c.step()
+
+    # SN 100 and 101 differ in MCS, so each is an aggregate of its own
+    c.desc(engine, c.new_desc(400, 5, 3, 7, seq=100))
+    c.desc(engine, c.new_desc(400, 5, 3, 4))
+    c.emit("DESC_SYNC")
+    state = c.m.engines[engine]
+
+    # first TXOP fails: CW 3, retry 1
+    winner, agg, k = c.grant()
+    assert winner == engine and [d.seq for d in agg.descs] == [100]
+    c.timeout(agg)
+    assert (state.cw, state.retry) == (3, 1)
+    c.check_stat(engine)
+
+    # second TXOP: PPDU 1 resets CW and retry, its continuation fails
+    c.step()
+    winner, agg, k = c.grant()
+    nxt = respond_read(c, agg)
+    assert (state.cw, state.retry) == (1, 0)
+    assert nxt is not None and [d.seq for d in nxt.descs] == [101]
+    c.timeout(nxt)
+    assert (state.cw, state.retry) == (3, 1)
+    c.check_stat(engine)
+
+    # SN 101 goes again
+    c.step()
+    winner, count = c.txop_round()
+    assert winner == engine and count == 1
+    c.check_stat(engine)
+    c.cpl_sync()
+    c.end()
+    return c
+
+
+def case_ba_hole():
+    """A BlockAck that acknowledges MPDUs behind an unacknowledged head."""
+    c = Case("ba_hole", 3000, seed=32)
+    c.set(KNOB_PREAMBLE, 40)
+    single, burst = 2, 6
+    standard_setup(c, {single: eng_cfg(2, 1, 6, 9, 0), burst: eng_cfg(3, 1, 6, 9, 255)})
+    c.step()
+    for sn in (200, 201, 202):
+        c.desc(single, c.new_desc(300, 7, 0, 7, seq=sn))
+    c.emit("DESC_SYNC")
+    state = c.m.engines[single]
+
+    # the first aggregate fails: CW 3, retry 1
+    winner, agg, k = c.grant()
+    assert winner == single and [d.seq for d in agg.descs] == [200, 201, 202]
+    c.timeout(agg)
+    c.check_stat(single)
+
+    # SN 201 alone acknowledged: a success, and all three stay in the ring
+    c.step()
+    winner, agg, k = c.grant()
+    assert winner == single
+    assert c.respond(agg, acked=[False, True, False]) is None
+    assert (state.cw, state.retry, len(state.ring)) == (1, 0, 3)
+    c.check_stat(single)
+    c.step()
+    winner, count = c.txop_round()
+    assert winner == single and count == 1
+    c.check_stat(single)
+
+    # in a burst the same BlockAck keeps the TXOP, and the aggregate goes again
+    c.step()
+    for sn in (300, 301, 302):
+        c.desc(burst, c.new_desc(300, 8, 1, 7, seq=sn))
+    c.emit("DESC_SYNC")
+    state = c.m.engines[burst]
+    winner, agg, k = c.grant()
+    assert winner == burst
+    c.timeout(agg)
+    c.check_stat(burst)
+    c.step()
+    winner, agg, k = c.grant()
+    nxt = respond_read(c, agg, acked=[False, True, False])
+    assert nxt is not None and [d.seq for d in nxt.descs] == [300, 301, 302]
+    assert c.respond(nxt) is None
+    c.check_stat(burst)
+    c.cpl_sync()
+    c.end()
+    return c
+
+
+def case_txop_limit():
+    """Continuations at the TXOP limit, measured from the first request."""
+    c = Case("txop_limit", 3000, seed=33)
+    c.set(KNOB_PREAMBLE, 40)
+    engine = 0
+    # TXOP limit 5 (160 us) at a microsecond of real time
+    standard_setup(c, {engine: eng_cfg(2, 1, 3, 7, 5)}, us_div=USE_US_DIV)
+    c.step()
+
+    # 200 bytes at MCS 7 take 68 us, and each TID is an aggregate of its own
+    for tid in (1, 2, 3):
+        c.desc(engine, c.new_desc(200, 4, tid, 7))
+    c.emit("DESC_SYNC")
+    assert c.m.engines[engine].aggregate().airtime == 68
+
+    # phy_rx_end 76.1 us after the first request: 76.1 + 16 + 68 passes 160
+    winner, agg, k = c.grant()
+    assert winner == engine
+    assert respond_at(c, agg, 76.1) is None
+
+    # 74.9 us: at most 91.93 us to the continuation's request, rounded up to 92
+    c.step()
+    winner, agg, k = c.grant()
+    nxt = respond_at(c, agg, 74.9)
+    assert nxt is not None
+    assert c.respond(nxt) is None
+    c.check_stat(engine)
+    c.cpl_sync()
+    c.end()
+    return c
+
+
 CASES = [
     case_workload,
     case_idle,
@@ -1386,6 +1606,9 @@ CASES = [
     case_rings,
     case_latency,
     case_engines,
+    case_burst_fail,
+    case_ba_hole,
+    case_txop_limit,
 ]
 
 
