@@ -337,16 +337,34 @@ MPDU ``i`` if ``(SN_i - SSN) mod 4096 < 64`` and bitmap bit
 aggregate, up to the first that was not acknowledged, complete with status
 0; the rest stay in the ring and are sent again.
 
-* If at least one MPDU was acknowledged, the TXOP succeeded: ``CW = CWmin``,
-  retry count 0.
+Every PPDU of a TXOP sets the engine's ``CW`` and retry count as soon as it
+is resolved, and ``ENG_STAT`` shows them from then on, also between the
+PPDUs of a TXOP.
+
+* If at least one MPDU of the aggregate was acknowledged, wherever it
+  stands, the PPDU succeeded: ``CW = CWmin``, retry count 0.
 * If none was, or the timeout passed, it failed: ``CW`` doubles as for a
-  collision and the retry count rises, with the same drop at the limit.
+  collision and the retry count rises, with the same drop at the limit. A
+  failure ends the TXOP.
+
+For example, an engine with ECWmin 1 that starts a TXOP at ``CW = 3`` and
+retry count 1 reads ``CW = 1`` and retry count 0 after an acknowledged first
+PPDU, and ``CW = 3`` and retry count 1 again if its continuation then gets
+no BlockAck.
 
 After a successful PPDU the engine keeps the TXOP and sends its next
 aggregate SIFS after the ``phy_rx_end`` of the BlockAck (between SIFS and
-SIFS + 1 us, as the microsecond count is not aligned to ``phy_rx_end``), as
-long as the time since the first PPDU's request, plus SIFS and the next
-aggregate's airtime, stays within the engine's TXOP limit. The response
+SIFS + 1 us, as the microsecond count is not aligned to ``phy_rx_end``), if
+it fits in the engine's TXOP limit. The block counts the core cycles from
+the edge that registers the first PPDU's request to the edge that would
+register the next one, and rounds that time up to whole microseconds of
+``US_DIV + 1`` cycles. The next aggregate goes if this time plus its
+airtime is at most ``limit x 32`` us. With a limit of 5 (160 us) and a
+next aggregate of 68 us, a BlockAck whose ``phy_rx_end`` comes 76.1 us
+after the first request puts the next request at least 92.1 us after it,
+which rounds to 93 us. As 93 + 68 us passes 160 us, the TXOP ends. At
+74.9 us the next request comes at most 91.9 us after the first, which rounds
+to at most 92 us, and the aggregate goes. The response
 to a received aggregate (below) has the same timing. Otherwise, and after a failure, the engine draws a new
 backoff, whether or not its ring holds more descriptors (post-backoff).
 

@@ -209,9 +209,12 @@ collision per boundary with at least one loser.
 On the edge after a boundary the winner sets ``in_txop``, and each loser
 doubles its CW, counts a retry and draws. A loser whose retry count passes
 its retry limit drops its head MPDU, clears its own ``sum_valid`` in the same
-cycle, goes back to CWmin with retry 0, and draws. When ``txop_done`` names
-the engine it clears ``in_txop``, resets or doubles CW as the outcome says,
-and draws again (post-backoff), whether or not its ring holds anything.
+cycle, goes back to CWmin with retry 0, and draws. In the cycle after its
+hold ends, an engine that sees ``txop_ok`` high goes back to CWmin with retry
+0 without a draw, so each successful PPDU of a burst counts at once. When
+``txop_done`` names the engine it clears ``in_txop``, doubles CW and counts a
+retry if the last PPDU failed (with the same drop at the limit), and draws
+again (post-backoff), whether or not its ring holds anything.
 
 Every enabled engine counts on every idle boundary, with or without a
 summary, and the summary gates only the expiry. An engine at zero without a
@@ -267,8 +270,11 @@ When the PHY has taken the last beat (``tx_done``) the request falls and the
 response timer starts (``RESP_TIMEOUT``). A received BlockAck with the
 aggregate's TID resolves the PPDU with its SSN and bitmap, and the timeout
 resolves it with nothing acknowledged. The queue manager completes the
-acknowledged MPDUs and answers with the count, which ends the hold. At least
-one acknowledged MPDU is a success.
+acknowledged run at the head, goes on through the rest of the aggregate
+without completing anything, and answers with the number of acknowledged
+MPDUs, which ends the hold. At least one acknowledged MPDU, wherever it
+stands, is a success. On the edge that ends the hold ``txop_ctrl`` sets
+``txop_ok`` to the PPDU's outcome, which the engine takes at once.
 
 The gap before a continuation or a BlockAck response is timed from
 ``phy_rx_end``. The slot timer's microsecond tick has no fixed phase to
@@ -280,11 +286,21 @@ status records of a PPDU may arrive before or after its ``phy_rx_end``.
 
 After a success with a non-zero TXOP limit, ``txop_ctrl`` takes the engine's
 new summary (trusted from the second cycle after the hold ends) and sends
-the next PPDU SIFS after the BlockAck's ``phy_rx_end`` if the time since the
-first request plus SIFS plus the new airtime is within ``limit x 32`` us.
-Otherwise it ends the TXOP, and it also ends it when that ``phy_rx_end``
-does not come within ``RESP_TIMEOUT``. A failure ends it at once.
-``txop_done`` then tells the engine the outcome.
+the next PPDU SIFS after the BlockAck's ``phy_rx_end`` if the elapsed time
+plus the new airtime is within ``limit x 32`` us. Otherwise it ends the
+TXOP, and it also ends it when that ``phy_rx_end`` does not come within
+``RESP_TIMEOUT``. A failure ends it at once. ``txop_done`` then tells the
+engine the outcome of the last PPDU.
+
+The elapsed time has a prescaler of its own, because the slot timer's tick
+has no fixed phase to the request and a count of ticks can be up to 1 us
+short. The edge that registers the first request sets ``elapsed_us`` to 1
+and ``elapsed_cycles`` to 0. From then on ``elapsed_cycles`` counts to
+``US_DIV`` and wraps, and each wrap adds a microsecond. On the edge that
+would register the next request, ``elapsed_us`` is therefore the time since
+the first request rounded up to whole microseconds, never less. A
+``US_DIV`` written during a TXOP takes effect at once and can only round the
+time up further.
 
 ``tx_busy`` is high while a TXOP runs, while a BlockAck response is pending
 or being sent, and while the assembler is busy. It keeps the slot timer from
@@ -333,7 +349,8 @@ is not empty. ``fetch_start`` reads the granted count of descriptors from the
 head. For each one it issues one payload request (``ceil(length / 4)``
 words) and, on the same handshake, one entry on the assembler's MPDU list,
 with ``mpdu_last`` on the final one. On resolve it completes the leading
-acknowledged MPDUs in order with status 0 and marks the engine pending. The
+acknowledged MPDUs in order with status 0, counts the acknowledged MPDUs
+behind them, and marks the engine pending. The
 completion stream has a small FIFO, and its sources stall when it is full.
 
 A-MPDU assembly
@@ -1423,6 +1440,15 @@ run             covers
                 out-of-range engines, lengths 0 and 4,092, station, TID and
                 MCS runs, the PSDU limit
 ``latency``     36 contention rounds of short aggregates on four engines
+``burst_fail``  a failed TXOP, then a TXOP whose first PPDU is
+                acknowledged and whose continuation times out, with
+                ``ENG_STAT`` read between the two PPDUs and after each TXOP,
+                and the MPDU sent again below its retry limit
+``ba_hole``     BlockAcks that acknowledge only an MPDU behind an
+                unacknowledged head, with a TXOP limit of 0 and in a burst
+``txop_limit``  continuations at a TXOP limit of 5 with ``phy_rx_end``
+                placed 76.1 us and 74.9 us after the first request, at a
+                microsecond of real time
 =============== ===========================================================
 
 In every run the testbench checks each PPDU against the specification and
