@@ -125,3 +125,57 @@ bind queue_mgr qmgr_walk_rule #(.NE(NE)) u_walk_rule (
   .pick       (pick),
   .cfg_event  (cfg_event)
 );
+
+// TXOP controller: a continuation is judged by the core cycles from the
+// first request to its own, rounded up to whole microseconds, whatever
+// the phase of the slot timer's tick
+module txop_elapsed_rule (
+  input logic        clk,
+  input logic        rst_n,
+  input logic        opening,
+  input logic        sending,
+  input logic        burst,
+  input logic [13:0] elapsed_us,
+  input logic [7:0]  us_div
+);
+  // Each request is seen one edge after the edge that registers it, so
+  // the values of that edge are kept from the one before.
+  bit          seen = 1'b0;
+  bit          was_opening = 1'b0;
+  bit          was_burst = 1'b0;
+  int unsigned edges = 0;
+  int unsigned used_us = 0;
+  int unsigned used_div = 0;
+  int unsigned cycles;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      seen = 1'b0;
+    end else if (sending && was_opening) begin
+      seen = 1'b1;
+      edges = 1;
+    end else begin
+      edges++;
+      if (seen && sending && was_burst) begin
+        cycles = edges - 1;
+        a_elapsed_rounded_up: assert (used_us * (used_div + 1) >= cycles && (used_us - 1) * (used_div + 1) < cycles)
+          else $error("continuation %0d core cycles after the first request judged at %0d us of %0d cycles",
+                      cycles, used_us, used_div + 1);
+      end
+    end
+    was_opening = opening;
+    was_burst = burst;
+    used_us = elapsed_us;
+    used_div = us_div;
+  end
+endmodule
+
+bind txop_ctrl txop_elapsed_rule u_elapsed_rule (
+  .clk        (clk),
+  .rst_n      (rst_n),
+  .opening    (state == S_IDLE || state == S_DEFER),
+  .sending    (state == S_TX),
+  .burst      (state == S_BURST),
+  .elapsed_us (elapsed_us),
+  .us_div     (cfg_us_div)
+);
