@@ -93,7 +93,12 @@
       "tests/cases/blockack.hex",
       "tests/cases/rings.hex",
       "tests/cases/latency.hex",
-      "tests/cases/engines.hex"
+      "tests/cases/engines.hex",
+      "tests/cases/ba_late_end.hex",
+      "tests/cases/ba_race.hex",
+      "tests/cases/ba_rst_phy.hex",
+      "tests/cases/ba_carrier.hex",
+      "tests/cases/ba_rx_order.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -109,7 +114,12 @@
       "+test=blockack +phy_phase_ps=8900",
       "+test=rings +phy_phase_ps=11700",
       "+test=latency +phy_phase_ps=6200",
-      "+test=engines +phy_phase_ps=2700"
+      "+test=engines +phy_phase_ps=2700",
+      "+test=ba_late_end +phy_phase_ps=3300",
+      "+test=ba_race +phy_phase_ps=5900",
+      "+test=ba_rst_phy +phy_phase_ps=8100",
+      "+test=ba_carrier +phy_phase_ps=9700",
+      "+test=ba_rx_order +phy_phase_ps=10300"
     ]
   },
   "spec": "doc/plan.rst",

@@ -93,7 +93,12 @@
       "tests/cases/edca140/blockack.hex",
       "tests/cases/edca140/rings.hex",
       "tests/cases/edca140/latency.hex",
-      "tests/cases/edca140/engines.hex"
+      "tests/cases/edca140/engines.hex",
+      "tests/cases/edca140/ba_late_end.hex",
+      "tests/cases/edca140/ba_race.hex",
+      "tests/cases/edca140/ba_rst_phy.hex",
+      "tests/cases/edca140/ba_carrier.hex",
+      "tests/cases/edca140/ba_rx_order.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -109,7 +114,12 @@
       "+test=blockack +cases=tests/cases/edca140 +phy_phase_ps=8900",
       "+test=rings +cases=tests/cases/edca140 +phy_phase_ps=11700",
       "+test=latency +cases=tests/cases/edca140 +phy_phase_ps=6200",
-      "+test=engines +cases=tests/cases/edca140 +phy_phase_ps=2700"
+      "+test=engines +cases=tests/cases/edca140 +phy_phase_ps=2700",
+      "+test=ba_late_end +cases=tests/cases/edca140 +phy_phase_ps=3300",
+      "+test=ba_race +cases=tests/cases/edca140 +phy_phase_ps=5900",
+      "+test=ba_rst_phy +cases=tests/cases/edca140 +phy_phase_ps=8100",
+      "+test=ba_carrier +cases=tests/cases/edca140 +phy_phase_ps=9700",
+      "+test=ba_rx_order +cases=tests/cases/edca140 +phy_phase_ps=10300"
     ]
   },
   "spec": "doc/plan.rst",

@@ -575,3 +575,30 @@ class Edca:
 
     def ba_vector_word(self):
         return 32 | (self.ba_rate << 16) | (1 << 21)
+
+    # An END that asks for a BlockAck while a PPDU of the block is being
+    # decided: the side that decides first has the transmitter, and the other
+    # sees it from the next cycle. A drop is counted in BA_DROPPED.
+
+    def end_near_boundary(self, d, winner):
+        """Whether an END registered d core cycles after the edge that registers a slot boundary is sent.
+
+        Up to d = -1 the send keeps the boundary from being registered. On the
+        boundary's own edge the END is dropped, and from d = 1 on it is dropped
+        when an engine won the boundary, whose grant and PPDU hold the FIFO.
+        """
+        send = d < 0 or (d >= 1 and winner is None)
+        if not send:
+            self.ba_dropped += 1
+        return send
+
+    def end_near_continuation(self, d):
+        """Whether an END registered d core cycles after the edge that registers a continuation's request is sent.
+
+        Up to d = -2 the response goes first and the TXOP ends. From d = -1,
+        the edge that registers the continuation's claim, the END is dropped.
+        """
+        send = d <= -2
+        if not send:
+            self.ba_dropped += 1
+        return send

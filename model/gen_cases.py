@@ -30,14 +30,15 @@ OP = dict(END=0x00, WR=0x01, RD=0x02, DESC=0x03, DESC_SYNC=0x04, CCA=0x05, WAIT_
           WAIT_PPDU=0x08, RXS=0x09, RXEND=0x0A, CPL=0x0B, CPL_SYNC=0x0C, REQ=0x0D, REQCHK=0x0E, RESET=0x0F,
           WAIT_EV=0x10, SET=0x11, NOREQ=0x12, STEP=0x13, FIGURE=0x14, AXI_SAME=0x15, REQ_AFTER=0x16,
           SUMMARY_DUE=0x17, WR_AT=0x18, PERIOD=0x19)
-MODE_NONE, MODE_GRANT, MODE_CONT, MODE_RESP, MODE_ABORT, MODE_NAV = range(6)
+MODE_NONE, MODE_GRANT, MODE_CONT, MODE_RESP, MODE_ABORT, MODE_NAV, MODE_RESP_LATE = range(7)
 # SUMMARY_DUE arguments besides the lone engine's
 WATCH_START = 2
 WATCH_END = 4
-EV_REQ_RISE, EV_PHY_BEATS, EV_HOST_BEATS, EV_BOUNDARY, EV_REQ_OFFER, EV_DRAINED, EV_MARK, EV_PPDU_END = range(8)
+EV_REQ_RISE, EV_PHY_BEATS, EV_HOST_BEATS, EV_BOUNDARY, EV_REQ_OFFER, EV_DRAINED, EV_MARK, EV_PPDU_END, \
+    EV_AFTER_RXEND = range(9)
 KNOB_PHY_READY, KNOB_CPL_READY, KNOB_PL_VALID, KNOB_PREAMBLE, KNOB_REQ_READY, KNOB_UTIL = range(6)
 DOM_CORE, DOM_CSR, DOM_PHY, DOM_DMA = range(4)
-RESET_PULSE, RESET_NEAR_DMA, RESET_ASSERT, RESET_RELEASE = range(4)
+RESET_PULSE, RESET_NEAR_DMA, RESET_ASSERT, RESET_RELEASE, RESET_BACKGROUND = range(5)
 
 # The speed grade: core_clk's period, and the US_DIV values that follow from
 # it. set_grade() sets them; the 120 MHz part is the default.
@@ -1372,6 +1373,283 @@ def reset_case(name, domain, seed):
     return c
 
 
+# BlockAck responses against transmissions, PHY resets and carriers. Every
+# case uses the agreement of station 5, TID 1 (index 41) from SSN 100, and
+# engine 13 (AIFSN 1, ECWmin 0), which wins boundary 1 whenever it has a
+# summary, at the registers' reset values (US_DIV 119, SIFS 16 us).
+
+BA_RA = 0x0000AABBCCDD0011
+
+
+def ba_agreement(c):
+    bssids(c)
+    c.sb_write(5, 1, 100)
+    standard_setup(c, {13: eng_cfg(1, 0, 0, 7, 0)}, us_div=None)
+
+
+def ba_open(c, sn):
+    """OPEN_RA_LO, OPEN_RA_HI, OPEN_INFO (duration 300, station 5, VIF 0) and one good MPDU of TID 1."""
+    c.m.scoreboard.mpdu(5 * 8 + 1, sn)
+    return [record(RXS_OPEN_RA_LO, BA_RA & 0xFFFFFF), record(RXS_OPEN_RA_HI, BA_RA >> 24),
+            record(RXS_OPEN_INFO, 300 | (5 << 16)), record(RXS_MPDU, sn | (1 << 12) | (1 << 15))]
+
+
+def ba_expect(c, mode):
+    words = c.m.block_ack(5, 1, BA_RA, 0, 300)
+    c.emit("PPDU", mode | (NO_ENGINE << 4), 0, c.m.ba_vector_word(), len(words) | (1 << 31), 0, *words)
+
+
+def ba_peer_records(agg):
+    """The peer's BlockAck, acknowledging the aggregate's first MPDU."""
+    ssn = agg.descs[0].seq
+    return [record(RXS_BA_INFO, ssn | (agg.descs[0].tid << 12)), record(RXS_BA_BM0, 1),
+            record(RXS_BA_BM1, 0), record(RXS_BA_BM2, 0)], (ssn, 1)
+
+
+def ba_last_grant(c):
+    """A descriptor after the responses is granted as usual."""
+    c.step()
+    c.cca(1)
+    post_run(c, 13, 1, 300, 3, 0, 7)
+    c.emit("DESC_SYNC")
+    engine, agg, k = c.grant()
+    assert engine == 13 and k == 1
+    while agg is not None:
+        agg = c.respond(agg)
+    c.cca(1)
+    c.cpl_sync()
+
+
+def case_ba_late_end():
+    """An END registered long after its SIFS point: the response goes at once, whole."""
+    c = Case("ba_late_end", 2000, seed=41)
+    c.set(KNOB_PREAMBLE, 40)
+    ba_agreement(c)
+    c.step()
+    c.cca(1)
+    c.records(ba_open(c, 101))
+    c.cca(0)
+    c.rx_end()
+    c.wait_ns(c.us_ns(20))
+    c.records([record(RXS_END, 1)])
+    ba_expect(c, MODE_RESP_LATE)
+    c.emit("WAIT_PPDU", 200)
+    c.rd(REG_COUNTERS, c.m.read(REG_COUNTERS), 0xFFFF)
+    ba_last_grant(c)
+    c.end()
+    return c
+
+
+def case_ba_race():
+    """An END registered around a grant or a continuation: one of the two has the FIFO."""
+    c = Case("ba_race", 6000, seed=42)
+    c.set(KNOB_PREAMBLE, 40)
+    ba_agreement(c)
+    sn = 100
+
+    # the END d core cycles after the edge of boundary 1, which engine 13 wins
+    for d in (-2, -1, 0, 1, 2):
+        c.step()
+        c.cca(1)
+        post_run(c, 13, 1, 300, 3, 0, 7)
+        c.emit("DESC_SYNC")
+        c.records(ba_open(c, sn))
+        sn += 1
+        c.rx_end()
+        c.cca(0)
+        # the record sent next is registered on the second core_clk edge after the wait
+        c.emit("WAIT_EV", EV_BOUNDARY, 1, int(((d - 2) * CORE_NS + 0.5) * 1000))
+        c.records([record(RXS_END, 1)])
+        if c.m.end_near_boundary(d, 13):
+            # no boundary: the response goes, and the grant comes in a later idle time
+            ba_expect(c, MODE_RESP_LATE)
+            c.emit("WAIT_PPDU", 200)
+            c.cca(1)
+            engine, agg, k = c.grant()
+        else:
+            k, engine, drops = c.m.contend()
+            assert not drops
+            agg = c.m.engines[engine].aggregate()
+            c.expect_requests(agg)
+            c.expect_ppdu(MODE_GRANT, engine, k, agg)
+            c.txop = [engine, agg, 0.0, 0.0]
+        assert engine == 13 and k == 1
+        while agg is not None:
+            agg = c.respond(agg)
+        c.cca(1)
+        c.rd(REG_COUNTERS, c.m.read(REG_COUNTERS), 0xFFFF)
+
+    # the END d core cycles after the edge that registers the continuation's request
+    c.wr(reg_eng_cfg(13), eng_cfg(1, 0, 0, 7, 255))
+    for d in (-3, -2, -1, 0, 1):
+        c.step()
+        post_run(c, 13, 1, 300, 3, 0, 7)
+        post_run(c, 13, 1, 300, 3, 2, 7)
+        c.emit("DESC_SYNC")
+        engine, agg, k = c.grant()
+        assert engine == 13 and len(agg.descs) == 1
+        low, high = c.ppdu_ns(agg)
+        c.txop[2] += low + c.ba_delay_ns
+        c.txop[3] += high + c.ba_delay_ns + 1000.0
+        c.emit("WAIT_PPDU", 3000)
+        c.cca(1)
+        c.wait_ns(c.ba_delay_ns)
+        # an aggregate's records for us ahead of the peer's BlockAck
+        peer, ba = ba_peer_records(agg)
+        c.records(ba_open(c, sn) + peer)
+        sn += 1
+        c.rx_end()
+        ok, words = c.m.resolve(agg, ba)
+        assert ok
+        for w in words:
+            c.cpl(w)
+        # The request is registered on core_clk edge c1 + 2 + SIFS x (US_DIV + 1) + 2,
+        # c1 being the edge that first samples phy_rx_end.
+        c.emit("WAIT_EV", EV_AFTER_RXEND, c.m.sifs_us * (c.m.us_div + 1) + 2 + d, 0)
+        c.records([record(RXS_END, 1)])
+        if c.m.end_near_continuation(d):
+            ba_expect(c, MODE_RESP)
+            c.emit("WAIT_PPDU", 200)
+            c.m.end_txop(engine)
+            engine, agg, k = c.grant()
+            assert engine == 13
+        else:
+            nxt = c.continuation(engine)
+            assert nxt is not None
+            c.expect_requests(nxt)
+            c.expect_ppdu(MODE_CONT, engine, 0, nxt)
+            c.txop[1] = nxt
+            c.txop[2] += c.us_ns(c.m.sifs_us)
+            c.txop[3] += c.us_ns(c.m.sifs_us) + 2000.0
+            agg = nxt
+        while agg is not None:
+            agg = c.respond(agg)
+        c.cca(1)
+        c.rd(REG_COUNTERS, c.m.read(REG_COUNTERS), 0xFFFF)
+    c.cpl_sync()
+    c.end()
+    return c
+
+
+def case_ba_rst_phy():
+    """A PHY reset around an END: nothing of the abandoned response stays in the FIFO."""
+    c = Case("ba_rst_phy", 2000, seed=43)
+    c.set(KNOB_PREAMBLE, 40)
+    ba_agreement(c)
+    sn = 100
+    # The pulse lasts one phy_clk and four core_clk edges, about 6 to 9 core
+    # cycles; the END comes one edge before the fall, or 2, 4 or 6 after it.
+    for end_first, wait_cycles in ((True, 0), (False, 0), (False, 2), (False, 4)):
+        c.step()
+        c.cca(1)
+        recs = ba_open(c, sn)
+        sn += 1
+        if end_first:
+            c.records(recs + [record(RXS_END, 1)])
+            c.emit("RESET", DOM_PHY, 1, RESET_BACKGROUND, 0)
+        else:
+            c.records(recs)
+            c.emit("RESET", DOM_PHY, 1, RESET_BACKGROUND, 0)
+            if wait_cycles:
+                c.wait_ns(wait_cycles * CORE_NS)
+            c.records([record(RXS_END, 1)])
+        c.wait_ns(1000)
+        c.rx_end()
+        c.cca(0)
+        # the next BlockAck goes out whole
+        c.rx_aggregate(BA_RA, 5, 0, 300, [(sn, 1, True)])
+        sn += 1
+    ba_last_grant(c)
+    c.end()
+    return c
+
+
+def case_ba_carrier():
+    """A carrier after the aggregate's phy_rx_end, and an aggregate without one."""
+    c = Case("ba_carrier", 2000, seed=44)
+    c.set(KNOB_PREAMBLE, 40)
+    ba_agreement(c)
+
+    # another station's energy 5 us after phy_rx_end, for 30 us, without a phy_rx_end
+    c.step()
+    c.cca(1)
+    c.records(ba_open(c, 101))
+    c.cca(0)
+    c.rx_end()
+    c.wait_ns(c.us_ns(2))
+    c.records([record(RXS_END, 1)])
+    ba_expect(c, MODE_RESP)
+    c.wait_ns(c.us_ns(3))
+    c.cca(1)
+    c.wait_ns(c.us_ns(30))
+    c.cca(0)
+    c.emit("WAIT_PPDU", 200)
+
+    # no phy_rx_end after the aggregate's records: the response goes RESP_TIMEOUT after its END
+    c.step()
+    c.cca(1)
+    c.records(ba_open(c, 102) + [record(RXS_END, 1)])
+    c.emit("NOREQ", 0, int(c.us_ns(c.m.resp_timeout_us - 5)))
+    ba_expect(c, MODE_NONE)
+    c.emit("WAIT_PPDU", 20)
+    c.cca(0)
+    c.rd(REG_COUNTERS, c.m.read(REG_COUNTERS), 0xFFFF)
+    ba_last_grant(c)
+    c.end()
+    return c
+
+
+def case_ba_rx_order():
+    """An END that comes before its aggregate's phy_rx_end, with the carrier up since the peer's BlockAck."""
+    c = Case("ba_rx_order", 2000, seed=45)
+    c.set(KNOB_PREAMBLE, 40)
+    ba_agreement(c)
+    c.step()
+    c.cca(1)
+    post_run(c, 13, 1, 300, 3, 0, 7)
+    post_run(c, 13, 1, 300, 3, 2, 7)
+    c.emit("DESC_SYNC")
+    engine, agg, k = c.grant()
+    assert engine == 13 and len(agg.descs) == 1
+
+    # the peer's BlockAck SIFS after the PPDU, its phy_rx_end 44 us later, and
+    # the carrier up straight into another station's 60 us aggregate for us
+    c.emit("WAIT_PPDU", 3000)
+    c.wait_ns(c.us_ns(c.m.sifs_us))
+    c.cca(1)
+    peer, ba = ba_peer_records(agg)
+    c.records(peer)
+    c.wait_ns(c.us_ns(44))
+    c.rx_end()
+    ok, words = c.m.resolve(agg, ba)
+    assert ok
+    for w in words:
+        c.cpl(w)
+    c.m.end_txop(engine)
+    c.records(ba_open(c, 101))
+    c.wait_ns(c.us_ns(50))
+    c.records([record(RXS_END, 1)])
+    ba_expect(c, MODE_RESP)
+    c.wait_ns(c.us_ns(10))
+    c.rx_end()
+    c.wait_ns(c.us_ns(1))
+    c.cca(0)
+    c.emit("WAIT_PPDU", 200)
+    c.cca(1)
+    c.rd(REG_COUNTERS, c.m.read(REG_COUNTERS), 0xFFFF)
+
+    # the second descriptor is granted as usual
+    c.step()
+    engine, agg, k = c.grant()
+    assert engine == 13 and k == 1
+    while agg is not None:
+        agg = c.respond(agg)
+    c.cca(1)
+    c.cpl_sync()
+    c.end()
+    return c
+
+
 CASES = [
     case_workload,
     case_idle,
@@ -1385,6 +1663,11 @@ CASES = [
     case_rings,
     case_latency,
     case_engines,
+    case_ba_late_end,
+    case_ba_race,
+    case_ba_rst_phy,
+    case_ba_carrier,
+    case_ba_rx_order,
 ]
 
 

@@ -5,7 +5,10 @@
 // while later records queue. END with a BlockAck request writes the eight
 // response words in the eight cycles after it was registered. Host agreement
 // requests use the SRAM port in a cycle without records and update the cached
-// pair in that same cycle when they name it. After a reset every agreement is
+// pair in that same cycle when they name it. A BlockAck is sent only while
+// the PHY FIFO is empty, the PHY side is out of reset, and no PPDU is decided
+// or in progress (tx_claim), and a PHY reset cuts off the words of one being
+// written. After a reset every agreement is
 // written invalid, one entry per cycle, and meanwhile records are ignored and
 // SB_CMD reads busy.
 module ba_scoreboard #(
@@ -47,6 +50,11 @@ module ba_scoreboard #(
   input  logic                  ba_wr_ready,
   input  logic                  fifo_empty,
   input  logic                  asm_busy,
+  input  logic                  tx_claim,
+  input  logic                  phy_in_reset,
+  output logic                  ba_start,
+  output logic                  ba_building,
+  output logic                  agg_open,
   output logic                  ba_resp_pending,
   input  logic                  ba_resp_sent,
   output logic [15:0]           cnt_ba_dropped,
@@ -124,7 +132,7 @@ module ba_scoreboard #(
   assign active = rxs_valid | in_valid | (fifo_count != 3'd0) | (load != LOAD_IDLE)
                 | (host != HOST_IDLE) | (sb_req_toggle != req_toggle_q)
                 | (req_toggle_q != rsp_toggle) | (ba_word != 4'd0)
-                | (ba_resp_pending & ba_resp_sent) | cnt_clear | nav_load | ba_rx_valid
+                | (ba_resp_pending & ba_resp_sent) | cnt_clear | nav_load | ba_rx_valid | agg_open
                 | clearing | ~rst_n;
 
   // the host sees a request outstanding until the clear is over
@@ -195,8 +203,14 @@ module ba_scoreboard #(
 
   assign end_request = idle_head & (head_type == RXS_END) & head[0] & aggregate_seen
                      & cache_loaded & cache.valid;
-  assign ba_send = end_request & fifo_empty & ~asm_busy & ~ba_resp_pending & (ba_word == 4'd0);
+  assign ba_send = end_request & fifo_empty & ~asm_busy & ~ba_resp_pending & (ba_word == 4'd0)
+                 & ~tx_claim & ~phy_in_reset;
   assign ba_drop = end_request & ~ba_send;
+
+  // the send keeps a slot boundary from being registered on the next edge,
+  // and txop_ctrl raises the response's request only after the eighth word
+  assign ba_start = ba_send;
+  assign ba_building = ba_word != 4'd0;
 
   assign host_pending = (req_toggle_q != rsp_toggle) & (host == HOST_IDLE);
   assign host_serve = host_pending & ~head_valid & (load == LOAD_IDLE) & ~clearing;
@@ -317,6 +331,7 @@ module ba_scoreboard #(
       nav_load <= 1'b0;
       nav_us <= '0;
       ba_rx_valid <= 1'b0;
+      agg_open <= 1'b0;
       ba_rx_tid <= '0;
       ba_rx_ssn <= '0;
       ba_rx_bitmap <= '0;
@@ -332,6 +347,7 @@ module ba_scoreboard #(
     end else begin
       nav_load <= 1'b0;
       ba_rx_valid <= 1'b0;
+      agg_open <= 1'b0;
 
       // agreements cleared after reset
       if (clearing) begin
@@ -364,6 +380,7 @@ module ba_scoreboard #(
           RXS_OPEN_RA_LO: begin
             ra[23:0] <= head[23:0];
             aggregate_seen <= 1'b0;
+            agg_open <= 1'b1;
           end
           RXS_OPEN_RA_HI: begin
             ra[47:24] <= head[23:0];
@@ -458,7 +475,8 @@ module ba_scoreboard #(
         end
       endcase
 
-      // BlockAck builder, words 1 to 8 in cycles 1 to 8
+      // BlockAck builder, words 1 to 8 in cycles 1 to 8. A PHY reset clears
+      // the FIFO and abandons the response, so the words left are not written.
       if (ba_send) begin
         snap_tid <= cache_index[2:0];
         snap_ssn <= cache.ssn;
@@ -470,7 +488,7 @@ module ba_scoreboard #(
         crc <= crc_next;
         ba_word <= ba_word + 4'd1;
       end
-      if (ba_word == 4'd8) begin
+      if (ba_word == 4'd8 || phy_in_reset) begin
         ba_wr_valid <= 1'b0;
         ba_word <= '0;
       end
@@ -497,7 +515,8 @@ module ba_scoreboard #(
   // ------------------------------------------------------------------
 
   // A BlockAck is decided in the cycle its END is registered, and its eight
-  // words are written in the eight cycles after.
+  // words are written in the eight cycles after, unless a PHY reset abandons
+  // the response in that time.
   logic ba_write;
 
   assign ba_write = ba_wr_valid & ba_wr_ready;
@@ -507,12 +526,17 @@ module ba_scoreboard #(
 
   always_ff @(posedge clk) checks_armed <= checks_armed | ~rst_n;
 
+  // phy_in_reset in the last eight cycles, the most recent in bit 0
+  logic [7:0] phy_reset_seen = '0;
+
+  always_ff @(posedge clk) phy_reset_seen <= {phy_reset_seen[6:0], phy_in_reset};
+
   a_ba_decided_on_arrival: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     ba_send |-> ~head_from_fifo);
 
   for (genvar k = 1; k <= 8; k++) begin : g_ba_on_time
     a_ba_word: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
-      $past(ba_send, k) |-> ba_write);
+      $past(ba_send, k) |-> ba_write || phy_in_reset || |(phy_reset_seen & 8'((1 << (k - 1)) - 1)));
   end
 
   a_fifo_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)

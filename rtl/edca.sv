@@ -311,6 +311,7 @@ module edca
   logic medium_busy;
   logic cca_busy;
   logic tx_busy;
+  logic ba_start;
   logic nav_load;
   logic [15:0] nav_us;
 
@@ -324,6 +325,7 @@ module edca
     .cfg_sifs_us (cfg_sifs_us),
     .cca_busy    (cca_busy),
     .tx_busy     (tx_busy),
+    .ba_start    (ba_start),
     .nav_load    (nav_load),
     .nav_us      (nav_us),
     .us_tick     (us_tick),
@@ -462,6 +464,9 @@ module edca
 
   logic        ba_resp_pending;
   logic        ba_resp_sent;
+  logic        ba_building;
+  logic        agg_open;
+  logic        txop_claim;
 
   logic [NE*8-1:0] eng_txop_limit;
   logic [NE-1:0]   eng_enabled;
@@ -516,6 +521,9 @@ module edca
     .asm_busy            (asm_busy),
     .asm_done            (asm_done),
     .ba_resp_pending     (ba_resp_pending),
+    .ba_building         (ba_building),
+    .agg_open            (agg_open),
+    .tx_claim            (txop_claim),
     .ba_resp_sent        (ba_resp_sent),
     .txop_done           (txop_done),
     .txop_done_engine    (txop_done_engine),
@@ -871,6 +879,11 @@ module edca
     .ba_wr_ready     (ba_wr_ready),
     .fifo_empty      (fifo_empty),
     .asm_busy        (asm_busy),
+    .tx_claim        (txop_claim | slot_en),
+    .phy_in_reset    (~phy_rst_in_core_n),
+    .ba_start        (ba_start),
+    .ba_building     (ba_building),
+    .agg_open        (agg_open),
     .ba_resp_pending (ba_resp_pending),
     .ba_resp_sent    (ba_resp_sent),
     .cnt_ba_dropped  (cnt_ba_dropped),

@@ -157,9 +157,12 @@ module phy_if (
 
   // tx_pending is high while a ring holds a descriptor, a grant or TXOP is
   // under way or a BlockAck is owed. tx_armed follows it and stays high for
-  // 15 more cycles, so a short gap never reaches the PHY side. A grant
-  // needs a valid summary and so a queued descriptor well before tx_req
-  // rises, which leaves the synchronizer time to open the vector gate.
+  // 15 more cycles, so a short gap never reaches the PHY side. Every request
+  // rises at least eight cycles after tx_armed, which leaves the synchronizer
+  // time to open the vector gate: a grant needs a valid summary and so a
+  // queued descriptor, a continuation comes within a TXOP that has kept
+  // tx_pending high since its grant, and a BlockAck response waits for its
+  // eighth word, nine cycles after its owed flag raised tx_pending.
   logic       arm_clk;
   logic       arm_en;
   logic       tx_armed;

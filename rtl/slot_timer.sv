@@ -4,7 +4,10 @@
 // each microsecond, so a boundary due T us after that edge is registered
 // exactly T x (US_DIV + 1) cycles after it. The NAV, the medium state and the
 // slot counter sit behind a gate that us_tick opens, and that also opens for
-// a NAV load and for any change of the busy inputs.
+// a NAV load and for any change of the busy inputs. A BlockAck that the
+// scoreboard sends in the cycle before a boundary (ba_start) keeps that
+// boundary from being registered, as its pending response keeps the medium
+// busy from the next cycle on.
 module slot_timer (
   input  logic        hub_clk,
   input  logic        clk,
@@ -15,6 +18,7 @@ module slot_timer (
   input  logic [5:0]  cfg_sifs_us,
   input  logic        cca_busy,
   input  logic        tx_busy,
+  input  logic        ba_start,
   input  logic        nav_load,
   input  logic [15:0] nav_us,
   output logic        us_tick,
@@ -90,7 +94,7 @@ module slot_timer (
       end else if (us_tick) begin
         if (remain_us <= 7'd1) begin
           remain_us <= {1'b0, cfg_slot_us};
-          slot_en <= 1'b1;
+          slot_en <= !ba_start;
         end else begin
           remain_us <= remain_us - 7'd1;
         end

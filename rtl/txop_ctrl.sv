@@ -4,7 +4,10 @@
 // or the response timeout, has the queue manager resolve the aggregate, and
 // sends the next aggregate SIFS after the BlockAck while the TXOP limit
 // allows. A second small machine sends the BlockAck responses that the
-// scoreboard has put into the PHY FIFO.
+// scoreboard has put into the PHY FIFO. The scoreboard sends one only while
+// tx_claim is low, and every request of this block waits for ba_busy to be
+// low in the cycle that decides it, so a response and a PPDU never share the
+// FIFO.
 module txop_ctrl
   import edca_pkg::*;
 #(
@@ -55,6 +58,9 @@ module txop_ctrl
   input  logic                       asm_busy,
   input  logic                       asm_done,
   input  logic                       ba_resp_pending,
+  input  logic                       ba_building,
+  input  logic                       agg_open,
+  output logic                       tx_claim,
   output logic                       ba_resp_sent,
   output logic                       txop_done,
   output logic [5:0]                 txop_done_engine,
@@ -92,6 +98,9 @@ module txop_ctrl
   logic [7:0]  since_rx_cycles;
   logic        rx_fresh;
   logic        cca_seen;
+  logic        cont_claim;
+  logic        resp_rx;
+  logic [9:0]  resp_us;
 
   // next aggregate of the engine in the burst, or of a deferred grant
   logic [15:0] next_length;
@@ -188,6 +197,8 @@ module txop_ctrl
       next_airtime <= '0;
       next_limit <= '0;
       next_valid <= 1'b0;
+      cont_claim <= 1'b0;
+      resp_us <= '0;
     end else begin
       // pulses and free counters
       fetch_start <= 1'b0;
@@ -197,6 +208,7 @@ module txop_ctrl
       resolve_valid <= 1'b0;
       txop_done <= 1'b0;
       ba_resp_sent <= 1'b0;
+      cont_claim <= 1'b0;
       dma_seen <= dma_in_reset;
       if (gap != '0) begin
         gap <= gap - 3'd1;
@@ -245,7 +257,10 @@ module txop_ctrl
           end
         end
 
-        // a BlockAck response goes first
+        // A grant that met a response would wait here for it. None does: the
+        // scoreboard sends no response from a boundary's edge to the PPDU's
+        // end, and one sent before that edge keeps the boundary from coming
+        // (the assertion at the end checks it).
         S_DEFER: begin
           if (in_reset) begin
             txop_done <= 1'b1;
@@ -333,14 +348,19 @@ module txop_ctrl
         // The engine drops its summary one cycle after the hold ends, so the
         // latched summary is trusted from the second cycle on. The next PPDU
         // is timed from the phy_rx_end of the BlockAck, and the TXOP ends if
-        // that never comes within the response timeout.
+        // that never comes within the response timeout. The continuation is
+        // claimed for one cycle (cont_claim, which stops the scoreboard from
+        // sending) before its request, and a response owed by then goes
+        // first and ends the TXOP.
         S_BURST: begin
           if (!rx_fresh && timer_us >= cfg_resp_timeout_us) begin
             txop_done <= 1'b1;
             txop_ok <= 1'b1;
             state <= S_IDLE;
           end else if (settle >= 2'd2 && rx_fresh && rx_gap_over) begin
-            if (next_fits && !ba_busy && gap == '0 && !in_reset) begin
+            if (next_fits && !ba_busy && gap == '0 && !in_reset && !cont_claim) begin
+              cont_claim <= 1'b1;
+            end else if (next_fits && !ba_busy && gap == '0 && !in_reset) begin
               tx_req <= 1'b1;
               vector <= {1'b0, 1'b1, next_mcs, next_length};
               active_tid <= next_tid;
@@ -362,7 +382,17 @@ module txop_ctrl
         end
       endcase
 
-      // BlockAck response
+      // BlockAck response. Its request waits until the eighth word is written,
+      // nine cycles after the send raised ba_resp_pending and with it
+      // tx_pending, so tx_armed leads it by eight cycles as it does a grant's.
+      // It is timed from its aggregate's phy_rx_end (resp_rx) or, when that
+      // has not come within the response timeout, goes then.
+      if (ba_resp_sent || !ba_resp_pending || ba_active) begin
+        resp_us <= '0;
+      end else if (us_tick && resp_us != '1) begin
+        resp_us <= resp_us + 10'd1;
+      end
+
       if (ba_active) begin
         if (tx_done || phy_in_reset) begin
           tx_req <= 1'b0;
@@ -373,7 +403,8 @@ module txop_ctrl
       end else if (ba_resp_pending && !ba_resp_sent) begin
         if (phy_in_reset) begin
           ba_resp_sent <= 1'b1;
-        end else if (state != S_TX && gap == '0 && rx_fresh && rx_gap_over) begin
+        end else if (state != S_TX && gap == '0 && !ba_building &&
+                     ((resp_rx && rx_gap_over) || resp_us >= cfg_resp_timeout_us)) begin
           tx_req <= 1'b1;
           vector <= {1'b1, 1'b0, cfg_ba_rate, 16'd32};
           ba_active <= 1'b1;
@@ -384,13 +415,15 @@ module txop_ctrl
 
   // Time since the last received PPDU. It has its own prescaler, started by
   // rx_end, because us_tick has no fixed phase to phy_rx_end. The status
-  // records of a PPDU may come before or after its phy_rx_end, so a response
-  // or the next PPDU of a burst only counts from an rx_end that came after
-  // the carrier last rose and after our own last transmission.
+  // records of a PPDU may come before or after its phy_rx_end, so the next
+  // PPDU of a burst only counts from an rx_end that came after the carrier
+  // last rose and after our own last transmission (rx_fresh). A response
+  // counts from an rx_end that came after the OPEN_RA_LO record of the
+  // latest aggregate (resp_rx), whatever the carrier has done since.
   logic rx_en;
   logic rx_clk;
 
-  assign rx_en = rx_end || (since_rx_us != '1) || (cca_busy != cca_seen) || tx_done;
+  assign rx_en = rx_end || (since_rx_us != '1) || (cca_busy != cca_seen) || tx_done || agg_open;
 
   clock_gate u_gate_rx (.clk(clk), .en(rx_en | ~rst_n), .scan_en(scan_en), .gclk(rx_clk));
 
@@ -402,12 +435,18 @@ module txop_ctrl
     if (!rst_n) begin
       cca_seen <= 1'b0;
       rx_fresh <= 1'b0;
+      resp_rx <= 1'b0;
     end else begin
       cca_seen <= cca_busy;
       if (rx_end) begin
         rx_fresh <= 1'b1;
       end else if ((cca_busy && !cca_seen) || tx_done) begin
         rx_fresh <= 1'b0;
+      end
+      if (agg_open) begin
+        resp_rx <= 1'b0;
+      end else if (rx_end) begin
+        resp_rx <= 1'b1;
       end
     end
   end
@@ -436,6 +475,10 @@ module txop_ctrl
   assign txop_done_engine = active_engine;
   assign asm_ac = active_engine[1:0];
   assign tx_busy = (state != S_IDLE) || ba_active || ba_resp_pending || asm_busy;
+
+  // a PPDU decided or under way, in every cycle from the one that decides it:
+  // the grant, a continuation's claim, the request and a deferred grant
+  assign tx_claim = grant_valid || cont_claim || (tx_req && !ba_active) || (state == S_DEFER);
   assign status = {24'b0, ba_active || ba_resp_pending, active_engine, state != S_IDLE};
 
   logic unused;
@@ -446,8 +489,11 @@ module txop_ctrl
 
   always_ff @(posedge clk) checks_armed <= checks_armed | ~rst_n;
 
-  // request and TXVECTOR in the cycle after the grant
+  // request and TXVECTOR in the cycle after the grant, which no response meets
   assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
     (grant_valid && state == S_IDLE && !ba_busy && !in_reset) |=> (tx_req && !ba_active && vector[20]));
+
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
+    (grant_valid && state == S_IDLE && !in_reset) |-> !ba_busy);
 
 endmodule

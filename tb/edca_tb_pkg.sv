@@ -51,6 +51,9 @@ package edca_tb_pkg;
   localparam int MODE_RESP  = 3;
   localparam int MODE_ABORT = 4;
   localparam int MODE_NAV   = 5;
+  // a BlockAck response whose END came after its SIFS point: the request
+  // register rises on the tenth core_clk edge after the END's
+  localparam int MODE_RESP_LATE = 6;
 
   // events that a case waits for
   localparam int EV_REQ_RISE   = 0;
@@ -61,6 +64,13 @@ package edca_tb_pkg;
   localparam int EV_DRAINED    = 5;
   localparam int EV_MARK       = 6;
   localparam int EV_PPDU_END   = 7;
+  // to just after a core_clk edge counted from the last phy_rx_end, so that
+  // the next record is registered a set number of cycles after it
+  localparam int EV_AFTER_RXEND = 8;
+
+  // the core_clk edge after the END's on which a response's request register
+  // rises when its SIFS point is past: the one after its eighth word
+  localparam int RESP_LATE_CYCLES = 10;
 
   // bench settings
   localparam int KNOB_PHY_READY = 0;
@@ -75,6 +85,8 @@ package edca_tb_pkg;
   localparam int RESET_NEAR_DMA = 1;
   localparam int RESET_ASSERT   = 2;
   localparam int RESET_RELEASE  = 3;
+  // a pulse that runs beside the case's next commands
+  localparam int RESET_BACKGROUND = 4;
 
   // reset domains
   localparam int DOM_CORE = 0;

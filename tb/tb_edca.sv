@@ -700,6 +700,7 @@ module tb_edca;
   // snapshot of the medium at the request
   real snap_idle;
   real snap_rx_end;
+  real snap_ba_end;
   real snap_nav_end;
   int  snap_us_div;
   int  snap_slot;
@@ -752,6 +753,7 @@ module tb_edca;
             t_start = $realtime;
             snap_idle = t_idle;
             snap_rx_end = t_rx_end;
+            snap_ba_end = t_ba_end;
             snap_nav_end = t_nav_end;
             snap_us_div = idle_us_div;
             snap_slot = idle_slot;
@@ -907,6 +909,15 @@ module tb_edca;
           fail($sformatf("%s: phy_tx_req rose %0.3f us (%0.3f ns) after phy_rx_end, expected %0d to %0d us",
                          (mode == MODE_CONT) ? "TXOP continuation" : "BlockAck response", gap,
                          t_req_rise - snap_rx_end, snap_now_sifs, snap_now_sifs + 1));
+      end
+      MODE_RESP_LATE: begin
+        // the eighth word is written in cycle 8 and the request registered
+        // on edge 10; the pin follows on the second phy_clk edge after
+        real t_register;
+        t_register = snap_ba_end + real'(RESP_LATE_CYCLES) * core_period;
+        if (!on_second_phy_edge(t_register, t_req_rise))
+          fail($sformatf("BlockAck response after a late END: phy_tx_req rose %0.3f ns after the END, expected on the second phy_clk edge after core_clk edge %0d (%0.3f ns)",
+                         t_req_rise - snap_ba_end, RESP_LATE_CYCLES, t_register));
       end
       MODE_NAV: begin
         real tb;
@@ -1171,6 +1182,20 @@ module tb_edca;
         if (host_pending() > 0) fail($sformatf("%0d payload requests still owed, dma_pl_ready did not return", host_pending()));
       end
       EV_MARK: host_mark = host_beats;
+      EV_AFTER_RXEND: begin
+        // phy_rx_end is sampled on the phy_clk edge after the bench raised
+        // it, and the core's synchronizer takes it on the first core_clk edge
+        // after that (edge c1). Go to 0.5 ns after edge c1 + value, so that a
+        // record sent next is registered on edge c1 + value + 2.
+        real p;
+        real c1;
+        real target;
+        p = t_rx_end - 0.1 + PHY_PERIOD;
+        c1 = 5.0 + ($floor((p - 5.0) / core_period + 1.0e-6) + 1.0) * core_period;
+        target = c1 + real'(value) * core_period + 0.5;
+        if (target < $realtime) fail($sformatf("edge %0d after phy_rx_end already past", value));
+        else #(target - $realtime);
+      end
       EV_PPDU_END: begin
         while (phy_state != 0 && $realtime < deadline) @(posedge phy_clk);
       end
@@ -1720,7 +1745,17 @@ module tb_edca;
           pc += 1;
         end
         OP_RESET: begin
-          do_reset(arg[1:0], mem[pc + 1], mem[pc + 2], mem[pc + 3]);
+          if (mem[pc + 2] == RESET_BACKGROUND) begin
+            int bg_domain;
+            int bg_cycles;
+            bg_domain = arg[1:0];
+            bg_cycles = mem[pc + 1];
+            fork
+              do_reset(bg_domain, bg_cycles, RESET_PULSE, 0);
+            join_none
+          end else begin
+            do_reset(arg[1:0], mem[pc + 1], mem[pc + 2], mem[pc + 3]);
+          end
           pc += 4;
         end
         OP_WAIT_EV: begin

@@ -44,6 +44,10 @@ module ba_latency_probe (
           $display("BLOCKACK END at %0.3f ns: 8 words, the last in cycle %0d", t_end, last_cycle);
           if (last_cycle > LIMIT) $error("BlockAck's last word in cycle %0d after its END, limit %0d", last_cycle, LIMIT);
           cycle = -1;
+        end else if (wr_ready !== 1'b1) begin
+          // The PHY FIFO's write side is in reset: a PHY reset has abandoned
+          // the response, and its other words are not written.
+          cycle = -1;
         end else if (cycle == 2 && words == 0 && !(ba_wr_valid === 1'b1)) begin
           // dropped, or no agreement
           cycle = -1;
