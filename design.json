@@ -111,15 +111,10 @@
       "+test=rst_dma +phy_phase_ps=10900",
       "+test=contention +phy_phase_ps=1900",
       "+test=txop +phy_phase_ps=4700",
-      "+test=blockack +phy_phase_ps=8900",
+      "+test=blockack +phy_phase_ps=8900 +then=ba_late_end,ba_race,ba_rst_phy,ba_carrier,ba_rx_order",
       "+test=rings +phy_phase_ps=11700",
       "+test=latency +phy_phase_ps=6200",
-      "+test=engines +phy_phase_ps=2700",
-      "+test=ba_late_end +phy_phase_ps=3300",
-      "+test=ba_race +phy_phase_ps=5900",
-      "+test=ba_rst_phy +phy_phase_ps=8100",
-      "+test=ba_carrier +phy_phase_ps=9700",
-      "+test=ba_rx_order +phy_phase_ps=10300"
+      "+test=engines +phy_phase_ps=2700"
     ]
   },
   "spec": "doc/plan.rst",

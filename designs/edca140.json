@@ -111,15 +111,10 @@
       "+test=rst_dma +cases=tests/cases/edca140 +phy_phase_ps=10900",
       "+test=contention +cases=tests/cases/edca140 +phy_phase_ps=1900",
       "+test=txop +cases=tests/cases/edca140 +phy_phase_ps=4700",
-      "+test=blockack +cases=tests/cases/edca140 +phy_phase_ps=8900",
+      "+test=blockack +cases=tests/cases/edca140 +phy_phase_ps=8900 +then=ba_late_end,ba_race,ba_rst_phy,ba_carrier,ba_rx_order",
       "+test=rings +cases=tests/cases/edca140 +phy_phase_ps=11700",
       "+test=latency +cases=tests/cases/edca140 +phy_phase_ps=6200",
-      "+test=engines +cases=tests/cases/edca140 +phy_phase_ps=2700",
-      "+test=ba_late_end +cases=tests/cases/edca140 +phy_phase_ps=3300",
-      "+test=ba_race +cases=tests/cases/edca140 +phy_phase_ps=5900",
-      "+test=ba_rst_phy +cases=tests/cases/edca140 +phy_phase_ps=8100",
-      "+test=ba_carrier +cases=tests/cases/edca140 +phy_phase_ps=9700",
-      "+test=ba_rx_order +cases=tests/cases/edca140 +phy_phase_ps=10300"
+      "+test=engines +cases=tests/cases/edca140 +phy_phase_ps=2700"
     ]
   },
   "spec": "doc/plan.rst",

@@ -216,8 +216,17 @@ in the PHY FIFO at most 8 core cycles after the ``END`` record is registered
 (``rxs_valid`` sampled high on core_clk is cycle 0). Word 1 is taken at the
 end of cycle 1, and reaches ``phy_tx_data`` with ``phy_tx_valid`` high at
 most five phy_clk edges later. ``phy_tx_req`` for the
-response rises between SIFS and SIFS + 1 us after ``phy_rx_end``, or at once
-if that is past.
+response rises between SIFS and SIFS + 1 us after the ``phy_rx_end`` of its
+aggregate (`TXOP`_ says which ``phy_rx_end`` that is), but never before the
+eighth word is in the FIFO: its core_clk request register rises at the
+earliest on the tenth core_clk edge after the edge that registered the
+``END``, and the pin follows on the second phy_clk edge after that. An
+``END`` registered after the SIFS point, or less than ten core cycles before
+it, therefore has its request registered on that tenth edge when no PPDU of
+the block is in progress. When the aggregate's ``phy_rx_end`` does not come
+within ``RESP_TIMEOUT`` us after the ``END`` is registered, the request rises
+then, between ``RESP_TIMEOUT`` - 1 and ``RESP_TIMEOUT`` us after the ``END``.
+The response is sent whatever ``phy_cca`` shows.
 
 Test (south edge)
 ~~~~~~~~~~~~~~~~~
@@ -346,9 +355,21 @@ After a successful PPDU the engine keeps the TXOP and sends its next
 aggregate SIFS after the ``phy_rx_end`` of the BlockAck (between SIFS and
 SIFS + 1 us, as the microsecond count is not aligned to ``phy_rx_end``), as
 long as the time since the first PPDU's request, plus SIFS and the next
-aggregate's airtime, stays within the engine's TXOP limit. The response
-to a received aggregate (below) has the same timing. Otherwise, and after a failure, the engine draws a new
-backoff, whether or not its ring holds more descriptors (post-backoff).
+aggregate's airtime, stays within the engine's TXOP limit. Otherwise, and
+after a failure, the engine draws a new backoff, whether or not its ring
+holds more descriptors (post-backoff).
+
+Only a ``phy_rx_end`` that came after the carrier last rose and after the
+block's own last transmission times a continuation; without such a one
+within ``RESP_TIMEOUT`` of the BlockAck, the TXOP ends. A BlockAck response
+to a received aggregate (see `Receive status (north edge, core_clk)`_) is
+timed the same way from the last ``phy_rx_end`` that came after the
+aggregate's ``OPEN_RA_LO`` record, whether or not the carrier has risen
+since. A ``phy_rx_end`` before that record, such as that of a PPDU that the
+carrier joins to the aggregate without a break, does not time it. The
+``OPEN_RA_LO`` record of an aggregate must therefore come before its
+``phy_rx_end``; without a ``phy_rx_end`` after it within ``RESP_TIMEOUT`` of
+the ``END``, the response goes at that bound.
 
 Aggregates
 ~~~~~~~~~~
@@ -422,8 +443,31 @@ Resources shared by two requesters
 resource and requesters          outcome
 ================================ ==============================================
 PHY FIFO: assembler and          A BlockAck is written only into an empty FIFO
-BlockAck builder                 while no PPDU is in progress. Otherwise it is
-                                 dropped and ``BA_DROPPED`` counts it.
+BlockAck builder                 while no PPDU is decided or in progress.
+                                 Otherwise it is dropped and ``BA_DROPPED``
+                                 counts it. For an ``END`` registered d core
+                                 cycles after the edge that registers a slot
+                                 boundary: up to d = -1 the BlockAck is
+                                 written, its response keeps the medium busy,
+                                 and the boundary is not registered; on d = 0
+                                 the ``END`` is dropped, whether or not an
+                                 engine wins the boundary; from d = 1 it is
+                                 dropped if an engine won, whose grant (d = 1)
+                                 and then request and PPDU hold the FIFO until
+                                 ``phy_tx_req`` falls after the last beat, and
+                                 written if none won. So every boundary that
+                                 has a winner raises ``phy_tx_req`` within the
+                                 6 core cycles of `TXOP`_.
+BlockAck response and TXOP       The response goes first and the TXOP ends as
+continuation due together        a success. For an ``END`` registered d core
+                                 cycles after the edge that registers, or
+                                 would register, the continuation's request:
+                                 up to d = -2 the BlockAck is written, the
+                                 continuation is not requested, and the
+                                 response keeps its own timing; from d = -1,
+                                 the edge on which the continuation is
+                                 claimed, the ``END`` is dropped and counted
+                                 and the continuation goes.
 scoreboard SRAM port: status     The host request waits while status records
 records and host agreement       are in the pipeline and is served in the
 writes                           first free cycle. It updates the cached pair
@@ -520,6 +564,12 @@ reset            effect on traffic in flight
                  A TXOP in progress ends as a failed transmission. Owed
                  payload keeps arriving and the assembler drops the rest of
                  that PPDU's payload; the retry starts from clean buffers.
+                 A pending BlockAck response is abandoned, and no word of it
+                 is written after the FIFO leaves its reset, so nothing of
+                 it stays in the FIFO. An ``END`` registered while the
+                 FIFO's core side is in reset (from the second core_clk edge
+                 after the pin falls to the second after it rises) is
+                 dropped and ``BA_DROPPED`` counts it.
 ``rst_dma_n``    The DMA side of every crossing is cleared and owed-word
                  counts are cleared. The host fabric must cancel the payload
                  requests that it had accepted when it sees this reset, since

@@ -136,8 +136,9 @@ cycle it shares with the assembler.
 cycle word written (taken at the end of the cycle)
 ===== =======================================================================
 0     ``END`` registered, then the agreement of the cached pair,
-      ``fifo_empty``, an idle assembler and no other response pending
-      or being built decide between send and drop
+      ``fifo_empty``, an idle assembler, no other response pending
+      or being built, the PHY side out of reset, and no PPDU claimed
+      (``tx_claim``) decide between send and drop
 1     word 1, frame control 0x0094 and duration
 2     word 2, RA bytes 0 to 3
 3     word 3, RA bytes 4 and 5, TA bytes 0 and 1
@@ -155,7 +156,7 @@ aggregate's VIF. SSN and bitmap come from the cached pair, which the last
 ``MPDU`` record may update as late as cycle -1. The FCS register takes one
 32-bit CRC step per word in cycles 1 to 7, which is about six levels of XOR.
 An assertion in ``ba_scoreboard`` checks that every accepted ``END`` leads to
-eight writes within 8 cycles.
+eight writes within 8 cycles, unless a PHY reset abandons the response.
 
 Payload rate
 ~~~~~~~~~~~~
@@ -274,9 +275,14 @@ The gap before a continuation or a BlockAck response is timed from
 ``phy_rx_end``. The slot timer's microsecond tick has no fixed phase to
 that pulse, so ``txop_ctrl`` keeps a microsecond prescaler of its own that
 each ``phy_rx_end`` restarts, and the request rises between SIFS and
-SIFS + 1 us after it. Only a fresh ``phy_rx_end`` counts, one that came after
-the carrier last rose and after our own last transmission, because the
-status records of a PPDU may arrive before or after its ``phy_rx_end``.
+SIFS + 1 us after it. Which ``phy_rx_end`` counts is the interface's rule
+(*TXOP*). For a continuation ``rx_fresh`` marks one that came after the
+carrier last rose and after our own last transmission. For a response
+``resp_rx`` marks one that came after the last ``OPEN_RA_LO`` record, which
+the scoreboard reports with the one-cycle pulse ``agg_open``; the carrier
+does not clear it, since a response is sent whatever the medium shows, and
+a carrier that joins another PPDU to the aggregate must not let that PPDU's
+``phy_rx_end`` time the response.
 
 After a success with a non-zero TXOP limit, ``txop_ctrl`` takes the engine's
 new summary (trusted from the second cycle after the hold ends) and sends
@@ -288,11 +294,35 @@ does not come within ``RESP_TIMEOUT``. A failure ends it at once.
 
 ``tx_busy`` is high while a TXOP runs, while a BlockAck response is pending
 or being sent, and while the assembler is busy. It keeps the slot timer from
-making boundaries, so no grant can arrive while the transmit path is in use.
+making boundaries from the cycle after it rises.
 
-A pending BlockAck response is sent when no PPDU is in progress, SIFS after
-a fresh ``phy_rx_end``, with a legacy TXVECTOR of 32 bytes at ``BA_VECTOR``'s
-rate. Its ``tx_done`` pulses ``ba_resp_sent`` to the scoreboard.
+A PPDU and a response never share the PHY FIFO. Each side decides from
+registers and sees the other's decision from the next cycle, so each one
+that can decide in a cycle is told about the other in that cycle:
+
+* The scoreboard sends only while ``tx_claim`` is low. ``txop_ctrl`` raises
+  it from the cycle that decides a PPDU: ``grant_valid``, the one-cycle
+  ``cont_claim`` that a continuation registers before its request, the data
+  request itself until it falls after the last beat, and a deferred grant.
+  ``edca`` adds ``slot_en``, so an ``END`` on a boundary's own edge is
+  dropped before the arbiter has registered a winner.
+* The scoreboard's send (``ba_start``) keeps the slot timer from
+  registering a boundary on the next edge, so an ``END`` one cycle before a
+  boundary takes the medium as one sent earlier does through ``tx_busy``.
+* A grant therefore never meets a pending response, which an assertion
+  checks, and ``S_DEFER`` is not reached. A continuation checks ``ba_busy``
+  both in the cycle that claims it and in the next, which registers its
+  request, so a response owed by then goes first and the TXOP ends as a
+  success.
+
+A pending BlockAck response is sent when no PPDU is in progress, from its
+aggregate's ``phy_rx_end`` as above, or ``RESP_TIMEOUT`` after its ``END``
+(``resp_us``, counted on the microsecond tick while it is pending) when no
+such ``phy_rx_end`` has come. Its request also waits until the builder has
+written the eighth word (``ba_building`` low), which is what keeps
+``tx_armed`` eight cycles ahead of it (see *Clock gating and idle power*).
+It carries a legacy TXVECTOR of 32 bytes at ``BA_VECTOR``'s rate. Its
+``tx_done`` pulses ``ba_resp_sent`` to the scoreboard.
 
 Aggregates and summaries
 ------------------------
@@ -546,7 +576,9 @@ requests with it.
        beats keep arriving and are written into the payload buffer as usual.
        The queue manager finishes issuing the PPDU's requests, and the
        assembler pops and discards its payload up to the last word
-       requested. A pending BlockAck response is abandoned. The retry starts
+       requested. A pending BlockAck response is abandoned, and the
+       scoreboard stops writing one it is building and sends none while
+       the FIFO's core side is in reset. The retry starts
        from clean buffers, because ``tx_busy`` holds off the next boundary
        until the drain ends.
    * - ``rst_dma_n``
@@ -563,7 +595,9 @@ synchronized, so the clear is an ordinary timed change. After a core reset
 the scoreboard takes the csr side's request toggle as already answered on
 its first cycle, so the last command is never replayed. After a PHY reset
 ``txop_ctrl`` pulses ``ba_resp_sent`` for an abandoned response, so the
-pending flag and ``tx_busy`` do not stay high.
+pending flag and ``tx_busy`` do not stay high, and the builder, which sees
+the same synchronized reset as the FIFO's write side, writes none of its
+remaining words, so none lands in the FIFO after the reset.
 
 Clock gating and idle power
 ---------------------------
@@ -613,13 +647,22 @@ the flops behind a closed gate would otherwise keep unknown or zero values
 
 The PHY-side TXVECTOR register follows the core's vector while no request
 is up, so that it holds the new vector on the edge where ``phy_tx_req``
-rises. It is clocked only while the core side is armed: ``tx_armed`` is high
-while a ring holds a descriptor, a grant or TXOP is under way or a BlockAck
-is owed, and for 15 cycles after, and it reaches phy_clk through its own
+rises. ``txop_ctrl`` changes its vector only on the core edge that raises
+``tx_req``, and holds it until the next request, so on that phy_clk edge
+the vector has been steady since before the first synchronizer flop saw
+the request. The register is clocked only while the core side is armed:
+``tx_armed`` is high while a ring holds a descriptor, a grant or TXOP is
+under way or a BlockAck is owed, and for 15 cycles after, so it stays high
+until the request has fallen, and it reaches phy_clk through its own
+synchronizer. It rises at least eight core cycles before every request,
+against at most three phy_clk cycles (4.5 core cycles) for the
 synchronizer. A grant needs a valid summary, and a summary needs a queued
-descriptor, so ``tx_armed`` is up at least eight core cycles before
-``tx_req`` rises, against at most three phy_clk cycles (4.5 core cycles)
-for the synchronizer. Two assertions hold this in every bench run.
+descriptor. A continuation comes within a TXOP, which has kept
+``tx_pending`` high since its grant. A BlockAck response raises
+``tx_pending`` with its owed flag in cycle 1 after its ``END``, so
+``tx_armed`` rises in cycle 2, and its request waits for the eighth word and
+is registered no earlier than edge 10. Two assertions hold this in every
+bench run.
 
 The gating check lists these flops as clocked on every edge in the placed
 netlist.
@@ -1330,9 +1373,10 @@ and the interface now state.
 * Records with a bad FCS change nothing, and ``END`` answers for the last
   good ``MPDU``. Without a good ``MPDU`` there is no BlockAck and nothing is
   counted as dropped.
-* A BlockAck is built only into an empty PHY FIFO with the assembler idle
-  and no other response pending or being built, and is otherwise dropped
-  and counted. Its TID, SSN and bitmap are captured at ``END``.
+* A BlockAck is built only into an empty PHY FIFO with the assembler idle,
+  no other response pending or being built, the PHY side out of reset and
+  no PPDU decided, and is otherwise dropped and counted. Its TID, SSN and
+  bitmap are captured at ``END``.
 * The model's originator drops a BlockAck that arrives while it is setting
   the agreement up again. This is an assumption about the other station,
   not a rule of the block.
@@ -1380,8 +1424,11 @@ hardest unit first (engine array with arbiter, then the scoreboard, then the
 assembler). The self-checking top-level testbench is written from the
 specification by someone other than the RTL's author and compares against
 the reference model, which writes each run's stimulus and expectations into
-a case file. It has eleven runs with the phy_clk phase varied from run to
-run, under 40 seconds together (about 22 s on the RTL).
+a case file. It has twelve runs with the phy_clk phase varied from run to
+run, under 40 seconds together (about 28 s on the RTL); sign-off's design
+check allows at most twelve. A run may play more case files after its
+first (``+then=NAME,...``), each from the resets of all four domains, and
+the ``blockack`` run plays the five ``ba_`` case files below after its own.
 
 =============== ===========================================================
 run             covers
@@ -1423,15 +1470,36 @@ run             covers
                 out-of-range engines, lengths 0 and 4,092, station, TID and
                 MCS runs, the PSDU limit
 ``latency``     36 contention rounds of short aggregates on four engines
+``ba_late_end`` an ``END`` 20 us after its aggregate's ``phy_rx_end`` with
+                every ring empty: the response on the tenth core_clk edge
+                after the ``END``, whole, then a grant
+``ba_race``     an ``END`` 2 cycles before to 2 cycles after the edge of a
+                boundary that an engine wins, and 3 cycles before to 1 cycle
+                after the edge that registers a continuation's request, with
+                ``BA_DROPPED`` after each
+``ba_rst_phy``  ``rst_phy_n`` pulsed around an ``END`` (one edge before, and
+                2, 4 and 6 edges after the fall), then a whole BlockAck and
+                a whole PPDU
+``ba_carrier``  another station's carrier 5 us after the aggregate's
+                ``phy_rx_end`` for 30 us without one of its own, then an
+                aggregate without a ``phy_rx_end``, answered at
+                ``RESP_TIMEOUT``
+``ba_rx_order`` the carrier held from the peer's BlockAck into another
+                station's aggregate whose ``END`` comes 10 us before its
+                ``phy_rx_end``
 =============== ===========================================================
 
 In every run the testbench checks each PPDU against the specification and
 the model, the boundary to ``phy_tx_req`` time at the pin on every grant
 (failing above 50.0 ns), continuations and responses between SIFS and
-SIFS + 1 us after ``phy_rx_end``, and the airtime of each aggregate of more
-than one MPDU against the limit in force at its grant. Assertions in the
-RTL check the request one cycle after the grant, every BlockAck decided when
-its ``END`` arrives with its eight words in the next 8 cycles, room in the
+SIFS + 1 us after ``phy_rx_end``, a response to a late ``END`` on the second
+phy_clk edge after the tenth core_clk edge after it, and the airtime of each
+aggregate of more than one MPDU against the limit in force at its grant.
+Assertions in the RTL check the request one cycle after the grant and that
+no grant meets a pending response, ``tx_armed`` high for the eight cycles
+before every request, every BlockAck decided when its ``END`` arrives with
+its eight words in the next 8 cycles unless a PHY reset abandons it, room in
+the
 record FIFO, ring counts within ``RD``, and no summary read on a ring memory
 in the cycle of an enqueue write. A failed assertion fails the run. Every
 serious finding of the design review has its own check, listed in the
@@ -1531,6 +1599,10 @@ are the same at both clocks and are not listed.
        cycles)
      - as written
      - as written
+   * - response after a late ``END`` (``MODE_RESP_LATE``)
+     - second phy_clk edge after core_clk edge 10, cycle-derived
+     - 83.33 ns + 2 phy_clk
+     - 71.42 ns + 2 phy_clk
    * - grant after a NAV
      - real-time window of about two slots of the 0.1 us microsecond
      - +-2,000 ns

@@ -1568,37 +1568,38 @@ module tb_edca;
   // ------------------------------------------------------------------
 
   real watchdog_ns = 1.0e6;
+  real watchdog_at = 1.0e6;
   real t_last_desc = 0.0;
 
   string cases_dir = "tests/cases";
 
-  initial begin
-    string path;
-    logic [31:0] w;
-    logic [31:0] data;
-    int op;
-    int arg;
+  // Case files that the run plays after the first (+then=NAME,NAME), each
+  // from the resets of all four domains as the first is.
+  string chain [$];
 
+  // loads a case file; 0 if it is none for this bench
+  function automatic bit load_case(string name);
+    string path;
     for (int i = 0; i < MEM_WORDS; i++) mem[i] = '0;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
-    path = {cases_dir, "/", test_name, ".hex"};
+    test_name = name;
+    path = {cases_dir, "/", name, ".hex"};
     $readmemh(path, mem);
     if (mem[0] !== CASE_MAGIC) begin
       fail($sformatf("case file %s missing or not a case", path));
-      finish_run();
+      return 1'b0;
     end else if (mem[4][31:24] != OP_PERIOD) begin
       // the first command states the core_clk period that the case is written for
       fail($sformatf("case file %s states no core_clk period", path));
-      finish_run();
+      return 1'b0;
     end
     watchdog_ns = real'(mem[1]) * 1000.0;
+    watchdog_at = $realtime + 1.0 + watchdog_ns;
     void'($urandom(mem[2]));
     num_vif = mem[3];
     ne = 4 * num_vif;
-    if (!finished && (num_vif < 6 || num_vif > 10)) begin
+    if (num_vif < 6 || num_vif > 10) begin
       fail($sformatf("case file %s written for %0d VIFs", path, num_vif));
-      finish_run();
+      return 1'b0;
     end
     for (int e = 0; e < MAX_ENGINES; e++) begin
       eng_limit[e] = 0;
@@ -1608,6 +1609,54 @@ module tb_edca;
     idle_us_div = us_div;
     idle_slot = slot_us;
     idle_sifs = sifs_us;
+    return 1'b1;
+  endfunction
+
+  // all four resets and the bench's settings as at the start of a run
+  task automatic chain_reset();
+    @(posedge core_clk);
+    #0.37;
+    rst_core_n = 1'b0;
+    rst_csr_n = 1'b0;
+    rst_phy_n = 1'b0;
+    rst_dma_n = 1'b0;
+    #200.0;
+    csr_defaults();
+    phy_ready_pct = 100;
+    cpl_ready_pct = 100;
+    pl_valid_pct = 100;
+    req_ready_pct = 100;
+    preamble_cycles = 80;
+    util_on = 0;
+    req_check = 1'b1;
+    rst_core_n = 1'b1;
+    rst_csr_n = 1'b1;
+    rst_phy_n = 1'b1;
+    rst_dma_n = 1'b1;
+    repeat (270) @(posedge core_clk);
+  endtask
+
+  initial begin
+    string first;
+    string then_list;
+    logic [31:0] w;
+    logic [31:0] data;
+    int op;
+    int arg;
+
+    if (!$value$plusargs("test=%s", first)) first = "workload";
+    if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
+    if ($value$plusargs("then=%s", then_list)) begin
+      int start;
+      start = 0;
+      for (int i = 0; i <= then_list.len(); i++) begin
+        if (i == then_list.len() || then_list[i] == ",") begin
+          if (i > start) chain.push_back(then_list.substr(start, i - 1));
+          start = i + 1;
+        end
+      end
+    end
+    if (!load_case(first)) finish_run();
 
     #200.0;
     rst_core_n = 1'b1;
@@ -1633,6 +1682,13 @@ module tb_edca;
           if (req_expect.size() > 0) fail($sformatf("%0d expected payload requests never came", req_expect.size()));
           if (req_check && req_early.size() > 0) fail($sformatf("%0d unexpected payload requests", req_early.size()));
           if (desc_queue.size() > 0) fail("descriptors never taken");
+          if (chain.size() > 0) begin
+            chain_reset();
+            if (!load_case(chain.pop_front())) finish_run();
+            $display("CASE %s at %0.3f us", test_name, $realtime / 1000.0);
+            pc = 4;
+            continue;
+          end
           finish_run();
         end
         OP_WR: begin
@@ -1832,7 +1888,7 @@ module tb_edca;
           bench_ps = $rtoi(core_period * 1000.0 + 0.5);
           if (arg != bench_ps) begin
             fail($sformatf("case file %s written for a core_clk period of %0d ps, the bench runs at %0d ps",
-                           path, arg, bench_ps));
+                           {cases_dir, "/", test_name, ".hex"}, arg, bench_ps));
             finish_run();
           end
           pc += 1;
@@ -1858,10 +1914,10 @@ module tb_edca;
     end
   end
 
-  // watchdog
+  // watchdog, moved on by each case of a chain
   initial begin
     #1.0;
-    #(watchdog_ns);
+    while ($realtime < watchdog_at) #(watchdog_at - $realtime);
     fail($sformatf("watchdog: case not finished after %0.1f us", watchdog_ns / 1000.0));
     finish_run();
   end
