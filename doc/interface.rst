@@ -368,8 +368,8 @@ aggregate's ``OPEN_RA_LO`` record, whether or not the carrier has risen
 since. A ``phy_rx_end`` before that record, such as that of a PPDU that the
 carrier joins to the aggregate without a break, does not time it. The
 ``OPEN_RA_LO`` record of an aggregate must therefore come before its
-``phy_rx_end``; without a ``phy_rx_end`` after it within ``RESP_TIMEOUT`` of
-the ``END``, the response goes at that bound.
+``phy_rx_end``; a response without such a ``phy_rx_end`` goes at the bound
+given there.
 
 Aggregates
 ~~~~~~~~~~
