@@ -302,8 +302,8 @@ that can decide in a cycle is told about the other in that cycle:
 
 * The scoreboard sends only while ``tx_claim`` is low. ``txop_ctrl`` raises
   it from the cycle that decides a PPDU: ``grant_valid``, the one-cycle
-  ``cont_claim`` that a continuation registers before its request, the data
-  request itself until it falls after the last beat, and a deferred grant.
+  ``cont_claim`` that a continuation registers before its request, and the
+  data request itself until it falls after the last beat.
   ``edca`` adds ``slot_en``, so an ``END`` on a boundary's own edge is
   dropped before the arbiter has registered a winner.
 * The scoreboard's send (``ba_start``) keeps the slot timer from

@@ -477,8 +477,8 @@ module txop_ctrl
   assign tx_busy = (state != S_IDLE) || ba_active || ba_resp_pending || asm_busy;
 
   // a PPDU decided or under way, in every cycle from the one that decides it:
-  // the grant, a continuation's claim, the request and a deferred grant
-  assign tx_claim = grant_valid || cont_claim || (tx_req && !ba_active) || (state == S_DEFER);
+  // the grant, a continuation's claim, then the request until it falls
+  assign tx_claim = grant_valid || cont_claim || (tx_req && !ba_active);
   assign status = {24'b0, ba_active || ba_resp_pending, active_engine, state != S_IDLE};
 
   logic unused;

@@ -30,7 +30,7 @@ send or drop in cycle 0 from ``fifo_empty``, ``asm_busy`` and
 assembler starts, while ``txop_ctrl`` saw the response a cycle late. Now
 ``txop_ctrl`` drives ``tx_claim`` (``grant_valid``, a one-cycle
 ``cont_claim`` that a continuation registers before its request, the data
-request, a deferred grant) and ``edca`` ORs in ``slot_en``; the scoreboard
+request) and ``edca`` ORs in ``slot_en``; the scoreboard
 sends only while it is low. The scoreboard's send (``ba_start``) keeps the
 slot timer from registering a boundary on the next edge. A continuation
 checks ``ba_busy`` in its claim cycle and again in its request cycle, so a
@@ -103,10 +103,37 @@ Verilator, the five cases pass alone at their own phases and chained at
 the five pass from random starts (seeds 1 and 2), with the assertions of
 ``tb/bind``, and in the simulator hook (``tb/run.sh sim``) at both grades.
 
+The model's test of the committed programs now expects 17 case files per
+grade; its 18 tests pass. Sign-off's design check passes at both grades
+(twelve runs), and its early run passes on the placed netlists of both.
+
+Timing at placement
+-------------------
+
+The flow was run through scan stitching for both grades (``make
+BASE_COMMIT= early``, ``make edca140-early``), and for the 140 MHz grade also
+on the RTL before the repair, and the paths were timed at slow with
+placement parasitics and ideal clocks (setup slack, ns):
+
+============================================ ======= ============ ============
+endpoint                                     120 MHz 140 MHz      140 MHz
+                                                     (after)      (before)
+============================================ ======= ============ ============
+``u_slot.slot_en`` (now from ``ba_start``)   2.07    0.99         2.00
+``u_txop.vector`` (request and TXVECTOR)     1.34    0.81         0.80
+``u_sb.cnt_ba_dropped``                      2.22    1.32         1.32
+``u_sb.ba_resp_pending``                     3.51    2.73         2.80
+gate enables of ``u_sb``, ``u_txop``         3.01    2.00         1.54
+worst ``core_clk`` endpoint of the block     0.26    -0.41        -0.41
+============================================ ======= ============ ============
+
+The worst endpoints are those of before (an engine's ``expire`` at 120 MHz,
+the payload buffers' SRAM reads at 140 MHz, which the grade's clock ECO
+closes). The new path into ``slot_en`` costs 1.0 ns at 140 MHz and keeps
+0.99 ns.
+
 Open
 ----
 
-No synthesis, layout or sign-off timing was run for this draft. The
-``ba_start`` path into ``slot_en`` and the ``tx_claim`` terms into
-``ba_send`` are new cross-unit paths whose slack at 120 MHz and 140 MHz
-still has to be read; the grant and BlockAck cycle counts are unchanged.
+Sign-off timing after clock-tree synthesis and routing, with the grade's
+ECO, has not been run for the repair; the numbers above are from placement.
