@@ -5,10 +5,7 @@
 // while later records queue. END with a BlockAck request writes the eight
 // response words in the eight cycles after it was registered. Host agreement
 // requests use the SRAM port in a cycle without records and update the cached
-// pair in that same cycle when they name it. A BlockAck is sent only while
-// the PHY FIFO is empty, the PHY side is out of reset, and no PPDU is decided
-// or in progress (tx_claim), and a PHY reset cuts off the words of one being
-// written. After a reset every agreement is
+// pair in that same cycle when they name it. After a reset every agreement is
 // written invalid, one entry per cycle, and meanwhile records are ignored and
 // SB_CMD reads busy.
 module ba_scoreboard #(
@@ -203,6 +200,8 @@ module ba_scoreboard #(
 
   assign end_request = idle_head & (head_type == RXS_END) & head[0] & aggregate_seen
                      & cache_loaded & cache.valid;
+  // A PPDU decided in this same cycle shows only in tx_claim, so it is
+  // checked here beside the FIFO and the assembler.
   assign ba_send = end_request & fifo_empty & ~asm_busy & ~ba_resp_pending & (ba_word == 4'd0)
                  & ~tx_claim & ~phy_in_reset;
   assign ba_drop = end_request & ~ba_send;

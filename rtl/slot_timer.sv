@@ -4,10 +4,7 @@
 // each microsecond, so a boundary due T us after that edge is registered
 // exactly T x (US_DIV + 1) cycles after it. The NAV, the medium state and the
 // slot counter sit behind a gate that us_tick opens, and that also opens for
-// a NAV load and for any change of the busy inputs. A BlockAck that the
-// scoreboard sends in the cycle before a boundary (ba_start) keeps that
-// boundary from being registered, as its pending response keeps the medium
-// busy from the next cycle on.
+// a NAV load and for any change of the busy inputs.
 module slot_timer (
   input  logic        hub_clk,
   input  logic        clk,
@@ -94,6 +91,8 @@ module slot_timer (
       end else if (us_tick) begin
         if (remain_us <= 7'd1) begin
           remain_us <= {1'b0, cfg_slot_us};
+          // a BlockAck sent now holds the medium from the next cycle, so no
+          // engine may win this boundary
           slot_en <= !ba_start;
         end else begin
           remain_us <= remain_us - 7'd1;

@@ -4,10 +4,7 @@
 // or the response timeout, has the queue manager resolve the aggregate, and
 // sends the next aggregate SIFS after the BlockAck while the TXOP limit
 // allows. A second small machine sends the BlockAck responses that the
-// scoreboard has put into the PHY FIFO. The scoreboard sends one only while
-// tx_claim is low, and every request of this block waits for ba_busy to be
-// low in the cycle that decides it, so a response and a PPDU never share the
-// FIFO.
+// scoreboard has put into the PHY FIFO.
 module txop_ctrl
   import edca_pkg::*;
 #(

@@ -104,36 +104,26 @@ the five pass from random starts (seeds 1 and 2), with the assertions of
 ``tb/bind``, and in the simulator hook (``tb/run.sh sim``) at both grades.
 
 The model's test of the committed programs now expects 17 case files per
-grade; its 18 tests pass. Sign-off's design check passes at both grades
-(twelve runs), and its early run passes on the placed netlists of both.
+grade, and its 18 tests pass.
 
-Timing at placement
--------------------
-
-The flow was run through scan stitching for both grades (``make
-BASE_COMMIT= early``, ``make edca140-early``), and for the 140 MHz grade also
-on the RTL before the repair, and the paths were timed at slow with
-placement parasitics and ideal clocks (setup slack, ns):
-
-============================================ ======= ============ ============
-endpoint                                     120 MHz 140 MHz      140 MHz
-                                                     (after)      (before)
-============================================ ======= ============ ============
-``u_slot.slot_en`` (now from ``ba_start``)   2.07    0.99         2.00
-``u_txop.vector`` (request and TXVECTOR)     1.34    0.81         0.80
-``u_sb.cnt_ba_dropped``                      2.22    1.32         1.32
-``u_sb.ba_resp_pending``                     3.51    2.73         2.80
-gate enables of ``u_sb``, ``u_txop``         3.01    2.00         1.54
-worst ``core_clk`` endpoint of the block     0.26    -0.41        -0.41
-============================================ ======= ============ ============
-
-The worst endpoints are those of before (an engine's ``expire`` at 120 MHz,
-the payload buffers' SRAM reads at 140 MHz, which the grade's clock ECO
-closes). The new path into ``slot_en`` costs 1.0 ns at 140 MHz and keeps
-0.99 ns.
+A trial merge with the branch that holds the TXOP outcome and queue manager
+repairs (fd0de5c) merges the RTL and the testbench without conflict. The
+conflicts are the lists of runs and cases, the model test's case count, the
+continuation paragraph of the interface's *TXOP* section and the run table
+of the plan. With those taken from both sides, every case file of both
+grades regenerates unchanged, and all sixteen runs of the merge pass at
+8.333 ns and at 7.142 ns.
 
 Open
 ----
 
-Sign-off timing after clock-tree synthesis and routing, with the grade's
-ECO, has not been run for the repair; the numbers above are from placement.
+Sign-off timing after clock-tree synthesis and routing has not been run on
+the repair. The new paths are the scoreboard's cycle-0 send into the slot
+timer's ``slot_en`` and the ``tx_claim`` terms into the send, and the grant
+and BlockAck cycle counts are unchanged. A placement of each grade timed at
+slow with ideal clocks left ``slot_en`` 2.07 ns of setup slack at 120 MHz
+and 0.99 ns at 140 MHz (2.00 ns before the repair), against a worst
+``core_clk`` endpoint of 0.26 ns and -0.41 ns that the repair does not
+change. The merged design has sixteen runs,
+four more than sign-off's design check allows, unless the other branch's
+new case files are also played with ``+then``.
