@@ -97,7 +97,12 @@
       "tests/cases/refusals.hex",
       "tests/cases/burst_fail.hex",
       "tests/cases/ba_hole.hex",
-      "tests/cases/txop_limit.hex"
+      "tests/cases/txop_limit.hex",
+      "tests/cases/ba_late_end.hex",
+      "tests/cases/ba_race.hex",
+      "tests/cases/ba_rst_phy.hex",
+      "tests/cases/ba_carrier.hex",
+      "tests/cases/ba_rx_order.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -109,15 +114,11 @@
       "+test=rst_phy +phy_phase_ps=7700",
       "+test=rst_dma +phy_phase_ps=10900",
       "+test=contention +phy_phase_ps=1900",
-      "+test=txop +phy_phase_ps=4700",
-      "+test=blockack +phy_phase_ps=8900",
-      "+test=rings +phy_phase_ps=11700",
+      "+test=txop +phy_phase_ps=4700 +then=burst_fail,ba_hole,txop_limit",
+      "+test=blockack +phy_phase_ps=8900 +then=ba_late_end,ba_race,ba_rst_phy,ba_carrier,ba_rx_order",
+      "+test=rings +phy_phase_ps=11700 +then=refusals",
       "+test=latency +phy_phase_ps=6200",
-      "+test=engines +phy_phase_ps=2700",
-      "+test=refusals +phy_phase_ps=9500",
-      "+test=burst_fail +phy_phase_ps=5900",
-      "+test=ba_hole +phy_phase_ps=9500",
-      "+test=txop_limit +phy_phase_ps=3700"
+      "+test=engines +phy_phase_ps=2700"
     ]
   },
   "spec": "doc/plan.rst",

@@ -97,7 +97,12 @@
       "tests/cases/edca140/refusals.hex",
       "tests/cases/edca140/burst_fail.hex",
       "tests/cases/edca140/ba_hole.hex",
-      "tests/cases/edca140/txop_limit.hex"
+      "tests/cases/edca140/txop_limit.hex",
+      "tests/cases/edca140/ba_late_end.hex",
+      "tests/cases/edca140/ba_race.hex",
+      "tests/cases/edca140/ba_rst_phy.hex",
+      "tests/cases/edca140/ba_carrier.hex",
+      "tests/cases/edca140/ba_rx_order.hex"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps",
@@ -109,15 +114,11 @@
       "+test=rst_phy +cases=tests/cases/edca140 +phy_phase_ps=7700",
       "+test=rst_dma +cases=tests/cases/edca140 +phy_phase_ps=10900",
       "+test=contention +cases=tests/cases/edca140 +phy_phase_ps=1900",
-      "+test=txop +cases=tests/cases/edca140 +phy_phase_ps=4700",
-      "+test=blockack +cases=tests/cases/edca140 +phy_phase_ps=8900",
-      "+test=rings +cases=tests/cases/edca140 +phy_phase_ps=11700",
+      "+test=txop +cases=tests/cases/edca140 +phy_phase_ps=4700 +then=burst_fail,ba_hole,txop_limit",
+      "+test=blockack +cases=tests/cases/edca140 +phy_phase_ps=8900 +then=ba_late_end,ba_race,ba_rst_phy,ba_carrier,ba_rx_order",
+      "+test=rings +cases=tests/cases/edca140 +phy_phase_ps=11700 +then=refusals",
       "+test=latency +cases=tests/cases/edca140 +phy_phase_ps=6200",
-      "+test=engines +cases=tests/cases/edca140 +phy_phase_ps=2700",
-      "+test=refusals +cases=tests/cases/edca140 +phy_phase_ps=9500",
-      "+test=burst_fail +cases=tests/cases/edca140 +phy_phase_ps=5900",
-      "+test=ba_hole +cases=tests/cases/edca140 +phy_phase_ps=9500",
-      "+test=txop_limit +cases=tests/cases/edca140 +phy_phase_ps=3700"
+      "+test=engines +cases=tests/cases/edca140 +phy_phase_ps=2700"
     ]
   },
   "spec": "doc/plan.rst",

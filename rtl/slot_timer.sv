@@ -15,6 +15,7 @@ module slot_timer (
   input  logic [5:0]  cfg_sifs_us,
   input  logic        cca_busy,
   input  logic        tx_busy,
+  input  logic        ba_start,
   input  logic        nav_load,
   input  logic [15:0] nav_us,
   output logic        us_tick,
@@ -90,7 +91,9 @@ module slot_timer (
       end else if (us_tick) begin
         if (remain_us <= 7'd1) begin
           remain_us <= {1'b0, cfg_slot_us};
-          slot_en <= 1'b1;
+          // a BlockAck sent now holds the medium from the next cycle, so no
+          // engine may win this boundary
+          slot_en <= !ba_start;
         end else begin
           remain_us <= remain_us - 7'd1;
         end

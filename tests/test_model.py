@@ -200,7 +200,7 @@ def _writes(case, addr):
     fixed = {"END": 1, "WR": 3, "RD": 4, "DESC": 3, "DESC_SYNC": 1, "CCA": 1, "WAIT_NS": 2, "WAIT_PPDU": 1,
              "RXEND": 1, "CPL": 2, "CPL_SYNC": 1, "REQ": 3, "REQCHK": 1, "RESET": 4, "WAIT_EV": 3, "SET": 2,
              "NOREQ": 2, "STEP": 1, "FIGURE": 1, "AXI_SAME": 4, "REQ_AFTER": 2, "SUMMARY_DUE": 1, "WR_AT": 4,
-             "PERIOD": 1}
+             "PERIOD": 1, "RXEND_AT": 2}
     names = {code: name for name, code in g.OP.items()}
     out = []
     words = case.words
@@ -253,7 +253,7 @@ def test_committed_programs_are_the_generators():
     try:
         for core_ns, out, folder in GRADES:
             cases = g.build_cases(core_ns, command=g.command_line(out, core_ns, g.NUM_VIF))
-            assert len(cases) == 13
+            assert len(cases) == 21
             for c in cases:
                 path = os.path.join(root, folder, c.name + ".hex")
                 with open(path) as f:
