@@ -326,7 +326,7 @@ that can decide in a cycle is told about the other in that cycle:
   registering a boundary on the next edge, so an ``END`` one cycle before a
   boundary takes the medium as one sent earlier does through ``tx_busy``.
 * A grant therefore never meets a pending response, which an assertion
-  checks, and ``S_DEFER`` is not reached. A continuation checks ``ba_busy``
+  checks. A continuation checks ``ba_busy``
   both in the cycle that claims it and in the next, which registers its
   request, so a response owed by then goes first and the TXOP ends as a
   success.

@@ -73,7 +73,6 @@ module txop_ctrl
 
   typedef enum logic [2:0] {
     S_IDLE,
-    S_DEFER,
     S_TX,
     S_ABORT,
     S_WAIT_BA,
@@ -100,7 +99,7 @@ module txop_ctrl
   logic        resp_rx;
   logic [9:0]  resp_us;
 
-  // next aggregate of the engine in the burst, or of a deferred grant
+  // next aggregate of the engine in the burst
   logic [15:0] next_length;
   logic [3:0]  next_mcs;
   logic [4:0]  next_count;
@@ -230,7 +229,7 @@ module txop_ctrl
       end
 
       // latch the next aggregate
-      if ((state == S_IDLE && grant_valid) || state == S_BURST) begin
+      if (state == S_BURST) begin
         next_length <= chosen.length;
         next_mcs <= chosen.mcs;
         next_count <= chosen.count;
@@ -247,8 +246,6 @@ module txop_ctrl
             if (in_reset) begin
               txop_done <= 1'b1;
               txop_ok <= 1'b0;
-            end else if (ba_busy) begin
-              state <= S_DEFER;
             end else begin
               tx_req <= 1'b1;
               vector <= {1'b0, 1'b1, chosen.mcs, chosen.length};
@@ -261,29 +258,6 @@ module txop_ctrl
               elapsed_cycles <= '0;
               state <= S_TX;
             end
-          end
-        end
-
-        // A grant that met a response would wait here for it. None does: the
-        // scoreboard sends no response from a boundary's edge to the PPDU's
-        // end, and one sent before that edge keeps the boundary from coming
-        // (the assertion at the end checks it).
-        S_DEFER: begin
-          if (in_reset) begin
-            txop_done <= 1'b1;
-            txop_ok <= 1'b0;
-            state <= S_IDLE;
-          end else if (!ba_busy && gap == '0) begin
-            tx_req <= 1'b1;
-            vector <= {1'b0, 1'b1, next_mcs, next_length};
-            active_tid <= next_tid;
-            fetch_count <= next_count;
-            fetch_start <= 1'b1;
-            asm_start <= 1'b1;
-            hold_valid <= 1'b1;
-            elapsed_us <= 14'd1;
-            elapsed_cycles <= '0;
-            state <= S_TX;
           end
         end
 

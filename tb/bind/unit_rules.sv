@@ -173,7 +173,7 @@ endmodule
 bind txop_ctrl txop_elapsed_rule u_elapsed_rule (
   .clk        (clk),
   .rst_n      (rst_n),
-  .opening    (state == S_IDLE || state == S_DEFER),
+  .opening    (state == S_IDLE),
   .sending    (state == S_TX),
   .burst      (state == S_BURST),
   .elapsed_us (elapsed_us),
