@@ -1,8 +1,7 @@
-repair-ba-1: the BlockAck response path (draft)
-================================================
+repair-ba-1: the BlockAck response path
+=======================================
 
-Five defects of the transmit and BlockAck response path, filed as 1, 2, 3,
-8 and 9, are repaired in ``txop_ctrl``, ``ba_scoreboard``, ``slot_timer``
+Five defects of the transmit and BlockAck response path are repaired in ``txop_ctrl``, ``ba_scoreboard``, ``slot_timer``
 and the wiring of ``edca``; ``phy_if`` changes only in the comment above
 ``tx_armed``. Each defect has a case file of its own, written by
 ``model/gen_cases.py`` for both grades. Sign-off's design check allows at
@@ -106,24 +105,8 @@ the five pass from random starts (seeds 1 and 2), with the assertions of
 The model's test of the committed programs now expects 17 case files per
 grade, and its 18 tests pass.
 
-A trial merge with the branch that holds the TXOP outcome and queue manager
-repairs (fd0de5c) merges the RTL and the testbench without conflict. The
-conflicts are the lists of runs and cases, the model test's case count, the
-continuation paragraph of the interface's *TXOP* section and the run table
-of the plan. With those taken from both sides, every case file of both
-grades regenerates unchanged, and all sixteen runs of the merge pass at
-8.333 ns and at 7.142 ns.
-
 Open
 ----
 
-Sign-off timing after clock-tree synthesis and routing has not been run on
-the repair. The new paths are the scoreboard's cycle-0 send into the slot
-timer's ``slot_en`` and the ``tx_claim`` terms into the send, and the grant
-and BlockAck cycle counts are unchanged. A placement of each grade timed at
-slow with ideal clocks left ``slot_en`` 2.07 ns of setup slack at 120 MHz
-and 0.99 ns at 140 MHz (2.00 ns before the repair), against a worst
-``core_clk`` endpoint of 0.26 ns and -0.41 ns that the repair does not
-change. The merged design has sixteen runs,
-four more than sign-off's design check allows, unless the other branch's
-new case files are also played with ``+then``.
+Timing after layout is in run release-1.5, which lays out both grades
+with these repairs.

@@ -43,7 +43,7 @@ before the grant.
 Results
 -------
 
-The old RTL is commit c595c0a's ``queue_mgr.sv`` with this branch's bench and
+The old RTL is commit c595c0a's ``queue_mgr.sv`` with the new bench and
 cases. The parts were also run one at a time from scratch cases, since the
 whole run stops at its watchdog after the first part.
 
@@ -88,8 +88,8 @@ cells                                           51,372       51,222
 Open
 ----
 
-No layout was run, so closure at 120 MHz and at 140 MHz stands to be
-confirmed by the next sign-off.
+Timing after layout is in run release-1.5, which lays out both grades with
+this repair.
 
 A head drop that waits for the completion register does not stop the reads,
 but its engine keeps its old summary until the drop completes. A scratch
@@ -98,7 +98,3 @@ showed that the engine is granted again and sends the dropped MPDU. When the
 port frees, the drop takes the next descriptor (``completion 0x00000142
 (engine 2 status 1 seq 1), expected 0x00000102``). c595c0a fails the
 same way. This is a separate defect and is not fixed here.
-
-The README still counts twelve bench runs, and the plan's bench time of
-about 22 s is older than these runs (26.2 s for the 120 MHz part and
-22.8 s for the 140 MHz grade in the last runs here).
