@@ -54,6 +54,7 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   if {[info exists ::env(PBUF_CLK_LEAD)] && $::env(PBUF_CLK_LEAD) ne ""} {
     source flow/eco_clocks.tcl
     trim_csr_root
+    trim_latest
     set_payload_clocks 1
   }
 
@@ -124,6 +125,7 @@ if {[info commands set_payload_clocks] ne ""} {
   read_signoff_parasitics
   global_route -start_incremental
   set before [net_pins]
+  trim_latest
   set_payload_clocks 0
   detailed_placement
   set after [net_pins]

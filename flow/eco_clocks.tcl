@@ -29,6 +29,11 @@ set guard_before_route 0.020
 set guard_after_route 0.005
 set lead_guard $guard_before_route
 
+# The tree's latest register outside the capture flops is resized down to
+# 20 ps under the 2.7 ns insertion limit, which leaves room for sign-off's
+# parasitics (9 ps later than the extraction on run eco-140-2).
+set latest_aim 2.68
+
 proc latest_register {} {
   set latest 0.0
   foreach clock {core_clk csr_clk} {
@@ -139,6 +144,37 @@ proc tree_latest {} {
     }
   }
   list $latest $name
+}
+
+# The buffers on the path to the tree's latest register are resized one at
+# a time, the one that lowers it most first, while that lowers it. A resize
+# moves every register behind that buffer, so the payload clocks are set
+# after it, against the reference it leaves.
+proc trim_latest {} {
+  set cells [resize_cells]
+  for {set round 0} {$round < 20} {incr round} {
+    lassign [tree_latest] latest name
+    if {$latest <= $::latest_aim} break
+    set best {}
+    set best_latest $latest
+    foreach buffer [clock_buffers [sta::sta_to_db_pin [get_pins $name]]] {
+      set cell [[$buffer getMaster] getName]
+      foreach other $cells {
+        if {$other eq $cell} continue
+        replace_cell [$buffer getName] $other
+        set now [lindex [tree_latest] 0]
+        if {$now < $best_latest - 1e-4} {
+          set best [list [$buffer getName] $other]
+          set best_latest $now
+        }
+      }
+      replace_cell [$buffer getName] $cell
+    }
+    if {![llength $best]} break
+    replace_cell {*}$best
+    utl::report [format "eco: %s to %s, tree's latest register %.3f ns, was %.3f (%s)" \
+      {*}$best $best_latest $latest $name]
+  }
 }
 
 # worst setup slack through the unit's read: the macro's B inputs, its
@@ -269,6 +305,17 @@ proc resize_best {unit buffers} {
   }
 }
 
+# the buffers that drive the unit's capture flops, each of which sets its
+# own flops apart from the rest
+proc capture_leaves {unit} {
+  set leaves {}
+  foreach pin [get_pins "u_pbuf$unit.u_sram.rd_data*/CLK"] {
+    set driver [driver_of [sta::sta_to_db_pin $pin]]
+    if {[is_buffer $driver]} { lappend leaves $driver }
+  }
+  lsort -unique $leaves
+}
+
 proc unit_pins {unit} {
   set block [ord::get_db_block]
   set macro_pin [[$block findInst "u_pbuf$unit.u_sram.u_macro"] findITerm B_CLK]
@@ -293,9 +340,10 @@ proc report_payload_clocks {title} {
     [worst_slack -max -corner slow] [worst_slack -min -corner slow] [worst_slack -min -corner typ] [worst_slack -min -corner fast]]
 }
 
-# Resizes come first; then pads, on the estimate of their own delay, where
-# a pad on B_CLK or before the capture gate lowers the cost; then resizes
-# again. The units are set twice over, so that each is judged once more
+# Resizes come first, on the path to the macro and the first capture flop
+# and then on each leaf of the capture flops; then pads, on the estimate of
+# their own delay, where a pad on B_CLK or before the capture gate lowers
+# the cost; then resizes again. The units are set twice over, so that each is judged once more
 # against the reference that the others leave. The pass after routing
 # resizes only, on the routed extraction.
 proc set_payload_clocks {with_pads} {
@@ -310,6 +358,7 @@ proc set_payload_clocks {with_pads} {
       set before [payload_state $unit]
       set buffers [lsort -unique [concat [clock_buffers $macro_pin] [clock_buffers $flop_pin]]]
       resize_best $unit $buffers
+      resize_best $unit [capture_leaves $unit]
       if {$with_pads} {
         foreach {pin kind} [list $macro_pin pbuf $gate_pin capture] {
           for {set pad 0} {$pad < $::env(CTS_MAX_PADS)} {incr pad} {
