@@ -1281,10 +1281,10 @@ resistance and capacitance fitted from that extraction (``LAYER_RC`` in
 ``flow/edca140.mk``), repair to the flow's margin, and close setup on the
 extraction in the ECO stage as the 120 MHz part does.
 
-The closed layout
-~~~~~~~~~~~~~~~~~
+The closed layout of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The closed layout (run eco-140-2, sign-off run signoff-140-1) was built
+The closed layout of release 1.4 (run eco-140-2, sign-off run signoff-140-1) was built
 this way. The tree stage hangs each payload buffer's SRAM read gate on the
 first tree buffer below the unit gate and pads the B_CLK pin with small
 buffers toward 0.57 ns ahead of the latest register. On the extraction the
@@ -1338,17 +1338,34 @@ sustained                   closed layout (11.9% on the trial)
 one word per core cycle     unchanged, since the read stays one cycle
 =========================== ===========================================================
 
-No RTL change is proposed, so every port keeps its cycle behaviour, and
-the locked bench and the model hold as they are. The closure changes the
-tree stage and its settings for the grade alone, set on ``make edca140``'s
-command line, so that the 120 MHz part's flow through placement, which CI
-checks, stays as it is. Release 1.3 is built from release 1.2's layout
-(commit ea52090) with the change in metal only, and sign-off compares its
-final netlist with this checkout's synthesis of the same RTL, so nothing
-of the grade's closure reaches it. If the closure does need an RTL change,
-it goes into a patch in ``eco/`` that make applies to a copy of the RTL for
-the grade's build, so that release 1.3 still compares against the RTL it
-was made from.
+The closure changes the tree stage and its settings for the grade alone,
+set on ``make edca140``'s command line, so that the 120 MHz part's flow
+through placement, which CI checks, stays as it is.
+
+Release 1.5: both levels laid out again
+---------------------------------------
+
+Release 1.5 repairs nine faults seen at the ports (the BlockAck response
+path, the outcome of each PPDU of a TXOP, the TXOP limit and refusals on a
+stalled completion port). They change the base layers, so both levels are
+laid out again from this checkout: the 120 MHz part with the stages that
+the grade uses at 8.333 ns, without the grade's settings, and the grade as
+before. Release 1.3's change in metal only (``flow/eco_metal.tcl`` and
+``flow/eco/tx_hold.tcl`` on release 1.2's layout) is no longer built. Its
+scripts stay in the tree and run at commit 53795af.
+
+The 120 MHz part's first layout from this checkout put csr_clk's registers
+about one root pad behind core_clk's, as the grade's did before its ECO
+trimmed them: its latest register read 2.831 ns on sign-off's parasitics.
+The ECO stage now does at both grades what it did for the grade alone. It
+takes pads off csr_clk's root while csr_clk's latest register is over half
+a pad behind core_clk's, and then resizes the buffers on the path to the
+latest register outside the capture flops, one at a time, while that is
+over 2.68 ns. On the part's routed database these two steps took the
+latest register from 2.832 to 2.677 ns on the extraction. The grade's
+layout does not reach the second step (2.651 ns).
+
+RELEASE15_TABLE
 
 Protocol models
 ---------------

@@ -50,11 +50,11 @@ if {[info exists ::env(ECO_EDITS)] && $::env(ECO_EDITS) ne ""} {
   # 1 ns of the worst on release 1.2 (run flow-rc-1).
   set eco_setup_margin 0.05
 
-  # payload buffer read clocks on the extraction
+  # trees and payload buffer read clocks on the extraction
+  source flow/eco_clocks.tcl
+  trim_csr_root
+  trim_latest
   if {[info exists ::env(PBUF_CLK_LEAD)] && $::env(PBUF_CLK_LEAD) ne ""} {
-    source flow/eco_clocks.tcl
-    trim_csr_root
-    trim_latest
     set_payload_clocks 1
   }
 
@@ -117,16 +117,18 @@ detailed_route -output_drc $::env(OUTPUT_DIR)/drc.rpt -droute_end_iter $::env(DR
   -or_seed $::env(PNR_SEED) -verbose 1
 check_antennas -report_file $::env(OUTPUT_DIR)/antenna.rpt
 
-# payload buffer read clocks, routed
-# New pads are timed without wires of their own, so the payload clocks are
-# set again on the routed extraction by resizes alone, and the few nets
-# that these touch are routed again.
-if {[info commands set_payload_clocks] ne ""} {
+# trees and payload buffer read clocks, routed
+# New pads are timed without wires of their own, so the latest register and
+# the payload clocks are set again on the routed extraction by resizes
+# alone, and the few nets that these touch are routed again.
+if {[info commands trim_latest] ne ""} {
   read_signoff_parasitics
   global_route -start_incremental
   set before [net_pins]
   trim_latest
-  set_payload_clocks 0
+  if {[info exists ::env(PBUF_CLK_LEAD)] && $::env(PBUF_CLK_LEAD) ne ""} {
+    set_payload_clocks 0
+  }
   detailed_placement
   set after [net_pins]
   set touched 0
@@ -151,7 +153,7 @@ write_def $::env(OUTPUT_DIR)/edca.def
 
 read_signoff_parasitics
 report_corners $summary "after the ECO, extracted"
-if {[info commands report_payload_clocks] ne ""} {
+if {[info exists ::env(PBUF_CLK_LEAD)] && $::env(PBUF_CLK_LEAD) ne ""} {
   report_payload_clocks "after the ECO, extracted"
 }
 

@@ -1,4 +1,5 @@
-# clocks of the 140 MHz grade set again on extracted wires
+# clock trees set again on extracted wires: csr_clk's root and the latest
+# register at both grades, the payload buffers' read clocks at 140 MHz
 #
 # The tree stage pads csr_clk's root until its mean insertion meets
 # core_clk's on the placement estimate, which reads core_clk's long trunks
@@ -14,8 +15,10 @@
 # and resizing the buffers on each path does the rest. A resize keeps every
 # net, so the extraction times it exactly, where a new pad has no wire yet.
 
-lassign $::env(PBUF_CLK_LEAD) lead_min lead_max
-set lead_mid [expr {($lead_min + $lead_max) / 2.0}]
+if {[info exists ::env(PBUF_CLK_LEAD)] && $::env(PBUF_CLK_LEAD) ne ""} {
+  lassign $::env(PBUF_CLK_LEAD) lead_min lead_max
+  set lead_mid [expr {($lead_min + $lead_max) / 2.0}]
+}
 
 # Each lead is measured against the latest core_clk or csr_clk register
 # outside the read's capture flops (the tree's own latest register), and
@@ -235,7 +238,9 @@ proc payload_cost {state} {
 # cells that a pad or a buffer on the payload clock paths may take: the pad
 # cells and the tree builder's own
 proc resize_cells {} {
-  lsort -unique [concat $::env(PBUF_PAD_CELLS) $::env(CTS_BUF_LIST)]
+  set cells $::env(CTS_BUF_LIST)
+  if {[info exists ::env(PBUF_PAD_CELLS)]} { lappend cells {*}$::env(PBUF_PAD_CELLS) }
+  lsort -unique $cells
 }
 
 # A pad before a pin stays, in the size that costs least with the path's

@@ -16,7 +16,7 @@ parser.add_argument("--simulator", required=True, help="simulator command, given
 parser.add_argument("--build", required=True)
 parser.add_argument("--probe", default="tb/bind/ba_latency.sv")
 parser.add_argument("--test", default="blockack")
-parser.add_argument("--responses", type=int, default=7, help="BlockAcks that the run sends")
+parser.add_argument("--responses", type=int, default=19, help="BlockAcks that the run writes whole")
 parser.add_argument("--limit", type=int, default=8, help="latest core cycle of the last word")
 parser.add_argument("--timeout", type=int, default=1800, help="seconds")
 args = parser.parse_args()
