@@ -620,17 +620,15 @@ reset            effect on traffic in flight
                  clean. A PPDU in progress is cut off: ``phy_tx_req`` falls.
                  ``COUNTERS`` is cleared.
 ``rst_csr_n``    Every register but ``COUNTERS`` returns to its reset value,
-                 so every engine is disabled. ``COUNTERS`` keeps its counts. AXI transfers in flight are lost. The core
-                 scheduler sees the engines disabled; a TXOP in progress runs
-                 to its end.
+                 so every engine is disabled. ``COUNTERS`` keeps its counts.
+                 AXI transfers in flight are lost. The core scheduler sees
+                 the engines disabled; a TXOP in progress runs to its end.
 ``rst_phy_n``    The PHY FIFO and the PHY side of every crossing are cleared.
                  A PPDU whose request is up ends as a failed transmission.
                  A PPDU already sent whole is resolved by its BlockAck or
                  its timeout as usual, and a reset between the PPDUs of a
                  burst ends the TXOP with the outcome of the PPDU before it.
-                 A pending BlockAck response is abandoned, and so is one
-                 whose ``END`` is registered while the reset is low. Owed
-                 payload keeps arriving and the assembler drops the rest of
+                 Owed payload keeps arriving and the assembler drops the rest of
                  that PPDU's payload; the retry starts from clean buffers.
                  A pending BlockAck response is abandoned, and no word of it
                  is written after the FIFO leaves its reset, so nothing of

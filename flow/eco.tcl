@@ -140,7 +140,7 @@ if {[info commands trim_latest] ne ""} {
   }
   global_route -end_incremental
   if {$touched} {
-    utl::report "eco: $touched nets to route again after the payload clocks"
+    utl::report "eco: $touched nets to route again after the clock resizes"
     detailed_route -output_drc $::env(OUTPUT_DIR)/drc.rpt -droute_end_iter $::env(DRT_END_ITERATION) \
       -or_seed $::env(PNR_SEED) -verbose 1
     check_antennas -report_file $::env(OUTPUT_DIR)/antenna.rpt
