@@ -605,11 +605,12 @@ def case_rings():
 
     # A descriptor for a disabled engine is rejected when it arrives, also
     # with the completion path full. The host holds its completions until
-    # five rejects fill that path, so the sixth waits in the queue manager's
-    # completion slot, and enabling engine 7 after it must not put it in the
-    # ring.
+    # five rejects fill that path and the sixth the queue manager's
+    # completion slot. The seventh then waits in the enqueue stage, and
+    # enabling engine 7 after it must not put it in the ring. The rejects are
+    # spaced so that each completion has left the slot before the next comes.
     c.set(KNOB_CPL_READY, 0)
-    for _ in range(6):
+    for _ in range(7):
         c.desc(7, c.new_desc(100, 4, 6, 7))
         c.wait_ns(200)
     c.emit("DESC_SYNC")
