@@ -1515,8 +1515,9 @@ run             covers
                 the last good MPDU, two pairs in one aggregate, no
                 agreement, a response dropped during our own PPDU
 ``rings``       a BK ring filled past its depth and then VO, disabled and
-                out-of-range engines, lengths 0 and 4,092, station, TID and
-                MCS runs, the PSDU limit
+                out-of-range engines, lengths 0 and 4,092, seven spaced
+                refusals while the host holds its completions, station, TID
+                and MCS runs, the PSDU limit
 ``latency``     36 contention rounds of short aggregates on four engines
 ``refusals``    a PPDU of two 1,500-byte MPDUs granted while the host holds
                 its completions and offers 40 refused descriptors, once each
