@@ -40,7 +40,9 @@ unheld engine while the walk is idle (27, any engine), or a record that
 arrives while the scoreboard FIFO is read (106). The blockack run has three
 pair changes away from a clean pair, which mutant 3 writes back, and the
 slot that mutant 102 takes away is filled 12 to 14 times in the rings run
-and a few times in workload, txop and latency.
+and a few times in workload, txop and latency. With mutant 0 or 108 applied
+to a copy of the RTL as a flop without reset, all twelve runs still pass at
+120 MHz from random starts (``tb/run.sh random``, seeds 1 to 3).
 
 Results
 -------
