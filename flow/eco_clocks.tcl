@@ -26,10 +26,12 @@ if {[info exists ::env(PBUF_CLK_LEAD)] && $::env(PBUF_CLK_LEAD) ne ""} {
 # before routing keeps the leads and the capture flops a guard inside their
 # bounds at least as wide as the drift that routing the touched nets gave
 # on run eco-140-1 (u_pbuf1's capture flops rose 21 ps, and every lead
-# moved 16 ps with them); the pass after routing, which only resizes and
-# whose nets the extraction times, keeps 5 ps.
+# moved 16 ps with them). The pass after routing only resizes, and the
+# extraction times its nets, but sign-off's parasitics read the leads up to
+# 10 ps longer (u_pbuf1's 0.591 ns read 0.601 ns on release 1.5's first
+# layout), so it keeps 15 ps.
 set guard_before_route 0.020
-set guard_after_route 0.005
+set guard_after_route 0.015
 set lead_guard $guard_before_route
 
 # The tree's latest register outside the capture flops is resized down to
