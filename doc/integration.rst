@@ -5,18 +5,17 @@ Integrating edca
 inside. The chip places it, brings four clocks and four resets to it, joins
 its supply grid from TopMetal2 and hooks its 26 scan chains into the chip's
 test controller. This page says what the chip must give the block and what
-the block's views rest on. The figures come from run release-1.3 (commit
-53795af), unless a row names another run. Release 1.3 is a change in metal
-only on release 1.2's layout (commit ea52090), so the outline, pins, cells
-and clock trees are release 1.2's and its figures below still hold where a
-row names release 1.2. The block is not signed off: sign-off ends OPEN on
-mutants alone (see the README).
+the block's views rest on. Release 1.5 (run release-1.5, commit 8164902)
+lays out both levels again from the same RTL, on release 1.2's outline and
+pins, so the chip can take either part. Its sign-off and clock-tree figures
+are in the README and the run record. The timing models, insertion delays
+and latency figures below were not made again for release 1.5: each row
+names the release it comes from, and they must be remeasured on release
+1.5's views before the chip relies on them. The block is not signed off:
+sign-off ends OPEN on mutants alone at both levels (see the README).
 
 The 140 MHz grade (``edca140``) is the same block with core_clk at
-7.142 ns and csr_clk at 14.284 ns, on the same outline and pins, so the
-chip can take either part. Its figures below come from its closed layout,
-release 1.4 (run release-1.4), which sign-off also leaves OPEN on mutants
-alone.
+7.142 ns and csr_clk at 14.284 ns.
 
 Views
 -----
@@ -368,10 +367,12 @@ clock gates (hub and gates)  4      72     ``qmgr`` 1, ``dma_if`` 1 (dma_clk), p
 total                        80     1,440  80
 ============================ ====== ====== ==============================================
 
-Release 1.3 (revision 1, ``CTRL.TX_HOLD``) uses 12 of them in metal only,
-four groups beside ``csr_regs``' read decode and the arbiter (see the plan's
-section on revision 1). What is left, by kind and region, as ``make
-check-spare-cells`` reports it with the release's edits:
+Release 1.3 (revision 1, ``CTRL.TX_HOLD``) used 12 of them in metal only
+on release 1.2's layout, four groups beside ``csr_regs``' read decode and
+the arbiter (see the plan's section on revision 1). Release 1.5 carries the
+change in its RTL, and every spare of its layouts is tied and open. What
+release 1.3 left, by kind and region, as ``make check-spare-cells``
+reported it with that release's edits:
 
 =================== ====== ==== ===== ===================================
 cell                placed used  left used in

@@ -1365,7 +1365,20 @@ over 2.68 ns. On the part's routed database these two steps took the
 latest register from 2.832 to 2.677 ns on the extraction. The grade's
 layout does not reach the second step (2.651 ns).
 
-RELEASE15_TABLE
+================================ ========================= =========================
+figure, run release-1.5          120 MHz part              140 MHz grade
+================================ ========================= =========================
+setup at slow                    +0.498 ns                 +0.042 ns, a payload read
+hold at fast                     +0.092 ns                 +0.092 ns
+latest register                  2.677 ns                  2.646 ns
+skew, with the SRAM clock pins   0.427 ns, 0.553 ns        0.357 ns, 0.602 ns
+B_CLK leads                      not used                  0.560, 0.602, 0.543,
+                                                           0.541 ns
+================================ ========================= =========================
+
+The grade's u_pbuf1 lead and its skew with the SRAM clock pins are 2 ps
+over their bounds, and its read 8 ps under the own bound of 0.05 ns. Both
+stand in the pending list with their cause.
 
 Protocol models
 ---------------

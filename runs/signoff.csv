@@ -1,18 +1,18 @@
 name,figure,value
 edca,bench_phy_util_pct,100
-edca,cell_area_um2,1.24006e+06
+edca,cell_area_um2,1.24528e+06
 edca,core_area_um2,3.75989e+06
 edca,die_area_um2,3.99971e+06
-edca,excepted_endpoints,14872
+edca,excepted_endpoints,15278
 edca,exceptions,20
-edca,hold_slack_ns,0.077494
+edca,hold_slack_ns,0.092219
 edca,max_delays_ns,8.333
 edca,period_ns,8.333
-edca,power_mw,11.1441
-edca,setup_slack_ns,0.624784
-edca,synth_cells,51109
-edca,timed_endpoints,55738
-edca,wire_length_um,4.69655e+06
+edca,power_mw,11.7553
+edca,setup_slack_ns,0.49767
+edca,synth_cells,51138
+edca,timed_endpoints,55908
+edca,wire_length_um,4.70377e+06
 edca140,bench_phy_util_pct,100
 edca140,cell_area_um2,1.25438e+06
 edca140,core_area_um2,3.75989e+06
