@@ -108,7 +108,39 @@ edca ``eco/edca.def``       7903551543583806
 The 140 MHz grade
 -----------------
 
-GRADE_SECTION
+``make edca140-signoff`` in the same clone took 24 minutes (its first
+stages had been built by a start that was stopped). Sign-off ended OPEN on
+mutants alone with 27 checks passing, as for the 120 MHz part; every own
+check passed but the clock-tree check, and each of the 24 bad-input cases
+failed as it should.
+
+::
+
+   FAIL clock tree: core_clk+csr_clk with SRAM pins skew 0.602 ns over 0.6 ns, u_pbuf1.u_sram.u_macro/B_CLK to g_eng[23].u_eng.lfsr[9]$_DFFE_PN1P_/CLK
+   FAIL clock tree: u_pbuf1.u_sram.u_macro/B_CLK leads the latest register by 0.602 ns, outside 0.50 to 0.60 ns
+
+=============================== ============================================ =============
+figure                          edca140, release-1.5                         limit
+=============================== ============================================ =============
+setup, func, slow/typ/fast      +0.042 / +1.666 / +2.329 ns (u_pbuf3's read) >= 0
+setup, shift, slow              +2.167 ns                                    >= 0
+hold, fast/typ/slow             +0.094 / +0.169 / +0.281 ns                  >= 0
+payload read at slow            +0.042 ns                                    0.05 (own)
+latest register                 2.646 ns                                     2.7
+skew, registers / SRAM pins     0.357 / 0.602 ns                             0.6
+B_CLK leads                     0.560, 0.602, 0.543, 0.541 ns                0.50 to 0.60
+hold-fix cells                  2.38%                                        8%
+idle / sustained power          1.26 / 10.34 mW, 12.2%                       15%
+synchronizer stages apart       29.6 um                                      50 um
+BlockAck on the routed netlist  19 of 8 words by core cycle 8                8 cycles
+static IR drop                  0.054%                                       3%
+DRC, LVS, router, antenna       0, clean, 0, 0                               clean
+mutants                         23 of 30, 18 of 20                           26, 14
+=============================== ============================================ =============
+
+The grade's ``final/edca.def`` has sha256 7af651e0982af10e... and its
+netlist bb1eef49f39e0a96.... The lead and skew misses and the read under
+its own bound stand in ``signoff/pending`` with their cause.
 
 Not checked
 -----------

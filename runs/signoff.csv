@@ -14,16 +14,16 @@ edca,synth_cells,51138
 edca,timed_endpoints,55908
 edca,wire_length_um,4.70377e+06
 edca140,bench_phy_util_pct,100
-edca140,cell_area_um2,1.25438e+06
+edca140,cell_area_um2,1.26688e+06
 edca140,core_area_um2,3.75989e+06
 edca140,die_area_um2,3.99971e+06
-edca140,excepted_endpoints,14870
+edca140,excepted_endpoints,15274
 edca140,exceptions,20
-edca140,hold_slack_ns,0.088642
+edca140,hold_slack_ns,0.093581
 edca140,max_delays_ns,15.475
 edca140,period_ns,7.142
-edca140,power_mw,12.4701
-edca140,setup_slack_ns,0.079353
-edca140,synth_cells,51364
-edca140,timed_endpoints,55725
-edca140,wire_length_um,4.68709e+06
+edca140,power_mw,12.8906
+edca140,setup_slack_ns,0.042465
+edca140,synth_cells,51291
+edca140,timed_endpoints,55906
+edca140,wire_length_um,4.87404e+06

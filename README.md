@@ -49,7 +49,7 @@ Release 1.3's change in metal only is no longer built: `flow/eco_metal.tcl`,
 
 ## Targets and results
 
-Figures come from run `release-1.5`: `make signoff` and `make
+Figures come from run `release-1.5`: `make signoff` and then `make
 edca140-signoff` in a clean clone of commit 8164902 with an empty
 `build/`, which build each level from the committed files, run sign-off
 and then the project's own checks (record:
@@ -62,7 +62,7 @@ payload clocks by 2 and 8 ps (below, and in `signoff/pending`).
 |---|---|---|---|
 | setup, func, slow / typical / fast | >= 0 ns | +0.498 / +2.517 / +3.264 ns | +0.042 / +1.666 / +2.329 ns (a payload buffer read) |
 | setup, shift, slow | >= 0 ns | +1.525 ns | +2.167 ns |
-| hold, func and shift, fast / typical / slow | >= 0 ns | +0.092 / +0.169 / +0.289 ns | +0.092 / +0.169 / +0.281 ns |
+| hold, func and shift, fast / typical / slow | >= 0 ns | +0.092 / +0.169 / +0.289 ns | +0.094 / +0.169 / +0.281 ns |
 | insertion delay, every tree, slow | <= 2.7 ns | 2.677 ns | 2.646 ns |
 | skew, core_clk and csr_clk, registers / with the SRAM clock pins | <= 0.6 ns | 0.427 / 0.553 ns | 0.357 / **0.602 ns** |
 | payload B_CLK lead on the latest register (own bound) | 0.50 to 0.60 ns | not used | 0.560, **0.602**, 0.543, 0.541 ns |
