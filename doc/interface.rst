@@ -248,8 +248,11 @@ earliest on the tenth core_clk edge after the edge that registered the
 ``END`` registered after the SIFS point, or less than ten core cycles before
 it, therefore has its request registered on that tenth edge when no PPDU of
 the block is in progress. When the aggregate's ``phy_rx_end`` does not come
-within ``RESP_TIMEOUT`` us after the ``END`` is registered, the request rises
-then, between ``RESP_TIMEOUT`` - 1 and ``RESP_TIMEOUT`` us after the ``END``.
+within ``RESP_TIMEOUT`` us after the ``END`` is registered, the request
+register rises between ``RESP_TIMEOUT`` - 1 us and ``RESP_TIMEOUT`` us plus
+two core cycles after the ``END``, and the pin follows on the second phy_clk
+edge after the register, at most ``RESP_TIMEOUT`` us plus 41.7 ns (39.3 ns at
+140 MHz).
 The response is sent whatever ``phy_cca`` shows.
 
 Test (south edge)

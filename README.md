@@ -71,6 +71,7 @@ payload clocks by 2 and 8 ps (below, and in `signoff/pending`).
 | flops behind clock gates | >= 85% | 99.4% | 99.4% |
 | idle / sustained standard-cell power | <= 15% | 12.9% (1.23 / 9.49 mW) | 12.2% (1.26 / 10.34 mW) |
 | synchronizer stages apart (own limit) | <= 50 um | 36.5 um | 29.6 um |
+| slot boundary to `phy_tx_req` at the pin | <= 6 core cycles (50.0 / 42.85 ns) | 29.4 to 41.5 ns over every grant of the bench on the RTL; at the pins release 1.3's gate-level runs read the same span | 26.9 to 39.2 ns on the RTL; the layout adds up to 1.729 ns at the pins (40.87 ns worst), from release 1.4 |
 | receive status to the BlockAck's last word | <= 8 core cycles | 8 in all 19 responses of the blockack run on the routed netlist | 8 in all 19 |
 | PHY utilization in the workload | 100% | 100% | 100% |
 | static IR drop | <= 3% per rail | 0.065% | 0.054% |
@@ -166,8 +167,6 @@ closed gate before each wake event are checked only by a probe bound from
 the pins keeps a margin of 1.2 ns that comes from clock phase. The stronger
 trunk cells that the core gate needed apply to every tree, so the csr_clk,
 phy_clk and dma_clk trunks cost 0.17 mW more in idle than in release 1.0.
-
-The idle run (`+test=idle`) uses the registers of ordinary use: 120 core
 
 The idle run (`+test=idle`) uses the registers of ordinary use: 120 core
 cycles a microsecond, 9 us slots, SIFS 16 us, the default AIFSN and CW of
