@@ -136,10 +136,14 @@ completions. Once these are full, the following wait for room:
   for every engine wait behind it,
 * the resolution of a PPDU, so its TXOP ends and the next grant comes only
   after its completions have found room,
-* a head drop at the retry limit.
+* a head drop at the retry limit. The dropped MPDU stays at the head of its
+  ring and in ``ENG_STAT``'s occupancy until its completion has found room.
+  From the collision or failed PPDU that drops it until then, the engine shows
+  no valid summary, so it is not granted, and its next summary starts at the
+  descriptor after the dropped one.
 
-Payload requests, the PPDU under way and summary computations go on, and a
-granted PPDU is fetched and sent as usual.
+Payload requests, the PPDU under way and the summary computations of the
+other engines go on, and a granted PPDU is fetched and sent as usual.
 
 For every MPDU that the block sends it asks the host for the payload with one
 request of ``ceil(length / 4)`` words. The host returns the words of each
@@ -308,7 +312,10 @@ engine whose change comes later can be taken first. So with all 24 engines
 waiting and nothing else changing the bound is 64 + 23 x 50 = 1,214 core
 cycles. For example, a descriptor for an engine waiting at 0 that is
 transferred 64 core cycles or more before a boundary is granted at that
-boundary. Only these bounds are part of the interface. The order in which
+boundary. An engine whose head drop waits for room among the completions
+(see `DMA (west edge, dma_clk)`_) has no valid summary, and its bounds count
+from the dma_clk edge at which the host takes the completion that makes room
+for the drop. Only these bounds are part of the interface. The order in which
 waiting engines are taken and the edge at which each summary becomes valid
 depend on the ring contents and on what else is waiting, and may change
 within the bounds.

@@ -394,6 +394,18 @@ summary reads. The mark keeps a waiting refusal from turning into a write
 when its engine is enabled or its ring drains, since such a write would meet
 the reads that go on meanwhile.
 
+A head drop is owed from the engine's ``drop_head`` until its completion
+takes the output register (``drop_go``), and the dropped MPDU stays at the
+head of the ring until then. The queue manager starts no walk of a ring with
+a drop owed and discards one that finishes meanwhile. The engine cleared its
+own ``sum_valid`` at the drop, so it is not granted until the drop has
+completed, and the dequeue then marks it pending for a walk that starts
+behind the dropped MPDU. With a stalled completion port this can take as
+long as the host waits. We keep the head in the ring rather than take it
+off at once, since that would need a second place for the drop's
+completion, and the completions of the engine's later MPDUs would have to
+wait behind it to stay in descriptor order.
+
 A-MPDU assembly
 ---------------
 

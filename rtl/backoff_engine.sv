@@ -188,9 +188,11 @@ module backoff_engine
 
   // The frozen summary is stale once the PPDU has been resolved, so it is
   // dropped when the hold ends and the queue manager writes a fresh one.
+  // A head drop clears it at once, since it still names the dropped MPDU, and
+  // the queue manager writes no new one until the drop has completed.
   always_comb begin
     sum_present_next = sum_present;
-    if (cfg_fire) begin
+    if (cfg_fire || drop_now) begin
       sum_present_next = 1'b0;
     end else if (sum_accept) begin
       sum_present_next = sum_wr_set;

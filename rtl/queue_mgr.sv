@@ -459,7 +459,18 @@ module queue_mgr
   logic [14:0]   words_next;
   logic          b_fits;
 
-  assign walk_cand = pending & ~held & ~cfg_event;
+  // A head drop is owed from drop_head until drop_go has taken the completion
+  // slot, and its MPDU is still the ring's head meanwhile. The ring is not
+  // walked in that time and a walk that ends in it is discarded, so the
+  // engine, which cleared its summary at the drop, is not granted until the
+  // drop has completed.
+  logic [NE-1:0] drop_owed;
+
+  for (genvar e = 0; e < NE; e++) begin : g_owed
+    assign drop_owed[e] = drop_head[e] | drop_req[e] | ((drop_state != D_IDLE) && drop_engine == 6'(e));
+  end
+
+  assign walk_cand = pending & ~held & ~cfg_event & ~drop_owed;
 
   always_comb begin
     pick_lowest     = '0;
@@ -528,9 +539,10 @@ module queue_mgr
   assign div_trial = {div_rem, div_x[14]};
 
   // The walk result waits for a summary clear in the same cycle, and is
-  // dropped if the ring or configuration changed under it.
+  // dropped if the ring or configuration changed under it or a head drop is
+  // owed.
   assign walk_write_ok = ~walk_cancel & ~cfg_event[walk_engine[EB-1:0]] & ~held[walk_engine[EB-1:0]] &
-                         ~(deq_valid & (deq_engine == walk_engine));
+                         ~drop_owed[walk_engine[EB-1:0]] & ~(deq_valid & (deq_engine == walk_engine));
   assign walk_go       = (walk_state == W_WRITE) & ~clear_go & walk_write_ok;
 
   always_ff @(posedge qclk or negedge rst_n) begin
@@ -1006,7 +1018,8 @@ module queue_mgr
       pending_next[deq_engine[EB-1:0]]   = 1'b1;
       clear_req_next[deq_engine[EB-1:0]] = 1'b1;
     end
-    if (walk_state == W_WRITE && !clear_go && !walk_write_ok && held[walk_engine[EB-1:0]]) begin
+    if (walk_state == W_WRITE && !clear_go && !walk_write_ok &&
+        (held[walk_engine[EB-1:0]] || drop_owed[walk_engine[EB-1:0]])) begin
       pending_next[walk_engine[EB-1:0]] = 1'b1;
     end
     if (last_walk_valid && held[last_walk_engine[EB-1:0]]) begin
