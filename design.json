@@ -98,6 +98,7 @@
       "tests/cases/burst_fail.hex",
       "tests/cases/ba_hole.hex",
       "tests/cases/txop_limit.hex",
+      "tests/cases/drop_wait.hex",
       "tests/cases/ba_late_end.hex",
       "tests/cases/ba_race.hex",
       "tests/cases/ba_rst_phy.hex",
@@ -116,7 +117,7 @@
       "+test=contention +phy_phase_ps=1900",
       "+test=txop +phy_phase_ps=4700 +then=burst_fail,ba_hole,txop_limit",
       "+test=blockack +phy_phase_ps=8900 +then=ba_late_end,ba_race,ba_rst_phy,ba_carrier,ba_rx_order",
-      "+test=rings +phy_phase_ps=11700 +then=refusals",
+      "+test=rings +phy_phase_ps=11700 +then=refusals,drop_wait",
       "+test=latency +phy_phase_ps=6200",
       "+test=engines +phy_phase_ps=2700"
     ]

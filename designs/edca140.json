@@ -98,6 +98,7 @@
       "tests/cases/edca140/burst_fail.hex",
       "tests/cases/edca140/ba_hole.hex",
       "tests/cases/edca140/txop_limit.hex",
+      "tests/cases/edca140/drop_wait.hex",
       "tests/cases/edca140/ba_late_end.hex",
       "tests/cases/edca140/ba_race.hex",
       "tests/cases/edca140/ba_rst_phy.hex",
@@ -116,7 +117,7 @@
       "+test=contention +cases=tests/cases/edca140 +phy_phase_ps=1900",
       "+test=txop +cases=tests/cases/edca140 +phy_phase_ps=4700 +then=burst_fail,ba_hole,txop_limit",
       "+test=blockack +cases=tests/cases/edca140 +phy_phase_ps=8900 +then=ba_late_end,ba_race,ba_rst_phy,ba_carrier,ba_rx_order",
-      "+test=rings +cases=tests/cases/edca140 +phy_phase_ps=11700 +then=refusals",
+      "+test=rings +cases=tests/cases/edca140 +phy_phase_ps=11700 +then=refusals,drop_wait",
       "+test=latency +cases=tests/cases/edca140 +phy_phase_ps=6200",
       "+test=engines +cases=tests/cases/edca140 +phy_phase_ps=2700"
     ]

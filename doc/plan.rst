@@ -1501,7 +1501,7 @@ together (about 28 s on the RTL). A run may play more case files after its
 first (``+then=NAME,...``), each from the resets of all four domains. The
 ``blockack`` run plays the five ``ba_`` case files below after its own, the
 ``txop`` run plays ``burst_fail``, ``ba_hole`` and ``txop_limit``, and the
-``rings`` run plays ``refusals``.
+``rings`` run plays ``refusals`` and ``drop_wait``.
 
 =============== ===========================================================
 run             covers
@@ -1551,6 +1551,11 @@ run             covers
                 preamble after which the first beat must be valid, then a
                 refusal made while ``CTRL`` enable is 0 that stays refused
                 after the enable returns
+``drop_wait``   head drops at retry limit 0 while six refusals fill the
+                completions: after a response timeout and at a collision,
+                with ``ENG_STAT`` read and ten idle boundaries without a
+                request while the drops wait, then the next MPDU of the
+                ring granted once the host takes the completions
 ``burst_fail``  a failed TXOP, then a TXOP whose first PPDU is
                 acknowledged and whose continuation times out, with
                 ``ENG_STAT`` read between the two PPDUs and after each TXOP,

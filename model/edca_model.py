@@ -14,6 +14,9 @@ SUMMARY_CYCLES = 64
 # and each other engine that waits adds at most this many
 SUMMARY_STEP_CYCLES = 50
 
+# completions that the block keeps while the host holds dma_cpl_ready low
+CPL_KEPT = 6
+
 NDBPS = [26, 52, 78, 104, 156, 208, 234, 260]
 
 # register map
@@ -216,6 +219,7 @@ class Engine:
         self.backoff = 0
         self.ring = []
         self.frozen = False
+        self.drop_owed = False
 
     @property
     def ac(self):
@@ -255,7 +259,7 @@ class Engine:
         return self.backoff
 
     def summary_valid(self):
-        return bool(self.ring) and not self.frozen
+        return bool(self.ring) and not self.frozen and not self.drop_owed
 
     def aggregate(self):
         if not self.ring:
@@ -320,6 +324,9 @@ class Edca:
         self.ba_dropped = 0
         self.medium_busy = True
         self.active = None
+        self.cpl_stalled = False
+        self.cpl_kept = 0
+        self.drops_owed = []
 
     # registers
 
@@ -340,6 +347,8 @@ class Edca:
                 engine.draw()
         self.collisions = 0
         self.active = None
+        self.cpl_kept = 0
+        self.drops_owed = []
         # bitmaps survive in their memory, but every agreement is invalid
         for entry in self.scoreboard.pairs.values():
             entry[0] = 0
@@ -417,15 +426,38 @@ class Edca:
             return engine.cfg if addr % 8 == 0 else engine.stat()
         return 0
 
-    # descriptors
+    # descriptors and completions
+
+    def hold_completions(self):
+        """The host holds dma_cpl_ready low from now on."""
+        self.cpl_stalled = True
+        self.cpl_kept = 0
+
+    def take_completions(self):
+        """The host takes completions again; returns those of the drops that waited for room."""
+        self.cpl_stalled = False
+        self.cpl_kept = 0
+        out = []
+        for engine in self.drops_owed:
+            head = engine.ring.pop(0)
+            engine.drop_owed = False
+            out.append(completion(engine.index, CPL_DROPPED, head.seq))
+        self.drops_owed = []
+        return out
+
+    def keep(self, words):
+        if self.cpl_stalled:
+            self.cpl_kept += len(words)
+        return words
 
     def post(self, engine_index, desc):
         """Returns the completion word of a rejected descriptor, else None."""
+        refused = completion(engine_index, CPL_REJECTED, desc.seq)
         if engine_index >= self.ne or not desc.valid_length():
-            return completion(engine_index, CPL_REJECTED, desc.seq)
+            return self.keep([refused])[0]
         engine = self.engines[engine_index]
         if not engine.enabled or not self.ctrl & CTRL_ENABLE or len(engine.ring) >= self.rd:
-            return completion(engine_index, CPL_REJECTED, desc.seq)
+            return self.keep([refused])[0]
         was_empty = not engine.ring
         engine.ring.append(desc)
         if self.medium_busy and was_empty and engine.backoff == 0 and not engine.frozen:
@@ -493,16 +525,24 @@ class Edca:
         self.medium_busy = True
 
     def fail(self, engine):
-        """Counts a collision or failed TXOP; returns the completion of a drop."""
+        """Counts a collision or failed TXOP; returns the completion of a drop.
+
+        A drop that finds the completions full keeps its head in the ring and
+        the engine's summary invalid until the host takes completions again.
+        """
         out = []
         engine.cw = min(2 * engine.cw + 1, engine.cwmax)
         engine.retry += 1
         if engine.retry > engine.retry_limit:
-            head = engine.ring.pop(0)
-            out.append(completion(engine.index, CPL_DROPPED, head.seq))
             engine.cw = engine.cwmin
             engine.retry = 0
-        return out
+            if self.cpl_stalled and self.cpl_kept >= CPL_KEPT:
+                engine.drop_owed = True
+                self.drops_owed.append(engine)
+            else:
+                head = engine.ring.pop(0)
+                out.append(completion(engine.index, CPL_DROPPED, head.seq))
+        return self.keep(out)
 
     # TXOP
 
@@ -529,7 +569,7 @@ class Edca:
                 out.append(completion(engine.index, CPL_ACKED, head.seq))
             engine.cw = engine.cwmin
             engine.retry = 0
-            return True, out
+            return True, self.keep(out)
         out += self.fail(engine)
         return False, out
 

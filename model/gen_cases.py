@@ -128,6 +128,13 @@ class Case:
         if knob == KNOB_PHY_READY:
             self.phy_ready = value
         self.emit("SET", knob, value)
+        # drops that waited for room complete once the host takes completions
+        if knob == KNOB_CPL_READY:
+            if value:
+                for word in self.m.take_completions():
+                    self.cpl(word)
+            else:
+                self.m.hold_completions()
 
     def wait_ns(self, ns):
         self.event_ns += ns
@@ -1659,6 +1666,97 @@ def case_txop_limit():
     return c
 
 
+def case_drop_wait():
+    """A head drop at the retry limit that waits for room among the completions."""
+    c = Case("drop_wait", 2000, seed=46)
+    c.set(KNOB_PREAMBLE, 40)
+    engine = 2
+    standard_setup(c, {engine: eng_cfg(1, 0, 0, 0, 0)}, us_div=None)
+    c.wr(REG_TIMING, 9 | (16 << 8) | (60 << 16))
+    c.step()
+
+    # SN 100 and 101 differ in TID, so each is an aggregate of its own
+    c.desc(engine, c.new_desc(300, 5, 1, 7, seq=100))
+    c.desc(engine, c.new_desc(300, 5, 2, 7, seq=101))
+    c.emit("DESC_SYNC")
+
+    # six refusals fill the completions that the block keeps
+    c.set(KNOB_CPL_READY, 0)
+    for i in range(6):
+        assert c.desc(c.m.ne + i, c.new_desc(200, 20, 3, 7)) is not None
+    c.emit("DESC_SYNC")
+
+    # SN 100 gets no BlockAck, and its drop waits with SN 100 still at the head
+    winner, agg, k = c.grant()
+    assert winner == engine and [d.seq for d in agg.descs] == [100]
+    c.timeout(agg)
+    state = c.m.engines[engine]
+    assert state.drop_owed and not state.summary_valid() and len(state.ring) == 2
+    c.check_stat(engine)
+
+    # no grant while the drop waits
+    c.step()
+    idle = 10
+    c.cca(0)
+    c.m.idle_boundaries(idle)
+    c.emit("NOREQ", 0, int(c.us_ns(c.m.sifs_us + (idle + 0.5) * c.m.slot_us)))
+    c.cca(1)
+    c.check_stat(engine)
+
+    # the host takes the refusals and then the drop, and SN 101 goes next
+    c.step()
+    c.set(KNOB_CPL_READY, 100)
+    c.cpl_sync(300)
+    c.wait_ns(1000)
+    assert state.summary_valid() and len(state.ring) == 1
+    c.check_stat(engine)
+    winner, agg, k = c.grant()
+    assert winner == engine and k == 1 and [d.seq for d in agg.descs] == [101]
+    assert c.respond(agg) is None
+    c.cpl_sync()
+
+    # The same with a drop at a collision: engine 1 wins boundary 1 over
+    # engine 2, whose summary must go at once, and then drops its own head
+    # after a timeout. Neither is granted until both drops have completed.
+    c.step()
+    winner_engine = 1
+    c.wr(reg_eng_cfg(winner_engine), eng_cfg(1, 0, 0, 0, 0))
+    c.desc(engine, c.new_desc(300, 6, 1, 7, seq=200))
+    c.desc(engine, c.new_desc(300, 6, 2, 7, seq=201))
+    c.desc(winner_engine, c.new_desc(300, 7, 0, 7, seq=300))
+    c.emit("DESC_SYNC")
+    c.set(KNOB_CPL_READY, 0)
+    for i in range(6):
+        assert c.desc(c.m.ne + i, c.new_desc(200, 20, 3, 7)) is not None
+    c.emit("DESC_SYNC")
+    winner, agg, k = c.grant()
+    assert winner == winner_engine and k == 1 and c.m.engines[engine].drop_owed
+    c.timeout(agg)
+    assert c.m.engines[winner_engine].drop_owed
+    c.check_stat(engine)
+    c.check_stat(winner_engine)
+
+    c.step()
+    c.cca(0)
+    c.m.idle_boundaries(idle)
+    c.emit("NOREQ", 0, int(c.us_ns(c.m.sifs_us + (idle + 0.5) * c.m.slot_us)))
+    c.cca(1)
+    c.rd(REG_COUNTERS)
+
+    c.step()
+    c.set(KNOB_CPL_READY, 100)
+    c.cpl_sync(300)
+    c.wait_ns(1000)
+    c.check_stat(engine)
+    c.check_stat(winner_engine)
+    winner, agg, k = c.grant()
+    assert winner == engine and k == 1 and [d.seq for d in agg.descs] == [201]
+    assert c.respond(agg) is None
+    c.cpl_sync()
+    c.end()
+    return c
+
+
 # BlockAck responses against transmissions, PHY resets and carriers. Every
 # case uses the agreement of station 5, TID 1 (index 41) from SSN 100, and
 # engine 13 (AIFSN 1, ECWmin 0), which wins boundary 1 whenever it has a
@@ -1953,6 +2051,7 @@ CASES = [
     case_burst_fail,
     case_ba_hole,
     case_txop_limit,
+    case_drop_wait,
     case_ba_late_end,
     case_ba_race,
     case_ba_rst_phy,

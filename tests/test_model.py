@@ -165,6 +165,28 @@ def test_window_of_ecw_zero():
     assert engine.cw == 0 and engine.retry == 1
 
 
+def test_drop_waits_for_room_among_completions():
+    # six refusals fill the completions; the drop then keeps its head in the
+    # ring and the summary invalid until the host takes completions again
+    model = m.Edca()
+    model.write(m.REG_CTRL, 1)
+    model.write(m.reg_eng_cfg(2), (1 << 31) | 1)
+    engine = model.engines[2]
+    model.post(2, m.Descriptor(0x1000, 300, 100, 1, 5, 7))
+    model.post(2, m.Descriptor(0x2000, 300, 101, 2, 5, 7))
+    model.hold_completions()
+    for i in range(6):
+        assert model.post(24 + i, m.Descriptor(0x3000, 200, i, 3, 20, 7)) is not None
+    assert model.fail(engine) == []
+    assert engine.drop_owed and not engine.summary_valid() and len(engine.ring) == 2
+    assert (model.read(m.reg_eng_stat(2)) >> 29) & 1 == 0
+    assert model.take_completions() == [m.completion(2, m.CPL_DROPPED, 100)]
+    assert engine.summary_valid() and [d.seq for d in engine.aggregate().descs] == [101]
+    # with room left the drop completes at once
+    model.hold_completions()
+    assert model.fail(engine) == [m.completion(2, m.CPL_DROPPED, 101)] and not engine.ring
+
+
 def test_change_late_in_the_slot_is_refused():
     sys.path.insert(0, os.path.join(os.path.dirname(__file__), "..", "model"))
     import gen_cases as g
@@ -253,7 +275,7 @@ def test_committed_programs_are_the_generators():
     try:
         for core_ns, out, folder in GRADES:
             cases = g.build_cases(core_ns, command=g.command_line(out, core_ns, g.NUM_VIF))
-            assert len(cases) == 21
+            assert len(cases) == 22
             for c in cases:
                 path = os.path.join(root, folder, c.name + ".hex")
                 with open(path) as f:
