@@ -394,6 +394,18 @@ summary reads. The mark keeps a waiting refusal from turning into a write
 when its engine is enabled or its ring drains, since such a write would meet
 the reads that go on meanwhile.
 
+A head drop is owed from the engine's ``drop_head`` until its completion
+takes the output register (``drop_go``), and the dropped MPDU stays at the
+head of the ring until then. The queue manager starts no walk of a ring with
+a drop owed and discards one that finishes meanwhile. The engine cleared its
+own ``sum_valid`` at the drop, so it is not granted until the drop has
+completed, and the dequeue then marks it pending for a walk that starts
+behind the dropped MPDU. With a stalled completion port this can take as
+long as the host waits. We keep the head in the ring rather than take it
+off at once, since that would need a second place for the drop's
+completion, and the completions of the engine's later MPDUs would have to
+wait behind it to stay in descriptor order.
+
 A-MPDU assembly
 ---------------
 
@@ -1489,7 +1501,7 @@ together (about 28 s on the RTL). A run may play more case files after its
 first (``+then=NAME,...``), each from the resets of all four domains. The
 ``blockack`` run plays the five ``ba_`` case files below after its own, the
 ``txop`` run plays ``burst_fail``, ``ba_hole`` and ``txop_limit``, and the
-``rings`` run plays ``refusals``.
+``rings`` run plays ``refusals`` and ``drop_wait``.
 
 =============== ===========================================================
 run             covers
@@ -1539,6 +1551,11 @@ run             covers
                 preamble after which the first beat must be valid, then a
                 refusal made while ``CTRL`` enable is 0 that stays refused
                 after the enable returns
+``drop_wait``   head drops at retry limit 0 while six refusals fill the
+                completions: after a response timeout and at a collision,
+                with ``ENG_STAT`` read and ten idle boundaries without a
+                request while the drops wait, then the next MPDU of the
+                ring granted once the host takes the completions
 ``burst_fail``  a failed TXOP, then a TXOP whose first PPDU is
                 acknowledged and whose continuation times out, with
                 ``ENG_STAT`` read between the two PPDUs and after each TXOP,
