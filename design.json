@@ -87,6 +87,7 @@
       "tests/cases/rst_core.hex",
       "tests/cases/rst_csr.hex",
       "tests/cases/rst_phy.hex",
+      "tests/cases/rst_phy_grant.hex",
       "tests/cases/rst_dma.hex",
       "tests/cases/contention.hex",
       "tests/cases/txop.hex",
@@ -111,7 +112,7 @@
       "+test=idle +core_idle",
       "+test=rst_core +phy_phase_ps=3100",
       "+test=rst_csr +phy_phase_ps=5300",
-      "+test=rst_phy +phy_phase_ps=7700",
+      "+test=rst_phy +phy_phase_ps=7700 +then=rst_phy_grant",
       "+test=rst_dma +phy_phase_ps=10900",
       "+test=contention +phy_phase_ps=1900",
       "+test=txop +phy_phase_ps=4700 +then=burst_fail,ba_hole,txop_limit",

@@ -87,6 +87,7 @@
       "tests/cases/edca140/rst_core.hex",
       "tests/cases/edca140/rst_csr.hex",
       "tests/cases/edca140/rst_phy.hex",
+      "tests/cases/edca140/rst_phy_grant.hex",
       "tests/cases/edca140/rst_dma.hex",
       "tests/cases/edca140/contention.hex",
       "tests/cases/edca140/txop.hex",
@@ -111,7 +112,7 @@
       "+test=idle +cases=tests/cases/edca140 +core_idle",
       "+test=rst_core +cases=tests/cases/edca140 +phy_phase_ps=3100",
       "+test=rst_csr +cases=tests/cases/edca140 +phy_phase_ps=5300",
-      "+test=rst_phy +cases=tests/cases/edca140 +phy_phase_ps=7700",
+      "+test=rst_phy +cases=tests/cases/edca140 +phy_phase_ps=7700 +then=rst_phy_grant",
       "+test=rst_dma +cases=tests/cases/edca140 +phy_phase_ps=10900",
       "+test=contention +cases=tests/cases/edca140 +phy_phase_ps=1900",
       "+test=txop +cases=tests/cases/edca140 +phy_phase_ps=4700 +then=burst_fail,ba_hole,txop_limit",

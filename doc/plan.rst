@@ -1488,84 +1488,89 @@ allows, with the phy_clk phase varied from run to run, under 40 seconds
 together (about 28 s on the RTL). A run may play more case files after its
 first (``+then=NAME,...``), each from the resets of all four domains. The
 ``blockack`` run plays the five ``ba_`` case files below after its own, the
-``txop`` run plays ``burst_fail``, ``ba_hole`` and ``txop_limit``, and the
-``rings`` run plays ``refusals``.
+``txop`` run plays ``burst_fail``, ``ba_hole`` and ``txop_limit``, the
+``rings`` run plays ``refusals``, and the ``rst_phy`` run plays
+``rst_phy_grant``.
 
-=============== ===========================================================
-run             covers
-=============== ===========================================================
-``workload``    sustained traffic on four engines of two VIFs with PHY and
-                host stalls, the ``phy_util_pct`` figure and the activity
-                for sustained power
-``idle``        register reset values, unmapped addresses, address and data
-                in either order, a read and a write in one cycle, then every
-                engine enabled with empty rings and an idle medium and no
-                request, and the activity for idle power
-``rst_core``    ``rst_core_n`` alone for 20 cycles inside a payload burst
-                that the host keeps sending, agreements cleared with
-                ``SB_CMD`` busy, the next two PPDUs, and a core reset just
-                before and just after a dma_clk edge while a payload
-                request is offered
-``rst_csr``     ``rst_csr_n`` alone during a TXOP, which runs to its end with
-                its engine disabled, register reset values, then a rejected
-                descriptor
-``rst_phy``     ``rst_phy_n`` alone in mid-PPDU with the host still sending,
-                the drain and the retry
-``rst_dma``     ``rst_dma_n`` alone in mid-PPDU with the host cancelling its
-                requests, the failed PPDU and the next two PPDUs
-``contention``  four voice engines expiring together, CW doubling and the
-                collision counter, a descriptor on a busy medium for an
-                engine at zero, a NAV, and post-backoff with 400 us of idle
-                before one descriptor
-``txop``        a limit lowered while its engine counts with a 12-MPDU
-                summary, bursts ended by the limit, configuration writes
-                during a summary computation and just after a granted
-                boundary, response timeouts, late BlockAcks and one of
-                another TID, a drop at the retry limit
-``blockack``    back-to-back status for one pair with FCS errors, window
-                moves and old records, an agreement set up again on the
-                active pair, sequence numbers across the wrap, ``END`` for
-                the last good MPDU, two pairs in one aggregate, no
-                agreement, a response dropped during our own PPDU
-``rings``       a BK ring filled past its depth and then VO, disabled and
-                out-of-range engines, lengths 0 and 4,092, seven spaced
-                refusals while the host holds its completions, station, TID
-                and MCS runs, the PSDU limit
-``latency``     36 contention rounds of short aggregates on four engines
-``refusals``    a PPDU of two 1,500-byte MPDUs granted while the host holds
-                its completions and offers 40 refused descriptors, once each
-                for engine numbers of ``NE`` or above, a disabled engine and
-                a full ring in the granted engine's ring memory, with a 36 us
-                preamble after which the first beat must be valid, then a
-                refusal made while ``CTRL`` enable is 0 that stays refused
-                after the enable returns
-``burst_fail``  a failed TXOP, then a TXOP whose first PPDU is
-                acknowledged and whose continuation times out, with
-                ``ENG_STAT`` read between the two PPDUs and after each TXOP,
-                and the MPDU sent again below its retry limit
-``ba_hole``     BlockAcks that acknowledge only an MPDU behind an
-                unacknowledged head, with a TXOP limit of 0 and in a burst
-``txop_limit``  continuations at a TXOP limit of 5 with ``phy_rx_end``
-                placed 76.1 us and 74.9 us after the first request, at a
-                microsecond of real time
-``ba_late_end`` an ``END`` 20 us after its aggregate's ``phy_rx_end`` with
-                every ring empty: the response on the tenth core_clk edge
-                after the ``END``, whole, then a grant
-``ba_race``     an ``END`` 2 cycles before to 2 cycles after the edge of a
-                boundary that an engine wins, and 3 cycles before to 1 cycle
-                after the edge that registers a continuation's request, with
-                ``BA_DROPPED`` after each
-``ba_rst_phy``  ``rst_phy_n`` pulsed around an ``END`` (one edge before, and
-                2, 4 and 6 edges after the fall), then a whole BlockAck and
-                a whole PPDU
-``ba_carrier``  another station's carrier 5 us after the aggregate's
-                ``phy_rx_end`` for 30 us without one of its own, then an
-                aggregate without a ``phy_rx_end``, answered at
-                ``RESP_TIMEOUT``
-``ba_rx_order`` the carrier held from the peer's BlockAck into another
-                station's aggregate whose ``END`` comes 10 us before its
-                ``phy_rx_end``
-=============== ===========================================================
+================= ===========================================================
+run               covers
+================= ===========================================================
+``workload``      sustained traffic on four engines of two VIFs with PHY and
+                  host stalls, the ``phy_util_pct`` figure and the activity
+                  for sustained power
+``idle``          register reset values, unmapped addresses, address and data
+                  in either order, a read and a write in one cycle, then every
+                  engine enabled with empty rings and an idle medium and no
+                  request, and the activity for idle power
+``rst_core``      ``rst_core_n`` alone for 20 cycles inside a payload burst
+                  that the host keeps sending, agreements cleared with
+                  ``SB_CMD`` busy, the next two PPDUs, and a core reset just
+                  before and just after a dma_clk edge while a payload
+                  request is offered
+``rst_csr``       ``rst_csr_n`` alone during a TXOP, which runs to its end with
+                  its engine disabled, register reset values, then a rejected
+                  descriptor
+``rst_phy``       ``rst_phy_n`` alone in mid-PPDU with the host still sending,
+                  the drain and the retry
+``rst_dma``       ``rst_dma_n`` alone in mid-PPDU with the host cancelling its
+                  requests, the failed PPDU and the next two PPDUs
+``contention``    four voice engines expiring together, CW doubling and the
+                  collision counter, a descriptor on a busy medium for an
+                  engine at zero, a NAV, and post-backoff with 400 us of idle
+                  before one descriptor
+``txop``          a limit lowered while its engine counts with a 12-MPDU
+                  summary, bursts ended by the limit, configuration writes
+                  during a summary computation and just after a granted
+                  boundary, response timeouts, late BlockAcks and one of
+                  another TID, a drop at the retry limit
+``blockack``      back-to-back status for one pair with FCS errors, window
+                  moves and old records, an agreement set up again on the
+                  active pair, sequence numbers across the wrap, ``END`` for
+                  the last good MPDU, two pairs in one aggregate, no
+                  agreement, a response dropped during our own PPDU
+``rings``         a BK ring filled past its depth and then VO, disabled and
+                  out-of-range engines, lengths 0 and 4,092, seven spaced
+                  refusals while the host holds its completions, station, TID
+                  and MCS runs, the PSDU limit
+``latency``       36 contention rounds of short aggregates on four engines
+``refusals``      a PPDU of two 1,500-byte MPDUs granted while the host holds
+                  its completions and offers 40 refused descriptors, once each
+                  for engine numbers of ``NE`` or above, a disabled engine and
+                  a full ring in the granted engine's ring memory, with a 36 us
+                  preamble after which the first beat must be valid, then a
+                  refusal made while ``CTRL`` enable is 0 that stays refused
+                  after the enable returns
+``burst_fail``    a failed TXOP, then a TXOP whose first PPDU is
+                  acknowledged and whose continuation times out, with
+                  ``ENG_STAT`` read between the two PPDUs and after each TXOP,
+                  and the MPDU sent again below its retry limit
+``ba_hole``       BlockAcks that acknowledge only an MPDU behind an
+                  unacknowledged head, with a TXOP limit of 0 and in a burst
+``txop_limit``    continuations at a TXOP limit of 5 with ``phy_rx_end``
+                  placed 76.1 us and 74.9 us after the first request, at a
+                  microsecond of real time
+``ba_late_end``   an ``END`` 20 us after its aggregate's ``phy_rx_end`` with
+                  every ring empty: the response on the tenth core_clk edge
+                  after the ``END``, whole, then a grant
+``ba_race``       an ``END`` 2 cycles before to 2 cycles after the edge of a
+                  boundary that an engine wins, and 3 cycles before to 1 cycle
+                  after the edge that registers a continuation's request, with
+                  ``BA_DROPPED`` after each
+``ba_rst_phy``    ``rst_phy_n`` pulsed around an ``END`` (one edge before, and
+                  2, 4 and 6 edges after the fall), then a whole BlockAck and
+                  a whole PPDU
+``ba_carrier``    another station's carrier 5 us after the aggregate's
+                  ``phy_rx_end`` for 30 us without one of its own, then an
+                  aggregate without a ``phy_rx_end``, answered at
+                  ``RESP_TIMEOUT``
+``ba_rx_order``   the carrier held from the peer's BlockAck into another
+                  station's aggregate whose ``END`` comes 10 us before its
+                  ``phy_rx_end``
+``rst_phy_grant`` ``rst_phy_n`` held for 40 cycles and released at seven points
+                  from 0.5 ns to 3 cycles before the boundary that an engine
+                  wins, and 3 to 5 cycles before it, each time with the PPDU
+                  whole, its TXVECTOR and the grant's timing
+================= ===========================================================
 
 In every run the testbench checks each PPDU against the specification and
 the model, the boundary to ``phy_tx_req`` time at the pin on every grant

@@ -40,7 +40,7 @@ KNOB_PHY_READY, KNOB_CPL_READY, KNOB_PL_VALID, KNOB_PREAMBLE, KNOB_REQ_READY, KN
 # the PHY takes its first beat right after the preamble and fails it if not valid
 KNOB_FIRST_BEAT = 6
 DOM_CORE, DOM_CSR, DOM_PHY, DOM_DMA = range(4)
-RESET_PULSE, RESET_NEAR_DMA, RESET_ASSERT, RESET_RELEASE, RESET_BACKGROUND = range(5)
+RESET_PULSE, RESET_NEAR_DMA, RESET_ASSERT, RESET_RELEASE, RESET_BACKGROUND, RESET_RISE = range(6)
 
 # The speed grade: core_clk's period, and the US_DIV values that follow from
 # it. set_grade() sets them; the 120 MHz part is the default.
@@ -1439,6 +1439,43 @@ def reset_case(name, domain, seed):
     return c
 
 
+def case_rst_phy_grant():
+    """rst_phy_n rising in the last core cycles before the boundary that an engine wins: the grant goes whole."""
+    c = Case("rst_phy_grant", 2000, seed=25)
+    standard_setup(c, {3: eng_cfg(1, 0, 0, 9, 0)}, us_div=None)
+
+    # rises before the boundary's edge in ns: four in the cycle before it,
+    # three around the edges one and two cycles earlier, three controls
+    rises = [2.0, 0.5, 4.0, 6.0, CORE_NS + 1.0, CORE_NS + 4.0, CORE_NS + 9.0,
+             3 * CORE_NS + 2.0, 4 * CORE_NS + 2.0, 5 * CORE_NS + 2.0]
+    for rise in rises:
+        c.step()
+        c.cca(1)
+        post_run(c, 3, 1, 300, 3, 0, 7)
+        c.emit("DESC_SYNC")
+        c.wait_ns(c.us_ns(c.m.sifs_us + 2))
+        c.cca(0)
+        c.m.medium_busy = False
+        k, engine, drops = c.m.contend()
+        assert k == 1 and engine == 3 and not drops
+        agg = c.m.engines[engine].aggregate()
+        assert agg.vector() == 0x00170134
+        c.expect_requests(agg)
+        c.expect_ppdu(MODE_GRANT, engine, k, agg)
+        c.txop = [engine, agg, 0.0, 0.0]
+
+        # held for 40 core cycles, released where the case waits
+        c.emit("WAIT_EV", EV_BOUNDARY, k, -round(40 * CORE_NS * 1000))
+        c.emit("RESET", DOM_PHY, 0, RESET_ASSERT, 0)
+        c.emit("WAIT_EV", EV_BOUNDARY, k, -round(rise * 1000))
+        c.emit("RESET", DOM_PHY, 0, RESET_RISE, 0)
+        assert c.respond(agg) is None
+    c.cca(1)
+    c.cpl_sync()
+    c.end()
+    return c
+
+
 # outcome of every PPDU of a TXOP
 
 # ENG_STAT's CW and retry count
@@ -1942,6 +1979,7 @@ CASES = [
     lambda: reset_case("rst_core", DOM_CORE, 21),
     lambda: reset_case("rst_csr", DOM_CSR, 22),
     lambda: reset_case("rst_phy", DOM_PHY, 23),
+    case_rst_phy_grant,
     lambda: reset_case("rst_dma", DOM_DMA, 24),
     case_contention,
     case_txop,

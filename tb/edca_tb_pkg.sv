@@ -89,6 +89,8 @@ package edca_tb_pkg;
   localparam int RESET_RELEASE  = 3;
   // a pulse that runs beside the case's next commands
   localparam int RESET_BACKGROUND = 4;
+  // the pin rises at once, at the time the case has waited for
+  localparam int RESET_RISE = 5;
 
   // reset domains
   localparam int DOM_CORE = 0;

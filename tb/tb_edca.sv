@@ -1121,6 +1121,16 @@ module tb_edca;
   // ------------------------------------------------------------------
 
   task automatic do_reset(int domain, int cycles, int mode, int offset_ps);
+    if (mode == RESET_RISE) begin
+      case (domain)
+        DOM_CORE: rst_core_n = 1'b1;
+        DOM_CSR:  begin rst_csr_n = 1'b1; csr_defaults(); end
+        DOM_PHY:  rst_phy_n = 1'b1;
+        default:  rst_dma_n = 1'b1;
+      endcase
+      return;
+    end
+
     // Keep the pin off the edge on which the case arrived here, so the edge
     // counts of the reset checks are not a race.
     if (mode != RESET_RELEASE) begin
