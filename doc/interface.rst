@@ -623,8 +623,11 @@ reset            effect on traffic in flight
                  so every engine is disabled. ``COUNTERS`` keeps its counts.
                  AXI transfers in flight are lost. The core scheduler sees
                  the engines disabled; a TXOP in progress runs to its end.
-``rst_phy_n``    The PHY FIFO and the PHY side of every crossing are cleared.
-                 A PPDU whose request is up ends as a failed transmission.
+``rst_phy_n``    The PHY FIFO and the PHY side of every crossing are
+                 cleared, except the first flop of the transmit request's
+                 synchronizer and the flag that arms the TXVECTOR register,
+                 which only ``rst_core_n`` clears. ``phy_tx_req`` falls, and
+                 a PPDU whose request is up ends as a failed transmission.
                  A PPDU already sent whole is resolved by its BlockAck or
                  its timeout as usual, and a reset between the PPDUs of a
                  burst ends the TXOP with the outcome of the PPDU before it.

@@ -539,7 +539,8 @@ csr_clk and core_clk is still registered on the receiving side before it is
 used (configuration toggle, scoreboard toggles), which keeps the crossing
 paths short.
 
-Every other crossing is asynchronous and uses a two-flop ``sync_bit``, a
+Every other crossing is asynchronous and uses a two-flop ``sync_bit`` (the
+request's two flops sit in ``phy_if`` itself, with their own resets), a
 Gray-coded pointer through one ``sync_bit`` per bit, or held data qualified by
 a synchronized toggle or request. These paths are bounded by
 ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, never
@@ -598,7 +599,9 @@ requests with it.
        scoreboard performs one extra read of pair 0 whose result is
        discarded. It never replays a write.
    * - ``rst_phy_n``
-     - The PHY FIFO and the PHY side of every crossing are cleared.
+     - The PHY FIFO and the PHY side of every crossing are cleared, except
+       the request synchronizer's first flop and the ``tx_armed``
+       synchronizer, which only the core reset clears.
        ``txop_ctrl`` drops the request, fails the PPDU as a timeout and
        tells the assembler to drain. ``dma_if`` is not touched, so owed
        beats keep arriving and are written into the payload buffer as usual.
@@ -689,8 +692,12 @@ descriptor. A continuation comes within a TXOP, which has kept
 ``tx_pending`` high since its grant. A BlockAck response raises
 ``tx_pending`` with its owed flag in cycle 1 after its ``END``, so
 ``tx_armed`` rises in cycle 2, and its request waits for the eighth word and
-is registered no earlier than edge 10. Two assertions hold this in every
-bench run.
+is registered no earlier than edge 10. Only the core reset clears
+``tx_armed``, its synchronizer and the request synchronizer's first flop.
+A request registered in the first cycles after a PHY reset therefore finds
+the PHY side armed, and it reaches the pin on the first phy_clk edge after
+the PHY side leaves its reset, which is the edge on which the register
+loads. Two assertions hold this in every bench run.
 
 The gating check lists these flops as clocked on every edge in the placed
 netlist.

@@ -47,7 +47,8 @@ module phy_if (
     return value ^ (value >> 1);
   endfunction
 
-  // either domain's reset clears both sides of every crossing
+  // Either domain's reset clears both sides of a crossing, except that a PHY
+  // reset leaves the request's first flop and the armed flag alone.
   logic core_cross_rst_n;
   logic phy_cross_rst_n;
 
@@ -163,12 +164,18 @@ module phy_if (
   // queued descriptor, a continuation comes within a TXOP that has kept
   // tx_pending high since its grant, and a BlockAck response waits for its
   // eighth word, nine cycles after its owed flag raised tx_pending.
+  //
+  // Only the core reset clears tx_armed and its synchronizer, and tx_pending
+  // stays high through a PHY reset while work is queued or under way. A
+  // request in the first cycles after a PHY reset therefore finds the PHY
+  // side armed, and the vector register loads on the first phy_clk edge after
+  // its own reset, the earliest edge that can raise phy_tx_req.
   logic       arm_clk;
   logic       arm_en;
   logic       tx_armed;
   logic [3:0] arm_hold;
 
-  assign arm_en = tx_pending | tx_armed | ~core_cross_rst_n;
+  assign arm_en = tx_pending | tx_armed | ~core_rst_n;
 
   clock_gate u_gate_arm (.clk(core_clk), .en(arm_en), .scan_en(scan_en), .gclk(arm_clk));
 
@@ -176,8 +183,8 @@ module phy_if (
   assign core_clock_request = core_active | event_en | arm_en;
   assign hub_wake = tx_done | rx_end;
 
-  always_ff @(posedge arm_clk or negedge core_cross_rst_n) begin
-    if (!core_cross_rst_n) begin
+  always_ff @(posedge arm_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       tx_armed <= 1'b0;
       arm_hold <= '0;
     end else if (tx_pending) begin
@@ -198,11 +205,38 @@ module phy_if (
   logic busy_sync;
   logic armed_sync;
 
-  // phy_tx_req is the synchronizer's second flop with nothing after it
-  sync_bit u_req_sync (.clk(phy_clk), .rst_n(phy_cross_rst_n), .d(tx_req), .q(phy_tx_req));
+  // phy_tx_req is the synchronizer's second flop with nothing after it. Only
+  // the core reset clears the first flop, so it keeps following tx_req through
+  // a PHY reset, and a request registered before the PHY side leaves its reset
+  // reaches the pin on the first phy_clk edge after. A cleared first flop
+  // would add an edge there and miss the grant's bound at 140 MHz. The core
+  // drops tx_req three core_clk edges after the pin falls, well inside the
+  // shortest PHY reset, so no request from before the reset survives it. The
+  // named block keeps the stage names that the layout scripts look for.
+  if (1) begin : u_req_sync
+    logic [1:0] stages;
+
+    always_ff @(posedge phy_clk or negedge core_rst_in_phy_n) begin
+      if (!core_rst_in_phy_n) begin
+        stages[0] <= 1'b0;
+      end else begin
+        stages[0] <= tx_req;
+      end
+    end
+
+    always_ff @(posedge phy_clk or negedge phy_cross_rst_n) begin
+      if (!phy_cross_rst_n) begin
+        stages[1] <= 1'b0;
+      end else begin
+        stages[1] <= stages[0];
+      end
+    end
+  end
+
+  assign phy_tx_req = u_req_sync.stages[1];
 
   sync_bit u_busy_sync (.clk(phy_clk), .rst_n(phy_cross_rst_n), .d(wr_busy), .q(busy_sync));
-  sync_bit u_armed_sync (.clk(phy_clk), .rst_n(phy_cross_rst_n), .d(tx_armed), .q(armed_sync));
+  sync_bit u_armed_sync (.clk(phy_clk), .rst_n(core_rst_in_phy_n), .d(tx_armed), .q(armed_sync));
 
   // ------------------------------------------------------------------
   // phy side: read and beats
@@ -365,8 +399,9 @@ module phy_if (
   assert property (@(posedge phy_clk) disable iff (phy_cross_rst_n !== 1'b1 || !phy_checks_armed)
     $rose(phy_tx_req) |-> $past(vector_en));
 
-  // tx_armed has been high for the eight cycles before tx_req rises
-  assert property (@(posedge core_clk) disable iff (core_cross_rst_n !== 1'b1 || !core_checks_armed)
+  // tx_armed has been high for the eight cycles before tx_req rises, also
+  // across a PHY reset
+  assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1 || !core_checks_armed)
     $rose(tx_req) |-> ($past(tx_armed, 1) && $past(tx_armed, 2) && $past(tx_armed, 3) && $past(tx_armed, 4) &&
                        $past(tx_armed, 5) && $past(tx_armed, 6) && $past(tx_armed, 7) && $past(tx_armed, 8)));
 
