@@ -62,3 +62,4 @@ release-1.4,signoff,0.079,0.000,0.089,0,0,1254376
 mutants-6,verification,,,,,,
 release-1.5,signoff,0.498,0.000,0.092,0,0,1245284
 release-1.5-edca140,signoff,0.042,0.000,0.094,0,0,1266883
+repair-phy-reset-1,verification,,,,,,
