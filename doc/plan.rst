@@ -551,7 +551,8 @@ csr_clk and core_clk is still registered on the receiving side before it is
 used (configuration toggle, scoreboard toggles), which keeps the crossing
 paths short.
 
-Every other crossing is asynchronous and uses a two-flop ``sync_bit``, a
+Every other crossing is asynchronous and uses a two-flop ``sync_bit`` (the
+request's two flops sit in ``phy_if`` itself, with their own resets), a
 Gray-coded pointer through one ``sync_bit`` per bit, or held data qualified by
 a synchronized toggle or request. These paths are bounded by
 ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, never
@@ -610,7 +611,9 @@ requests with it.
        scoreboard performs one extra read of pair 0 whose result is
        discarded. It never replays a write.
    * - ``rst_phy_n``
-     - The PHY FIFO and the PHY side of every crossing are cleared.
+     - The PHY FIFO and the PHY side of every crossing are cleared, except
+       the request synchronizer's first flop and the ``tx_armed``
+       synchronizer, which only the core reset clears.
        ``txop_ctrl`` drops the request, fails the PPDU as a timeout and
        tells the assembler to drain. ``dma_if`` is not touched, so owed
        beats keep arriving and are written into the payload buffer as usual.
@@ -701,8 +704,12 @@ descriptor. A continuation comes within a TXOP, which has kept
 ``tx_pending`` high since its grant. A BlockAck response raises
 ``tx_pending`` with its owed flag in cycle 1 after its ``END``, so
 ``tx_armed`` rises in cycle 2, and its request waits for the eighth word and
-is registered no earlier than edge 10. Two assertions hold this in every
-bench run.
+is registered no earlier than edge 10. Only the core reset clears
+``tx_armed``, its synchronizer and the request synchronizer's first flop.
+A request registered in the first cycles after a PHY reset therefore finds
+the PHY side armed, and it reaches the pin on the first phy_clk edge after
+the PHY side leaves its reset, which is the edge on which the register
+loads. Two assertions hold this in every bench run.
 
 The gating check lists these flops as clocked on every edge in the placed
 netlist.
@@ -1500,89 +1507,94 @@ allows, with the phy_clk phase varied from run to run, under 40 seconds
 together (about 28 s on the RTL). A run may play more case files after its
 first (``+then=NAME,...``), each from the resets of all four domains. The
 ``blockack`` run plays the five ``ba_`` case files below after its own, the
-``txop`` run plays ``burst_fail``, ``ba_hole`` and ``txop_limit``, and the
-``rings`` run plays ``refusals`` and ``drop_wait``.
+``txop`` run plays ``burst_fail``, ``ba_hole`` and ``txop_limit``, the
+``rings`` run plays ``refusals`` and ``drop_wait``, and the ``rst_phy`` run plays
+``rst_phy_grant``.
 
-=============== ===========================================================
-run             covers
-=============== ===========================================================
-``workload``    sustained traffic on four engines of two VIFs with PHY and
-                host stalls, the ``phy_util_pct`` figure and the activity
-                for sustained power
-``idle``        register reset values, unmapped addresses, address and data
-                in either order, a read and a write in one cycle, then every
-                engine enabled with empty rings and an idle medium and no
-                request, and the activity for idle power
-``rst_core``    ``rst_core_n`` alone for 20 cycles inside a payload burst
-                that the host keeps sending, agreements cleared with
-                ``SB_CMD`` busy, the next two PPDUs, and a core reset just
-                before and just after a dma_clk edge while a payload
-                request is offered
-``rst_csr``     ``rst_csr_n`` alone during a TXOP, which runs to its end with
-                its engine disabled, register reset values, then a rejected
-                descriptor
-``rst_phy``     ``rst_phy_n`` alone in mid-PPDU with the host still sending,
-                the drain and the retry
-``rst_dma``     ``rst_dma_n`` alone in mid-PPDU with the host cancelling its
-                requests, the failed PPDU and the next two PPDUs
-``contention``  four voice engines expiring together, CW doubling and the
-                collision counter, a descriptor on a busy medium for an
-                engine at zero, a NAV, and post-backoff with 400 us of idle
-                before one descriptor
-``txop``        a limit lowered while its engine counts with a 12-MPDU
-                summary, bursts ended by the limit, configuration writes
-                during a summary computation and just after a granted
-                boundary, response timeouts, late BlockAcks and one of
-                another TID, a drop at the retry limit
-``blockack``    back-to-back status for one pair with FCS errors, window
-                moves and old records, an agreement set up again on the
-                active pair, sequence numbers across the wrap, ``END`` for
-                the last good MPDU, two pairs in one aggregate, no
-                agreement, a response dropped during our own PPDU
-``rings``       a BK ring filled past its depth and then VO, disabled and
-                out-of-range engines, lengths 0 and 4,092, seven spaced
-                refusals while the host holds its completions, station, TID
-                and MCS runs, the PSDU limit
-``latency``     36 contention rounds of short aggregates on four engines
-``refusals``    a PPDU of two 1,500-byte MPDUs granted while the host holds
-                its completions and offers 40 refused descriptors, once each
-                for engine numbers of ``NE`` or above, a disabled engine and
-                a full ring in the granted engine's ring memory, with a 36 us
-                preamble after which the first beat must be valid, then a
-                refusal made while ``CTRL`` enable is 0 that stays refused
-                after the enable returns
-``drop_wait``   head drops at retry limit 0 while six refusals fill the
-                completions: after a response timeout and at a collision,
-                with ``ENG_STAT`` read and ten idle boundaries without a
-                request while the drops wait, then the next MPDU of the
-                ring granted once the host takes the completions
-``burst_fail``  a failed TXOP, then a TXOP whose first PPDU is
-                acknowledged and whose continuation times out, with
-                ``ENG_STAT`` read between the two PPDUs and after each TXOP,
-                and the MPDU sent again below its retry limit
-``ba_hole``     BlockAcks that acknowledge only an MPDU behind an
-                unacknowledged head, with a TXOP limit of 0 and in a burst
-``txop_limit``  continuations at a TXOP limit of 5 with ``phy_rx_end``
-                placed 76.1 us and 74.9 us after the first request, at a
-                microsecond of real time
-``ba_late_end`` an ``END`` 20 us after its aggregate's ``phy_rx_end`` with
-                every ring empty: the response on the tenth core_clk edge
-                after the ``END``, whole, then a grant
-``ba_race``     an ``END`` 2 cycles before to 2 cycles after the edge of a
-                boundary that an engine wins, and 3 cycles before to 1 cycle
-                after the edge that registers a continuation's request, with
-                ``BA_DROPPED`` after each
-``ba_rst_phy``  ``rst_phy_n`` pulsed around an ``END`` (one edge before, and
-                2, 4 and 6 edges after the fall), then a whole BlockAck and
-                a whole PPDU
-``ba_carrier``  another station's carrier 5 us after the aggregate's
-                ``phy_rx_end`` for 30 us without one of its own, then an
-                aggregate without a ``phy_rx_end``, answered at
-                ``RESP_TIMEOUT``
-``ba_rx_order`` the carrier held from the peer's BlockAck into another
-                station's aggregate whose ``END`` comes 10 us before its
-                ``phy_rx_end``
-=============== ===========================================================
+================= ===========================================================
+run               covers
+================= ===========================================================
+``workload``      sustained traffic on four engines of two VIFs with PHY and
+                  host stalls, the ``phy_util_pct`` figure and the activity
+                  for sustained power
+``idle``          register reset values, unmapped addresses, address and data
+                  in either order, a read and a write in one cycle, then every
+                  engine enabled with empty rings and an idle medium and no
+                  request, and the activity for idle power
+``rst_core``      ``rst_core_n`` alone for 20 cycles inside a payload burst
+                  that the host keeps sending, agreements cleared with
+                  ``SB_CMD`` busy, the next two PPDUs, and a core reset just
+                  before and just after a dma_clk edge while a payload
+                  request is offered
+``rst_csr``       ``rst_csr_n`` alone during a TXOP, which runs to its end with
+                  its engine disabled, register reset values, then a rejected
+                  descriptor
+``rst_phy``       ``rst_phy_n`` alone in mid-PPDU with the host still sending,
+                  the drain and the retry
+``rst_dma``       ``rst_dma_n`` alone in mid-PPDU with the host cancelling its
+                  requests, the failed PPDU and the next two PPDUs
+``contention``    four voice engines expiring together, CW doubling and the
+                  collision counter, a descriptor on a busy medium for an
+                  engine at zero, a NAV, and post-backoff with 400 us of idle
+                  before one descriptor
+``txop``          a limit lowered while its engine counts with a 12-MPDU
+                  summary, bursts ended by the limit, configuration writes
+                  during a summary computation and just after a granted
+                  boundary, response timeouts, late BlockAcks and one of
+                  another TID, a drop at the retry limit
+``blockack``      back-to-back status for one pair with FCS errors, window
+                  moves and old records, an agreement set up again on the
+                  active pair, sequence numbers across the wrap, ``END`` for
+                  the last good MPDU, two pairs in one aggregate, no
+                  agreement, a response dropped during our own PPDU
+``rings``         a BK ring filled past its depth and then VO, disabled and
+                  out-of-range engines, lengths 0 and 4,092, seven spaced
+                  refusals while the host holds its completions, station, TID
+                  and MCS runs, the PSDU limit
+``latency``       36 contention rounds of short aggregates on four engines
+``refusals``      a PPDU of two 1,500-byte MPDUs granted while the host holds
+                  its completions and offers 40 refused descriptors, once each
+                  for engine numbers of ``NE`` or above, a disabled engine and
+                  a full ring in the granted engine's ring memory, with a 36 us
+                  preamble after which the first beat must be valid, then a
+                  refusal made while ``CTRL`` enable is 0 that stays refused
+                  after the enable returns
+``drop_wait``     head drops at retry limit 0 while six refusals fill the
+                  completions: after a response timeout and at a collision,
+                  with ``ENG_STAT`` read and ten idle boundaries without a
+                  request while the drops wait, then the next MPDU of the
+                  ring granted once the host takes the completions
+``burst_fail``    a failed TXOP, then a TXOP whose first PPDU is
+                  acknowledged and whose continuation times out, with
+                  ``ENG_STAT`` read between the two PPDUs and after each TXOP,
+                  and the MPDU sent again below its retry limit
+``ba_hole``       BlockAcks that acknowledge only an MPDU behind an
+                  unacknowledged head, with a TXOP limit of 0 and in a burst
+``txop_limit``    continuations at a TXOP limit of 5 with ``phy_rx_end``
+                  placed 76.1 us and 74.9 us after the first request, at a
+                  microsecond of real time
+``ba_late_end``   an ``END`` 20 us after its aggregate's ``phy_rx_end`` with
+                  every ring empty: the response on the tenth core_clk edge
+                  after the ``END``, whole, then a grant
+``ba_race``       an ``END`` 2 cycles before to 2 cycles after the edge of a
+                  boundary that an engine wins, and 3 cycles before to 1 cycle
+                  after the edge that registers a continuation's request, with
+                  ``BA_DROPPED`` after each
+``ba_rst_phy``    ``rst_phy_n`` pulsed around an ``END`` (one edge before, and
+                  2, 4 and 6 edges after the fall), then a whole BlockAck and
+                  a whole PPDU
+``ba_carrier``    another station's carrier 5 us after the aggregate's
+                  ``phy_rx_end`` for 30 us without one of its own, then an
+                  aggregate without a ``phy_rx_end``, answered at
+                  ``RESP_TIMEOUT``
+``ba_rx_order``   the carrier held from the peer's BlockAck into another
+                  station's aggregate whose ``END`` comes 10 us before its
+                  ``phy_rx_end``
+``rst_phy_grant`` ``rst_phy_n`` held for 40 cycles and released at seven points
+                  from 0.5 ns to 3 cycles before the boundary that an engine
+                  wins, and 3 to 5 cycles before it, each time with the PPDU
+                  whole, its TXVECTOR and the grant's timing
+================= ===========================================================
 
 In every run the testbench checks each PPDU against the specification and
 the model, the boundary to ``phy_tx_req`` time at the pin on every grant
