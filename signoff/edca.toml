@@ -64,7 +64,7 @@ reason = "Gray-coded FIFO pointers, the busy bits that wake each crossing's gate
 [[crossing]]
 scheme = "qualified"
 from = ["u_dma.u_desc_fifo.storage", "u_dma.u_req_fifo.storage", "u_dma.u_cpl_fifo.storage", "u_phy.storage", "u_txop.vector"]
-reason = "FIFO words are read only behind the synchronized write pointer, and the TXVECTOR changes only on the core edge that raises the request (grant, continuation or BlockAck response) and is held until the next request, while the armed flag rises at least eight core cycles before every request and stays high until it has fallen, so the PHY side loads it, while the synchronized request is low and the synchronized armed flag is high, one phy_clk period after the first request flop saw the request"
+reason = "FIFO words are read only behind the synchronized write pointer, and the TXVECTOR changes only on the core edge that raises the request (grant, continuation or BlockAck response) and is held until the next request, while the armed flag, which only the core reset clears, rises at least eight core cycles before every request, also the first after a PHY or DMA reset, and stays high until the request has fallen, so the PHY side loads it, while the synchronized request is low and the synchronized armed flag is high, one phy_clk period after the first request flop saw the request"
 
 [[crossing]]
 scheme = "reset"
