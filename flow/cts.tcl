@@ -39,6 +39,34 @@ utl::report "clock tree: [llength $hub_flops] hub flops kept from the builder"
 
 clock_tree_synthesis {*}$tree_options
 
+# trunk buffers
+# Where CTS_TRUNK_BUF is set, every tree buffer that drives only other tree
+# buffers and clock gates takes that cell. The builder sizes the branches
+# of its top levels for their own load, and at 140 MHz a trunk of the
+# smaller cell over a few hundred microns made every register later.
+if {[info exists ::env(CTS_TRUNK_BUF)] && $::env(CTS_TRUNK_BUF) ne ""} {
+  set trunks 0
+  foreach inst [$block getInsts] {
+    if {![string match "clkbuf_*" [$inst getName]]} continue
+    if {[[$inst getMaster] getName] eq $::env(CTS_TRUNK_BUF)} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set trunk 1
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![string match "sg13g2_buf_*" [$master getName]] && [$master getName] ne $::env(CLOCK_GATE_CELL)} {
+        set trunk 0
+        break
+      }
+    }
+    if {!$trunk} continue
+    replace_cell [$inst getName] $::env(CTS_TRUNK_BUF)
+    incr trunks
+  }
+  utl::report "clock tree: $trunks trunk buffers set to $::env(CTS_TRUNK_BUF)"
+}
+
 # core_clk against csr_clk
 # csr_clk is divided from core_clk outside the block and the two are timed
 # as one group. Configuration bits cross from csr_clk to core_clk at every
@@ -140,12 +168,14 @@ if {abs($target - $hub_arrival) > $::env(HUB_DELAY_STEP)} {
 
 # payload buffer read clocks
 # At 140 MHz the payload buffers' read misses setup by the SRAM's clock to
-# output, so each B_CLK gate is taken off its leaf and hung on the first
-# tree buffer behind the buffer's unit gate, whose own output is too weak
-# for the wire to the SRAM. Once the other registers have their
-# padding, the pins are padded back with small buffers to PBUF_CLK_AIM ahead
-# of the group's latest register. The ECO stage sets them and the read's
-# capture flops again on the extraction.
+# output, so each B_CLK gate is taken off its leaf and hung on the unit
+# gate's output through a driver of its own, since the gate's output is too
+# weak for the wire to the SRAM. The driver shares no buffer with the read's
+# capture flops, so a resize of it moves B_CLK alone, in steps finer than a
+# pad. Once the other registers have their padding, the driver is sized and
+# the pins are padded back with small buffers to PBUF_CLK_AIM ahead of the
+# group's latest register. The ECO stage sets them and the read's capture
+# flops again on the extraction.
 set payload_lead [expr {[info exists ::env(PBUF_CLK_LEAD)] && $::env(PBUF_CLK_LEAD) ne ""}]
 if {$payload_lead} {
   proc drop_dead_buffers {net} {
@@ -164,18 +194,17 @@ if {$payload_lead} {
     set unit_gate [$block findInst "u_pbuf$index.u_gate_rd.u_icg"]
     set sram_gate [$block findInst "u_pbuf$index.u_sram.u_gate_rd.u_icg"]
     if {$unit_gate eq "NULL" || $sram_gate eq "NULL"} { utl::error FLW 34 "no read gates in u_pbuf$index" }
-    set first_level NULL
-    foreach iterm [[[$unit_gate findITerm GCLK] getNet] getITerms] {
-      set output [[$iterm getInst] findITerm X]
-      if {[$iterm isInputSignal] && $output ne "NULL"} { set first_level [$output getNet] }
-    }
-    if {$first_level eq "NULL"} { utl::error FLW 35 "no tree buffer behind u_pbuf$index.u_gate_rd" }
+    set unit_net [[$unit_gate findITerm GCLK] getNet]
     set clock_pin [$sram_gate findITerm CLK]
     set old_net [$clock_pin getNet]
-    if {$old_net eq $first_level} continue
     $clock_pin disconnect
-    $clock_pin connect $first_level
+    $clock_pin connect $unit_net
     drop_dead_buffers $old_net
+    lassign [$unit_gate getLocation] x y
+    insert_buffer -load_pins [get_pins "u_pbuf$index.u_sram.u_gate_rd.u_icg/CLK"] \
+      -buffer_cell $::env(PBUF_DRIVER_BUF) -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name clock_pbuf_driver_$index -net_name clock_pbuf_driver_net_$index
+    set payload_driver($index) [[[lindex [lmap iterm [[$clock_pin getNet] getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst] getName]
   }
 }
 
@@ -263,6 +292,23 @@ if {$payload_lead} {
   foreach unit {0 1 2 3} {
     set pin [get_pins "u_pbuf$unit.u_sram.u_macro/B_CLK"]
     set macro_pin [[$block findInst "u_pbuf$unit.u_sram.u_macro"] findITerm B_CLK]
+
+    # the driver size whose lead comes nearest the aim without a pad
+    set best_cell $::env(PBUF_DRIVER_BUF)
+    set best_off 1e9
+    foreach cell $::env(PBUF_PAD_CELLS) {
+      replace_cell $payload_driver($unit) $cell
+      estimate_parasitics -placement
+      set latest [tcl::mathfunc::max {*}[lmap entry [register_arrivals {core_clk csr_clk}] {lindex $entry 1}]]
+      set off [expr {abs($latest - [get_property $pin arrival_max_rise] - $aim)}]
+      if {$off < $best_off} {
+        set best_off $off
+        set best_cell $cell
+      }
+    }
+    replace_cell $payload_driver($unit) $best_cell
+    utl::report "clock tree: u_pbuf$unit read clock driver $payload_driver($unit) is $best_cell"
+
     for {set round 0} {$round < $::env(CTS_MAX_PADS)} {incr round} {
       estimate_parasitics -placement
       set latest [tcl::mathfunc::max {*}[lmap entry [register_arrivals {core_clk csr_clk}] {lindex $entry 1}]]

@@ -120,8 +120,11 @@ check_antennas -report_file $::env(OUTPUT_DIR)/antenna.rpt
 # trees and payload buffer read clocks, routed
 # New pads are timed without wires of their own, so the latest register and
 # the payload clocks are set again on the routed extraction by resizes
-# alone, and the few nets that these touch are routed again.
-if {[info commands trim_latest] ne ""} {
+# alone, and the few nets that these touch are routed again. Routing them
+# moved the capture flops by up to 13 ps on the first 140 MHz layout of
+# release 1.6, so a second pass follows on the new wires.
+foreach pass {1 2} {
+  if {[info commands trim_latest] eq ""} break
   read_signoff_parasitics
   global_route -start_incremental
   set before [net_pins]

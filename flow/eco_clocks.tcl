@@ -6,8 +6,10 @@
 # later than the extraction does, so csr_clk's registers come out about a
 # pad later than core_clk's and set the group's latest register. Pads come
 # off csr_clk's root while its latest register is over half a pad behind
-# core_clk's, as long as its mean stays no earlier than core_clk's. Both
-# latest registers leave out the payload reads' capture flops.
+# core_clk's or past the aim below, as long as its mean stays no earlier
+# than core_clk's. A lone late register of core_clk, which a resize brings
+# in, would otherwise keep a pad on every register of csr_clk. Both latest
+# registers leave out the payload reads' capture flops.
 #
 # The tree stage sets the payload buffers' B_CLK pins and read capture flops
 # on estimated wires, and the extraction moves them by up to 0.1 ns. A pad
@@ -34,10 +36,11 @@ set guard_before_route 0.020
 set guard_after_route 0.015
 set lead_guard $guard_before_route
 
-# The tree's latest register outside the capture flops is resized down to
-# 20 ps under the 2.7 ns insertion limit, which leaves room for sign-off's
-# parasitics (9 ps later than the extraction on run eco-140-2).
-set latest_aim 2.68
+# The tree's latest register outside the capture flops is brought in to
+# 25 ps under the 2.7 ns insertion limit, which leaves room for sign-off's
+# parasitics (9 ps later than the extraction on run eco-140-2, 16 ps on the
+# first 120 MHz layout of release 1.6).
+set latest_aim 2.675
 
 proc latest_register {} {
   set latest 0.0
@@ -73,7 +76,7 @@ proc trim_csr_root {} {
     lassign [clock_range csr_clk] csr_mean csr_latest
     utl::report [format "eco: core_clk mean %.3f ns, latest %.3f ns; csr_clk mean %.3f ns, latest %.3f ns" \
       $core_mean $core_latest $csr_mean $csr_latest]
-    if {$csr_latest - $core_latest <= $step / 2.0 || $csr_mean - $step < $core_mean} break
+    if {($csr_latest - $core_latest <= $step / 2.0 && $csr_latest <= $::latest_aim) || $csr_mean - $step < $core_mean} break
 
     # the pad next to the port goes
     set port_net [[$block findBTerm csr_clk] getNet]
@@ -152,33 +155,37 @@ proc tree_latest {} {
 }
 
 # The buffers on the path to the tree's latest register are resized one at
-# a time, the one that lowers it most first, while that lowers it. A resize
-# moves every register behind that buffer, so the payload clocks are set
-# after it, against the reference it leaves.
+# a time, the one that brings that register in most first, as long as no
+# other register becomes later than it was. Registers on other branches often
+# sit within a picosecond of it, so a resize is judged by the register it
+# aims at, and the next round takes whichever register is then the latest.
+# A resize moves every register behind that buffer, so the payload clocks
+# are set after it, against the reference it leaves.
 proc trim_latest {} {
   set cells [resize_cells]
-  for {set round 0} {$round < 20} {incr round} {
+  for {set round 0} {$round < 40} {incr round} {
     lassign [tree_latest] latest name
     if {$latest <= $::latest_aim} break
+    set pin [get_pins $name]
     set best {}
-    set best_latest $latest
-    foreach buffer [clock_buffers [sta::sta_to_db_pin [get_pins $name]]] {
+    set best_arrival [get_property $pin arrival_max_rise]
+    foreach buffer [clock_buffers [sta::sta_to_db_pin $pin]] {
       set cell [[$buffer getMaster] getName]
       foreach other $cells {
         if {$other eq $cell} continue
         replace_cell [$buffer getName] $other
-        set now [lindex [tree_latest] 0]
-        if {$now < $best_latest - 1e-4} {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival < $best_arrival - 1e-4 && [lindex [tree_latest] 0] <= $latest + 1e-4} {
           set best [list [$buffer getName] $other]
-          set best_latest $now
+          set best_arrival $arrival
         }
       }
       replace_cell [$buffer getName] $cell
     }
     if {![llength $best]} break
     replace_cell {*}$best
-    utl::report [format "eco: %s to %s, tree's latest register %.3f ns, was %.3f (%s)" \
-      {*}$best $best_latest $latest $name]
+    utl::report [format "eco: %s to %s, %s at %.3f ns, was %.3f; tree's latest register %.3f ns" \
+      {*}$best $name $best_arrival $latest [lindex [tree_latest] 0]]
   }
 }
 
@@ -205,9 +212,9 @@ proc capture_latest {unit} {
 
 # {lead capture reference slack}: the B_CLK lead and the capture flops'
 # latest arrival, both against the live reference
-proc payload_state {unit} {
+proc payload_state {unit {reference ""}} {
   set pin [get_pins "u_pbuf$unit.u_sram.u_macro/B_CLK"]
-  set reference [lindex [tree_latest] 0]
+  if {$reference eq ""} { set reference [lindex [tree_latest] 0] }
   list [expr {$reference - [get_property $pin arrival_max_rise]}] [capture_latest $unit] $reference [payload_slack $unit]
 }
 
@@ -237,6 +244,18 @@ proc payload_cost {state} {
   return $cost
 }
 
+# The four units share buffers above their read gates, so an edit is judged
+# by the cost of all four, and one that helps a unit is charged for what it
+# does to the others.
+proc payload_total {} {
+  set reference [lindex [tree_latest] 0]
+  set cost 0.0
+  foreach unit {0 1 2 3} {
+    set cost [expr {$cost + [payload_cost [payload_state $unit $reference]]}]
+  }
+  return $cost
+}
+
 # cells that a pad or a buffer on the payload clock paths may take: the pad
 # cells and the tree builder's own
 proc resize_cells {} {
@@ -249,7 +268,7 @@ proc resize_cells {} {
 # buffers resized around it, only where it lowers the cost. A pad is longer
 # than the guarded window is wide, so it only helps together with resizes.
 proc try_pad {unit iterm name buffers} {
-  set cost [payload_cost [payload_state $unit]]
+  set cost [payload_total]
   set masters [lmap buffer $buffers {[$buffer getMaster] getName}]
   set old_driver [driver_of $iterm]
   set old_net [$iterm getNet]
@@ -266,7 +285,7 @@ proc try_pad {unit iterm name buffers} {
     replace_cell $name $cell
     foreach buffer $buffers master $masters { replace_cell [$buffer getName] $master }
     resize_best $unit $buffers
-    set with [payload_cost [payload_state $unit]]
+    set with [payload_total]
     if {$with < $cost - 1e-4} {
       set cost $with
       set best [list $cell [lmap buffer $buffers {[$buffer getMaster] getName}]]
@@ -293,13 +312,13 @@ proc resize_best {unit buffers} {
   set cells [resize_cells]
   for {set round 0} {$round < 3} {incr round} {
     set best {}
-    set best_cost [payload_cost [payload_state $unit]]
+    set best_cost [payload_total]
     foreach buffer $buffers {
       set cell [[$buffer getMaster] getName]
       foreach other $cells {
         if {$other eq $cell} continue
         replace_cell [$buffer getName] $other
-        set cost [payload_cost [payload_state $unit]]
+        set cost [payload_total]
         if {$cost < $best_cost - 1e-4} {
           set best [list [$buffer getName] $other]
           set best_cost $cost

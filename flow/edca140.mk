@@ -10,10 +10,14 @@ export REQUEST_FENCE_ROWS = 2
 
 # clock tree
 # The payload buffers' B_CLK pins lead the latest core_clk or csr_clk
-# register by PBUF_CLK_LEAD, aimed at PBUF_CLK_AIM on the estimate.
+# register by PBUF_CLK_LEAD, aimed at PBUF_CLK_AIM on the estimate. Each
+# SRAM read gate has a driver of its own behind the unit gate, placed at
+# the unit gate in PBUF_DRIVER_BUF and sized among PBUF_PAD_CELLS.
 export PBUF_CLK_LEAD = 0.50 0.60
 export PBUF_CLK_AIM = 0.57
 export PBUF_PAD_BUF = sg13g2_buf_1
+export PBUF_DRIVER_BUF = sg13g2_buf_8
+export CTS_TRUNK_BUF = sg13g2_buf_16
 
 # ECO
 # On the extraction the payload clocks get pads where a pad lowers the
