@@ -1399,6 +1399,59 @@ The grade's u_pbuf1 lead and its skew with the SRAM clock pins are 2 ps
 over their bounds, and its read 8 ps under the own bound of 0.05 ns. Both
 stand in the pending list with their cause.
 
+Release 1.6: both levels laid out again
+---------------------------------------
+
+Release 1.6 repairs a grant in the first cycles after a PHY reset and a
+head drop that waits for the completion port (see *Resets* and *Aggregates and
+summaries*). Both change the base layers, so both levels are laid
+out again from this checkout with the stages of release 1.5 and the
+changes below.
+
+The repaired RTL synthesizes with 13 inferred clock gates where release 1.5
+had 76, since synthesis now leaves the enables of the DMA descriptor FIFO's
+storage and the CSR write data as multiplexers. On the grade's new
+placement the tree builder put one more level of sg13g2_buf_8 between the
+core gate and the unit gates, and core_clk's mean insertion came to
+2.83 ns on the estimate (2.55 ns on release 1.5), with the latest register
+at 2.91 ns after the ECO stage. The grade's tree stage now gives every tree
+buffer that drives only tree buffers and clock gates the strongest tree
+cell (``CTS_TRUNK_BUF``), which took the mean to 2.63 ns.
+
+A pad on a B_CLK pin moves it by about 0.1 ns, as much as the pin's window
+is wide, and the first tree buffer behind the unit gate, where release 1.5
+hung the SRAM read gate, also clocks the capture flops. Each read gate now
+hangs on the unit gate's output through a driver of its own
+(``PBUF_DRIVER_BUF``, sized at the tree stage to the lead nearest
+``PBUF_CLK_AIM``), so a resize of the driver moves B_CLK alone, in steps of
+10 to 40 ps.
+
+The ECO stage changed in four ways. A pad comes off csr_clk's root also
+while csr_clk's latest register is past the aim of 2.675 ns (on the 120 MHz
+part one late core_clk hub flop, which the next step brings in, had kept a
+pad on every csr_clk register, 2.704 ns at sign-off). The latest register is
+trimmed by the register that a resize aims at, as long as no other register
+becomes later, so registers on other branches within a picosecond no longer
+stop it. The payload pass judges each edit by the cost of all four units.
+The pass after routing runs twice, on the wires that the first one left.
+
+================================ ========================= =========================
+figure, run release-1.6          120 MHz part              140 MHz grade
+================================ ========================= =========================
+setup at slow                    +0.879 ns                 +0.075 ns, a payload read
+hold at fast                     +0.094 ns                 +0.084 ns
+latest register                  2.646 ns                  2.696 ns, a capture flop
+skew, with the SRAM clock pins   0.452 ns, 0.481 ns        0.307 ns, 0.555 ns
+B_CLK leads                      not used                  0.526, 0.555, 0.522,
+                                                           0.547 ns
+================================ ========================= =========================
+
+Both levels pass every own check. The grade's latest register is a
+capture flop of u_pbuf0's read at 2.696 ns, 4 ps inside the insertion
+limit: routing the nets that the ECO stage touches moved the capture flops
+up to 50 ps later than the pass before routing left them, and with the
+trunk in its strongest cell no resize brings them back in.
+
 Protocol models
 ---------------
 

@@ -11,18 +11,17 @@ aggregates with compressed BlockAcks. The block is one flat layout on IHP
 SG13G2 with eight SRAMs and four clocks, built for 120 MHz at the slow
 corner (1.08 V, 125 C).
 
-Release 1.5 repairs nine faults seen at the block's ports: the BlockAck
-response path (an empty TXVECTOR after a late `END`, a response meeting a
-transmission's start or a PHY reset, and responses timed from the wrong
-`phy_rx_end`), the outcome of each PPDU of a TXOP, the TXOP limit, and
-refusals that stalled the ring reads while the host held its completions.
-The repairs change the base layers, so both levels are laid out again from
-this checkout: the 120 MHz part (level `edca`) and the 140 MHz speed grade
-(level `edca140`, core_clk at 7.142 ns and csr_clk at 14.284 ns), on
-release 1.2's outline and pins, so the chip can take either part. Both end
-SIGNOFF OPEN on the mutation check alone.
+Release 1.6 repairs two faults at the ports and lays both levels out
+again: a grant in the first cycles after a PHY reset no longer raises
+`phy_tx_req` with an empty TXVECTOR and a stuck transmitter, and a head
+drop that waits for room among the completions no longer sends the dropped
+MPDU again. Both levels are laid out from this checkout: the 120 MHz part
+(level `edca`) and the 140 MHz speed grade (level `edca140`, core_clk at
+7.142 ns and csr_clk at 14.284 ns), on release 1.2's outline and pins, so
+the chip can take either part. Both end SIGNOFF OPEN on the mutation check
+alone.
 
-![routed edca, run release-1.5](runs/edca_routed.png)
+![routed edca, run release-1.6](runs/edca_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -42,6 +41,7 @@ The repository carries no tags, so releases are named by commit.
 | 1.3 | 53795af | release-1.3 | SIGNOFF OPEN (mutants) | `CTRL.TX_HOLD` and the revision in metal only on release 1.2's base layers |
 | 1.4 | 9a17d12 | release-1.4 | SIGNOFF OPEN (mutants) | the 140 MHz grade (`edca140`): payload SRAM read clocks advanced, PHY side fenced at its pins; release 1.3 rebuilt unchanged |
 | 1.5 | 8164902 | release-1.5 | SIGNOFF OPEN (mutants), both levels | nine port faults repaired; both levels laid out again from this checkout |
+| 1.6 | 2d878f7 | release-1.6 | SIGNOFF OPEN (mutants), both levels | grant after a PHY reset, head drop behind a stalled completion port; both levels laid out again, new read clock drivers and trunk cells at 140 MHz |
 
 Release 1.3's change in metal only is no longer built: `flow/eco_metal.tcl`,
 `flow/eco/tx_hold.tcl` and `flow/base.sha256` stay in the tree and run with
@@ -49,124 +49,122 @@ Release 1.3's change in metal only is no longer built: `flow/eco_metal.tcl`,
 
 ## Targets and results
 
-Figures come from run `release-1.5`: `make signoff` and then `make
-edca140-signoff` in a clean clone of commit 8164902 with an empty
+Figures come from run `release-1.6`: `make signoff` and then `make
+edca140-signoff` in a clean clone of commit 2d878f7 with an empty
 `build/`, which build each level from the committed files, run sign-off
 and then the project's own checks (record:
-[runs/release-1.5.rst](runs/release-1.5.rst)), unless the row names another
+[runs/release-1.6.rst](runs/release-1.6.rst)), unless the row names another
 run. Neither level is signed off: sign-off ends OPEN on the mutation check
-alone at both, and the grade misses two of the project's own bounds on its
-payload clocks by 2 and 8 ps (below, and in `signoff/pending`).
+alone at both. Every own check passes at both levels, the grade's clock-tree bounds
+that release 1.5 missed among them.
 
 | target | limit | 120 MHz part | 140 MHz grade |
 |---|---|---|---|
-| setup, func, slow / typical / fast | >= 0 ns | +0.498 / +2.517 / +3.264 ns | +0.042 / +1.666 / +2.329 ns (a payload buffer read) |
-| setup, shift, slow | >= 0 ns | +1.525 ns | +2.167 ns |
-| hold, func and shift, fast / typical / slow | >= 0 ns | +0.092 / +0.169 / +0.289 ns | +0.094 / +0.169 / +0.281 ns |
-| insertion delay, every tree, slow | <= 2.7 ns | 2.677 ns | 2.646 ns |
-| skew, core_clk and csr_clk, registers / with the SRAM clock pins | <= 0.6 ns | 0.427 / 0.553 ns | 0.357 / **0.602 ns** |
-| payload B_CLK lead on the latest register (own bound) | 0.50 to 0.60 ns | not used | 0.560, **0.602**, 0.543, 0.541 ns |
-| payload buffer read at slow (own bound) | >= 0.05 ns | not used | **+0.042 ns** |
-| hold-fix cells | < 8% of cell area | 2.13% | 2.38% |
+| setup, func, slow / typical / fast | >= 0 ns | +0.879 / +2.452 / +3.205 ns | +0.075 / +1.651 / +2.315 ns (a payload buffer read) |
+| setup, shift, slow | >= 0 ns | +1.656 ns | +2.158 ns |
+| hold, func and shift, fast / typical / slow | >= 0 ns | +0.094 / +0.173 / +0.296 ns | +0.084 / +0.158 / +0.291 ns |
+| insertion delay, every tree, slow | <= 2.7 ns | 2.646 ns | 2.696 ns (a capture flop of u_pbuf0's read) |
+| skew, core_clk and csr_clk, registers / with the SRAM clock pins | <= 0.6 ns | 0.452 / 0.481 ns | 0.307 / 0.555 ns |
+| payload B_CLK lead on the latest register (own bound) | 0.50 to 0.60 ns | not used | 0.526, 0.555, 0.522, 0.547 ns |
+| payload buffer read at slow (own bound) | >= 0.05 ns | not used | +0.075 ns |
+| hold-fix cells | < 8% of cell area | 2.50% | 2.58% |
 | flops behind clock gates | >= 85% | 99.4% | 99.4% |
-| idle / sustained standard-cell power | <= 15% | 12.9% (1.23 / 9.49 mW) | 12.2% (1.26 / 10.34 mW) |
-| synchronizer stages apart (own limit) | <= 50 um | 36.5 um | 29.6 um |
+| idle / sustained standard-cell power | <= 15% | 11.6% (1.05 / 9.04 mW) | 12.5% (1.44 / 11.54 mW) |
+| synchronizer stages apart (own limit) | <= 50 um | 29.7 um | 36.5 um |
 | slot boundary to `phy_tx_req` at the pin | <= 6 core cycles (50.0 / 42.85 ns) | 29.4 to 41.5 ns over every grant of the bench on the RTL; at the pins release 1.3's gate-level runs read the same span | 26.9 to 39.2 ns on the RTL; the layout adds up to 1.729 ns at the pins (40.87 ns worst), from release 1.4 |
 | receive status to the BlockAck's last word | <= 8 core cycles | 8 in all 19 responses of the blockack run on the routed netlist | 8 in all 19 |
 | PHY utilization in the workload | 100% | 100% | 100% |
-| static IR drop | <= 3% per rail | 0.065% | 0.054% |
-| die area | <= 4,000,000 um2 | 3,999,708 um2 (2,367.8 x 1,689.2 um), 57.3% utilization | same outline, 57.9% |
+| static IR drop | <= 3% per rail | 0.056% | 0.051% |
+| die area | <= 4,000,000 um2 | 3,999,708 um2 (2,367.8 x 1,689.2 um), 58% utilization | same outline, 58% |
 | DRC, LVS, router, antennas | clean | 0, 0, 0, 0 (the kit's extra DRC rules not run) | 0, 0, 0, 0 |
 | mutants caught | 26 of 30, 14 of 20 | **23 of 30**, 18 of 20 | **23 of 30**, 18 of 20 |
-| line and branch coverage | 90%, 90% | 98.6%, 94.1% | 98.6%, 94.1% |
-| power in the workload | | 11.8 mW | 12.9 mW |
-| cells | about 31,000 at the NUM_VIF nearest it | 51,138 synthesized at NUM_VIF = 6 | 51,291 |
+| line and branch coverage | 90%, 90% | 98.7%, 94.5% | 98.7%, 94.5% |
+| power in the workload | | 11.2 mW | 14.4 mW |
+| cells | about 31,000 at the NUM_VIF nearest it | 51,288 synthesized at NUM_VIF = 6 | 51,577 |
 
-The hand-off views, the timing models against the flat block and the
-phy-side latency figures of the integration notes were not made again for
-release 1.5; the integration notes name the release that each of their
-figures comes from.
+The hand-off views were built again, but the timing models against the
+flat block, the insertion-delay tables and the phy-side latency figures of
+the integration notes were not made again for release 1.6; the integration
+notes name the release that each of their figures comes from. The request
+synchronizer's first flop now has another reset net, so the phy-side
+latency figures must be taken again before the chip uses this release.
 
 ## Status
 
-Release 1.5 is commit 8164902 (run release-1.5). Since release 1.4:
+Release 1.6 is commit 2d878f7 (run release-1.6). Since release 1.5:
 
-- Nine faults at the ports are repaired in the RTL, each with a bench case
-  that fails on release 1.4's RTL and passes after the repair at both
-  clocks: the BlockAck response path (runs
-  [repair-ba-1](runs/repair-ba-1.rst): a response's request waits for its
-  eighth word, a PPDU and a response never share the PHY FIFO, a PHY reset
-  cuts off the builder, and a response is timed from its own aggregate's
-  `phy_rx_end` or goes at `RESP_TIMEOUT` without one), the outcome of each
-  PPDU of a TXOP, success from any acknowledged MPDU and the TXOP time
-  rounded up from the first request
-  ([repair-outcome-1](runs/repair-outcome-1.rst)), and refusals that no
-  longer hold the ring reads while the completion port stalls
-  ([repair-queue-1](runs/repair-queue-1.rst)). Sign-off's design check
-  allows twelve bench runs, so the txop, blockack and rings runs play the
-  new case files after their own (`+then=`).
-- Sign-off's crossing check waives `u_txop.vector` on an ordering that now
-  holds for every request: the vector changes only on the edge that raises
-  the request, and the armed flag rises at least eight core cycles before
-  each grant, continuation and BlockAck response.
-- The interface states what was missing or wrong at the ports: register
-  write timing by register, the null delimiter, resets of one domain during
-  a burst and a pending response, completion order, NAV loads, the busy and
-  idle edges, continuation rules, the response timeout's rounding, the
-  freed slot of a full ring, and the outcome of a response and a
-  continuation due together.
-- Both levels are laid out again from this checkout. The ECO stage trims
-  csr_clk's root and the path to the latest register at both grades (the
-  120 MHz part's first layout read 2.831 ns), and resizes each leaf of the
-  payload reads' capture flops at 140 MHz. The rings run's seventh refusal
-  catches mutant 102 (run [mutants-6](runs/mutants-6.rst)).
+- A PHY reset no longer clears the armed flag of the TXVECTOR register, its
+  synchronizer or the first flop of the request's synchronizer, so a grant
+  whose request register comes in the first cycles after `rst_phy_n` rises
+  sends its aggregate whole, with its TXVECTOR, within the grant's bound
+  (run [repair-phy-reset-1](runs/repair-phy-reset-1.rst), case
+  `rst_phy_grant`). The armed flag now rises at least eight core cycles
+  before every request after every reset, which is what sign-off's crossing
+  waiver of `u_txop.vector` states.
+- An engine whose head drop waits for room among the completions shows no
+  valid summary until the drop has completed, so the dropped MPDU is never
+  sent again and the completions keep descriptor order (run
+  [repair-drop-1](runs/repair-drop-1.rst), case `drop_wait`). The
+  interface says when such an engine may be granted.
+- The bench plays 23 case files in its twelve runs: the rst_phy run plays
+  `rst_phy_grant` after its own, and the rings run `refusals` and
+  `drop_wait`.
+- Both levels are laid out again. The 140 MHz grade's tree stage gives
+  every trunk buffer the strongest tree cell and hangs each SRAM read gate
+  on its unit gate through a driver of its own, and the ECO stage takes a
+  csr_clk root pad off while csr_clk's latest register is past its aim,
+  trims by the register aimed at, judges payload edits over all four units
+  and sets the payload clocks twice after routing (the plan's section on
+  release 1.6).
 
 Open, in `signoff/pending` with its figure and cause: the mutation check
 at both levels (23 of 30 where 26 are needed; a 'tool:' row, since every
-proof of a survivor still stops at 20 CPU seconds with sign-off 1.6d), and
-at 140 MHz u_pbuf1's B_CLK lead and the skew with the SRAM clock pins at
-0.602 ns and the payload read at +0.042 ns. Routing and sign-off's
-parasitics lengthen that lead (0.586 ns before routing, 0.594 ns after,
-0.602 ns at sign-off), and the ECO pass after routing, which only resizes,
-finds no resize that shortens it. A trial that held the lead further in
-before routing padded the pin to 0.480 ns with the read at +0.020 ns, so it
-was not kept (run release-1.5).
+proof of a survivor still stops at 20 CPU seconds with sign-off 1.6d). The
+grade meets its clock-tree bounds with little to spare: its latest register
+is a capture flop of u_pbuf0's read at 2.696 ns, 4 ps inside the insertion
+limit, and the B_CLK leads sit 22 to 45 ps inside their window. Its power
+in the workload rose from 12.9 to 14.4 mW with the stronger trunk cells and
+the inferred clock gates that synthesis no longer makes.
 
 Weaknesses known but not failing a check: the ECO stage resizes clock
-buffers that other registers share, at both grades now, with only the stop
-on a hold miss behind it (H2). A head drop at the retry limit that waits
-for a stalled completion port leaves its engine's summary as it was, so in a
-scratch case outside the bench the engine was granted again, sent the
-dropped MPDU, and the drop then took the next descriptor (completion
-`0x00000142` where `0x00000102` was due); release 1.4 behaves the same, and
-this is not repaired (run repair-queue-1).
-`make ba-latency` catches a missing probed net only because the probe then
-sees no words, since the simulator makes the net without a warning. The bench's check that
-`SB_CMD` is idle after a command allows 48 csr_clk cycles and the read,
-not the interface's 40 (a fault of 90 extra core cycles passed), and the
-txop run's configuration write that is meant to meet a summary walk finds
-the walk idle, at both clocks (run bench140-1). Nine survivors of the mutation
+buffers that other registers share, at both grades, with only the stop on a
+hold miss behind it (H2). A PHY reset between the PPDUs of a burst ends the
+TXOP only if the continuation's claim sees it: a reset that has already
+ended when the claim is made lets the continuation go, where the interface
+says that the TXOP ends (found by reading the RTL in run
+repair-phy-reset-1, not repaired). The repaired RTL synthesizes with 13
+inferred clock gates where release 1.5 had 76 (the DMA descriptor FIFO's
+storage and the CSR write data now keep multiplexers), which the gated
+share of 99.4% does not show. `make ba-latency` catches a missing probed
+net only because the probe then sees no words, since the simulator makes
+the net without a warning. The bench's check that `SB_CMD` is idle after a
+command allows 48 csr_clk cycles and the read, not the interface's 40 (a
+fault of 90 extra core cycles passed), and the txop run's configuration
+write that is meant to meet a summary walk finds the walk idle, at both
+clocks (run bench140-1). The bench matches completions by engine, so it
+checks a drop's completion before the next MPDU's of its engine but not
+against the refusals (run repair-drop-1). Nine survivors of the mutation
 check (0, 3, 11, 15, 16, 23, 27, 106, 108) are argued and not proved (run
-mutants-6). A stream of rejected descriptors still delays the summary walks,
-and 300 of them made a summary 9 cycles late in a scratch case outside the
-bench; the interface does not bound latency while descriptors are
-rejected. No summary watch has a slot boundary or a TXOP in it.
-The flow's extraction reads 1.8% more capacitance than sign-off's, as the
+mutants-6). A stream of rejected descriptors still delays the summary
+walks, and 300 of them made a summary 9 cycles late in a scratch case
+outside the bench; the interface does not bound latency while descriptors
+are rejected. No summary watch has a slot boundary or a TXOP in it. The
+flow's extraction reads 1.8% more capacitance than sign-off's, as the
 hand-off SPEFs do, and its estimates before routing read worse than the
-routed wires at slow (run flow-rc-1). The
-spare flops are clocked up to about 0.3 ns ahead of their unit's registers,
-and a fix that needs clock edges that its unit gate does not give must
-change that gate's enable. Of the wake terms of the core gate's enable,
-`phy_wake` and the slot timer's CCA compare repeat the TXOP controller's
-terms, so dropping either alone fails no run, and no legal run raises a
-payload buffer's busy bit on an idle core, so the four `pbuf_wake` terms
-are argued and not shown. The core gate's idle duty (at most 2.5% of
-core_clk edges in the quiet spans of the idle run, 1.67% measured) and the
-closed gate before each wake event are checked only by a probe bound from
-`tb/bind` in our own runs (run core-idle-1). The BlockAck word-1 check at
-the pins keeps a margin of 1.2 ns that comes from clock phase. The stronger
-trunk cells that the core gate needed apply to every tree, so the csr_clk,
-phy_clk and dma_clk trunks cost 0.17 mW more in idle than in release 1.0.
+routed wires at slow (run flow-rc-1). The spare flops are clocked up to
+about 0.3 ns ahead of their unit's registers, and a fix that needs clock
+edges that its unit gate does not give must change that gate's enable. Of
+the wake terms of the core gate's enable, `phy_wake` and the slot timer's
+CCA compare repeat the TXOP controller's terms, so dropping either alone
+fails no run, and no legal run raises a payload buffer's busy bit on an
+idle core, so the four `pbuf_wake` terms are argued and not shown. The core
+gate's idle duty (at most 2.5% of core_clk edges in the quiet spans of the
+idle run, 1.67% measured) and the closed gate before each wake event are
+checked only by a probe bound from `tb/bind` in our own runs (run
+core-idle-1). The BlockAck word-1 check at the pins keeps a margin of
+1.2 ns that comes from clock phase. The stronger trunk cells that the core
+gate needed apply to every tree, so the csr_clk, phy_clk and dma_clk trunks
+cost 0.17 mW more in idle than in release 1.0.
 
 The idle run (`+test=idle`) uses the registers of ordinary use: 120 core
 cycles a microsecond, 9 us slots, SIFS 16 us, the default AIFSN and CW of
@@ -206,7 +204,7 @@ miss. In a clean clone of commit 597ab4c with an empty `HOME` it took
 
 | command | what it does |
 |---|---|
-| `make sim` | the top-level testbench, 12 runs playing 21 case files (about 25 s in Verilator); `EDCA_DESIGN=designs/edca140.json tb/run.sh` runs the 140 MHz grade's |
+| `make sim` | the top-level testbench, 12 runs playing 23 case files (about 25 s in Verilator); `EDCA_DESIGN=designs/edca140.json tb/run.sh` runs the 140 MHz grade's |
 | `make model` | the two Murphi models of the block-ack protocol (about 3 minutes) |
 | `make scan_stitch` | synthesis, floorplan, power grid, scan swap, placement, chain stitching |
 | `make final gds` | every layer from this checkout: clock trees, repair, routing, the ECO stage, fill, final netlist and DEF, GDS (17 minutes on 8 threads) |
