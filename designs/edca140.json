@@ -100,6 +100,7 @@
       "tests/cases/edca140/ba_hole.hex",
       "tests/cases/edca140/txop_limit.hex",
       "tests/cases/edca140/drop_wait.hex",
+      "tests/cases/edca140/rst_burst.hex",
       "tests/cases/edca140/ba_late_end.hex",
       "tests/cases/edca140/ba_race.hex",
       "tests/cases/edca140/ba_rst_phy.hex",
@@ -114,7 +115,7 @@
       "+test=rst_core +cases=tests/cases/edca140 +phy_phase_ps=3100",
       "+test=rst_csr +cases=tests/cases/edca140 +phy_phase_ps=5300",
       "+test=rst_phy +cases=tests/cases/edca140 +phy_phase_ps=7700 +then=rst_phy_grant",
-      "+test=rst_dma +cases=tests/cases/edca140 +phy_phase_ps=10900",
+      "+test=rst_dma +cases=tests/cases/edca140 +phy_phase_ps=10900 +then=rst_burst",
       "+test=contention +cases=tests/cases/edca140 +phy_phase_ps=1900",
       "+test=txop +cases=tests/cases/edca140 +phy_phase_ps=4700 +then=burst_fail,ba_hole,txop_limit",
       "+test=blockack +cases=tests/cases/edca140 +phy_phase_ps=8900 +then=ba_late_end,ba_race,ba_rst_phy,ba_carrier,ba_rx_order",

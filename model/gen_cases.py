@@ -2071,6 +2071,108 @@ def case_ba_rx_order():
     return c
 
 
+
+# a reset between the PPDUs of a burst
+
+# points of the reset: while the PPDU waits for its BlockAck, after the
+# BlockAck's records, and after the BlockAck's phy_rx_end
+POINT_WAIT_BA, POINT_RECORDS, POINT_RX_END = range(3)
+
+
+def respond_reset(c, agg, domain, point):
+    """A BlockAck that acknowledges agg, with a pulse of domain's reset at point.
+
+    The peer's carrier rises SIFS after the PPDU's last beat and stays up for
+    44 us, the records come 2 us before its phy_rx_end and the carrier falls
+    with phy_rx_end. The reset is held for 5 to 40 cycles of the slower of its
+    clock and core_clk, and ends at least 7 us before SIFS after phy_rx_end.
+    Microseconds are the block's, US_DIV + 1 core cycles.
+    The TXOP ends with the PPDU's success: no continuation, CW = CWmin, retry
+    count 0, and the post-backoff draw.
+    """
+    engine = agg.engine
+    slow = max(PHY_NS if domain == DOM_PHY else DMA_NS, CORE_NS)
+    hold = c.rand.randint(math.ceil(5 * slow) + 1, math.floor(40 * slow) - 1)
+
+    def pulse():
+        c.emit("RESET", domain, 0, RESET_ASSERT, 0)
+        c.wait_ns(hold)
+        c.emit("RESET", domain, 0, RESET_RISE, 0)
+
+    sifs_ns = c.us_ns(c.m.sifs_us)
+    c.emit("WAIT_PPDU", 3000)
+    if point == POINT_WAIT_BA:
+        c.wait_ns(c.us_ns(2))
+        pulse()
+        c.wait_ns(sifs_ns - c.us_ns(2) - hold)
+    else:
+        c.wait_ns(sifs_ns)
+    c.cca(1)
+    c.wait_ns(c.us_ns(42))
+    ssn = agg.descs[0].seq
+    bitmap = ba_bitmap(agg, [True] * len(agg.descs), ssn)
+    c.records(ba_records(ssn, agg.descs[0].tid, bitmap))
+    if point == POINT_RECORDS:
+        before = c.rand.randint(300, 1000)
+        c.wait_ns(before)
+        pulse()
+        c.wait_ns(c.us_ns(2) - before - hold)
+    else:
+        c.wait_ns(c.us_ns(2))
+    c.rx_end()
+    c.cca(0)
+    ok, words = c.m.resolve(agg, (ssn, bitmap))
+    assert ok
+    for w in words:
+        c.cpl(w)
+    # without the reset the TXOP would go on
+    assert c.m.continuation(engine, 2 * c.m.sifs_us + 100) is not None
+    after = 0
+    if point == POINT_RX_END:
+        latest = min(c.us_ns(8), sifs_ns - c.us_ns(7) - hold)
+        after = c.rand.randint(math.ceil(c.us_ns(3)), math.floor(latest))
+        c.wait_ns(after)
+        pulse()
+        after += hold
+    assert after + c.us_ns(7) <= sifs_ns
+    # a continuation would come SIFS after phy_rx_end; the carrier comes
+    # back before AIFS has passed, so the next TXOP starts from its fall
+    c.wait_ns(sifs_ns + c.us_ns(4) - after)
+    c.cca(1)
+    c.m.end_txop(engine)
+    assert c.m.engines[engine].cw == c.m.engines[engine].cwmin and c.m.engines[engine].retry == 0
+    c.check_stat(engine)
+
+
+def case_rst_burst():
+    """A PHY or DMA reset between the PPDUs of a burst ends the TXOP with the success before it."""
+    c = Case("rst_burst", 3000, seed=47)
+    engine = 5
+    standard_setup(c, {engine: eng_cfg(2, 0, 0, 6, 255)}, us_div=None)
+    station = 9
+    pairs = [(domain, point) for domain in (DOM_DMA, DOM_PHY)
+             for point in (POINT_WAIT_BA, POINT_RECORDS, POINT_RX_END)]
+    # one MPDU per PPDU, since neighbours differ in TID
+    c.step()
+    for i in range(len(pairs) + 1):
+        assert c.desc(engine, c.new_desc(c.rand.randint(100, 1500), station, i % 3, 7)) is None
+    c.emit("DESC_SYNC")
+    # each TXOP ends at its reset with the next MPDU in the ring, and the
+    # last MPDU goes in a TXOP of its own
+    for domain, point in pairs:
+        c.step()
+        winner, agg, k = c.grant()
+        assert winner == engine and len(agg.descs) == 1
+        respond_reset(c, agg, domain, point)
+    c.step()
+    winner, count = c.txop_round()
+    assert winner == engine and count == 1
+    c.check_stat(engine)
+    c.cpl_sync()
+    c.end()
+    return c
+
+
 CASES = [
     case_workload,
     case_idle,
@@ -2090,6 +2192,7 @@ CASES = [
     case_ba_hole,
     case_txop_limit,
     case_drop_wait,
+    case_rst_burst,
     case_ba_late_end,
     case_ba_race,
     case_ba_rst_phy,

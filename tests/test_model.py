@@ -275,7 +275,7 @@ def test_committed_programs_are_the_generators():
     try:
         for core_ns, out, folder in GRADES:
             cases = g.build_cases(core_ns, command=g.command_line(out, core_ns, g.NUM_VIF))
-            assert len(cases) == 23
+            assert len(cases) == 24
             for c in cases:
                 path = os.path.join(root, folder, c.name + ".hex")
                 with open(path) as f:
