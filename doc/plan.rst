@@ -295,8 +295,13 @@ new summary (trusted from the second cycle after the hold ends) and sends
 the next PPDU SIFS after the BlockAck's ``phy_rx_end`` if the elapsed time
 plus the new airtime is within ``limit x 32`` us. Otherwise it ends the
 TXOP, and it also ends it when that ``phy_rx_end`` does not come within
-``RESP_TIMEOUT``. A failure ends it at once. ``txop_done`` then tells the
-engine the outcome of the last PPDU.
+``RESP_TIMEOUT``. A failure ends it at once. A PHY or DMA reset between
+the PPDUs ends it too: ``txop_ctrl`` keeps ``reset_between`` from the first
+cycle of a reset that it sees while the PPDU waits for its BlockAck or its
+outcome, however short the reset, and takes no continuation after a PPDU
+whose wait saw one; a reset seen after the outcome, up to the
+continuation's request, ends the TXOP in that cycle. ``txop_done`` then
+tells the engine the outcome of the last PPDU.
 
 The elapsed time has a prescaler of its own, because the slot timer's tick
 has no fixed phase to the request and a count of ticks can be up to 1 us
@@ -1561,8 +1566,8 @@ together (about 28 s on the RTL). A run may play more case files after its
 first (``+then=NAME,...``), each from the resets of all four domains. The
 ``blockack`` run plays the five ``ba_`` case files below after its own, the
 ``txop`` run plays ``burst_fail``, ``ba_hole`` and ``txop_limit``, the
-``rings`` run plays ``refusals`` and ``drop_wait``, and the ``rst_phy`` run plays
-``rst_phy_grant``.
+``rings`` run plays ``refusals`` and ``drop_wait``, the ``rst_phy`` run plays
+``rst_phy_grant``, and the ``rst_dma`` run plays ``rst_burst``.
 
 ================= ===========================================================
 run               covers
@@ -1647,6 +1652,15 @@ run               covers
                   from 0.5 ns to 3 cycles before the boundary that an engine
                   wins, and 3 to 5 cycles before it, each time with the PPDU
                   whole, its TXVECTOR and the grant's timing
+``rst_burst``     six TXOPs of one engine with seven one-MPDU aggregates in
+                  its ring, each with a pulse of ``rst_dma_n`` or
+                  ``rst_phy_n`` of 5 to 40 cycles of the slower of its clock
+                  and core_clk after the first PPDU: 2 us after its last beat,
+                  between the BlockAck's records and its ``phy_rx_end``, or 3
+                  to 8 us after that ``phy_rx_end``, ending at least 7 us
+                  before SIFS after it. Each TXOP ends with the success and
+                  no continuation, ``ENG_STAT`` shows ``CW = CWmin`` and retry
+                  0, and the next MPDU goes in a TXOP of its own
 ================= ===========================================================
 
 In every run the testbench checks each PPDU against the specification and

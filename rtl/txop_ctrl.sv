@@ -91,6 +91,7 @@ module txop_ctrl
   logic [1:0]  settle;
   logic [2:0]  gap;
   logic        dma_seen;
+  logic        reset_between;
   logic [5:0]  since_rx_us;
   logic [7:0]  since_rx_cycles;
   logic        rx_fresh;
@@ -188,6 +189,7 @@ module txop_ctrl
       settle <= '0;
       gap <= '0;
       dma_seen <= 1'b0;
+      reset_between <= 1'b0;
       next_length <= '0;
       next_mcs <= '0;
       next_count <= '0;
@@ -208,6 +210,14 @@ module txop_ctrl
       ba_resp_sent <= 1'b0;
       cont_claim <= 1'b0;
       dma_seen <= dma_in_reset;
+      // A PHY or DMA reset seen after the PPDU was sent whole, while it waits
+      // for its BlockAck or its outcome, ends the TXOP once the PPDU is
+      // resolved, however short the reset.
+      if (state == S_WAIT_BA || state == S_RESOLVE) begin
+        reset_between <= reset_between || in_reset;
+      end else begin
+        reset_between <= 1'b0;
+      end
       if (gap != '0) begin
         gap <= gap - 3'd1;
       end
@@ -315,11 +325,12 @@ module txop_ctrl
 
         // The engine takes txop_ok as the PPDU's outcome where the hold
         // ends, so a success resets its CW and retry count before the burst.
+        // A reset since the PPDU was sent ends the TXOP with that outcome.
         S_RESOLVE: begin
           if (resolve_done) begin
             hold_valid <= 1'b0;
             txop_ok <= resolved_ok;
-            if (resolved_ok && chosen_limit != '0) begin
+            if (resolved_ok && chosen_limit != '0 && !reset_between && !in_reset) begin
               settle <= '0;
               state <= S_BURST;
             end else begin
@@ -335,16 +346,17 @@ module txop_ctrl
         // that never comes within the response timeout. The continuation is
         // claimed for one cycle (cont_claim, which stops the scoreboard from
         // sending) before its request, and a response owed by then goes
-        // first and ends the TXOP.
+        // first and ends the TXOP. A reset in this state ends the TXOP with
+        // the success of the PPDU before it.
         S_BURST: begin
-          if (!rx_fresh && timer_us >= cfg_resp_timeout_us) begin
+          if (in_reset || (!rx_fresh && timer_us >= cfg_resp_timeout_us)) begin
             txop_done <= 1'b1;
             txop_ok <= 1'b1;
             state <= S_IDLE;
           end else if (settle >= 2'd2 && rx_fresh && rx_gap_over) begin
-            if (next_fits && !ba_busy && gap == '0 && !in_reset && !cont_claim) begin
+            if (next_fits && !ba_busy && gap == '0 && !cont_claim) begin
               cont_claim <= 1'b1;
-            end else if (next_fits && !ba_busy && gap == '0 && !in_reset) begin
+            end else if (next_fits && !ba_busy && gap == '0) begin
               tx_req <= 1'b1;
               vector <= {1'b0, 1'b1, next_mcs, next_length};
               active_tid <= next_tid;
