@@ -63,6 +63,7 @@ mutants-6,verification,,,,,,
 release-1.5,signoff,0.498,0.000,0.092,0,0,1245284
 release-1.5-edca140,signoff,0.042,0.000,0.094,0,0,1266883
 repair-drop-1,verification,,,,,,
+repair-burst-reset-1,verification,,,,,,
 repair-phy-reset-1,verification,,,,,,
 release-1.6,signoff,0.879,0.000,0.094,0,0,1254620
 release-1.6-edca140,signoff,0.075,0.000,0.084,0,0,1283291
