@@ -1457,6 +1457,31 @@ limit: routing the nets that the ECO stage touches moved the capture flops
 up to 50 ps later than the pass before routing left them, and with the
 trunk in its strongest cell no resize brings them back in.
 
+Release 1.7: both levels laid out again
+---------------------------------------
+
+Release 1.7 ends a TXOP at a PHY or DMA reset between its PPDUs (see *TXOP
+control*). The change is one flop and its terms in ``txop_ctrl`` and
+changes the base layers, so both levels are laid out again from this
+checkout with the stages and settings of release 1.6; no constraint or
+flow script changed. Synthesis infers 76 clock gates again, as it did for
+release 1.5, where release 1.6 had 13.
+
+================================ ========================= =========================
+figure, run release-1.7          120 MHz part              140 MHz grade
+================================ ========================= =========================
+setup at slow                    +0.696 ns                 +0.052 ns, a payload read
+hold at fast                     +0.097 ns                 +0.098 ns
+latest register                  2.641 ns                  2.509 ns
+skew, with the SRAM clock pins   0.378 ns, 0.403 ns        0.363 ns, 0.585 ns
+B_CLK leads                      not used                  0.574, 0.564, 0.585,
+                                                           0.519 ns
+================================ ========================= =========================
+
+Both levels pass every own check. The grade's payload read of u_pbuf3 has
+2 ps over the own bound of 0.05 ns, and its B_CLK leads sit 15 to 19 ps
+inside their window at the edges.
+
 Protocol models
 ---------------
 

@@ -67,3 +67,5 @@ repair-burst-reset-1,verification,,,,,,
 repair-phy-reset-1,verification,,,,,,
 release-1.6,signoff,0.879,0.000,0.094,0,0,1254620
 release-1.6-edca140,signoff,0.075,0.000,0.084,0,0,1283291
+release-1.7,signoff,0.696,0.000,0.097,0,0,1269151
+release-1.7-edca140,signoff,0.052,0.000,0.098,0,0,1264230

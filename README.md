@@ -11,17 +11,15 @@ aggregates with compressed BlockAcks. The block is one flat layout on IHP
 SG13G2 with eight SRAMs and four clocks, built for 120 MHz at the slow
 corner (1.08 V, 125 C).
 
-Release 1.6 repairs two faults at the ports and lays both levels out
-again: a grant in the first cycles after a PHY reset no longer raises
-`phy_tx_req` with an empty TXVECTOR and a stuck transmitter, and a head
-drop that waits for room among the completions no longer sends the dropped
-MPDU again. Both levels are laid out from this checkout: the 120 MHz part
+Release 1.7 repairs one fault at the ports, a PHY or DMA reset between
+the PPDUs of a burst (see Status), and lays both levels out again from
+this checkout: the 120 MHz part
 (level `edca`) and the 140 MHz speed grade (level `edca140`, core_clk at
 7.142 ns and csr_clk at 14.284 ns), on release 1.2's outline and pins, so
 the chip can take either part. Both end SIGNOFF OPEN on the mutation check
 alone.
 
-![routed edca, run release-1.6](runs/edca_routed.png)
+![routed edca, run release-1.7](runs/edca_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), the review of the plan is
@@ -42,6 +40,7 @@ The repository carries no tags, so releases are named by commit.
 | 1.4 | 9a17d12 | release-1.4 | SIGNOFF OPEN (mutants) | the 140 MHz grade (`edca140`): payload SRAM read clocks advanced, PHY side fenced at its pins; release 1.3 rebuilt unchanged |
 | 1.5 | 8164902 | release-1.5 | SIGNOFF OPEN (mutants), both levels | nine port faults repaired; both levels laid out again from this checkout |
 | 1.6 | 2d878f7 | release-1.6 | SIGNOFF OPEN (mutants), both levels | grant after a PHY reset, head drop behind a stalled completion port; both levels laid out again, new read clock drivers and trunk cells at 140 MHz |
+| 1.7 | 6ecb009 | release-1.7 | SIGNOFF OPEN (mutants), both levels | a reset between the PPDUs of a burst ends the TXOP; both levels laid out again |
 
 Release 1.3's change in metal only is no longer built: `flow/eco_metal.tcl`,
 `flow/eco/tx_hold.tcl` and `flow/base.sha256` stay in the tree and run with
@@ -49,93 +48,81 @@ Release 1.3's change in metal only is no longer built: `flow/eco_metal.tcl`,
 
 ## Targets and results
 
-Figures come from run `release-1.6`: `make signoff` and then `make
-edca140-signoff` in a clean clone of commit 2d878f7 with an empty
+Figures come from run `release-1.7`: `make signoff` and then `make
+edca140-signoff` in a clean clone of commit 6ecb009 with an empty
 `build/`, which build each level from the committed files, run sign-off
 and then the project's own checks (record:
-[runs/release-1.6.rst](runs/release-1.6.rst)), unless the row names another
+[runs/release-1.7.rst](runs/release-1.7.rst)), unless the row names another
 run. Neither level is signed off: sign-off ends OPEN on the mutation check
-alone at both. Every own check passes at both levels, the grade's clock-tree bounds
-that release 1.5 missed among them.
+alone at both. Every own check passes at both levels.
 
 | target | limit | 120 MHz part | 140 MHz grade |
 |---|---|---|---|
-| setup, func, slow / typical / fast | >= 0 ns | +0.879 / +2.452 / +3.205 ns | +0.075 / +1.651 / +2.315 ns (a payload buffer read) |
-| setup, shift, slow | >= 0 ns | +1.656 ns | +2.158 ns |
-| hold, func and shift, fast / typical / slow | >= 0 ns | +0.094 / +0.173 / +0.296 ns | +0.084 / +0.158 / +0.291 ns |
-| insertion delay, every tree, slow | <= 2.7 ns | 2.646 ns | 2.696 ns (a capture flop of u_pbuf0's read) |
-| skew, core_clk and csr_clk, registers / with the SRAM clock pins | <= 0.6 ns | 0.452 / 0.481 ns | 0.307 / 0.555 ns |
-| payload B_CLK lead on the latest register (own bound) | 0.50 to 0.60 ns | not used | 0.526, 0.555, 0.522, 0.547 ns |
-| payload buffer read at slow (own bound) | >= 0.05 ns | not used | +0.075 ns |
-| hold-fix cells | < 8% of cell area | 2.50% | 2.58% |
+| setup, func, slow / typical / fast | >= 0 ns | +0.696 / +2.405 / +3.194 ns | +0.052 / +1.658 / +2.325 ns (a payload buffer read) |
+| setup, shift, slow | >= 0 ns | +1.751 ns | +2.475 ns |
+| hold, func and shift, fast / typical / slow | >= 0 ns | +0.097 / +0.165 / +0.280 ns | +0.098 / +0.166 / +0.276 ns |
+| insertion delay, every tree, slow | <= 2.7 ns | 2.641 ns | 2.509 ns |
+| skew, core_clk and csr_clk, registers / with the SRAM clock pins | <= 0.6 ns | 0.378 / 0.403 ns | 0.363 / 0.585 ns |
+| payload B_CLK lead on the latest register (own bound) | 0.50 to 0.60 ns | not used | 0.574, 0.564, 0.585, 0.519 ns |
+| payload buffer read at slow (own bound) | >= 0.05 ns | not used | +0.052 ns |
+| hold-fix cells | < 8% of cell area | 2.61% | 2.09% |
 | flops behind clock gates | >= 85% | 99.4% | 99.4% |
-| idle / sustained standard-cell power | <= 15% | 11.6% (1.05 / 9.04 mW) | 12.5% (1.44 / 11.54 mW) |
-| synchronizer stages apart (own limit) | <= 50 um | 29.7 um | 36.5 um |
+| idle / sustained standard-cell power | <= 15% | 11.5% (1.08 / 9.38 mW) | 11.6% (1.21 / 10.44 mW) |
+| synchronizer stages apart (own limit) | <= 50 um | 36.5 um | 27.2 um |
 | slot boundary to `phy_tx_req` at the pin | <= 6 core cycles (50.0 / 42.85 ns) | 29.4 to 41.5 ns over every grant of the bench on the RTL; at the pins release 1.3's gate-level runs read the same span | 26.9 to 39.2 ns on the RTL; the layout adds up to 1.729 ns at the pins (40.87 ns worst), from release 1.4 |
 | receive status to the BlockAck's last word | <= 8 core cycles | 8 in all 19 responses of the blockack run on the routed netlist | 8 in all 19 |
 | PHY utilization in the workload | 100% | 100% | 100% |
-| static IR drop | <= 3% per rail | 0.056% | 0.051% |
+| static IR drop | <= 3% per rail | 0.081% | 0.093% |
 | die area | <= 4,000,000 um2 | 3,999,708 um2 (2,367.8 x 1,689.2 um), 58% utilization | same outline, 58% |
 | DRC, LVS, router, antennas | clean | 0, 0, 0, 0 (the kit's extra DRC rules not run) | 0, 0, 0, 0 |
 | mutants caught | 26 of 30, 14 of 20 | **23 of 30**, 18 of 20 | **23 of 30**, 18 of 20 |
-| line and branch coverage | 90%, 90% | 98.7%, 94.5% | 98.7%, 94.5% |
-| power in the workload | | 11.2 mW | 14.4 mW |
-| cells | about 31,000 at the NUM_VIF nearest it | 51,288 synthesized at NUM_VIF = 6 | 51,577 |
+| line and branch coverage | 90%, 90% | 99.2%, 95.0% | 99.2%, 95.0% |
+| power in the workload | | 11.6 mW | 13.0 mW |
+| cells | about 31,000 at the NUM_VIF nearest it | 51,469 synthesized at NUM_VIF = 6 | 51,582 |
 
 The hand-off views were built again, but the timing models against the
 flat block, the insertion-delay tables and the phy-side latency figures of
-the integration notes were not made again for release 1.6; the integration
-notes name the release that each of their figures comes from. The request
-synchronizer's first flop now has another reset net, so the phy-side
-latency figures must be taken again before the chip uses this release.
+the integration notes were not made again for releases 1.6 and 1.7; the
+integration notes name the release that each of their figures comes from.
+Release 1.6 gave the request synchronizer's first flop another reset net,
+so the phy-side latency figures must be taken again before the chip uses
+release 1.6 or 1.7.
 
 ## Status
 
-Release 1.6 is commit 2d878f7 (run release-1.6). Since release 1.5:
+Release 1.7 is commit 6ecb009 (run release-1.7). Since release 1.6:
 
-- A PHY reset no longer clears the armed flag of the TXVECTOR register, its
-  synchronizer or the first flop of the request's synchronizer, so a grant
-  whose request register comes in the first cycles after `rst_phy_n` rises
-  sends its aggregate whole, with its TXVECTOR, within the grant's bound
-  (run [repair-phy-reset-1](runs/repair-phy-reset-1.rst), case
-  `rst_phy_grant`). The armed flag now rises at least eight core cycles
-  before every request after every reset, which is what sign-off's crossing
-  waiver of `u_txop.vector` states.
-- An engine whose head drop waits for room among the completions shows no
-  valid summary until the drop has completed, so the dropped MPDU is never
-  sent again and the completions keep descriptor order (run
-  [repair-drop-1](runs/repair-drop-1.rst), case `drop_wait`). The
-  interface says when such an engine may be granted.
-- The bench plays 23 case files in its twelve runs: the rst_phy run plays
-  `rst_phy_grant` after its own, and the rings run `refusals` and
-  `drop_wait`.
-- Both levels are laid out again. The 140 MHz grade's tree stage gives
-  every trunk buffer the strongest tree cell and hangs each SRAM read gate
-  on its unit gate through a driver of its own, and the ECO stage takes a
-  csr_clk root pad off while csr_clk's latest register is past its aim,
-  trims by the register aimed at, judges payload edits over all four units
-  and sets the payload clocks twice after routing (the plan's section on
-  release 1.6).
+- A PHY or DMA reset between the PPDUs of a burst, while the PPDU waits for
+  its BlockAck, between the BlockAck's records and its `phy_rx_end`, or
+  after that `phy_rx_end`, ends the TXOP with the PPDU's outcome, however
+  short the reset: the next MPDU goes in a TXOP of its own after AIFS and
+  its backoff (run [repair-burst-reset-1](runs/repair-burst-reset-1.rst),
+  case `rst_burst`).
+- The bench plays 24 case files in its twelve runs: the rst_phy run plays
+  `rst_phy_grant` after its own, the rst_dma run `rst_burst`, and the
+  rings run `refusals` and `drop_wait`.
+- Both levels are laid out again from this checkout with the flow of
+  release 1.6. Synthesis infers 76 clock gates again, as in release 1.5,
+  where release 1.6 had 13; the grade's trees came out shallower (latest
+  register 2.509 ns) and its workload power fell from 14.4 to 13.0 mW.
+- Release 1.3's change in metal only stays outside the build, as above.
 
 Open, in `signoff/pending` with its figure and cause: the mutation check
 at both levels (23 of 30 where 26 are needed; a 'tool:' row, since every
 proof of a survivor still stops at 20 CPU seconds with sign-off 1.6d). The
-grade meets its clock-tree bounds with little to spare: its latest register
-is a capture flop of u_pbuf0's read at 2.696 ns, 4 ps inside the insertion
-limit, and the B_CLK leads sit 22 to 45 ps inside their window. Its power
-in the workload rose from 12.9 to 14.4 mW with the stronger trunk cells and
-the inferred clock gates that synthesis no longer makes.
+grade meets its payload read bounds with little to spare: the read of
+u_pbuf3 has +0.052 ns at slow, 2 ps over the own bound of 0.05 ns and the
+grade's worst setup path, and u_pbuf3's B_CLK lead of 0.519 ns and
+u_pbuf2's of 0.585 ns sit 19 and 15 ps inside their window; its register
+skew with the SRAM clock pins is 0.585 ns of 0.6 ns.
 
 Weaknesses known but not failing a check: the ECO stage resizes clock
 buffers that other registers share, at both grades, with only the stop on a
-hold miss behind it (H2). A PHY reset between the PPDUs of a burst ends the
-TXOP only if the continuation's claim sees it: a reset that has already
-ended when the claim is made lets the continuation go, where the interface
-says that the TXOP ends (found by reading the RTL in run
-repair-phy-reset-1, not repaired). The repaired RTL synthesizes with 13
-inferred clock gates where release 1.5 had 76 (the DMA descriptor FIFO's
-storage and the CSR write data now keep multiplexers), which the gated
-share of 99.4% does not show. `make ba-latency` catches a missing probed
+hold miss behind it (H2). The number of clock gates that synthesis infers
+moved from 76 (release 1.5) to 13 (release 1.6) and back to 76 (release
+1.7) with small RTL changes elsewhere, for a cause not found; the gated
+share of 99.4% does not show it, and the grade's trees and power follow it.
+`make ba-latency` catches a missing probed
 net only because the probe then sees no words, since the simulator makes
 the net without a warning. The bench's check that `SB_CMD` is idle after a
 command allows 48 csr_clk cycles and the read, not the interface's 40 (a
@@ -204,7 +191,7 @@ miss. In a clean clone of commit 597ab4c with an empty `HOME` it took
 
 | command | what it does |
 |---|---|
-| `make sim` | the top-level testbench, 12 runs playing 23 case files (about 25 s in Verilator); `EDCA_DESIGN=designs/edca140.json tb/run.sh` runs the 140 MHz grade's |
+| `make sim` | the top-level testbench, 12 runs playing 24 case files (about 33 s in Verilator); `EDCA_DESIGN=designs/edca140.json tb/run.sh` runs the 140 MHz grade's |
 | `make model` | the two Murphi models of the block-ack protocol (about 3 minutes) |
 | `make scan_stitch` | synthesis, floorplan, power grid, scan swap, placement, chain stitching |
 | `make final gds` | every layer from this checkout: clock trees, repair, routing, the ECO stage, fill, final netlist and DEF, GDS (17 minutes on 8 threads) |
